@@ -1,0 +1,347 @@
+Caryatid-LB specification
+=========================
+
+Caryatid-LB is the shared line-buffer scratchpad of an automotive camera ISP.
+Eight camera ports each write RAW12 lines into one SRAM array of 1 Mbit and
+read them back as 5x5 windows of 12-bit pixels, one window per core cycle,
+towards eight ISP pipes. It is built in ASAP7 at 1.125 GHz as two levels: the
+port partition ``lb_port``, hardened once and placed eight times, and the top
+``caryatid_lb``, which holds the 32 SRAMs, the barrel network, the buffer
+manager and the core clock root. The ports, streams, registers and handshakes
+are given in :doc:`interface`; this document gives the structure, the budgets
+and the floorplan that follow from them.
+
+Data flow
+---------
+
+A camera beat carries two pixels on the 200 MHz pixel clock, so a camera
+delivers at most 400 Mpixel/s. The reader sends one window, that is one new
+pixel column, per core cycle: 1,125 Mpixel/s in FULL and 750 Mpixel/s in
+PARK. Readers are faster than writers, so in steady traffic a port waits for
+lines, and a window line, once started, never waits for data.
+
+Each port writes a line as 128-bit words of ten pixels plus parity, at most
+128 words (1,280 pixels). A 5x5 window needs five rows, so the reader reads
+each line five times, once as each window row. A row consumes one word every
+ten cycles and reaches its line slot once every eight, so it uses 80% of its
+slot. The writer needs one word every 28 cycles in FULL (18.75 in PARK) in its
+own line slot. Five read rows and the writer thus use six of the eight line
+slots, with two spare.
+
+Port partition
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 48 20
+
+   * - unit
+     - domain
+     - job
+     - estimate (cells)
+   * - ``lb_input_fifo``
+     - pixel to core
+     - 16 x 34-bit asynchronous FIFO, Gray pointers, drop and discard logic
+     - 1,800
+   * - ``lb_port_reset``
+     - both
+     - reset synchronizer and the port's reset handshake
+     - 60
+   * - ``lb_config``
+     - core
+     - register writes from the stream, shadow values, clear pulses
+     - 150
+   * - ``lb_packer``
+     - core
+     - writer: frames, lines, ten-pixel words, parity, group tracking, 2-entry write queue
+     - 1,000
+   * - ``lb_read_engine``
+     - core
+     - slot tracking, request and return registers, five row buffers of ``RETURN_DEPTH`` words, parity check, reader state, column feed
+     - 6,500 at depth 4
+   * - ``lb_window``
+     - core
+     - 5x5 window registers, border replication or zero border
+     - 1,000
+   * - ``lb_skid``
+     - core
+     - 2-entry output skid buffer of 302 bits
+     - 1,000
+
+The RTL totals about 11,500 cells before repair, taps and the clock tree. The
+plan's figure of about 22,000 placed instances per partition is corrected from
+the first synthesis (see Sizing).
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - unit
+     - job
+     - estimate (cells)
+   * - ``lb_clock_root``
+     - glitch-free switch of ``clk_isp`` and ``clk_park``, scan mux, core reset synchronizer and registered reset fan-out
+     - 60
+   * - ``lb_barrel``
+     - request registers, request barrel (3 levels of 2:1, 8 x 138 bits), return barrel (8 x 128 bits), return registers, slot count, ``bank_slot`` registers
+     - 8,600
+   * - ``lb_bank`` (x8)
+     - four ``lb_sram`` of 256 x 128, SRAM select, 4:1 read mux with registered select
+     - 3,200 in all
+   * - ``lb_buffer_manager``
+     - per camera: four groups, writer and reader pointers, answers to the partition
+     - 2,000
+   * - port buffers
+     - one buffer at each switching top port (about 2,800)
+     - 2,800
+   * - repeaters
+     - about 4,300 nets of 150 to 500 um
+     - 4,300
+
+The top comes to about 21,000 instances of its own, above the plan's 18,000
+before repeaters, as the plan review expected (DR-12).
+
+Bank schedule
+-------------
+
+Each of the eight banks holds 1,024 words: word ``128 c + a`` is word ``a`` of
+camera ``c``'s line slot in that bank. Line slot ``k`` of camera ``c`` is in
+bank ``(k + c) mod 8``. In slot ``s`` port ``p`` owns bank ``(p + s) mod 8``,
+which holds its own line slot ``s``, so the eight identical partitions need no
+port index and never collide. A port reaches each line slot once every eight
+cycles. A row consumes one word every ten cycles, so each read row and the
+writer fit in their own slot with two slots spare.
+
+Read latency
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - edge
+     - register
+     - path before it
+   * - 0
+     - partition request register
+     - read engine request choice
+   * - 1
+     - top request register (``lb_barrel``, central column)
+     - partition pin to the central column, up to 300 um
+   * - 2
+     - SRAM input
+     - request barrel, bank fan-out to four SRAMs, 50 ps SRAM setup
+   * - 3
+     - top return register (central column)
+     - SRAM read (218 ps typical, 240 ps with the 10% derate), 4:1 bank mux, wire back to the column, return barrel
+   * - 4
+     - partition return register
+     - central column to the partition pin and into the register
+
+Cycle 3 binds. At SS in FULL the period less 26.7 ps of uncertainty leaves
+862 ps. The outermost bank needs about 240 ps of SRAM read, 60 ps of bank
+mux, about 280 ps for 250 um of repeated wire on M5 to M7, 90 ps of barrel
+and 40 ps of setup and clock-to-output: about 710 ps, with 150 ps for OCV and
+skew. These figures are estimates that rest on the typical-only SRAM model.
+The SRAM clock pins are clocked about 50 ps early, which moves that much from
+cycle 2 (which has the most margin) to cycle 3 and adds hold margin at the
+SRAM inputs (DR-10).
+
+``bank_slot`` is driven by a register of the top whose value in cycle ``t`` is
+``s(t) + 3``: the partition registers it once, launches the request one cycle
+later, and the top's request register adds one more cycle before the barrel.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty (3%)
+     - hold uncertainty
+     - reaches
+   * - ``clk_isp``
+     - 888.9 ps
+     - 26.7 ps
+     - 10 ps
+     - core clock in FULL
+   * - ``clk_park``
+     - 1333.3 ps
+     - 40 ps
+     - 10 ps
+     - core clock in PARK
+   * - ``clk_pix0`` to ``clk_pix7``
+     - 5000 ps
+     - 150 ps
+     - 10 ps
+     - one partition each, through its scan mux
+   * - ``clk_scan``
+     - 10000 ps
+     - 300 ps
+     - 10 ps
+     - every register in SHIFT
+
+Setup is timed at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF. The
+modes are FULL (core on ``clk_isp``), PARK (core on ``clk_park``) and SHIFT
+(``test_mode`` = 1, ``scan_en`` = 1, every register on ``clk_scan``). In the
+sign-off modes the unused leg of the clock switch is blocked by case analysis
+on its clock gate's enable; the flow keeps ``scan_en`` and ``test_mode`` free
+so that shift paths get hold repair.
+
+The clock switch is described in :doc:`interface`. We measure the shortest
+core-clock pulse at the scan mux output in a zero-delay gate-level simulation
+whose clock generator gives both ``clk_isp`` phases exactly 444.45 ps, so the
+bound of half a ``clk_isp`` period carries no rounding (DR-9).
+
+Every window stream also carries its own forwarded core clock
+(``win<i>_clk``), taken from the partition's clock tree. Without it the ISP
+pipes would need a core clock that exists only behind the switch, and a pipe
+on its own clock would take a frozen window several times during a switch.
+
+Port budgets
+------------
+
+Top port budgets are the specification's limits and count from the mean clock
+arrival at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - top budget
+     - partition budget
+   * - ``cam<i>_*``
+     - input 2.75 ns of 5 ns
+     - input 2.80 ns (50 ps for the top's port buffer and wire)
+   * - ``win<i>_*``, ``stat_*``
+     - output 40% of the core period (355.6 ps FULL, 533.3 ps PARK)
+     - output 40% plus 50 ps
+   * - ``win<i>_ready``
+     - input 40%
+     - input 40% plus 50 ps
+   * - ``scan_*``
+     - 40% of ``clk_scan``
+     - 40% of ``clk_scan`` plus 50 ps
+   * - ``bank_req``, ``bm_*`` outputs
+     - inside the die
+     - output 70% of the core period; the partition keeps 30% (267 ps in FULL) for clock-to-output and its edge
+   * - ``bank_ret``, ``bank_slot``, ``bm_*`` inputs
+     - inside the die
+     - input 70%
+
+Crossings (FIFO data, Gray pointers, handshake bits, the clock switch's
+synchronizers) and asynchronous inputs (``core_clk_sel``, ``rst_core_n``,
+``rst_pix<i>_n``) are bounded by a maximum delay of one ``clk_isp`` period
+(888.9 ps) with clock latency ignored, and have no hold check. The FIFO's
+Gray pointers cross by two-flop synchronizers, and its data words are read only
+after the synchronized write pointer shows them, at least two core cycles
+after they were written.
+
+Floorplan
+---------
+
+The partition has about 3,200 um2 of cells at the planned size, so at the
+starting utilization of 58% it is about 5,500 um2, 128 x 43 um. The first
+synthesis sets the real figure. Camera input, window output, forwarded clock,
+status and scan pins are on its outer edge; ``bank_``, ``bm_``, ``clk_core`` and
+``rst_core_n`` are on its inner edge, facing the SRAM band. The partition
+routes on M1 to M6 and brings its supply pins out on M6.
+
+At the top, utilization counts the top's own cells, the 32 SRAMs (44,900 um2)
+and the eight partitions (44,000 um2) over its core. At 46% the core is about
+199,000 um2, which at 1.6:1 is about 564 x 352 um.
+
+- Four partitions along the north edge (``u_port0`` to ``u_port3``, west to east) and four along the south edge (``u_port4`` to ``u_port7``, mirrored so that their outer edge faces south). Four partitions of 128 um and three channels of at most 12 um take 548 um of the 564 um edge.
+- Two rows of 16 SRAMs between them (banks 0 to 3 north, 4 to 7 south), eight west and eight east of the central column. Each SRAM is 16.72 x 84 um with all pins on one 84 um edge (M4), so they are placed in mirrored pairs facing a 12 um pin channel that holds the bank mux and hold buffers.
+- The central column holds ``lb_barrel``, ``lb_buffer_manager`` and ``lb_clock_root``; each port's request and return registers sit on the side facing that port.
+- The partitions' buses cross the SRAM rows on M5 to M7, since the SRAMs block M1 to M4. One third of the M7 tracks is reserved for the SoC's crossing buses over the whole top.
+- The top routes signals on M1 to M7 and carries power on M8 and M9, fed from bumps that are given to sign-off as the supply sources.
+
+Clock tree
+----------
+
+The core clock is measured from the scan mux output in the central column:
+insertion at most 595 ps and skew at most 100 ps over every register of the
+top and all partitions, in FULL and PARK. We plan about 200 ps inside a
+partition, so the top's share to the ``clk_core`` pins is about 395 ps. The
+top's tree is balanced to the partitions' registers, not their pins: each
+``clk_core`` pin is given the partition's own insertion from its timing view at
+each corner as pin latency (DR-11). The SRAM clock pins hang on the register
+tree about 50 ps early, and that offset is reported beside the skew. Pixel
+clocks stay inside their partition (insertion at most 350 ps, skew at most
+80 ps).
+
+Power
+-----
+
+Static IR drop is at most 3% per rail, shared as 1% in each partition and 2%
+at the top, because the drops of the two levels add. The SRAMs are taken at
+3.0 mW each at 1.125 GHz. The top's IR analysis loads each partition with the
+power of its own sign-off run on the sustained workload, applied at its M6
+supply pins; a top run without that load is not a valid figure. SLVT cells are
+at most 35% of the cells at each level.
+
+Scan
+----
+
+Flops are swapped to SDFH by our own OpenDB script and stitched by location,
+each chain on one clock tree: three core chains and one pixel chain in each
+partition, two chains at the top, 34 chains in all. The clock switch's flops
+stay off the chains, and no chain ends on a synchronizer's first stage. SDFH
+has only an inverted output, so chains invert, and the scan shift simulation
+expects that.
+
+Sizing
+------
+
+``RETURN_DEPTH`` sets five row buffers of that many 128-bit words per port.
+Depth 2 gives about 94 windows per 100 cycles when the word being consumed sits
+in the buffer (DR-2), so the depth is chosen from 3 to 6 after the first
+synthesis, to bring the design nearest 194,000 placed instances while keeping
+one window per cycle. Each step of depth adds 640 flip-flops and their read
+mux to every partition.
+
+Verification
+------------
+
+The self-checking testbench of ``caryatid_lb`` is written from this
+specification, independently of the RTL, and tests the partitions where they
+stand. Its runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - checks
+   * - workload
+     - sustained eight-camera traffic in FULL; ``FIGURE window_rate_pct``; activity for power
+   * - mode_switch
+     - FULL to PARK to FULL under traffic, with a select reversal at the shortest interval (DR-8); no forwarded-clock pulse shorter than half a ``clk_isp`` period; every window once
+   * - reset_core, reset_pix, reset_all
+     - each reset alone in mid-traffic and across each cycle of a FIFO transfer, an access in the first cycle after each reset, resets together at their minimum length from a random start (DR-7)
+   * - overrun
+     - a full FIFO with ready held low, the flag, a lost frame end closed by the next frame start, recovery
+   * - frames
+     - back-to-back frames of even and odd height (DR-1)
+   * - width_change
+     - new width and control between frames with short blanking and ready low at the frame end (DR-4)
+   * - edges
+     - line and frame edges, one-word and 128-word lines, zero border
+   * - config_after_reset
+     - configuration sent right after a reset, and reset values
+   * - park
+     - traffic in PARK with random ready
+
+Every run checks every window against a model of the stream computed from the
+pixels it sent, which also catches a wrong read latency (DR-5). The Python
+reference model (``model/lb_model.py``) and its tests cover the same rules at
+transaction level, and the group protocol is model-checked (:doc:`model`).
+Our own scripts add the scan shift simulation, a four-state simulation in which
+no control output is unknown after reset, the gate-level mode-switch
+simulation, and flat timing across the hierarchy.
