@@ -344,8 +344,10 @@ On image beats the flags mark the frame and the lines. ``cam_frame_start`` is
 set on the first beat of a frame and implies ``cam_line_start``.
 ``cam_frame_end`` is set on the last beat of a frame, together with
 ``cam_line_end``. The flags of a register write are ignored. Beats outside a
-line, and image beats before the first frame start after a reset, are
-discarded.
+line, image beats between a frame end and the next frame start, and image
+beats before the first frame start after a reset, are discarded. A frame end
+on a beat inside a line also ends the line. A line end or frame end on a beat
+outside a line is discarded with the beat.
 
 The writer of each port handles image beats in the order they arrive:
 
@@ -373,7 +375,7 @@ the register unchanged.
      - takes effect
    * - 0x01
      - ``LINE_WORDS``
-     - [7:0] words per line ``W``, 1 to 128. A line has ``P = 10 W`` pixels.
+     - [15:0] words per line ``W``, 1 to 128. A line has ``P = 10 W`` pixels.
      - 128
      - at the writer's next frame start
    * - 0x02
@@ -383,7 +385,7 @@ the register unchanged.
      - at the writer's next frame start
    * - 0x03
      - ``CLEAR``
-     - [0] clears the overrun flag, [1] clears the parity flag (write 1)
+     - [0] clears the overrun flag, [1] clears the parity flag (write 1); [15:2] ignored
      - none
      - at once
    * - others
@@ -538,13 +540,18 @@ Status flags
 ------------
 
 ``stat_overrun[i]`` is set when a beat of camera ``i`` with ``cam_valid`` = 1
-finds the input FIFO full. The beat is lost, and the port then discards image
-beats until the next frame start, which then closes the damaged frame. The
-flag stays set until a ``CLEAR`` write or a reset of the port. A beat refused
-while the port is in reset sets no flag.
+and a data type of 0x2C or 0x30 finds the input FIFO full. The beat is lost,
+and the port then discards image beats until the next frame start, which then
+closes the damaged frame. That frame keeps its lines up to the lost beat, the
+last one padded with zeros to a whole word. The flag shows within 10 core
+cycles of the loss, and stays set until a ``CLEAR`` write or a reset of the
+port. A ``CLEAR`` clears the losses that came before it in the camera stream;
+a loss after it sets the flag again, at the latest when the next beat after
+the loss is taken. A beat refused while the port is in reset sets no flag.
 
 ``stat_parity[i]`` is set when a word read for port ``i`` fails its parity
-check, and is cleared like the overrun flag.
+check, and is cleared like the overrun flag. Words that a short line left
+unwritten hold stale or power-up data and may set it.
 
 Resets
 ------
@@ -577,7 +584,9 @@ Each port has a reset handshake, because its input FIFO spans two clocks:
 3. The core side leaves hold when its reset has ended, the pixel side has been seen held, and both pointers read zero. The pixel side leaves hold after it sees the core side released and the read pointer at zero.
 
 While any logic behind a port is held, ``win<i>_valid`` is 0 and camera beats
-are discarded without setting the overrun flag. The port accepts beats again at
+are discarded without setting the overrun flag. The frames in flight at a
+reset are lost: the windows sent before the hold are a prefix of their
+expected stream, and none of them is sent after it. The port accepts beats again at
 most 60 ns after the later of its reset inputs rises, in either mode. From
 then on a register write is taken at once and image beats wait for the next
 frame start. The first frame start after that may come in the very next pixel
