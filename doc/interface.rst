@@ -575,7 +575,12 @@ Each clock domain has its own reset. All registers are reset synchronously.
 The top synchronizes ``rst_core_n`` to the core clock and sends it to every
 partition as a registered synchronous reset. Each partition synchronizes its
 ``rst_pix_n`` to its pixel clock. While ``rst_core_n`` is low the clock switch
-moves to ``clk_isp`` by its normal sequence.
+stops the ``clk_park`` leg within 6 ns, returns its request to ``clk_isp``
+after eight ``clk_isp`` cycles, and enables the ``clk_isp`` leg once the park
+leg's stop has been seen; the park leg stays off for eight ``clk_park`` cycles
+after the reset ends. The core clock can therefore pause for up to 8 ns inside
+a reset, and a reset brings the switch to a known state even from unknown
+power-up values.
 
 Each port has a reset handshake, because its input FIFO spans two clocks:
 
@@ -606,8 +611,9 @@ completes, the next switch starts then. The core clock is low between the
 legs, so no pulse is shorter than half a ``clk_isp`` period.
 
 ``stat_core_park`` is 1 once the core runs on ``clk_park`` and 0 once it runs
-on ``clk_isp``. A switch takes at most 4 ``clk_isp`` and 4 ``clk_park``
-periods. Both clocks must run whenever the select can change. The core logic
+on ``clk_isp``. A switch ends at most 12 ns after a change of
+``core_clk_sel`` that finds no switch under way (at most 7 ``clk_isp`` and 3
+``clk_park`` periods, synchronizers included). Both clocks must run whenever the select can change. The core logic
 keeps its state across a switch; it only sees fewer edges.
 
 Where requests meet
