@@ -521,9 +521,12 @@ Events from the partition, as seen at the top:
    * - ``bm_release``
      - the reader's oldest group becomes free and the reader pointer moves on
 
-A line end and a close that reach the top in the same cycle are taken in that
-order. The partition sends a close no earlier than the line end of the frame's
-last line. The top's answers:
+Events that reach the top in one cycle are taken in the order line end, close,
+open, release. The partition sends a close no earlier than the line end of the
+frame's last line, the next frame's ``bm_open`` in a later cycle than that
+close, and the frame's first line end in a later cycle than its open. Without
+that order a one-line frame cut by the next frame start would have its line
+stored with the next frame's width. The top's answers:
 
 - ``bm_grant``: the group at the writer pointer is free.
 - ``bm_lines``: the number of lines in consecutive full groups from the reader pointer, stopping after the first group that ends a frame (0 to 8).
@@ -532,7 +535,8 @@ last line. The top's answers:
 
 The top changes these answers at most 4 core cycles after an event is loaded
 into the partition's output register, and the partition reads them no sooner
-than 8 cycles after its own last event that they depend on. A group's pointer
+than 8 cycles after its own last event that they depend on, and no sooner
+than 8 cycles after the last cycle of ``bm_hold``. A group's pointer
 order and its contents are the same in the partition and at the top, because
 both start from zero at every port reset and count the same events.
 
