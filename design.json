@@ -53,13 +53,13 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=mode_switch", "+test=reset_core", "+test=reset_pix", "+test=reset_all", "+test=overrun", "+test=frames", "+test=width_change", "+test=edges", "+test=config_after_reset", "+test=park"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lb_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "lb_port"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/caryatid_lb.full.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/caryatid_lb.sdc"]},
   "goal": {"figure": "bench_window_rate_pct", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

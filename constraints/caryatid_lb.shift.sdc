@@ -1,0 +1,37 @@
+# CLOCKS
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+
+# The switch keeps running on its own clocks while the core shifts, and the
+# partitions' views time the camera pins on clk_pix whatever their muxes pass.
+create_clock -name clk_isp -period 888.9 [get_ports clk_isp]
+create_clock -name clk_park -period 1333.3 [get_ports clk_park]
+for {set port 0} {$port < 8} {incr port} {
+    create_clock -name clk_pix$port -period 5000 [get_ports clk_pix$port]
+}
+
+# Each window clock is the core clock forwarded to its ISP pipe.
+for {set port 0} {$port < 8} {incr port} {
+    create_generated_clock -name clk_scan_win$port -source [get_ports clk_scan] -divide_by 1 [get_ports win${port}_clk]
+}
+
+set_clock_uncertainty -setup 300 [get_clocks clk_scan*]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_isp]
+set_clock_uncertainty -setup 40 [get_clocks clk_park]
+set_clock_uncertainty -setup 150 [get_clocks clk_pix*]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# MODE
+# Every register but those of the clock switch shifts on clk_scan.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# INTERFACES
+# The camera budget of the functional modes is more than 40% of clk_pix.
+set core_clock clk_scan
+set camera_clocks {clk_pix0 clk_pix1 clk_pix2 clk_pix3 clk_pix4 clk_pix5 clk_pix6 clk_pix7}
+set camera_input_delay 2750
+source constraints/caryatid_lb.common.sdc
+
+set scan_core_clock clk_scan
+set scan_pixel_clocks [lrepeat 8 clk_scan]
+source constraints/caryatid_lb.scan.sdc

@@ -1,0 +1,65 @@
+{
+  "top": "lb_port",
+  "files": [
+    "rtl/lb_sync.sv",
+    "rtl/lb_clock_gate.sv",
+    "rtl/lb_clock_mux.sv",
+    "rtl/lb_clock_buf.sv",
+    "rtl/lb_input_fifo.sv",
+    "rtl/lb_port_reset.sv",
+    "rtl/lb_config.sv",
+    "rtl/lb_packer.sv",
+    "rtl/lb_read_engine.sv",
+    "rtl/lb_window.sv",
+    "rtl/lb_skid.sv",
+    "rtl/lb_port.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "clk_pix", "period_ns": 5.0, "target_ns": 5.0},
+    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "rst_pix_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "caryatid_lb_tb",
+    "files": [
+      "rtl/lb_clock_or.sv",
+      "rtl/lb_clock_switch.sv",
+      "rtl/lb_clock_root.sv",
+      "rtl/lb_sram.sv",
+      "rtl/lb_bank.sv",
+      "rtl/lb_barrel.sv",
+      "rtl/lb_buffer_manager.sv",
+      "rtl/caryatid_lb.sv",
+      "tb/caryatid_lb_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_port0",
+    "plusargs": [
+      "+test=workload",
+      "+test=mode_switch",
+      "+test=reset_core",
+      "+test=reset_pix",
+      "+test=reset_all",
+      "+test=overrun",
+      "+test=frames",
+      "+test=width_change",
+      "+test=edges",
+      "+test=config_after_reset",
+      "+test=park"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lb_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lb_port.sdc"]},
+  "goal": {"figure": "bench_window_rate_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
