@@ -68,9 +68,9 @@ Port partition
      - 2-entry output skid buffer of 302 bits
      - 1,000
 
-The RTL totals about 11,500 cells before repair, taps and the clock tree. The
-plan's figure of about 22,000 placed instances per partition is corrected from
-the first synthesis (see Sizing).
+The estimates are generic cells. Mapped to ASAP7, where a 2:1 mux and an
+enabled flip-flop take two or three cells each, the partition came to 19,201
+cells at depth 4 and 17,223 at depth 3 (see Sizing for the placed counts).
 
 Top
 ---
@@ -101,8 +101,13 @@ Top
      - about 4,300 nets of 150 to 500 um
      - 4,300
 
-The top comes to about 21,000 instances of its own, above the plan's 18,000
-before repeaters, as the plan review expected (DR-12).
+Mapped to ASAP7 the top's own logic came to 32,457 cells (barrel 19,351,
+banks 9,344, buffer manager 3,645), and placed with port buffers and repair
+to about 44,600 instances besides taps. ASAP7 has no 2:1 mux cell, so each
+barrel bit takes an AO22 and its select logic. The top is therefore planned at
+about 45,000 instances of its own, not 18,000, as the plan review expected in
+part (DR-12). The locked planned size of the top (``cells`` = 36,000) still
+admits the synthesized netlist, which may hold 1.5 times that.
 
 Bank schedule
 -------------
@@ -304,7 +309,35 @@ Depth 2 gives about 94 windows per 100 cycles when the word being consumed sits
 in the buffer (DR-2), so the depth is chosen from 3 to 6 after the first
 synthesis, to bring the design nearest 194,000 placed instances while keeping
 one window per cycle. Each step of depth adds 640 flip-flops and their read
-mux to every partition.
+mux to every partition. The counts below are from placement at the SS corner
+with estimated wires; taps and end caps are counted apart, as sign-off counts
+placed cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth
+     - partition placed (taps)
+     - top placed (taps)
+     - whole design besides taps
+     - window rate
+   * - 3
+     - 18,505 (604)
+     - 44,630 (24,068)
+     - 192,670
+     - 100
+   * - 4
+     - 20,586 (720)
+     - 44,630 (24,068)
+     - 209,318
+     - 100
+
+Depth 3 brings the design nearest 194,000 and still sends one window per
+cycle, so ``RETURN_DEPTH`` is 3. The partition is then about 18,500 instances
+rather than the plan's 22,000, and the top about 44,600 rather than 18,000;
+those are the planned sizes from here on. The top's taps are many because its
+core is sized at 46% utilization over the SRAMs and partitions, so most of its
+rows are empty but still need a tap every 25 um.
 
 Verification
 ------------

@@ -1,6 +1,6 @@
 // Camera port partition: input FIFO, writer, bank reader and 5x5 window stream of one camera.
 module lb_port #(
-  parameter int RETURN_DEPTH = 4
+  parameter int RETURN_DEPTH = 3
 ) (
   input  logic         clk_core,
   input  logic         clk_pix,
