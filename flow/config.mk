@@ -1,0 +1,159 @@
+# PLATFORM
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_LIB := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_LEF := $(PLATFORM_DIR)/lef
+export TECH_LEF     := $(PLATFORM_LEF)/asap7_tech_1x_201209.lef
+export SRAM_NAME    := fakeram_256x128
+export SRAM_LEF     := $(PLATFORM_LEF)/$(SRAM_NAME).lef
+export SRAM_LIB     := $(PLATFORM_LIB)/$(SRAM_NAME).lib
+
+# The first threshold flavour gives the flops, ties and taps.
+export VT_TAGS    ?= L R
+export PRIMARY_VT := $(firstword $(VT_TAGS))
+vt_lef             = $(PLATFORM_LEF)/asap7sc7p5t_28_$(1)_1x_220121a.lef
+vt_lib             = $(if $(filter SL,$(1)),SLVT,$(1)VT)
+export CELL_LEFS  := $(foreach vt,$(VT_TAGS),$(call vt_lef,$(vt)))
+
+# Liberty at SS (0.63 V, 100 C) and FF. The combinational views ship gzipped and are unpacked under build.
+export LIB_CACHE  := $(BUILD)/flow/lib
+packed_libs        = AO_$(1)_$(2)_nldm_211120 INVBUF_$(1)_$(2)_nldm_220122 OA_$(1)_$(2)_nldm_211120 SIMPLE_$(1)_$(2)_nldm_211120
+corner_libs        = $(foreach vt,$(VT_TAGS),\
+                       $(foreach n,$(call packed_libs,$(call vt_lib,$(vt)),$(1)),$(LIB_CACHE)/asap7sc7p5t_$(n).lib) \
+                       $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(call vt_lib,$(vt))_$(1)_nldm_220123.lib)
+export SS_LIBS    := $(call corner_libs,SS)
+export FF_LIBS    := $(call corner_libs,FF)
+export SEQ_LIB    := $(PLATFORM_LIB)/asap7sc7p5t_SEQ_$(call vt_lib,$(PRIMARY_VT))_SS_nldm_220123.lib
+
+# CELLS
+# DFFHQx4 has no scan twin, and no scan flop has an asynchronous reset or a falling edge.
+export DONT_USE    ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* SDFL* DHL* DLL* ICG* SDF*
+# Placement may size the scan flops and clock gates that synthesis was kept from.
+export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFASRHQN* DFFL* SDFL* DHL* DLL*
+export TIE_HI      := TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+export TIE_LO      := TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+export BUFFER_CELL := BUFx2_ASAP7_75t_$(PRIMARY_VT)
+export INSBUF_CELL := $(BUFFER_CELL) A Y
+export TAP_CELL    := TAPCELL_ASAP7_75t_$(PRIMARY_VT)
+export SITE        := asap7sc7p5t
+export ROW_HEIGHT  := 0.270
+# Outlines and macro origins step by 0.432 um, a whole number of sites (0.054) and M5 tracks (0.048).
+export X_GRID      := 0.432
+
+# SYNTH
+export CLOCK_PERIOD_PS ?= 888.9
+export ABC_DRIVER      ?= $(BUFFER_CELL)
+export ABC_LOAD_FF     ?= 3.898
+# Delay mapping with area recovery and no ABC buffering: repair_design buffers against placed wires.
+export ABC_SCRIPT      ?= +strash;dch;map,-B,0.9;topo;stime,-c;upsize,-c;dnsize,-c
+export UNITS           := lb_input_fifo lb_config lb_packer lb_read_engine lb_window lb_skid \
+                          lb_barrel lb_bank lb_buffer_manager lb_clock_root
+lb_port_BLACKBOXES     :=
+caryatid_lb_BLACKBOXES := lb_port
+
+# FLOORPLAN
+lb_port_UTILIZATION       ?= 0.58
+lb_port_ASPECT            ?= 3.0
+# Left, bottom, right and top. The pin edges keep IO_KEEPOUT free of rows, so no cell sits under the pins.
+lb_port_CORE_MARGIN       ?= 0.540 1.080 0.540 1.080
+caryatid_lb_UTILIZATION   ?= 0.46
+caryatid_lb_ASPECT        ?= 1.6
+caryatid_lb_CORE_MARGIN   ?= 1.080 1.080 1.080 1.080
+# Pins on the long edges use a vertical layer, on the short edges a horizontal one.
+lb_port_PIN_LAYER         ?= M5
+lb_port_PIN_SIDE_LAYER    ?= M4
+caryatid_lb_PIN_LAYER     ?= M5
+caryatid_lb_PIN_SIDE_LAYER ?= M4
+export PIN_DEPTH          ?= 0.240
+export PIN_CORNER_INSET   ?= 1.0
+export IO_KEEPOUT         ?= 1.08
+lb_port_ROUTE_LAYERS      ?= M2 M6
+caryatid_lb_ROUTE_LAYERS  ?= M2 M7
+export TAP_DISTANCE       ?= 25
+export MACRO_HALO         ?= 2.0
+
+# Partition rows at the top: outer edge this far inside the die edge, plain channels at most this wide.
+export PORT_EDGE_MARGIN     ?= 5.40
+export PORT_CHANNEL_MAX     ?= 12.0
+# SRAM rows: pin channel inside a mirrored pair, gap between pairs, gap between the two rows.
+export SRAM_PIN_CHANNEL     ?= 12.0
+export SRAM_PAIR_GAP        ?= 4.32
+export SRAM_ROW_GAP         ?= 8.64
+export CENTRAL_COLUMN_WIDTH ?= 100.0
+# The clock root's cells are packed into a window of this size at the die centre.
+lb_port_CLOCK_ROOT_CELLS     ?=
+caryatid_lb_CLOCK_ROOT_CELLS ?= u_clock_root.*
+export CLOCK_ROOT_REGION     ?= 24.0 16.0
+# Top ports that are not a partition's own go to the middle channel of a partition row.
+export TOP_NORTH_CENTER     ?= clk_isp clk_park core_clk_sel stat_core_park
+export TOP_SOUTH_CENTER     ?= clk_scan test_mode scan_en rst_core_n scan_in[32] scan_in[33] scan_out[32] scan_out[33]
+export CENTER_PIN_SPAN      ?= 8.0
+# One third of the M7 tracks, in bands of this pitch, stay free for the SoC's buses.
+lb_port_M7_RESERVE_PITCH     ?= 0
+caryatid_lb_M7_RESERVE_PITCH ?= 6.144
+export M7_RESERVE_SHARE      ?= 0.3333
+
+# SCAN
+export SCAN_ENABLE_PORT     ?= scan_en
+lb_port_SCAN_EXCLUDE        ?=
+caryatid_lb_SCAN_EXCLUDE    ?= u_clock_root.u_switch.*
+# Chains by clock domain, named by the clock port or the cell that roots the domain.
+lb_port_SCAN_CHAINS         ?= core:clk_core:3 pixel:u_pix_mux:1
+caryatid_lb_SCAN_CHAINS     ?= core:u_clock_root.u_scan_mux:2
+lb_port_SCAN_FIRST_BIT      ?= 0
+caryatid_lb_SCAN_FIRST_BIT  ?= 32
+
+# PDN
+export PDN_RAIL_WIDTH  ?= 0.018
+export PDN_M5_WIDTH    ?= 0.120
+# The partition's rails carry its whole current to the M5 straps, so they are twice as dense there.
+lb_port_PDN_M5_PITCH     ?= 2.7
+caryatid_lb_PDN_M5_PITCH ?= 5.4
+export PDN_M6_WIDTH    ?= 0.288
+export PDN_M6_PITCH    ?= 5.4
+export PDN_M7_WIDTH    ?= 0.544
+export PDN_M7_PITCH    ?= 12.288
+export PDN_M8_WIDTH    ?= 1.6
+export PDN_M8_PITCH    ?= 25.0
+export PDN_M9_WIDTH    ?= 1.6
+export PDN_M9_PITCH    ?= 25.0
+export BUMP_PITCH      ?= 50.0
+
+# PLACE
+# Range that the placed design's utilization must stay in, repair buffers included.
+lb_port_UTILIZATION_RANGE     ?= 0.55 0.75
+caryatid_lb_UTILIZATION_RANGE ?= 0.43 0.60
+lb_port_PLACE_DENSITY     ?= 0.66
+caryatid_lb_PLACE_DENSITY ?= 0.60
+export SETUP_MARGIN_PS    ?= 0
+export HOLD_MARGIN_PS     ?= 0
+export REPORT_PATHS       ?= 5
+
+# CTS
+# Strong buffers from the primary flavour; the tree is sized for wires on M5.
+export CTS_BUFFERS          ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
+export CTS_ROOT_BUFFER      ?= BUFx24_ASAP7_75t_$(PRIMARY_VT)
+export CTS_WIRE_LAYER       ?= M5
+export CTS_CLUSTER_SIZE     ?= 24
+export CTS_CLUSTER_DIAMETER ?= 40
+export CTS_HOLD_MARGIN_PS   ?= 8
+export SIGNAL_LAYERS        ?= M2-M6
+export CLOCK_LAYERS         ?= M4-M6
+
+# ROUTE
+export ROUTE_LAYER_ADJUSTMENT ?= 0.25
+export ROUTE_ITERATIONS       ?= 64
+export ROUTE_MIN_SETUP_PS     ?= -20
+
+# FINISH
+export FILL_CELLS ?= $(foreach vt,$(VT_TAGS),FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export STREAM_GDS ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# VIEWS
+export TT_LIBS ?= $(call corner_libs,TT)
+export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
+
+# LEVEL SETTINGS PASSED TO EVERY STAGE
+LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
+                  M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
+                  PDN_M5_PITCH CLOCK_ROOT_CELLS

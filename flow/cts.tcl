@@ -1,0 +1,133 @@
+read_db $::env(IN_ODB)
+
+# CORNERS
+# Setup is repaired at SS and hold at SS and FF in one session.
+# The FF views have a few arcs that the SS views lack (STA-1111).
+suppress_message STA 1111
+suppress_message STA 1212
+define_corners ss ff
+foreach lib $::env(SS_LIBS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FF_LIBS) {
+  read_liberty -corner ff $lib
+}
+set_thread_count $::env(THREADS)
+
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+
+# CLOCK TREE
+# The platform estimates clock wires at the M2 to M3 average of 51 ohm/um. The trunks are routed on
+# M4 to M6, so the tree is sized for M5 (19 ohm/um) to avoid overbuilding it.
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+
+# The scan clock shares clk_core with the functional clock, and two clocks on one port stop the tree
+# builder (CTS-0114). The tree is built with the first clock of each port, and the SDC restores the rest.
+set sources {}
+foreach clock [all_clocks] {
+  set source [get_full_name [get_property $clock sources]]
+  if {$source in $sources} {
+    delete_clock $clock
+  } else {
+    lappend sources $source
+  }
+}
+
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -dont_use_dummy_load
+detailed_placement
+optimize_mirroring
+global_connect
+
+# PROPAGATED CLOCKS
+# The SDC is read again so that the port budgets count from the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# REPORTS
+proc ps {seconds} {
+  return [sta::time_sta_ui $seconds]
+}
+
+# Latency of every register clock pin and of the window clock port, and the worst slew at those pins
+proc clock_report {title} {
+  set handle [open $::env(REPORT) a]
+  puts $handle "\n$title"
+  puts $handle [format "%-14s %-6s %6s %8s %8s %8s %8s %8s" clock corner sinks min_ps mean_ps max_ps skew_ps slew_ps]
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set times {}
+    set slews {}
+    dict for {pin corners} $pins {
+      set vertex [lindex [$pin vertices] 0]
+      dict for {corner time} $corners {
+        dict lappend times $corner [ps $time]
+        set slew [expr {max([$vertex slew_scenes_string rise [sta::find_scene $corner] max 0 1], \
+                             [$vertex slew_scenes_string fall [sta::find_scene $corner] max 0 1])}]
+        dict set slews $corner [expr {max($slew, [dict exists $slews $corner] ? [dict get $slews $corner] : 0)}]
+      }
+    }
+    dict for {corner values} $times {
+      set low [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      puts $handle [format "%-14s %-6s %6d %8.1f %8.1f %8.1f %8.1f %8.1f" $clock $corner [llength $values] \
+        $low [ps [dict get $means $corner]] $high [expr {$high - $low}] [dict get $slews $corner]]
+    }
+  }
+  set port [lindex [[sta::find_pin win_clk] vertices] 0]
+  dict for {clock corners} [::clock_arrival::at_vertex $port rise] {
+    dict for {corner time} $corners {
+      puts $handle [format "win_clk port on %s at %s: %.1f ps" $clock $corner [ps $time]]
+    }
+  }
+  close $handle
+}
+
+proc timing_report {title} {
+  set handle [open $::env(REPORT) a]
+  puts $handle "\n$title"
+  foreach corner {ss ff} {
+    set scene [sta::find_scene $corner]
+    puts $handle [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
+      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
+      [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
+  }
+  puts $handle [format "failing endpoints: setup %d, hold %d" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  close $handle
+}
+
+close [open $::env(REPORT) w]
+clock_report "clocks after the tree, estimated wires"
+timing_report "timing after the tree, before repair"
+
+# TIMING REPAIR
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+detailed_placement
+estimate_parasitics -placement
+# Flat timing reads hold inside the block a few ps worse than the block alone, so hold keeps a margin.
+repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN_PS) -max_buffer_percent 25
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# REPORT
+estimate_parasitics -placement
+timing_report "timing after setup and hold repair"
+clock_report "clocks after repair"
+tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
+tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
+
+write_db $::env(OUT_ODB)

@@ -1,0 +1,36 @@
+read_db $::env(IN_ODB)
+source $::env(FLOW_DIR)/libs.tcl
+
+# FILL
+# Plain fillers only: decap cells added after routing can break spacing to the wires above them.
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# FINAL DATABASE
+set out $::env(FINAL_DIR)/$::env(LEVEL)
+write_db $out.odb
+write_def $out.def
+
+# The netlist for the top's flat timing leaves out fill and taps, which have no signal pins.
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $out.spef
+
+# REPORT
+set block [ord::get_db_block]
+set fill 0
+set cells 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $::env(FILL_CELLS)} {
+    incr fill
+  } else {
+    incr cells
+  }
+}
+set handle [open $::env(REPORT) w]
+puts $handle "cells $cells, fill cells $fill"
+close $handle
