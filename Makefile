@@ -202,3 +202,25 @@ clean-flow:
 	rm -rf $(BUILD)/flow/lib
 
 FORCE:
+
+# CHECKS OUTSIDE THE FLOW
+include model/murphi/model.mk
+
+SIGNOFF ?= signoff
+CI_OUT  := $(BUILD)/ci
+CI_ONLY ?= lock,design,bench
+
+.PHONY: ci ci-tests ci-bench ci-early
+ci: ci-tests ci-bench ci-flow ci-early
+
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+
+ci-bench:
+	$(SIGNOFF) run signoff/caryatid_lb.toml --only $(CI_ONLY) --out $(CI_OUT)/caryatid_lb
+	$(SIGNOFF) run signoff/lb_port.toml --only lock,design,bench --out $(CI_OUT)/lb_port
+
+# The partition is held on its placed database, the top on its synthesized netlist.
+ci-early: lb_port-abstract caryatid_lb-synth
+	$(SIGNOFF) run signoff/lb_port.toml --early $(BUILD)/lb_port/place.odb --out $(CI_OUT)/early_lb_port
+	$(SIGNOFF) run signoff/caryatid_lb.toml --early $(BUILD)/caryatid_lb/synth/caryatid_lb.v --out $(CI_OUT)/early_caryatid_lb

@@ -77,11 +77,16 @@ if block.getMaxRoutingLayer() != top_layer.getRoutingLevel():
     failures.append(f"maximum routing layer level {block.getMaxRoutingLayer()}, expected {top_name}")
 if block.getMinRoutingLayer() != tech.findLayer(bottom_name).getRoutingLevel():
     failures.append(f"minimum routing layer level {block.getMinRoutingLayer()}, expected {bottom_name}")
+supply_layer = os.environ["SUPPLY_LAYER"]
 for term in block.getBTerms():
+    supply = term.getSigType() in ("POWER", "GROUND")
     for box in boxes_of(term):
-        if box.getTechLayer().getRoutingLevel() > top_layer.getRoutingLevel():
-            failures.append(f"{term.getName()} on {box.getTechLayer().getName()}")
-check(f"routing layers {bottom_name} to {top_name}", failures)
+        layer = box.getTechLayer()
+        if supply and layer.getName() != supply_layer:
+            failures.append(f"{term.getName()} on {layer.getName()}, expected {supply_layer}")
+        if not supply and layer.getRoutingLevel() > top_layer.getRoutingLevel():
+            failures.append(f"{term.getName()} on {layer.getName()}")
+check(f"routing layers {bottom_name} to {top_name}, supply pins on {supply_layer}", failures[:5])
 
 # KEEP-OUTS
 blockages = [b.getBBox() for b in block.getBlockages()]
@@ -266,8 +271,8 @@ else:
     covered = 0
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
-        if box.getTechLayer() == m7 and box.dy() >= die.dy():
-            covered += box.dx()
+        if box.getTechLayer() == m7 and box.yMax() - box.yMin() >= die.dy():
+            covered += box.xMax() - box.xMin()
     share = covered / die.dx()
     wanted = float(os.environ["M7_RESERVE_SHARE"])
     check(f"M7 reserve {100 * share:.1f}% of the tracks",

@@ -68,6 +68,9 @@ export PIN_CORNER_INSET   ?= 1.0
 export IO_KEEPOUT         ?= 1.08
 lb_port_ROUTE_LAYERS      ?= M2 M6
 caryatid_lb_ROUTE_LAYERS  ?= M2 M7
+# Layer of the supply pins: M6 straps of the partition, M9 straps of the top under the bumps.
+lb_port_SUPPLY_LAYER      ?= M6
+caryatid_lb_SUPPLY_LAYER  ?= M9
 export TAP_DISTANCE       ?= 25
 export MACRO_HALO         ?= 2.0
 
@@ -136,6 +139,10 @@ export CTS_WIRE_LAYER       ?= M5
 export CTS_CLUSTER_SIZE     ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
 export CTS_HOLD_MARGIN_PS   ?= 8
+export CTS_CLOCK_GATE       ?= ICGx3_ASAP7_75t_$(PRIMARY_VT)
+export CTS_CLOCK_PORTS      ?= clk_core clk_pix clk_scan
+export CTS_CORE_CLOCK       ?= clk_isp
+export WINDOW_CLOCK_CELL    ?= u_win_clk.u_buf
 export SIGNAL_LAYERS        ?= M2-M6
 export CLOCK_LAYERS         ?= M4-M6
 
@@ -156,4 +163,4 @@ export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
                   M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
-                  PDN_M5_PITCH CLOCK_ROOT_CELLS
+                  PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER

@@ -14,28 +14,39 @@ foreach lib $::env(FF_LIBS) {
 }
 set_thread_count $::env(THREADS)
 
-read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PLACE_DONT_USE)
+set block [ord::get_db_block]
+
+# CLOCK GATES
+# The tree builder balances the free registers to the gated ones, so the gates' delay adds to every
+# register's insertion. Stronger gates keep the core insertion near the partition's share.
+set gate [[ord::get_db] findMaster $::env(CTS_CLOCK_GATE)]
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate
+  }
+}
+
+# FORWARDED CLOCK
+# The tree builder takes the window clock buffer for a gate and chains delay buffers ahead of it.
+# It is kept off the tree and hung on it by arrival afterwards.
+set window_buffer [$block findInst $::env(WINDOW_CLOCK_CELL)]
+set window_input [$window_buffer findITerm A]
+set core_net [$window_input getNet]
+$window_input disconnect
 
 # CLOCK TREE
+# The flow SDC puts the scan clock on clk_core beside the functional clock, and two clocks on one
+# port stop the tree builder (CTS-0114). The tree is built on one ideal clock a port.
+foreach port $::env(CTS_CLOCK_PORTS) {
+  create_clock -name $port -period $::env(CLOCK_PERIOD_PS) [get_ports $port]
+}
+
 # The platform estimates clock wires at the M2 to M3 average of 51 ohm/um. The trunks are routed on
 # M4 to M6, so the tree is sized for M5 (19 ohm/um) to avoid overbuilding it.
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-
-# The scan clock shares clk_core with the functional clock, and two clocks on one port stop the tree
-# builder (CTS-0114). The tree is built with the first clock of each port, and the SDC restores the rest.
-set sources {}
-foreach clock [all_clocks] {
-  set source [get_full_name [get_property $clock sources]]
-  if {$source in $sources} {
-    delete_clock $clock
-  } else {
-    lappend sources $source
-  }
-}
-
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
@@ -47,11 +58,42 @@ clock_tree_synthesis \
 detailed_placement
 optimize_mirroring
 global_connect
+write_db [file rootname $::env(OUT_ODB)]_tree.odb
 
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
+delete_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+# The window clock goes on the tree net whose arrival, plus the buffer and port delay, is nearest
+# the registers' mean arrival at SS.
+proc arrival {pin} {
+  sta::worst_slack_cmd max
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $found $::env(CTS_CORE_CLOCK) ss]
+}
+$window_input connect $core_net
+set window_port [sta::find_pin win_clk]
+set window_pin [get_pins $::env(WINDOW_CLOCK_CELL)/A]
+set window_delay [expr {[arrival $window_port] - [arrival $window_pin]}]
+set target [dict get [lindex [::clock_arrival::measure $::env(CTS_CORE_CLOCK)] 2] ss]
+set best ""
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [get_pins [$inst getName]/Y]
+  set found [::clock_arrival::at_vertex [lindex [$output vertices] 0] rise]
+  if {![dict exists $found $::env(CTS_CORE_CLOCK) ss]} continue
+  set error [expr {abs([dict get $found $::env(CTS_CORE_CLOCK) ss] + $window_delay - $target)}]
+  if {$best eq "" || $error < $best_error} {
+    set best $inst
+    set best_error $error
+  }
+}
+$window_input disconnect
+$window_input connect [[$best findITerm Y] getNet]
 estimate_parasitics -placement
 
 # REPORTS

@@ -68,10 +68,7 @@ if {$worst < $::env(ROUTE_MIN_SETUP_PS)} {
 }
 
 # DETAILED ROUTE
-set layers [split $::env(SIGNAL_LAYERS) -]
 detailed_route \
-  -bottom_routing_layer [lindex $layers 0] \
-  -top_routing_layer [lindex $layers 1] \
   -droute_end_iter $::env(ROUTE_ITERATIONS) \
   -output_drc $::env(ROUTE_DIR)/drc.rpt \
   -verbose 1

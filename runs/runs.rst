@@ -1,0 +1,72 @@
+Runs
+====
+
+Every figure below is at the SS corner (0.63 V, 100 C) in FULL at 888.9 ps
+with 5% derates and 3% setup uncertainty. Placement figures use estimated
+wires and ideal clocks; "hold" is measured from the clock tree on. Cells are
+placed instances with taps and end caps counted apart. The records that follow
+the table give the cause and fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells (taps)
+     - cell area (um2)
+   * - R1
+     - lb_port, depth 4
+     - 586d80a
+     - placement
+     - +41.7
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 20,586 (720)
+     - 3,369.9
+   * - R2
+     - caryatid_lb
+     - 586d80a
+     - placement
+     - +1.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 44,630 (24,068)
+     - 5,882.2
+   * - R3
+     - lb_port, depth 3
+     - 7cf79ff
+     - placement
+     - +63.4
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 18,505 (604)
+     - 3,017.3
+   * - R4
+     - lb_port, depth 3
+     - 7cf79ff
+     - clock tree and repair
+     - +36.0
+     - 0
+     - +27.5 (SS), +5.9 (FF)
+     - n/a
+     - n/a
+     - see R3
+     - see R3
+
+.. toctree::
+
+   r1_first_synthesis
+   r4_lb_port_clock_tree
