@@ -619,9 +619,10 @@ on ``clk_isp``. A switch ends at most 12 ns after a change of
 ``core_clk_sel`` that finds no switch under way (at most 7 ``clk_isp`` and 3
 ``clk_park`` periods, synchronizers included), and the core clock pauses for
 at most 12 ns in it. When ``core_clk_sel`` is 1 at the end of a core reset,
-the switch to ``clk_park`` follows within the same bounds counted from the
-reset's rising edge, since the park leg stays off for eight ``clk_park``
-cycles after it. Both clocks must run whenever the select can change. The core logic
+the core clock reaches ``clk_park`` at most 20 ns after the reset's rising
+edge, and pauses for at most 12 ns on the way, since the park leg stays off for
+eight ``clk_park`` cycles after the reset (two synchronizer stages, eight
+cycles of hold and the enable: about 16 ns at 750 MHz). Both clocks must run whenever the select can change. The core logic
 keeps its state across a switch; it only sees fewer edges.
 
 Where requests meet
