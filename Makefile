@@ -196,6 +196,7 @@ handoff:
 	@exit 1
 
 include flow/backend.mk
+include flow/backend_top.mk
 
 clean: $(addprefix clean-,$(LEVELS))
 clean-flow:

@@ -10,6 +10,9 @@ route_SETTINGS  := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CTS_WIRE_LAYER
                    SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_MIN_SETUP_PS RCX_RULES
 finish_SETTINGS := SS_LIBS FILL_CELLS TAP_CELL STREAM_GDS KLAYOUT_TECH RCX_RULES
 views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS
+VIEW_LIBS_ss    := $(SS_LIBS)
+VIEW_LIBS_ff    := $(FF_LIBS)
+VIEW_LIBS_tt    := $(TT_LIBS)
 
 # TYPICAL LIBERTY
 TT_PACKED := $(filter $(LIB_CACHE)/%,$(TT_LIBS))
@@ -56,12 +59,10 @@ lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(FLOW_DIR)/libs
 $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	$(call run,lb_port,views,\
 	  mkdir -p $(VIEWS_DIR) && \
-	  for corner in ss ff tt; do \
-	    case $$$$corner in ss) libs='$(SS_LIBS)';; ff) libs='$(FF_LIBS)';; tt) libs='$(TT_LIBS)';; esac; \
+	  $(foreach corner,ss ff tt,\
 	    IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
-	      CORNER=$$$$corner CORNER_LIBS="$$$$libs" REPORT=$(VIEWS_DIR)/clocks_$$$$corner.rpt \
-	      $(OPENROAD) $(FLOW_DIR)/views.tcl || exit 1; \
-	  done)
+	      CORNER=$(corner) CORNER_LIBS='$(VIEW_LIBS_$(corner))' REPORT=$(VIEWS_DIR)/clocks_$(corner).rpt \
+	      $(OPENROAD) $(FLOW_DIR)/views.tcl &&) true)
 $(VIEWS_DIR)/lb_port_ss.lib $(VIEWS_DIR)/lb_port_ff.lib $(VIEWS_DIR)/lb_port_tt.lib: $(VIEWS_DIR)/lb_port.lef ;
 
 $(foreach stage,cts route finish views,$(call stamp_rule,lb_port,$(stage))

@@ -160,6 +160,42 @@ export KLAYOUT_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 export TT_LIBS ?= $(call corner_libs,TT)
 export RCX_RULES ?= $(PLATFORM_DIR)/rcx_patterns.rules
 
+# TOP CLOCK TREE
+# The core tree starts at the scan mux output at the die centre.
+export CORE_CLOCK_ROOT            ?= u_clock_root.u_scan_mux.u_ao/Y
+export TOP_CTS_BUFFERS            ?= BUFx12_ASAP7_75t_$(PRIMARY_VT)
+export TOP_CTS_ROOT_BUFFER        ?= BUFx24_ASAP7_75t_$(PRIMARY_VT)
+export TOP_CTS_CLUSTER_SIZE       ?= 24
+export TOP_CTS_CLUSTER_DIAMETER   ?= 40
+export TOP_CTS_MAX_DELAY_BUFFERS  ?= 12
+export TOP_PORT_TAP_RADIUS_UM     ?= 60
+export TOP_PIN_BALANCE_PS         ?= 12
+export TOP_DELAY_BUFFER_PS        ?= 26
+export TOP_TAP_DISTANCE_COST_PS   ?= 0.5
+# The partition's own core clock insertion (min, mean, max) from its tree at each corner.
+export PORT_CORE_LATENCY_SS_PS    ?= 205.2 214.9 223.0
+export PORT_CORE_LATENCY_FF_PS    ?= 122.8 129.0 134.4
+# SRAM clock pins run this far ahead of the registers' mean, each behind its own buffer.
+export SRAM_CLOCK_OFFSET_PS       ?= 50
+export SRAM_CLOCK_BUFFER          ?= BUFx6f_ASAP7_75t_$(PRIMARY_VT)
+export SRAM_CLOCK_BUFFER_DELAY_PS ?= 20
+export TOP_SRAM_TAP_RADIUS_UM     ?= 50
+export TOP_SIGNAL_LAYERS          ?= M2-M7
+export TOP_CLOCK_LAYERS           ?= M4-M7
+export TOP_HOLD_MARGIN_PS         ?= 8
+export TOP_HOLD_BUFFER_PERCENT    ?= 10
+# Partition timing views with the partition's own tree, one a corner.
+PORT_VIEWS                        ?= $(BUILD)/lb_port/abstract
+export TOP_MACRO_LIBS_SS           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ss.lib
+export TOP_MACRO_LIBS_FF           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ff.lib
+
+# TOP ROUTE
+# M7 keeps the reservation blockages of the floorplan, so it needs no adjustment of its own.
+export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.25
+export TOP_ROUTE_MIN_SETUP_PS     ?= -20
+export TOP_ROUTE_ITERATIONS       ?= 64
+export TOP_ROUTE_THREADS          ?= 8
+
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
                   M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
