@@ -225,3 +225,20 @@ ci-bench:
 ci-early: lb_port-abstract caryatid_lb-synth
 	$(SIGNOFF) run signoff/lb_port.toml --early $(BUILD)/lb_port/place.odb --out $(CI_OUT)/early_lb_port
 	$(SIGNOFF) run signoff/caryatid_lb.toml --early $(BUILD)/caryatid_lb/synth/caryatid_lb.v --out $(CI_OUT)/early_caryatid_lb
+
+# OWN SIMULATIONS
+# Each takes a netlist or database per level; the defaults are the latest stage that the flow has built.
+VERIFY_PORT ?= $(firstword $(wildcard $(BUILD)/lb_port/final/lb_port.odb $(BUILD)/lb_port/place.odb))
+VERIFY_TOP  ?= $(firstword $(wildcard $(BUILD)/caryatid_lb/final/caryatid_lb.odb $(BUILD)/caryatid_lb/place.odb))
+
+.PHONY: verify verify-scan verify-four-state verify-mode-switch
+verify: verify-scan verify-four-state verify-mode-switch
+
+verify-scan:
+	$(PYTHON) verify/scan_shift.py --port $(VERIFY_PORT) --top $(VERIFY_TOP)
+
+verify-four-state: synth
+	$(PYTHON) verify/four_state.py
+
+verify-mode-switch: synth
+	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT)

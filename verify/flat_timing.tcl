@@ -1,0 +1,68 @@
+set mode $::env(MODE)
+set corner $::env(CORNER)
+suppress_msg 1212
+
+# LIBRARIES
+# The platform SRAM has a typical view only, so it stands in at both corners.
+foreach lib $::env(CORNER_LIBS) {
+  read_liberty $lib
+}
+
+# NETLISTS
+# Every copy of the partition is the same netlist.
+read_verilog $::env(PORT_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design caryatid_lb
+
+# PARASITICS
+proc read_parasitics {} {
+  read_spef $::env(TOP_SPEF)
+  for {set port 0} {$port < 8} {incr port} {
+    read_spef -path u_port$port $::env(PORT_SPEF)
+  }
+}
+read_parasitics
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc constraints/caryatid_lb.$mode.sdc
+
+# The SDC's port loads are set after the first read, and OpenSTA times them only once the
+# parasitics are read again.
+read_parasitics
+
+# PARTITION CROSSINGS
+# The top's SDC sees each partition as a timing model, so the crossings inside a copy are
+# bounded here as the partition's own constraints bound them: synchronizer first stages and
+# FIFO words by one clk_isp period, with no hold check.
+set core_clock [dict get {full clk_isp park clk_park shift clk_scan} $mode]
+for {set port 0} {$port < 8} {incr port} {
+  set first_stages [get_pins u_port$port/*u_sync_*.g_bit*.u_stage1/D]
+  set_max_delay 888.9 -ignore_clock_latency -to $first_stages
+  set_false_path -hold -to $first_stages
+
+  set fifo_words [get_cells u_port$port/u_fifo.fifo_mem*]
+  set_max_delay 888.9 -ignore_clock_latency -from $fifo_words -to [get_clocks $core_clock]
+  set_false_path -hold -from $fifo_words -to [get_clocks $core_clock]
+}
+
+# ANNOTATION
+report_parasitic_annotation -report_unannotated
+
+# TIMING
+set sides {hold min}
+if {$corner eq "ss"} {
+  set sides {setup max hold min}
+}
+foreach {check side} $sides {
+  report_checks -path_delay $side -group_path_count 5 -format end
+  report_checks -path_delay $side -digits 1
+  puts [format "timing %s %s %s wns %.1f tns %.1f" $mode $corner $check \
+    [worst_slack -$side] [total_negative_slack -$side]]
+}
+
+# CLOCKS
+if {[info exists ::env(CLOCK_ROOTS)]} {
+  source verify/clock_skew.tcl
+}
+puts "session complete"
