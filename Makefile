@@ -209,7 +209,7 @@ include model/murphi/model.mk
 
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
-CI_ONLY ?= lock,design,bench
+CI_ONLY ?= lock,design,bench,mutants
 
 .PHONY: ci ci-tests ci-bench ci-early
 ci: ci-tests ci-bench ci-flow ci-early

@@ -34,7 +34,7 @@
     {"port": "clk_pix5", "period_ns": 5.0, "target_ns": 5.0},
     {"port": "clk_pix6", "period_ns": 5.0, "target_ns": 5.0},
     {"port": "clk_pix7", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

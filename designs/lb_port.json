@@ -18,7 +18,7 @@
   "clocks": [
     {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
     {"port": "clk_pix", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "clk_scan", "period_ns": null, "target_ns": 10.0}
+    {"port": "clk_scan", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": true},
   "more_resets": [

@@ -13,6 +13,11 @@ module caryatid_lb_tb;
   localparam real HANDSHAKE_NS = 60.0;
   localparam real HOLD_GRACE_NS = 30.0;
   localparam real RESET_NS = 30.0;
+  localparam longint SWITCH_PS = 12000;        // end of a switch and its pause
+  localparam longint RESET_PAUSE_PS = 8000;    // pause of the core clock inside a core reset
+  localparam longint PARK_HALF_PS = 667;
+  localparam longint PARK_STOP_PS = 6000;      // a core reset stops the clk_park leg
+  localparam longint RESET_PARK_PS = 20000;    // clk_park after a core reset with core_clk_sel = 1
 
   // FRAME RECORD
   class Frame;
@@ -26,6 +31,7 @@ module caryatid_lb_tb;
     int trim;            // up to this many pixel pairs short on a line
     int extra;           // pixels sent past the line
     int last_length;     // pixels kept on a cut last line, 0 if whole
+    int first_length;    // pixels of a short first line, 0 if whole
     bit hold_end;        // ready held low from line height-2
     real hold_ns;
     bit done;
@@ -41,6 +47,8 @@ module caryatid_lb_tb;
     function int length(int line);
       if (last_length > 0 && line == height - 1)
         return last_length;
+      if (first_length > 0 && line == 0)
+        return first_length;
       if (trim > 0)
         return pixels() - 2 * ((line * 3 + id) % (trim + 1));
       return pixels() + extra;
@@ -49,11 +57,13 @@ module caryatid_lb_tb;
 
   // FRAME STYLE
   class Style;
-    int flags;           // 1 no line start with frame start, 2 no frame end, 4 last line open, 8 middle line open
+    int flags;           // 1 no line start with frame start, 2 no frame end, 4 last line open, 8 middle line open,
+                         // 16 no gap after the last line
     int trim;
     int extra;
-    int mid_address = -1;
-    int mid_value;
+    int first_length;
+    int mid_address [$]; // register writes inside the last line
+    int mid_value [$];
     bit hold_end;
     real hold_ns;
   endclass
@@ -166,6 +176,7 @@ module caryatid_lb_tb;
   bit chaos = 1'b0;
   realtime deadline_ns = 100000.0;
   int resets_applied = 0;
+  int busy_tasks = 0;            // forked per-port sequences still running
   int switches_applied = 0;
 
   // PORT STATE
@@ -227,7 +238,15 @@ module caryatid_lb_tb;
   int park_highs = 0;
   int isp_highs = 0;
   longint longest_gap_ps = 0;
-  longint longest_low_ps = 9551;   // a clk_park high phase and a switch of 4 clk_isp and 4 clk_park periods
+  longint longest_pause_ps = 0;
+  longint switch_until_ps = -1;     // pauses up to here belong to a switch
+  bit leg_due = 1'b0;               // a switch must reach leg_park by leg_due_ps
+  bit leg_park;
+  longint leg_due_ps;
+  longint leg_within_ps;
+  string leg_cause;
+  longint core_reset_fall_ps = -1;
+  longint core_reset_rise_ps = -1;
 
   // REPORTING
   function automatic real now();
@@ -239,8 +258,8 @@ module caryatid_lb_tb;
       $display("port %0d: %0d windows checked, %0d frames exact, %0d skipped, %0d damaged, %0d lines timed, %0d beats sent, %0d paced",
                p, windows_checked[p], frames_checked[p], frames_skipped[p], frames_loose[p], lines_timed[p], beat_count[p],
                pacing_stalls[p]);
-    $display("run %s: %0d resets, %0d clock switches, %0d park and %0d isp high phases on win0_clk, longest clock gap %0d ps, %0.1f ns",
-             test_name, resets_applied, switches_applied, park_highs, isp_highs, longest_gap_ps, now());
+    $display("run %s: %0d resets, %0d clock switches, %0d park and %0d isp high phases on win0_clk, longest clock gap %0d ps, longest pause %0d ps, %0.1f ns",
+             test_name, resets_applied, switches_applied, park_highs, isp_highs, longest_gap_ps, longest_pause_ps, now());
     if (min_rate < 1000.0)
       $display("lowest window rate within a line %0.2f per 100 cycles, %0d lines with gaps", min_rate, lines_with_gaps);
     if (errors > 0)
@@ -383,6 +402,7 @@ module caryatid_lb_tb;
     f.kind = STRICT;
     f.trim = s.trim;
     f.extra = s.extra;
+    f.first_length = s.first_length;
     f.hold_end = s.hold_end;
     f.hold_ns = s.hold_ns;
     frames.push_back(f);
@@ -413,10 +433,13 @@ module caryatid_lb_tb;
           push_idle(p, $urandom_range(1, 3));
         if (k > 0 && junk[p] && $urandom_range(0, 99) < 3)
           push_junk(p, 1'b0);
-        if (s.mid_address >= 0 && n == height - 1 && k == count / 2)
-          push_write(p, s.mid_address, s.mid_value);
+        if (n == height - 1 && k == count / 2)
+          foreach (s.mid_address[j])
+            push_write(p, s.mid_address[j], s.mid_value[j]);
         beats[p].push_back(b);
       end
+      if (n == height - 1 && s.flags[4])
+        break;
       push_idle(p, line_gap(p, f.pixels()));
       if (junk[p] && $urandom_range(0, 99) < 10)
         push_junk(p, 1'b1);
@@ -430,6 +453,25 @@ module caryatid_lb_tb;
     for (int n = 0; n < f.height; n++)
       t += 5.0 * (f.length(n) / 2 + line_gap(f.port, f.pixels()));
     return t;
+  endfunction
+
+  // Frame A of one line carries the writes for frame B inside its line, and B's frame start is the next beat, so
+  // that A's line end and close are still on their way to the top when B opens. A ends by its frame end (cut 0),
+  // is cut by B's frame start after its line end (cut 1), or is cut inside its line (cut 2).
+  function automatic Frame push_quick_change(int p, int words_a, bit zero_a, int words_b, int cut, int height_b,
+                                            int first_length_b = 0);
+    Style s;
+    push_config(p, words_a, zero_a);
+    s = new();
+    s.flags = 16 | (cut == 1 ? 2 : 0) | (cut == 2 ? 4 : 0);
+    s.mid_address.push_back(1);
+    s.mid_value.push_back(words_b);
+    s.mid_address.push_back(2);
+    s.mid_value.push_back({14'($urandom), !zero_a, 1'b1});
+    void'(push_frame(p, 1, s));
+    s = new();
+    s.first_length = first_length_b;
+    return push_frame(p, height_b, s);
   endfunction
 
   // Whole frames of random size and setting, until the port has been given about duration_ns of beats.
@@ -811,22 +853,92 @@ module caryatid_lb_tb;
     return longint'(t * 1000.0);
   endfunction
 
+  // A low phase longer than half a clk_park period is a pause. Inside a core reset it may last 8 ns; otherwise it
+  // must belong to a switch, last at most 12 ns and end by the switch's deadline.
+  function automatic bit core_reset_at(longint t);
+    if (core_reset_fall_ps < 0 || t < core_reset_fall_ps)
+      return 1'b0;
+    return core_reset_rise_ps < core_reset_fall_ps || t < core_reset_rise_ps;
+  endfunction
+
+  function automatic void check_pause(int i, longint start, longint t);
+    longint length;
+    length = t - start;
+    if (i == 0 && length > longest_pause_ps)
+      longest_pause_ps = length;
+    if (core_reset_at(start) || core_reset_at(t)) begin
+      if (length > RESET_PAUSE_PS)
+        error($sformatf("win%0d_clk: low for %0d ps inside a core reset, longer than 8 ns", i, length));
+    end else if (t > switch_until_ps && !leg_due) begin
+      error($sformatf("win%0d_clk: low for %0d ps with no clock switch or core reset under way", i, length));
+    end else if (length > SWITCH_PS) begin
+      error($sformatf("win%0d_clk: low for %0d ps in a clock switch, longer than 12 ns", i, length));
+    end
+  endfunction
+
+  function automatic void expect_leg(bit park, string cause, longint within_ps = SWITCH_PS);
+    leg_due = 1'b1;
+    leg_park = park;
+    leg_due_ps = ps_now() + within_ps;
+    leg_within_ps = within_ps;
+    leg_cause = cause;
+    if (leg_due_ps > switch_until_ps)
+      switch_until_ps = leg_due_ps;
+  endfunction
+
+  // The first high phase of the new leg starts the core on it, within the bound counted from the switch's cause.
+  function automatic void check_leg(longint rise, longint high);
+    bit park_phase;
+    bit isp_phase;
+    park_phase = high == PARK_HALF_PS || high == PARK_HALF_PS - 1;
+    isp_phase = high == isp_half_ps;
+    if (!leg_due || !(leg_park ? park_phase : isp_phase))
+      return;
+    leg_due = 1'b0;
+    if (rise > leg_due_ps)
+      error($sformatf("core clock reached clk_%0s %0d ps after %0s, later than %0d ps", leg_park ? "park" : "isp",
+                      rise - leg_due_ps + leg_within_ps, leg_cause, leg_within_ps));
+  endfunction
+
+  always @(rst_core_n) begin
+    if (rst_core_n === 1'b0) begin
+      core_reset_fall_ps = ps_now();
+      if (core_clk_sel)
+        expect_leg(1'b0, "the start of a core reset on clk_park", PARK_STOP_PS + RESET_PAUSE_PS);
+    end
+    if (rst_core_n === 1'b1) begin
+      core_reset_rise_ps = ps_now();
+      if (core_clk_sel)
+        expect_leg(1'b1, "the end of a core reset with core_clk_sel = 1", RESET_PARK_PS);
+    end
+  end
+
+  // A late leg is reported when it arrives, with its delay. This catches one that never does.
+  always @(posedge clk_isp)
+    if (leg_due && ps_now() > leg_due_ps + 4 * SWITCH_PS) begin
+      leg_due = 1'b0;
+      if (pulse_checking)
+        error($sformatf("core clock not on clk_%0s within %0d ps of %0s", leg_park ? "park" : "isp",
+                        leg_within_ps + 4 * SWITCH_PS, leg_cause));
+    end
+
   for (genvar i = 0; i < PORTS; i++) begin : g_pulse
     always @(win_clk[i]) begin
       longint t;
       t = ps_now();
       if (pulse_checking && last_edge_ps[i] >= 0 && t - last_edge_ps[i] < isp_half_ps)
         error($sformatf("win%0d_clk: phase of %0d ps ending in %0b", i, t - last_edge_ps[i], win_clk[i]));
-      if (pulse_checking && last_edge_ps[i] >= 0 && !win_clk[i] && t - last_edge_ps[i] > 667)
+      if (pulse_checking && last_edge_ps[i] >= 0 && !win_clk[i] && t - last_edge_ps[i] > PARK_HALF_PS)
         error($sformatf("win%0d_clk: high phase of %0d ps", i, t - last_edge_ps[i]));
-      if (pulse_checking && last_edge_ps[i] >= 0 && win_clk[i] && t - last_edge_ps[i] > longest_low_ps)
-        error($sformatf("win%0d_clk: low for %0d ps, longer than a switch of 4 clk_isp and 4 clk_park periods",
-                        i, t - last_edge_ps[i]));
+      if (pulse_checking && last_edge_ps[i] >= 0 && win_clk[i] && t - last_edge_ps[i] > PARK_HALF_PS)
+        check_pause(i, last_edge_ps[i], t);
       if (i == 0 && pulse_checking && !win_clk[i]) begin
-        if (t - last_edge_ps[i] == 667 || t - last_edge_ps[i] == 666)
+        if (t - last_edge_ps[i] == PARK_HALF_PS || t - last_edge_ps[i] == PARK_HALF_PS - 1)
           park_highs++;
         if (t - last_edge_ps[i] == isp_half_ps)
           isp_highs++;
+        if (last_edge_ps[i] >= 0)
+          check_leg(last_edge_ps[i], t - last_edge_ps[i]);
       end
       last_edge_ps[i] = t;
     end
@@ -981,6 +1093,7 @@ module caryatid_lb_tb;
   task automatic select_clock(bit park);
     realtime limit;
     core_clk_sel = park;
+    expect_leg(park, $sformatf("core_clk_sel = %0b", park));
     switches_applied++;
     limit = now() + 20.0;
     while (stat_core_park !== park && now() < limit)
@@ -1001,6 +1114,8 @@ module caryatid_lb_tb;
     @(posedge clk_isp);
     #0.1;
     core_clk_sel = !park;
+    // The reversal waits for the first switch to complete, so both switches end within two switch times.
+    switch_until_ps = ps_now() + 2 * SWITCH_PS;
     #(width_ns);
     core_clk_sel = park;
     switches_applied += 2;
@@ -1158,7 +1273,33 @@ module caryatid_lb_tb;
       random_traffic(p, 800.0, 1, 8, 3, 6, 4, 20);
       wait_done(opening, 8000.0);
     end
+    for (int k = 0; k < 6; k++)
+      reset_closed_frame(k % 2 == 0 ? 1 : 6, 4.0 * k, k == 0 ? 0 : 1 + k % 2);
     drain(8000.0);
+  endtask
+
+  // A pixel reset of the shortest length while a closed frame waits behind one that ready holds, then a new frame
+  // at once. Nothing from before the reset may come out, and the new frame must be read whole.
+  task automatic reset_closed_frame(int p, real offset_ns, int words);
+    Style s;
+    Frame f;
+    wait_idle(p, 8000.0);
+    ready_low_until[p] = 1.0e12;
+    push_config(p, $urandom_range(1, 3), 1'($urandom));
+    void'(push_frame(p, 2));
+    push_idle(p, 4);
+    s = new();
+    s.flags = 16;
+    void'(push_frame(p, 1, s));
+    while (beats[p].size() > 0 || idle_count[p] > 0)
+      @(posedge clk_pix[p]);
+    #(offset_ns);
+    apply_reset(1'b0, p, RESET_NS, 0);
+    ready_low_until[p] = now();
+    configure_at(p, now() + HANDSHAKE_NS, words, -1, 1);
+    f = frames[$];
+    check_flags_clear(8'(1 << p));
+    wait_done(f, 8000.0);
   endtask
 
   task automatic test_reset_all();
@@ -1255,6 +1396,45 @@ module caryatid_lb_tb;
     overrun_allowed[p] = 1'b0;
   endtask
 
+  // A port whose reader is stopped by ready low and whose camera is not paced loses a beat, recovers at the next
+  // frame start and keeps its flag until a CLEAR.
+  task automatic stalled_overrun(int p);
+    Frame f;
+    wait_sent(p);
+    push_config(p, 4, 1'b0);
+    f = push_frame(p, 4);
+    push_idle(p, 20);
+    wait_done(f, 4000.0);
+    pacing[p] = 1'b0;
+    overrun_allowed[p] = 1'b1;
+    loose_from[p] = now();
+    loose_until[p] = 1.0e12;
+    ready_low_until[p] = 1.0e12;
+    if (current[p] != null)
+      current[p].kind = LOOSE;
+    foreach (expected[p][k])
+      expected[p][k].kind = LOOSE;
+    for (int k = 0; k < 3; k++) begin
+      void'(push_frame(p, 6));
+      push_idle(p, 4);
+    end
+    wait_overrun(p, 3000.0);
+    wait_sent(p);
+    #200;
+    ready_low_until[p] = now();
+    loose_until[p] = now() + 1000.0;
+    #1100;
+    if (stat_overrun[p] !== 1'b1)
+      error($sformatf("port %0d: overrun flag not held", p));
+    push_config(p, 3, 1'b1);
+    f = push_frame(p, 5);
+    push_idle(p, 20);
+    wait_done(f, 4000.0);
+    clear_overrun(p);
+    f = push_frame(p, 3);
+    wait_done(f, 4000.0);
+  endtask
+
   task automatic test_overrun();
     deadline_ns = 40000.0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1262,47 +1442,13 @@ module caryatid_lb_tb;
       hblank[p] = 4;
     end
     pacing[3] = 1'b0;
-    pacing[6] = 1'b0;
     start_run(40.0);
     for (int p = 0; p < PORTS; p++)
-      if (p != 3 && p != 6)
-        random_traffic(p, 16000.0, 2, 24, 3, 7, 4, 30);
+      if (p != 3)
+        random_traffic(p, 8000.0, 2, 24, 3, 7, 4, 30);
+    busy_tasks = PORTS - 1;
+    start_stalled_overrun = 1'b1;
     fork
-      begin : stalled
-        Frame f;
-        // Port 6 stalled, recovered and cleared
-        push_config(6, 4, 1'b0);
-        f = push_frame(6, 4);
-        push_idle(6, 20);
-        wait_done(f, 4000.0);
-        overrun_allowed[6] = 1'b1;
-        loose_from[6] = now();
-        loose_until[6] = 1.0e12;
-        ready_low_until[6] = 1.0e12;
-        if (current[6] != null)
-          current[6].kind = LOOSE;
-        foreach (expected[6][k])
-          expected[6][k].kind = LOOSE;
-        for (int k = 0; k < 3; k++) begin
-          void'(push_frame(6, 6));
-          push_idle(6, 4);
-        end
-        wait_overrun(6, 3000.0);
-        wait_sent(6);
-        #200;
-        ready_low_until[6] = now();
-        loose_until[6] = now() + 1000.0;
-        #1100;
-        if (stat_overrun[6] !== 1'b1)
-          error("port 6: overrun flag not held");
-        push_config(6, 3, 1'b1);
-        f = push_frame(6, 5);
-        push_idle(6, 20);
-        wait_done(f, 4000.0);
-        clear_overrun(6);
-        f = push_frame(6, 3);
-        wait_done(f, 4000.0);
-      end
       begin : probed
         Frame f;
         Frame probe;
@@ -1373,7 +1519,40 @@ module caryatid_lb_tb;
         wait_done(f, 4000.0);
       end
     join
+    wait (busy_tasks == 0);
     drain(8000.0);
+  endtask
+
+  task automatic wait_idle(int p, real timeout_ns);
+    realtime limit;
+    wait_sent(p);
+    limit = now() + timeout_ns;
+    while (pending(p) > 0 && now() < limit)
+      #50;
+  endtask
+
+  // Ready held low keeps three groups of frame Z with the reader, one-line frame A takes the fourth, and the one-beat
+  // first line of B follows A's close at once. B's first word must then wait for a group that Z still holds, while
+  // the answers to A's close are still on their way.
+  task automatic grant_after_close(int p, int trials);
+    Frame b;
+    realtime limit;
+    for (int k = 0; k < trials; k++) begin
+      wait_idle(p, 8000.0);
+      ready_low_until[p] = 1.0e12;
+      push_config(p, 1 + (p + k) % 2, 1'($urandom));
+      void'(push_frame(p, 6));
+      push_idle(p, 2 + k);
+      b = push_quick_change(p, 2, 1'($urandom), 1, (p + k) % 3, 3, 2);
+      limit = now() + 4000.0;
+      while (claim_pending[p] < 0 && now() < limit)
+        @(posedge clk_pix[p]);
+      if (claim_pending[p] < 0)
+        error($sformatf("port %0d: frame %0d did not wait for a group", p, b.id));
+      #300;
+      ready_low_until[p] = now();
+      wait_done(b, 6000.0);
+    end
   endtask
 
   task automatic test_frames();
@@ -1402,6 +1581,9 @@ module caryatid_lb_tb;
       push_config(p, 4, 1'b0);
       void'(push_frame(p, 3));
     end
+    busy_tasks = PORTS;
+    start_grant_after_close = 1'b1;
+    wait (busy_tasks == 0);
     drain(10000.0);
   endtask
 
@@ -1417,19 +1599,25 @@ module caryatid_lb_tb;
     end
     start_run(40.0);
     for (int p = 0; p < PORTS; p++) begin
+      void'(push_quick_change(p, 1 + p % 4, p[0], 2 + p, p % 3, 2));
+      push_idle(p, 4);
       push_config(p, $urandom_range(1, 32), 1'($urandom));
       for (int k = 0; k < 8; k++) begin
+        if (k == 3 || k == 6) begin
+          void'(push_quick_change(p, $urandom_range(1, 4), 1'($urandom), $urandom_range(5, 16), (p + k) % 3, 3));
+          push_idle(p, 4);
+        end
         next_words = $urandom_range(1, 32);
         s = new();
         s.hold_end = k % 2 == 0;
         s.hold_ns = 5.0 * (4 + 2 * (5 * next_words + line_gap(p, 10 * next_words))) + 300.0;
         if (k % 3 == 1) begin
-          s.mid_address = 1;
-          s.mid_value = next_words;
+          s.mid_address.push_back(1);
+          s.mid_value.push_back(next_words);
         end
         if (k % 3 == 2) begin
-          s.mid_address = 2;
-          s.mid_value = {14'($urandom), 1'($urandom), 1'b1};
+          s.mid_address.push_back(2);
+          s.mid_value.push_back({14'($urandom), 1'($urandom), 1'b1});
         end
         void'(push_frame(p, $urandom_range(3, 6), s));
         push_idle(p, 4);
@@ -1474,6 +1662,11 @@ module caryatid_lb_tb;
     s.trim = 4;
     push_config(1, 128, 1'b0);
     void'(push_frame(1, 3, s));
+    push_idle(1, 20);
+    s = new();
+    s.extra = 24;
+    push_config(1, 128, 1'b1);
+    void'(push_frame(1, 1, s));
     push_config(4, 127, 1'b1);
     void'(push_frame(4, 1));
     push_idle(4, 10);
@@ -1503,6 +1696,13 @@ module caryatid_lb_tb;
         push_idle(p, $urandom_range(4, 30));
       end
     end
+    // One-word lines on every port, whose five rows arrive in any order of their slots
+    for (int p = 0; p < PORTS; p++)
+      for (int k = 0; k < 6; k++) begin
+        push_config(p, 1, 1'($urandom));
+        void'(push_frame(p, $urandom_range(3, 7)));
+        push_idle(p, $urandom_range(4, 30));
+      end
     drain(12000.0);
   endtask
 
@@ -1606,8 +1806,11 @@ module caryatid_lb_tb;
     end
     start_run(40.0);
     select_clock(1'b1);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
+      void'(push_quick_change(p, 1 + p % 3, p[1], 9 - p, p % 3, 2));
+      push_idle(p, 6);
       random_traffic(p, 7000.0, 2, 64, 3, 8, 6, 40);
+    end
     #5000;
     do
       @(posedge clk_pix[4]);
@@ -1631,6 +1834,26 @@ module caryatid_lb_tb;
       random_traffic(p, 4000.0, 1, 48, 2, 7, 6, 40);
     drain(12000.0);
   endtask
+
+  // PER-PORT SEQUENCES
+  bit start_grant_after_close = 1'b0;
+  bit start_stalled_overrun = 1'b0;
+
+  for (genvar i = 0; i < PORTS; i++) begin : g_sequence
+    initial begin
+      wait (start_grant_after_close);
+      grant_after_close(i, 3);
+      busy_tasks--;
+    end
+
+    if (i != 3) begin : g_stalled
+      initial begin
+        wait (start_stalled_overrun);
+        stalled_overrun(i);
+        busy_tasks--;
+      end
+    end
+  end
 
   // MAIN
   initial begin
@@ -1682,11 +1905,12 @@ module caryatid_lb_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.8889;
     isp_half_ps = int'(period_ns * 500.0);
-    longest_low_ps = 667 + 8 * isp_half_ps + 4 * 1333;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     fork
       forever #(isp_half_ps / 1000.0) clk_isp = ~clk_isp;
+      // The test clock runs in every run, where test_mode = 0 must keep it away from every register
+      forever #5.0 clk_scan = ~clk_scan;
       begin
         #0.3;
         forever begin
