@@ -178,12 +178,13 @@ export PORT_CORE_LATENCY_FF_PS    ?= 122.8 129.0 134.4
 # SRAM clock pins run this far ahead of the registers' mean, each behind its own buffer.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
 export SRAM_CLOCK_BUFFER          ?= BUFx6f_ASAP7_75t_$(PRIMARY_VT)
-export SRAM_CLOCK_BUFFER_DELAY_PS ?= 20
-export TOP_SRAM_TAP_RADIUS_UM     ?= 50
+export SRAM_CLOCK_BUFFER_DELAY_PS ?= 25
+export TOP_SRAM_TAP_RADIUS_UM     ?= 40
 export TOP_SIGNAL_LAYERS          ?= M2-M7
 export TOP_CLOCK_LAYERS           ?= M4-M7
 export TOP_HOLD_MARGIN_PS         ?= 8
 export TOP_HOLD_BUFFER_PERCENT    ?= 10
+export TOP_HOLD_SKIP_PORTS        ?= scan_in* scan_out*
 # Partition timing views with the partition's own tree, one a corner.
 PORT_VIEWS                        ?= $(BUILD)/lb_port/abstract
 export TOP_MACRO_LIBS_SS           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ss.lib

@@ -1,0 +1,51 @@
+TOP_DIR := $(BUILD)/caryatid_lb
+
+cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
+                       SRAM_NAME $(filter TOP_CTS_% PORT_CORE_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT \
+                       TOP_PORT_TAP_RADIUS_UM TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_TAP_DISTANCE_COST_PS TOP_SRAM_TAP_RADIUS_UM TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+                       TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_SKIP_PORTS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+                       TOP_ROUTE_LAYER_ADJUSTMENT TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+route_top_SETTINGS  := TOP_ROUTE_MIN_SETUP_PS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS
+
+top_image = $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
+  -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb))' -rd image=$(2)
+
+define backend_top_rules
+# CLOCK TREE AND REPAIR AT SS AND FF
+caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
+                              $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/layout_image.py
+$(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
+	$(call run,caryatid_lb,cts_top,\
+	  mkdir -p $(TOP_DIR)/cts && \
+	  IN_ODB=$(TOP_DIR)/place.odb OUT_ODB=$$@ REPORT=$(TOP_DIR)/cts.rpt DEF=$(TOP_DIR)/cts/caryatid_lb.def \
+	    $(OPENROAD) $(FLOW_DIR)/cts_top.tcl && \
+	  $(call top_image,$(TOP_DIR)/cts/caryatid_lb.def,$(TOP_DIR)/cts.png))
+
+# GLOBAL ROUTE
+caryatid_lb_groute_top_INPUTS := $(TOP_DIR)/cts.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
+                                 $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+$(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
+	$(call run,caryatid_lb,groute_top,\
+	  mkdir -p $(TOP_DIR)/route && \
+	  IN_ODB=$(TOP_DIR)/cts.odb OUT_ODB=$$@ REPORT=$(TOP_DIR)/groute.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	    $(OPENROAD) $(FLOW_DIR)/groute_top.tcl)
+
+# DETAILED ROUTE
+caryatid_lb_route_top_INPUTS := $(TOP_DIR)/groute.odb $(SDC_caryatid_lb) $(FLOW_DIR)/route_top.tcl
+$(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
+	$(call run,caryatid_lb,route_top,\
+	  IN_ODB=$(TOP_DIR)/groute.odb OUT_ODB=$$@ REPORT=$(TOP_DIR)/route.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit $(FLOW_DIR)/route_top.tcl && \
+	  $(call top_image,$(TOP_DIR)/route/caryatid_lb.def,$(TOP_DIR)/route.png))
+
+$(foreach stage,cts_top groute_top route_top,$(call stamp_rule,caryatid_lb,$(stage))
+)
+endef
+$(eval $(backend_top_rules))
+
+caryatid_lb-cts: $(TOP_DIR)/cts.odb
+caryatid_lb-groute: $(TOP_DIR)/groute.odb
+caryatid_lb-route: $(TOP_DIR)/route.odb
+
+.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route
