@@ -323,8 +323,8 @@ placed cells.
      - window rate
    * - 3
      - 18,505 (604)
-     - 44,630 (24,068)
-     - 192,670
+     - 44,272 (23,497)
+     - 192,312
      - 100
    * - 4
      - 20,586 (720)
@@ -334,7 +334,7 @@ placed cells.
 
 Depth 3 brings the design nearest 194,000 and still sends one window per
 cycle, so ``RETURN_DEPTH`` is 3. The partition is then about 18,500 instances
-rather than the plan's 22,000, and the top about 44,600 rather than 18,000;
+rather than the plan's 22,000, and the top about 44,300 rather than 18,000;
 those are the planned sizes from here on. The top's taps are many because its
 core is sized at 46% utilization over the SRAMs and partitions, so most of its
 rows are empty but still need a tap every 25 um.

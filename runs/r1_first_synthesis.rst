@@ -50,7 +50,7 @@ of select logic, and the bank read muxes and the buffer manager's group tables
 add 13,000 more. Placement adds 12,200 port, fan-out and repair buffers. The
 plan's size was corrected in the specification; nothing was padded or cut.
 
-Placed totals besides taps were 209,318 at depth 4 and 192,670 at depth 3,
+Placed totals besides taps were 209,318 at depth 4 and 192,312 at depth 3,
 against the plan's 194,000. The bench's workload gave 100 windows per 100
 cycles at both depths, so ``RETURN_DEPTH`` became 3 (commit 7cf79ff).
 

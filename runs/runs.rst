@@ -54,6 +54,17 @@ the table give the cause and fix of each run that decided something.
      - n/a
      - 18,505 (604)
      - 3,017.3
+   * - R2b
+     - caryatid_lb, depth 3
+     - 7cf79ff
+     - placement
+     - +0.6
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 44,272 (23,497)
+     - 5,882
    * - R4
      - lb_port, depth 3
      - 7cf79ff
@@ -63,6 +74,17 @@ the table give the cause and fix of each run that decided something.
      - +27.5 (SS), +5.9 (FF)
      - n/a
      - n/a
+     - see R3
+     - see R3
+   * - R5
+     - lb_port, depth 3
+     - d6bb768
+     - detailed route, extracted
+     - +24.3
+     - 0
+     - +11.0 (SS), +3.9 (FF)
+     - 0
+     - 0 router violations
      - see R3
      - see R3
 
