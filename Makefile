@@ -242,3 +242,11 @@ verify-four-state: synth
 
 verify-mode-switch: synth
 	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT)
+
+# OWN PHYSICAL CHECKS
+.PHONY: checks
+checks:
+	$(PYTHON) verify/flat_timing.py
+	$(PYTHON) verify/clock_skew.py lb_port
+	$(PYTHON) verify/clock_skew.py caryatid_lb
+	$(PYTHON) verify/vt_share.py

@@ -241,3 +241,262 @@ reset is mapped to a gate that blocks the unknown.
 
 Not run yet: the routed and final databases, which the flow does not reach
 yet, and the top's scan on a top database with the partition's clock tree.
+
+Flat timing
+-----------
+
+The sign-off command times each level alone, and at the top each partition is
+its timing model. ``verify/flat_timing.py`` times the chip flat in OpenSTA
+instead. The top's netlist is linked with the partition's netlist, which serves
+all eight copies. The top's SPEF is read once and the partition's SPEF once for
+each copy (``read_spef -path u_port<i>``). Until the final netlists and SPEF
+exist, the script writes a netlist and estimated wire parasitics from the
+latest database of each level (route, then clock tree, then placement) into
+``build/checks/flat/``.
+
+Each mode and corner gets a session of its own (``verify/flat_timing.tcl``),
+which reads:
+
+- the flow's SS or FF libraries (``SS_LIBS``, ``FF_LIBS``) and the SRAM's
+  Liberty, which has only a typical view and stands in at both corners, so SRAM
+  paths are estimates,
+- ``constraints/caryatid_lb.<mode>.sdc`` after setting ``clock_tree_built``,
+  so that every clock is propagated,
+- the partition's crossing bounds for each copy. The top's SDC sees a
+  partition only as its model, so the synchronizer first stages and FIFO words
+  inside each copy are bounded by one ``clk_isp`` period with no hold check,
+  as the partition's own constraints bound them.
+
+Setup is judged at SS, and hold at SS and FF, in FULL, PARK and SHIFT. The
+check fails on a negative WNS, on any driver left without parasitics, and on a
+session that stops early or prints an error. The top's bound on the camera
+resets ends at the partition pins (``u_port<i>/rst_pix_n``), which are no
+endpoints in a flat netlist, so OpenSTA warns (1551) and the first-stage bound
+inside the copy covers the whole path from the pad.
+
+.. code-block:: sh
+
+   python3 verify/flat_timing.py
+   python3 verify/flat_timing.py --modes full --corners ss --top build/caryatid_lb/cts.odb
+
+Clock insertion and skew
+------------------------
+
+``verify/clock_skew.py`` measures each clock tree from its scan mux output.
+The sinks are the register clock pins in the fanout of that pin. Each sink's
+arrival is taken midway between its early and late arrival, so that the 5%
+derates cancel, and the root's arrival is subtracted. Insertion is the latest
+sink and skew the spread between the earliest and the latest. SRAM clock pins
+are kept apart, and the offset of their mean from the registers' mean is
+reported without a limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 24 11 11
+
+   * - tree
+     - root
+     - sinks
+     - insertion
+     - skew
+   * - core
+     - ``u_clock_root.u_scan_mux.u_ao/Y``
+     - registers of the top and of all partitions
+     - 595 ps
+     - 100 ps
+   * - pixel
+     - ``u_port<i>/u_pix_mux.u_ao/Y``
+     - pixel registers of that partition
+     - 350 ps
+     - 80 ps
+
+Both trees are measured in FULL and PARK at SS and FF. There are two runs:
+
+- ``python3 verify/clock_skew.py caryatid_lb`` runs the flat sessions above
+  with the measurement added. It needs a top database with a clock tree and
+  fails while the top is only placed.
+- ``python3 verify/clock_skew.py lb_port`` runs OpenROAD on the partition's
+  own database. The pixel figures are complete there, because the pixel trees
+  stay inside the partition. The core figures count from the ``clk_core`` pin
+  and leave out the top's share, so only their skew is judged (a partition over
+  100 ps cannot meet the limit flat).
+
+``--database`` names another database of the level.
+
+SLVT share
+----------
+
+``verify/vt_share.py`` counts the standard cells of each level by the flavour
+suffix of their masters (``_SL``, ``_L``, ``_R``). It reads the final database,
+or else the latest of route, clock tree and placement. Taps, fill and end caps
+are left out by their LEF class, and macros too. SLVT must be at most 35% of
+the cells at each level, and a master without a flavour suffix fails the
+check.
+
+Fail checks of the physical scripts
+-----------------------------------
+
+Each script was run once on a bad input, and each failed as shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 46 38
+
+   * - script
+     - bad input
+     - result
+   * - flat timing
+     - the top's placed database, which has no clock tree
+       (``--top build/caryatid_lb/place.odb``)
+     - FULL at SS: setup WNS -6337.1 ps, hold WNS -5343.6 ps, from 17.0 ns of
+       clock network delay on the unbuffered top clock net. FAIL in every mode
+       and corner.
+   * - flat timing
+     - a database that does not exist (``--top build/checks/none.odb``)
+     - ``FAIL flat timing cannot run: no caryatid_lb database at
+       build/checks/none.odb``
+   * - clock skew
+     - a copy of the partition's placed database, which has no clock tree
+       (``lb_port --database build/checks/no_tree.odb``)
+     - pixel insertion 355.8 ps and skew 198.1 ps at SS, core skew 1580.7 ps.
+       FAIL.
+   * - clock skew
+     - the top's placed database (``caryatid_lb --database
+       build/caryatid_lb/place.odb``)
+     - ``FAIL clock check cannot run: the top has no clock tree yet``
+   * - SLVT share
+     - the partition's clock tree database with two cells in five swapped to
+       their SL twins by the script below
+     - ``lb_port`` 40.0% SLVT, over 35%. FAIL.
+
+The SLVT input was written by this OpenROAD script:
+
+.. code-block:: tcl
+
+   read_db build/lb_port/cts.odb
+   read_lef -library $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+   set index 0
+   foreach inst [[ord::get_db_block] getInsts] {
+     set twin [[ord::get_db] findMaster [regsub {_(L|R)$} [[$inst getMaster] getName] _SL]]
+     if {$twin ne "NULL" && [incr index] % 5 < 2} { $inst swapMaster $twin }
+   }
+   write_db build/checks/vt/slvt_swap.odb
+
+Results of the physical scripts
+-------------------------------
+
+The partition is routed and extracted (``build/lb_port/final``). The top had
+a clock tree only before its repair (``build/caryatid_lb/cts_tree.odb``), with
+estimated wires, so the flat figures below are early. The top's tree buffers
+``clk_delay_*``, ``clk_port_delay_*`` and ``clk_sram_*`` were left partly
+without parasitics in that database (54 drivers in FULL and PARK, 468 in
+SHIFT), which fails
+both flat checks by itself. SRAM paths rest on the typical-only SRAM model and
+are estimates.
+
+Flat timing, top ``cts_tree.odb`` with the final partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - hold TNS (ps)
+   * - FULL
+     - SS
+     - -152.9
+     - -153,418
+     - -118.9
+     - -6,353
+   * - FULL
+     - FF
+     -
+     -
+     - -90.2
+     - -16,984
+   * - PARK
+     - SS
+     - 190.8
+     - 0
+     - -616.9
+     - -6,985
+   * - PARK
+     - FF
+     -
+     -
+     - -369.3
+     - -17,989
+   * - SHIFT
+     - SS
+     - 558.9
+     - 0
+     - -2810.1
+     - -626,132
+   * - SHIFT
+     - FF
+     -
+     -
+     - -2134.8
+     - -685,909
+
+The worst hold path in PARK runs from ``u_clock_root.u_switch.park_on``, on the
+park leg ahead of the switch, to ``u_clock_root.u_sync_park`` on the core
+tree, and is left to the top's hold repair. In SHIFT the camera inputs miss
+hold at the pixel capture registers (``u_fifo.capture_beat``) by about 2.8 ns,
+because ``clk_scan`` reaches them that late in this database.
+
+Clock trees, FULL and PARK alike (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - core insertion
+     - core skew
+     - SRAM offset
+     - pixel insertion, worst copy
+     - pixel skew
+     - result
+   * - flat, top ``cts_tree.odb``
+     - SS
+     - 695.7
+     - 208.0
+     - -111.9
+     - 115.7
+     - 9.9
+     - core FAIL
+   * - flat, top ``cts_tree.odb``
+     - FF
+     - 439.4
+     - 146.0
+     - -83.3
+     - 70.2
+     - 8.6
+     - core FAIL
+   * - partition alone, final
+     - SS
+     - 218.4 from ``clk_core``
+     - 21.6
+     - -
+     - 103.6
+     - 9.9
+     - pass
+   * - partition alone, final
+     - FF
+     - 133.1 from ``clk_core``
+     - 14.4
+     - -
+     - 65.0
+     - 8.6
+     - pass
+
+The flat core tree has 33,407 register sinks (3,103 at the top and 3,788 in
+each partition) and 32 SRAM clock pins.
+
+SLVT share: the final partition has 21,554 cells (10,230 LVT, 11,324 RVT) and
+the placed top 44,272 (20,660 LVT, 23,612 RVT). Neither has an SLVT cell,
+because the flow maps to the L and R flavours only.

@@ -74,6 +74,10 @@ def judge(text, mode, corner, flat_design):
         if match and match.group(1) == mode and match.group(2) == corner:
             found[match.group(3)] = match
     good = True
+    missing = flat.unannotated(text) if flat_design else 0
+    if missing:
+        print(f"{mode:5} {corner:3} FAIL parasitics missing on {missing} drivers")
+        good = False
     for label, clock, root, insertion_limit, skew_limit in roots(mode, flat_design):
         match = found.get(label)
         if match is None:

@@ -119,6 +119,14 @@ def session(mode, corner, views, libs, threads, extra_env=None):
     return text
 
 
+def unannotated(text):
+    """Drivers that the session found without parasitics, in full or in part."""
+    counts = re.findall(r"^Found (\d+) (?:unannotated|partially unannotated) drivers", text, re.M)
+    if len(counts) != 2:
+        raise Miss("no parasitic annotation report in the session's log")
+    return sum(int(count) for count in counts)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Flat timing of caryatid_lb with every copy of lb_port.")
     parser.add_argument("--top", type=Path, help="top database instead of the final netlist")
@@ -145,15 +153,13 @@ def main():
     for (mode, corner), future in futures.items():
         try:
             text = future.result()
+            missing = unannotated(text)
         except Miss as miss:
             print(f"{mode:6} {corner:6} FAIL {miss}")
             failed = True
             continue
-        counts = re.findall(r"^Found (\d+) (unannotated|partially unannotated) drivers", text, re.M)
-        unannotated = sum(int(count) for count, _ in counts)
-        if len(counts) != 2 or unannotated:
-            print(f"{mode:6} {corner:6} FAIL parasitics missing on {unannotated} drivers, "
-                  f"log {SCRATCH / f'{mode}_{corner}.log'}")
+        if missing:
+            print(f"{mode:6} {corner:6} FAIL parasitics missing on {missing} drivers")
             failed = True
         expected = ("setup", "hold") if corner == "ss" else ("hold",)
         found = {}

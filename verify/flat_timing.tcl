@@ -34,16 +34,26 @@ read_parasitics
 # PARTITION CROSSINGS
 # The top's SDC sees each partition as a timing model, so the crossings inside a copy are
 # bounded here as the partition's own constraints bound them: synchronizer first stages and
-# FIFO words by one clk_isp period, with no hold check.
-set core_clock [dict get {full clk_isp park clk_park shift clk_scan} $mode]
+# FIFO words by one clk_isp period, with no hold check. The FIFO words are bounded to the
+# registers behind the copy's clk_core pin rather than to a clock, because in SHIFT one clock
+# feeds both sides.
 for {set port 0} {$port < 8} {incr port} {
   set first_stages [get_pins u_port$port/*u_sync_*.g_bit*.u_stage1/D]
+  if {![llength $first_stages]} {
+    error "no synchronizer first stage in u_port$port"
+  }
   set_max_delay 888.9 -ignore_clock_latency -to $first_stages
   set_false_path -hold -to $first_stages
 
+  set core_registers {}
+  foreach pin [sta::get_fanout -from [get_pins u_port$port/clk_core] -endpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+      lappend core_registers [$pin instance]
+    }
+  }
   set fifo_words [get_cells u_port$port/u_fifo.fifo_mem*]
-  set_max_delay 888.9 -ignore_clock_latency -from $fifo_words -to [get_clocks $core_clock]
-  set_false_path -hold -from $fifo_words -to [get_clocks $core_clock]
+  set_max_delay 888.9 -ignore_clock_latency -from $fifo_words -to $core_registers
+  set_false_path -hold -from $fifo_words -to $core_registers
 }
 
 # ANNOTATION
