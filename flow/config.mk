@@ -193,6 +193,7 @@ export TOP_MACRO_LIBS_FF           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ff.lib
 # TOP ROUTE
 # M7 keeps the reservation blockages of the floorplan, so it needs no adjustment of its own.
 export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.25
+export TOP_ROUTE_CONGESTION_ITERATIONS ?= 50
 export TOP_ROUTE_MIN_SETUP_PS     ?= -20
 export TOP_ROUTE_ITERATIONS       ?= 64
 export TOP_ROUTE_THREADS          ?= 8
