@@ -87,8 +87,32 @@ the table give the cause and fix of each run that decided something.
      - 0 router violations
      - see R3
      - see R3
+   * - R6
+     - caryatid_lb, depth 3
+     - 7360588
+     - clock tree, global route
+     - -123
+     - n/a
+     - -1537 (SS, scan ports)
+     - 466 gcells
+     - not routed
+     - 44,272 + 2,437 hold buffers
+     - n/a
+   * - R7
+     - lb_port, depth 3
+     - 7360588
+     - full signoff run
+     - +21.7
+     - 0
+     - +13.8 (SS), +3.5 (FF)
+     - 0
+     - 0 (18,649 stock markers)
+     - 21,554 placed
+     - 3,359.6
 
 .. toctree::
 
    r1_first_synthesis
    r4_lb_port_clock_tree
+   r6_top_clock_tree
+   r7_lb_port_signoff
