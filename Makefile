@@ -250,3 +250,10 @@ checks:
 	$(PYTHON) verify/clock_skew.py lb_port
 	$(PYTHON) verify/clock_skew.py caryatid_lb
 	$(PYTHON) verify/vt_share.py
+
+# SIGN-OFF OF BOTH LEVELS
+# The top has no routed database yet, so its run fails on its missing files until the top's route stage exists.
+.PHONY: signoff
+signoff: lb_port-signoff
+	$(SIGNOFF) run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
+	$(MAKE) verify checks
