@@ -35,7 +35,7 @@ $(PACKED): $(LIB_CACHE)/%.lib:
 	@mkdir -p $(@D)
 	gunzip -c $(PLATFORM_LIB)/$*.lib.gz > $@
 
-# STAGE HELPERS
+# STAGE MACROS
 # Each stage runs when the hash of its inputs and settings changes; the log and the run time go under build.
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
             MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
