@@ -62,7 +62,7 @@ floorplan_SETTINGS := SS_LIBS CELL_LEFS SITE ROW_HEIGHT X_GRID PIN_DEPTH PIN_COR
 pdn_SETTINGS       := $(filter PDN_% BUMP_%,$(.VARIABLES))
 place_SETTINGS     := SS_LIBS PLACE_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS REPORT_PATHS BUFFER_CELL
 gplace_SETTINGS    := SS_LIBS PLACE_DONT_USE BUFFER_CELL SCAN_ENABLE_PORT
-abstract_SETTINGS  := SS_LIBS FF_LIBS
+abstract_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS
 
 # Settings of each level that a stage reads
 synth_LEVEL_SETTINGS     := BLACKBOXES
@@ -169,8 +169,10 @@ $(ABSTRACT)/lb_port.lef: $(BUILD)/lb_port/stamps/abstract
 	  IN_ODB=$(BUILD)/lb_port/place.odb OUT_DIR=$(ABSTRACT) CORNER=ss CORNER_LIBS='$(SS_LIBS)' \
 	    $(OPENROAD) $(FLOW_DIR)/abstract.tcl && \
 	  IN_ODB=$(BUILD)/lb_port/place.odb OUT_DIR=$(ABSTRACT) CORNER=ff CORNER_LIBS='$(FF_LIBS)' \
+	    $(OPENROAD) $(FLOW_DIR)/abstract.tcl && \
+	  IN_ODB=$(BUILD)/lb_port/place.odb OUT_DIR=$(ABSTRACT) CORNER=tt CORNER_LIBS='$(TT_LIBS)' \
 	    $(OPENROAD) $(FLOW_DIR)/abstract.tcl)
-$(ABSTRACT)/lb_port_ss.lib $(ABSTRACT)/lb_port_ff.lib: $(ABSTRACT)/lb_port.lef ;
+$(ABSTRACT)/lb_port_ss.lib $(ABSTRACT)/lb_port_ff.lib $(ABSTRACT)/lb_port_tt.lib: $(ABSTRACT)/lb_port.lef ;
 $(call stamp_rule,lb_port,abstract)
 endef
 $(eval $(abstract_rules))
@@ -197,6 +199,7 @@ handoff:
 
 include flow/backend.mk
 include flow/backend_top.mk
+$(ABSTRACT)/lb_port.lef: | $(TT_PACKED)
 
 clean: $(addprefix clean-,$(LEVELS))
 clean-flow:
@@ -209,7 +212,7 @@ include model/murphi/model.mk
 
 SIGNOFF ?= signoff
 CI_OUT  := $(BUILD)/ci
-CI_ONLY ?= lock,design,bench,mutants
+CI_ONLY ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-tests ci-bench ci-early
 ci: ci-tests ci-bench ci-flow ci-early
@@ -224,7 +227,8 @@ ci-bench:
 # The partition is held on its placed database, the top on its synthesized netlist.
 ci-early: lb_port-abstract caryatid_lb-synth
 	$(SIGNOFF) run signoff/lb_port.toml --early $(BUILD)/lb_port/place.odb --out $(CI_OUT)/early_lb_port
-	$(SIGNOFF) run signoff/caryatid_lb.toml --early $(BUILD)/caryatid_lb/synth/caryatid_lb.v --out $(CI_OUT)/early_caryatid_lb
+	$(SIGNOFF) run signoff/caryatid_lb.toml --early $(BUILD)/caryatid_lb/synth/caryatid_lb.v -D port_views=$(ABSTRACT) \
+	  --out $(CI_OUT)/early_caryatid_lb
 
 # OWN SIMULATIONS
 # Each takes a netlist or database per level; the defaults are the latest stage that the flow has built.
@@ -244,16 +248,25 @@ verify-mode-switch: synth
 	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT)
 
 # OWN PHYSICAL CHECKS
-.PHONY: checks
-checks:
+# Each takes the newest database of each level, the final one once it exists; make -k runs them all.
+.PHONY: checks checks-timing checks-clocks checks-vt checks-floorplan
+checks: checks-timing checks-clocks checks-vt checks-floorplan
+
+checks-timing:
 	$(PYTHON) verify/flat_timing.py
+
+checks-clocks:
 	$(PYTHON) verify/clock_skew.py lb_port
 	$(PYTHON) verify/clock_skew.py caryatid_lb
+
+checks-vt:
 	$(PYTHON) verify/vt_share.py
 
+checks-floorplan:
+	@$(call level_env,lb_port) CHECK_ODB= $(ODB_PY) $(FLOW_DIR)/check_floorplan.py
+	@$(call level_env,caryatid_lb) CHECK_ODB= CHECK_ROUTED=1 $(ODB_PY) $(FLOW_DIR)/check_floorplan.py
+
 # SIGN-OFF OF BOTH LEVELS
-# The top has no routed database yet, so its run fails on its missing files until the top's route stage exists.
 .PHONY: signoff
-signoff: lb_port-signoff
-	$(SIGNOFF) run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
+signoff: lb_port-signoff caryatid_lb-signoff
 	$(MAKE) verify checks

@@ -63,7 +63,8 @@ $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	    IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
 	      CORNER=$(corner) CORNER_LIBS='$(VIEW_LIBS_$(corner))' REPORT=$(VIEWS_DIR)/clocks_$(corner).rpt \
 	      $(OPENROAD) $(FLOW_DIR)/views.tcl &&) true)
-$(VIEWS_DIR)/lb_port_ss.lib $(VIEWS_DIR)/lb_port_ff.lib $(VIEWS_DIR)/lb_port_tt.lib: $(VIEWS_DIR)/lb_port.lef ;
+$(VIEWS_DIR)/lb_port_ss.lib $(VIEWS_DIR)/lb_port_ff.lib $(VIEWS_DIR)/lb_port_tt.lib \
+  $(VIEWS_DIR)/clocks_ss.rpt $(VIEWS_DIR)/clocks_ff.rpt $(VIEWS_DIR)/clocks_tt.rpt: $(VIEWS_DIR)/lb_port.lef ;
 
 $(foreach stage,cts route finish views,$(call stamp_rule,lb_port,$(stage))
 )

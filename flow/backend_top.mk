@@ -1,12 +1,14 @@
 TOP_DIR := $(BUILD)/caryatid_lb
 
 cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
-                       SRAM_NAME $(filter TOP_CTS_% PORT_CORE_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT \
-                       TOP_PORT_TAP_RADIUS_UM TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_TAP_DISTANCE_COST_PS TOP_SRAM_TAP_RADIUS_UM TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-                       TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_HOLD_SKIP_PORTS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+                       SRAM_NAME $(filter TOP_CTS_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT TOP_REPEATER_UM \
+                       TOP_PORT_TAP_RADIUS_UM TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_TAP_DISTANCE_COST_PS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+                       TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
-route_top_SETTINGS  := TOP_ROUTE_MIN_SETUP_PS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS
+route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS
+finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
+TOP_FINAL := $(TOP_DIR)/final
 
 top_image = $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
   -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb))' -rd image=$(2)
@@ -14,6 +16,7 @@ top_image = $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
 define backend_top_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
+                              $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt \
                               $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/layout_image.py
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 	$(call run,caryatid_lb,cts_top,\
@@ -39,7 +42,24 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit $(FLOW_DIR)/route_top.tcl && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb.def,$(TOP_DIR)/route.png))
 
-$(foreach stage,cts_top groute_top route_top,$(call stamp_rule,caryatid_lb,$(stage))
+# FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
+caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/route.odb $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
+$(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
+	$(call run,caryatid_lb,finish_top,\
+	  mkdir -p $(TOP_FINAL) && \
+	  IN_ODB=$(TOP_DIR)/route.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
+	    $(OPENROAD) $(FLOW_DIR)/finish.tcl && \
+	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	    --output $(TOP_FINAL)/caryatid_lb.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb) \
+	    --reference-dir $(TOP_FINAL) && \
+	  GDS_ALLOW_EMPTY='$(SRAM_NAME)' $(KLAYOUT) -zz -rd design_name=caryatid_lb -rd in_def=$(TOP_FINAL)/caryatid_lb.def \
+	    -rd in_files='$(STREAM_GDS) $(FINAL_DIR)/lb_port.gds' -rd out_file=$$@ -rd tech_file=$(TOP_FINAL)/caryatid_lb.lyt \
+	    -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py && \
+	  $(call top_image,$(TOP_FINAL)/caryatid_lb.def,$(TOP_DIR)/final.png))
+$(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef: $(TOP_FINAL)/caryatid_lb.gds ;
+
+$(foreach stage,cts_top groute_top route_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
 )
 endef
 $(eval $(backend_top_rules))
@@ -47,5 +67,10 @@ $(eval $(backend_top_rules))
 caryatid_lb-cts: $(TOP_DIR)/cts.odb
 caryatid_lb-groute: $(TOP_DIR)/groute.odb
 caryatid_lb-route: $(TOP_DIR)/route.odb
+caryatid_lb-finish: $(TOP_FINAL)/caryatid_lb.gds
 
-.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route
+# SIGN-OFF
+caryatid_lb-signoff: $(TOP_FINAL)/caryatid_lb.gds lb_port-views
+	signoff run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
+
+.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-finish caryatid_lb-signoff

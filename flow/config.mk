@@ -172,21 +172,15 @@ export TOP_PORT_TAP_RADIUS_UM     ?= 60
 export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
 export TOP_TAP_DISTANCE_COST_PS   ?= 0.5
-# The partition's own core clock insertion (min, mean, max) from its tree at each corner.
-export PORT_CORE_LATENCY_SS_PS    ?= 205.2 214.9 223.0
-export PORT_CORE_LATENCY_FF_PS    ?= 122.8 129.0 134.4
-# SRAM clock pins run this far ahead of the registers' mean, each behind its own buffer.
+# SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
-export SRAM_CLOCK_BUFFER          ?= BUFx6f_ASAP7_75t_$(PRIMARY_VT)
-export SRAM_CLOCK_BUFFER_DELAY_PS ?= 25
-export TOP_SRAM_TAP_RADIUS_UM     ?= 40
+export TOP_REPEATER_UM            ?= 60
 export TOP_SIGNAL_LAYERS          ?= M2-M7
 export TOP_CLOCK_LAYERS           ?= M4-M7
 export TOP_HOLD_MARGIN_PS         ?= 8
 export TOP_HOLD_BUFFER_PERCENT    ?= 10
-export TOP_HOLD_SKIP_PORTS        ?= scan_in* scan_out*
-# Partition timing views with the partition's own tree, one a corner.
-PORT_VIEWS                        ?= $(BUILD)/lb_port/abstract
+# The partition's routed timing views and clock reports, one session a corner.
+export PORT_VIEWS                 ?= $(BUILD)/lb_port/views
 export TOP_MACRO_LIBS_SS           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ss.lib
 export TOP_MACRO_LIBS_FF           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ff.lib
 

@@ -47,6 +47,109 @@ proc new_buffer {name master x y} {
   return $inst
 }
 
+# Clock insertion of the partition's registers (min, mean, max) at a corner, from its own views
+proc view_latency {corner clock} {
+  set handle [open $::env(PORT_VIEWS)/clocks_$corner.rpt]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  foreach line $lines {
+    if {[lindex $line 0] eq $clock} {
+      return [lrange $line 2 4]
+    }
+  }
+  error "the partition's $corner clock report has no line for $clock"
+}
+
+# A clock buffer driven from a net, placed at x y, with a net of its own on its output
+set repeater_count 0
+proc buffer_after {net prefix x y} {
+  set name ${prefix}_$::repeater_count
+  incr ::repeater_count
+  set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
+  set output [odb::dbNet_create [ord::get_db_block] $name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  return $output
+}
+
+# Repeaters along a path of points in database units, at most TOP_REPEATER_UM apart, the last at
+# the path's end. Returns the last repeater's net.
+proc repeat_along {net points prefix} {
+  set step [expr {$::env(TOP_REPEATER_UM) * $::dbu}]
+  set segments {}
+  set length 0.0
+  for {set index 0} {$index + 1 < [llength $points]} {incr index} {
+    lassign [lindex $points $index] x0 y0
+    lassign [lindex $points [expr {$index + 1}]] x1 y1
+    set piece [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend segments [list $x0 $y0 $x1 $y1 $piece]
+    set length [expr {$length + $piece}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  for {set repeater 1} {$repeater <= $count} {incr repeater} {
+    set distance [expr {$length * $repeater / $count}]
+    foreach segment $segments {
+      lassign $segment x0 y0 x1 y1 piece
+      if {$distance <= $piece || $segment eq [lindex $segments end]} {
+        set fraction [expr {$piece > 0 ? min(1.0, $distance / $piece) : 0.0}]
+        set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        break
+      }
+      set distance [expr {$distance - $piece}]
+    }
+    set net [buffer_after $net $prefix $x $y]
+  }
+  return $net
+}
+
+# Delay buffers in series just ahead of a load pin
+proc delay_ahead {iterm count prefix} {
+  lassign [location $iterm] x y
+  for {set step 0} {$step < $count} {incr step} {
+    set upper [$iterm getNet]
+    set lower [buffer_after $upper $prefix $x $y]
+    set buffer [[$lower getFirstOutput] getInst]
+    $iterm disconnect
+    $iterm connect $lower
+    set iterm [$buffer findITerm A]
+  }
+  return $iterm
+}
+
+# Early pins get delay buffers of their own until each is within half a buffer of the latest.
+proc even_pins {iterms clock prefix} {
+  set count 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set times [lmap iterm $iterms {arrival [iterm_name $iterm] ss $clock}]
+    set latest [tcl::mathfunc::max {*}$times]
+    set changed 0
+    foreach iterm $iterms time $times {
+      if {$time >= $latest - $::env(TOP_PIN_BALANCE_PS)} continue
+      set buffers [expr {max(1, int(($latest - $time) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
+      delay_ahead $iterm $buffers $prefix
+      incr count $buffers
+      set changed 1
+    }
+    estimate_parasitics -placement
+    if {!$changed} break
+  }
+  return $count
+}
+
+# Mean arrival of a clock over the top's own registers, without SRAMs and partitions
+proc top_register_mean {clock corner} {
+  sta::worst_slack_cmd max
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    lappend times [ps [dict get $corners $corner]]
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # ROOT
 set root_pin [get_pins $::env(CORE_CLOCK_ROOT)]
 set root_name [file dirname $::env(CORE_CLOCK_ROOT)]
@@ -147,10 +250,10 @@ proc register_mean {corner} {
   return [ps [dict get $means $corner]]
 }
 
-proc pin_mean {iterms corner} {
+proc pin_mean {iterms corner {clock core_tree}} {
   set total 0.0
   foreach iterm $iterms {
-    set total [expr {$total + [arrival [iterm_name $iterm] $corner]}]
+    set total [expr {$total + [arrival [iterm_name $iterm] $corner $clock]}]
   }
   return [expr {$total / [llength $iterms]}]
 }
@@ -273,7 +376,7 @@ puts [format "partition pins evened with %d buffers: %s" $pin_buffers \
 # A partition register is clocked the partition's own insertion after its pin. When the partitions'
 # registers come out early, their branch moves down the register tree to the tap that evens them
 # with the top's mean. When they come out late, delay buffers go ahead of the register tree.
-set port_latency [lindex $::env(PORT_CORE_LATENCY_SS_PS) 1]
+set port_latency [lindex [view_latency ss $::env(CTS_CORE_CLOCK)] 1]
 set top_mean [register_mean ss]
 set port_arrival [pin_mean $port_pins ss]
 set branch_delay [expr {$port_arrival - [arrival [$port_root getName]/A ss]}]
@@ -342,40 +445,161 @@ set times [lmap {pin corners} $pins {ps [dict get $corners ss]}]
 puts [format "top registers before the SRAMs: %.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 
 # SRAM CLOCKS
-# Each SRAM gets a buffer at its clock pin, fed from the nearby tree tap whose arrival puts the pin
-# the offset ahead of the registers' mean. Taps include the delay buffers ahead of the leaves, which
-# step by about one buffer. A second pass corrects each pick by the delay it measured.
-set sram_target [expr {$top_mean - $::env(SRAM_CLOCK_OFFSET_PS)}]
-set sram_buffers {}
-set index 0
-foreach iterm $sram_pins {
-  lassign [location $iterm] x y
-  set buffer [new_buffer clk_sram_$index $::env(SRAM_CLOCK_BUFFER) $x $y]
-  set net [odb::dbNet_create $block clk_sram_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  set radius $::env(TOP_SRAM_TAP_RADIUS_UM)
-  set taps [tree_taps $x $y $radius]
-  while {[llength $taps] < 2} {
-    set radius [expr {1.5 * $radius}]
-    set taps [tree_taps $x $y $radius]
-  }
-  [$buffer findITerm A] connect [[nearest_tap $taps $sram_target $::env(SRAM_CLOCK_BUFFER_DELAY_PS)] getNet]
-  lappend sram_buffers [list $buffer $iterm $taps]
-  incr index
+# The SRAMs get a tree of their own from the root, split in halves by position, with repeaters on
+# each branch and one at each clock pin. After evening the pins, delay buffers ahead of its head
+# put them the offset ahead of the top registers' mean, which gives the SRAM's long read its time.
+proc centroid {iterms} {
+  set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
 }
+
+proc build_tree {net x y iterms prefix} {
+  if {[llength $iterms] == 1} {
+    set iterm [lindex $iterms 0]
+    lassign [location $iterm] pin_x pin_y
+    set leaf [repeat_along $net [list [list $x $y] [list $pin_x $y] [list $pin_x $pin_y]] $prefix]
+    $iterm disconnect
+    $iterm connect $leaf
+    return
+  }
+  set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} {
+    expr {[lindex [location $a] $axis] - [lindex [location $b] $axis]}
+  }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  foreach group [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]] {
+    lassign [centroid $group] group_x group_y
+    set branch [repeat_along $net [list [list $x $y] [list $group_x $y] [list $group_x $group_y]] $prefix]
+    build_tree $branch $group_x $group_y $group $prefix
+  }
+}
+
+set sram_head [buffer_after $root_net clk_sram_head $root_x $root_y]
+build_tree $sram_head $root_x $root_y $sram_pins clk_sram
 estimate_parasitics -placement
-foreach entry $sram_buffers {
-  lassign $entry buffer iterm taps
-  set input [$buffer findITerm A]
-  set delay [expr {[arrival [iterm_name $iterm] ss] - [arrival [iterm_name $input] ss]}]
-  set tap [nearest_tap $taps $sram_target $delay]
-  if {[$tap getNet] ne [$input getNet]} {
-    $input disconnect
-    $input connect [$tap getNet]
+set sram_even [even_pins $sram_pins core_tree clk_sram_even]
+
+set sram_target [expr {[top_register_mean core_tree ss] - $::env(SRAM_CLOCK_OFFSET_PS)}]
+set head_input [[[$sram_head getFirstOutput] getInst] findITerm A]
+set sram_delay 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set early [expr {$sram_target - [pin_mean $sram_pins ss]}]
+  set count [expr {int(round($early / $::env(TOP_DELAY_BUFFER_PS)))}]
+  if {$count <= 0} break
+  set head_input [delay_ahead $head_input $count clk_sram_delay]
+  incr sram_delay $count
+  estimate_parasitics -placement
+}
+set sram_line [format "SRAM tree: %d evening and %d delay buffers, pins %.1f ps against a target of %.1f ps at SS" \
+  $sram_even $sram_delay [pin_mean $sram_pins ss] $sram_target]
+puts $sram_line
+
+# SWITCH CLOCKS
+# clk_isp and clk_park run from the north edge to the clock switch in the central column.
+# They and clk_scan run in the middle of the strips between the partition rows and the die edge,
+# and in the channel between the partitions nearest the root.
+set core [$block getCoreArea]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::env(SRAM_NAME)} {
+    lappend partition_boxes [$inst getBBox]
   }
 }
+set north_y [expr {([tcl::mathfunc::max {*}[lmap box $partition_boxes {$box yMax}]] + [$core yMax]) / 2}]
+set south_y [expr {([$core yMin] + [tcl::mathfunc::min {*}[lmap box $partition_boxes {$box yMin}]]) / 2}]
+set channel_x ""
+foreach left $partition_boxes {
+  foreach right $partition_boxes {
+    if {[$left yMin] != [$right yMin] || [$right xMin] <= [$left xMax]} continue
+    set middle [expr {([$left xMax] + [$right xMin]) / 2}]
+    if {$channel_x eq "" || abs($middle - $root_x) < abs($channel_x - $root_x)} {
+      set channel_x $middle
+    }
+  }
+}
+proc port_location {name} {
+  lassign [[[ord::get_db_block] findBTerm $name] getFirstPinLocation] found x y
+  return [list $x $y]
+}
+foreach port {clk_isp clk_park} {
+  set port_net [[$block findBTerm $port] getNet]
+  set loads [$port_net getITerms]
+  lassign [port_location $port] port_x port_y
+  lassign [centroid $loads] load_x load_y
+  set end [repeat_along $port_net [list [list $port_x $north_y] [list $channel_x $north_y] \
+    [list $channel_x $load_y] [list $load_x $load_y]] clk_${port}_repeater]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $end
+  }
+}
+
+# SCAN CLOCK
+# clk_scan reaches the top's registers through the scan mux and the core tree, and each partition's
+# pixel chain through its clk_scan pin on the partition's outer edge. Those pins are reached along
+# the strips between the partitions and the die edge, evened, and delayed so that the pixel chains
+# are clocked with the top's registers, which keeps the scan ports' budgets on the core tree.
+set scan_net [[$block findBTerm clk_scan] getNet]
+set scan_mux_input {}
+set scan_pins {}
+foreach iterm [$scan_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend scan_pins $iterm
+  } else {
+    lappend scan_mux_input $iterm
+  }
+}
+lassign [port_location clk_scan] port_x port_y
+lassign [centroid $scan_mux_input] mux_x mux_y
+set mux_net [repeat_along $scan_net [list [list $port_x $south_y] [list $channel_x $south_y] \
+  [list $channel_x $mux_y] [list $mux_x $mux_y]] clk_scan_mux_repeater]
+foreach iterm $scan_mux_input {
+  $iterm disconnect
+  $iterm connect $mux_net
+}
+
+set scan_head [buffer_after $scan_net clk_scan_head $port_x $south_y]
+set north_trunk [repeat_along $scan_head [list [list $port_x $south_y] [list $channel_x $south_y] \
+  [list $channel_x $north_y]] clk_scan_trunk]
+foreach iterm $scan_pins {
+  lassign [location $iterm] pin_x pin_y
+  if {$pin_y > $root_y} {
+    set leaf [repeat_along $north_trunk [list [list $channel_x $north_y] [list $pin_x $north_y]] clk_scan_branch]
+  } else {
+    set leaf [repeat_along $scan_head [list [list $port_x $south_y] [list $pin_x $south_y]] clk_scan_branch]
+  }
+  $iterm disconnect
+  $iterm connect $leaf
+}
+
+delete_clock [get_clocks core_tree]
+create_clock -name scan_tree -period 10000 [get_ports clk_scan]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set scan_even [even_pins $scan_pins scan_tree clk_scan_even]
+set pixel_scan_latency [lindex [view_latency ss clk_scan] 1]
+set scan_input [[[$scan_head getFirstOutput] getInst] findITerm A]
+set scan_delay 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  set early [expr {[top_register_mean scan_tree ss] - [pin_mean $scan_pins ss scan_tree] - $pixel_scan_latency}]
+  set count [expr {int(round($early / $::env(TOP_DELAY_BUFFER_PS)))}]
+  if {$count <= 0} break
+  set scan_input [delay_ahead $scan_input $count clk_scan_delay]
+  incr scan_delay $count
+  estimate_parasitics -placement
+}
+set scan_line [format "scan clock: %d evening and %d delay buffers, top registers %.1f ps, partition pixel registers %.1f ps at SS" \
+  $scan_even $scan_delay [top_register_mean scan_tree ss] [expr {[pin_mean $scan_pins ss scan_tree] + $pixel_scan_latency}]]
+puts $scan_line
+delete_clock [get_clocks scan_tree]
+create_clock -name core_tree -period $::env(CLOCK_PERIOD_PS) $root_pin
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 # LEGALIZE
 detailed_placement
@@ -412,7 +636,7 @@ proc tree_report {title clock} {
     lassign [spread $registers] top_min top_mean top_max
     lassign [spread $ports] port_min port_mean port_max
     lassign [spread $srams] sram_min sram_mean sram_max
-    lassign $::env(PORT_CORE_LATENCY_[string toupper $corner]_PS) inner_min inner_mean inner_max
+    lassign [view_latency $corner $::env(CTS_CORE_CLOCK)] inner_min inner_mean inner_max
     puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "top registers" [llength $registers] \
       $top_min $top_mean $top_max]
     puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "partition pins" [llength $ports] \
@@ -447,6 +671,8 @@ close [open $::env(REPORT) w]
 set handle [open $::env(REPORT) a]
 puts $handle [format "partitions balanced with %d delay buffers at the root, branch on %s" \
   $delay_count [[[$port_root findITerm A] getNet] getName]]
+puts $handle $sram_line
+puts $handle $scan_line
 close $handle
 tree_report "clock tree from the scan mux output, estimated wires" core_tree
 
@@ -464,23 +690,7 @@ path_class_report "worst paths by class after the tree"
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 detailed_placement
 estimate_parasitics -placement
-# The partitions' scan clock pins hang on the clk_scan port net ahead of the core tree, so the shift
-# ports miss hold by about a nanosecond against the core registers' mean. That offset belongs to the
-# scan clock's own branch, so hold repair is kept off those port nets.
-set held_nets {}
-foreach port [get_ports $::env(TOP_HOLD_SKIP_PORTS)] {
-  set port_net [[[ord::get_db_block] findBTerm [get_full_name $port]] getNet]
-  lappend held_nets [$port_net getName]
-  foreach iterm [$port_net getITerms] {
-    set other [[$iterm getInst] findITerm [expr {[$iterm isOutputSignal] ? "A" : "Y"}]]
-    if {$other ne "NULL" && [$other getNet] ne "NULL"} {
-      lappend held_nets [[$other getNet] getName]
-    }
-  }
-}
-set_dont_touch [get_nets $held_nets]
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
-unset_dont_touch [get_nets $held_nets]
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,7 +2,7 @@ include = "signoff/caryatid_lb.limits.toml"
 design = "design.json"
 
 [vars]
-port_views = "build/lb_port/abstract"
+port_views = "build/lb_port/views"
 
 [files]
 synth = "build/caryatid_lb/synth/caryatid_lb.v"
