@@ -52,7 +52,8 @@
       "+test=width_change",
       "+test=edges",
       "+test=config_after_reset",
-      "+test=park"
+      "+test=park",
+      "+test=stopped_clock"
     ]
   },
   "spec": "doc/interface.rst",

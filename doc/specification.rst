@@ -370,6 +370,8 @@ stand. Its runs:
      - configuration sent right after a reset, and reset values
    * - park
      - traffic in PARK with random ready
+   * - stopped_clock
+     - a core reset while pixel clocks stop at different points of the reset handshake and with different numbers of earlier writes; the frame in flight at the restart is dropped and the next one comes out at the reset values
 
 Every run checks every window against a model of the stream computed from the
 pixels it sent, which also catches a wrong read latency (DR-5). The Python

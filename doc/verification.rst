@@ -7,6 +7,36 @@ command, which runs that bench on the RTL and the netlists beside equivalence,
 crossing, timing and layout checks. Our own scripts in ``verify/`` cover the
 rest.
 
+Mutants
+-------
+
+The sign-off tool draws mutants of the RTL and runs the testbench on each. On
+the partition the bench caught 25 of 30 in the last full run (lb_port sign-off
+on the routed database, the bench before the ``stopped_clock`` run). With
+``stopped_clock`` it catches 27 of 30 in the ``all`` draw and 18 of 20 in the
+control draw, from a ``--only mutants`` run of the partition's configuration.
+That run catches the two survivors in the reset handshake (``u_reset.wr_hold``
+held at 1, and the FIFO's empty test on ``wr_gray_core``), which let the core
+side leave the hold while a stopped pixel clock still held old writes.
+
+We judged five survivors unobservable at the ports. Reading the RTL gave
+these reasons, and no bench run confirms them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - why no port can see it
+   * - ``lines_q - 1`` constant bit, ``setup_reach >= lines_q + 2`` at 0 (lb_read_engine.sv 117, 119)
+     - both change ``below`` only for rows 0 to 2, which read lines up to the centre line, and ``bm_lines`` always covers the centre line
+   * - ``answer_wait[1]`` at 0 (lb_read_engine.sv 124)
+     - ``line_go`` comes 6 cycles after a release instead of 8, and the top updates its answers within 4, so the entry register is already current
+   * - ``line_go`` at 0 in the ``row_count`` clear (lb_read_engine.sv 347)
+     - at every line end each row has made exactly ``frame_width`` reads and pops, so ``row_count`` is already 0
+   * - ``bm_release`` constant bit (lb_read_engine.sv 453)
+     - the raised release comes only with ``bm_hold``, and the top ignores every event while ``bm_hold`` is 1
+
 Simulation scripts
 ------------------
 

@@ -4,6 +4,7 @@ module caryatid_lb_tb;
   localparam int STRICT = 0;     // delivered exactly
   localparam int OPTIONAL = 1;   // delivered exactly or not at all
   localparam int LOOSE = 2;      // may be lost or cut, content not checked
+  localparam int DROPPED = 3;    // must not be delivered
   localparam logic [5:0] RAW12 = 6'h2C;
   localparam logic [5:0] USER1 = 6'h30;
   localparam int NOTE_CLEAR = 1;
@@ -88,6 +89,7 @@ module caryatid_lb_tb;
   logic core_clk_sel = 1'b0;
   logic rst_core_n = 1'b0;
   logic [7:0] rst_pix_n = '0;
+  logic [7:0] pix_stopped = '0;  // pixel clock held low from its next falling edge
 
   // CAMERA INPUTS
   logic [7:0] cam_valid = '0;
@@ -559,7 +561,7 @@ module caryatid_lb_tb;
   function automatic void frame_sent(int p, Frame f);
     f.start = now() + 2.5;
     f.epoch = port_epoch[p];
-    if (!f.enable)
+    if (!f.enable || f.kind == DROPPED)
       return;
     if (f.kind == STRICT && f.start <= optional_until[p])
       f.kind = OPTIONAL;
@@ -651,7 +653,7 @@ module caryatid_lb_tb;
   for (genvar i = 0; i < PORTS; i++) begin : g_camera
     initial begin
       #(1.1 + 0.613 * i);
-      forever #2.5 clk_pix[i] = ~clk_pix[i];
+      forever #2.5 if (!pix_stopped[i] || clk_pix[i]) clk_pix[i] = ~clk_pix[i];
     end
 
     always @(negedge clk_pix[i])
@@ -1835,6 +1837,111 @@ module caryatid_lb_tb;
     drain(12000.0);
   endtask
 
+  // The clock of port p stops after the given number of its rising edges once the core reset has begun, or at
+  // once with none. The falling edge that ends its last cycle drives the frame start of a frame of one word,
+  // so that this beat is the first one sampled when the clock runs again.
+  task automatic stop_pixel_clock(int p, int edges);
+    Frame lost;
+    if (edges > 0) begin
+      wait (rst_core_n === 1'b0);
+      repeat (edges) @(posedge clk_pix[p]);
+    end else begin
+      @(posedge clk_pix[p]);
+    end
+    pix_stopped[p] = 1'b1;
+    beats[p].delete();
+    idle_count[p] = 0;
+    shadow_words[p] = 1;
+    lost = push_frame(p, 1);
+    lost.kind = DROPPED;
+  endtask
+
+  // A core reset meets ports whose pixel clocks stop before it or at each pixel edge of its handshake, with a
+  // different count of register writes since the last clear on each port. A stopped port stays held until its
+  // clock runs, and the handshake that follows discards the first beat after it. No write from before the reset
+  // may be read after it: every write there sets ENABLE = 0, and the next frame must come out at the reset value.
+  task automatic test_stopped_clock();
+    int writes [PORTS] = '{0, 7, 0, 7, 3, 12, 32, 16};
+    int edges [PORTS];
+    Frame after [PORTS];
+    realtime t;
+    deadline_ns = 30000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      ready_pct[p] = 100;
+      hblank[p] = 4;
+      pacing[p] = 1'b0;
+    end
+    start_run(40.0);
+    for (int trial = 0; trial < 8; trial++) begin
+      // pointers from zero
+      for (int p = 0; p < PORTS; p++)
+        reset_begin(p, 0);
+      rst_pix_n = '0;
+      #(RESET_NS);
+      rst_pix_n = '1;
+      resets_applied++;
+      for (int p = 0; p < PORTS; p++)
+        reset_end(p);
+      #(HANDSHAKE_NS + 20.0);
+
+      for (int p = 0; p < PORTS; p++) begin
+        for (int k = 0; k < writes[p]; k++)
+          push_write(p, 2, {14'($urandom), 1'($urandom), 1'b0});
+        edges[p] = (trial + (p < 4 ? 4 * (p / 2) : p)) % 8;
+      end
+      for (int p = 0; p < PORTS; p++)
+        wait_sent(p);
+      #20;
+
+      fork
+        stop_pixel_clock(0, edges[0]);
+        stop_pixel_clock(1, edges[1]);
+        stop_pixel_clock(2, edges[2]);
+        stop_pixel_clock(3, edges[3]);
+        stop_pixel_clock(4, edges[4]);
+        stop_pixel_clock(5, edges[5]);
+        stop_pixel_clock(6, edges[6]);
+        stop_pixel_clock(7, edges[7]);
+        begin
+          #12;
+          for (int p = 0; p < PORTS; p++) begin
+            reset_start[p] = now();
+            quiet_until[p] = 1.0e12;
+            flag_may_fall[p] = 1'b1;
+            held[p] = 1'b0;
+          end
+          rst_core_n = 1'b0;
+          #40;
+          rst_core_n = 1'b1;
+          resets_applied++;
+          for (int p = 0; p < PORTS; p++) begin
+            reset_end(p);
+            quiet_until[p] = 1.0e12;
+          end
+        end
+      join
+
+      // clocks stopped well past the handshake time
+      #200;
+      pix_stopped = '0;
+      t = now();
+      for (int p = 0; p < PORTS; p++) begin
+        reset_release[p] = t;
+        quiet_until[p] = t + HANDSHAKE_NS;
+      end
+      #150;
+      for (int p = 0; p < PORTS; p++) begin
+        wait_sent(p);
+        push_write(p, 1, 2);
+        after[p] = push_frame(p, 2);
+        push_idle(p, 10);
+      end
+      for (int p = 0; p < PORTS; p++)
+        wait_done(after[p], 3000.0);
+    end
+    drain(4000.0);
+  endtask
+
   // PER-PORT SEQUENCES
   bit start_grant_after_close = 1'b0;
   bit start_stalled_overrun = 1'b0;
@@ -1940,6 +2047,7 @@ module caryatid_lb_tb;
       "edges": test_edges();
       "config_after_reset": test_config_after_reset();
       "park": test_park();
+      "stopped_clock": test_stopped_clock();
       default: error($sformatf("no run named %s", test_name));
     endcase
     finish_run();
