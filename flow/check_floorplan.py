@@ -6,12 +6,25 @@ from collections import defaultdict
 
 import odb
 
+# DATABASE
+# Without CHECK_ODB the newest database of the level is checked, the final one included.
+level = os.environ["LEVEL"]
+level_dir = os.environ["LEVEL_DIR"]
+path = os.environ.get("CHECK_ODB")
+if not path:
+    stages = [f"{level_dir}/final/{level}.odb"] + [f"{level_dir}/{stage}.odb" for stage in ("route", "groute", "cts", "place")]
+    stages = [stage for stage in stages if os.path.isfile(stage)]
+    if not stages:
+        sys.exit(f"FAIL no database of {level} under {level_dir}")
+    path = max(stages, key=os.path.getmtime)
+if not os.path.isfile(path):
+    sys.exit(f"FAIL no database at {path}")
+print(f"database {path}")
 database = odb.dbDatabase.create()
-odb.read_db(database, os.environ["CHECK_ODB"])
+odb.read_db(database, path)
 block = database.getChip().getBlock()
 tech = database.getTech()
 dbu = block.getDbUnitsPerMicron()
-level = os.environ["LEVEL"]
 die = block.getDieArea()
 core = block.getCoreArea()
 
@@ -48,10 +61,17 @@ macros = [i for i in instances if i.getMaster().isBlock()]
 cells = [i for i in instances if not i.getMaster().isBlock()]
 
 # UTILIZATION
+# Every instance counts, the SRAMs and partitions at the top included, but fill does not.
 low, high = (float(v) for v in os.environ["UTILIZATION_RANGE"].split())
-area = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in instances)
-utilization = area / (core.dx() * core.dy())
-check(f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}%",
+areas = defaultdict(int)
+for instance in instances:
+    master = instance.getMaster()
+    if master.getType() != "CORE_SPACER":
+        areas["macros" if master.isBlock() else "cells"] += master.getWidth() * master.getHeight()
+utilization = sum(areas.values()) / (core.dx() * core.dy())
+check(f"utilization {100 * utilization:.1f}% within {100 * low:.0f}% to {100 * high:.0f}% "
+      f"({areas['cells'] / dbu ** 2:.0f} um2 of cells and {areas['macros'] / dbu ** 2:.0f} um2 of macros "
+      f"over {core.dx() * core.dy() / dbu ** 2:.0f} um2 of core)",
       [] if low <= utilization <= high else [f"utilization {utilization:.3f}"])
 
 # PLACEMENT
@@ -165,6 +185,7 @@ else:
     # PARTITIONS
     ports = {int(m.group(1)): i for i in macros if (m := re.fullmatch(r"u_port(\d)", i.getName()))}
     failures = []
+    channels = []
     if sorted(ports) != list(range(8)):
         failures.append(f"partitions {sorted(ports)}")
     else:
@@ -184,10 +205,11 @@ else:
                     failures.append(f"{instance.getName()} is {instance.getPlacementStatus()}")
             for left, right in zip(row_boxes, row_boxes[1:]):
                 channel = right.xMin() - left.xMax()
+                channels.append(f"{channel / dbu:.2f}")
                 if channel < 0 or channel > channel_max:
                     failures.append(f"{row} channel {channel / dbu:.2f} um")
     check("partitions: north R0 and south MX, west to east, channels at most "
-          f"{os.environ['PORT_CHANNEL_MAX']} um, outer edges at the die edge", failures)
+          f"{os.environ['PORT_CHANNEL_MAX']} um ({', '.join(channels)} um), outer edges at the die edge", failures)
 
     # SRAMS
     srams = {}
@@ -278,6 +300,42 @@ else:
     check(f"M7 reserve {100 * share:.1f}% of the tracks",
           [] if abs(share - wanted) < 0.02 else [f"M7 reserve {share:.3f}, expected {wanted:.3f}"])
 
+    # M7 RESERVE LEFT FREE
+    # A via counts by its outline on M7, because its enclosure sits on that layer.
+    bands = [o.getBBox() for o in block.getObstructions()
+             if o.getBBox().getTechLayer() == m7 and o.getBBox().yMax() - o.getBBox().yMin() >= die.dy()]
+
+    def on_m7(layer, via):
+        return via.getTopLayer() == m7 or via.getBottomLayer() == m7 if via else layer == m7
+
+    def in_band(box):
+        return any(box.xMin() < band.xMax() and box.xMax() > band.xMin() for band in bands)
+
+    failures = []
+    routed = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is not None:
+            routed += 1
+            paths = odb.dbWirePathItr()
+            paths.begin(wire)
+            path_shape = odb.dbWirePathShape()
+            while paths.getNextPath(odb.dbWirePath()):
+                while paths.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    via = (shape.getTechVia() or shape.getVia()) if shape.isVia() else None
+                    if on_m7(shape.getTechLayer(), via) and in_band(shape):
+                        failures.append(f"{net.getName()} on M7 at x {shape.xMin() / dbu:.3f} um in a reserved band")
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                via = (box.getTechVia() or box.getBlockVia()) if box.isVia() else None
+                if on_m7(box.getTechLayer(), via) and in_band(box):
+                    failures.append(f"{net.getName()} strap on M7 at x {box.xMin() / dbu:.3f} um in a reserved band")
+    if os.environ.get("CHECK_ROUTED") and not routed:
+        failures.append("the database holds no routed wire, so the reserve cannot be checked")
+    check(f"M7 reserve free of wires and straps ({routed} routed nets)",
+          failures[:5] + ([f"... {len(failures) - 5} more"] if len(failures) > 5 else []))
+
 # SCAN CHAINS
 domains = []
 for entry in os.environ["SCAN_CHAINS"].split():
@@ -292,23 +350,25 @@ def domain_of_root(name):
             return domain
     return None
 
-def clock_domain(net, depth=0):
-    if net is None or depth > 40:
-        return None
-    for term in net.getBTerms():
-        return domain_of_root(term.getName())
-    for iterm in net.getITerms():
-        if not iterm.isOutputSignal():
-            continue
-        instance = iterm.getInst()
+def clock_domain(net):
+    # The trace walks back through buffers and clock gates; a clock tree may hold long delay chains.
+    seen = set()
+    while net is not None and net.getId() not in seen:
+        seen.add(net.getId())
+        for term in net.getBTerms():
+            return domain_of_root(term.getName())
+        drivers = [iterm.getInst() for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if not drivers:
+            return None
+        instance = drivers[0]
         found = domain_of_root(instance.getName())
         if found:
             return found
         if instance.getMaster().getName().startswith("ICG"):
-            return clock_domain(instance.findITerm("CLK").getNet(), depth + 1)
+            net = instance.findITerm("CLK").getNet()
+            continue
         inputs = [t for t in instance.getITerms() if t.isInputSignal()]
-        if len(inputs) == 1:
-            return clock_domain(inputs[0].getNet(), depth + 1)
+        net = inputs[0].getNet() if len(inputs) == 1 else None
     return None
 
 def next_scan_inputs(net, depth=0):

@@ -185,12 +185,16 @@ export TOP_MACRO_LIBS_SS           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ss.lib
 export TOP_MACRO_LIBS_FF           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ff.lib
 
 # TOP ROUTE
-# M7 keeps the reservation blockages of the floorplan, so it needs no adjustment of its own.
-export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.25
-export TOP_ROUTE_CONGESTION_ITERATIONS ?= 50
+# M7 keeps the reservation blockages of the floorplan, so it needs no adjustment of its own. Usage is
+# about 12%, and the overflow of R6 lay in single gcells by the SRAM pins and the column edges, so a
+# light adjustment leaves those tracks to the detailed router.
+export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.15
+# The first route only gives repair its parasitics; the route after repair is the one kept.
+export TOP_ROUTE_FIRST_ITERATIONS ?= 3
+export TOP_ROUTE_CONGESTION_ITERATIONS ?= 15
 export TOP_ROUTE_MIN_SETUP_PS     ?= -20
 export TOP_ROUTE_ITERATIONS       ?= 64
-export TOP_ROUTE_THREADS          ?= 8
+export TOP_ROUTE_THREADS          ?= 12
 
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \

@@ -45,7 +45,7 @@ close [open $::env(REPORT) w]
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_ROUTE_LAYER_ADJUSTMENT)
 # Overflow left after the iterations is reported, not fatal, so that its areas can be read.
-tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
+tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_FIRST_ITERATIONS) \
   -congestion_report_file $::env(ROUTE_DIR)/congestion.rpt -allow_congestion -verbose]
 estimate_parasitics -global_routing
 timing_report "timing at global route, estimated parasitics"
@@ -53,13 +53,14 @@ path_class_report "worst paths by class at global route"
 write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb
 
 # REPAIR AT GLOBAL ROUTE
-global_route -start_incremental
+# The incremental router stops on the overflow left at the partitions' edges (GRT-0232), so the
+# repaired design is routed again in full.
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 5
 detailed_placement
-tee -append -file $::env(REPORT) [list global_route -end_incremental \
-  -congestion_report_file $::env(ROUTE_DIR)/congestion_repair.rpt]
+tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
+  -congestion_report_file $::env(ROUTE_DIR)/congestion_repair.rpt -allow_congestion -verbose]
 global_connect
 estimate_parasitics -global_routing
 timing_report "timing at global route after repair"

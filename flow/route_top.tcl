@@ -20,6 +20,20 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 close [open $::env(REPORT) w]
 
+# NET NAMES
+# The tree stage names each new net after its buffer. A SPEF reader takes the node net:N of such a
+# net for pin N of the instance, so those nets are renamed ahead of routing and extraction.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "renamed $renamed nets that shared an instance's name"
+
 # DETAILED ROUTE
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 detailed_route \
@@ -40,5 +54,12 @@ if {[file exists $::env(ROUTE_DIR)/drc.rpt]} {
 set handle [open $::env(REPORT) a]
 puts $handle "router violations: $markers"
 close $handle
-estimate_parasitics -global_routing
-path_class_report "worst paths by class after detailed route, global-route parasitics"
+
+# Both corners read the one extraction, each by its own read_spef.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ROUTE_DIR)/caryatid_lb.spef
+read_spef -corner ss $::env(ROUTE_DIR)/caryatid_lb.spef
+read_spef -corner ff $::env(ROUTE_DIR)/caryatid_lb.spef
+path_class_report "worst paths by class after detailed route, extracted parasitics"
+tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}

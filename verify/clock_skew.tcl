@@ -72,3 +72,34 @@ foreach {label clock root} $::env(CLOCK_ROOTS) {
   puts [format "clock %s %s %s %s sinks %d unreached %d min %.1f max %.1f skew %.1f %s" \
     $::env(MODE) $::env(CORNER) $label $clock [llength $registers] $lost $low $high [expr {$high - $low}] $memory_text]
 }
+
+# CLOCK-PATH SLEW
+# Every pin that a clock reaches from its source in this mode, up to and including the register clock pins.
+set clock_pins {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_pins $source {*}[sta::get_fanout -from $source -flat]
+  }
+}
+set limit [expr {[info exists ::env(CLOCK_SLEW_LIMIT)] ? $::env(CLOCK_SLEW_LIMIT) : 1e30}]
+set measured 0
+set over 0
+set worst_slew 0
+set worst_pin none
+foreach pin [lsort -unique $clock_pins] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  incr measured
+  set slew [get_property $pin slew_max]
+  if {$slew > $limit} {
+    if {[incr over] <= 5} {
+      puts [format "slew over %s %.1f" [get_full_name $pin] $slew]
+    }
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_pin [get_full_name $pin]
+  }
+}
+puts [format "slew %s %s pins %d over %d worst %.1f at %s" $::env(MODE) $::env(CORNER) $measured $over $worst_slew $worst_pin]

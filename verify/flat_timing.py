@@ -9,8 +9,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-SCRATCH = BUILD / "checks" / "flat"
-STAGES = ("route", "cts", "place")
+SCRATCH = BUILD / "checks_work" / "flat"
+STAGES = ("route", "groute", "cts", "place")
 MODES = ("full", "park", "shift")
 CORNERS = ("ss", "ff")
 SESSION_TIMEOUT = 3600
@@ -54,19 +54,41 @@ def run(command, log, timeout, env=None):
     return Path(log).read_text(errors="replace")
 
 
+def shown(path):
+    path = Path(path)
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
 def latest_database(level):
-    for stage in STAGES:
-        database = BUILD / level / f"{stage}.odb"
-        if database.is_file():
-            return database
-    raise Miss(f"{level}: no final netlist and no database of {', '.join(STAGES)}")
+    """The newest database of a level's stages, so that a stage left over from an earlier run is passed over."""
+    found = [BUILD / level / f"{stage}.odb" for stage in STAGES]
+    found = [database for database in found if database.is_file()]
+    if not found:
+        raise Miss(f"{level}: no final netlist and no database of {', '.join(STAGES)}")
+    return max(found, key=lambda database: database.stat().st_mtime)
+
+
+def final_views(level):
+    """The final netlist and SPEF of a level, or None while they are missing or older than a stage database."""
+    final = BUILD / level / "final" / level
+    netlist, spef = final.with_suffix(".v"), final.with_suffix(".spef")
+    if not (netlist.is_file() and spef.is_file()):
+        return None
+    try:
+        newest = latest_database(level)
+    except Miss:
+        return netlist, spef
+    if min(netlist.stat().st_mtime, spef.stat().st_mtime) < newest.stat().st_mtime:
+        print(f"{level}: final files are older than {shown(newest)}, so they are not used")
+        return None
+    return netlist, spef
 
 
 def level_views(level, database, config):
-    """Netlist and parasitics of a level: the final ones, or else written from its latest database."""
-    final = BUILD / level / "final" / level
-    if database is None and final.with_suffix(".v").is_file() and final.with_suffix(".spef").is_file():
-        return final.with_suffix(".v"), final.with_suffix(".spef"), "final netlist, extracted parasitics"
+    """Netlist, parasitics and their origin for a level: the final files, or else written from a database."""
+    final = None if database else final_views(level)
+    if final:
+        return *final, "final netlist, extracted parasitics"
 
     database = need(database, f"{level} database") if database else latest_database(level)
     SCRATCH.mkdir(parents=True, exist_ok=True)
@@ -88,7 +110,7 @@ def level_views(level, database, config):
             SCRATCH / f"{name}_views.log", SESSION_TIMEOUT)
         need(netlist, f"netlist written from {database}")
         need(spef, f"parasitics estimated on {database}")
-    return netlist, spef, f"{database.relative_to(ROOT) if database.is_relative_to(ROOT) else database}, estimated wires"
+    return netlist, spef, f"estimated wires (placement) on {shown(database)}"
 
 
 def flat_inputs(top_database=None, port_database=None):
@@ -120,11 +142,15 @@ def session(mode, corner, views, libs, threads, extra_env=None):
 
 
 def unannotated(text):
-    """Drivers that the session found without parasitics, in full or in part."""
+    """A note on the drivers that the session found without parasitics, in full or in part, or None."""
     counts = re.findall(r"^Found (\d+) (?:unannotated|partially unannotated) drivers", text, re.M)
     if len(counts) != 2:
         raise Miss("no parasitic annotation report in the session's log")
-    return sum(int(count) for count in counts)
+    total = sum(int(count) for count in counts)
+    if not total:
+        return None
+    drivers = re.findall(r"^ (\S+)$", text.split("Found ", 1)[1], re.M)
+    return f"parasitics missing on {total} drivers ({', '.join(drivers[:3])} ...)"
 
 
 def main():
@@ -142,7 +168,7 @@ def main():
         print(f"FAIL flat timing cannot run: {miss}")
         return 1
     for level, (netlist, spef, origin) in views.items():
-        print(f"{level}: {origin}")
+        print(f"{level}: {origin}\n  netlist {shown(netlist)}\n  parasitics {shown(spef)}")
 
     pairs = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
@@ -159,7 +185,7 @@ def main():
             failed = True
             continue
         if missing:
-            print(f"{mode:6} {corner:6} FAIL parasitics missing on {missing} drivers")
+            print(f"{mode:6} {corner:6} FAIL {missing}")
             failed = True
         expected = ("setup", "hold") if corner == "ss" else ("hold",)
         found = {}
@@ -173,10 +199,18 @@ def main():
                 failed = True
                 continue
             worst, total = found[check]
+            # OpenSTA gives an infinite slack when no path of the kind is constrained.
+            if abs(worst) > 1e9:
+                print(f"{mode:6} {corner:6} {check:6} FAIL no {check} path timed")
+                failed = True
+                continue
             verdict = "pass" if worst >= 0 else "FAIL"
             failed |= worst < 0
             print(f"{mode:6} {corner:6} {check:6} {worst:9.1f} {total:11.1f} {verdict}")
 
+    estimated = [level for level, view in views.items() if not view[2].startswith("final")]
+    if estimated:
+        print(f"figures of {' and '.join(estimated)} rest on estimated wires, not on extracted parasitics")
     print("flat timing FAIL" if failed else "flat timing PASS")
     return 1 if failed else 0
 

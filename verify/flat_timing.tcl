@@ -14,6 +14,13 @@ read_verilog $::env(PORT_NETLIST)
 read_verilog $::env(TOP_NETLIST)
 link_design caryatid_lb
 
+# A stub of lb_port in the top's netlist would replace the partition's netlist unseen.
+for {set port 0} {$port < 8} {incr port} {
+  if {[llength [get_cells -quiet u_port$port/*]] < 1000} {
+    error "u_port$port is not linked to the partition's netlist"
+  }
+}
+
 # PARASITICS
 proc read_parasitics {} {
   read_spef $::env(TOP_SPEF)

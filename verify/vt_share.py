@@ -9,9 +9,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-SCRATCH = BUILD / "checks" / "vt"
+SCRATCH = BUILD / "checks_work" / "vt"
 LEVELS = ("lb_port", "caryatid_lb")
-STAGES = ("route", "cts", "place")
+STAGES = ("route", "groute", "cts", "place")
 SLVT_LIMIT_PCT = 35.0
 TIMEOUT = 900
 
@@ -38,14 +38,12 @@ class Miss(Exception):
 
 
 def database_of(level):
-    final = BUILD / level / "final" / f"{level}.odb"
-    if final.is_file():
-        return final
-    for stage in STAGES:
-        database = BUILD / level / f"{stage}.odb"
-        if database.is_file():
-            return database
-    raise Miss(f"{level}: no final, routed, clock tree or placed database under {BUILD / level}")
+    """The newest database of a level, the final one included."""
+    found = [BUILD / level / "final" / f"{level}.odb"] + [BUILD / level / f"{stage}.odb" for stage in STAGES]
+    found = [database for database in found if database.is_file()]
+    if not found:
+        raise Miss(f"{level}: no final, routed, clock tree or placed database under {BUILD / level}")
+    return max(found, key=lambda database: database.stat().st_mtime)
 
 
 def masters(database):
