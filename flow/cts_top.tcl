@@ -60,13 +60,14 @@ proc view_latency {corner clock} {
   error "the partition's $corner clock report has no line for $clock"
 }
 
-# A clock buffer driven from a net, placed at x y, with a net of its own on its output
+# A clock buffer driven from a net, placed at x y, with a net of its own on its output. Nets never
+# take their buffer's name, since a SPEF reader would take the node net:N for pin N of the buffer.
 set repeater_count 0
 proc buffer_after {net prefix x y} {
   set name ${prefix}_$::repeater_count
   incr ::repeater_count
   set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
-  set output [odb::dbNet_create [ord::get_db_block] $name]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $output
@@ -314,7 +315,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     for {set step 0} {$step < $count} {incr step} {
       set name clk_leaf_delay_$leaf_buffers
       set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       set upper [$leaf_input getNet]
       $leaf_input disconnect
@@ -356,7 +357,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     for {set step 0} {$step < $count} {incr step} {
       set name clk_port_delay_$pin_buffers
       set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block ${name}_net]
       $net setSigType CLOCK
       set upper [$iterm getNet]
       $iterm disconnect
@@ -394,7 +395,7 @@ set delay_count 0
 set previous_late $late
 while {$late > 0 && $delay_count < $::env(TOP_CTS_MAX_DELAY_BUFFERS)} {
   set delay_buffer [new_buffer clk_delay_$delay_count [lindex $::env(TOP_CTS_BUFFERS) 0] $root_x $root_y]
-  set delay_net [odb::dbNet_create $block clk_delay_$delay_count]
+  set delay_net [odb::dbNet_create $block clk_delay_${delay_count}_net]
   $delay_net setSigType CLOCK
   foreach iterm $register_loads {
     $iterm disconnect

@@ -50,7 +50,10 @@ port_height = port_master.getHeight()
 edge_margin = um(os.environ["PORT_EDGE_MARGIN"])
 channel_max = um(os.environ["PORT_CHANNEL_MAX"])
 row_space = core.dx() - 4 * port_width
-channel = min(channel_max, snap(row_space // 3, x_grid))
+# The partition is not a whole number of grid steps wide, so the step from one partition to the
+# next is snapped, or every second one lands half an M5 pitch off the top's tracks.
+step = snap(port_width + min(channel_max, row_space // 3), x_grid)
+channel = step - port_width
 if channel < 0:
     sys.exit("place_macros: four partitions do not fit across the core")
 row_width = 4 * port_width + 3 * channel
@@ -58,7 +61,7 @@ row_left = snap(center_x - row_width // 2, x_grid)
 north_y = snap(die.yMax() - edge_margin - port_height, y_grid)
 south_y = -snap(-(die.yMin() + edge_margin), y_grid)
 for column in range(4):
-    x = row_left + column * (port_width + channel)
+    x = row_left + column * step
     place(ports[column], x, north_y, "R0")
     place(ports[column + 4], x, south_y, "MX")
 report.append(f"partition channel {channel / dbu:.3f} um, edge margin {edge_margin / dbu:.3f} um")

@@ -20,20 +20,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 close [open $::env(REPORT) w]
 
-# NET NAMES
-# The tree stage names each new net after its buffer. A SPEF reader takes the node net:N of such a
-# net for pin N of the instance, so those nets are renamed ahead of routing and extraction.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
-    $net rename ${name}_net
-    incr renamed
-  }
-}
-puts "renamed $renamed nets that shared an instance's name"
-
 # DETAILED ROUTE
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 detailed_route \

@@ -110,9 +110,46 @@ the table give the cause and fix of each run that decided something.
      - 21,554 placed
      - 3,359.6
 
+   * - R8
+     - caryatid_lb, depth 3
+     - 2ddf11e, b30a26d
+     - clock tree, global route
+     - -236.7
+     - -14,446
+     - -17.0 (SS), -81.4 (FF, win_ready)
+     - 75 gcells
+     - not routed
+     - 47,355 movable cells
+     - n/a
+   * - R9
+     - lb_port, depth 3
+     - 2ddf11e
+     - full signoff run, current bench
+     - +21.7
+     - 0
+     - +13.8 (SS), +3.5 (FF)
+     - 0
+     - 0 (stock markers not judged)
+     - 21,554 placed
+     - 3,359.6
+   * - R10
+     - caryatid_lb, depth 3
+     - b30a26d
+     - detailed route, stopped at pin access
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - DRT-0073
+     - see R8
+     - n/a
+
 .. toctree::
 
    r1_first_synthesis
    r4_lb_port_clock_tree
    r6_top_clock_tree
    r7_lb_port_signoff
+   r8_top_trees
+   r9_lb_port_signoff
+   r10_top_pin_access
