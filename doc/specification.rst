@@ -339,6 +339,14 @@ those are the planned sizes from here on. The top's taps are many because its
 core is sized at 46% utilization over the SRAMs and partitions, so most of its
 rows are empty but still need a tap every 25 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3 and the
+RTL last changed. The layout and our own checks since then have called for no
+RTL change. A later change needs a reason from a report, a review or a failing
+test, and is recorded with that reason.
+
 Verification
 ------------
 

@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-SCRATCH = BUILD / "checks_work" / "flat"
+SCRATCH = BUILD / "checks" / "flat"
 STAGES = ("route", "groute", "cts", "place")
 MODES = ("full", "park", "shift")
 CORNERS = ("ss", "ff")

@@ -9,7 +9,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-SCRATCH = BUILD / "checks_work" / "vt"
+SCRATCH = BUILD / "checks" / "vt"
 LEVELS = ("lb_port", "caryatid_lb")
 STAGES = ("route", "groute", "cts", "place")
 SLVT_LIMIT_PCT = 35.0

@@ -18,55 +18,67 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| window rate within a line | 100 per 100 cycles | 100 | bench workload, 03a86c1 |
+| window rate within a line | 100 per 100 cycles | 100 | R9 bench, 2ddf11e |
 | instances in all | about 194,000 | 192,312 besides taps (partition 18,505, top 44,272) at placement | R2b, R3, 7cf79ff |
-| partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps at SS, sign-off on the routed partition | R7, 7360588 |
-| partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R7, 7360588 |
-| partition setup, PARK | slack >= 0 | +187.5 ps at SS | R7, 7360588 |
-| top setup, FULL | slack >= 0 | -123 ps at global route, estimated wires (estimate) | R6, 7360588 |
-| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 552 ps, 60 ps at SS after the top's tree (estimated wires); flat check on the earlier tree failed | R6, e31464d |
-| pixel clock insertion, skew | <= 350 ps, <= 80 ps | 134 ps, 9.9 ps routed | R7 |
-| SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check, e31464d |
-| static IR drop | 1% partition, 2% top | partition 0.16%; top not run | R7 |
+| partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps SS, +150.4 ps FF, routed | R9, 2ddf11e |
+| partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R9, 2ddf11e |
+| partition setup, PARK / SHIFT | slack >= 0 | +187.5 ps / +564.3 ps | R9, 2ddf11e |
+| top setup, FULL | slack >= 0 | -236.7 ps at global route after repair (estimate) | R8, b30a26d |
+| top hold, FULL | slack >= 0 | -81.4 ps at FF on the win_ready inputs, global route (estimate) | R8, b30a26d |
+| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 483 ps, 32.8 ps SS; 339 ps, 63.6 ps FF after the top's tree (estimated wires) | R8, 2ddf11e |
+| SRAM clock pins ahead of the registers | about 50 ps | 39 ps SS, 25 ps FF, 6 ps spread (estimated wires) | R8, 2ddf11e |
+| pixel clock insertion, skew | <= 350 ps, <= 80 ps | 134 ps, 9.9 ps routed | R9 |
+| SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check, b30a26d |
+| static IR drop | 1% partition, 2% top | partition 0.16%; top not run | R9 |
+| partition power on the workload | none | 6.79 mW | R9 |
 | starting utilization | 58% partition, 46% top | 58.0%, 46.0% | R2b, R3 |
 | outline | 1.6:1 | 564.2 x 353.4 um die | R2b |
-| channels between partitions | <= 12 um | 12.0 um | R2b |
+| channels between partitions | <= 12 um | 11.88 um | R11 floorplan, fabb37d |
 | M7 tracks reserved | one third | 33.2% | R2b |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the synthesized netlists | own simulation, adcafb1 |
-| mutants (top bench) | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, 03a86c1 |
-| coverage | 90% lines and branches | 99.3%, 99.2% | bench upkeep run, 03a86c1 |
+| mutants, partition | 85% | 90% (27 of 30), control 18 of 20 | `--only mutants`, c888eb6 |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, 03a86c1 |
+| coverage | 90% lines and branches | 99.1%, 99.0% on the partition | R9 |
 
 ## Status
 
-The design is not signed off: no level has a `SIGNOFF PASS`.
+The design is not signed off: no level has a `SIGNOFF PASS`. The partition's
+last full run (R9) was OPEN only on mutants, which the bench now passes, and
+the top has no routed database, GDS or sign-off run yet.
+
+The RTL is frozen at commit 7cf79ff, where it last changed. The top's own
+checks called for no RTL change so far. Any later change needs a reason from a
+report, a review or a failing test.
 
 Closed:
 - Specification, interface, design review table, reference model, Murphi models of the group protocol.
-- Full-size RTL of both levels (`RETURN_DEPTH` = 3) and a testbench of eleven runs that passes, with the top's mutant bars met.
-- Constraints for FULL, PARK and SHIFT at both levels; `signoff --early` gives PARTIAL on both.
-- Both levels placed on their floorplans with setup met at SS. The partition is routed to GDS, and its sign-off run passes slack, clocks, electrical, routing, DRC, LVS, grid, power and IR.
+- Full-size RTL of both levels (`RETURN_DEPTH` = 3) and a testbench of twelve runs that passes, with the mutant bars of both levels met.
+- Constraints for FULL, PARK and SHIFT at both levels; `signoff --early` gives PARTIAL on both, coverage is in CI.
+- The partition is routed to GDS, and its full sign-off run passes every check but mutants (since met by the bench) and record (a stale pending row).
+- The top's clock trees: the core tree balanced to the partitions' registers through their routed views, the SRAMs on a tree of their own 39 ps early, `clk_scan` balanced so that the partitions' pixel chains are clocked with the top's registers.
 
 Open (each with its figure in `signoff/pending`):
-- The top: SRAM clocks are not yet early, global routing overflows (466 gcells), so no routed database, GDS or sign-off run exists; flat timing and the flat clock figures across both levels fail on the top's first tree.
-- The partition: mutants at 25 of 30 (bar 26, survivors unreachable from the ports), the record check, FF hold margin of 3.5 ps against the 4 to 6 ps that flat timing takes off, and a full run against the current bench.
+- The top's routing. Its first detailed route stopped at pin access because every second partition sat 24 nm off the top's tracks (R10). The floorplan is fixed and the top is being rebuilt from it (R11).
+- The top's setup at global route, -236.7 ps on the paths between the barrel and the banks at the die's east and west ends, and the hold on the `win<i>_ready` inputs at FF (R8).
+- Flat timing across both levels (PARK hold on the park state synchronizer, SHIFT camera input budgets) and the flat clock checks, run only on the top's tree with estimated wires.
 - The four-state simulation of the synthesized netlists keeps one X through a mapped reset.
-- The top's IR analysis with each partition's power; coverage in CI from RTL freeze, which is not declared.
+- The top's IR analysis with each partition's power, and the top's sign-off run.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
-The figures above come from the commits named in the table; this README was last brought up to date at commit a6e1b15.
+The figures above come from the commits named in the table; this README was last brought up to date at commit fabb37d.
 
 ## Use
 
 The test command that `.ci/run` calls is `make ci`. It runs:
 
-- `signoff run` with `--only lock,design,bench,mutants` on the top and `--only lock,design,bench` on the partition;
+- `signoff run` with `--only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition;
 - the reference model's tests (`python3 -m pytest tests`);
 - the partition's flow through global placement and the floorplan and scan check (`make ci-flow`);
 - `signoff run --early` on the partition's placed database and the top's synthesized netlist.
 
 Other targets: `make place` (both levels through placement), `make lb_port-place`,
 `make caryatid_lb-floorplan` and so on by stage, `make model` (the Murphi models,
-outside CI), `make verify` (our own scan, four-state and mode-switch simulations), `make checks` (flat timing, flat clock figures, SLVT share), and `make signoff` (both levels and our own scripts; the top fails until it is routed).
+outside CI), `make verify` (our own scan, four-state and mode-switch simulations), `make checks` (flat timing, flat clock figures, SLVT share, floorplan and M7 reserve), `make caryatid_lb-route` and `make caryatid_lb-finish` for the top's route, GDS and SPEF, and `make signoff` (both levels and our own scripts).
 Results go to `build/`, which may be a link to a cache folder.
 
 Required tools: the `signoff` command (the project's sign-off; only its
