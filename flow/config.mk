@@ -191,7 +191,9 @@ export TOP_MACRO_LIBS_FF           = $(SRAM_LIB) $(PORT_VIEWS)/lb_port_ff.lib
 export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.15
 # The first route only gives repair its parasitics; the route after repair is the one kept.
 export TOP_ROUTE_FIRST_ITERATIONS ?= 3
-export TOP_ROUTE_CONGESTION_ITERATIONS ?= 15
+# In R11 fifteen passes after repair cut the overflow from 113 to 75 gcells, but setup came out at
+# -252 ps against -84 ps before repair, so the second pass is kept as short as the first.
+export TOP_ROUTE_CONGESTION_ITERATIONS ?= 3
 export TOP_ROUTE_MIN_SETUP_PS     ?= -20
 export TOP_ROUTE_ITERATIONS       ?= 64
 export TOP_ROUTE_THREADS          ?= 12

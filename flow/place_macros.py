@@ -89,8 +89,22 @@ side_width = 4 * pair_width + 3 * pair_gap
 if 2 * side_width + column_width > core.dx():
     sys.exit("place_macros: SRAM rows and central column do not fit across the core")
 
-north_sram_y = -snap(-(center_y + row_gap // 2), y_grid)
-south_sram_y = snap(center_y - row_gap // 2 - sram_height, y_grid)
+# The SRAM's pins are small M4 squares at its edge, and the row grid is not a multiple of the M4
+# pitch, so each row moves away from the centre by whole rows until its pins sit on the M4 tracks.
+m4 = database.getTech().findLayer("M4")
+track_origin, track_count, track_step = block.findTrackGrid(m4).getGridPatternY(0)
+pin_box = [box for pin in sram_master.findMTerm("clk").getMPins() for box in pin.getGeometry()][0]
+pin_offset = (pin_box.yMin() + pin_box.yMax()) // 2
+
+def on_tracks(y, direction):
+    for step in range(track_step):
+        if (y + pin_offset - track_origin) % track_step == 0:
+            return y
+        y += direction * y_grid
+    sys.exit("place_macros: no row puts the SRAM pins on the M4 tracks")
+
+north_sram_y = on_tracks(-snap(-(center_y + row_gap // 2), y_grid), 1)
+south_sram_y = on_tracks(snap(center_y - row_gap // 2 - sram_height, y_grid), -1)
 west_left = snap(center_x - column_width // 2 - side_width, x_grid)
 east_left = -snap(-(center_x + column_width // 2), x_grid)
 
