@@ -415,6 +415,38 @@ The SLVT input was written by this OpenROAD script:
 Results of the physical scripts
 -------------------------------
 
+The newest runs used the top's R8 tree (``build/caryatid_lb/cts.odb``, commit
+2ddf11e) with estimated top wires and the final partition, and the R11 tree
+for the scan shift. The R8 tree named 651 nets after their buffers, so the
+SPEF written for flat timing lost their parasitics. The tree stage no longer
+does this, but no flat run has been made since.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, FULL
+     - setup -122.7 ps SS, hold -13.6 ps SS and -28.2 ps FF, FAIL
+   * - flat timing, PARK
+     - setup +228.6 ps SS, hold -523.4 ps SS and -311.7 ps FF (``park_on`` into ``u_sync_park``), FAIL
+   * - flat timing, SHIFT
+     - setup +564.3 ps SS, hold -438.2 ps SS (camera inputs budgeted on ``clk_pix``, captured on ``clk_scan``), FAIL
+   * - flat core clock, FULL and PARK
+     - 477.6 ps and 38.8 ps at SS, 316.6 ps and 44.8 ps at FF; SRAM pins read 163 ps ahead; FAIL on the SRAM offset and on 14,400 SHIFT sinks that get no ``clk_scan`` through ICGs with SE held at 1
+   * - pixel clocks
+     - 103.6 ps, 9.9 ps at SS, pass
+   * - clock slew
+     - 208.6 ps worst, at ``u_port4/clkbuf_0_clk_core/A``; no SDC sets a limit
+   * - SLVT share
+     - 0.0% at both levels, pass
+   * - floorplan
+     - partition 68.4%, top 47.1% utilization; M7 reserve 33.2%; channels 12.00 um in R8 and 11.88 um from R11
+   * - scan shift
+     - 34 chains through the final partition and the R11 tree, 1,680 shift cycles, pass
+
+The tables below come from the earlier tree.
+
 The partition is routed and extracted (``build/lb_port/final``). The top had
 a clock tree only before its repair (``build/caryatid_lb/cts_tree.odb``), with
 estimated wires, so the flat figures below are early. The top's tree buffers

@@ -144,6 +144,18 @@ the table give the cause and fix of each run that decided something.
      - see R8
      - n/a
 
+   * - R11
+     - caryatid_lb, depth 3
+     - fabb37d
+     - detailed route, stopped in its first pass
+     - -252.3 at global route
+     - -15,594
+     - -17.6 (SS), -84.2 (FF, win_ready)
+     - 75 gcells
+     - 45 maze failures (DRT-0255)
+     - n/a
+     - n/a
+
 .. toctree::
 
    r1_first_synthesis
@@ -153,3 +165,4 @@ the table give the cause and fix of each run that decided something.
    r8_top_trees
    r9_lb_port_signoff
    r10_top_pin_access
+   r11_top_route_sram_pins
