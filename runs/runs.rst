@@ -156,6 +156,18 @@ the table give the cause and fix of each run that decided something.
      - n/a
      - n/a
 
+   * - R12
+     - caryatid_lb, depth 3
+     - 235e06c
+     - global route; detailed route stopped unfinished
+     - -40.6 at global route
+     - -806
+     - -15.0 (SS), -82.4 (FF, win_ready)
+     - 75 gcells
+     - 9,090 after the first pass
+     - n/a
+     - n/a
+
 .. toctree::
 
    r1_first_synthesis
@@ -166,3 +178,4 @@ the table give the cause and fix of each run that decided something.
    r9_lb_port_signoff
    r10_top_pin_access
    r11_top_route_sram_pins
+   r12_top_rebuild
