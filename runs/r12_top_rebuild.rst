@@ -49,10 +49,29 @@ second route kept the repaired paths, which the 15-pass route of R11 had
 detoured. Figures rest on global-route parasitics and the typical-only SRAM
 model, so they are estimates.
 
-Detailed routing (12 threads, up to 22 GB) passed pin access and ended its
-first pass with 9,090 violations after 15 minutes.
-The second pass had run 18 minutes without finishing when the run was stopped
-at the end of the working session, so R12 has no routed database. The next
-run starts the route stage again from this global route, and judges the
-router's first passes before letting it run on. Each pass at this size takes
-15 to 20 minutes on 12 threads and 22 to 27 GB.
+Detailed routing (12 threads, up to 28 GB) passed pin access and converged in
+63 minutes: 9,090 violations after the first pass, 1,188, 694, 33, then 8 and
+finally 4, all shorts on M6 between ``net8566`` and the obstruction of
+``u_port6`` (x 344.8 um, y 9 to 41 um). The finish stage then wrote the final
+database with 2,908,540 fill cells, the netlist, the SPEF and the GDS with the
+partition's GDS merged and the SRAM cell left empty.
+
+.. code-block:: text
+
+   router violations: 4
+
+   class (extracted, after detailed route)   SS setup   SS hold   FF hold
+   cycle 1 partition to request register      +307.7      +6.1      -0.6
+   cycle 2 barrel to SRAM                      -77.4    +106.6     +30.5
+   cycle 3 SRAM to return register             -12.2     -14.5     -13.5   (hold: scan_in[33] to bank_ret SI)
+   cycle 4 return register to partition       +171.3    +165.1     +61.7
+   input ports (win_ready)                     -39.1               -26.5
+
+Four pins exceed the 320 ps slew limit (worst 394.7 ps at ``place21798/A``).
+Our flat timing on the globally routed database, with estimated top wires and
+the partition's SPEF, gave FULL setup -28.9 ps and hold -17.8 ps SS / -27.6 ps
+FF, PARK hold -548.2 ps and SHIFT hold -513.4 ps (the causes named in the
+pending rows).
+
+No sign-off run of the top has been made on this database yet; it is the next
+step, with an ECO stage for the four shorts, the slew and the setup misses.

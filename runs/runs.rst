@@ -159,12 +159,12 @@ the table give the cause and fix of each run that decided something.
    * - R12
      - caryatid_lb, depth 3
      - 235e06c
-     - global route; detailed route stopped unfinished
-     - -40.6 at global route
-     - -806
-     - -15.0 (SS), -82.4 (FF, win_ready)
-     - 75 gcells
-     - 9,090 after the first pass
+     - detailed route, fill, GDS
+     - -77.4 extracted (-40.6 at global route)
+     - n/a
+     - -14.5 (SS), -26.5 (FF)
+     - 75 gcells at global route
+     - 4 router shorts
      - n/a
      - n/a
 

@@ -8,7 +8,7 @@ core cycle. The block has two levels: the port partition `lb_port`, hardened
 once and placed eight times, and the top `caryatid_lb` with the SRAM banks, the
 barrel, the buffer manager and the core clock root.
 
-![top after its clock tree](runs/img/caryatid_lb_cts.png)
+![top after detailed routing](runs/img/caryatid_lb_route.png)
 
 ## Targets and results
 
@@ -23,8 +23,9 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 | partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps SS, +150.4 ps FF, routed | R9, 2ddf11e |
 | partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R9, 2ddf11e |
 | partition setup, PARK / SHIFT | slack >= 0 | +187.5 ps / +564.3 ps | R9, 2ddf11e |
-| top setup, FULL | slack >= 0 | -40.6 ps at global route after repair, 80 endpoints (estimate) | R12, 235e06c |
-| top hold, FULL | slack >= 0 | -82.4 ps at FF on the win_ready inputs, global route (estimate) | R12, 235e06c |
+| top setup, FULL | slack >= 0 | -77.4 ps at SS after detailed route, extracted (estimate); -40.6 ps at global route | R12, 235e06c |
+| top hold, FULL | slack >= 0 | -26.5 ps FF (win0_ready), -14.5 ps SS (scan_in[33]) after detailed route (estimate) | R12, 235e06c |
+| top router violations | 0 | 4 shorts on M6 at u_port6 | R12, 235e06c |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 485 ps, 35.6 ps SS; 337 ps, 58.7 ps FF after the top's tree (estimated wires) | R12, 235e06c |
 | SRAM clock pins ahead of the registers | about 50 ps | 42.9 ps SS, 28.3 ps FF, 5 ps spread (estimated wires) | R12, 235e06c |
 | pixel clock insertion, skew | <= 350 ps, <= 80 ps | 134 ps, 9.9 ps routed | R9 |
@@ -44,7 +45,7 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 
 The design is not signed off: no level has a `SIGNOFF PASS`. The partition's
 last full run (R9) was OPEN only on mutants, which the bench now passes, and
-the top has no routed database, GDS or sign-off run yet. Its own scan shift simulation passes through all 34 chains on the R11 tree.
+the top is routed to GDS (R12) with 4 router shorts and setup and hold misses, and has no sign-off run yet. Its own scan shift simulation passes through all 34 chains on the R11 tree.
 
 The RTL is frozen at commit 7cf79ff, where it last changed. The top's own
 checks called for no RTL change so far. Any later change needs a reason from a
@@ -58,14 +59,14 @@ Closed:
 - The top's clock trees: the core tree balanced to the partitions' registers through their routed views, the SRAMs on a tree of their own 39 ps early, `clk_scan` balanced so that the partitions' pixel chains are clocked with the top's registers.
 
 Open (each with its figure in `signoff/pending`):
-- The top's routing. Its first detailed routes stopped at pin access, because every second partition sat 24 nm off the top's M5 tracks (R10), and then on 45 SRAM nets, because the SRAM pins sat 18 nm off the M4 tracks (R11). Both are fixed in the floorplan. The rebuilt top (R12) passed pin access, and its detailed route was stopped unfinished after a first pass that left 9,090 violations.
-- The top's setup at global route, -40.6 ps on the paths between the barrel and the SRAMs (R12; -252 ps in R11 after a long second route), and the hold on the `win<i>_ready` inputs at FF, where the partitions' registers run 20 ps behind the top's at FF while level at SS.
+- The top's routing. Its first detailed routes stopped at pin access, because every second partition sat 24 nm off the top's M5 tracks (R10), and then on 45 SRAM nets, because the SRAM pins sat 18 nm off the M4 tracks (R11). Both are fixed in the floorplan. The rebuilt top (R12) is routed, filled and streamed to GDS with 4 router shorts left, and its sign-off run has not been made.
+- The top's setup after detailed routing, -77.4 ps on the paths between the barrel and the SRAMs (R12, extracted), and the hold on the `win<i>_ready` inputs at FF, where the partitions' registers run 20 ps behind the top's at FF while level at SS.
 - Flat timing across both levels (PARK hold on the park state synchronizer, SHIFT camera input budgets) and the flat clock checks, run only on the top's tree with estimated wires.
 - The four-state simulation of the synthesized netlists keeps one X through a mapped reset.
 - The top's IR analysis with each partition's power, the top's sign-off run, and the gate-level mode-switch simulation of the final netlists.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
-The figures above come from the commits named in the table; this README was last brought up to date at commit eb1576c.
+The figures above come from the commits named in the table; this README was last brought up to date at the commit that records R12's route.
 
 ## Use
 
