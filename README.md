@@ -66,7 +66,7 @@ Open (each with its figure in `signoff/pending`):
 - The top's IR analysis with each partition's power, the top's sign-off run, and the gate-level mode-switch simulation of the final netlists.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
-The figures above come from the commits named in the table; this README was last brought up to date at the commit that records R12's route.
+The figures above come from the commits named in the table; this README was last brought up to date at commit 441869b.
 
 ## Use
 
