@@ -38,3 +38,13 @@ source constraints/caryatid_lb.common.sdc
 set scan_core_clock clk_park
 set scan_pixel_clocks $camera_clocks
 source constraints/caryatid_lb.scan.sdc
+
+# STATUS SYNCHRONIZER IN PARK
+# u_sync_park's first stage is clocked by clk_park through the core tree, about
+# half a nanosecond after the switch's park_on register on clk_park's own leg,
+# so it may take park_on one edge early. That only shortens stat_core_park's
+# latency by one cycle: the synchronizer's output is read by nothing else, and
+# the top bench checks that stat_core_park follows core_clk_sel within 20 ns
+# and holds its value while the core runs on either clock (select_clock and the
+# win0_clk period check in tb/caryatid_lb_tb.sv). Setup stays timed.
+set_false_path -hold -from [get_clocks clk_park] -to [get_pins u_clock_root.u_sync_park.g_bit*.u_stage1/D]

@@ -1,5 +1,7 @@
 include = "signoff/caryatid_lb.limits.toml"
 design = "design.json"
+# The top holds about 3 million cells with its fill: every tool of the sign-off run gets six times its time-out.
+patience = 6
 
 [vars]
 port_views = "build/lb_port/views"
