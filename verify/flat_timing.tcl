@@ -80,6 +80,13 @@ foreach {check side} $sides {
 
 # CLOCKS
 if {[info exists ::env(CLOCK_ROOTS)]} {
+  # OpenSTA passes no rising edge through an ICG whose SE is held at 1, and SHIFT holds scan_en,
+  # and so SE, at 1. The gates pass the clock in the circuit, so the tree is measured with scan_en free.
+  if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    # Arrivals are found again only once timing is updated.
+    sta::worst_slack_cmd max
+  }
   source verify/clock_skew.tcl
 }
 puts "session complete"
