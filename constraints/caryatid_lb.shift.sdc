@@ -36,7 +36,4 @@ set scan_core_clock clk_scan
 set scan_pixel_clocks [lrepeat 8 clk_scan]
 source constraints/caryatid_lb.scan.sdc
 
-# CAMERA INPUTS IN SHIFT
-# With scan_en at 1 every scan flop takes SI, so the camera inputs, budgeted on
-# clk_pix for the partitions' views, reach no register that clk_scan clocks.
-set_false_path -from [get_ports cam*] -to [get_clocks clk_scan]
+source constraints/caryatid_lb.pixel_scan.sdc

@@ -168,6 +168,30 @@ the table give the cause and fix of each run that decided something.
      - n/a
      - n/a
 
+   * - R13
+     - lb_port, depth 4
+     - 2427fa2
+     - full sign-off run of the R5 database: SIGNOFF PASS
+     - +21.7
+     - 0
+     - +13.8 (SS), +3.5 (FF)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+
+   * - R14
+     - caryatid_lb, depth 3
+     - 86dfe85
+     - full sign-off run of the R12 database: SIGNOFF FAIL
+     - -77.4
+     - -3,599
+     - -591.4 (view artefact), -47.5 (SS, same clock)
+     - n/a
+     - 4 router shorts; no judged deck marker
+     - 71,231 besides fill
+     - 5,551
+
 .. toctree::
 
    r1_first_synthesis
@@ -179,3 +203,5 @@ the table give the cause and fix of each run that decided something.
    r10_top_pin_access
    r11_top_route_sram_pins
    r12_top_rebuild
+   r13_lb_port_signoff
+   r14_top_signoff
