@@ -254,6 +254,22 @@ writing the netlist from the database and building the model.
      - Verilator
      - PASS, as above
      - 468 s
+   * - mode switch
+     - ``caryatid_lb/final`` (d2137528ca0e, R12) with ``lb_port/final``
+       (65cbf52f0758, R5)
+     - Verilator
+     - PASS, 3,430 windows on 8 ports, 0 lost, shortest phase 444.45 ps,
+       4,331 ``clk_isp`` and 618 ``clk_park`` phases, both legs never enabled
+       together
+     - 362 s
+   * - four-state
+     - ``caryatid_lb/final`` (d2137528ca0e, R12) with ``lb_port/final``
+       (65cbf52f0758, R5)
+     - Icarus
+     - FAIL, the same unknown as on the synthesized netlists: ``stat_parity``
+       of port 0 unknown from 309.8 ns, no window from ports 0 and 5, 68,716
+       unknown samples in 1 us
+     - 315 s
 
 The four-state run on the netlists fails on an unknown that the hardware does
 not have. Synthesis mapped the next state of ``u_read.row_next[4][0]`` in the
@@ -269,8 +285,8 @@ use). The RTL run passes, and the mode-switch run, which starts from random
 values, delivers every window. The netlist run stays a miss until that flop's
 reset is mapped to a gate that blocks the unknown.
 
-Not run yet: the routed and final databases, which the flow does not reach
-yet, and the top's scan on a top database with the partition's clock tree.
+The scan shift has not been run on the final top database (R12); its last run
+used the R11 tree.
 
 Flat timing
 -----------
@@ -414,6 +430,45 @@ The SLVT input was written by this OpenROAD script:
 
 Results of the physical scripts
 -------------------------------
+
+On the final netlists and SPEF of both levels (top R12, partition R5), run
+at commits 86dfe85 (flat timing, FULL and PARK clocks, SLVT, floorplan) and
+541d668 (SHIFT clocks, measured with ``scan_en`` free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing, FULL
+     - setup -77.4 ps SS (barrel to SRAM), hold -41.9 ps SS and -49.6 ps FF
+       (``win0_ready`` into ``u_port0``'s skid registers), FAIL
+   * - flat timing, PARK
+     - setup +223.4 ps SS, hold -43.0 ps SS (``scan_in[33]``) and -50.5 ps FF, FAIL
+   * - flat timing, SHIFT
+     - setup +564.3 ps SS, hold -34.7 ps SS and -51.1 ps FF, FAIL
+   * - flat core clock, every mode
+     - 33,407 sinks; 499.3 ps and 59.4 ps at SS, 335.5 ps and 53.8 ps at FF;
+       SRAM pins 39.2 ps ahead at SS and 43.5 ps at FF, pass
+   * - pixel clocks
+     - 103.6 ps, 9.9 ps at SS; 65.1 ps, 8.6 ps at FF, pass
+   * - clock slew
+     - 274.1 ps worst at FF, at ``u_port0/clkbuf_0_clk_core/A``; no SDC sets a limit
+   * - SLVT share
+     - 0.0% at both levels (top 47,688 cells, partition 21,554), pass
+   * - floorplan
+     - partition 68.4%, top 47.2% utilization; channels 11.88 um; M7 reserve
+       33.2% and free of wires over 55,825 routed nets, pass
+
+The PARK and SHIFT constraints of 86dfe85 removed the hold misses of -523 ps
+and -438 ps of the earlier runs below. Flat hold on ``win0_ready`` is 23 ps
+worse than the top's run through the partition's views, because the top drives
+``u_port0/clk_core`` over about 173 um of unbuffered wire, and the views were
+written with an ideal slew at that pin. The constraints of bbc03b9 change
+nothing in the flat runs (same figures), since the paths that they bound exist
+only in the partitions' views.
+
+The earlier runs:
 
 The newest runs used the top's R8 tree (``build/caryatid_lb/cts.odb``, commit
 2ddf11e) with estimated top wires and the final partition, and the R11 tree

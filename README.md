@@ -18,34 +18,38 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| window rate within a line | 100 per 100 cycles | 100 | R9 bench, 2ddf11e |
-| instances in all | about 194,000 | 192,312 besides taps (partition 18,505, top 44,272) at placement | R2b, R3, 7cf79ff |
-| partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps SS, +150.4 ps FF, routed | R9, 2ddf11e |
-| partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R9, 2ddf11e |
-| partition setup, PARK / SHIFT | slack >= 0 | +187.5 ps / +564.3 ps | R9, 2ddf11e |
-| top setup, FULL | slack >= 0 | -77.4 ps at SS after detailed route, extracted (estimate); -40.6 ps at global route | R12, 235e06c |
-| top hold, FULL | slack >= 0 | -26.5 ps FF (win0_ready), -14.5 ps SS (scan_in[33]) after detailed route (estimate) | R12, 235e06c |
-| top router violations | 0 | 4 shorts on M6 at u_port6 | R12, 235e06c |
-| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 485 ps, 35.6 ps SS; 337 ps, 58.7 ps FF after the top's tree (estimated wires) | R12, 235e06c |
-| SRAM clock pins ahead of the registers | about 50 ps | 42.9 ps SS, 28.3 ps FF, 5 ps spread (estimated wires) | R12, 235e06c |
-| pixel clock insertion, skew | <= 350 ps, <= 80 ps | 134 ps, 9.9 ps routed | R9 |
-| SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check, b30a26d |
-| static IR drop | 1% partition, 2% top | partition 0.16%; top not run | R9 |
-| partition power on the workload | none | 6.79 mW | R9 |
-| starting utilization | 58% partition, 46% top | 58.0%, 46.0% | R2b, R3 |
-| outline | 1.6:1 | 564.2 x 353.4 um die | R2b |
-| channels between partitions | <= 12 um | 11.88 um | R11 floorplan, fabb37d |
-| M7 tracks reserved | one third | 33.2% | R2b |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the synthesized netlists | own simulation, adcafb1 |
-| mutants, partition | 85% | 90% (27 of 30), control 18 of 20 | `--only mutants`, c888eb6 |
-| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | CI, 03a86c1 |
-| coverage | 90% lines and branches | 99.1%, 99.0% on the partition | R9 |
+| window rate within a line | 100 per 100 cycles | 100 | R13 and R14 bench |
+| instances in all | about 194,000 | 192,312 besides taps (partition 18,505, top 44,272) at placement; routed top 71,231 besides fill | R2b, R3, 7cf79ff; R12 |
+| partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps SS, +150.4 ps FF, routed | R13, 2427fa2 |
+| partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R13, 2427fa2 |
+| partition setup, PARK / SHIFT | slack >= 0 | +187.5 ps / +564.3 ps | R13, 2427fa2 |
+| top setup, FULL | slack >= 0 | -77.4 ps at SS, 237 endpoints, barrel to SRAM (estimate) | R14, 86dfe85 on R12 |
+| top hold, FULL and PARK | slack >= 0 | -591.4 ps SS on clk_pix to clk_scan paths that only the views show (bounded since bbc03b9); -47.5 ps SS on the pixel chains' scan inputs; -26.5 ps FF on win0_ready | R14, 86dfe85; R12 |
+| top hold, SHIFT | slack >= 0 | -278.3 ps on pixel scan outputs (view paths, bounded since bbc03b9); -18.9 ps FF on win0_ready; -12.4 ps SS on scan_in[33] | R14, 86dfe85 |
+| top slew | 320 ps (Liberty) | 34 pins over at SS, 394.7 ps worst | R14, 86dfe85 |
+| top router violations | 0 | 4 shorts on M6 at u_port6 | R14, 86dfe85 |
+| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 499.3 ps, 59.4 ps SS; 335.5 ps, 53.8 ps FF, flat, extracted | own check on R12, 541d668 |
+| SRAM clock pins ahead of the registers | about 50 ps | 39.2 ps SS, 43.5 ps FF, flat, extracted | own check on R12, 541d668 |
+| pixel clock insertion, skew | <= 350 ps, <= 80 ps | 103.6 ps, 9.9 ps SS, flat | own check on R12, 541d668 |
+| SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check on R12 and R5, 86dfe85 |
+| static IR drop | 1% partition, 2% top | partition 0.16%; top 1.68% (11.8 mV) with each partition at 6.79 mW and each SRAM at 3 mW (estimate) | R13; R14 |
+| power on the workload | none | partition 6.79 mW; top 294.2 mW (estimate) | R13; R14 |
+| starting utilization | 58% partition, 46% top | 58.0%, 46.0%; routed 68.4% and 47.2% | R2b, R3; own check |
+| outline | 1.6:1 | 564.2 x 353.4 um die (0.199 mm2) | R12 |
+| channels between partitions | <= 12 um | 11.88 um | own check on R12 |
+| M7 tracks reserved | one third | 33.2%, free of wires | own check on R12 |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the final R12 netlists, 3,430 windows, none lost | own simulation, 2427fa2 |
+| mutants, partition | 85% | 90% (27 of 30), control 18 of 20 | R13, 2427fa2 |
+| mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R14 |
+| coverage | 90% lines and branches | 99.1%, 99.0% on the partition; 99.3%, 99.2% on the top | R13; R14 |
 
 ## Status
 
-The design is not signed off: no level has a `SIGNOFF PASS`. The partition's
-last full run (R9) was OPEN only on mutants, which the bench now passes, and
-the top is routed to GDS (R12) with 4 router shorts and setup and hold misses, and has no sign-off run yet. Its own scan shift simulation passes through all 34 chains on the R11 tree.
+`lb_port` is signed off: its full run R13 gives `SIGNOFF PASS` on every check
+that applies. `caryatid_lb` is not: its first full run, R14 on the routed R12
+database, gives `SIGNOFF FAIL` on routing (4 shorts), slack, electrical (slew),
+constrained and record, with the other 25 checks passing. Each miss is a row
+in `signoff/pending`.
 
 The RTL is frozen at commit 7cf79ff, where it last changed. The top's own
 checks called for no RTL change so far. Any later change needs a reason from a
@@ -55,18 +59,18 @@ Closed:
 - Specification, interface, design review table, reference model, Murphi models of the group protocol.
 - Full-size RTL of both levels (`RETURN_DEPTH` = 3) and a testbench of twelve runs that passes, with the mutant bars of both levels met.
 - Constraints for FULL, PARK and SHIFT at both levels; `signoff --early` gives PARTIAL on both, coverage is in CI.
-- The partition is routed to GDS, and its full sign-off run passes every check but mutants (since met by the bench) and record (a stale pending row).
-- The top's clock trees: the core tree balanced to the partitions' registers through their routed views, the SRAMs on a tree of their own 39 ps early, `clk_scan` balanced so that the partitions' pixel chains are clocked with the top's registers.
+- The partition: routed to GDS, timing views a corner a session, `SIGNOFF PASS` (R13).
+- The top: clock trees, routing, fill, SPEF and GDS with the partitions merged (R12), and a full sign-off run (R14). IR drop 1.68% against 2%.
+- Own checks on the final netlists: flat clock insertion and skew in every mode, SLVT share, floorplan, channels and the M7 reserve pass; the gate-level FULL-PARK-FULL simulation of the final netlists passes; scan shift passes through all 34 chains.
 
 Open (each with its figure in `signoff/pending`):
-- The top's routing. Its first detailed routes stopped at pin access, because every second partition sat 24 nm off the top's M5 tracks (R10), and then on 45 SRAM nets, because the SRAM pins sat 18 nm off the M4 tracks (R11). Both are fixed in the floorplan. The rebuilt top (R12) is routed, filled and streamed to GDS with 4 router shorts left, and its sign-off run has not been made.
-- The top's setup after detailed routing, -77.4 ps on the paths between the barrel and the SRAMs (R12, extracted), and the hold on the `win<i>_ready` inputs at FF, where the partitions' registers run 20 ps behind the top's at FF while level at SS.
-- Flat timing across both levels (PARK hold on the park state synchronizer, SHIFT camera input budgets) and the flat clock checks, run only on the top's tree with estimated wires.
-- The four-state simulation of the synthesized netlists keeps one X through a mapped reset.
-- The top's IR analysis with each partition's power, the top's sign-off run, and the gate-level mode-switch simulation of the final netlists.
+- Setup between the barrel and the SRAMs, -77.4 ps at SS (R14): the tree was balanced on estimated clock wires, and with extracted wires the SRAMs run 62 ps ahead of the barrel's registers at SS, and the slot select crosses the die over four buffers.
+- The `win<i>_ready` inputs fail setup at SS and hold at FF: the partitions' registers run 36 ps ahead of the top's at SS on extracted wires, the top's budget carries the late derate of a 790 ps clock path, and the partition's own margins on that path are 24 ps and 14 ps. Flat timing reads the hold 23 ps worse still, because the top drives each partition's clock pin over a long unbuffered wire.
+- Hold on the pixel chains' scan inputs in FULL and PARK (-47.5 ps), slew on 34 barrel pins, the 4 M6 shorts, and `constrained` in SHIFT; the ECO stage (`make caryatid_lb-eco`) repairs the first three, and the constraints of bbc03b9 bound the last. Its detailed route needs the machine's memory to itself (28 GB).
+- Flat timing fails in every mode on hold and in FULL on setup; the four-state simulation of the final netlists keeps unknowns through a mapped reset.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
-The figures above come from the commits named in the table; this README was last brought up to date at commit 441869b.
+The figures above come from the commits named in the table; this README was last brought up to date at commit bbc03b9.
 
 ## Use
 
@@ -78,7 +82,7 @@ The test command that `.ci/run` calls is `make ci`. It runs:
 - `signoff run --early` on the partition's placed database and the top's synthesized netlist.
 
 Other targets: `make place` (both levels through placement), `make lb_port-place`,
-`make caryatid_lb-floorplan` and so on by stage, `make model` (the Murphi models,
+`make caryatid_lb-floorplan` and so on by stage, `make caryatid_lb-eco` (the ECO on the routed top), `make model` (the Murphi models,
 outside CI), `make verify` (our own scan, four-state and mode-switch simulations), `make checks` (flat timing, flat clock figures, SLVT share, floorplan and M7 reserve), `make caryatid_lb-route` and `make caryatid_lb-finish` for the top's route, GDS and SPEF, and `make signoff` (both levels and our own scripts).
 Results go to `build/`, which may be a link to a cache folder.
 
