@@ -38,5 +38,3 @@ source constraints/caryatid_lb.common.sdc
 set scan_core_clock clk_isp
 set scan_pixel_clocks $camera_clocks
 source constraints/caryatid_lb.scan.sdc
-
-source constraints/caryatid_lb.pixel_scan.sdc

@@ -48,5 +48,3 @@ source constraints/caryatid_lb.scan.sdc
 # and holds its value while the core runs on either clock (select_clock and the
 # win0_clk period check in tb/caryatid_lb_tb.sv). Setup stays timed.
 set_false_path -hold -from [get_clocks clk_park] -to [get_pins u_clock_root.u_sync_park.g_bit*.u_stage1/D]
-
-source constraints/caryatid_lb.pixel_scan.sdc

@@ -35,5 +35,3 @@ source constraints/caryatid_lb.common.sdc
 set scan_core_clock clk_scan
 set scan_pixel_clocks [lrepeat 8 clk_scan]
 source constraints/caryatid_lb.scan.sdc
-
-source constraints/caryatid_lb.pixel_scan.sdc
