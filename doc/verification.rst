@@ -460,13 +460,14 @@ at commits 86dfe85 (flat timing, FULL and PARK clocks, SLVT, floorplan) and
      - partition 68.4%, top 47.2% utilization; channels 11.88 um; M7 reserve
        33.2% and free of wires over 55,825 routed nets, pass
 
-The PARK and SHIFT constraints of 86dfe85 removed the hold misses of -523 ps
-and -438 ps of the earlier runs below. Flat hold on ``win0_ready`` is 23 ps
+The PARK constraint of 86dfe85 removed the hold miss of -523 ps of the earlier
+runs below. The SHIFT miss of -438 ps went with a false path on the camera
+inputs in SHIFT, which the sign-off's ``constrained`` check then rejected
+(R14); it now stands in ``verify/flat_timing.tcl`` alone, for the flat run,
+where scan_en holds every scan flop on SI. Flat hold on ``win0_ready`` is 23 ps
 worse than the top's run through the partition's views, because the top drives
 ``u_port0/clk_core`` over about 173 um of unbuffered wire, and the views were
-written with an ideal slew at that pin. The constraints of bbc03b9 change
-nothing in the flat runs (same figures), since the paths that they bound exist
-only in the partitions' views.
+written with an ideal slew at that pin.
 
 The earlier runs:
 

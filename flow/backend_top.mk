@@ -7,6 +7,9 @@ cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERI
 groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS RCX_RULES
+eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+                       TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS RCX_RULES \
+                       TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
 
@@ -42,13 +45,24 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 	    openroad -no_init -no_splash -threads $(TOP_ROUTE_THREADS) -exit $(FLOW_DIR)/route_top.tcl && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb.def,$(TOP_DIR)/route.png))
 
+# ECO ON THE ROUTED DATABASE
+# Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
+caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
+                              $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+$(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
+	$(call run,caryatid_lb,eco_top,\
+	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \
+	  OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
+	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco.def,$(TOP_DIR)/eco.png))
+
 # FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
-caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/route.odb $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
+caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco.odb $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
 $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	$(call run,caryatid_lb,finish_top,\
 	  mkdir -p $(TOP_FINAL) && \
-	  IN_ODB=$(TOP_DIR)/route.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
+	  IN_ODB=$(TOP_DIR)/eco.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
 	    $(OPENROAD) $(FLOW_DIR)/finish.tcl && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(TOP_FINAL)/caryatid_lb.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb) \
@@ -59,7 +73,7 @@ $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	  $(call top_image,$(TOP_FINAL)/caryatid_lb.def,$(TOP_DIR)/final.png))
 $(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef: $(TOP_FINAL)/caryatid_lb.gds ;
 
-$(foreach stage,cts_top groute_top route_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
+$(foreach stage,cts_top groute_top route_top eco_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
 )
 endef
 $(eval $(backend_top_rules))
@@ -67,10 +81,11 @@ $(eval $(backend_top_rules))
 caryatid_lb-cts: $(TOP_DIR)/cts.odb
 caryatid_lb-groute: $(TOP_DIR)/groute.odb
 caryatid_lb-route: $(TOP_DIR)/route.odb
+caryatid_lb-eco: $(TOP_DIR)/eco.odb
 caryatid_lb-finish: $(TOP_FINAL)/caryatid_lb.gds
 
 # SIGN-OFF
 caryatid_lb-signoff: $(TOP_FINAL)/caryatid_lb.gds lb_port-views
 	signoff run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
 
-.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-finish caryatid_lb-signoff
+.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-finish caryatid_lb-signoff

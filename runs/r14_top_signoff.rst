@@ -73,12 +73,16 @@ Misses, with their causes:
    * - constrained, SHIFT
      - 8 crossings ``clk_pix<i>`` to ``clk_scan``
      - the false path of 86dfe85 on the camera inputs in SHIFT, which the check
-       wants bounded by ``set_max_delay -ignore_clock_latency``
+       wants bounded by ``set_max_delay -ignore_clock_latency``; taken out in
+       2db9469
 
-The view artefacts are bounded in the constraints of the next commit
-(``constraints/caryatid_lb.pixel_scan.sdc``: one camera period, no hold check,
-between ``clk_pix`` and ``clk_scan`` in every mode), which replaces the SHIFT
-false path.
+Bounding the view artefacts was tried next (bbc03b9: a set_max_delay of one
+camera period with no hold check between ``clk_pix`` and ``clk_scan`` in every
+mode). The sign-off's sdc check caps every set_max_delay at 888.9 ps, which
+the 2.75 ns camera budget alone exceeds, and a false path alone fails
+``constrained``, so 2db9469 took both out again and the SHIFT false path of
+86dfe85 with them. The artefacts stay timed misses until the partition has a
+view for each mode, written with test_mode held as the mode holds it.
 
 Own checks on the same final netlists and SPEF (R12):
 

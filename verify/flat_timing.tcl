@@ -63,6 +63,14 @@ for {set port 0} {$port < 8} {incr port} {
   set_false_path -hold -from $fifo_words -to $core_registers
 }
 
+# CAMERA INPUTS IN SHIFT
+# The SHIFT constraints budget the camera inputs on clk_pix for the partitions' views. Flat, they
+# reach the pixel registers that clk_scan clocks in SHIFT, where scan_en holds every scan flop on
+# SI, so the camera inputs reach no register's next state.
+if {$mode eq "shift"} {
+  set_false_path -from [get_ports cam*] -to [get_clocks clk_scan]
+}
+
 # ANNOTATION
 report_parasitic_annotation -report_unannotated
 

@@ -1,0 +1,175 @@
+# ECO on the routed top: the router's shorts, slew, setup and hold, with the extracted
+# parasitics of the detailed route for the nets that the ECO leaves alone.
+read_db $::env(IN_ODB)
+
+# CORNERS
+# The FF views have a few arcs that the SS views lack (STA-1111).
+suppress_message STA 1111
+suppress_message STA 1212
+suppress_message STA 1140
+define_corners ss ff
+foreach lib [concat $::env(SS_LIBS) $::env(TOP_MACRO_LIBS_SS)] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $::env(FF_LIBS) $::env(TOP_MACRO_LIBS_FF)] {
+  read_liberty -corner ff $lib
+}
+set_thread_count $::env(TOP_ECO_THREADS)
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
+set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/path_classes_top.tcl
+# Repair reads the route's extraction. Nets that it changes have no parasitics until the ECO's own
+# extraction (EST-0027); placement estimates under the SPEF stopped repair_timing with GRT-0703.
+read_spef -corner ss $::env(IN_SPEF)
+read_spef -corner ff $::env(IN_SPEF)
+close [open $::env(REPORT) w]
+
+proc report_paths {title} {
+  set handle [open $::env(REPORT) a]
+  puts $handle "\n$title"
+  close $handle
+  foreach corner {ss ff} {
+    tee -append -file $::env(REPORT) \
+      [list report_checks -path_delay max -corner $corner -group_path_count 2 -fields {fanout cap slew} -digits 1]
+    tee -append -file $::env(REPORT) \
+      [list report_checks -path_delay min -corner $corner -group_path_count 2 -fields {fanout cap slew} -digits 1]
+  }
+}
+
+path_class_report "worst paths by class before the ECO, extracted parasitics"
+tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_paths "worst paths before the ECO"
+if {[info exists ::env(ECO_REPORT_ONLY)]} {
+  exit
+}
+
+# NET SIGNATURES
+# A net is routed again when its pins or the places of its cells change.
+set block [ord::get_db_block]
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+array set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  set before([$net getName]) [net_signature $net]
+}
+set unchanged {}
+foreach inst [$block getInsts] {
+  lappend unchanged [list [$inst getName] [[$inst getMaster] getName]]
+}
+
+# ROUTER SHORTS
+# Each net named in the detailed router's report loses its wires and is routed again.
+set reroute {}
+set handle [open $::env(IN_DRC)]
+foreach {all net} [regexp -all -inline -line {^\s*srcs:.*net:(\S+)} [read $handle]] {
+  if {$net ni $reroute} {
+    lappend reroute $net
+  }
+}
+close $handle
+
+global_route -start_incremental
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -repair_tns 100
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
+
+# FUNCTIONAL SCAN BUDGETS
+# The flow's SDC budgets every scan port on clk_scan. In FULL and PARK each pixel chain's ports are
+# budgeted on its camera's clock as well (constraints/caryatid_lb.scan.sdc), against which the
+# partitions' pixel registers need hold at their pins (R14: -47.5 ps at SS). Those budgets are
+# added here for a second hold repair; OpenSTA keeps the first ones beside them.
+for {set port 0} {$port < 8} {incr port} {
+  set outside [at_mean_arrival clk_pix$port]
+  set budget [expr {0.40 * [get_property [get_clocks clk_pix$port] period]}]
+  set scan_input [get_ports "scan_in\[[expr {4 * $port + 3}]\]"]
+  set_input_delay {*}$outside -max $budget -add_delay $scan_input
+  set_input_delay {*}$outside -min 0 -add_delay $scan_input
+}
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
+
+# Cells that kept their master and place stay where they are; new and resized cells are legalized
+# around them.
+# Repair may have removed some of them.
+set locked {}
+foreach pair $unchanged {
+  lassign $pair name master
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets whose pins changed or whose cells moved lose their wires.
+set destroyed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  if {[info exists before($name)] && $before($name) eq [net_signature $net] && $name ni $reroute} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set handle [open $::env(REPORT) a]
+puts $handle "\nECO: [llength $locked] cells locked, [llength $reroute] nets from the router's report, $destroyed nets lost their wires"
+close $handle
+global_route -end_incremental
+
+# DETAILED ROUTE
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
+detailed_route \
+  -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
+  -output_drc $::env(ROUTE_DIR)/eco_drc.rpt \
+  -verbose 1
+global_connect
+write_db $::env(OUT_ODB)
+write_def $::env(ROUTE_DIR)/caryatid_lb_eco.def
+
+# REPORT
+set markers 0
+if {[file exists $::env(ROUTE_DIR)/eco_drc.rpt]} {
+  set handle [open $::env(ROUTE_DIR)/eco_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+set handle [open $::env(REPORT) a]
+puts $handle "router violations after the ECO: $markers"
+close $handle
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+read_spef -corner ss $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+read_spef -corner ff $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+path_class_report "worst paths by class after the ECO, extracted parasitics"
+tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_paths "worst paths after the ECO"
