@@ -262,6 +262,12 @@ writing the netlist from the database and building the model.
        4,331 ``clk_isp`` and 618 ``clk_park`` phases, both legs never enabled
        together
      - 362 s
+   * - scan shift
+     - ``caryatid_lb/final`` (d2137528ca0e, R12) with ``lb_port/final``
+       (65cbf52f0758, R5)
+     - Verilator
+     - PASS, 34 chains, 1,680 shift cycles
+     - 322 s
    * - four-state
      - ``caryatid_lb/final`` (d2137528ca0e, R12) with ``lb_port/final``
        (65cbf52f0758, R5)
@@ -285,8 +291,8 @@ use). The RTL run passes, and the mode-switch run, which starts from random
 values, delivers every window. The netlist run stays a miss until that flop's
 reset is mapped to a gate that blocks the unknown.
 
-The scan shift has not been run on the final top database (R12); its last run
-used the R11 tree.
+All three simulations have run on the final netlists of both levels (top R12,
+partition R5).
 
 Flat timing
 -----------
