@@ -192,6 +192,18 @@ the table give the cause and fix of each run that decided something.
      - 71,231 besides fill
      - 5,551
 
+   * - R15
+     - caryatid_lb, depth 3
+     - d44ef8a
+     - ECO on the routed R12 database, detailed route, extraction
+     - -52.7
+     - n/a
+     - -26.6 (FF, win0_ready)
+     - n/a
+     - 4 router shorts
+     - n/a
+     - n/a
+
 .. toctree::
 
    r1_first_synthesis
@@ -205,3 +217,4 @@ the table give the cause and fix of each run that decided something.
    r12_top_rebuild
    r13_lb_port_signoff
    r14_top_signoff
+   r15_top_eco

@@ -23,11 +23,11 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 | partition setup, FULL at 888.9 ps | slack >= 0 | +21.7 ps SS, +150.4 ps FF, routed | R13, 2427fa2 |
 | partition hold, FULL | slack >= 0 | +13.8 ps SS, +3.5 ps FF | R13, 2427fa2 |
 | partition setup, PARK / SHIFT | slack >= 0 | +187.5 ps / +564.3 ps | R13, 2427fa2 |
-| top setup, FULL | slack >= 0 | -77.4 ps at SS, 237 endpoints, barrel to SRAM (estimate) | R14, 86dfe85 on R12 |
+| top setup, FULL | slack >= 0 | -52.7 ps at SS, barrel to SRAM, after the ECO (estimate); -77.4 ps, 237 endpoints in the sign-off run before it | R15, d44ef8a; R14, 86dfe85 |
 | top hold, FULL and PARK | slack >= 0 | -591.4 ps SS on clk_pix to clk_scan paths that only the partitions' views show; -47.5 ps SS on the pixel chains' scan inputs; -26.5 ps FF on win0_ready | R14, 86dfe85; R12 |
 | top hold, SHIFT | slack >= 0 | -278.3 ps on pixel scan outputs (paths that only the views show); -18.9 ps FF on win0_ready; -12.4 ps SS on scan_in[33] | R14, 86dfe85 |
-| top slew | 320 ps (Liberty) | 34 pins over at SS, 394.7 ps worst | R14, 86dfe85 |
-| top router violations | 0 | 4 shorts on M6 at u_port6 | R14, 86dfe85 |
+| top slew | 320 ps (Liberty) | 2 pins over at SS, 326.7 ps worst, after the ECO; 34 before | R15, d44ef8a; R14 |
+| top router violations | 0 | 4 shorts on M6 at u_port6, before and after the ECO | R14; R15 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 499.3 ps, 59.4 ps SS; 335.5 ps, 53.8 ps FF, flat, extracted | own check on R12, 541d668 |
 | SRAM clock pins ahead of the registers | about 50 ps | 39.2 ps SS, 43.5 ps FF, flat, extracted | own check on R12, 541d668 |
 | pixel clock insertion, skew | <= 350 ps, <= 80 ps | 103.6 ps, 9.9 ps SS, flat | own check on R12, 541d668 |
@@ -64,10 +64,10 @@ Closed:
 - Own checks on the final netlists: flat clock insertion and skew in every mode, SLVT share, floorplan, channels and the M7 reserve pass; the gate-level FULL-PARK-FULL simulation of the final netlists passes; scan shift passes through all 34 chains.
 
 Open (each with its figure in `signoff/pending`):
-- Setup between the barrel and the SRAMs, -77.4 ps at SS (R14): the tree was balanced on estimated clock wires, and with extracted wires the SRAMs run 62 ps ahead of the barrel's registers at SS, and the slot select crosses the die over four buffers.
+- Setup between the barrel and the SRAMs, -52.7 ps at SS after the ECO (R15): the tree was balanced on estimated clock wires, and with extracted wires the SRAMs run 62 ps ahead of the barrel's registers at SS, and the slot select crosses the die over four buffers.
 - The `win<i>_ready` inputs fail setup at SS and hold at FF: the partitions' registers run 36 ps ahead of the top's at SS on extracted wires, the top's budget carries the late derate of a 790 ps clock path, and the partition's own margins on that path are 24 ps and 14 ps. Flat timing reads the hold 23 ps worse still, because the top drives each partition's clock pin over a long unbuffered wire.
 - Paths between clk_pix and clk_scan that only the partitions' views show (-591 ps hold in FULL and PARK, -278 ps in SHIFT): the views cannot see the pixel mux's select, and the 888.9 ps cap on set_max_delay cannot bound a 2.75 ns camera budget; the fix is a partition view for each mode.
-- Hold on the pixel chains' scan inputs in FULL and PARK (-47.5 ps), slew on 34 barrel pins and the 4 M6 shorts: the ECO stage (`make caryatid_lb-eco`) repairs them. Its detailed route needs the machine's memory to itself (28 GB).
+- The ECO on the routed top (R15, `make caryatid_lb-eco`) took setup from -77.4 to -52.7 ps, cycle 3 to +11.1 ps, slew from 34 pins to 2, and added hold buffers on the pixel chains' scan inputs against their FULL budgets (-47.5 ps in R14); the 4 M6 shorts on `net8566` remain, since the net's driver sits south of `u_port6` and its loads north of it. Its detailed route needs 38 GB at its peak, so nothing else heavy can share the machine with it.
 - Flat timing fails in every mode on hold and in FULL on setup; the four-state simulation of the final netlists keeps unknowns through a mapped reset.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
