@@ -437,6 +437,22 @@ The SLVT input was written by this OpenROAD script:
 Results of the physical scripts
 -------------------------------
 
+After the top's ECO (R15, final netlist and SPEF of ``make caryatid_lb-finish``
+at d44ef8a), flat timing at commit 9e6c991:
+
+.. code-block:: text
+
+   mode   corner check     WNS_ps      TNS_ps
+   full   ss     setup      -52.7     -3536.6 FAIL
+   full   ss     hold       -26.5      -127.0 FAIL
+   full   ff     hold       -48.8     -1216.0 FAIL
+   park   ss     setup      225.2         0.0 pass
+   park   ss     hold       -29.1      -165.8 FAIL
+   park   ff     hold       -50.2     -1289.6 FAIL
+   shift  ss     setup      564.3         0.0 pass
+   shift  ss     hold       -19.8       -56.4 FAIL
+   shift  ff     hold       -49.5      -673.7 FAIL
+
 On the final netlists and SPEF of both levels (top R12, partition R5), run
 at commits 86dfe85 (flat timing, FULL and PARK clocks, SLVT, floorplan) and
 541d668 (SHIFT clocks, measured with ``scan_en`` free):
