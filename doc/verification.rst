@@ -262,6 +262,12 @@ writing the netlist from the database and building the model.
        4,331 ``clk_isp`` and 618 ``clk_park`` phases, both legs never enabled
        together
      - 362 s
+   * - mode switch
+     - ``caryatid_lb/final`` (fb2a05e3560f, after the ECO, R15) with
+       ``lb_port/final`` (65cbf52f0758, R5)
+     - Verilator
+     - PASS, 3,430 windows on 8 ports, 0 lost, shortest phase 444.45 ps
+     - 315 s
    * - scan shift
      - ``caryatid_lb/final`` (d2137528ca0e, R12) with ``lb_port/final``
        (65cbf52f0758, R5)

@@ -38,7 +38,7 @@ was made from. Figures that rest on the typical-only SRAM model are estimates.
 | outline | 1.6:1 | 564.2 x 353.4 um die (0.199 mm2) | R12 |
 | channels between partitions | <= 12 um | 11.88 um | own check on R12 |
 | M7 tracks reserved | one third | 33.2%, free of wires | own check on R12 |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the final R12 netlists, 3,430 windows, none lost | own simulation, 2427fa2 |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the final netlists before and after the ECO, 3,430 windows, none lost | own simulation, 2427fa2 (R12) and afeb970 (R15) |
 | mutants, partition | 85% | 90% (27 of 30), control 18 of 20 | R13, 2427fa2 |
 | mutants, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | R14 |
 | coverage | 90% lines and branches | 99.1%, 99.0% on the partition; 99.3%, 99.2% on the top | R13; R14 |
@@ -71,7 +71,7 @@ Open (each with its figure in `signoff/pending`):
 - Flat timing fails in every mode on hold (-48.8 to -50.2 ps at FF on the window inputs) and in FULL on setup (-52.7 ps), after the ECO; the four-state simulation of the final netlists keeps unknowns through a mapped reset.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
-The figures above come from the commits named in the table; this README was last brought up to date at commit 9e6c991.
+The figures above come from the commits named in the table; this README was last brought up to date at commit afeb970.
 
 ## Use
 
