@@ -67,7 +67,7 @@ Open (each with its figure in `signoff/pending`):
 - Setup between the barrel and the SRAMs, -52.7 ps at SS after the ECO (R15): the tree was balanced on estimated clock wires, and with extracted wires the SRAMs run 62 ps ahead of the barrel's registers at SS, and the slot select crosses the die over four buffers.
 - The `win<i>_ready` inputs fail setup at SS and hold at FF: the partitions' registers run 36 ps ahead of the top's at SS on extracted wires, the top's budget carries the late derate of a 790 ps clock path, and the partition's own margins on that path are 24 ps and 14 ps. Flat timing reads the hold 23 ps worse still, because the top drives each partition's clock pin over a long unbuffered wire.
 - Paths between clk_pix and clk_scan that only the partitions' views show (-591 ps hold in FULL and PARK, -278 ps in SHIFT): the views cannot see the pixel mux's select, and the 888.9 ps cap on set_max_delay cannot bound a 2.75 ns camera budget; the fix is a partition view for each mode.
-- The ECO on the routed top (R15, `make caryatid_lb-eco`) took setup from -77.4 to -52.7 ps, cycle 3 to +11.1 ps, slew from 34 pins to 2, and added hold buffers on the pixel chains' scan inputs against their FULL budgets (-47.5 ps in R14); the 4 M6 shorts on `net8566` remain, since the net's driver sits south of `u_port6` and its loads north of it. Its detailed route needs 38 GB at its peak, so nothing else heavy can share the machine with it.
+- The ECO on the routed top (R15, `make caryatid_lb-eco`) took setup from -77.4 to -52.7 ps, cycle 3 to +11.1 ps, slew from 34 pins to 2, and added hold buffers on the pixel chains' scan inputs against their FULL budgets (-47.5 ps in R14); the 4 M6 shorts on `net8566` remain, since the net's driver sits south of `u_port6` and its loads north of it. Its detailed route needs 38 GB at its peak, so nothing else heavy can share the machine with it. The ECO'd top has no complete sign-off run yet: the one started on it ended with the working session.
 - Flat timing fails in every mode on hold (-48.8 to -50.2 ps at FF on the window inputs) and in FULL on setup (-52.7 ps), after the ECO; the four-state simulation of the final netlists keeps unknowns through a mapped reset.
 - The hand-off target (`make handoff`) does not build the views yet, and the flow's stage scripts repeat their set-up lines.
 
