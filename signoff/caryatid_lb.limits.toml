@@ -68,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_window_rate_pct"
 min = 100.0
+
+# OUTLINE
+# Fixed at RTL freeze: 564.2 x 353.4 um at 1.6:1 from 46% starting utilization, 1% for the grid.
+[[goal]]
+figure = "die_area_um2"
+max = 201400.0

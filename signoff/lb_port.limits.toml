@@ -51,3 +51,9 @@ uncertainty_ns = [0.010, 0.150]
 name = ["clk_scan*"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.300]
+
+# OUTLINE
+# Fixed at RTL freeze: 122.9 x 42.7 um from 58% starting utilization, 1% for the grid.
+[[goal]]
+figure = "die_area_um2"
+max = 5300.0
