@@ -60,7 +60,7 @@ floorplan_SETTINGS := SS_LIBS CELL_LEFS SITE ROW_HEIGHT X_GRID PIN_DEPTH PIN_COR
                       SRAM_PAIR_GAP SRAM_ROW_GAP CENTRAL_COLUMN_WIDTH TOP_NORTH_CENTER TOP_SOUTH_CENTER \
                       CENTER_PIN_SPAN M7_RESERVE_SHARE SCAN_ENABLE_PORT CLOCK_ROOT_REGION
 pdn_SETTINGS       := $(filter PDN_% BUMP_%,$(.VARIABLES))
-place_SETTINGS     := SS_LIBS PLACE_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS REPORT_PATHS BUFFER_CELL
+place_SETTINGS     := SS_LIBS PLACE_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS REPORT_PATHS BUFFER_CELL REPAIR_SLEW_MARGIN_PCT SRAM_NAME
 gplace_SETTINGS    := SS_LIBS PLACE_DONT_USE BUFFER_CELL SCAN_ENABLE_PORT
 abstract_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS
 
@@ -133,7 +133,7 @@ $$($(1)_DIR)/place/2_scan.odb: $$($(1)_DIR)/stamps/gplace
 
 # DETAILED PLACEMENT AND REPAIR
 $(1)_place_INPUTS := $$($(1)_DIR)/place/2_scan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) \
-                     $(addprefix $(FLOW_DIR)/,libs.tcl place_detail.tcl layout_image.py)
+                     $(addprefix $(FLOW_DIR)/,libs.tcl place_detail.tcl strips.tcl layout_image.py)
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/stamps/place
 	$(call run,$(1),place,\
 	  IN_ODB=$$($(1)_DIR)/place/2_scan.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/place.rpt \

@@ -9,7 +9,7 @@ cts_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_P
 route_SETTINGS  := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CTS_WIRE_LAYER CTS_HOLD_MARGIN_PS \
                    SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_MIN_SETUP_PS RCX_RULES
 finish_SETTINGS := SS_LIBS FILL_CELLS TAP_CELL STREAM_GDS KLAYOUT_TECH RCX_RULES
-views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS
+views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS VIEW_CLOCK_SLEW_PS CTS_CLOCK_PORTS
 VIEW_LIBS_ss    := $(SS_LIBS)
 VIEW_LIBS_ff    := $(FF_LIBS)
 VIEW_LIBS_tt    := $(TT_LIBS)
@@ -54,16 +54,25 @@ $(FINAL_DIR)/lb_port.gds: $(PORT_DIR)/stamps/finish | $(PACKED)
 $(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef: $(FINAL_DIR)/lb_port.gds ;
 
 # TIMING VIEWS AND ABSTRACT
-# One session a corner, so that each view has its own clock-to-output.
-lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/views.tcl
+# One session a corner, so that each view has its own clock-to-output. The flow view, from the flow SDC,
+# serves the top's flow; one view for each sign-off mode holds test_mode and scan_en as the mode does.
+VIEW_MODES := flow full park shift
+lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(foreach mode,full park shift,constraints/lb_port.$(mode).sdc) \
+                        constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/views.tcl
+view_name = lb_port_$(if $(filter flow,$(1)),,$(1)_)$(2)
 $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	$(call run,lb_port,views,\
 	  mkdir -p $(VIEWS_DIR) && \
 	  $(foreach corner,ss ff tt,\
-	    IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
-	      CORNER=$(corner) CORNER_LIBS='$(VIEW_LIBS_$(corner))' REPORT=$(VIEWS_DIR)/clocks_$(corner).rpt \
-	      $(OPENROAD) $(FLOW_DIR)/views.tcl &&) true)
-$(VIEWS_DIR)/lb_port_ss.lib $(VIEWS_DIR)/lb_port_ff.lib $(VIEWS_DIR)/lb_port_tt.lib \
+	    pids= && \
+	    $(foreach mode,$(VIEW_MODES),\
+	      { IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
+	          VIEW_MODE=$(mode) CORNER=$(corner) CORNER_LIBS='$(VIEW_LIBS_$(corner))' \
+	          REPORT=$(VIEWS_DIR)/$(subst lb_port_,clocks_,$(call view_name,$(mode),$(corner))).rpt \
+	          $(OPENROAD) $(FLOW_DIR)/views.tcl > $(PORT_DIR)/logs/views_$(mode)_$(corner).log 2>&1 & } && \
+	      pids="$$$$pids $$$$!" &&) \
+	    for pid in $$$$pids; do wait $$$$pid || exit 1; done &&) true)
+$(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,$(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib)) \
   $(VIEWS_DIR)/clocks_ss.rpt $(VIEWS_DIR)/clocks_ff.rpt $(VIEWS_DIR)/clocks_tt.rpt: $(VIEWS_DIR)/lb_port.lef ;
 
 $(foreach stage,cts route finish views,$(call stamp_rule,lb_port,$(stage))

@@ -1,14 +1,15 @@
 TOP_DIR := $(BUILD)/caryatid_lb
 
 cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
-                       SRAM_NAME $(filter TOP_CTS_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT TOP_REPEATER_UM \
-                       TOP_PORT_TAP_RADIUS_UM TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_TAP_DISTANCE_COST_PS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+                       SRAM_NAME $(filter TOP_CTS_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT TOP_REPEATER_UM TOP_PORT_REPEATER_UM \
+                       TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-                       TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+                       TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF \
+                       REPAIR_SLEW_MARGIN_PCT SRAM_NAME
 route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS RCX_RULES
 eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
-                       TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS RCX_RULES \
+                       TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS RCX_RULES REPAIR_SLEW_MARGIN_PCT \
                        TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
@@ -20,7 +21,7 @@ define backend_top_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
                               $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt \
-                              $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/layout_image.py
+                              $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 	$(call run,caryatid_lb,cts_top,\
 	  mkdir -p $(TOP_DIR)/cts && \
@@ -30,7 +31,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 
 # GLOBAL ROUTE
 caryatid_lb_groute_top_INPUTS := $(TOP_DIR)/cts.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                                 $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+                                 $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	$(call run,caryatid_lb,groute_top,\
 	  mkdir -p $(TOP_DIR)/route && \
@@ -48,7 +49,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
 caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                              $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+                              $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
 	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \

@@ -288,6 +288,46 @@ else:
                 failures.append(f"{instance.getName()} away from the die centre")
     check("clock root cells at the die centre", failures[:5])
 
+    # STRIPS OUTSIDE THE PARTITIONS
+    # A net from a top cell between a partition's outer edge and the die edge to a pin right across
+    # the partition, past its inner edge, can only be routed over the partition.
+    middle = (die.yMin() + die.yMax()) // 2
+    strips = []
+    for instance in ports.values():
+        box = instance.getBBox()
+        strips.append((box, "south" if box.yMax() < middle else "north"))
+
+    def strip_of(x, y):
+        for box, side in strips:
+            if box.xMin() <= x <= box.xMax() and (y < box.yMin() if side == "south" else y > box.yMax()):
+                return box, side
+        return None
+
+    def beyond(box, side, x, y):
+        across = y > box.yMax() if side == "south" else y < box.yMin()
+        return across and box.xMin() <= x <= box.xMax()
+
+    failures = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        points = []
+        for iterm in net.getITerms():
+            found, x, y = iterm.getAvgXY()
+            points.append((iterm.getInst(), x, y))
+        for term in net.getBTerms():
+            found, x, y = term.getFirstPinLocation()
+            points.append((None, x, y))
+        for instance, x, y in points:
+            if instance is None or instance.getMaster().isBlock():
+                continue
+            strip = strip_of(x, y)
+            if strip and any(other is not instance and beyond(*strip, other_x, other_y) for other, other_x, other_y in points):
+                failures.append(f"{net.getName()} from {instance.getName()} at ({x / dbu:.1f}, {y / dbu:.1f}) um")
+                break
+    check("no net from a cell outside a partition's outer edge to a pin past its inner edge",
+          failures[:8] + ([f"... {len(failures) - 8} more"] if len(failures) > 8 else []))
+
     # M7 RESERVE
     m7 = tech.findLayer("M7")
     covered = 0

@@ -128,6 +128,9 @@ caryatid_lb_UTILIZATION_RANGE ?= 0.43 0.60
 lb_port_PLACE_DENSITY     ?= 0.66
 caryatid_lb_PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_PS    ?= 0
+# Extracted wires came out slower than the estimate; repair leaves this share of the slew and
+# capacitance limits free.
+export REPAIR_SLEW_MARGIN_PCT ?= 10
 export HOLD_MARGIN_PS     ?= 0
 export REPORT_PATHS       ?= 5
 
@@ -138,13 +141,19 @@ export CTS_ROOT_BUFFER      ?= BUFx24_ASAP7_75t_$(PRIMARY_VT)
 export CTS_WIRE_LAYER       ?= M5
 export CTS_CLUSTER_SIZE     ?= 24
 export CTS_CLUSTER_DIAMETER ?= 40
-export CTS_HOLD_MARGIN_PS   ?= 8
+# Flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone, so the
+# partition keeps that much more than the 8 ps that left 3.5 ps at FF in its own sign-off.
+export CTS_HOLD_MARGIN_PS   ?= 16
 export CTS_CLOCK_GATE       ?= ICGx3_ASAP7_75t_$(PRIMARY_VT)
 export CTS_CLOCK_PORTS      ?= clk_core clk_pix clk_scan
 export CTS_CORE_CLOCK       ?= clk_isp
 export WINDOW_CLOCK_CELL    ?= u_win_clk.u_buf
 export SIGNAL_LAYERS        ?= M2-M6
 export CLOCK_LAYERS         ?= M4-M6
+
+# VIEWS
+# The top drives each partition clock pin from a buffer beside it; the views take that slew.
+export VIEW_CLOCK_SLEW_PS   ?= 40
 
 # ROUTE
 export ROUTE_LAYER_ADJUSTMENT ?= 0.25
@@ -168,13 +177,12 @@ export TOP_CTS_ROOT_BUFFER        ?= BUFx24_ASAP7_75t_$(PRIMARY_VT)
 export TOP_CTS_CLUSTER_SIZE       ?= 24
 export TOP_CTS_CLUSTER_DIAMETER   ?= 40
 export TOP_CTS_MAX_DELAY_BUFFERS  ?= 12
-export TOP_PORT_TAP_RADIUS_UM     ?= 60
 export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
-export TOP_TAP_DISTANCE_COST_PS   ?= 0.5
 # SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
 export TOP_REPEATER_UM            ?= 60
+export TOP_PORT_REPEATER_UM       ?= 100
 export TOP_SIGNAL_LAYERS          ?= M2-M7
 export TOP_CLOCK_LAYERS           ?= M4-M7
 export TOP_HOLD_MARGIN_PS         ?= 8

@@ -16,6 +16,7 @@ set_thread_count $::env(THREADS)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/strips.tcl
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,10 +75,13 @@ proc buffer_after {net prefix x y} {
   return $output
 }
 
-# Repeaters along a path of points in database units, at most TOP_REPEATER_UM apart, the last at
-# the path's end. Returns the last repeater's net.
-proc repeat_along {net points prefix} {
-  set step [expr {$::env(TOP_REPEATER_UM) * $::dbu}]
+# Repeaters along a path of points in database units, at most a step apart (TOP_REPEATER_UM by
+# default), the last at the path's end. Returns the last repeater's net.
+proc repeat_along {net points prefix {step_um ""}} {
+  if {$step_um eq ""} {
+    set step_um $::env(TOP_REPEATER_UM)
+  }
+  set step [expr {$step_um * $::dbu}]
   set segments {}
   set length 0.0
   for {set index 0} {$index + 1 < [llength $points]} {incr index} {
@@ -158,9 +162,9 @@ set root_iterm [[$block findInst $root_name] findITerm [file tail $::env(CORE_CL
 set root_net [$root_iterm getNet]
 lassign [location $root_iterm] root_x root_y
 
-# SRAMS OFF THE TREE
+# MACROS OFF THE TREE
 # The tree builder gives SRAMs and partitions one macro tree of their own, clocked well apart from the
-# registers. The SRAMs are taken off and hung back on by arrival once the register tree stands.
+# registers. Both are taken off and get trees of their own once the register tree stands.
 set sram_pins {}
 set port_pins {}
 foreach iterm [$root_net getITerms] {
@@ -172,10 +176,10 @@ foreach iterm [$root_net getITerms] {
     lappend port_pins $iterm
   }
 }
-foreach iterm $sram_pins {
+foreach iterm [concat $sram_pins $port_pins] {
   $iterm disconnect
 }
-puts "root net [$root_net getName]: [llength $sram_pins] SRAM clock pins taken off, [llength $port_pins] partition pins"
+puts "root net [$root_net getName]: [llength $sram_pins] SRAM and [llength $port_pins] partition clock pins taken off"
 
 # CLOCK TREE
 # The SDC's clocks reach the root through the clock switch and the scan mux. The tree is built and
@@ -194,99 +198,13 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# PARTITION BRANCH
-# The deepest buffer above all partition pins roots their macro tree. The builder balanced that tree
-# to the pins, so it is lifted to the root net here and balanced to the partitions' registers below.
-proc drivers_above {iterm stop} {
-  set chain {}
-  set net [$iterm getNet]
-  while {$net ne $stop} {
-    set inst [[$net getFirstOutput] getInst]
-    lappend chain $inst
-    set net [[$inst findITerm A] getNet]
-  }
-  return $chain
-}
-set chains [lmap iterm $port_pins {drivers_above $iterm $root_net}]
-foreach inst [lindex $chains 0] {
-  set shared 1
-  foreach chain $chains {
-    if {[lsearch -exact $chain $inst] < 0} {
-      set shared 0
-    }
-  }
-  if {$shared} {
-    set port_root $inst
-    break
-  }
-}
-puts "partition branch rooted at [$port_root getName]"
-set branch_insts {}
-foreach chain $chains {
-  foreach inst $chain {
-    lappend branch_insts [$inst getName]
-    if {$inst eq $port_root} break
-  }
-}
-
-# Buffers left without a load above the branch are removed.
-set port_input [$port_root findITerm A]
-set upper_net [$port_input getNet]
-$port_input disconnect
-$port_input connect $root_net
-while {$upper_net ne $root_net && [llength [$upper_net getITerms]] == 1} {
-  set driver [[$upper_net getFirstOutput] getInst]
-  set next_net [[$driver findITerm A] getNet]
-  puts "removed [$driver getName], which fed only the partition branch"
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $upper_net
-  set upper_net $next_net
-}
-estimate_parasitics -placement
-
 # ARRIVALS
-proc register_mean {corner} {
-  sta::worst_slack_cmd max
-  lassign [::clock_arrival::measure core_tree] name pins means
-  return [ps [dict get $means $corner]]
-}
-
 proc pin_mean {iterms corner {clock core_tree}} {
   set total 0.0
   foreach iterm $iterms {
     set total [expr {$total + [arrival [iterm_name $iterm] $corner $clock]}]
   }
   return [expr {$total / [llength $iterms]}]
-}
-
-# Output pins of the tree's buffers within a radius, with their arrival at SS
-proc tree_taps {x y radius} {
-  set taps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {!([string match clkbuf_* $name] || [string match clk_leaf_delay_* $name]) || $name in $::branch_insts} continue
-    set output [$inst findITerm Y]
-    lassign [location $output] tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
-    if {$distance > $radius} continue
-    lappend taps [list $output $distance [arrival [iterm_name $output] ss]]
-  }
-  return $taps
-}
-
-# The tap whose arrival, plus the delay that follows it, is nearest the target. Distance counts
-# against a tap, because a long stub on an upper tree net slows every register below it.
-proc nearest_tap {taps target delay} {
-  set best ""
-  foreach tap $taps {
-    lassign $tap output distance time
-    set error [expr {abs($time + $delay - $target) + $::env(TOP_TAP_DISTANCE_COST_PS) * $distance}]
-    if {$best eq "" || $error < $best_error} {
-      set best $output
-      set best_error $error
-    }
-  }
-  return $best
 }
 
 # LEAF BALANCE
@@ -334,66 +252,48 @@ set means [leaf_means]
 puts [format "leaves evened with %d buffers: leaf means %.1f to %.1f ps" $leaf_buffers \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
-# PARTITION PINS
-# The builder's macro tree leaves the eight pins tens of ps apart. Early pins get delay buffers of
-# their own until they are within half a buffer of the latest.
-proc pin_arrival {iterm} {
-  return [arrival [iterm_name $iterm] ss]
+# PARTITION CLOCKS
+# The partitions get a tree of their own from the root. The builder's macro tree hung the partition
+# pins on long unrepeated nets, whose delay the estimate missed by up to 40 ps against extraction, and
+# left 270 ps of slew at the pins. Here each pin's branch has repeaters at most TOP_PORT_REPEATER_UM
+# apart and one beside the pin, so the pin sees the slew that the partition's views assume. The
+# step is longer than the other branches' so that the partitions are not clocked later than the
+# register tree, which would add to every register's insertion.
+# Each pin has a branch of its own up the central column and along the partition row.
+set port_head [buffer_after $root_net clk_port_head $root_x $root_y]
+foreach iterm $port_pins {
+  lassign [location $iterm] pin_x pin_y
+  set leaf [repeat_along $port_head [list [list $root_x $root_y] [list $root_x $pin_y] [list $pin_x $pin_y]] clk_port \
+    $::env(TOP_PORT_REPEATER_UM)]
+  $iterm disconnect
+  $iterm connect $leaf
 }
-# Pins that share a leaf net speed each other up when one of them is split off, so the pass repeats.
-set pin_buffers 0
-set port_latest [tcl::mathfunc::max {*}[lmap iterm $port_pins {pin_arrival $iterm}]]
+estimate_parasitics -placement
+set port_even [even_pins $port_pins core_tree clk_port_even]
+
+# A partition register is clocked the partition's own insertion after its pin. Early partitions get
+# delay buffers ahead of their tree's head. Late ones get delay buffers ahead of the register tree.
+set port_latency [lindex [view_latency ss $::env(CTS_CORE_CLOCK)] 1]
+set head_input [[[$port_head getFirstOutput] getInst] findITerm A]
+set port_delay 0
 for {set pass 0} {$pass < 3} {incr pass} {
-  set early {}
-  foreach iterm $port_pins {
-    set time [pin_arrival $iterm]
-    if {$time < $port_latest - $::env(TOP_PIN_BALANCE_PS)} {
-      lappend early $iterm [expr {max(1, int(($port_latest - $time) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
-    }
-  }
-  if {![llength $early]} break
-  foreach {iterm count} $early {
-    lassign [location $iterm] x y
-    for {set step 0} {$step < $count} {incr step} {
-      set name clk_port_delay_$pin_buffers
-      set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      set upper [$iterm getNet]
-      $iterm disconnect
-      [$buffer findITerm A] connect $upper
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-      lappend branch_insts $name
-      incr pin_buffers
-    }
-  }
+  set early [expr {[top_register_mean core_tree ss] - [pin_mean $port_pins ss] - $port_latency}]
+  set count [expr {int(round($early / $::env(TOP_DELAY_BUFFER_PS)))}]
+  if {$count <= 0} break
+  set head_input [delay_ahead $head_input $count clk_port_delay]
+  incr port_delay $count
   estimate_parasitics -placement
 }
-puts [format "partition pins evened with %d buffers: %s" $pin_buffers \
-  [join [lmap iterm $port_pins {format %.1f [pin_arrival $iterm]}] " "]]
-
-# PARTITION BALANCE
-# A partition register is clocked the partition's own insertion after its pin. When the partitions'
-# registers come out early, their branch moves down the register tree to the tap that evens them
-# with the top's mean. When they come out late, delay buffers go ahead of the register tree.
-set port_latency [lindex [view_latency ss $::env(CTS_CORE_CLOCK)] 1]
-set top_mean [register_mean ss]
-set port_arrival [pin_mean $port_pins ss]
-set branch_delay [expr {$port_arrival - [arrival [$port_root getName]/A ss]}]
-set late [expr {$port_arrival + $port_latency - $top_mean}]
-puts [format "tree built: top registers %.1f ps, partition pins %.1f ps (branch %.1f ps), partition registers late by %.1f ps" \
-  $top_mean $port_arrival $branch_delay $late]
 
 set register_loads {}
 foreach iterm [$root_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne $port_root} {
+  if {[$iterm isInputSignal] && [$iterm getInst] ne [$head_input getInst]} {
     lappend register_loads $iterm
   }
 }
 set delay_count 0
-set previous_late $late
-while {$late > 0 && $delay_count < $::env(TOP_CTS_MAX_DELAY_BUFFERS)} {
+set late [expr {[pin_mean $port_pins ss] + $port_latency - [top_register_mean core_tree ss]}]
+while {$late > $::env(TOP_DELAY_BUFFER_PS) / 2.0 && $delay_count < $::env(TOP_CTS_MAX_DELAY_BUFFERS)} {
   set delay_buffer [new_buffer clk_delay_$delay_count [lindex $::env(TOP_CTS_BUFFERS) 0] $root_x $root_y]
   set delay_net [odb::dbNet_create $block clk_delay_${delay_count}_net]
   $delay_net setSigType CLOCK
@@ -405,45 +305,12 @@ while {$late > 0 && $delay_count < $::env(TOP_CTS_MAX_DELAY_BUFFERS)} {
   [$delay_buffer findITerm Y] connect $delay_net
   set register_loads [list [$delay_buffer findITerm A]]
   estimate_parasitics -placement
-  set top_mean [register_mean ss]
-  set late [expr {[pin_mean $port_pins ss] + $port_latency - $top_mean}]
+  set late [expr {[pin_mean $port_pins ss] + $port_latency - [top_register_mean core_tree ss]}]
   incr delay_count
-  # The last buffer stays only if it brought the two closer.
-  if {abs($late) > abs($previous_late)} {
-    puts "delay buffer $delay_count overshoots ($late ps), removed"
-    foreach iterm [$delay_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        $iterm disconnect
-        $iterm connect $root_net
-      }
-    }
-    odb::dbInst_destroy $delay_buffer
-    odb::dbNet_destroy $delay_net
-    incr delay_count -1
-    estimate_parasitics -placement
-    set top_mean [register_mean ss]
-    set late [expr {[pin_mean $port_pins ss] + $port_latency - $top_mean}]
-    break
-  }
-  set previous_late $late
 }
-# The branch moves only where the tap brings it closer than the root does.
-if {$late < 0} {
-  set taps [tree_taps $root_x $root_y $::env(TOP_PORT_TAP_RADIUS_UM)]
-  set target [expr {$top_mean - $port_latency}]
-  set tap [nearest_tap $taps $target $branch_delay]
-  if {$tap ne "" && abs([arrival [iterm_name $tap] ss] + $branch_delay - $target) < abs($late)} {
-    [$port_root findITerm A] disconnect
-    [$port_root findITerm A] connect [$tap getNet]
-    estimate_parasitics -placement
-  }
-}
-set top_mean [register_mean ss]
-puts [format "balanced with %d delay buffers: top registers %.1f ps, partition registers %.1f ps" \
-  $delay_count $top_mean [expr {[pin_mean $port_pins ss] + $port_latency}]]
-lassign [::clock_arrival::measure core_tree] name pins means
-set times [lmap {pin corners} $pins {ps [dict get $corners ss]}]
-puts [format "top registers before the SRAMs: %.1f to %.1f ps" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+set port_line [format "partition tree: %d evening and %d delay buffers, %d delay buffers ahead of the registers, partition registers %.1f ps against the top's %.1f ps at SS" \
+  $port_even $port_delay $delay_count [expr {[pin_mean $port_pins ss] + $port_latency}] [top_register_mean core_tree ss]]
+puts $port_line
 
 # SRAM CLOCKS
 # The SRAMs get a tree of their own from the root, split in halves by position, with repeaters on
@@ -670,8 +537,7 @@ proc timing_report {title} {
 
 close [open $::env(REPORT) w]
 set handle [open $::env(REPORT) a]
-puts $handle [format "partitions balanced with %d delay buffers at the root, branch on %s" \
-  $delay_count [[[$port_root findITerm A] getNet] getName]]
+puts $handle $port_line
 puts $handle $sram_line
 puts $handle $scan_line
 close $handle
@@ -689,9 +555,11 @@ path_class_report "worst paths by class after the tree"
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+clear_strips
 detailed_placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT)
+clear_strips
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -21,6 +21,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 # Repair reads the route's extraction. Nets that it changes have no parasitics until the ECO's own
 # extraction (EST-0027); placement estimates under the SPEF stopped repair_timing with GRT-0703.
@@ -88,7 +89,7 @@ close $handle
 global_route -start_incremental
 
 # REPAIR
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
@@ -105,6 +106,7 @@ for {set port 0} {$port < 8} {incr port} {
   set_input_delay {*}$outside -min 0 -add_delay $scan_input
 }
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
+clear_strips
 
 # Cells that kept their master and place stay where they are; new and resized cells are legalized
 # around them.

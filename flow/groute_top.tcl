@@ -19,6 +19,7 @@ read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 
 proc ps {seconds} {
@@ -55,9 +56,10 @@ write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb
 # REPAIR AT GLOBAL ROUTE
 # The incremental router stops on the overflow left at the partitions' edges (GRT-0232), so the
 # repaired design is routed again in full.
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 5
+clear_strips
 detailed_placement
 tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $::env(ROUTE_DIR)/congestion_repair.rpt -allow_congestion -verbose]

@@ -3,6 +3,7 @@ source $::env(FLOW_DIR)/libs.tcl
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/strips.tcl
 
 # PORT BUFFERS
 # Each signal port gets one buffer at its pin, so the neighbour sees one known load and driver.
@@ -18,14 +19,18 @@ if {$::env(CLOCK_ROOT_CELLS) ne ""} {
 }
 
 # DESIGN REPAIR
+# The slew margin covers the difference between estimated and extracted wires, which left two pins of
+# the top over the limit after routing.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+clear_strips
 detailed_placement
 optimize_mirroring
 
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+clear_strips
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -5,9 +5,30 @@ read_spef $::env(SPEF)
 
 # CONSTRAINTS
 # The model must not count the neighbour's driver into every arc, so the SDC's driving cells are dropped.
+# A generated clock on win_clk would relate win_clk to itself in the model, and the top would lose the
+# path from clk_core that its own window clocks need, so a mode's window clock is dropped too.
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+if {$::env(VIEW_MODE) eq "flow"} {
+  read_sdc $::env(SDC)
+  set view_name $::env(LEVEL)_$::env(CORNER)
+} else {
+  rename create_generated_clock sdc_create_generated_clock
+  proc create_generated_clock {args} {}
+  read_sdc constraints/$::env(LEVEL).$::env(VIEW_MODE).sdc
+  rename create_generated_clock {}
+  rename sdc_create_generated_clock create_generated_clock
+  set view_name $::env(LEVEL)_$::env(VIEW_MODE)_$::env(CORNER)
+}
+
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so SHIFT's view would leave
+# the gated registers out. scan_en stays free there, which adds their functional arcs at clk_scan's period.
+if {$::env(VIEW_MODE) eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# The top drives each clock pin from a buffer beside it.
+set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports $::env(CTS_CLOCK_PORTS)]
 
 # CLOCKS
 # Latency of every register clock pin and the worst slew there, at this corner alone
@@ -50,8 +71,7 @@ close $handle
 # VIEWS
 # The view carries the partition's own clock latency, not the source latency of its clocks.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name lb_port_$::env(CORNER) -cell_name $::env(LEVEL) \
-  $::env(VIEWS_DIR)/$::env(LEVEL)_$::env(CORNER).lib
-if {$::env(CORNER) eq "ss"} {
+write_timing_model -library_name $view_name -cell_name $::env(LEVEL) $::env(VIEWS_DIR)/$view_name.lib
+if {$::env(CORNER) eq "ss" && $::env(VIEW_MODE) eq "flow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(LEVEL).lef
 }
