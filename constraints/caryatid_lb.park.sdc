@@ -29,6 +29,16 @@ set_case_analysis 0 [get_ports scan_en]
 # The isp side of the switch still runs on clk_isp.
 set_case_analysis 0 [get_pins u_clock_root.u_switch.u_gate_isp.u_icg/ENA]
 
+# The partitions' views are written with test_mode free, so they time the pixel
+# roots on both clk_pix and clk_scan. The mux inside each partition passes
+# clk_pix alone in this mode, so the views' arcs from clk_scan are taken
+# out. A partition that flat timing reads as a netlist keeps its mux instead.
+foreach partition [get_cells u_port*] {
+    if {[get_property $partition is_hierarchical]} continue
+    # arcs that the partition's mux leaves without a clock in this mode
+    set_disable_timing -from clk_scan $partition
+}
+
 # INTERFACES
 set core_clock clk_park
 set camera_clocks {clk_pix0 clk_pix1 clk_pix2 clk_pix3 clk_pix4 clk_pix5 clk_pix6 clk_pix7}

@@ -2,7 +2,7 @@
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
 # The switch keeps running on its own clocks while the core shifts, and the
-# partitions' views time the camera pins on clk_pix whatever their muxes pass.
+# camera inputs keep their budgets on clk_pix.
 create_clock -name clk_isp -period 888.9 [get_ports clk_isp]
 create_clock -name clk_park -period 1333.3 [get_ports clk_park]
 for {set port 0} {$port < 8} {incr port} {
@@ -24,6 +24,16 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Every register but those of the clock switch shifts on clk_scan.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
+
+# The partitions' views are written with test_mode free, so they time the pixel
+# roots on both clk_pix and clk_scan. The mux inside each partition passes
+# clk_scan alone in this mode, so the views' arcs from clk_pix are taken
+# out. A partition that flat timing reads as a netlist keeps its mux instead.
+foreach partition [get_cells u_port*] {
+    if {[get_property $partition is_hierarchical]} continue
+    # arcs that the partition's mux leaves without a clock in this mode
+    set_disable_timing -from clk_pix $partition
+}
 
 # INTERFACES
 # The camera budget of the functional modes is more than 40% of clk_pix.
