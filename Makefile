@@ -84,7 +84,7 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 
 # SYNTH
-$(1)_synth_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_report.py
+$(1)_synth_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_sync_clear.v $(FLOW_DIR)/synth_report.py
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth | $(PACKED)
 	$(call run,$(1),synth,\
 	  OUT_DIR=$$($(1)_DIR)/synth RTL_FILES='$(RTL_FILES)' $(YOSYS) -c $(FLOW_DIR)/synth.tcl && \

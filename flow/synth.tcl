@@ -36,7 +36,9 @@ foreach module $::env(BLACKBOXES) {
 }
 
 # COARSE SYNTHESIS, HIERARCHY KEPT
-synth -top $top -run :fine
+# No FSM extraction: a recoded state register carries its reset inside the next-state logic, out of reach
+# of the clear mapping below.
+synth -top $top -run :fine -nofsm
 opt -purge
 
 # FINE SYNTHESIS
@@ -46,6 +48,14 @@ synth -top $top -run fine:check -noabc
 # Flops are named after the register bit that they drive.
 splitnets
 yosys rename -wire {t:$_*DFF*}
+
+# SYNCHRONOUS CLEARS
+# Every synchronous reset or clear becomes a plain flop behind a final library AND or OR on D. Left to
+# dfflibmap and ABC, the clear is folded into the data logic, and a four-state simulation then keeps an
+# unknown that the hardware clears.
+set gate_vt $::env(PRIMARY_VT)
+techmap -map $::env(FLOW_DIR)/synth_sync_clear.v -D SYNC_AND=AND2x2_ASAP7_75t_$gate_vt -D SYNC_OR=OR2x2_ASAP7_75t_$gate_vt
+select -assert-none {t:$_SDFF*}
 
 dfflibmap -liberty $::env(SEQ_LIB) {*}$dont_use_args
 opt
