@@ -84,10 +84,12 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 
 # SYNTH
-$(1)_synth_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_sync_clear.v $(FLOW_DIR)/synth_report.py
+# A level reads its own RTL, so that a change to the top's files leaves the partition alone.
+$(1)_RTL ?= $(RTL_FILES)
+$(1)_synth_INPUTS := $$($(1)_RTL) $(FLOW_DIR)/synth.tcl $(FLOW_DIR)/synth_sync_clear.v $(FLOW_DIR)/synth_report.py
 $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth | $(PACKED)
 	$(call run,$(1),synth,\
-	  OUT_DIR=$$($(1)_DIR)/synth RTL_FILES='$(RTL_FILES)' $(YOSYS) -c $(FLOW_DIR)/synth.tcl && \
+	  OUT_DIR=$$($(1)_DIR)/synth RTL_FILES='$$($(1)_RTL)' $(YOSYS) -c $(FLOW_DIR)/synth.tcl && \
 	  OUT_DIR=$$($(1)_DIR)/synth $(PYTHON) $(FLOW_DIR)/synth_report.py && \
 	  cp $$($(1)_DIR)/synth/cells_by_unit.txt $$($(1)_DIR)/synth.rpt)
 

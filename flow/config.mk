@@ -66,6 +66,10 @@ caryatid_lb_PIN_SIDE_LAYER ?= M4
 export PIN_DEPTH          ?= 0.240
 export PIN_CORNER_INSET   ?= 1.0
 export IO_KEEPOUT         ?= 1.08
+# The partition's RTL, in the design's order
+lb_port_RTL ?= $(filter rtl/lb_sync.sv rtl/lb_clock_gate.sv rtl/lb_clock_mux.sv rtl/lb_clock_buf.sv rtl/lb_input_fifo.sv \
+                        rtl/lb_port_reset.sv rtl/lb_config.sv rtl/lb_packer.sv rtl/lb_read_engine.sv rtl/lb_window.sv \
+                        rtl/lb_skid.sv rtl/lb_port.sv,$(RTL_FILES))
 lb_port_ROUTE_LAYERS      ?= M2 M6
 caryatid_lb_ROUTE_LAYERS  ?= M2 M7
 # Layer of the supply pins: M6 straps of the partition, M9 straps of the top under the bumps.
