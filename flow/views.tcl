@@ -71,6 +71,9 @@ close $handle
 # VIEWS
 # The view carries the partition's own clock latency, not the source latency of its clocks.
 set_clock_latency -source 0 [all_clocks]
+# write_timing_model on several threads filled some tables with values of 1e21 and more in repeated
+# runs of one database (3 of 4 at four threads, none at one), so the model is written on one thread.
+set_thread_count 1
 write_timing_model -library_name $view_name -cell_name $::env(LEVEL) $::env(VIEWS_DIR)/$view_name.lib
 if {$::env(CORNER) eq "ss" && $::env(VIEW_MODE) eq "flow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_DIR)/$::env(LEVEL).lef
