@@ -13,6 +13,8 @@ views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS VIEW_CLOCK_SLEW_PS CTS_CLOCK_PORTS
 VIEW_LIBS_ss    := $(SS_LIBS)
 VIEW_LIBS_ff    := $(FF_LIBS)
 VIEW_LIBS_tt    := $(TT_LIBS)
+VIEW_MODES      := flow full park shift
+view_name        = lb_port_$(if $(filter flow,$(1)),,$(1)_)$(2)
 
 # TYPICAL LIBERTY
 TT_PACKED := $(filter $(LIB_CACHE)/%,$(TT_LIBS))
@@ -56,13 +58,11 @@ $(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef: $(FIN
 # TIMING VIEWS AND ABSTRACT
 # One session a corner, so that each view has its own clock-to-output. The flow view, from the flow SDC,
 # serves the top's flow; one view for each sign-off mode holds test_mode and scan_en as the mode does.
-VIEW_MODES := flow full park shift
 lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(foreach mode,full park shift,constraints/lb_port.$(mode).sdc) \
                         constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/views.tcl
-view_name = lb_port_$(if $(filter flow,$(1)),,$(1)_)$(2)
 $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	$(call run,lb_port,views,\
-	  mkdir -p $(VIEWS_DIR) && \
+	  mkdir -p $(VIEWS_DIR) && rm -f $(VIEWS_DIR)/*.lib && \
 	  $(foreach corner,ss ff tt,\
 	    pids= && \
 	    $(foreach mode,$(VIEW_MODES),\
@@ -71,7 +71,8 @@ $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	          REPORT=$(VIEWS_DIR)/$(subst lb_port_,clocks_,$(call view_name,$(mode),$(corner))).rpt \
 	          $(OPENROAD) $(FLOW_DIR)/views.tcl > $(PORT_DIR)/logs/views_$(mode)_$(corner).log 2>&1 & } && \
 	      pids="$$$$pids $$$$!" &&) \
-	    for pid in $$$$pids; do wait $$$$pid || exit 1; done &&) true)
+	    for pid in $$$$pids; do wait $$$$pid || exit 1; done &&) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,test -s $(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib &&)) true)
 $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,$(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib)) \
   $(VIEWS_DIR)/clocks_ss.rpt $(VIEWS_DIR)/clocks_ff.rpt $(VIEWS_DIR)/clocks_tt.rpt: $(VIEWS_DIR)/lb_port.lef ;
 
