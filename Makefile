@@ -251,8 +251,8 @@ verify-mode-switch: synth
 
 # OWN PHYSICAL CHECKS
 # Each takes the newest database of each level, the final one once it exists; make -k runs them all.
-.PHONY: checks checks-timing checks-clocks checks-vt checks-floorplan
-checks: checks-timing checks-clocks checks-vt checks-floorplan
+.PHONY: checks checks-timing checks-clocks checks-vt checks-floorplan checks-window
+checks: checks-timing checks-clocks checks-vt checks-floorplan checks-window
 
 checks-timing:
 	$(PYTHON) verify/flat_timing.py
@@ -263,6 +263,9 @@ checks-clocks:
 
 checks-vt:
 	$(PYTHON) verify/vt_share.py
+
+checks-window:
+	$(PYTHON) verify/window_clock_timing.py
 
 checks-floorplan:
 	@$(call level_env,lb_port) CHECK_ODB= $(ODB_PY) $(FLOW_DIR)/check_floorplan.py

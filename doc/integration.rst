@@ -1,0 +1,741 @@
+Caryatid-LB integration notes
+=============================
+
+``caryatid_lb`` is delivered to the SoC as one hard macro: a rectangle of
+564.192 x 353.430 um in ASAP7 that holds the eight hardened ``lb_port``
+partitions, the 32 SRAMs of 256 x 128 bits and the top's own logic. The SoC
+sees its signal pins on the north and south edges, its supply pins on M9, the
+M7 tracks that it keeps free for the SoC, and one forwarded clock for each ISP
+pipe. The ports and their protocols are given in :doc:`interface` and the
+plan in :doc:`specification`. These notes give what an integrator needs on
+top of them.
+
+The figures below come from the current final databases: the top after its
+ECO (run R15, final netlist ``fb2a05e3560f``) with the partition of run R5
+(final netlist ``65cbf52f0758``, signed off in R13). Netlists are named by the
+first 12 hex digits of their SHA-256. Notes headed "Next final run" say
+which figures the next final run of the top must refresh. The block is not
+signed off yet (see Open items).
+
+Outline and placement
+---------------------
+
+The die is 564.192 x 353.430 um (1.6:1) with its origin at the lower left
+corner, and the core is inset by 1.080 um on every side. Coordinates below are
+in the block's own frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - x (um)
+     - y (um)
+     - orientation
+   * - ``u_port0`` to ``u_port3``, west to east
+     - 18.144, 152.928, 287.712, 422.496, each 122.904 wide
+     - 305.370 to 348.030
+     - R0
+   * - ``u_port4`` to ``u_port7``, west to east
+     - as ``u_port0`` to ``u_port3``
+     - 5.400 to 48.060
+     - MX
+   * - SRAM row of banks 0 to 3 (16 macros)
+     - 37.152 to 526.928
+     - 181.440 to 265.440
+     - mirrored pairs
+   * - SRAM row of banks 4 to 7 (16 macros)
+     - 37.152 to 526.928
+     - 86.400 to 170.400
+     - mirrored pairs
+   * - clock root (``u_clock_root``)
+     - die centre, 24 x 16 um window
+     -
+     -
+
+Pin map
+-------
+
+Every signal pin is an M5 rectangle 0.024 um wide and 0.240 um deep on the
+north or south die edge (y 353.190 to 353.430 or 0 to 0.240), on an M5 track.
+The west and east edges carry no pin. Each partition's camera, window, status
+and scan pins sit right outside its own outer edge, so port ``i`` of the SoC
+meets its camera and ISP pipe over ``u_port<i>``. Ports 0 to 3 are on the
+north edge and ports 4 to 7 on the south edge, each at the same x as the port
+four below or above it.
+
+The pins of port 0 and port 4 are listed below. Ports 1 and 5 lie 134.784 um
+further east, ports 2 and 6 269.568 um, and ports 3 and 7 404.352 um. Inside a
+group the bits run west to east in ascending order, at 0.336 to 0.384 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 24
+
+   * - pins, west to east
+     - count
+     - x of port 0 and 4 (um)
+   * - ``clk_pix<i>``
+     - 1
+     - 19.308
+   * - ``rst_pix<i>_n``
+     - 1
+     - 19.644
+   * - ``cam<i>_data[0]`` to ``[23]``
+     - 24
+     - 19.980 to 27.852
+   * - ``cam<i>_dtype[0]`` to ``[5]``
+     - 6
+     - 28.188 to 29.868
+   * - ``cam<i>_frame_end``, ``_frame_start``, ``_line_end``, ``_line_start``, ``_valid``
+     - 5
+     - 30.204 to 31.596
+   * - ``win<i>_clk``
+     - 1
+     - 31.932
+   * - ``win<i>_data[0]`` to ``[299]``
+     - 300
+     - 32.268 to 134.076
+   * - ``win<i>_frame_start``, ``_line_end``, ``_ready``, ``_valid``
+     - 4
+     - 134.412, 134.748, 135.132, 135.468
+   * - ``stat_overrun[i]``, ``stat_parity[i]``
+     - 2
+     - 135.804, 136.140
+   * - ``scan_in[4i]`` to ``[4i+3]``
+     - 4
+     - 136.812 to 137.820
+   * - ``scan_out[4i]`` to ``[4i+3]``
+     - 4
+     - 138.492 to 139.548
+
+The block's own clock, reset and test pins sit in the middle channel of each
+partition row, so that they reach the clock root at the die centre straight
+down or up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pin
+     - x (um)
+   * - north
+     - ``clk_isp``
+     - 279.084
+   * - north
+     - ``clk_park``
+     - 281.100
+   * - north
+     - ``core_clk_sel``
+     - 283.116
+   * - north
+     - ``stat_core_park``
+     - 285.084
+   * - south
+     - ``clk_scan``
+     - 278.604
+   * - south
+     - ``rst_core_n``
+     - 279.612
+   * - south
+     - ``scan_en``
+     - 280.620
+   * - south
+     - ``scan_in[32]``, ``scan_in[33]``
+     - 281.580, 282.588
+   * - south
+     - ``scan_out[32]``, ``scan_out[33]``
+     - 283.596, 284.604
+   * - south
+     - ``test_mode``
+     - 285.612
+
+That makes 2,828 signal pins: 342 for each port, 16 status bits, 68 scan bits
+and the 8 above. The coordinates were read from the final database (R15) with
+OpenDB. The order follows ``flow/place_pins.py``, which places each top port
+right outside the partition pin that it reaches.
+
+Each port passes one buffer of the top between the pin and the partition. The
+specification's budgets take a drive of ``BUFx4f_ASAP7_75t_R`` on every input
+and a load of 5 fF on every output.
+
+.. admonition:: Next final run
+
+   Read the pins again from the new final database. They move only if the
+   floorplan stage runs again.
+
+Routing layers and the M7 reservation
+-------------------------------------
+
+The top routes signals on M2 to M7 and each partition on M2 to M6. M8 and M9
+carry only the supply. The SRAMs block M1 to M4 over their outline. In the
+final top (R15) the signal wire lengths by layer are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - all
+   * - wire (mm)
+     - 212.0
+     - 264.1
+     - 248.5
+     - 180.2
+     - 287.7
+     - 4.2
+     - 1,196.6
+
+M7 runs vertically with a pitch of 0.064 um, its first track at x = 0.016 um.
+One third of its tracks is kept free for the SoC's buses over the whole height
+of the die: 92 bands from x = 4.096 + 6.144 k to 6.144 + 6.144 k um (k = 0 to
+91, the last band ending at the die edge at 564.192). These are the tracks of
+index 64 to 95 in every group of 96, 2,928 of the 8,816 tracks (33.2%). The
+bands are routing obstructions on M7 in the final database and no wire of the
+block lies in them (own check on R12). The top's M7 supply straps run between
+the bands, 0.544 um wide in pairs every 12.288 um.
+
+A bus of the SoC may cross the block on those M7 tracks only. M8 and M9 carry
+the block's supply grid over the whole die. Note that the block's M6 wires
+under the bands were extracted without the SoC's M7 wires above them.
+
+.. admonition:: Next final run
+
+   Check that the hand-off LEF keeps the 92 bands as M7 obstructions with the
+   same gaps, and measure the wire lengths again.
+
+Supply and IR drop
+------------------
+
+The block has one supply, ``VDD``, and one ground, ``VSS``. Both come out as
+M9 pins from y = 1.071 to 352.359 um, 22 of each net, 1.6 um wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 pins at x (um), k = 0 to 21
+   * - ``VSS``
+     - 12.78 + 25 k to 14.38 + 25 k
+   * - ``VDD``
+     - 16.38 + 25 k to 17.98 + 25 k
+
+Below them the grid has M8 pairs of the same width every 25 um (14 of each
+net), M7 pairs between the reserved bands, M6 straps of 0.288 um every 5.4 um,
+M5 straps of 0.120 um every 5.4 um, and the M1 and M2 rails. Each partition
+brings its supply out on its M6 straps, which the top reaches from M7. The SRAMs' M4 supply bars are reached from M5.
+
+The specification allows 3% static drop per rail and shares it as 2% at the
+top and 1% in each partition, because the drops of the two levels add. The
+figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - power
+     - VDD drop
+     - VSS drop
+     - share
+   * - ``caryatid_lb`` (top)
+     - R14, on the R12 database
+     - 294.2 mW, each partition at 6.79 mW, each SRAM at 3.0 mW
+     - 1.68% (11.8 mV)
+     - 1.51% (10.6 mV)
+     - 2%
+   * - ``lb_port``
+     - R13, on the R5 database
+     - 6.79 mW on the workload
+     - 0.16% (1.09 mV)
+     - 0.16% (1.11 mV)
+     - 1%
+
+Both figures are those of the sign-off command at its typical supply of
+0.70 V. Against the 0.63 V of the SS corner the two drops together (12.9 mV)
+are 2.05%. The top's figure is an estimate, because the SRAMs are taken at the
+specification's 3.0 mW and the platform's SRAM model is typical-only.
+
+The sign-off feeds each net at its block pins on their highest layer, so the
+top's figure takes every M9 strap as held at the supply over its whole length.
+The drop in the bumps, in the package and along the M9 straps between bumps
+is not in it. The SoC must therefore feed every one of the 44 M9 pins along
+its length and count the drop above them in its own budget. The flow plans
+bumps at 50 um pitch over the M9 and M8 pairs, so that each bump lands on a
+strap of its own net, but no IR run with discrete bumps has been made.
+
+.. admonition:: Next final run
+
+   The top's IR figure is from R14 on the routed R12 database. The ECO of R15
+   added buffers and resized cells and has no sign-off run yet, so the next
+   sign-off run of the top gives the figure for the database that is handed
+   over.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - reaches
+   * - ``clk_isp``
+     - north centre
+     - 888.9 ps (1.125 GHz)
+     - the clock switch; the core in FULL
+   * - ``clk_park``
+     - north centre
+     - 1333.3 ps (750 MHz)
+     - the clock switch; the core in PARK
+   * - ``clk_pix<i>``
+     - outer edge of port ``i``
+     - 5000 ps (200 MHz)
+     - the pixel side of ``u_port<i>`` through its pixel scan mux
+   * - ``clk_scan``
+     - south centre
+     - 10000 ps (100 MHz)
+     - every register in SHIFT, through the top's scan mux and each partition's pixel scan mux
+
+``clk_isp`` and ``clk_park`` run through repeaters to the clock root at the
+die centre, where a glitch-free switch selects the core clock and a scan mux
+follows it. The core tree starts at that mux (``u_clock_root.u_scan_mux``) and
+reaches the top's registers, the SRAM clock pins (about 50 ps ahead of the
+registers by design) and every partition's ``clk_core`` pin. The tree is
+balanced to the partitions' registers through each partition's own
+insertion. Each camera clock stays inside its partition.
+``clk_isp``, ``clk_park`` and ``clk_scan`` are asynchronous to each other and
+to every ``clk_pix<i>``, and every crossing between them is inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - run
+   * - core insertion from the scan mux, flat, extracted (limit 595 ps)
+     - 499.3 ps
+     - 335.5 ps
+     - own check on R12
+   * - core skew over both levels (limit 100 ps)
+     - 59.4 ps
+     - 53.8 ps
+     - own check on R12
+   * - mean register arrival from the ``clk_isp`` pin, midway between early and late
+     - 725.6 ps
+     - 449.8 ps
+     - R15, ``verify/window_clock_timing.py``
+   * - pixel insertion and skew (limits 350 ps, 80 ps)
+     - 103.6 ps, 9.9 ps
+     - 65.1 ps, 8.6 ps
+     - own check on R12
+
+.. admonition:: Next final run
+
+   Run ``make checks-clocks`` on the new final netlists: the clock figures
+   above were taken on R12, before the ECO.
+
+Forwarded window clocks
+-----------------------
+
+Each window stream carries its own clock, ``win<i>_clk``. It is the core clock
+as the partition's tree delivers it: a buffer (``u_win_clk.u_buf``) hangs on
+the tree node whose arrival, plus that buffer and the port, is nearest the
+mean arrival at the partition's registers, and the top adds one port buffer.
+It therefore runs at 1.125 GHz in FULL, at 750 MHz in PARK and on ``clk_scan``
+in SHIFT, and it pauses with the core clock in a switch or a reset. The SDC of
+each mode declares it as a generated clock at the pin (``clk_isp_win<i>``,
+``clk_park_win<i>``, ``clk_scan_win<i>``, divided by 1 from the core clock's
+pin).
+
+The ISP pipe must clock its window input and its ``win<i>_ready`` register on
+``win<i>_clk``, never on a copy of ``clk_isp`` or ``clk_park``, because only
+``win<i>_clk`` shows the edges that the port sends windows on. Since the clock
+pauses, the pipe must not rely on it running freely (no PLL or DLL may lock to
+it).
+
+The specification's port budget gives the ISP pipe 40% of the core period for
+the window outputs and for ``win<i>_ready`` (355.6 ps in FULL, 533.3 ps in
+PARK). The sign-off counts that budget from the core clock's mean register
+arrival, which the SoC cannot see. Against ``win<i>_clk`` the same split
+reads as follows, and an ISP pipe is constrained with it, the clock defined at
+its own ``win<i>_clk`` input:
+
+.. code-block:: tcl
+
+   # FULL; in PARK the period is 1333.3 and the delays are 800.0
+   create_clock -name win_clk -period 888.9 [get_ports win_clk]
+   set_input_delay -clock win_clk -max 533.3 [get_ports {win_valid win_data* win_frame_start win_line_end}]
+   set_input_delay -clock win_clk -min 0 [get_ports {win_valid win_data* win_frame_start win_line_end}]
+   set_output_delay -clock win_clk -max 533.3 [get_ports win_ready]
+   set_output_delay -clock win_clk -min 0 [get_ports win_ready]
+
+That is, the window data change no earlier than the ``win<i>_clk`` edge at
+the pin and are stable 60% of the period after it, less the setup
+uncertainty, and ``win<i>_ready`` must reach the pin within 40% of the period
+after the edge and must not change before it. The pipe's own insertion from
+its ``win<i>_clk`` pin to its registers is then timed by its own tools. The
+wires from our pins to the pipe's are taken as equal for the clock and its
+data.
+
+Measured against the forwarded clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``verify/window_clock_timing.py`` checks that the block keeps that split. It
+reads the final netlists and SPEF of both levels flat in OpenSTA, as the flat
+timing check does, with the mode's SDC, and adds a zero output delay on every
+window output and a zero input delay on ``win<i>_ready``, both on the
+generated clock at ``win<i>_clk``. That is an ideal register at the pin.
+OpenSTA propagates the generated clock through the tree, so the common part of
+the two clock paths is credited (82 to 89 ps at SS). For every port, mode and
+corner it prints:
+
+- the earliest and latest change of the window outputs after the ``win<i>_clk`` edge at the pin, without uncertainty,
+- for ``win<i>_ready``, the latest time after the edge at which it may arrive, and the time after the edge before which it must not change (negative: it may change that long before the edge), without uncertainty,
+- the margins against the 40% budget with the specification's uncertainty, which is what it judges: setup slack less 40% of the period, and hold slack,
+- beside them, the same ports' slack against the locked budget as the SDC counts it.
+
+It fails on a negative margin, a missing file, a session that stops or
+reports an error, a driver without parasitics, a missing or repeated figure
+and any line of its report that it cannot parse.
+
+.. code-block:: sh
+
+   python3 verify/window_clock_timing.py            # final netlists, FULL and PARK at SS and FF
+   python3 verify/window_clock_timing.py --top-netlist X.v --top-spef X.spef --modes full --corners ss
+
+Results on R15 with R5 (times in ps after the edge at the pin; margins and
+slacks in ps):
+
+.. list-table:: Window outputs, worst of the eight ports
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - earliest change
+     - latest change
+     - setup margin
+     - hold margin
+     - locked budget, setup
+     - locked budget, hold
+   * - FULL
+     - SS
+     - 84.3
+     - 188.6
+     - +318.0
+     - +74.3
+     - +303.5
+     - +94.6
+   * - FULL
+     - FF
+     - 47.6
+     - 100.5
+     - +406.1
+     - +37.6
+     - +382.3
+     - +36.7
+   * - PARK
+     - SS
+     - 84.3
+     - 188.6
+     - +571.4
+     - +74.3
+     - +558.8
+     - +96.5
+   * - PARK
+     - FF
+     - 47.6
+     - 100.5
+     - +659.5
+     - +37.6
+     - +636.7
+     - +37.7
+
+.. list-table:: ``win<i>_ready``, worst of the eight ports
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - latest arrival allowed
+     - earliest change allowed
+     - setup margin
+     - hold margin
+     - locked budget, setup
+     - locked budget, hold
+   * - FULL
+     - SS
+     - 435.2
+     - -98.4
+     - +52.9
+     - +88.4
+     - -25.5 (port 3)
+     - -26.5 (port 0)
+   * - FULL
+     - FF
+     - 636.3
+     - -43.4
+     - +254.0
+     - +33.4
+     - +196.0
+     - -48.8 (port 0)
+   * - PARK
+     - SS
+     - 879.6
+     - -98.4
+     - +306.3
+     - +88.4
+     - +225.2
+     - -29.1 (port 0)
+   * - PARK
+     - FF
+     - 1080.7
+     - -43.4
+     - +507.4
+     - +33.4
+     - +447.9
+     - -50.2 (port 0)
+
+The eight ports differ by at most 0.5 ps in every figure measured against
+their own ``win<i>_clk``, because each clock is taken from its partition's own
+tree. The clocks themselves reach the pins 681 to 806 ps after the
+``clk_isp`` pin at SS and 412 to 512 ps at FF (early and late arrivals).
+Midway between the two they lie 5 to 29 ps after the mean register arrival at
+SS and from 9 ps before it to 29 ps after it at FF, with port 0 the latest, so
+the locked budgets differ by port while the figures against ``win<i>_clk`` do
+not.
+
+Against ``win<i>_clk`` every port keeps the 40% split in both modes at both
+corners, so an ISP pipe constrained as above meets the block. The locked
+budget of ``win<i>_ready`` still fails in flat timing as in the sign-off run,
+because it counts from the mean register arrival with the late derate on the
+whole clock path and no credit for the part that the pin's clock shares with
+the partition's skid registers (82 to 89 ps at SS, 48 to 56 ps at FF). The
+sign-off judges the locked budget, so that miss stays open.
+
+The figures rest on the SDC of each mode as it stood in the working tree of
+the run, whose changes since the last commit touch only partitions read as
+views and so leave flat timing alone. No SRAM path enters them. The four
+sessions took 30.5 minutes, one at a time on two threads, with about 3 GB
+each.
+
+The check was seen to fail on a copy of the top's netlist (``60ef18ddaf41``)
+in which the port buffer of ``win0_clk`` takes ``clk_isp`` straight from its
+pin. In FULL at SS port 0 then reads its window outputs changing up to
+938.4 ps after its clock edge, a setup margin of -431.8 ps, and a hold margin
+of -661.4 ps on ``win0_ready``. The script names ``clk_isp`` as a driver
+without parasitics, reads the other seven ports as before, and ends with
+``window clock timing FAIL`` (exit 1). A top SPEF that does not exist gives
+``FAIL window clock timing cannot run: no top spef at ...``.
+
+.. admonition:: Next final run
+
+   Run ``make checks-window`` on the new final netlists and replace the table.
+
+Clock switch, from the SoC's side
+---------------------------------
+
+``core_clk_sel`` selects the core clock: 0 for ``clk_isp`` (FULL) and 1 for
+``clk_park`` (PARK). It is asynchronous and is synchronized inside the block.
+
+- Both ``clk_isp`` and ``clk_park`` must run whenever ``core_clk_sel`` can change, and until ``stat_core_park`` shows that the switch has ended.
+- A switch ends at most 12 ns after the select changes, and the core clock, so every ``win<i>_clk``, pauses low for at most 12 ns in it. No pulse is shorter than half a ``clk_isp`` period (444.45 ps).
+- ``stat_core_park`` is 1 once the core runs on ``clk_park`` and 0 once it runs on ``clk_isp``. A select that changes again during a switch is taken when the switch ends.
+- The windows keep their order across a switch: an ISP pipe on ``win<i>_clk`` sees each window once.
+
+The gate-level simulation of FULL to PARK to FULL under traffic passes on the
+final netlists of R15 with R5 (3,430 windows, none lost, shortest phase
+444.45 ps).
+
+Resets, from the SoC's side
+---------------------------
+
+Every reset is active low and asynchronous at the pin. The minimum low time is
+30 ns for each, with the clocks below running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 32 50
+
+   * - reset
+     - clocks that must run while it is low
+     - effect
+   * - ``rst_core_n``
+     - ``clk_isp``, ``clk_park``, every ``clk_pix<i>``
+     - the top's core logic, the clock switch's request and the core side of every port
+   * - ``rst_pix<i>_n``
+     - ``clk_pix<i>`` and the core clock
+     - the pixel side of port ``i``; no other port is touched
+
+At power-up the SoC should keep this order:
+
+#. Hold ``test_mode`` and ``scan_en`` at 0, and set ``core_clk_sel`` to the mode wanted.
+#. Start ``clk_isp``, ``clk_park`` and every ``clk_pix<i>``, and hold ``rst_core_n`` and every ``rst_pix<i>_n`` low for at least 30 ns while they run.
+#. Release the resets in any order. While ``rst_core_n`` is low the core clock may pause for up to 8 ns. With ``core_clk_sel`` at 1 the core reaches ``clk_park`` at most 20 ns after ``rst_core_n`` rises.
+#. A port takes camera beats again at most 60 ns after the later of its two resets rises. Its registers are back at their reset values, so each camera sends its configuration writes again before its next frame.
+
+While any logic behind a port is held, ``win<i>_valid`` is 0 and
+``win<i>_ready`` is ignored. Frames in flight at a reset are lost: the windows
+sent before it are a prefix of their frame, and none follows. A port whose
+pixel clock is stopped stays held after a core reset until its clock runs. A
+camera may be reset alone at any time with ``rst_pix<i>_n``.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. At 1 every register but those of the clock switch
+runs on ``clk_scan``: the core through the top's scan mux and each pixel side
+through its partition's pixel mux. ``scan_en`` at 1 shifts. In FULL and PARK
+both must be held at 0. The chains are stitched by location on the placed
+database of each level, and scan flops have an inverting output, so a chain
+of an odd number of flops delivers its input inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+     - domain
+     - flops
+     - delivered
+   * - ``4i``
+     - 8, one in each ``u_port<i>``
+     - core
+     - 1,262
+     - as shifted in
+   * - ``4i+1``, ``4i+2``
+     - 16
+     - core
+     - 1,263
+     - inverted
+   * - ``4i+3``
+     - 8
+     - pixel
+     - 623
+     - inverted
+   * - 32
+     - 1, the top's own
+     - core
+     - 1,551
+     - inverted
+   * - 33
+     - 1, the top's own
+     - core
+     - 1,552
+     - as shifted in
+
+That is 34 chains of at most 1,552 flops. Shift is timed at 100 MHz with 40%
+of the ``clk_scan`` period (4 ns) as the budget of ``scan_in`` and
+``scan_out`` on the outside. ``scan_out`` is defined only while ``test_mode``
+is 1. The scan shift simulation passes through all 34 chains on the final
+netlists of R12 with R5 (1,680 shift cycles). In SHIFT the ``win<i>_clk`` pins
+carry ``clk_scan``.
+
+.. admonition:: Next final run
+
+   The chain lengths come from the placed databases' chain reports and change
+   only with a new placement. Run ``make verify-scan`` on the new netlists.
+
+Building the views
+------------------
+
+Everything is built from a clean checkout with the installed tools and the
+ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
+
+- ``make signoff`` rebuilds both levels from RTL to GDS, the top's ECO included, runs the ``signoff`` command on each level, and then our own simulations and checks (``make verify checks``). It takes hours.
+- ``make handoff`` takes the final databases of both levels and writes the views below into ``build/handoff/``, reads each view back as the SoC would, and writes a manifest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - folder
+     - contents, for ``lb_port`` and ``caryatid_lb``
+   * - ``gds/``
+     - GDS of each level; the top holds the partition's layout and an empty cell for the platform SRAM
+   * - ``lef/``
+     - abstract of each level: outline, pins, obstructions
+   * - ``lib/``
+     - timing model for each mode (FULL, PARK, SHIFT) at SS, FF and TT
+   * - ``netlist/``
+     - final netlist of each level
+   * - ``spef/``
+     - extracted parasitics of each level; ASAP7 has one rule set, so one SPEF serves every corner
+   * - ``sdc/``
+     - plain SDC for each mode, with the budgets written out as numbers, and a boundary SDC for each timing model
+   * - ``READBACK.txt``
+     - the read-back of every view in KLayout, OpenROAD and OpenSTA
+   * - ``MANIFEST.txt``
+     - commit, working tree state, size and SHA-256 of every file
+
+The timing models of the top stand for the whole block with its partitions,
+for the SoC's own timing. The SRAM views are the platform's and are not
+copied.
+
+Read-back results
+~~~~~~~~~~~~~~~~~
+
+.. admonition:: To be added
+
+   The results of ``make handoff`` and its read-back go here: the source
+   databases and their netlist hashes, the manifest's commit, and what each
+   view gave when read back. ``make handoff`` has not been run on these
+   databases yet.
+
+Open items
+----------
+
+The block is not signed off. ``lb_port`` passed its full sign-off run (R13 on
+the R5 database). ``caryatid_lb`` failed its only full run (R14 on the R12
+database) on routing, slack, electrical, constrained and record, and the
+database after its ECO (R15) has had no complete sign-off run. Each miss
+stands in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - item
+     - figure and cause
+     - run
+   * - setup, cycle 2
+     - -52.7 ps at SS in FULL from the barrel to the SRAM inputs: the SRAMs clock 62 ps ahead of the barrel's registers on extracted wires, and the slot select crosses the die over four buffers
+     - R15 (-77.4 ps in R14)
+   * - window inputs
+     - ``win<i>_ready`` against its locked budget: setup -38.7 ps at SS (``win4_ready``) and hold -26.6 ps at FF (``win0_ready``) through the partitions' views; flat timing reads the hold 23 ps worse (-48.8 ps), because the top drives ``u_port0/clk_core`` over about 173 um of wire
+     - R15
+   * - views of the partition
+     - hold -591.4 ps in FULL and PARK and -278.3 ps in SHIFT on paths between ``clk_pix`` and ``clk_scan`` that only the partition's views show, since they cannot see the pixel mux's select; the fix is a view for each mode
+     - R14
+   * - slew
+     - 2 pins over the 320 ps limit at SS (326.7 ps worst)
+     - R15 (34 in R14)
+   * - routing
+     - 4 router shorts on M6 between ``net8566`` and the obstruction of ``u_port6`` at x 344.9 um: the net's driver sits south of the partition and its loads north of it
+     - R12, again in R15
+   * - flat timing
+     - FULL setup -52.7 ps at SS; hold at FF -48.8 ps in FULL (``win0_ready``), -50.2 ps in PARK and -49.5 ps in SHIFT
+     - own check on R15
+   * - four-state simulation
+     - the final netlists keep unknowns through a mapped reset in the partition's read engine; the RTL run passes
+     - own check on R12
+   * - hand-off
+     - ``make handoff`` is being written and has not been run on these databases
+     -
+
+For the SoC the window inputs matter most. Counted against ``win<i>_clk``, as
+an ISP pipe sees them, they keep the 40% budget (the tables above), so the
+miss lies in the reference that the locked budget counts from, not in what a
+pipe on ``win<i>_clk`` sees. The sign-off still judges the locked budget. The
+shorts are inside the block's outline and on a layer that the SoC does not
+use, but the GDS carries them until they are fixed.
+
+.. admonition:: Next final run
+
+   The top's next full sign-off run replaces the figures of R14 and R15 above,
+   and each row leaves ``signoff/pending`` when its check passes.
