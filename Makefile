@@ -70,6 +70,8 @@ floorplan_LEVEL_SETTINGS := UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LA
                             M7_RESERVE_PITCH SCAN_EXCLUDE CLOCK_ROOT_CELLS
 pdn_LEVEL_SETTINGS       := PDN_M5_PITCH M7_RESERVE_PITCH
 gplace_LEVEL_SETTINGS    := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT
+# The top alone moves its bank registers after global placement.
+caryatid_lb_gplace_LEVEL_SETTINGS := REGISTER_PULL
 place_LEVEL_SETTINGS     := CLOCK_ROOT_CELLS
 abstract_LEVEL_SETTINGS  :=
 
@@ -77,7 +79,7 @@ abstract_LEVEL_SETTINGS  :=
 define stamp_rule
 $(BUILD)/$(1)/stamps/$(2): FORCE | $$($(1)_$(2)_INPUTS)
 	@mkdir -p $$(@D)
-	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$($(1)_$(2)_INPUTS) -- $$(call settings,$(1),$$($(2)_SETTINGS),$$($(2)_LEVEL_SETTINGS))
+	@$(PYTHON) $(FLOW_DIR)/stamp.py $$@ $$($(1)_$(2)_INPUTS) -- $$(call settings,$(1),$$($(2)_SETTINGS),$$($(2)_LEVEL_SETTINGS) $$($(1)_$(2)_LEVEL_SETTINGS))
 endef
 
 define level_rules
@@ -124,13 +126,18 @@ $$($(1)_DIR)/pdn.odb: $$($(1)_DIR)/stamps/pdn
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 $(1)_gplace_INPUTS := $$($(1)_DIR)/pdn.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) \
-                      $(addprefix $(FLOW_DIR)/,libs.tcl place_global.tcl scan_stitch.py)
+                      $(addprefix $(FLOW_DIR)/,libs.tcl place_global.tcl scan_stitch.py) \
+                      $(if $(filter caryatid_lb,$(1)),$(FLOW_DIR)/register_pull.tcl)
 $$($(1)_DIR)/place/2_scan.odb: $$($(1)_DIR)/stamps/gplace
 	$(call run,$(1),gplace,\
 	  mkdir -p $$($(1)_DIR)/place && \
 	  IN_ODB=$$($(1)_DIR)/pdn.odb OUT_ODB=$$($(1)_DIR)/place/1_global.odb \
 	    $(OPENROAD) $(FLOW_DIR)/place_global.tcl && \
-	  IN_ODB=$$($(1)_DIR)/place/1_global.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/scan_chains.rpt \
+	  $(if $(filter caryatid_lb,$(1)),\
+	    IN_ODB=$$($(1)_DIR)/place/1_global.odb OUT_ODB=$$($(1)_DIR)/place/1_pulled.odb \
+	      $(OPENROAD) $(FLOW_DIR)/register_pull.tcl,\
+	    cp $$($(1)_DIR)/place/1_global.odb $$($(1)_DIR)/place/1_pulled.odb) && \
+	  IN_ODB=$$($(1)_DIR)/place/1_pulled.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/scan_chains.rpt \
 	    $(ODB_PY) $(FLOW_DIR)/scan_stitch.py)
 
 # DETAILED PLACEMENT AND REPAIR

@@ -109,6 +109,12 @@ caryatid_lb_SCAN_CHAINS     ?= core:u_clock_root.u_scan_mux:2
 lb_port_SCAN_FIRST_BIT      ?= 0
 caryatid_lb_SCAN_FIRST_BIT  ?= 32
 
+# REGISTER PULL
+# Pattern and fraction of the way from a register's data driver to its loads, after global placement
+lb_port_REGISTER_PULL       ?=
+caryatid_lb_REGISTER_PULL   ?= u_barrel.bank_valid* 0.0 u_barrel.bank_write* 0.0 u_barrel.bank_addr* 0.0 \
+                               u_barrel.bank_wdata* 0.0 u_barrel.return_data* 0.5
+
 # PDN
 export PDN_RAIL_WIDTH  ?= 0.018
 export PDN_M5_WIDTH    ?= 0.120
@@ -185,6 +191,8 @@ export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
 # SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
+# Registers clocked with the SRAMs
+export SRAM_CLOCK_REGISTERS       ?= u_bank*.read_select*
 export TOP_REPEATER_UM            ?= 60
 export TOP_PORT_REPEATER_UM       ?= 100
 export TOP_SIGNAL_LAYERS          ?= M2-M7
@@ -218,4 +226,4 @@ export TOP_ECO_SETUP_MARGIN_PS    ?= 10
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
                   M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
-                  PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER
+                  PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER REGISTER_PULL

@@ -164,12 +164,20 @@ lassign [location $root_iterm] root_x root_y
 
 # MACROS OFF THE TREE
 # The tree builder gives SRAMs and partitions one macro tree of their own, clocked well apart from the
-# registers. Both are taken off and get trees of their own once the register tree stands.
+# registers. Both are taken off and get trees of their own once the register tree stands. The bank
+# mux's select registers are loaded on the SRAM's edge and start cycle 3's longest path, so they
+# join the SRAMs' tree and its offset.
 set sram_pins {}
 set port_pins {}
 foreach iterm [$root_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if {![$master isBlock]} continue
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    if {[string match $::env(SRAM_CLOCK_REGISTERS) [$inst getName]]} {
+      lappend sram_pins $iterm
+    }
+    continue
+  }
   if {[$master getName] eq $::env(SRAM_NAME)} {
     lappend sram_pins $iterm
   } else {
@@ -179,7 +187,7 @@ foreach iterm [$root_net getITerms] {
 foreach iterm [concat $sram_pins $port_pins] {
   $iterm disconnect
 }
-puts "root net [$root_net getName]: [llength $sram_pins] SRAM and [llength $port_pins] partition clock pins taken off"
+puts "root net [$root_net getName]: [llength $sram_pins] SRAM and select register and [llength $port_pins] partition clock pins taken off"
 
 # CLOCK TREE
 # The SDC's clocks reach the root through the clock switch and the scan mux. The tree is built and
@@ -210,7 +218,9 @@ proc pin_mean {iterms corner {clock core_tree}} {
 # LEAF BALANCE
 # The builder leaves the top's registers about 90 ps apart, the late ones behind long-wire buffers.
 # Each early leaf buffer gets delay buffers ahead of it until its registers are within half a
-# buffer of the latest leaf.
+# buffer of the latest leaf. Legalization scatters a chain that stands in a crowded SRAM channel and
+# slows it (leaves 100 ps late in a trial), so each pass is legalized before it is measured, and a
+# leaf that came out late gives back one of its delay buffers.
 proc leaf_means {} {
   lassign [::clock_arrival::measure core_tree] name pins means
   set sums {}
@@ -221,14 +231,29 @@ proc leaf_means {} {
   return [dict map {leaf values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
 set leaf_buffers 0
+set leaf_removed 0
 set latest [tcl::mathfunc::max {*}[dict values [leaf_means]]]
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < 4} {incr pass} {
   set means [leaf_means]
   set changed 0
   dict for {leaf mean} $means {
-    if {![string match clkbuf_* $leaf] || $mean >= $latest - $::env(TOP_PIN_BALANCE_PS)} continue
-    set count [expr {max(1, int(($latest - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
+    if {![string match clkbuf_* $leaf]} continue
     set leaf_input [[$block findInst $leaf] findITerm A]
+    if {$mean > $latest + $::env(TOP_PIN_BALANCE_PS)} {
+      set upper [$leaf_input getNet]
+      set delay [[$upper getFirstOutput] getInst]
+      if {![string match clk_leaf_delay_* [$delay getName]] || [llength [$upper getITerms]] != 2} continue
+      set above [[$delay findITerm A] getNet]
+      $leaf_input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $upper
+      $leaf_input connect $above
+      incr leaf_removed
+      set changed 1
+      continue
+    }
+    if {$mean >= $latest - $::env(TOP_PIN_BALANCE_PS)} continue
+    set count [expr {max(1, int(($latest - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
     lassign [location $leaf_input] x y
     for {set step 0} {$step < $count} {incr step} {
       set name clk_leaf_delay_$leaf_buffers
@@ -245,11 +270,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set changed 1
   }
+  detailed_placement
   estimate_parasitics -placement
   if {!$changed} break
 }
 set means [leaf_means]
-puts [format "leaves evened with %d buffers: leaf means %.1f to %.1f ps" $leaf_buffers \
+puts [format "leaves evened with %d buffers, %d taken back: leaf means %.1f to %.1f ps" $leaf_buffers $leaf_removed \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # PARTITION CLOCKS
