@@ -1,8 +1,7 @@
 # CLOCKS
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 
-# The switch keeps running on its own clocks while the core shifts, and the
-# camera inputs keep their budgets on clk_pix.
+# The switch keeps running on its own clocks while the core shifts.
 create_clock -name clk_isp -period 888.9 [get_ports clk_isp]
 create_clock -name clk_park -period 1333.3 [get_ports clk_park]
 for {set port 0} {$port < 8} {incr port} {
@@ -36,10 +35,11 @@ foreach partition [get_cells u_port*] {
 }
 
 # INTERFACES
-# The camera budget of the functional modes is more than 40% of clk_pix.
+# The pixel registers shift on clk_scan, so the camera inputs are budgeted on it,
+# at 40% of its period, as in the partition's own SHIFT constraints.
 set core_clock clk_scan
-set camera_clocks {clk_pix0 clk_pix1 clk_pix2 clk_pix3 clk_pix4 clk_pix5 clk_pix6 clk_pix7}
-set camera_input_delay 2750
+set camera_clocks [lrepeat 8 clk_scan]
+set camera_input_delay [expr {0.40 * 10000}]
 source constraints/caryatid_lb.common.sdc
 
 set scan_core_clock clk_scan
