@@ -201,10 +201,7 @@ ci-flow: $(BUILD)/lb_port/place/2_scan.odb
 	@$(call level_env,lb_port) CHECK_ODB=$< $(ODB_PY) $(FLOW_DIR)/check_floorplan.py
 
 # HAND-OFF
-# GDS, SPEF and the final netlist and SDC follow routing, which this flow does not reach yet.
-handoff:
-	@echo "handoff: the flow stops at placement; GDS, SPEF, netlist and SDC are not built" >&2
-	@exit 1
+include flow/handoff.mk
 
 include flow/backend.mk
 include flow/backend_top.mk
