@@ -241,8 +241,8 @@ ci-early: lb_port-abstract caryatid_lb-synth
 VERIFY_PORT ?= $(firstword $(wildcard $(BUILD)/lb_port/final/lb_port.odb $(BUILD)/lb_port/place.odb))
 VERIFY_TOP  ?= $(firstword $(wildcard $(BUILD)/caryatid_lb/final/caryatid_lb.odb $(BUILD)/caryatid_lb/place.odb))
 
-.PHONY: verify verify-scan verify-four-state verify-mode-switch
-verify: verify-scan verify-four-state verify-mode-switch
+.PHONY: verify verify-scan verify-four-state verify-mode-switch verify-barrel
+verify: verify-scan verify-four-state verify-mode-switch verify-barrel
 
 verify-scan:
 	$(PYTHON) verify/scan_shift.py --port $(VERIFY_PORT) --top $(VERIFY_TOP)
@@ -252,6 +252,10 @@ verify-four-state: synth
 
 verify-mode-switch: synth
 	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT)
+
+# The retimed barrel against the frozen RTL's, at its ports (sby, k-induction)
+verify-barrel:
+	$(PYTHON) verify/barrel_retiming.py
 
 # OWN PHYSICAL CHECKS
 # Each takes the newest database of each level, the final one once it exists; make -k runs them all.

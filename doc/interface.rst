@@ -238,7 +238,7 @@ chain ports. The top's own two chains use bits 32 and 33.
      - in
      - 128
      - core
-     - read data, from the top's return register
+     - read data, through the top's return barrel
    * - ``bank_slot``
      - in
      - 3

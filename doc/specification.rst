@@ -86,7 +86,7 @@ Top
      - glitch-free switch of ``clk_isp`` and ``clk_park``, scan mux, core reset synchronizer and registered reset fan-out
      - 60
    * - ``lb_barrel``
-     - request registers, request barrel (3 levels of 2:1, 8 x 138 bits), return barrel (8 x 128 bits), return registers, slot count, ``bank_slot`` registers
+     - request barrel (3 levels of 2:1, 8 x 137 bits), request registers by bank, return registers by bank, return barrel (8 x 128 bits), line-end registers, slot counts, ``bank_slot`` registers
      - 8,600
    * - ``lb_bank`` (x8)
      - four ``lb_sram`` of 256 x 128, SRAM select, 4:1 read mux with registered select
@@ -101,9 +101,13 @@ Top
      - about 4,300 nets of 150 to 500 um
      - 4,300
 
-Mapped to ASAP7 the top's own logic came to 32,457 cells (barrel 19,351,
-banks 9,344, buffer manager 3,645), and placed with port buffers and repair
-to about 44,600 instances besides taps. ASAP7 has no 2:1 mux cell, so each
+Mapped to ASAP7 the top's own logic came to 32,457 cells (barrel 19,351, banks
+9,344, buffer manager 3,645), and placed with port buffers and repair to about
+44,600 instances besides taps. Moving the barrel's registers to the banks'
+side of each barrel (see Read latency) adds 24 flops and about 100 cells: the
+barrel synthesizes to 19,462 cells and 2,224 flops against 19,358 and 2,200
+for the frozen RTL, both with one synthesis script (``make
+caryatid_lb-synth``, not yet placed). ASAP7 has no 2:1 mux cell, so each
 barrel bit takes an AO22 and its select logic. The top is therefore planned at
 about 45,000 instances of its own, not 18,000, as the plan review expected in
 part (DR-12). The locked planned size of the top (``cells`` = 36,000) still
@@ -134,30 +138,56 @@ Read latency
      - partition request register
      - read engine request choice
    * - 1
-     - top request register (``lb_barrel``, central column)
-     - partition pin to the central column, up to 300 um
+     - top request register of each bank (``lb_barrel``)
+     - partition pin to the central column (up to 300 um), request barrel
    * - 2
      - SRAM input
-     - request barrel, bank fan-out to four SRAMs, 50 ps SRAM setup
+     - bank fan-out to four SRAMs, 50 ps SRAM setup
    * - 3
-     - top return register (central column)
-     - SRAM read (218 ps typical, 240 ps with the 10% derate), 4:1 bank mux, wire back to the column, return barrel
+     - top return register of each bank (``lb_barrel``)
+     - SRAM read (218 ps typical, 240 ps with the 10% derate), 4:1 bank mux, wire to the register
    * - 4
      - partition return register
-     - central column to the partition pin and into the register
+     - return barrel, central column to the partition pin and into the register
 
-Cycle 3 binds. At SS in FULL the period less 26.7 ps of uncertainty leaves
-862 ps. The outermost bank needs about 240 ps of SRAM read, 60 ps of bank
-mux, about 280 ps for 250 um of repeated wire on M5 to M7, 90 ps of barrel
-and 40 ps of setup and clock-to-output: about 710 ps, with 150 ps for OCV and
-skew. These figures are estimates that rest on the typical-only SRAM model.
-The SRAM clock pins are clocked about 50 ps early, which moves that much from
-cycle 2 (which has the most margin) to cycle 3 and adds hold margin at the
-SRAM inputs (DR-10).
+The barrels sit in the cycles of the partition crossings, so that cycles 2 and
+3 hold only the bank access. The routed top of R12 still had the top's request
+and return registers by port, with both barrels and their select fan-out in
+cycles 2 and 3. There cycle 2 missed setup at SS in FULL by 77.4 ps (R14) and
+52.7 ps after the ECO (R15), and cycle 3 had -12.2 ps and +11.1 ps, while
+cycle 1 had +307.7 ps and cycle 4 +171.3 ps.
+
+At SS in FULL the period less 26.7 ps of uncertainty leaves 862 ps, of which
+we keep 150 ps for OCV and skew. Each barrel is about 90 ps of logic plus the
+fan-out of its select bits. Both sets of registers must stay near the central
+column, so that the 250 um between the column and the outermost bank (about
+280 ps of repeated wire on M5 to M7) falls in cycles 2 and 3. Taken from the
+R14 and R15 slacks, we then expect:
+
+- cycle 1 at about +220 ps, since the request barrel joins the crossing.
+- cycle 2 at about +250 ps: 40 ps of clock-to-output, the wire, 30 ps of fan-out and 50 ps of setup, with the SRAM clock early.
+- cycle 3 at about +80 to +100 ps, since the return barrel leaves it: 240 ps of SRAM read, 60 ps of bank mux and the wire.
+- cycle 4 at about +80 ps, since the return barrel joins it. Cycle 4 now binds, and its select fan-out is the hazard that cost cycle 2 in R14.
+
+A register placed at the bank's end of the wire would move those 280 ps into
+cycle 1 or 4, which neither can take. These figures are estimates that rest on
+the typical-only SRAM model and on the layout of the previous RTL. The retimed
+RTL has not been placed yet.
+
+The SRAM clock pins are clocked about 50 ps early (62 ps at SS in R14). Cycle
+2 now holds nothing but the wire and the bank fan-out, so the offset costs it
+no needed margin and gives cycle 3 about 50 ps for the SRAM read. It matters
+more for hold: the SRAM inputs are now driven straight from the request
+registers without the barrel's gates in between, and the offset is most of
+their hold margin (DR-10).
 
 ``bank_slot`` is driven by a register of the top whose value in cycle ``t`` is
-``s(t) + 3``: the partition registers it once, launches the request one cycle
-later, and the top's request register adds one more cycle before the barrel.
+``s(t) + 3``, where ``s(t)`` is the slot of the bank access in cycle ``t``. The
+partition registers it once and launches the request one cycle later, and the
+request passes the barrel into the top's request register in the next cycle.
+The barrel's own slot copies run at ``s + 1`` for the request barrel, which
+turns in the cycle before the access, and at ``s - 2`` for the return barrel,
+which turns two cycles after it.
 
 Clocks and modes
 ----------------
@@ -263,7 +293,7 @@ and the eight partitions (44,000 um2) over its core. At 46% the core is about
 
 - Four partitions along the north edge (``u_port0`` to ``u_port3``, west to east) and four along the south edge (``u_port4`` to ``u_port7``, mirrored so that their outer edge faces south). Four partitions of 128 um and three channels of at most 12 um take 548 um of the 564 um edge.
 - Two rows of 16 SRAMs between them (banks 0 to 3 north, 4 to 7 south), eight west and eight east of the central column. Each SRAM is 16.72 x 84 um with all pins on one 84 um edge (M4), so they are placed in mirrored pairs facing a 12 um pin channel that holds the bank mux and hold buffers.
-- The central column holds ``lb_barrel``, ``lb_buffer_manager`` and ``lb_clock_root``; each port's request and return registers sit on the side facing that port.
+- The central column holds ``lb_barrel``, ``lb_buffer_manager`` and ``lb_clock_root``. The barrel's request and return registers of each bank have no region of their own and are placed by timing, which must keep them near the column (see Read latency).
 - The partitions' buses cross the SRAM rows on M5 to M7, since the SRAMs block M1 to M4. One third of the M7 tracks is reserved for the SoC's crossing buses over the whole top.
 - The top routes signals on M1 to M7 and carries power on M8 and M9, fed from bumps that are given to sign-off as the supply sources.
 
@@ -342,10 +372,21 @@ rows are empty but still need a tap every 25 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3 and the
-RTL last changed. The layout and our own checks since then have called for no
-RTL change. A later change needs a reason from a report, a review or a failing
-test, and is recorded with that reason.
+The RTL is frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3. A later
+change needs a reason from a report, a review or a failing test, and is
+recorded with that reason.
+
+Since the freeze the barrel's registers moved from the ports' side of each
+barrel to the banks' side, because cycle 2 missed setup on the routed top
+(R14, R15, see Read latency). The ports see no change.
+``verify/barrel_retiming.py`` proves the new ``lb_barrel`` equal to the frozen
+one at all its outputs, by BMC and k-induction (depth 4) in SBY, for any reset
+pattern after a first reset, with two exceptions after each reset:
+
+- the bank fields other than valid in the first cycle, which carry a request taken during the reset while valid is low.
+- the return data in the first two cycles, which belong to bank accesses made before the reset ended, for partitions that the same reset holds.
+
+It was seen to fail on a barrel whose slot copies reset to wrong values.
 
 Verification
 ------------
@@ -387,4 +428,5 @@ reference model (``model/lb_model.py``) and its tests cover the same rules at
 transaction level, and the group protocol is model-checked (:doc:`model`).
 Our own scripts add the scan shift simulation, a four-state simulation in which
 no control output is unknown after reset, the gate-level mode-switch
-simulation, and flat timing across the hierarchy.
+simulation, flat timing across the hierarchy, and the barrel's proof against
+the frozen RTL (see RTL freeze).

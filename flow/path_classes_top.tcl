@@ -2,11 +2,17 @@
 proc path_class_report {title} {
   set srams [get_cells -hierarchical *u_macro]
   set ports [get_cells u_port*]
+  set requests [get_cells {u_barrel.bank_valid* u_barrel.bank_write* u_barrel.bank_addr* u_barrel.bank_wdata*}]
+  set returns [get_cells u_barrel.return_data*]
+
+  # The barrels' slot copies start the select paths of cycles 1 and 4.
+  set request_slots [get_cells u_barrel.request_slot*]
+  set return_slots [get_cells u_barrel.return_slot*]
   set classes [list \
-    "cycle 1 partition to request register" [list -from $ports -to [get_cells u_barrel.request_*]] \
-    "cycle 2 barrel to SRAM" [list -to $srams] \
-    "cycle 3 SRAM to return register" [list -to [get_cells u_barrel.bank_ret*]] \
-    "cycle 4 return register to partition" [list -from [get_cells u_barrel.bank_ret*] -to $ports] \
+    "cycle 1 partition to request register" [list -from [concat $ports $request_slots] -to $requests] \
+    "cycle 2 request register to SRAM" [list -to $srams] \
+    "cycle 3 SRAM to return register" [list -to $returns] \
+    "cycle 4 return register to partition" [list -from [concat $returns $return_slots] -to $ports] \
     "input ports" [list -from [all_inputs]] \
     "output ports" [list -to [all_outputs]] \
     "all" {}]
@@ -14,6 +20,18 @@ proc path_class_report {title} {
   puts $handle "\n$title"
   puts $handle [format "%-38s %-6s %-5s %9s  %s" class corner check slack_ps "startpoint -> endpoint"]
   foreach {name filter} $classes {
+    # The routed R12 database has the barrel's registers of the frozen RTL, so its cycle classes select no cells.
+    set missing 0
+    foreach {option objects} $filter {
+      if {![llength $objects]} {
+        set missing 1
+      }
+    }
+    if {$missing} {
+      puts $handle [format "%-38s %s" $name "no cells"]
+      continue
+    }
+
     foreach corner {ss ff} {
       foreach {check delay} {setup max hold min} {
         set ends [find_timing_paths {*}$filter -path_delay $delay -corner $corner \
