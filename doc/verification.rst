@@ -7,6 +7,253 @@ command, which runs that bench on the RTL and the netlists beside equivalence,
 crossing, timing and layout checks. Our own scripts in ``verify/`` cover the
 rest.
 
+Reset rules
+-----------
+
+Each clock domain has its own reset (:doc:`interface`, Resets):
+``rst_core_n`` for the core side of the whole block, and ``rst_pix<i>_n`` for
+the pixel side of port ``i``. The specification's requirements add how the
+resets are to be tested. The table gives every reset rule beside the
+testbench run that covers it. A run is named by its plusargs
+(``+test=NAME``). The sign-off command adds ``+verilator+seed+1`` and
+``+period_ns=0.8889`` to every run, so each run has one fixed seed.
+
+Every reset in these runs is judged the same way:
+
+- no window may be valid from 30 ns after a reset falls until 60 ns after the
+  port's later reset rises,
+- a frame sent before the rise may only have given a prefix of its windows
+  before the hold, and none after it,
+- a frame sent in the first 60 ns after the rise may come out whole or not at
+  all, and a later one must come out exactly,
+- no overrun or parity flag may be set,
+- the clock monitor judges every core reset: ``clk_isp`` back within 14 ns of
+  the fall when ``core_clk_sel`` is 1 at the fall, no pause over 8 ns inside
+  the reset, and with ``core_clk_sel`` = 1 at the rise, ``clk_park`` within
+  20 ns and no pause over 12 ns on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 30 28 12
+
+   * - rule
+     - source
+     - test
+     - what it checks
+     - result
+   * - core reset alone, in mid-traffic
+     - requirements (resets); interface, Resets
+     - ``reset_core``: 8 resets of 30 to 45 ns with traffic on all ports, each
+       0.3 to 12.1 ns after a pixel beat of port 0. ``park``: 34 ns and 30 ns
+       with the core on ``clk_park``
+     - the common checks on all eight ports; overrun flags clear 65 ns after
+       the rise
+     - pass (A)
+   * - camera reset alone, in mid-traffic; no other port touched
+     - requirements (resets); interface, Resets
+     - ``reset_pix``: one reset on each of ports 0 to 7 at a random point, 30
+       or 36 ns, all ports busy. ``park``: port 4 on ``clk_park``.
+       ``overrun``: port 3, 40 ns
+     - the common checks for the port, and every window of the other seven
+       ports exact
+     - pass (A)
+   * - no transfer while the logic behind a port is held; beats refused then
+       set no flag
+     - requirements (resets); interface, Resets and Status flags
+     - every reset of every run
+     - no valid window (first common check); beats sent while the reset is
+       low (the rest of the cut frame, the sweeps' writes) never show; no
+       overrun flag
+     - pass (A)
+   * - a camera beat in the first pixel cycle after each reset ends is
+       discarded
+     - requirements (resets); interface, Where requests meet
+     - ``reset_core`` core sweep: 80 beats, one per port in each of 10
+       rounds. ``reset_pix`` camera sweep: 80 beats, 10 on each port. Each
+       beat is a frame start or a write of ``CONTROL`` = 0
+     - the frame never comes out; the next frame is not disabled by the write
+     - pass (A)
+   * - ``win_ready`` in the first core cycle after each reset
+     - interface, Where requests meet
+     - every reset of every run: ``win_ready`` is 1 for 2 ns after the rise
+     - no valid window, and the windows that follow are exact
+     - pass (A)
+   * - ``core_clk_sel`` raised in the first ``clk_isp`` cycle after a core
+       reset
+     - interface, Resets and Clock switch
+     - ``reset_core`` core sweep, rounds 3 and 7; rounds 4 and 8 then reset
+       the core on ``clk_park``
+     - ``clk_park`` within 20 ns of the rise, pause at most 12 ns
+       (the bound for a select of 1 at the rise; none is given for a change
+       just after it)
+     - pass (A)
+   * - a port takes beats again at most 60 ns after its later reset rises, in
+       FULL and PARK; a register write is taken at once
+     - interface, Resets and Registers
+     - ``config_after_reset`` (camera resets of ports 5 and 6, one core
+       reset), ``park`` (port 4 and the core on ``clk_park``), and every
+       sweep below
+     - a ``LINE_WORDS`` write at the first pixel edge 60 ns after the rise and
+       a frame start on the next edge; the frame comes out exactly, at the
+       width written
+     - pass (A)
+   * - either reset returns the registers to their reset values; no stale
+       beat is read after a reset
+     - interface, Registers and Where requests meet
+     - ``config_after_reset``; ``reset_pix`` (port 5, a ``CONTROL`` = 0 write
+       as the last beat, 9 offsets); both sweeps, whose last beat before each
+       reset is a write of ``ENABLE`` = 0 or ``BORDER_ZERO`` = 1
+     - the frames after the reset come out with ``ENABLE`` = 1 and a
+       replicated border
+     - pass (A)
+   * - each reset alone at its minimum length (30 ns)
+     - requirements (resets); interface, Resets
+     - core: ``reset_core`` (4 of the 8, all 10 sweep rounds), ``park``
+       (30 ns in mid-traffic on ``clk_park``, and the switch sweep). Camera:
+       ``reset_pix`` (17 of 26, the 6 resets behind a closed frame, the sweep)
+       and ``park``
+     - the common checks
+     - pass (A), except the switch sweep (below)
+   * - all resets together at their minimum length
+     - requirements (resets)
+     - ``reset_all``: every reset at once for 30 ns in mid-traffic. Overlap
+       sweep: the core reset and each camera reset for 30 ns, the camera reset
+       of port ``p`` starting ``5.8 (4p + round) - 90`` ns after the core
+       reset, 32 offsets from -90 to +89.8 ns over 4 rounds
+     - every port takes a frame 60 ns after its later reset, the common checks
+     - pass (A)
+   * - from a random start state
+     - requirements (resets); interface, Resets (switch from unknown power-up values)
+     - ``reset_all``: 300 ns of random camera beats, ``win_ready`` and
+       ``core_clk_sel`` (changed every 10 ns) with every reset high, first from
+       the simulator's start and then three times from the state that the run
+       has reached, one of them with ``core_clk_sel`` = 1 at the reset. Then
+       every reset together for 30 ns
+     - both flags clear 61 ns after the rise; every port takes a frame; the
+       clock monitor from the rise
+     - pass (A); see the notes on the start state
+   * - camera reset in each cycle of a transfer between clocks
+     - requirements (resets); DR-7; interface, Where requests meet
+     - ``reset_pix``: ports 2 and 5, the reset 0.3 to 15.9 ns after a beat (9
+       offsets). Camera sweep: on each port its last beat, a write, sampled at
+       each pixel cycle from about 24 ns before the reset falls to 25 ns after
+       (10 rounds)
+     - the write never survives the reset; the next frame is exact; no
+       overrun
+     - pass (A)
+   * - core reset in each cycle of a transfer between clocks
+     - requirements (resets); DR-7; interface, Where requests meet
+     - ``reset_core``: 0.3 to 12.1 ns after a pixel beat of port 0 (8
+       offsets). Core sweep: port ``p``'s last beat, a write, sampled at its
+       first pixel edge after ``5 (round - 4)`` ns from the fall, so the eight
+       pixel phases place 80 writes at most 0.71 ns apart from 20 ns before the
+       fall to the end of the reset
+     - as above, on all eight ports
+     - pass (A)
+   * - a reset in each part of the other domain's handshake
+     - requirements (resets); DR-7
+     - the overlap sweep of ``reset_all`` (above). ``stopped_clock``: a 40 ns
+       core reset with each pixel clock stopping at each of its edges in the
+       handshake
+     - as above; a stopped port stays held until its clock runs, and the
+       frame in flight at the restart is dropped
+     - pass (A)
+   * - core reset in each cycle of a clock switch
+     - requirements (resets); interface, Resets and Clock switch
+     - ``park`` switch sweep: a 30 ns core reset falling 0.3 to 12.0 ns after
+       ``core_clk_sel`` changes, 14 steps of 0.9 ns, to ``clk_isp`` and then
+       to ``clk_park``
+     - the clock monitor; ``stat_core_park`` names the selected clock 25 ns
+       after the rise; every port takes a frame
+     - FAIL (A), see below
+   * - overrun flag cleared by a reset of its own port only
+     - interface, Status flags
+     - ``reset_pix``: flags set on ports 0 and 4, then a camera reset of port 0
+       and one of port 4. ``reset_core``: flags on ports 1 and 6, then a core
+       reset. The cameras keep sending through each reset
+     - the reset port's flag clear 65 ns after the rise, the other port's flag
+       still set, no flag set again
+     - pass (A)
+   * - parity flag cleared by a reset
+     - interface, Status flags
+     - none
+     - unchecked: the testbench cannot cause a parity error, because the RTL
+       SRAM model starts at zero, which has even parity, and every word is
+       written with its parity
+     - unchecked
+
+The results come from these runs, with the RTL of 48ea8b7 and the retimed
+``lb_barrel`` that is not yet committed:
+
+- A: ``signoff run signoff/caryatid_lb.toml --only lock,design,bench``. Bench
+  FAIL, 24 of 25 items: ``park`` fails and the other 11 runs pass. The bench
+  check took 470 s, of which 27.0 s is simulation for the 12 runs. A row that
+  names ``park`` and passes ran in that run before its switch sweep, with no
+  error.
+- B: ``signoff run signoff/caryatid_lb.toml --only bench,coverage``. Bench
+  FAIL as in A (952 s). Coverage ERROR: it needs every run to pass, and its
+  own build of ``park`` fails on the 3.9 ns step (11.1 ns inside the reset),
+  so no figure was measured. The mutant check needs the same, so neither can
+  judge the testbench while ``park`` fails.
+- C: ``park`` on a copy of the testbench whose error limit is lifted, built
+  with Verilator by hand, to see every failing step of the switch sweep.
+
+Gate-level runs (``gatesim``) and mutants were not run for this section.
+
+The switch sweep fails on the pause inside the reset. A core reset that falls
+1.2, 2.1 or 3.0 ns after ``core_clk_sel`` rises stops the core clock for
+8.4, 9.3 and 10.2 ns inside the reset (C). With another ``clk_park`` phase
+(an earlier order of the steps, and the coverage build of B) the 3.9 ns step
+fails too, at 11.1 ns. Every other step passes, and so does every step of the
+switch to ``clk_isp``. Run A stops at the error limit in the 2.1 ns step.
+
+The interface says that the core clock pauses for up to 8 ns inside a reset.
+In ``lb_clock_switch`` a select that changes just before the reset passes its
+synchronizer while the synchronized reset is still high, so the request moves
+to ``clk_park`` and the ``clk_isp`` leg stops inside the reset. The request is
+cleared only when the synchronized reset has lasted eight ``clk_isp`` cycles,
+about 10 ns after the fall. The longest pause seen, 11.1 ns, is within the
+12 ns bound of a switch, and the core is held throughout, so no window is
+lost. Either the interface gives a switch begun by a select change before the
+reset its 12 ns, or the switch must stop taking the select as the reset falls.
+The sweep runs the switch to ``clk_isp`` first and the latest resets first, so
+that run A reaches as many steps as it can before the error limit.
+
+Notes and weaknesses:
+
+- A window in the first 30 ns of a reset is not judged, because the interface
+  does not say how soon the hold takes effect. 30 ns is the minimum reset
+  length.
+- The RTL runs start from zero, because the sign-off bench does not randomize
+  initial values, so the random start state of ``reset_all`` is one that
+  random inputs reach from zero. Unreachable start states are left to the
+  sign-off command's gate-level runs, which start every run from three random
+  states and from all ones.
+- A camera reset is synchronized on its pixel clock, so the camera sweep steps
+  by pixel cycles. Its resets on different ports overlap in time, which the
+  interface allows, since no other port is touched.
+- The older first-cycle frames of ``reset_core`` (ports 2 and 5) and
+  ``reset_pix`` (port 1) accept either outcome. The sweeps hold the first-cycle
+  beat to being discarded, as the interface says.
+- The clock monitor checks that ``clk_isp`` returns within 14 ns of the fall,
+  not the 6 ns stop of the ``clk_park`` leg, and cannot see the request return
+  after eight ``clk_isp`` cycles.
+- ``stopped_clock`` resets the core for 40 ns, above the minimum, since the
+  minimum holds only with every pixel clock running.
+
+Each new check was seen to fail on a bad input, on scratch copies:
+
+- A capture register that keeps a beat taken while the port is held (RTL copy)
+  fails ``reset_core`` and ``reset_pix`` in their sweeps, where a beat sent
+  in the reset leaks into the frame after it. ``stopped_clock`` fails too, and
+  ``park`` fails as it does on the design. The other runs pass.
+- An overrun flag that no hold clears (RTL copy) fails the flag test in
+  ``reset_pix``, with the flag still set after the reset.
+- A flag test that applies a core reset in place of the camera reset of port
+  0 (testbench copy) fails with ``port 4: overrun flag cleared by the camera
+  reset of port 0``.
+- The switch sweep fails on the design as it is.
+
 Mutants
 -------
 

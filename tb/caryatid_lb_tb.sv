@@ -19,6 +19,7 @@ module caryatid_lb_tb;
   localparam longint PARK_HALF_PS = 667;
   localparam longint PARK_STOP_PS = 6000;      // a core reset stops the clk_park leg
   localparam longint RESET_PARK_PS = 20000;    // clk_park after a core reset with core_clk_sel = 1
+  localparam int SWEEP_ROUNDS = 10;
 
   // FRAME RECORD
   class Frame;
@@ -180,6 +181,8 @@ module caryatid_lb_tb;
   int resets_applied = 0;
   int busy_tasks = 0;            // forked per-port sequences still running
   int switches_applied = 0;
+  bit reset_tracking = 1'b0;     // port bookkeeping follows the reset inputs
+  bit [7:0] in_reset = '0;
 
   // PORT STATE
   beat_t beats [PORTS][$];
@@ -868,7 +871,19 @@ module caryatid_lb_tb;
     length = t - start;
     if (i == 0 && length > longest_pause_ps)
       longest_pause_ps = length;
-    if (core_reset_at(start) || core_reset_at(t)) begin
+
+    // A pause that a switch began before a core reset is a switch pause up to the reset and a reset pause after it
+    if (!core_reset_at(start) && core_reset_at(t)) begin
+      if (t - core_reset_fall_ps > RESET_PAUSE_PS)
+        error($sformatf("win%0d_clk: low for %0d ps inside a core reset (%0d ps in all), longer than 8 ns", i,
+                        t - core_reset_fall_ps, length));
+      if (core_reset_fall_ps - start > PARK_HALF_PS && core_reset_fall_ps > switch_until_ps && !leg_due)
+        error($sformatf("win%0d_clk: low for %0d ps before a core reset with no clock switch under way", i,
+                        core_reset_fall_ps - start));
+      else if (core_reset_fall_ps - start > SWITCH_PS)
+        error($sformatf("win%0d_clk: low for %0d ps in a clock switch before a core reset, longer than 12 ns", i,
+                        core_reset_fall_ps - start));
+    end else if (core_reset_at(start) || core_reset_at(t)) begin
       if (length > RESET_PAUSE_PS)
         error($sformatf("win%0d_clk: low for %0d ps inside a core reset, longer than 8 ns", i, length));
     end else if (t > switch_until_ps && !leg_due) begin
@@ -1072,6 +1087,68 @@ module caryatid_lb_tb;
     while (now() + 5.0 < t);
   endtask
 
+  // Bookkeeping of a reset that leaves the port's queue alone
+  function automatic void reset_low(int p);
+    reset_start[p] = now();
+    quiet_until[p] = 1.0e12;
+    flag_may_fall[p] = 1'b1;
+    held[p] = 1'b0;
+  endfunction
+
+  // Overlapping resets of one port count as one, from the first fall to the last rise
+  always @(rst_core_n or rst_pix_n) begin
+    if (reset_tracking) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if ((rst_core_n === 1'b0 || rst_pix_n[p] === 1'b0) && !in_reset[p]) begin
+          in_reset[p] = 1'b1;
+          reset_begin(p, 26);
+        end
+        if (rst_core_n === 1'b1 && rst_pix_n[p] === 1'b1 && in_reset[p]) begin
+          in_reset[p] = 1'b0;
+          reset_end(p);
+        end
+      end
+    end
+  end
+
+  // A write of CONTROL that the next reset must undo: ENABLE = 0 or BORDER_ZERO = 1. The frame sent after the reset
+  // expects the reset value, so a write that survives loses that frame or changes its border.
+  function automatic void push_probe(int p, int round);
+    push_write(p, 2, round % 2 == 0 ? 0 : 3);
+  endfunction
+
+  // A beat in the first pixel cycle after a reset ends must be discarded: a frame start whose frame never comes
+  // out, or a write of CONTROL = 0 that the next frame must not see. The call must come at least one pixel cycle
+  // before the rise.
+  task automatic first_cycle_access(int p, realtime rise, bit frame);
+    Frame lost;
+    wait_edge_before(p, rise);
+    if (beats[p].size() > 0 || idle_count[p] > 0 || now() > rise)
+      error($sformatf("port %0d: bench could not place a beat in the first pixel cycle after the reset", p));
+    if (frame) begin
+      shadow_words[p] = 1;
+      lost = push_frame(p, 1);
+      lost.kind = DROPPED;
+      shadow_words[p] = 128;
+    end else begin
+      push_write(p, 2, 0);
+      shadow_control[p] = 16'h0001;
+    end
+  endtask
+
+  // A LINE_WORDS write at the first pixel edge at least 60 ns after the reset, and a frame right behind it, which
+  // must come out whole with CONTROL at its reset value.
+  task automatic frame_after_reset(int p, realtime rise, int words, int height);
+    Frame f;
+    wait_edge_before(p, rise + HANDSHAKE_NS);
+    beats[p].delete();
+    idle_count[p] = 0;
+    push_write(p, 1, words);
+    f = push_frame(p, height);
+    push_idle(p, 10);
+    wait_done(f, 4000.0);
+  endtask
+
   task automatic start_run(real reset_ns);
     #(reset_ns);
     rst_core_n = 1'b1;
@@ -1198,7 +1275,7 @@ module caryatid_lb_tb;
     real offsets [8] = '{0.3, 1.2, 2.1, 3.0, 3.9, 4.8, 7.3, 12.1};
     real lengths [8] = '{30.0, 31.0, 30.0, 45.0, 30.0, 33.0, 30.0, 38.0};
     Frame opening [PORTS];
-    deadline_ns = 40000.0;
+    deadline_ns = 60000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 85;
       hblank[p] = 4;
@@ -1226,6 +1303,8 @@ module caryatid_lb_tb;
       apply_reset(1'b1, 0, lengths[k], 26, k % PORTS, k == 2 || k == 5);
       check_flags_clear(8'hFF);
     end
+    flag_reset(1, 6, 1'b1);
+    core_reset_sweep();
     drain(8000.0);
   endtask
 
@@ -1236,7 +1315,7 @@ module caryatid_lb_tb;
     Frame opening;
     int p;
     bit stale;
-    deadline_ns = 40000.0;
+    deadline_ns = 60000.0;
     for (int q = 0; q < PORTS; q++) begin
       ready_pct[q] = 90;
       hblank[q] = 4;
@@ -1277,6 +1356,10 @@ module caryatid_lb_tb;
     end
     for (int k = 0; k < 6; k++)
       reset_closed_frame(k % 2 == 0 ? 1 : 6, 4.0 * k, k == 0 ? 0 : 1 + k % 2);
+    flag_reset(0, 4, 1'b0);
+    busy_tasks = PORTS;
+    start_reset_sweep = 1'b1;
+    wait (busy_tasks == 0);
     drain(8000.0);
   endtask
 
@@ -1305,7 +1388,7 @@ module caryatid_lb_tb;
   endtask
 
   task automatic test_reset_all();
-    deadline_ns = 30000.0;
+    deadline_ns = 45000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 80;
       hblank[p] = 4;
@@ -1332,6 +1415,318 @@ module caryatid_lb_tb;
     for (int p = 0; p < PORTS; p++)
       random_traffic(p, 4000.0, 1, 32, 2, 7, 4, 30);
     drain(8000.0);
+    overlap_sweep();
+    drain(8000.0);
+    for (int k = 0; k < 3; k++)
+      random_start_round(k == 1);
+    drain(4000.0);
+  endtask
+
+  // RESET SWEEPS
+  // Overrun flags on two ports, from a reader stopped by ready low and an unpaced camera. A camera reset clears its
+  // own port's flag and leaves the other one set, and a core reset clears both. The camera goes on sending through
+  // the reset, and no beat refused then may set a flag.
+  task automatic flag_reset(int first, int second, bit core);
+    int ports [2];
+    Frame f;
+    ports = '{first, second};
+    foreach (ports[j]) begin
+      wait_idle(ports[j], 8000.0);
+      pacing[ports[j]] = 1'b0;
+      overrun_allowed[ports[j]] = 1'b1;
+      ready_low_until[ports[j]] = 1.0e12;
+      loose_from[ports[j]] = now();
+      loose_until[ports[j]] = 1.0e12;
+      push_config(ports[j], 1, 1'b0);
+      void'(push_frame(ports[j], 24));
+    end
+    foreach (ports[j])
+      wait_overrun(ports[j], 4000.0);
+    foreach (ports[j]) begin
+      overrun_allowed[ports[j]] = 1'b0;
+      ready_low_until[ports[j]] = now();
+      loose_until[ports[j]] = now();
+    end
+
+    if (core) begin
+      apply_reset(1'b1, 0, RESET_NS, 26);
+      check_flags_clear(8'hFF);
+    end else begin
+      apply_reset(1'b0, first, RESET_NS, 26);
+      check_flags_clear(8'(1 << first));
+      if (stat_overrun[second] !== 1'b1)
+        error($sformatf("port %0d: overrun flag cleared by the camera reset of port %0d", second, first));
+      apply_reset(1'b0, second, RESET_NS, 26);
+      check_flags_clear(8'(1 << second));
+    end
+
+    foreach (ports[j]) begin
+      wait_sent(ports[j]);
+      pacing[ports[j]] = 1'b1;
+      push_config(ports[j], 2, 1'b0);
+      f = push_frame(ports[j], 3);
+      wait_done(f, 4000.0);
+    end
+  endtask
+
+  // Each camera reset at its shortest against the transfer of the port's last beat, a write that the reset must
+  // undo, sampled at each pixel cycle from about 24 ns before the reset falls to about 25 ns after it.
+  task automatic pixel_reset_sweep(int p);
+    realtime fall;
+    realtime rise;
+    int lead;
+    pacing[p] = 1'b0;
+    #(130.0 * p);
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      wait_idle(p, 4000.0);
+      #20;
+      @(posedge clk_pix[p]);
+      lead = SWEEP_ROUNDS - 1 - round;
+      fork
+        begin
+          repeat (4)
+            @(posedge clk_pix[p]);
+          push_probe(p, round);
+        end
+        begin
+          #(5.0 * lead + 0.2 + 0.95 * ((3 * round + p) % 5));
+          reset_low(p);
+          rst_pix_n[p] = 1'b0;
+          fall = now();
+          rise = fall + RESET_NS;
+          fork
+            first_cycle_access(p, rise, (round + p) % 2 == 0);
+            begin
+              #(RESET_NS);
+              rst_pix_n[p] = 1'b1;
+              resets_applied++;
+              reset_end(p);
+            end
+          join
+        end
+      join
+      frame_after_reset(p, rise, 1 + (round + p) % 3, 2);
+    end
+    pacing[p] = 1'b1;
+  endtask
+
+  task automatic core_sweep_port(int p, int round, realtime fall);
+    wait_edge_before(p, fall + 5.0 * (round - 4));
+    push_probe(p, round);
+    first_cycle_access(p, fall + RESET_NS, (round + p) % 2 == 0);
+    frame_after_reset(p, fall + RESET_NS, 1 + (round + p) % 3, 2);
+  endtask
+
+  // The park leg stays off for eight clk_park cycles after a core reset, so a select of 1 taken in the first cycle
+  // after it is held to the bound for a select of 1 at the end of the reset, counted from the reset's rise.
+  task automatic select_after_reset();
+    @(posedge clk_isp);
+    #0.1;
+    core_clk_sel = 1'b1;
+    switches_applied++;
+    expect_leg(1'b1, "core_clk_sel = 1 in the first clk_isp cycle after a core reset",
+               RESET_PARK_PS - (ps_now() - core_reset_rise_ps));
+  endtask
+
+  // A core reset at its shortest against the last beat of every port, a write that the reset must undo. Port p's
+  // write is sampled at its first pixel edge from 5 (round - 4) ns after the reset falls, so that the eight pixel
+  // phases put a write in each core cycle from 20 ns before the reset to its end. Rounds 3 and 7 raise
+  // core_clk_sel in the first clk_isp cycle after the reset, so that rounds 4 and 8 reset the core on clk_park.
+  task automatic core_reset_sweep();
+    realtime fall;
+    for (int p = 0; p < PORTS; p++)
+      pacing[p] = 1'b0;
+    for (int round = 0; round < SWEEP_ROUNDS; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        wait_idle(p, 4000.0);
+      #(20.0 + 0.37 * round);
+      fall = now() + 40.0;
+      fork
+        core_sweep_port(0, round, fall);
+        core_sweep_port(1, round, fall);
+        core_sweep_port(2, round, fall);
+        core_sweep_port(3, round, fall);
+        core_sweep_port(4, round, fall);
+        core_sweep_port(5, round, fall);
+        core_sweep_port(6, round, fall);
+        core_sweep_port(7, round, fall);
+        begin
+          #40.0;
+          for (int p = 0; p < PORTS; p++)
+            reset_low(p);
+          rst_core_n = 1'b0;
+          #(RESET_NS);
+          rst_core_n = 1'b1;
+          resets_applied++;
+          for (int p = 0; p < PORTS; p++)
+            reset_end(p);
+          if (round % 4 == 3)
+            select_after_reset();
+        end
+      join
+      if (round % 4 == 0 && core_clk_sel)
+        select_clock(1'b0);
+    end
+    for (int p = 0; p < PORTS; p++)
+      pacing[p] = 1'b1;
+  endtask
+
+  task automatic overlap_port(int p, realtime fall, real offset_ns);
+    realtime rise;
+    #(fall + offset_ns - now());
+    rst_pix_n[p] = 1'b0;
+    #(RESET_NS);
+    rst_pix_n[p] = 1'b1;
+    resets_applied++;
+    rise = fall + RESET_NS > now() ? fall + RESET_NS : now();
+    if (rise > now())
+      #(rise - now());
+    frame_after_reset(p, rise, $urandom_range(1, 4), 3);
+  endtask
+
+  // The core reset and every camera reset at their shortest in mid-traffic, the camera reset of port p starting
+  // 5.8 (4p + round) - 90 ns after the core reset. Over four rounds the offsets run from 90 ns before the core
+  // reset to 90 ns after it, so that each reset starts or ends in each part of the other's handshake.
+  task automatic overlap_sweep();
+    realtime fall;
+    for (int round = 0; round < 4; round++) begin
+      for (int p = 0; p < PORTS; p++)
+        if (beats[p].size() < 200)
+          random_traffic(p, 1500.0, 1, 12, 2, 6, 4, 20);
+      #($urandom_range(300, 700));
+      fall = now() + 100.0;
+      reset_tracking = 1'b1;
+      fork
+        overlap_port(0, fall, -90.0 + 5.8 * round);
+        overlap_port(1, fall, -90.0 + 5.8 * (4 + round));
+        overlap_port(2, fall, -90.0 + 5.8 * (8 + round));
+        overlap_port(3, fall, -90.0 + 5.8 * (12 + round));
+        overlap_port(4, fall, -90.0 + 5.8 * (16 + round));
+        overlap_port(5, fall, -90.0 + 5.8 * (20 + round));
+        overlap_port(6, fall, -90.0 + 5.8 * (24 + round));
+        overlap_port(7, fall, -90.0 + 5.8 * (28 + round));
+        begin
+          #100.0;
+          rst_core_n = 1'b0;
+          #(RESET_NS);
+          rst_core_n = 1'b1;
+          resets_applied++;
+        end
+      join
+      reset_tracking = 1'b0;
+    end
+  endtask
+
+  // Random inputs with every reset high, from the state that the run has reached, then every reset together at
+  // its shortest, with core_clk_sel at park. Every port must take a frame at the end of the handshake.
+  task automatic random_start_round(bit park);
+    realtime rise;
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p, 8000.0);
+    checking = 1'b0;
+    status_checking = 1'b0;
+    pulse_checking = 1'b0;
+    chaos = 1'b1;
+    for (int k = 0; k < 30; k++) begin
+      #10;
+      core_clk_sel = 1'($urandom);
+      win_ready = 8'($urandom);
+    end
+    chaos = 1'b0;
+    core_clk_sel = park;
+
+    for (int p = 0; p < PORTS; p++)
+      reset_begin(p, 0);
+    rst_core_n = 1'b0;
+    rst_pix_n = '0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    rst_pix_n = '1;
+    resets_applied++;
+    rise = now();
+    for (int p = 0; p < PORTS; p++) begin
+      reset_end(p);
+      last_edge_ps[p] = -1;
+    end
+    last_rise_ps = 0;
+    checking = 1'b1;
+    pulse_checking = 1'b1;
+
+    fork
+      frame_after_reset(0, rise, 1, 3);
+      frame_after_reset(1, rise, 2, 2);
+      frame_after_reset(2, rise, 3, 3);
+      frame_after_reset(3, rise, 4, 1);
+      frame_after_reset(4, rise, 5, 3);
+      frame_after_reset(5, rise, 1, 4);
+      frame_after_reset(6, rise, 2, 3);
+      frame_after_reset(7, rise, 3, 2);
+      begin
+        #(HANDSHAKE_NS + 1.0);
+        last_overrun = stat_overrun;
+        last_parity = stat_parity;
+        status_checking = 1'b1;
+        if (stat_overrun !== 8'h00 || stat_parity !== 8'h00)
+          error($sformatf("status flags %02h %02h after a reset from random inputs", stat_overrun, stat_parity));
+      end
+    join
+    if (park)
+      select_clock(1'b0);
+  endtask
+
+  // A core reset at its shortest, falling in each clk_isp cycle of a clock switch, both ways. The core must come out
+  // of the reset on the leg that core_clk_sel names, and every port must take a frame at the end of the handshake.
+  // The switch to clk_park goes last and from its latest reset down, because its early resets pause the core clock
+  // for more than 8 ns and end the run at the error limit.
+  task automatic switch_reset_sweep();
+    realtime rise;
+    realtime limit;
+    bit park;
+    int step;
+    for (int way = 0; way < 2; way++) begin
+      park = way == 1;
+      for (int index = 0; index < 14; index++) begin
+        step = park ? 13 - index : index;
+        for (int p = 0; p < PORTS; p++)
+          wait_idle(p, 4000.0);
+        if (core_clk_sel == park)
+          select_clock(!park);
+        #50;
+        @(posedge clk_isp);
+        #0.1;
+        core_clk_sel = park;
+        expect_leg(park, $sformatf("core_clk_sel = %0b", park));
+        switches_applied++;
+        #(0.3 + 0.9 * step);
+        for (int p = 0; p < PORTS; p++)
+          reset_low(p);
+        rst_core_n = 1'b0;
+        #(RESET_NS);
+        rst_core_n = 1'b1;
+        resets_applied++;
+        rise = now();
+        for (int p = 0; p < PORTS; p++)
+          reset_end(p);
+        fork
+          frame_after_reset(0, rise, 1 + step % 3, 1);
+          frame_after_reset(1, rise, 1 + (step + 1) % 3, 1);
+          frame_after_reset(2, rise, 1 + (step + 2) % 3, 1);
+          frame_after_reset(3, rise, 1 + step % 3, 1);
+          frame_after_reset(4, rise, 1 + (step + 1) % 3, 1);
+          frame_after_reset(5, rise, 1 + (step + 2) % 3, 1);
+          frame_after_reset(6, rise, 1 + step % 3, 1);
+          frame_after_reset(7, rise, 1 + (step + 1) % 3, 1);
+          begin
+            limit = rise + 25.0;
+            while (stat_core_park !== park && now() < limit)
+              #0.5;
+            if (stat_core_park !== park)
+              error($sformatf("stat_core_park is %0b 25 ns after a core reset %0.1f ns into a switch to clk_%0s",
+                              stat_core_park, 0.3 + 0.9 * step, park ? "park" : "isp"));
+          end
+        join
+      end
+    end
   endtask
 
   // A frame of lines of one word, sent fast for eight lines and then one beat at a time, so that the beat which
@@ -1801,7 +2196,7 @@ module caryatid_lb_tb;
 
   task automatic test_park();
     realtime t;
-    deadline_ns = 40000.0;
+    deadline_ns = 60000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 80;
       hblank[p] = 6;
@@ -1834,7 +2229,19 @@ module caryatid_lb_tb;
     check_flags_clear(8'hFF);
     for (int p = 0; p < PORTS; p++)
       random_traffic(p, 4000.0, 1, 48, 2, 7, 6, 40);
+    #2500;
+    apply_reset(1'b1, 0, RESET_NS, 12);
+    t = now();
+    fork
+      configure_at(4, t + HANDSHAKE_NS, 7, 1, 3);
+      configure_at(5, t + HANDSHAKE_NS, 1, 3, 2);
+      configure_at(6, t + HANDSHAKE_NS, 3, -1, 4);
+      configure_at(7, t + HANDSHAKE_NS, 2, 1, 1);
+    join
+    check_flags_clear(8'hFF);
     drain(12000.0);
+    switch_reset_sweep();
+    drain(4000.0);
   endtask
 
   // The clock of port p stops after the given number of its rising edges once the core reset has begun, or at
@@ -1945,11 +2352,18 @@ module caryatid_lb_tb;
   // PER-PORT SEQUENCES
   bit start_grant_after_close = 1'b0;
   bit start_stalled_overrun = 1'b0;
+  bit start_reset_sweep = 1'b0;
 
   for (genvar i = 0; i < PORTS; i++) begin : g_sequence
     initial begin
       wait (start_grant_after_close);
       grant_after_close(i, 3);
+      busy_tasks--;
+    end
+
+    initial begin
+      wait (start_reset_sweep);
+      pixel_reset_sweep(i);
       busy_tasks--;
     end
 
