@@ -51,12 +51,12 @@ lb_port_BLACKBOXES     :=
 caryatid_lb_BLACKBOXES := lb_port
 
 # FLOORPLAN
-lb_port_UTILIZATION       ?= 0.58
-lb_port_ASPECT            ?= 3.0
+# The outlines were sized at RTL freeze from 58% starting utilization and an aspect of 3.0 (the top
+# 46% and 1.6) and are held there by the specification's die area limits.
+lb_port_DIE_SIZE          ?= 122.904 42.660
 # Left, bottom, right and top. The pin edges keep IO_KEEPOUT free of rows, so no cell sits under the pins.
 lb_port_CORE_MARGIN       ?= 0.540 1.080 0.540 1.080
-caryatid_lb_UTILIZATION   ?= 0.46
-caryatid_lb_ASPECT        ?= 1.6
+caryatid_lb_DIE_SIZE      ?= 564.192 353.430
 caryatid_lb_CORE_MARGIN   ?= 1.080 1.080 1.080 1.080
 # Pins on the long edges use a vertical layer, on the short edges a horizontal one.
 lb_port_PIN_LAYER         ?= M5
@@ -113,7 +113,7 @@ caryatid_lb_SCAN_FIRST_BIT  ?= 32
 # Pattern and fraction of the way from a register's data driver to its loads, after global placement
 lb_port_REGISTER_PULL       ?=
 caryatid_lb_REGISTER_PULL   ?= u_barrel.bank_valid* 0.0 u_barrel.bank_write* 0.0 u_barrel.bank_addr* 0.0 \
-                               u_barrel.bank_wdata* 0.0 u_barrel.return_data* 0.5
+                               u_barrel.bank_wdata* 0.0 u_barrel.return_data* 0.85
 
 # PDN
 export PDN_RAIL_WIDTH  ?= 0.018
@@ -224,6 +224,6 @@ export TOP_ECO_THREADS            ?= 8
 export TOP_ECO_SETUP_MARGIN_PS    ?= 10
 
 # LEVEL SETTINGS PASSED TO EVERY STAGE
-LEVEL_SETTINGS := BLACKBOXES UTILIZATION ASPECT CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
+LEVEL_SETTINGS := BLACKBOXES DIE_SIZE CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
                   M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
                   PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER REGISTER_PULL

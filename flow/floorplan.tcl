@@ -1,7 +1,7 @@
 read_db $::env(IN_ODB)
 source $::env(FLOW_DIR)/libs.tcl
 
-# OUTLINE FROM CELL AREA
+# OUTLINE
 # Macros and partitions count at their full outline, so utilization is over the whole core.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,18 +21,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set core_area [expr {($cell_area + $macro_area) / $::env(UTILIZATION)}]
-set core_width [expr {sqrt($core_area * $::env(ASPECT))}]
-set core_height [expr {$core_area / $core_width}]
-
-# Widths are whole multiples of the site and M5 pitch, heights whole rows.
-set x_grid [expr {$::env(X_GRID)}]
-set y_grid [expr {$::env(ROW_HEIGHT)}]
-set core_width [expr {ceil($core_width / $x_grid) * $x_grid}]
-set core_height [expr {ceil($core_height / $y_grid) * $y_grid}]
+# The die is the outline fixed at RTL freeze, and the core is what the margins leave of it.
+lassign $::env(DIE_SIZE) die_width die_height
 lassign $::env(CORE_MARGIN) margin_left margin_bottom margin_right margin_top
-set die_width [expr {$core_width + $margin_left + $margin_right}]
-set die_height [expr {$core_height + $margin_bottom + $margin_top}]
+set core_width [expr {$die_width - $margin_left - $margin_right}]
+set core_height [expr {$die_height - $margin_bottom - $margin_top}]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -49,8 +42,7 @@ set handle [open $::env(REPORT) w]
 puts $handle [format "level            %s" $::env(LEVEL)]
 puts $handle [format "cells            %d, %.1f um2" $cell_count $cell_area]
 puts $handle [format "macros           %d, %.1f um2" $macro_count $macro_area]
-puts $handle [format "utilization      %.3f" $::env(UTILIZATION)]
-puts $handle [format "aspect           %.2f" $::env(ASPECT)]
+puts $handle [format "utilization      %.3f" [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $handle [format "core             %.3f x %.3f um (%.1f um2)" $core_width $core_height [expr {$core_width * $core_height}]]
 puts $handle [format "die              %.3f x %.3f um" $die_width $die_height]
 puts $handle [format "routing layers   %s to %s" $bottom_layer $top_layer]
