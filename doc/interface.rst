@@ -560,7 +560,9 @@ unwritten hold stale or power-up data and may set it.
 Resets
 ------
 
-Each clock domain has its own reset. All registers are reset synchronously.
+Each clock domain has its own reset, and every reset is synchronous. The top's
+request data and return data registers are not reset, because a valid bit
+qualifies them.
 
 .. list-table::
    :header-rows: 1
@@ -571,7 +573,7 @@ Each clock domain has its own reset. All registers are reset synchronously.
      - what it resets
    * - ``rst_core_n``
      - 30 ns, with ``clk_isp``, ``clk_park`` and every ``clk_pix<i>`` running
-     - the top's core logic (slot count, request and return registers, buffer manager), the clock switch's request, and the core side of every port, which then runs the port handshake below
+     - the top's core logic (slot counts, the valid and line-end bits of the bank requests, buffer manager), the clock switch's request, and the core side of every port, which then runs the port handshake below
    * - ``rst_pix<i>_n``
      - 30 ns, with ``clk_pix<i>``, and the core clock running
      - the pixel side of port ``i``, which then runs the port handshake; no other port is touched

@@ -86,7 +86,7 @@ Top
      - glitch-free switch of ``clk_isp`` and ``clk_park``, scan mux, core reset synchronizer and registered reset fan-out
      - 60
    * - ``lb_barrel``
-     - request barrel (3 levels of 2:1, 8 x 137 bits), request registers by bank, return registers by bank, return barrel (8 x 128 bits), line-end registers, slot counts, ``bank_slot`` registers
+     - request barrel (3 levels of 2:1, 8 x 137 bits), request registers by bank, return registers by bank, return barrel (8 x 128 bits), line-end registers, slot counts (four return copies per port, one per 32 bits), ``bank_slot`` registers
      - 8,600
    * - ``lb_bank`` (x8)
      - four ``lb_sram`` of 256 x 128, SRAM select, 4:1 read mux with registered select
@@ -104,9 +104,10 @@ Top
 Mapped to ASAP7 the top's own logic came to 32,457 cells (barrel 19,351, banks
 9,344, buffer manager 3,645), and placed with port buffers and repair to about
 44,600 instances besides taps. Moving the barrel's registers to the banks'
-side of each barrel (see Read latency) adds 24 flops and about 100 cells: the
-barrel synthesizes to 19,462 cells and 2,224 flops against 19,358 and 2,200
-for the frozen RTL, both with one synthesis script (``make
+side of each barrel (see Read latency) adds 24 flops, and the four return slot
+copies of each port add 72 more: the barrel synthesizes to 19,726 cells and
+2,296 flops against 19,358 and 2,200 for the frozen RTL, and the top's own
+logic to 32,935 cells and 3,230 flops, all with one synthesis script (``make
 caryatid_lb-synth``, not yet placed). ASAP7 has no 2:1 mux cell, so each
 barrel bit takes an AO22 and its select logic. The top is therefore planned at
 about 45,000 instances of its own, not 18,000, as the plan review expected in
@@ -167,7 +168,7 @@ R14 and R15 slacks, we then expect:
 - cycle 1 at about +220 ps, since the request barrel joins the crossing.
 - cycle 2 at about +250 ps: 40 ps of clock-to-output, the wire, 30 ps of fan-out and 50 ps of setup, with the SRAM clock early.
 - cycle 3 at about +80 to +100 ps, since the return barrel leaves it: 240 ps of SRAM read, 60 ps of bank mux and the wire.
-- cycle 4 at about +80 ps, since the return barrel joins it. Cycle 4 now binds, and its select fan-out is the hazard that cost cycle 2 in R14.
+- cycle 4 at about +80 ps, since the return barrel joins it. Cycle 4 now binds, and its select fan-out is the hazard that cost cycle 2 in R14. Each port therefore has four return slot copies, each driving the selects of 32 bits, so that a select bit drives 32 muxes a level instead of 128.
 
 A register placed at the bank's end of the wire would move those 280 ps into
 cycle 1 or 4, which neither can take. These figures are estimates that rest on
@@ -380,13 +381,19 @@ Since the freeze the barrel's registers moved from the ports' side of each
 barrel to the banks' side, because cycle 2 missed setup on the routed top
 (R14, R15, see Read latency). The ports see no change.
 ``verify/barrel_retiming.py`` proves the new ``lb_barrel`` equal to the frozen
-one at all its outputs, by BMC and k-induction (depth 4) in SBY, for any reset
-pattern after a first reset, with two exceptions after each reset:
+one at all its outputs, by k-induction of depth 4 and a BMC of depth 12 in
+SBY, for any reset pattern after a first reset, with two exceptions after each
+reset:
 
 - the bank fields other than valid in the first cycle, which carry a request taken during the reset while valid is low.
 - the return data in the first two cycles, which belong to bank accesses made before the reset ended, for partitions that the same reset holds.
 
-It was seen to fail on a barrel whose slot copies reset to wrong values.
+It was seen to fail on a barrel whose slot copies reset to wrong values. The
+base case of the induction compares the return data only at return slot 0, so
+the BMC covers the other seven slots after a reset. A barrel whose return copy
+for bits 64 to 95 of port 3 took its second rotate level from the wrong bank
+kept the slot invariant and failed the BMC at step 5 on the return data, while
+the induction on it ended undecided, which the script also counts as a failure.
 
 Verification
 ------------

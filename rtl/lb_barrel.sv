@@ -21,21 +21,33 @@ module lb_barrel (
   // barrel turns two cycles after it. The port copies run three ahead because a
   // request leaves the partition two cycles before its access and the partition
   // registers the slot.
-  logic [7:0][2:0] request_slot;   // by bank
-  logic [7:0][2:0] return_slot;    // by port
-  logic [7:0][2:0] port_slot;      // by port
+  // Each port has four return copies, one per 32 bits, because their selects
+  // start cycle 4 in series with the data. Each copy is a counter of its own,
+  // which synthesis does not merge.
+  logic [7:0][2:0]      request_slot;   // by bank
+  logic [7:0][3:0][2:0] return_slot;    // by port and 32-bit quarter
+  logic [7:0][2:0]      port_slot;      // by port
 
   for (genvar index = 0; index < 8; index++) begin : g_slot
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         request_slot[index] <= 3'd1;
-        return_slot[index] <= 3'd6;
         port_slot[index] <= 3'd3;
       end
       else begin
         request_slot[index] <= request_slot[index] + 3'd1;
-        return_slot[index] <= return_slot[index] + 3'd1;
         port_slot[index] <= port_slot[index] + 3'd1;
+      end
+    end
+
+    for (genvar copy = 0; copy < 4; copy++) begin : g_return
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          return_slot[index][copy] <= 3'd6;
+        end
+        else begin
+          return_slot[index][copy] <= return_slot[index][copy] + 3'd1;
+        end
       end
     end
   end
@@ -111,9 +123,13 @@ module lb_barrel (
     localparam int FROM2 = (position + 2) % 8;
     localparam int FROM4 = (position + 4) % 8;
 
-    assign return_level1[position] = return_slot[position][0] ? return_data[FROM1] : return_data[position];
-    assign return_level2[position] = return_slot[position][1] ? return_level1[FROM2] : return_level1[position];
-    assign return_level3[position] = return_slot[position][2] ? return_level2[FROM4] : return_level2[position];
+    for (genvar copy = 0; copy < 4; copy++) begin : g_quarter
+      localparam int LOW = 32 * copy;
+
+      assign return_level1[position][LOW +: 32] = return_slot[position][copy][0] ? return_data[FROM1][LOW +: 32] : return_data[position][LOW +: 32];
+      assign return_level2[position][LOW +: 32] = return_slot[position][copy][1] ? return_level1[FROM2][LOW +: 32] : return_level1[position][LOW +: 32];
+      assign return_level3[position][LOW +: 32] = return_slot[position][copy][2] ? return_level2[FROM4][LOW +: 32] : return_level2[position][LOW +: 32];
+    end
   end
 
   assign bank_ret = return_level3;

@@ -14,6 +14,11 @@ MITER = ROOT / "verify" / "barrel_retiming.sv"
 JOB = ROOT / "verify" / "barrel_retiming.sby"
 STATUS = re.compile(r"DONE \((\w+), rc=(\d+)\)")
 
+# The base case of the depth-4 induction compares the return data only at return
+# slot 0, so a return barrel bug in another slot shows there as an undecided step.
+# A BMC of depth 12 compares every return slot after a reset and gives a trace.
+TASKS = ("prove", "bmc12")
+
 
 def frozen_barrel(commit, target):
     result = subprocess.run(["git", "-C", str(ROOT), "show", f"{commit}:rtl/lb_barrel.sv"],
@@ -31,7 +36,9 @@ def main():
     parser.add_argument("--rtl", default="rtl/lb_barrel.sv", help="barrel under proof")
     parser.add_argument("--frozen", default=FROZEN_COMMIT, help="commit of the frozen barrel")
     parser.add_argument("--scratch", default="build/verify/barrel_retiming")
-    parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--task", choices=TASKS, action="append",
+                        help="SBY task to run, repeatable (default: all, in order)")
+    parser.add_argument("--timeout", type=int, default=3600, help="per task, in seconds")
     args = parser.parse_args()
 
     for tool in ("git", "sby", "yosys"):
@@ -47,26 +54,30 @@ def main():
 
     # PROOF
     # SBY exits non-zero on a failed or undecided proof, so its summary line decides.
-    log = scratch / "sby.log"
-    started = time.time()
-    with open(log, "w") as handle:
-        try:
-            subprocess.run(["sby", "-f", JOB.name], cwd=scratch, stdout=handle, stderr=subprocess.STDOUT,
-                           timeout=args.timeout)
-        except subprocess.TimeoutExpired:
-            raise Miss(f"sby timed out after {args.timeout} s, log {log}")
-    text = log.read_text(errors="replace")
-    for line in text.splitlines():
-        if "summary:" in line and ("returned" in line or "failed assertion" in line or "proof" in line):
-            print(line.split("summary:", 1)[1].strip())
-    done = STATUS.findall(text)
-    if not done:
-        raise Miss(f"no closing status from sby, log {log}")
-    status, code = done[-1]
-    passed = status == "PASS" and code == "0"
-    print(f"barrel_retiming: {args.rtl} against {args.frozen}: {'PASS' if passed else 'FAIL'} ({status}),"
-          f" {time.time() - started:.0f} s, log {log}")
-    return 0 if passed else 1
+    failed = []
+    for task in args.task or TASKS:
+        log = scratch / f"sby_{task}.log"
+        started = time.time()
+        with open(log, "w") as handle:
+            try:
+                subprocess.run(["sby", "-f", JOB.name, task], cwd=scratch, stdout=handle,
+                               stderr=subprocess.STDOUT, timeout=args.timeout)
+            except subprocess.TimeoutExpired:
+                raise Miss(f"sby task {task} timed out after {args.timeout} s, log {log}")
+        text = log.read_text(errors="replace")
+        for line in text.splitlines():
+            if "summary:" in line and ("returned" in line or "failed assertion" in line or "proof" in line):
+                print(line.split("summary:", 1)[1].strip())
+        done = STATUS.findall(text)
+        if not done:
+            raise Miss(f"no closing status from sby task {task}, log {log}")
+        status, code = done[-1]
+        passed = status == "PASS" and code == "0"
+        if not passed:
+            failed.append(task)
+        print(f"barrel_retiming {task}: {args.rtl} against {args.frozen}: {'PASS' if passed else 'FAIL'}"
+              f" ({status}), {time.time() - started:.0f} s, log {log}")
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":

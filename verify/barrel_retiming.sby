@@ -1,6 +1,12 @@
+[tasks]
+prove
+bmc12
+
 [options]
-mode prove
-depth 4
+prove: mode prove
+prove: depth 4
+bmc12: mode bmc
+bmc12: depth 12
 
 [engines]
 smtbmc yices

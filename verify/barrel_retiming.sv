@@ -75,13 +75,15 @@ module barrel_retiming (
   end
 
   // SLOT INVARIANT
-  // The retimed return copies count three slots behind the request copies of the
+  // Every retimed return copy counts three slots behind the request copy of the
   // same position. Outputs alone cannot show it while the read data are free, so
   // it is asserted to let induction close.
   for (genvar position = 0; position < 8; position++) begin : g_slot
-    always_comb begin
-      if (reset_seen) begin
-        assert (u_retimed.return_slot[position] + 3'd3 == u_retimed.request_slot[position]);
+    for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+      always_comb begin
+        if (reset_seen) begin
+          assert (u_retimed.return_slot[position][copy] + 3'd3 == u_retimed.request_slot[position]);
+        end
       end
     end
   end
