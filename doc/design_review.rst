@@ -95,3 +95,71 @@ names the test or run that covers it.
      - serious
      - Register writes are taken as soon as the handshake ends; only image beats wait for a frame start; reset values are given, and configuration must be sent again after either reset.
      - bench run ``config_after_reset``; model test
+
+Review of the barrel change
+---------------------------
+
+The move of the barrel's registers to the banks' side (8bb405a, after the RTL
+freeze) had one more review against the specification and the change alone,
+before the top was laid out again. The reviewer re-ran the proof and three
+mutants of their own. Each finding below is given with what was done about it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - DR-17
+     - Each port's return slot drove 128 muxes a level, a select tree in series with the data at the start of cycle 4, as the request select was in cycle 2 in R14; the cycle 4 estimate of +80 ps left it out. The first tree of the new layout had cycle 4 at -163 ps.
+     - blocking
+     - Four return slot counters a port, each selecting 32 bits (7db8d4a); the return registers' clock leaves 50 ps early by useful skew (cts_top.tcl).
+     - cycle 4 class of the path report; R18
+   * - DR-18
+     - Nothing kept the new registers near the central column, yet their place along the wire decides how cycles 3 and 4 (and 1 and 2) share it.
+     - blocking
+     - After global placement the request registers move to the barrel's outputs and the return registers 85% of the way from the bank mux to the barrel (``REGISTER_PULL``). No floorplan check bounds their distance from the column yet.
+     - path classes of R18; no floorplan test (open)
+   * - DR-19
+     - The depth-4 base case compares the return data only at slot 0, so a return-path bug in slots 1 to 7 shows only as an undecided induction; the cited mutants broke the helper invariant, not the port comparison.
+     - should fix
+     - A BMC of depth 12 beside the induction; a mutant that keeps the invariant fails it at step 5.
+     - ``make verify-barrel``
+   * - DR-20
+     - The path class script skips an empty selector, so a renamed register group drops out of its class silently.
+     - should fix
+     - The report now counts each register group (8, 8, 80, 1,024 and 1,024 cells) and stops on a mismatch; no other flow, constraint or check names the old ``u_barrel.request_`` or ``u_barrel.bank_ret`` registers.
+     - every path class report from R18 on
+   * - DR-21
+     - The freeze point and the standing of R12 to R15 and the R15 ECO were left unsaid, and the review had no record.
+     - should fix
+     - The specification's RTL freeze section moves the top's freeze point to 7db8d4a and names R12 to R15 as runs of the earlier RTL; this section.
+     - n/a
+   * - DR-22
+     - The return slot counters no longer derive from the request slot, so an upset misroutes a port's returns until the next core reset.
+     - note
+     - Left: derived copies would be merged in synthesis and undo DR-17. Listed as a weakness.
+     - n/a
+   * - DR-23
+     - The cycles that the proof leaves out after a reset rest on the interface's reset rules, and the proof leaves ``lb_bank`` out.
+     - note
+     - The RTL freeze section now gives those rules and the assumption about ``lb_bank``.
+     - ``make verify-barrel``; bench runs ``reset_core``, ``reset_all``
+   * - DR-24
+     - The SRAM inputs now come straight from registers, so their hold margin rests on the SRAM clock offset, which is smaller at FF.
+     - note
+     - FF hold at the SRAM pins is read in the cycle 2 class of each layout.
+     - cycle 2 class of R18
+   * - DR-25
+     - The text claimed a layout that had not been placed and gave two cell counts for the frozen barrel without their runs.
+     - should fix
+     - The first layout is R18 (runs/r18_top_rebuild.rst).
+     - n/a
+   * - DR-26
+     - interface.rst said that every register is reset and that the core reset clears the request and return registers.
+     - note
+     - Reworded: the core reset clears the valid and line-end bits and the slot counts (7db8d4a).
+     - n/a

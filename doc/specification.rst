@@ -373,9 +373,11 @@ rows are empty but still need a tap every 25 um.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3. A later
+The RTL was frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3. A later
 change needs a reason from a report, a review or a failing test, and is
-recorded with that reason.
+recorded with that reason. The freeze point of the top moved to 7db8d4a with
+the barrel change below, and the top's runs R12 to R15, and the ECO of R15,
+describe the RTL before it. The partition's RTL is unchanged since 7cf79ff.
 
 Since the freeze the barrel's registers moved from the ports' side of each
 barrel to the banks' side, because cycle 2 missed setup on the routed top
@@ -386,7 +388,7 @@ SBY, for any reset pattern after a first reset, with two exceptions after each
 reset:
 
 - the bank fields other than valid in the first cycle, which carry a request taken during the reset while valid is low.
-- the return data in the first two cycles, which belong to bank accesses made before the reset ended, for partitions that the same reset holds.
+- the return data in the first two cycles, which belong to bank accesses made before the reset ended. No partition can use them: ``rst_core_n`` resets the top and the core side of every port together for at least 30 ns, the read engine's 4-stage request record is cleared with it, and the port handshake holds the core side for several cycles after the reset ends (:doc:`interface`, Resets). The proof leaves ``bank_rdata`` free and does not model ``lb_bank``, so it also takes for granted that a bank ignores the other fields while valid is low.
 
 It was seen to fail on a barrel whose slot copies reset to wrong values. The
 base case of the induction compares the return data only at return slot 0, so

@@ -2,8 +2,19 @@
 proc path_class_report {title} {
   set srams [get_cells -hierarchical *u_macro]
   set ports [get_cells u_port*]
-  set requests [get_cells {u_barrel.bank_valid* u_barrel.bank_write* u_barrel.bank_addr* u_barrel.bank_wdata*}]
+  # Each register group is counted, so that a renamed group stops the report instead of leaving its class.
+  set requests {}
+  foreach {pattern count} {u_barrel.bank_valid* 8 u_barrel.bank_write* 8 u_barrel.bank_addr* 80 u_barrel.bank_wdata* 1024} {
+    set cells [get_cells $pattern]
+    if {[llength $cells] != $count} {
+      error "path classes: [llength $cells] cells match $pattern, expected $count"
+    }
+    set requests [concat $requests $cells]
+  }
   set returns [get_cells u_barrel.return_data*]
+  if {[llength $returns] != 1024} {
+    error "path classes: [llength $returns] return registers, expected 1024"
+  }
 
   # The barrels' slot copies start the select paths of cycles 1 and 4.
   set request_slots [get_cells u_barrel.request_slot*]
@@ -20,18 +31,6 @@ proc path_class_report {title} {
   puts $handle "\n$title"
   puts $handle [format "%-38s %-6s %-5s %9s  %s" class corner check slack_ps "startpoint -> endpoint"]
   foreach {name filter} $classes {
-    # The routed R12 database has the barrel's registers of the frozen RTL, so its cycle classes select no cells.
-    set missing 0
-    foreach {option objects} $filter {
-      if {![llength $objects]} {
-        set missing 1
-      }
-    }
-    if {$missing} {
-      puts $handle [format "%-38s %s" $name "no cells"]
-      continue
-    }
-
     foreach corner {ss ff} {
       foreach {check delay} {setup max hold min} {
         set ends [find_timing_paths {*}$filter -path_delay $delay -corner $corner \
