@@ -680,12 +680,30 @@ copied.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-.. admonition:: To be added
+``make handoff`` was run once on copies of the R15 top and R5 partition
+finals, with the partition's per-mode views written by ``flow/views.tcl``
+(28.5 minutes on three threads, 556 MB). What was read back:
 
-   The results of ``make handoff`` and its read-back go here: the source
-   databases and their netlist hashes, the manifest's commit, and what each
-   view gave when read back. ``make handoff`` has not been run on these
-   databases yet.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - read back and what it gave
+   * - GDS (KLayout)
+     - ``lb_port``: one top cell, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 564.192 x 353.430 um, 147 cells, layers M1 to M9, eight merged ``lb_port`` instances and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). No drawn metal lies outside the LEF's obstructions and pins on any layer; the free M7 area holds no shape.
+   * - LEF (OpenROAD)
+     - ``caryatid_lb``: 345 inputs and 2,483 outputs on M5, VDD and VSS on M9 (22 shapes each), obstructions on M1 to M6 and M8 to M9 as one rectangle each, M7 as 92 strips covering 65.6% of the width, which leaves 32 of every 96 tracks free on the block's grid. ``lb_port``: 194 inputs and 462 outputs on M5, supplies on M6, obstructions M1 to M6.
+   * - plain SDC (OpenSTA)
+     - every mode's SDC reads alone with the hand-off netlist and Liberty with no warning. ``check_setup`` flags 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``, asynchronous, bounded inside by ``set_max_delay``) and the 8 ``win<i>_clk`` outputs, which carry the generated clocks.
+   * - timing model and boundary SDC (OpenSTA, SS)
+     - FULL: setup from the inputs -2.8 ps in the model against -26.4 ps flat (``win4_ready``), hold from the inputs +36.8 against +4.7 ps (``win7_ready``), outputs +127.3 / +55.0 ps. PARK alike. SHIFT: hold from ``cam6_line_start`` -461.6 ps in the model and -500.6 ps flat, since the top's SHIFT constraints then budgeted the camera inputs on ``clk_pix`` while the partition captures them on ``clk_scan``; the SHIFT constraints now budget them on ``clk_scan`` (cb196e0). At FF the model gives -26.1 ps of input hold in FULL.
+
+The top's models are optimistic against the flat netlist by about 24 ps on
+input setup and 32 ps on input hold at SS, since ``write_timing_model`` writes
+the constraint arcs at an ideal input slew. Every top model uses the SRAM's
+typical view at every corner, so its figures are estimates. The views of the
+final databases of the next sign-off run have not been built yet.
 
 Open items
 ----------
@@ -725,7 +743,7 @@ stands in ``signoff/pending``:
      - the final netlists keep unknowns through a mapped reset in the partition's read engine; the RTL run passes
      - own check on R12
    * - hand-off
-     - ``make handoff`` is being written and has not been run on these databases
+     - ``make handoff`` has run on copies of the R15 and R5 finals only (above), not on a signed-off database
      -
 
 For the SoC the window inputs matter most. Counted against ``win<i>_clk``, as
