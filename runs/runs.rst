@@ -204,6 +204,18 @@ the table give the cause and fix of each run that decided something.
      - n/a
      - n/a
 
+   * - R16
+     - lb_port, depth 3
+     - 48ea8b7
+     - clear gates, hold margin 16 ps, per-mode views; full sign-off run: SIGNOFF FAIL (die 124.2 x 43.2 um over the outline; bench park)
+     - +23.9
+     - 0
+     - +29.9 (SS), +12.8 (FF)
+     - n/a
+     - 0
+     - 24,691 (612)
+     - 3,601.5
+
 .. toctree::
 
    r1_first_synthesis
@@ -218,3 +230,4 @@ the table give the cause and fix of each run that decided something.
    r13_lb_port_signoff
    r14_top_signoff
    r15_top_eco
+   r16_lb_port_rebuild
