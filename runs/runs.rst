@@ -216,6 +216,18 @@ the table give the cause and fix of each run that decided something.
      - 24,691 (612)
      - 3,601.5
 
+   * - R17
+     - lb_port, depth 3
+     - 0aba9e3
+     - R16 at its frozen outline; full sign-off run: SIGNOFF OPEN (bench park)
+     - +21.3
+     - 0
+     - +23.4 (SS), +10.0 (FF)
+     - n/a
+     - 0
+     - 24,562 (612)
+     - 3,592.0
+
 .. toctree::
 
    r1_first_synthesis
@@ -231,3 +243,4 @@ the table give the cause and fix of each run that decided something.
    r14_top_signoff
    r15_top_eco
    r16_lb_port_rebuild
+   r17_lb_port_outline
