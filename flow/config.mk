@@ -189,6 +189,9 @@ export TOP_CTS_CLUSTER_DIAMETER   ?= 40
 export TOP_CTS_MAX_DELAY_BUFFERS  ?= 12
 export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
+# Registers clocked early by useful skew, and by how much (inside the 100 ps skew limit)
+export TOP_EARLY_REGISTERS        ?= u_barrel.return_data*
+export TOP_EARLY_PS               ?= 50
 # SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
 # Registers clocked with the SRAMs

@@ -41,6 +41,13 @@ proc location {iterm} {
   return [list $x $y]
 }
 
+proc centroid {iterms} {
+  set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
+  set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
+  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+}
+
 proc new_buffer {name master x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation $x $y
@@ -217,10 +224,12 @@ proc pin_mean {iterms corner {clock core_tree}} {
 
 # LEAF BALANCE
 # The builder leaves the top's registers about 90 ps apart, the late ones behind long-wire buffers.
-# Each early leaf buffer gets delay buffers ahead of it until its registers are within half a
-# buffer of the latest leaf. Legalization scatters a chain that stands in a crowded SRAM channel and
-# slows it (leaves 100 ps late in a trial), so each pass is legalized before it is measured, and a
-# leaf that came out late gives back one of its delay buffers.
+# Each early leaf buffer gets delay buffers ahead of its registers until they are within half a
+# buffer of the latest leaf. The tree is legalized first, so that the leaves are measured where
+# they will stay.
+# Useful skew: the leaves of the return registers stop TOP_EARLY_PS short of the others. Their
+# cycle 4 (return barrel and the crossing to the partitions) missed setup by 163 ps after the tree
+# in a trial while cycle 3, which they end, had 116 ps to spare.
 proc leaf_means {} {
   lassign [::clock_arrival::measure core_tree] name pins means
   set sums {}
@@ -230,52 +239,52 @@ proc leaf_means {} {
   }
   return [dict map {leaf values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
+detailed_placement
+estimate_parasitics -placement
 set leaf_buffers 0
-set leaf_removed 0
 set latest [tcl::mathfunc::max {*}[dict values [leaf_means]]]
-for {set pass 0} {$pass < 4} {incr pass} {
+for {set pass 0} {$pass < 3} {incr pass} {
   set means [leaf_means]
   set changed 0
   dict for {leaf mean} $means {
-    if {![string match clkbuf_* $leaf]} continue
-    set leaf_input [[$block findInst $leaf] findITerm A]
-    if {$mean > $latest + $::env(TOP_PIN_BALANCE_PS)} {
-      set upper [$leaf_input getNet]
-      set delay [[$upper getFirstOutput] getInst]
-      if {![string match clk_leaf_delay_* [$delay getName]] || [llength [$upper getITerms]] != 2} continue
-      set above [[$delay findITerm A] getNet]
-      $leaf_input disconnect
-      odb::dbInst_destroy $delay
-      odb::dbNet_destroy $upper
-      $leaf_input connect $above
-      incr leaf_removed
-      set changed 1
-      continue
+    if {!([string match clkbuf_* $leaf] || [string match clk_leaf_delay_* $leaf])} continue
+    # The delay goes between the leaf and its registers, since an upper buffer that also drives a
+    # few registers would otherwise delay every leaf below it (100 ps late in a trial).
+    set leaf_net [[[$block findInst $leaf] findITerm Y] getNet]
+    set registers {}
+    set early 0
+    foreach iterm [$leaf_net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && ![string match clk* $name]} {
+        lappend registers $iterm
+        if {[string match $::env(TOP_EARLY_REGISTERS) $name]} {
+          incr early
+        }
+      }
     }
-    if {$mean >= $latest - $::env(TOP_PIN_BALANCE_PS)} continue
-    set count [expr {max(1, int(($latest - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
-    lassign [location $leaf_input] x y
+    set target $latest
+    if {2 * $early > [llength $registers]} {
+      set target [expr {$latest - $::env(TOP_EARLY_PS)}]
+    }
+    if {![llength $registers] || $mean >= $target - $::env(TOP_PIN_BALANCE_PS)} continue
+    set count [expr {max(1, int(($target - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
+    lassign [centroid $registers] x y
+    set upper $leaf_net
     for {set step 0} {$step < $count} {incr step} {
-      set name clk_leaf_delay_$leaf_buffers
-      set buffer [new_buffer $name [lindex $::env(TOP_CTS_BUFFERS) 0] $x $y]
-      set net [odb::dbNet_create $block ${name}_net]
-      $net setSigType CLOCK
-      set upper [$leaf_input getNet]
-      $leaf_input disconnect
-      [$buffer findITerm A] connect $upper
-      [$buffer findITerm Y] connect $net
-      $leaf_input connect $net
-      set leaf_input [$buffer findITerm A]
+      set upper [buffer_after $upper clk_leaf_delay $x $y]
       incr leaf_buffers
+    }
+    foreach iterm $registers {
+      $iterm disconnect
+      $iterm connect $upper
     }
     set changed 1
   }
-  detailed_placement
   estimate_parasitics -placement
   if {!$changed} break
 }
 set means [leaf_means]
-puts [format "leaves evened with %d buffers, %d taken back: leaf means %.1f to %.1f ps" $leaf_buffers $leaf_removed \
+puts [format "leaves evened with %d buffers: leaf means %.1f to %.1f ps" $leaf_buffers \
   [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # PARTITION CLOCKS
@@ -342,12 +351,6 @@ puts $port_line
 # The SRAMs get a tree of their own from the root, split in halves by position, with repeaters on
 # each branch and one at each clock pin. After evening the pins, delay buffers ahead of its head
 # put them the offset ahead of the top registers' mean, which gives the SRAM's long read its time.
-proc centroid {iterms} {
-  set xs [lmap iterm $iterms {lindex [location $iterm] 0}]
-  set ys [lmap iterm $iterms {lindex [location $iterm] 1}]
-  return [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-               [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
-}
 
 proc build_tree {net x y iterms prefix} {
   if {[llength $iterms] == 1} {

@@ -4,7 +4,7 @@ read_db $::env(IN_ODB)
 # Placement left each bank's request and return registers wherever their two nets balanced, some beside
 # the SRAMs and some at the barrel, so cycles 1 and 4 carried the die's width of wire. Each register of
 # a pattern moves to a fraction of the way from its data driver to its loads: the request registers
-# to the barrel's outputs, the return registers half way between the bank mux and the barrel. The
+# to the barrel's outputs, the return registers most of the way from the bank mux to the barrel. The
 # detailed placement that follows legalizes them.
 proc pin_centroid {iterms} {
   set xs {}
