@@ -97,7 +97,7 @@ $$($(1)_DIR)/synth/$(1).v: $$($(1)_DIR)/stamps/synth | $(PACKED)
 
 # FLOORPLAN
 $(1)_floorplan_INPUTS := $$($(1)_DIR)/synth/$(1).v $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1)) \
-                         $(addprefix $(FLOW_DIR)/,libs.tcl netlist.tcl scan_swap.py floorplan.tcl \
+                         $(addprefix $(FLOW_DIR)/,setup.tcl netlist.tcl scan_swap.py floorplan.tcl \
                                                   place_macros.py place_pins.py floorplan_finish.tcl)
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	$(call run,$(1),floorplan,\
@@ -118,7 +118,7 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	    REPORT=$$($(1)_DIR)/floorplan.rpt $(OPENROAD) $(FLOW_DIR)/floorplan_finish.tcl)
 
 # PDN
-$(1)_pdn_INPUTS := $$($(1)_DIR)/floorplan.odb $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/pdn_$(1).tcl
+$(1)_pdn_INPUTS := $$($(1)_DIR)/floorplan.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/pdn_$(1).tcl
 $$($(1)_DIR)/pdn.odb: $$($(1)_DIR)/stamps/pdn
 	$(call run,$(1),pdn,\
 	  IN_ODB=$$($(1)_DIR)/floorplan.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/pdn.rpt \
@@ -126,7 +126,7 @@ $$($(1)_DIR)/pdn.odb: $$($(1)_DIR)/stamps/pdn
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 $(1)_gplace_INPUTS := $$($(1)_DIR)/pdn.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) \
-                      $(addprefix $(FLOW_DIR)/,libs.tcl place_global.tcl scan_stitch.py) \
+                      $(addprefix $(FLOW_DIR)/,setup.tcl place_global.tcl scan_stitch.py) \
                       $(if $(filter caryatid_lb,$(1)),$(FLOW_DIR)/register_pull.tcl)
 $$($(1)_DIR)/place/2_scan.odb: $$($(1)_DIR)/stamps/gplace
 	$(call run,$(1),gplace,\
@@ -142,7 +142,7 @@ $$($(1)_DIR)/place/2_scan.odb: $$($(1)_DIR)/stamps/gplace
 
 # DETAILED PLACEMENT AND REPAIR
 $(1)_place_INPUTS := $$($(1)_DIR)/place/2_scan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) \
-                     $(addprefix $(FLOW_DIR)/,libs.tcl place_detail.tcl strips.tcl layout_image.py)
+                     $(addprefix $(FLOW_DIR)/,setup.tcl place_detail.tcl strips.tcl layout_image.py)
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/stamps/place
 	$(call run,$(1),place,\
 	  IN_ODB=$$($(1)_DIR)/place/2_scan.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/place.rpt \
@@ -171,7 +171,7 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # One session a corner, from an SDC without driving cells, so that each view has its own clock-to-output.
 define abstract_rules
 lb_port_abstract_INPUTS := $(BUILD)/lb_port/place.odb $(SDC_lb_port) $(FF_LIBS) \
-                           $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/abstract.tcl
+                           $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/abstract.tcl
 $(ABSTRACT)/lb_port.lef: $(BUILD)/lb_port/stamps/abstract
 	$(call run,lb_port,abstract,\
 	  mkdir -p $(ABSTRACT) && \

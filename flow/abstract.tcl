@@ -1,5 +1,5 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 
 # The model must not count the neighbour's driver into every arc, so the SDC's driving cells are dropped.
 proc set_driving_cell {args} {}

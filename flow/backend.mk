@@ -24,14 +24,15 @@ $(TT_PACKED): $(LIB_CACHE)/%.lib:
 
 define backend_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
-lb_port_cts_INPUTS := $(PORT_DIR)/place.odb $(SDC_lb_port) $(FLOW_DIR)/cts.tcl
+lb_port_cts_INPUTS := $(PORT_DIR)/place.odb $(SDC_lb_port) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts.tcl
 $(PORT_DIR)/cts.odb: $(PORT_DIR)/stamps/cts | $(PACKED)
 	$(call run,lb_port,cts,\
 	  IN_ODB=$(PORT_DIR)/place.odb OUT_ODB=$$@ REPORT=$(PORT_DIR)/cts.rpt \
 	    $(OPENROAD) $(FLOW_DIR)/cts.tcl)
 
 # GLOBAL AND DETAILED ROUTE
-lb_port_route_INPUTS := $(PORT_DIR)/cts.odb $(SDC_lb_port) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/layout_image.py
+lb_port_route_INPUTS := $(PORT_DIR)/cts.odb $(SDC_lb_port) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route.tcl \
+                        $(FLOW_DIR)/layout_image.py
 $(PORT_DIR)/route.odb: $(PORT_DIR)/stamps/route | $(PACKED)
 	$(call run,lb_port,route,\
 	  mkdir -p $(ROUTE_DIR) && \
@@ -42,7 +43,7 @@ $(PORT_DIR)/route.odb: $(PORT_DIR)/stamps/route | $(PACKED)
 
 # FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # KLayout finds the LEFs of its technology file relative to the DEF, so the file is written beside it.
-lb_port_finish_INPUTS := $(PORT_DIR)/route.odb $(FLOW_DIR)/finish.tcl
+lb_port_finish_INPUTS := $(PORT_DIR)/route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl
 $(FINAL_DIR)/lb_port.gds: $(PORT_DIR)/stamps/finish | $(PACKED)
 	$(call run,lb_port,finish,\
 	  mkdir -p $(FINAL_DIR) && \
@@ -59,7 +60,7 @@ $(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef: $(FIN
 # One session a corner, so that each view has its own clock-to-output. The flow view, from the flow SDC,
 # serves the top's flow; one view for each sign-off mode holds test_mode and scan_en as the mode does.
 lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(foreach mode,full park shift,constraints/lb_port.$(mode).sdc) \
-                        constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/views.tcl
+                        constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl
 $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	$(call run,lb_port,views,\
 	  mkdir -p $(VIEWS_DIR) && rm -f $(VIEWS_DIR)/*.lib && \

@@ -21,7 +21,8 @@ define backend_top_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
                               $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt \
-                              $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py
+                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl \
+                              $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 	$(call run,caryatid_lb,cts_top,\
 	  mkdir -p $(TOP_DIR)/cts && \
@@ -31,7 +32,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 
 # GLOBAL ROUTE
 caryatid_lb_groute_top_INPUTS := $(TOP_DIR)/cts.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                                 $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+                                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	$(call run,caryatid_lb,groute_top,\
 	  mkdir -p $(TOP_DIR)/route && \
@@ -39,7 +40,7 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	    $(OPENROAD) $(FLOW_DIR)/groute_top.tcl)
 
 # DETAILED ROUTE
-caryatid_lb_route_top_INPUTS := $(TOP_DIR)/groute.odb $(SDC_caryatid_lb) $(FLOW_DIR)/route_top.tcl
+caryatid_lb_route_top_INPUTS := $(TOP_DIR)/groute.odb $(SDC_caryatid_lb) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_top.tcl
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 	$(call run,caryatid_lb,route_top,\
 	  IN_ODB=$(TOP_DIR)/groute.odb OUT_ODB=$$@ REPORT=$(TOP_DIR)/route.rpt ROUTE_DIR=$(TOP_DIR)/route \
@@ -49,7 +50,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
 caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                              $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
 	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \
@@ -59,7 +60,7 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 
 # FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
-caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco.odb $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
+caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
 $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	$(call run,caryatid_lb,finish_top,\
 	  mkdir -p $(TOP_FINAL) && \

@@ -1,21 +1,9 @@
-read_db $::env(IN_ODB)
+source $::env(FLOW_DIR)/setup.tcl
 
 # CORNERS
 # Setup is repaired at SS and hold at SS and FF in one session.
-# The FF views have a few arcs that the SS views lack (STA-1111).
-suppress_message STA 1111
-suppress_message STA 1212
-define_corners ss ff
-foreach lib $::env(SS_LIBS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(FF_LIBS) {
-  read_liberty -corner ff $lib
-}
-set_thread_count $::env(THREADS)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(PLACE_DONT_USE)
+read_design_corners $::env(THREADS)
+set_repair_rules
 set block [ord::get_db_block]
 
 # CLOCK GATES
@@ -63,8 +51,7 @@ write_db [file rootname $::env(OUT_ODB)]_tree.odb
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
 delete_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc_after_tree
 estimate_parasitics -placement
 
 # The window clock goes on the tree net whose arrival, plus the buffer and port delay, is nearest
@@ -97,10 +84,6 @@ $window_input connect [[$best findITerm Y] getNet]
 estimate_parasitics -placement
 
 # REPORTS
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
-
 # Latency of every register clock pin and of the window clock port, and the worst slew at those pins
 proc clock_report {title} {
   set handle [open $::env(REPORT) a]
@@ -135,20 +118,6 @@ proc clock_report {title} {
   close $handle
 }
 
-proc timing_report {title} {
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $handle [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
-      [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts $handle [format "failing endpoints: setup %d, hold %d" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  close $handle
-}
-
 close [open $::env(REPORT) w]
 clock_report "clocks after the tree, estimated wires"
 timing_report "timing after the tree, before repair"
@@ -168,8 +137,7 @@ global_connect
 estimate_parasitics -placement
 timing_report "timing after setup and hold repair"
 clock_report "clocks after repair"
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
+report_violators
+report_end_paths
 
 write_db $::env(OUT_ODB)

@@ -1,29 +1,10 @@
-read_db $::env(IN_ODB)
-
-# CORNERS
-# The FF views have a few arcs that the SS views lack (STA-1111).
-suppress_message STA 1111
-suppress_message STA 1212
-suppress_message STA 1140
-define_corners ss ff
-foreach lib [concat $::env(SS_LIBS) $::env(TOP_MACRO_LIBS_SS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FF_LIBS) $::env(TOP_MACRO_LIBS_FF)] {
-  read_liberty -corner ff $lib
-}
-set_thread_count $::env(THREADS)
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/setup.tcl
+read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
+set_repair_rules
 source $::env(FLOW_DIR)/strips.tcl
 source /opt/signoff/sdc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
 
 # Clock arrival at a pin, relative to the scan mux output
 proc arrival {pin_name corner {clock core_tree}} {
@@ -550,20 +531,6 @@ proc tree_report {title clock} {
   close $handle
 }
 
-proc timing_report {title} {
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $handle [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
-      [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts $handle [format "failing endpoints: setup %d, hold %d" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  close $handle
-}
-
 close [open $::env(REPORT) w]
 set handle [open $::env(REPORT) a]
 puts $handle $port_line
@@ -575,8 +542,7 @@ tree_report "clock tree from the scan mux output, estimated wires" core_tree
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
 delete_clock [all_clocks]
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc_after_tree
 estimate_parasitics -placement
 timing_report "timing after the tree, before repair"
 source $::env(FLOW_DIR)/path_classes_top.tcl
@@ -599,9 +565,8 @@ estimate_parasitics -placement
 timing_report "timing after setup and hold repair"
 path_class_report "worst paths by class after repair"
 tree_report "clock tree after repair, clk_isp from the scan mux output" $::env(CTS_CORE_CLOCK)
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
+report_violators
+report_end_paths
 
 write_db $::env(OUT_ODB)
 write_def $::env(DEF)

@@ -1,38 +1,18 @@
 # ECO on the routed top: the router's shorts, slew, setup and hold, with the extracted
 # parasitics of the detailed route for the nets that the ECO leaves alone.
-read_db $::env(IN_ODB)
-
-# CORNERS
-# The FF views have a few arcs that the SS views lack (STA-1111).
-suppress_message STA 1111
-suppress_message STA 1212
-suppress_message STA 1140
-define_corners ss ff
-foreach lib [concat $::env(SS_LIBS) $::env(TOP_MACRO_LIBS_SS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FF_LIBS) $::env(TOP_MACRO_LIBS_FF)] {
-  read_liberty -corner ff $lib
-}
-set_thread_count $::env(TOP_ECO_THREADS)
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/setup.tcl
+read_design_corners $::env(TOP_ECO_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
+read_sdc_after_tree
+set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 # Repair reads the route's extraction. Nets that it changes have no parasitics until the ECO's own
 # extraction (EST-0027); placement estimates under the SPEF stopped repair_timing with GRT-0703.
-read_spef -corner ss $::env(IN_SPEF)
-read_spef -corner ff $::env(IN_SPEF)
+read_spef_corners $::env(IN_SPEF)
 close [open $::env(REPORT) w]
 
 proc report_paths {title} {
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  close $handle
+  append_report "\n$title"
   foreach corner {ss ff} {
     tee -append -file $::env(REPORT) \
       [list report_checks -path_delay max -corner $corner -group_path_count 2 -fields {fanout cap slew} -digits 1]
@@ -42,7 +22,7 @@ proc report_paths {title} {
 }
 
 path_class_report "worst paths by class before the ECO, extracted parasitics"
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_violators
 report_paths "worst paths before the ECO"
 if {[info exists ::env(ECO_REPORT_ONLY)]} {
   exit
@@ -141,9 +121,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-set handle [open $::env(REPORT) a]
-puts $handle "\nECO: [llength $locked] cells locked, [llength $reroute] nets from the router's report, $destroyed nets lost their wires"
-close $handle
+append_report "\nECO: [llength $locked] cells locked, [llength $reroute] nets from the router's report, $destroyed nets lost their wires"
 global_route -end_incremental
 
 # DETAILED ROUTE
@@ -157,21 +135,10 @@ write_db $::env(OUT_ODB)
 write_def $::env(ROUTE_DIR)/caryatid_lb_eco.def
 
 # REPORT
-set markers 0
-if {[file exists $::env(ROUTE_DIR)/eco_drc.rpt]} {
-  set handle [open $::env(ROUTE_DIR)/eco_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-set handle [open $::env(REPORT) a]
-puts $handle "router violations after the ECO: $markers"
-close $handle
+append_report "router violations after the ECO: [router_markers $::env(ROUTE_DIR)/eco_drc.rpt]"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ROUTE_DIR)/caryatid_lb_eco.spef
-read_spef -corner ss $::env(ROUTE_DIR)/caryatid_lb_eco.spef
-read_spef -corner ff $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+extract_spef $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+read_spef_corners $::env(ROUTE_DIR)/caryatid_lb_eco.spef
 path_class_report "worst paths by class after the ECO, extracted parasitics"
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_violators
 report_paths "worst paths after the ECO"

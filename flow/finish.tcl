@@ -1,5 +1,5 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 
 # FILL
 # Plain fillers only: decap cells added after routing can break spacing to the wires above them.
@@ -16,9 +16,7 @@ write_def $out.def
 write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(TAP_CELL)] $out.v
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out.spef
+extract_spef $out.spef
 
 # REPORT
 set block [ord::get_db_block]

@@ -1,5 +1,5 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 
 # OUTLINE
 # Macros and partitions count at their full outline, so utilization is over the whole core.

@@ -1,5 +1,5 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -1,44 +1,9 @@
-read_db $::env(IN_ODB)
-
-# CORNERS
-# The FF views have a few arcs that the SS views lack (STA-1111).
-suppress_message STA 1111
-suppress_message STA 1212
-suppress_message STA 1140
-define_corners ss ff
-foreach lib [concat $::env(SS_LIBS) $::env(TOP_MACRO_LIBS_SS)] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $::env(FF_LIBS) $::env(TOP_MACRO_LIBS_FF)] {
-  read_liberty -corner ff $lib
-}
-set_thread_count $::env(THREADS)
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_dont_use $::env(PLACE_DONT_USE)
+source $::env(FLOW_DIR)/setup.tcl
+read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
+read_sdc_after_tree
+set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
-
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
-
-proc timing_report {title} {
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $handle [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
-      [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts $handle [format "failing endpoints: setup %d, hold %d" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  close $handle
-}
 close [open $::env(REPORT) w]
 
 # GLOBAL ROUTE
@@ -67,8 +32,7 @@ global_connect
 estimate_parasitics -global_routing
 timing_report "timing at global route after repair"
 path_class_report "worst paths by class at global route after repair"
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
+report_violators
+report_end_paths
 
 write_db $::env(OUT_ODB)

@@ -32,7 +32,7 @@ $(HANDOFF)/lib/lb_port_%.lib: $(HANDOFF_PORT_VIEWS)/lb_port_%.lib
 
 $(HANDOFF)/lib/caryatid_lb_%.lib: $(HANDOFF_TOP_FINAL)/caryatid_lb.odb $(HANDOFF_TOP_FINAL)/caryatid_lb.spef \
                                   $(HANDOFF_PORT_VIEWS)/lb_port_%.lib $(SRAM_LIB) $(wildcard constraints/caryatid_lb.*.sdc) \
-                                  $(FLOW_DIR)/libs.tcl $(FLOW_DIR)/handoff_views.tcl | $(HANDOFF_PACKED)
+                                  $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/handoff_views.tcl | $(HANDOFF_PACKED)
 	$(call handoff_run,lib_caryatid_lb_$*,$(@D),\
 	  IN_ODB=$(HANDOFF_TOP_FINAL)/caryatid_lb.odb SPEF=$(HANDOFF_TOP_FINAL)/caryatid_lb.spef LEVEL=caryatid_lb \
 	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \

@@ -1,6 +1,6 @@
 suppress_message STA 1212
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 read_spef $::env(SPEF)
 
 # CONSTRAINTS

@@ -1,4 +1,5 @@
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_libraries
 
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)

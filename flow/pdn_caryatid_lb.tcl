@@ -1,11 +1,8 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 
 # SUPPLY NETS
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS
+add_supply_nets
 
 # CORE GRID
 # M8 and M9 carry the supply from the bumps. M9 pairs run under each bump column and M8 pairs
@@ -21,12 +18,7 @@ set m7_pair [expr {2 * $::env(PDN_M7_WIDTH) + 0.2}]
 set m7_offset [expr {($reserve_pitch - $reserve_width - $m7_pair) / 2 - $core_left}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
-add_pdn_stripe -grid core -layer M1 -width $::env(PDN_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer M2 -width $::env(PDN_RAIL_WIDTH) -followpins
-add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 \
-  -pitch $::env(PDN_M5_PITCH) -offset [expr {$::env(PDN_M5_PITCH) / 2}]
-add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing 0.096 \
-  -pitch $::env(PDN_M6_PITCH) -offset [expr {$::env(PDN_M6_PITCH) / 4}]
+add_core_stripes
 add_pdn_stripe -grid core -layer M7 -width $::env(PDN_M7_WIDTH) -spacing 0.2 \
   -pitch $::env(PDN_M7_PITCH) -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_M8_WIDTH) -spacing 2.0 \
@@ -35,9 +27,7 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_M9_WIDTH) -spacing 2.0 \
   -pitch $::env(PDN_M9_PITCH) -offset [expr {$::env(PDN_M9_PITCH) / 2}]
 
 # The deck wants 45 nm between V6 cuts and wider spacing of the V8 arrays than pdngen's default.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
+add_core_connects
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

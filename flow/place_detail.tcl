@@ -1,8 +1,7 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(PLACE_DONT_USE)
+set_repair_rules
 source $::env(FLOW_DIR)/strips.tcl
 
 # PORT BUFFERS
@@ -106,7 +105,7 @@ foreach path_end [lrange $path_ends 0 [expr {$::env(REPORT_PATHS) - 1}]] {
 }
 puts $handle ""
 close $handle
-tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_violators
 tee -append -file $report [list report_checks -path_delay max -group_path_count $::env(REPORT_PATHS) \
   -endpoint_path_count 1 -format end]
 tee -append -file $report [list report_checks -path_delay max -group_path_count 1 \

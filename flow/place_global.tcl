@@ -1,8 +1,7 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(PLACE_DONT_USE)
+set_repair_rules
 
 # GLOBAL PLACEMENT
 # Timing driven on the ideal clocks; scan chains are stitched afterwards, by location.

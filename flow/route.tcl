@@ -1,41 +1,7 @@
-read_db $::env(IN_ODB)
-
-# CORNERS
-# The FF views have a few arcs that the SS views lack (STA-1111).
-suppress_message STA 1111
-suppress_message STA 1212
-define_corners ss ff
-foreach lib $::env(SS_LIBS) {
-  read_liberty -corner ss $lib
-}
-foreach lib $::env(FF_LIBS) {
-  read_liberty -corner ff $lib
-}
-set_thread_count $::env(THREADS)
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
-set_dont_use $::env(PLACE_DONT_USE)
-
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
-
-proc timing_report {title} {
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  foreach corner {ss ff} {
-    set scene [sta::find_scene $corner]
-    puts $handle [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $corner \
-      [ps [sta::worst_slack_scene $scene max]] [ps [sta::total_negative_slack_scene_cmd $scene max]] \
-      [ps [sta::worst_slack_scene $scene min]] [ps [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  puts $handle [format "failing endpoints: setup %d, hold %d" \
-    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
-  close $handle
-}
+source $::env(FLOW_DIR)/setup.tcl
+read_design_corners $::env(THREADS)
+read_sdc_after_tree
+set_repair_rules $::env(CTS_WIRE_LAYER)
 close [open $::env(REPORT) w]
 
 # GLOBAL ROUTE
@@ -57,8 +23,7 @@ global_route -end_incremental -congestion_report_file $::env(ROUTE_DIR)/congesti
 global_connect
 estimate_parasitics -global_routing
 timing_report "timing at global route after repair"
-tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
+report_end_paths
 write_db $::env(ROUTE_DIR)/1_global.odb
 
 # Detailed routing takes most of the stage, so it starts only on a design that global route closes.
@@ -79,21 +44,10 @@ write_db $::env(OUT_ODB)
 write_def $::env(ROUTE_DIR)/$::env(LEVEL).def
 
 # REPORT
-set markers 0
-if {[file exists $::env(ROUTE_DIR)/drc.rpt]} {
-  set handle [open $::env(ROUTE_DIR)/drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-set handle [open $::env(REPORT) a]
-puts $handle "\nrouter violations: $markers"
-close $handle
+append_report "\nrouter violations: [router_markers $::env(ROUTE_DIR)/drc.rpt]"
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ROUTE_DIR)/$::env(LEVEL).spef
+extract_spef $::env(ROUTE_DIR)/$::env(LEVEL).spef
 read_spef $::env(ROUTE_DIR)/$::env(LEVEL).spef
 timing_report "timing after detailed route, extracted parasitics"
-tee -append -file $::env(REPORT) {report_checks -path_delay max -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_checks -path_delay min -group_path_count 3 -format end}
-tee -append -file $::env(REPORT) {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+report_end_paths
+report_violators

@@ -1,5 +1,5 @@
-read_db $::env(IN_ODB)
-source $::env(FLOW_DIR)/libs.tcl
+source $::env(FLOW_DIR)/setup.tcl
+read_design
 suppress_message STA 1212
 read_spef $::env(SPEF)
 
@@ -32,9 +32,6 @@ set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports $::env(CTS_CLOCK_PORT
 
 # CLOCKS
 # Latency of every register clock pin and the worst slew there, at this corner alone
-proc ps {seconds} {
-  return [sta::time_sta_ui $seconds]
-}
 set handle [open $::env(REPORT) w]
 puts $handle "corner $::env(CORNER), routed, extracted parasitics"
 puts $handle [format "%-14s %6s %8s %8s %8s %8s %8s" clock sinks min_ps mean_ps max_ps skew_ps slew_ps]
