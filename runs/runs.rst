@@ -228,6 +228,18 @@ the table give the cause and fix of each run that decided something.
      - 24,562 (612)
      - 3,592.0
 
+   * - R18
+     - caryatid_lb, depth 3
+     - d55bccb
+     - barrel change, partition clock branches, clear strips; detailed route, extracted
+     - -119.3 (cycle 4)
+     - n/a
+     - -7.2 (SS), -6.9 (FF), scan shift
+     - n/a
+     - 0 router violations
+     - n/a
+     - 6,219
+
 .. toctree::
 
    r1_first_synthesis
@@ -244,3 +256,4 @@ the table give the cause and fix of each run that decided something.
    r15_top_eco
    r16_lb_port_rebuild
    r17_lb_port_outline
+   r18_top_rebuild
