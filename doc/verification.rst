@@ -530,22 +530,21 @@ writing the netlist from the database and building the model.
        unknown samples in 1 us
      - 315 s
 
-The four-state run on the netlists fails on an unknown that the hardware does
-not have. Synthesis mapped the next state of ``u_read.row_next[4][0]`` in the
-partition to ``(Q | a) & !(Q & b)``. During the hold ``a`` is 0 and ``b`` is 1,
-so the flop is cleared in hardware, but in simulation ``Q & !Q`` stays unknown
-while ``Q`` is. The first read of port 0 after reset (304 ns) then carries an
-unknown address bit, our SRAM model corrupts the whole macro as the platform's
-does, and ``stat_parity`` of port 0 is unknown from 309.8 ns, ``bank_req[137]``
-from 311.6 ns and ``win0_valid`` from 319.6 ns. Port 5 follows 100 ns later.
-Every other flop of port 0 still unknown after the reset is unknown in the RTL
-run too (data words, FIFO entries and column flags, which are loaded before
-use). The RTL run passes, and the mode-switch run, which starts from random
-values, delivers every window. The netlist run stays a miss until that flop's
-reset is mapped to a gate that blocks the unknown.
+The four-state run on the netlists of R12 and R5 failed on an unknown that the
+hardware does not have. Synthesis mapped the next state of
+``u_read.row_next[4][0]`` in the partition to ``(Q | a) & !(Q & b)``. During
+the hold ``a`` is 0 and ``b`` is 1, so the flop is cleared in hardware, but in
+simulation ``Q & !Q`` stays unknown while ``Q`` is. The first read of port 0
+after reset (304 ns) then carried an unknown address bit, our SRAM model
+corrupts the whole macro as the platform's does, and port 0 and then port 5
+gave no window. Since 98ffbf3 every synchronous clear is a plain flop behind a
+final AND2 or OR2 on D that ABC cannot fold into the data logic. On the
+synthesized netlists of both levels the run then passes (0 unknowns in 3,690
+checks, 170 windows from port 0 and 180 from port 5), and fails again with
+``+force_x``. It has not yet run on final netlists of the rebuilt levels.
 
-All three simulations have run on the final netlists of both levels (top R12,
-partition R5).
+All three simulations have run on the final netlists of the earlier build (top R12,
+partition R5), and none yet on those of R17 and R18.
 
 Flat timing
 -----------
