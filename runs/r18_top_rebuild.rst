@@ -130,12 +130,36 @@ SS (428.0 ps worst), most on the barrel's select nets, since repair runs
 before the global route that follows it and its 10% margin did not cover the
 difference.
 
+Own checks on the routed netlist
+--------------------------------
+
+For these, the top's netlist was written from ``route.odb`` (taps and fill
+left out) and its route SPEF taken as the final files, with the final files
+of R17 for the partitions; the ECO and fill have not run on them.
+
+.. code-block:: text
+
+   netlist: FOUR_STATE PASS: 5941 checks over 1.0 us after a 30 ns reset, 0 unknown, windows port 0 170, port 5 180
+   full   ss     setup     -322.8    -22545.9 FAIL
+   full   ss     hold        -7.2       -14.5 FAIL
+   full   ff     hold        -8.1       -94.5 FAIL
+   park   ss     setup      108.3         0.0 pass
+   shift  ss     setup      579.9         0.0 pass
+   flat timing FAIL
+
+The four-state run passes on these netlists (top 73dfa132f5a8, partition
+e3f5aa0f577c). Flat timing reads cycle 4 200 ps worse than the views: one hop
+of 585 ps from the top's BUFx24 ``place18859`` into ``u_port0``, a net that
+the slew repair left too long, and four hold buffers inside the partition on
+``bank_ret[54]``, which the partition's 16 ps hold repair added against its
+0 ps minimum input delay while the top's own hold on that path is +231.7 ps.
+
 Not run
 -------
 
-The ECO stage, fill and GDS, the top's sign-off run, and flat timing, the
-four-state run, the scan shift and the gate-level mode switch on final
-netlists: the session ended with the route. The next steps are the ECO (slew,
+The ECO stage, fill and GDS, the top's sign-off run, and the scan shift and
+the gate-level mode switch on final netlists: the session ended with the
+route. The next steps are the ECO (slew,
 hold, setup on the routed database) and, for cycle 4, the select tree: more
 return slot copies or their clock early with the return registers, and the
 ``bank_ret`` crossings on the upper layers.
