@@ -56,7 +56,7 @@ no ECO or sign-off run on it yet.
 Closed in this round:
 - The outline is fixed at its frozen die in both levels' floorplans and held by the specification's die area limits (R17, R18).
 - The bank access is registered by bank on both sides of the barrels (8bb405a, 7db8d4a), proven equal to the frozen barrel at its ports by k-induction and a BMC of depth 12, reviewed once more (DR-17 to DR-26 in doc/design_review.rst), and the bench's logs are unchanged by it. Cycle 2 went from -77.4 ps (R14) to +141.8 ps at global route.
-- The four-state run of the synthesized netlists passes: every synchronous clear is a final library gate on D (98ffbf3).
+- The four-state run passes on the synthesized netlists and on R18's routed top netlist with R17's final partition: every synchronous clear is a final library gate on D (98ffbf3).
 - The partition's timing views exist for each mode at each corner, written on one thread (write_timing_model on four threads filled some tables with values of 1e21); the top's mode constraints take out the view arcs that each mode's pixel mux leaves unclocked, and SHIFT budgets the camera inputs on `clk_scan`.
 - The top's clock tree: partitions on repeated branches with a buffer at each `clk_core` pin, balanced to the top's registers within 12 ps at SS; bank mux selects on the SRAM tree. The window inputs now pass through the views after detailed route (+6.6 ps setup SS, +1.9 ps hold FF, R18).
 - No top cell between a partition and the die edge drives across the partition (the net of R12's four M6 shorts): cells are moved out after each repair, and the floorplan check has a test for it that fails on R12's database.
@@ -69,11 +69,12 @@ Open (each with its figure in `signoff/pending`):
 - Cycle 4 of the bank access (return barrel and the crossing to the partitions): -119.3 ps at SS after detailed route (R18), from a return slot copy to a partition's `bank_ret`; the return barrel's select tree now sits in series at the start of cycle 4.
 - The bench's `park` run (above).
 - The top's slew: 67 pins over 320 ps at SS after detailed route (428.0 ps worst), on the barrel's select nets; the ECO has not run.
-- The ECO stage and a complete sign-off run of the rebuilt top, with `--record`; flat timing, the four-state run, the scan shift and the gate-level mode switch on its final netlists.
+- Flat timing on R18's routed netlist: FULL setup -322.8 ps at SS (a long unrepaired hop into `u_port0` and the partition's hold buffers on `bank_ret`), hold -8.1 ps at FF in every mode.
+- The ECO stage and a complete sign-off run of the rebuilt top, with `--record`; the scan shift and the gate-level mode switch on its final netlists.
 - The hold misses after detailed route (-7.2 ps SS, -6.9 ps FF, scan shift paths in the barrel), which the ECO's hold repair covers.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit f04da1f; each figure names its run.
+This README was brought up to date at commit {COMMIT}; each figure names its run.
 
 ## Use
 
