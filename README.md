@@ -74,7 +74,7 @@ Open (each with its figure in `signoff/pending`):
 - The hold misses after detailed route (-7.2 ps SS, -6.9 ps FF, scan shift paths in the barrel), which the ECO's hold repair covers.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit {COMMIT}; each figure names its run.
+This README was brought up to date at commit c820a82; each figure names its run.
 
 ## Use
 
