@@ -1,6 +1,10 @@
 export FLOW_HOME ?= /opt/orfs/flow
 export BUILD     ?= build
 export THREADS   ?= 4
+# Thread counts of each level's build in make signoff, pinned because placement, the tree and
+# routing give other results at another count
+lb_port_THREADS     ?= 10
+caryatid_lb_THREADS ?= 8
 export FLOW_DIR  := flow
 
 PYTHON   ?= python3
@@ -60,7 +64,7 @@ floorplan_SETTINGS := SS_LIBS CELL_LEFS SITE ROW_HEIGHT X_GRID PIN_DEPTH PIN_COR
                       SRAM_PAIR_GAP SRAM_ROW_GAP CENTRAL_COLUMN_WIDTH TOP_NORTH_CENTER TOP_SOUTH_CENTER \
                       CENTER_PIN_SPAN M7_RESERVE_SHARE SCAN_ENABLE_PORT CLOCK_ROOT_REGION
 pdn_SETTINGS       := $(filter PDN_% BUMP_%,$(.VARIABLES))
-place_SETTINGS     := SS_LIBS PLACE_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS REPORT_PATHS BUFFER_CELL REPAIR_SLEW_MARGIN_PCT SRAM_NAME
+place_SETTINGS     := SS_LIBS PLACE_DONT_USE SETUP_MARGIN_PS HOLD_MARGIN_PS REPORT_PATHS BUFFER_CELL SRAM_NAME
 gplace_SETTINGS    := SS_LIBS PLACE_DONT_USE BUFFER_CELL SCAN_ENABLE_PORT
 abstract_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS
 
@@ -72,7 +76,7 @@ pdn_LEVEL_SETTINGS       := PDN_M5_PITCH M7_RESERVE_PITCH
 gplace_LEVEL_SETTINGS    := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT
 # The top alone moves its bank registers after global placement.
 caryatid_lb_gplace_LEVEL_SETTINGS := REGISTER_PULL
-place_LEVEL_SETTINGS     := CLOCK_ROOT_CELLS
+place_LEVEL_SETTINGS     := CLOCK_ROOT_CELLS REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM
 abstract_LEVEL_SETTINGS  :=
 
 # LEVEL RULES
@@ -281,5 +285,7 @@ checks-floorplan:
 
 # SIGN-OFF OF BOTH LEVELS
 .PHONY: signoff
-signoff: lb_port-signoff caryatid_lb-signoff
+signoff:
+	$(MAKE) lb_port-signoff THREADS=$(lb_port_THREADS)
+	$(MAKE) caryatid_lb-signoff THREADS=$(caryatid_lb_THREADS)
 	$(MAKE) verify checks

@@ -17,6 +17,11 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set_driving_cell -lib_cell BUFx4f_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# SLEW
+# The partitions' timing views carry no slew limit on their pins, so the library's 320 ps is set on
+# the whole design. Without it a bank return net reached a partition pin at 1.2 ns in R18.
+set_max_transition 320 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core_period [get_property [get_clocks $core_clock] period]

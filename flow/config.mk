@@ -139,8 +139,14 @@ lb_port_PLACE_DENSITY     ?= 0.66
 caryatid_lb_PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_PS    ?= 0
 # Extracted wires came out slower than the estimate; repair leaves this share of the slew and
-# capacitance limits free.
-export REPAIR_SLEW_MARGIN_PCT ?= 10
+# capacitance limits free. With 10% the top still had 67 pins over the limit after detailed route
+# (R18), most on the barrel's select nets.
+lb_port_REPAIR_SLEW_MARGIN_PCT     ?= 10
+caryatid_lb_REPAIR_SLEW_MARGIN_PCT ?= 20
+# Longest wire that repair leaves without a repeater. The top's bank return nets run up to 350 um
+# from the central column to a partition: in R18 one took 399 ps and reached 1.2 ns of slew.
+lb_port_REPAIR_MAX_WIRE_UM         ?=
+caryatid_lb_REPAIR_MAX_WIRE_UM     ?= 150
 export HOLD_MARGIN_PS     ?= 0
 export REPORT_PATHS       ?= 5
 
@@ -190,7 +196,7 @@ export TOP_CTS_MAX_DELAY_BUFFERS  ?= 12
 export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
 # Registers clocked early by useful skew, and by how much (inside the 100 ps skew limit)
-export TOP_EARLY_REGISTERS        ?= u_barrel.return_data*
+export TOP_EARLY_REGISTERS        ?= u_barrel.return_data* u_barrel.return_slot*
 export TOP_EARLY_PS               ?= 50
 # SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
@@ -217,7 +223,6 @@ export TOP_ROUTE_FIRST_ITERATIONS ?= 3
 # In R11 fifteen passes after repair cut the overflow from 113 to 75 gcells, but setup came out at
 # -252 ps against -84 ps before repair, so the second pass is kept as short as the first.
 export TOP_ROUTE_CONGESTION_ITERATIONS ?= 3
-export TOP_ROUTE_MIN_SETUP_PS     ?= -20
 export TOP_ROUTE_ITERATIONS       ?= 64
 export TOP_ROUTE_THREADS          ?= 12
 
@@ -229,4 +234,4 @@ export TOP_ECO_SETUP_MARGIN_PS    ?= 10
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES DIE_SIZE CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
                   M7_RESERVE_PITCH SCAN_EXCLUDE SCAN_CHAINS SCAN_FIRST_BIT PLACE_DENSITY UTILIZATION_RANGE \
-                  PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER REGISTER_PULL
+                  PDN_M5_PITCH CLOCK_ROOT_CELLS SUPPLY_LAYER REGISTER_PULL REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM

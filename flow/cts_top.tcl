@@ -208,9 +208,11 @@ proc pin_mean {iterms corner {clock core_tree}} {
 # Each early leaf buffer gets delay buffers ahead of its registers until they are within half a
 # buffer of the latest leaf. The tree is legalized first, so that the leaves are measured where
 # they will stay.
-# Useful skew: the leaves of the return registers stop TOP_EARLY_PS short of the others. Their
+# Useful skew: the return registers and the return slot copies that select their barrel stop
+# TOP_EARLY_PS short of the others, tapped off their leaf's delay chain where they share a leaf. Their
 # cycle 4 (return barrel and the crossing to the partitions) missed setup by 163 ps after the tree
-# in a trial while cycle 3, which they end, had 116 ps to spare.
+# in a trial while cycle 3, which the return registers end, had 116 ps to spare; in R18 the worst
+# cycle 4 path started at a return slot copy behind three delay buffers.
 proc leaf_means {} {
   lassign [::clock_arrival::measure core_tree] name pins means
   set sums {}
@@ -220,10 +222,25 @@ proc leaf_means {} {
   }
   return [dict map {leaf values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
+
+proc early_register {name} {
+  foreach pattern $::env(TOP_EARLY_REGISTERS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc delay_count {target mean} {
+  return [expr {int(($target - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25)}]
+}
+
 detailed_placement
 estimate_parasitics -placement
 set leaf_buffers 0
 set latest [tcl::mathfunc::max {*}[dict values [leaf_means]]]
+set early_target [expr {$latest - $::env(TOP_EARLY_PS)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set means [leaf_means]
   set changed 0
@@ -232,32 +249,43 @@ for {set pass 0} {$pass < 3} {incr pass} {
     # The delay goes between the leaf and its registers, since an upper buffer that also drives a
     # few registers would otherwise delay every leaf below it (100 ps late in a trial).
     set leaf_net [[[$block findInst $leaf] findITerm Y] getNet]
-    set registers {}
-    set early 0
+    set normal {}
+    set early {}
     foreach iterm [$leaf_net getITerms] {
       set name [[$iterm getInst] getName]
       if {[$iterm isInputSignal] && ![string match clk* $name]} {
-        lappend registers $iterm
-        if {[string match $::env(TOP_EARLY_REGISTERS) $name]} {
-          incr early
+        if {[early_register $name]} {
+          lappend early $iterm
+        } else {
+          lappend normal $iterm
         }
       }
     }
-    set target $latest
-    if {2 * $early > [llength $registers]} {
-      set target [expr {$latest - $::env(TOP_EARLY_PS)}]
-    }
-    if {![llength $registers] || $mean >= $target - $::env(TOP_PIN_BALANCE_PS)} continue
-    set count [expr {max(1, int(($target - $mean) / $::env(TOP_DELAY_BUFFER_PS) + 0.25))}]
-    lassign [centroid $registers] x y
+    set target [expr {[llength $normal] ? $latest : $early_target}]
+    if {![llength $normal] && ![llength $early]} continue
+    if {$mean >= $target - $::env(TOP_PIN_BALANCE_PS)} continue
+    set count [expr {max(1, [delay_count $target $mean])}]
+    set early_count [expr {[llength $normal] ? min($count, max(0, [delay_count $early_target $mean])) : $count}]
+    lassign [centroid [concat $normal $early]] x y
     set upper $leaf_net
+    set early_net $leaf_net
     for {set step 0} {$step < $count} {incr step} {
       set upper [buffer_after $upper clk_leaf_delay $x $y]
       incr leaf_buffers
+      if {$step + 1 == $early_count} {
+        set early_net $upper
+      }
     }
-    foreach iterm $registers {
+    foreach iterm $normal {
       $iterm disconnect
       $iterm connect $upper
+    }
+    if {![llength $normal]} {
+      set early_net $upper
+    }
+    foreach iterm $early {
+      $iterm disconnect
+      $iterm connect $early_net
     }
     set changed 1
   }

@@ -21,7 +21,7 @@ write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb
 # REPAIR AT GLOBAL ROUTE
 # The incremental router stops on the overflow left at the partitions' edges (GRT-0232), so the
 # repaired design is routed again in full.
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+repair_design_level
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 5
 clear_strips

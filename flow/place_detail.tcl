@@ -21,7 +21,7 @@ if {$::env(CLOCK_ROOT_CELLS) ne ""} {
 # The slew margin covers the difference between estimated and extracted wires, which left two pins of
 # the top over the limit after routing.
 estimate_parasitics -placement
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)
+repair_design_level
 clear_strips
 detailed_placement
 optimize_mirroring

@@ -56,6 +56,16 @@ proc set_repair_rules {{clock_layer {}}} {
   set_dont_use $::env(PLACE_DONT_USE)
 }
 
+# DESIGN REPAIR
+# The level's slew and capacitance margin, and repeaters on wires longer than its limit where it sets one
+proc repair_design_level {} {
+  set options [list -slew_margin $::env(REPAIR_SLEW_MARGIN_PCT) -cap_margin $::env(REPAIR_SLEW_MARGIN_PCT)]
+  if {$::env(REPAIR_MAX_WIRE_UM) ne ""} {
+    lappend options -max_wire_length $::env(REPAIR_MAX_WIRE_UM)
+  }
+  repair_design {*}$options
+}
+
 # PARASITICS
 proc extract_spef {spef} {
   define_process_corner -ext_model_index 0 X
