@@ -76,7 +76,7 @@ pdn_LEVEL_SETTINGS       := PDN_M5_PITCH M7_RESERVE_PITCH
 gplace_LEVEL_SETTINGS    := PLACE_DENSITY SCAN_CHAINS SCAN_FIRST_BIT
 # The top alone moves its bank registers after global placement.
 caryatid_lb_gplace_LEVEL_SETTINGS := REGISTER_PULL
-place_LEVEL_SETTINGS     := CLOCK_ROOT_CELLS REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM
+place_LEVEL_SETTINGS     := CLOCK_ROOT_CELLS REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
 abstract_LEVEL_SETTINGS  :=
 
 # LEVEL RULES
@@ -146,7 +146,7 @@ $$($(1)_DIR)/place/2_scan.odb: $$($(1)_DIR)/stamps/gplace
 
 # DETAILED PLACEMENT AND REPAIR
 $(1)_place_INPUTS := $$($(1)_DIR)/place/2_scan.odb $(SDC_$(1)) $(MACRO_LIBS_$(1)) \
-                     $(addprefix $(FLOW_DIR)/,setup.tcl place_detail.tcl strips.tcl layout_image.py)
+                     $(addprefix $(FLOW_DIR)/,setup.tcl repair.tcl place_detail.tcl strips.tcl layout_image.py)
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/stamps/place
 	$(call run,$(1),place,\
 	  IN_ODB=$$($(1)_DIR)/place/2_scan.odb OUT_ODB=$$@ REPORT=$$($(1)_DIR)/place.rpt \

@@ -7,12 +7,13 @@ cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERI
 groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF \
                        SRAM_NAME
-groute_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM
+groute_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
 route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS RCX_RULES
 eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS RCX_RULES \
                        TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
-eco_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM
+eco_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
+cts_top_LEVEL_SETTINGS := REPAIR_KEEP_BUFFERS
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
 
@@ -23,7 +24,7 @@ define backend_top_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
                               $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt \
-                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl \
+                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl \
                               $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 	$(call run,caryatid_lb,cts_top,\
@@ -34,7 +35,7 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 
 # GLOBAL ROUTE
 caryatid_lb_groute_top_INPUTS := $(TOP_DIR)/cts.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+                                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	$(call run,caryatid_lb,groute_top,\
 	  mkdir -p $(TOP_DIR)/route && \
@@ -52,7 +53,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
 caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
 	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
 set_repair_rules
 source $::env(FLOW_DIR)/strips.tcl
@@ -577,7 +578,7 @@ source $::env(FLOW_DIR)/path_classes_top.tcl
 path_class_report "worst paths by class after the tree"
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_setup $::env(SETUP_MARGIN_PS)
 clear_strips
 detailed_placement
 estimate_parasitics -placement

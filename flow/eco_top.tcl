@@ -1,6 +1,7 @@
 # ECO on the routed top: the router's shorts, slew, setup and hold, with the extracted
 # parasitics of the detailed route for the nets that the ECO leaves alone.
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_design_corners $::env(TOP_ECO_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
 read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
@@ -70,7 +71,7 @@ global_route -start_incremental
 
 # REPAIR
 repair_design_level
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN_PS) -repair_tns 100
+repair_setup $::env(TOP_ECO_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
 # FUNCTIONAL SCAN BUDGETS

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
 read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
@@ -22,7 +23,7 @@ write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb
 # The incremental router stops on the overflow left at the partitions' edges (GRT-0232), so the
 # repaired design is routed again in full.
 repair_design_level
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_setup $::env(SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 5
 clear_strips
 detailed_placement

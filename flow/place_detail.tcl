@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/repair.tcl
 read_design
 read_sdc $::env(SDC)
 set_repair_rules
@@ -28,7 +29,7 @@ optimize_mirroring
 
 # TIMING REPAIR
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+repair_setup $::env(SETUP_MARGIN_PS)
 clear_strips
 detailed_placement
 optimize_mirroring
