@@ -163,3 +163,69 @@ mutants of their own. Each finding below is given with what was done about it.
      - note
      - Reworded: the core reset clears the valid and line-end bits and the slot counts (7db8d4a).
      - n/a
+
+Review of the reset pause correction
+------------------------------------
+
+The bench's switch sweep showed that the interface's 8 ns low time of the core
+clock in a core reset does not hold when the reset meets a switch to
+``clk_park``. The first correction of the interface was reviewed against the
+requirements, the interface and ``lb_clock_switch``, with edge-by-edge
+timelines and a zero-delay simulation of the switch alone (about 34,000 reset
+phases each way). The interface's reset section now gives the low times by case.
+The RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - id
+     - finding
+     - severity
+     - action
+     - covered by
+   * - DR-27
+     - A core reset falling 1.2 to 3.9 ns after ``core_clk_sel`` rises keeps the core clock low 8.4 to 11.1 ns into the reset, against the 8 ns that the interface gave for every reset.
+     - serious
+     - The interface gives the low time by case: 8 ns with no switch to ``clk_park`` pending, 13.5 ``clk_isp`` periods (12 ns) for a reset between the select's change to 1 and ``stat_core_park`` rising.
+     - bench run ``park``, switch sweep
+   * - DR-28
+     - The first correction covered only resets falling after the last ``clk_isp`` pulse. A reset 1.2 ns after the select (the leg still running until 4.0 ns) gives 8.44 ns low, all of it inside the reset, and the bench still judged it against 8 ns.
+     - serious
+     - The case is stated at the pins (from the select's change to ``stat_core_park``), and the bench judges by the select, not by when the low time starts.
+     - bench run ``park``, switch sweep
+   * - DR-29
+     - A reset falling within two ``clk_park`` cycles of the park leg's start still lets ``clk_park`` give one or two pulses after the fall, and the request then clears through the normal path.
+     - should fix
+     - Stated in the interface.
+     - bench run ``park``, switch sweep
+   * - DR-30
+     - The total low time was not given. The worst single switch with a reset is 13.5 ``clk_isp`` periods (12.000 ns in the zero-delay simulation), with no margin to the switch's own 12 ns, and the sweep's steps do not reach it.
+     - should fix
+     - Stated as the bound. Sweep steps between the select's fourth ``clk_isp`` edge and the first ``clk_park`` edge are left to the bench.
+     - bench run ``park``
+   * - DR-31
+     - A second core reset falling 5 to 12 ns after the first rises, with ``core_clk_sel`` at 1, keeps the core clock low for up to 21.5 ``clk_isp`` periods (19.1 ns), because the park leg is still held off from the first reset.
+     - should fix
+     - Stated in the interface and in the integration notes. Not changed in the RTL (below).
+     - none yet
+   * - DR-32
+     - A select change held over from a switch to ``clk_isp`` gives the same long low times for resets up to about 11 ns after the select's last change.
+     - should fix
+     - Included in the interface's case.
+     - none yet
+   * - DR-33
+     - From unknown power-up values both legs can run together until about the third ``clk_park`` edge after the clocks start.
+     - note
+     - Stated in the interface; it lies inside the power-up reset.
+     - n/a
+   * - DR-34
+     - ``RESET_FORCE`` = 5 would end the low time at most 10 ``clk_isp`` periods (8.9 ns) after the fall, and taking the select after a reset only once the park side's hold has ended would remove DR-31. Neither reaches 8 ns with margin.
+     - note
+     - Left: the RTL is frozen, the requirements set no limit on the low time beyond the shortest pulse, and a change would need its own review.
+     - n/a
+   * - DR-35
+     - The low time on the way to ``clk_park`` after a reset is 12.000 ns at the worst phase, exactly the interface's 12 ns, so a gate-level run with duty-cycle distortion can exceed it.
+     - note
+     - The interface counts synchronizers at their nominal two stages throughout; listed as a weakness.
+     - n/a

@@ -576,7 +576,7 @@ At power-up the SoC should keep this order:
 
 #. Hold ``test_mode`` and ``scan_en`` at 0, and set ``core_clk_sel`` to the mode wanted.
 #. Start ``clk_isp``, ``clk_park`` and every ``clk_pix<i>``, and hold ``rst_core_n`` and every ``rst_pix<i>_n`` low for at least 30 ns while they run.
-#. Release the resets in any order. While ``rst_core_n`` is low the core clock may pause for up to 8 ns. With ``core_clk_sel`` at 1 the core reaches ``clk_park`` at most 20 ns after ``rst_core_n`` rises.
+#. Release the resets in any order. While ``rst_core_n`` is low the core clock may stay low for up to 8 ns, for up to 12 ns where the reset meets a pending switch to ``clk_park``, and for up to 19.1 ns where a second reset follows the first within 12 ns with ``core_clk_sel`` at 1 (the interface's reset section gives the cases). With ``core_clk_sel`` at 1 the core reaches ``clk_park`` at most 20 ns after ``rst_core_n`` rises.
 #. A port takes camera beats again at most 60 ns after the later of its two resets rises. Its registers are back at their reset values, so each camera sends its configuration writes again before its next frame.
 
 While any logic behind a port is held, ``win<i>_valid`` is 0 and

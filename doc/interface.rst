@@ -582,11 +582,38 @@ The top synchronizes ``rst_core_n`` to the core clock and sends it to every
 partition as a registered synchronous reset. Each partition synchronizes its
 ``rst_pix_n`` to its pixel clock. While ``rst_core_n`` is low the clock switch
 stops the ``clk_park`` leg within 6 ns, returns its request to ``clk_isp``
-after eight ``clk_isp`` cycles, and enables the ``clk_isp`` leg once the park
-leg's stop has been seen; the park leg stays off for eight ``clk_park`` cycles
-after the reset ends. The core clock can therefore pause for up to 8 ns inside
-a reset, and a reset brings the switch to a known state even from unknown
-power-up values.
+after eight ``clk_isp`` cycles of the synchronized reset, and enables the
+``clk_isp`` leg once the park leg's stop has been seen. The park leg stays off
+for eight ``clk_park`` cycles after the reset ends. A reset brings the switch
+to a known state even from unknown power-up values, although both legs can run
+together until about the third ``clk_park`` edge after the clocks start, so the
+core clock is not clean before then.
+
+How long the core clock stays low in a core reset depends on the switch:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - core reset
+     - longest low time of the core clock
+   * - falls with no switch to ``clk_park`` pending
+     - 8 ns
+   * - falls after ``core_clk_sel`` changes to 1 and before ``stat_core_park`` rises (also where the change was held over from a switch to ``clk_isp``)
+     - 13.5 ``clk_isp`` periods (12 ns), ending at most 13 periods (11.6 ns) after the fall
+   * - falls less than 12 ns after an earlier core reset rose, with ``core_clk_sel`` at 1
+     - 21.5 ``clk_isp`` periods (19.1 ns)
+
+A reset that meets a pending switch to ``clk_park`` abandons it. The
+``clk_isp`` leg may already be off, or may give its last pulses just after the
+fall, and ``clk_park`` may still give up to two pulses when the reset falls
+within two ``clk_park`` cycles of the park leg's start. Where the park leg has
+not run, the ``clk_isp`` leg comes back only when the request is cleared,
+eight ``clk_isp`` cycles into the synchronized reset, because that is the time
+in which the park leg's stop is seen through both synchronizers. A second
+reset soon after a first finds the park leg still held off by the first, so
+the two low times add. These figures count each synchronizer at its nominal
+two stages, as the clock switch section does.
 
 Each port has a reset handshake, because its input FIFO spans two clocks:
 
