@@ -28,9 +28,41 @@ Every reset in these runs is judged the same way:
   all, and a later one must come out exactly,
 - no overrun or parity flag may be set,
 - the clock monitor judges every core reset: ``clk_isp`` back within 14 ns of
-  the fall when ``core_clk_sel`` is 1 at the fall, no pause over 8 ns inside
-  the reset, and with ``core_clk_sel`` = 1 at the rise, ``clk_park`` within
-  20 ns and no pause over 12 ns on the way.
+  the fall when ``core_clk_sel`` is 1 at the fall, every low time of the core
+  clock that overlaps the reset held to the bound of the reset's case (below),
+  and with ``core_clk_sel`` = 1 at the rise, ``clk_park`` within 20 ns and no
+  pause over 12 ns on the way.
+
+The monitor sees the core clock on every ``win<i>_clk`` and takes a low phase
+longer than half a ``clk_park`` period as a low time. It takes the case of a
+core reset at the pins as the reset falls (interface, Resets). A reset soon
+after another is taken as such even while a switch is pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - case
+     - taken when the reset falls
+     - bound on each low time
+   * - no switch to ``clk_park`` pending
+     - neither of the cases below
+     - 8 ns inside the reset
+   * - in a pending switch to ``clk_park``
+     - ``core_clk_sel`` has risen, held over from a switch to ``clk_isp`` or
+       not, and since then neither has ``stat_core_park`` risen nor has a core
+       reset ended with the select at 0
+     - 13.5 ``clk_isp`` periods in all, ending at most 13 periods after the
+       fall
+   * - soon after another
+     - ``core_clk_sel`` is 1 and the previous core reset rose less than 12 ns
+       before
+     - 21.5 ``clk_isp`` periods in all
+
+The periods are those of the bench's ``clk_isp`` (888 ps), so the three
+bounds in periods are 11,988, 11,544 and 19,092 ps. The part of a low time
+before the fall must also belong to a switch under way and last at most 12 ns,
+as every pause of a switch must.
 
 .. list-table::
    :header-rows: 1
@@ -48,7 +80,7 @@ Every reset in these runs is judged the same way:
        with the core on ``clk_park``
      - the common checks on all eight ports; overrun flags clear 65 ns after
        the rise
-     - pass (A)
+     - pass (H)
    * - camera reset alone, in mid-traffic; no other port touched
      - requirements (resets); interface, Resets
      - ``reset_pix``: one reset on each of ports 0 to 7 at a random point, 30
@@ -56,7 +88,7 @@ Every reset in these runs is judged the same way:
        ``overrun``: port 3, 40 ns
      - the common checks for the port, and every window of the other seven
        ports exact
-     - pass (A)
+     - pass (H)
    * - no transfer while the logic behind a port is held; beats refused then
        set no flag
      - requirements (resets); interface, Resets and Status flags
@@ -64,7 +96,7 @@ Every reset in these runs is judged the same way:
      - no valid window (first common check); beats sent while the reset is
        low (the rest of the cut frame, the sweeps' writes) never show; no
        overrun flag
-     - pass (A)
+     - pass (H)
    * - a camera beat in the first pixel cycle after each reset ends is
        discarded
      - requirements (resets); interface, Where requests meet
@@ -72,12 +104,12 @@ Every reset in these runs is judged the same way:
        rounds. ``reset_pix`` camera sweep: 80 beats, 10 on each port. Each
        beat is a frame start or a write of ``CONTROL`` = 0
      - the frame never comes out; the next frame is not disabled by the write
-     - pass (A)
+     - pass (H)
    * - ``win_ready`` in the first core cycle after each reset
      - interface, Where requests meet
      - every reset of every run: ``win_ready`` is 1 for 2 ns after the rise
      - no valid window, and the windows that follow are exact
-     - pass (A)
+     - pass (H)
    * - ``core_clk_sel`` raised in the first ``clk_isp`` cycle after a core
        reset
      - interface, Resets and Clock switch
@@ -86,7 +118,7 @@ Every reset in these runs is judged the same way:
      - ``clk_park`` within 20 ns of the rise, pause at most 12 ns
        (the bound for a select of 1 at the rise; none is given for a change
        just after it)
-     - pass (A)
+     - pass (H)
    * - a port takes beats again at most 60 ns after its later reset rises, in
        FULL and PARK; a register write is taken at once
      - interface, Resets and Registers
@@ -96,7 +128,7 @@ Every reset in these runs is judged the same way:
      - a ``LINE_WORDS`` write at the first pixel edge 60 ns after the rise and
        a frame start on the next edge; the frame comes out exactly, at the
        width written
-     - pass (A)
+     - pass (H)
    * - either reset returns the registers to their reset values; no stale
        beat is read after a reset
      - interface, Registers and Where requests meet
@@ -105,7 +137,7 @@ Every reset in these runs is judged the same way:
        reset is a write of ``ENABLE`` = 0 or ``BORDER_ZERO`` = 1
      - the frames after the reset come out with ``ENABLE`` = 1 and a
        replicated border
-     - pass (A)
+     - pass (H)
    * - each reset alone at its minimum length (30 ns)
      - requirements (resets); interface, Resets
      - core: ``reset_core`` (4 of the 8, all 10 sweep rounds), ``park``
@@ -113,7 +145,7 @@ Every reset in these runs is judged the same way:
        ``reset_pix`` (17 of 26, the 6 resets behind a closed frame, the sweep)
        and ``park``
      - the common checks
-     - pass (A), except the switch sweep (below)
+     - pass (H)
    * - all resets together at their minimum length
      - requirements (resets)
      - ``reset_all``: every reset at once for 30 ns in mid-traffic. Overlap
@@ -121,7 +153,7 @@ Every reset in these runs is judged the same way:
        of port ``p`` starting ``5.8 (4p + round) - 90`` ns after the core
        reset, 32 offsets from -90 to +89.8 ns over 4 rounds
      - every port takes a frame 60 ns after its later reset, the common checks
-     - pass (A)
+     - pass (H)
    * - from a random start state
      - requirements (resets); interface, Resets (switch from unknown power-up values)
      - ``reset_all``: 300 ns of random camera beats, ``win_ready`` and
@@ -131,7 +163,7 @@ Every reset in these runs is judged the same way:
        every reset together for 30 ns
      - both flags clear 61 ns after the rise; every port takes a frame; the
        clock monitor from the rise
-     - pass (A); see the notes on the start state
+     - pass (H); see the notes on the start state
    * - camera reset in each cycle of a transfer between clocks
      - requirements (resets); DR-7; interface, Where requests meet
      - ``reset_pix``: ports 2 and 5, the reset 0.3 to 15.9 ns after a beat (9
@@ -140,7 +172,7 @@ Every reset in these runs is judged the same way:
        (10 rounds)
      - the write never survives the reset; the next frame is exact; no
        overrun
-     - pass (A)
+     - pass (H)
    * - core reset in each cycle of a transfer between clocks
      - requirements (resets); DR-7; interface, Where requests meet
      - ``reset_core``: 0.3 to 12.1 ns after a pixel beat of port 0 (8
@@ -149,7 +181,7 @@ Every reset in these runs is judged the same way:
        pixel phases place 80 writes at most 0.71 ns apart from 20 ns before the
        fall to the end of the reset
      - as above, on all eight ports
-     - pass (A)
+     - pass (H)
    * - a reset in each part of the other domain's handshake
      - requirements (resets); DR-7
      - the overlap sweep of ``reset_all`` (above). ``stopped_clock``: a 40 ns
@@ -157,15 +189,34 @@ Every reset in these runs is judged the same way:
        handshake
      - as above; a stopped port stays held until its clock runs, and the
        frame in flight at the restart is dropped
-     - pass (A)
+     - pass (H)
    * - core reset in each cycle of a clock switch
-     - requirements (resets); interface, Resets and Clock switch
+     - requirements (resets); interface, Resets and Clock switch; DR-27,
+       DR-28, DR-30
      - ``park`` switch sweep: a 30 ns core reset falling 0.3 to 12.0 ns after
        ``core_clk_sel`` changes, 14 steps of 0.9 ns, to ``clk_isp`` and then
-       to ``clk_park``
-     - the clock monitor; ``stat_core_park`` names the selected clock 25 ns
-       after the rise; every port takes a frame
-     - FAIL (A), see below
+       to ``clk_park``. Then 3.6, 4.0, 4.4, 4.5, 5.0 and 6.0 ns into the
+       switch to ``clk_park``, each falling 0.15 ns before a ``clk_park``
+       rising edge
+     - the clock monitor by case; ``stat_core_park`` names the selected clock
+       25 ns after the rise; every port takes a frame
+     - pass (H)
+   * - a second core reset soon after a first, with ``core_clk_sel`` at 1
+     - interface, Resets; DR-31
+     - ``park``: on ``clk_park``, a 30 ns core reset and a second one 5.0, 8.0,
+       10.8 and 11.7 ns after it rises, falling 0.15 ns before a ``clk_park``
+       rising edge
+     - as above
+     - pass (H)
+   * - a core reset in a switch to ``clk_park`` held over from a switch to
+       ``clk_isp``
+     - interface, Resets and Clock switch; DR-32
+     - ``park``: on ``clk_park``, ``core_clk_sel`` to 0 and back to 1 after 2.0
+       ns (a 30 ns core reset 3.0 or 9.5 ns later) or 5.0 ns (the reset 6.5 ns
+       later). The two later resets fall 0.15 ns before a ``clk_park`` rising
+       edge
+     - as above, and the reset must find a switch to ``clk_park`` pending
+     - pass (H)
    * - overrun flag cleared by a reset of its own port only
      - interface, Status flags
      - ``reset_pix``: flags set on ports 0 and 4, then a camera reset of port 0
@@ -173,7 +224,7 @@ Every reset in these runs is judged the same way:
        reset. The cameras keep sending through each reset
      - the reset port's flag clear 65 ns after the rise, the other port's flag
        still set, no flag set again
-     - pass (A)
+     - pass (H)
    * - parity flag cleared by a reset
      - interface, Status flags
      - none
@@ -182,42 +233,141 @@ Every reset in these runs is judged the same way:
        written with its parity
      - unchecked
 
-The results come from these runs, with the RTL of 48ea8b7 and the retimed
-``lb_barrel`` that is not yet committed:
+The switch sweep failed in every earlier revision of the bench. Runs A to C
+(RTL of 48ea8b7) failed it on the 8 ns that the interface then gave for every
+core reset: a reset 1.2 to 3.9 ns after ``core_clk_sel`` rose kept the core
+clock low for 8.4 to 11.1 ns. Runs D to F, and the hand-built G (RTL of
+7db8d4a), failed it on an intermediate correction that judged the case by
+when the low time began. The interface was corrected twice (see the design
+review, DR-27 to DR-35), and the bench now judges each reset by the cases
+above, taken at the pins.
 
-- A: ``signoff run signoff/caryatid_lb.toml --only lock,design,bench``. Bench
-  FAIL, 24 of 25 items: ``park`` fails and the other 11 runs pass. The bench
-  check took 470 s, of which 27.0 s is simulation for the 12 runs. A row that
-  names ``park`` and passes ran in that run before its switch sweep, with no
-  error.
-- B: ``signoff run signoff/caryatid_lb.toml --only bench,coverage``. Bench
-  FAIL as in A (952 s). Coverage ERROR: it needs every run to pass, and its
-  own build of ``park`` fails on the 3.9 ns step (11.1 ns inside the reset),
-  so no figure was measured. The mutant check needs the same, so neither can
-  judge the testbench while ``park`` fails.
-- C: ``park`` on a copy of the testbench whose error limit is lifted, built
-  with Verilator by hand, to see every failing step of the switch sweep.
+The results of this revision come from these runs, with the RTL of 7db8d4a:
 
-Gate-level runs (``gatesim``) and mutants were not run for this section.
+- H: ``signoff run signoff/caryatid_lb.toml --only bench --out
+  build/h10/top_bench``. BENCH PASS in all 12 runs, with 30.9 s of simulation
+  in all (2.6 s for ``park``). The bench check still fails, 25 of 26 items,
+  on one item: ``fail pending/run/test=park: nothing fails under the pending
+  row *:bench:run/test=park: remove the row``.
+- I: ``signoff run signoff/caryatid_lb.toml --only bench,coverage,mutants
+  --out build/h10/top_cov``. RESULT_I
+- J: ``signoff run signoff/lb_port.toml --only bench,coverage,mutants --out
+  build/h10/port_cov``, the same bench through the partition's
+  configuration. RESULT_J
+- K: the ``park`` run on a copy of the testbench whose bounds are read from
+  plusargs and whose error limit is lifted, built by hand with the sign-off
+  command's Verilator options. Each bound was lowered in turn (below).
+- L: a copy of the testbench with a run of its own that maps the low time
+  against the reset's place, built the same way. It applied 363 resets 0 to
+  12 ns after ``core_clk_sel`` rose at three ``clk_park`` phases, 196 from
+  3.4 to 4.7 ns with the fall 0 to 1.3 ns before a ``clk_park`` edge, 183 and
+  196 second resets 0 to 12 ns and 10.6 to 11.9 ns after a first, 264 and 112
+  resets after a held-over select, and 121 in the switch to ``clk_isp``.
 
-The switch sweep fails on the pause inside the reset. A core reset that falls
-1.2, 2.1 or 3.0 ns after ``core_clk_sel`` rises stops the core clock for
-8.4, 9.3 and 10.2 ns inside the reset (C). With another ``clk_park`` phase
-(an earlier order of the steps, and the coverage build of B) the 3.9 ns step
-fails too, at 11.1 ns. Every other step passes, and so does every step of the
-switch to ``clk_isp``. Run A stops at the error limit in the 2.1 ns step.
+Gate-level runs were not repeated.
 
-The interface says that the core clock pauses for up to 8 ns inside a reset.
-In ``lb_clock_switch`` a select that changes just before the reset passes its
-synchronizer while the synchronized reset is still high, so the request moves
-to ``clk_park`` and the ``clk_isp`` leg stops inside the reset. The request is
-cleared only when the synchronized reset has lasted eight ``clk_isp`` cycles,
-about 10 ns after the fall. The longest pause seen, 11.1 ns, is within the
-12 ns bound of a switch, and the core is held throughout, so no window is
-lost. Either the interface gives a switch begun by a select change before the
-reset its 12 ns, or the switch must stop taking the select as the reset falls.
-The sweep runs the switch to ``clk_isp`` first and the latest resets first, so
-that run A reaches as many steps as it can before the error limit.
+In ``park`` (H) the low times of the two switch cases reached their bounds
+to the picosecond:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 24 22 18
+
+   * - case
+     - resets
+     - longest low time of ``win0_clk``
+     - latest end after the fall
+     - bound
+   * - no switch to ``clk_park`` pending
+     - 25
+     - 2,870 ps, all of it in the reset
+     - 7,472 ps
+     - 8 ns in the reset
+   * - in a pending switch to ``clk_park``
+     - 19
+     - 11,988 ps
+     - 11,488 ps
+     - 11,988 ps, ending by 11,544 ps
+   * - soon after another
+     - 4
+     - 19,092 ps
+     - 11,492 ps
+     - 19,092 ps
+
+The steps gave these low times (``win0_clk``, the longest in each reset):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 22 20 18
+
+   * - core reset
+     - case
+     - longest low time
+     - latest end after the fall
+   * - 0.3 to 8.4 ns into the switch to ``clk_isp``
+     - none pending
+     - 2.0 to 2.7 ns
+     - 0.4 to 6.7 ns
+   * - 9.3 to 12.0 ns into the switch to ``clk_isp``
+     - none pending
+     - none
+     -
+   * - 9.3 to 12.0 ns into the switch to ``clk_park`` (``stat_core_park``
+       already 1)
+     - none pending
+     - 2.2 to 2.8 ns
+     - 5.7 to 7.5 ns
+   * - 3.9 to 8.4 ns into the switch to ``clk_park``
+     - pending
+     - 2.5 to 4.0 ns
+     - 5.7 to 6.7 ns
+   * - 1.2, 2.1 and 3.0 ns into the switch to ``clk_park``
+     - pending
+     - 8.4, 9.3 and 10.2 ns
+     - 11.1 ns
+   * - 0.3 ns into the switch to ``clk_park``
+     - pending
+     - none
+     -
+   * - 3.6 and 4.0 ns, 0.15 ns before a ``clk_park`` edge
+     - pending
+     - 11.1 ns (12.5 periods)
+     - 11.4 and 11.0 ns
+   * - 4.4 and 4.5 ns, 0.15 ns before a ``clk_park`` edge
+     - pending
+     - 11.988 ns (13.5 periods)
+     - 11.5 and 11.4 ns
+   * - 5.0 and 6.0 ns, 0.15 ns before a ``clk_park`` edge
+     - pending
+     - 3.9 and 3.6 ns
+     - 5.6 and 6.3 ns
+   * - second reset 5.0, 8.0, 10.8 and 11.7 ns after the first
+     - soon after another
+     - 12.0, 14.7, 18.2 and 19.092 ns (21.5 periods)
+     - 10.7 to 11.5 ns
+   * - 3.0 ns after a select held over 2.0 ns into the switch to ``clk_isp``
+     - pending
+     - 2.4 ns
+     - 3.8 ns
+   * - 9.5 and 6.5 ns after a select held over 2.0 and 5.0 ns into the switch
+       to ``clk_isp``
+     - pending
+     - 11.988 ns (13.5 periods)
+     - 11.5 ns
+
+The map of run L found no longer low time in either switch case, and ends
+after the fall of at most 11,532 ps in a pending switch. With no switch
+pending, the core clock stayed low for at most 3.9 ns inside a reset. The
+longest low times need both clocks at a given phase. In a pending switch, 13.5 periods came only
+from resets 4.4 to 4.7 ns after the select that fall at most 0.3 ns before a
+``clk_park`` rising edge, and 12.5 periods from 3.5 to 4.3 ns. For a second
+reset, 21.5 periods came only 11.7 to 11.9 ns after the first rose and at most
+0.3 ns before a ``clk_park`` edge. Below that the low time grows by one
+period for each ``clk_isp`` period of the gap, until the park leg starts
+before the second reset. After a held-over select, 13.5 periods came where
+the reset fell 11.0 to 11.5 ns after the select first changed. The bench therefore places its fine steps, its second resets and two
+of its held-over resets by the phase of its own ``clk_park``, which it can do
+because its clocks keep a fixed ratio.
 
 Notes and weaknesses:
 
@@ -240,19 +390,64 @@ Notes and weaknesses:
   after eight ``clk_isp`` cycles.
 - ``stopped_clock`` resets the core for 40 ns, above the minimum, since the
   minimum holds only with every pixel clock running.
+- The two switch cases meet their bounds with no margin: 11,988 and 19,092 ps
+  at the worst phases, exactly 13.5 and 21.5 periods (DR-35). A gate-level
+  run with duty-cycle distortion can exceed them.
+- The monitor counts the bounds in periods of the bench's ``clk_isp``
+  (888 ps), so they are 12 to 19 ps below the interface's figures in ns.
+- The 8 ns of a reset with no switch pending is taken as the part of the low
+  time inside the reset, as the interface's heading reads. A low time that a
+  switch began before such a reset is held to 12 ns up to the fall, and in
+  run L one lasted 11.8 ns in all (a second reset 12.0 ns after a first, just
+  outside the third case, 6.7 ns of it inside the reset).
+- A select pulse too short to be taken leaves the monitor's pending switch
+  open until ``stat_core_park`` next rises or a core reset ends with the
+  select at 0, so a reset in that time would be held to the looser bound. No
+  run has a core reset there.
+- Each low time is judged alone. Where ``clk_park`` still gives a pulse after
+  the fall (DR-29), the low times on either side of it are not added.
+- The fine steps, the second resets and two held-over resets reach the worst
+  phase only with the bench's own clock ratio. Another ratio would need a new
+  map.
 
 Each new check was seen to fail on a bad input, on scratch copies:
 
 - A capture register that keeps a beat taken while the port is held (RTL copy)
   fails ``reset_core`` and ``reset_pix`` in their sweeps, where a beat sent
-  in the reset leaks into the frame after it. ``stopped_clock`` fails too, and
-  ``park`` fails as it does on the design. The other runs pass.
+  in the reset leaks into the frame after it. ``stopped_clock`` fails too.
+  The other runs pass, apart from ``park``, which then failed on the design
+  itself.
 - An overrun flag that no hold clears (RTL copy) fails the flag test in
   ``reset_pix``, with the flag still set after the reset.
 - A flag test that applies a core reset in place of the camera reset of port
   0 (testbench copy) fails with ``port 4: overrun flag cleared by the camera
   reset of port 0``.
-- The switch sweep fails on the design as it is.
+- Each bound of the clock monitor, lowered in turn on a testbench copy (K),
+  fails ``park``, and every other bound then passes:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 70
+
+     * - bound lowered
+       - first error
+     * - 8 ns to 2.5 ns, no switch pending
+       - ``win0_clk: low for 2598 ps inside a core reset with no switch to
+         clk_park pending (2598 ps in all), longer than 2500 ps``, on the
+         34 ns core reset on ``clk_park``, then on the 30 ns one and on four
+         sweep steps. The 14 ns return of ``clk_isp`` falls to 8.5 ns with it
+         and fails too
+     * - 13.5 to 13.4 periods in all, pending switch
+       - ``win0_clk: low for 11988 ps in a core reset in a pending switch to
+         clk_park, longer than 11899 ps``, at 4.4 ns and 4.5 ns and both late
+         held-over resets
+     * - 13 to 12.9 periods after the fall, pending switch
+       - ``win0_clk: low until 11484 ps after the fall of a core reset in a
+         pending switch to clk_park, later than 11455 ps``, at 4.4 ns and
+         both late held-over resets
+     * - 21.5 to 21.4 periods, soon after another
+       - ``win0_clk: low for 19092 ps in a core reset soon after another with
+         core_clk_sel = 1, longer than 19003 ps``, at the 11.7 ns gap
 
 Mutants
 -------

@@ -15,8 +15,16 @@ module caryatid_lb_tb;
   localparam real HOLD_GRACE_NS = 30.0;
   localparam real RESET_NS = 30.0;
   localparam longint SWITCH_PS = 12000;        // end of a switch and its pause
-  localparam longint RESET_PAUSE_PS = 8000;    // pause of the core clock inside a core reset
+  localparam longint RESET_PAUSE_PS = 8000;    // low in a core reset with no switch to clk_park pending
+  localparam real SWITCH_RESET_PERIODS = 13.5; // low in all, core reset in a pending switch to clk_park
+  localparam real SWITCH_RESET_END_PERIODS = 13.0;  // end of that low time after the fall
+  localparam real REPEAT_RESET_PERIODS = 21.5; // low, core reset soon after another with core_clk_sel = 1
+  localparam longint REPEAT_WINDOW_PS = 12000; // soon: from the earlier reset's rise to the fall
+  localparam int RESET_QUIET = 0;              // core reset cases
+  localparam int RESET_IN_SWITCH = 1;
+  localparam int RESET_REPEATED = 2;
   localparam longint PARK_HALF_PS = 667;
+  localparam longint PARK_PERIOD_PS = 1333;
   localparam longint PARK_STOP_PS = 6000;      // a core reset stops the clk_park leg
   localparam longint RESET_PARK_PS = 20000;    // clk_park after a core reset with core_clk_sel = 1
   localparam int SWEEP_ROUNDS = 10;
@@ -252,6 +260,15 @@ module caryatid_lb_tb;
   string leg_cause;
   longint core_reset_fall_ps = -1;
   longint core_reset_rise_ps = -1;
+  longint park_rise_ps = 0;
+  bit park_pending = 1'b0;          // core_clk_sel rose and stat_core_park has not yet
+  int reset_kind = RESET_QUIET;     // case of the latest core reset, taken at its fall
+  longint reset_low_ps = 0;         // longest win0_clk low time in the latest core reset
+  longint reset_low_end_ps = 0;     // latest end of such a low time after the fall
+  longint kind_low_ps [3] = '{0, 0, 0};
+  longint kind_inside_ps [3] = '{0, 0, 0};
+  longint kind_end_ps [3] = '{0, 0, 0};
+  int kind_resets [3] = '{0, 0, 0};
 
   // REPORTING
   function automatic real now();
@@ -265,6 +282,10 @@ module caryatid_lb_tb;
                pacing_stalls[p]);
     $display("run %s: %0d resets, %0d clock switches, %0d park and %0d isp high phases on win0_clk, longest clock gap %0d ps, longest pause %0d ps, %0.1f ns",
              test_name, resets_applied, switches_applied, park_highs, isp_highs, longest_gap_ps, longest_pause_ps, now());
+    for (int k = 0; k < 3; k++)
+      if (kind_resets[k] > 0)
+        $display("%0d core resets %0s: win0_clk low at most %0d ps, %0d ps in the reset, until %0d ps after the fall",
+                 kind_resets[k], reset_kind_name(k), kind_low_ps[k], kind_inside_ps[k], kind_end_ps[k]);
     if (min_rate < 1000.0)
       $display("lowest window rate within a line %0.2f per 100 cycles, %0d lines with gaps", min_rate, lines_with_gaps);
     if (errors > 0)
@@ -858,12 +879,69 @@ module caryatid_lb_tb;
     return longint'(t * 1000.0);
   endfunction
 
-  // A low phase longer than half a clk_park period is a pause. Inside a core reset it may last 8 ns; otherwise it
-  // must belong to a switch, last at most 12 ns and end by the switch's deadline.
+  function automatic longint ns_to_ps(real ns);
+    return longint'(ns * 1000.0);
+  endfunction
+
+  // A low phase longer than half a clk_park period is a pause. One that overlaps a core reset is held to the bound of
+  // the reset's case, and the part of it before the fall must belong to a switch. Any other pause must belong to a
+  // switch, last at most 12 ns and end by the switch's deadline.
   function automatic bit core_reset_at(longint t);
     if (core_reset_fall_ps < 0 || t < core_reset_fall_ps)
       return 1'b0;
     return core_reset_rise_ps < core_reset_fall_ps || t < core_reset_rise_ps;
+  endfunction
+
+  function automatic longint isp_periods_ps(real periods);
+    return longint'(periods * 2 * isp_half_ps);
+  endfunction
+
+  function automatic string reset_kind_name(int kind);
+    case (kind)
+      RESET_QUIET: return "with no switch to clk_park pending";
+      RESET_IN_SWITCH: return "in a pending switch to clk_park";
+      default: return "soon after another with core_clk_sel = 1";
+    endcase
+  endfunction
+
+  function automatic void check_reset_low(int i, longint start, longint t);
+    longint length;
+    longint reset_part;
+    longint end_after;
+    length = t - start;
+    reset_part = start > core_reset_fall_ps ? length : t - core_reset_fall_ps;
+    end_after = t - core_reset_fall_ps;
+    if (i == 0) begin
+      if (length > reset_low_ps)
+        reset_low_ps = length;
+      if (end_after > reset_low_end_ps)
+        reset_low_end_ps = end_after;
+      if (length > kind_low_ps[reset_kind])
+        kind_low_ps[reset_kind] = length;
+      if (reset_part > kind_inside_ps[reset_kind])
+        kind_inside_ps[reset_kind] = reset_part;
+      if (end_after > kind_end_ps[reset_kind])
+        kind_end_ps[reset_kind] = end_after;
+    end
+
+    case (reset_kind)
+      RESET_QUIET:
+        if (reset_part > RESET_PAUSE_PS)
+          error($sformatf("win%0d_clk: low for %0d ps inside a core reset %0s (%0d ps in all), longer than %0d ps", i,
+                          reset_part, reset_kind_name(reset_kind), length, RESET_PAUSE_PS));
+      RESET_IN_SWITCH: begin
+        if (length > isp_periods_ps(SWITCH_RESET_PERIODS))
+          error($sformatf("win%0d_clk: low for %0d ps in a core reset %0s, longer than %0d ps", i, length,
+                          reset_kind_name(reset_kind), isp_periods_ps(SWITCH_RESET_PERIODS)));
+        if (end_after > isp_periods_ps(SWITCH_RESET_END_PERIODS))
+          error($sformatf("win%0d_clk: low until %0d ps after the fall of a core reset %0s, later than %0d ps", i,
+                          end_after, reset_kind_name(reset_kind), isp_periods_ps(SWITCH_RESET_END_PERIODS)));
+      end
+      default:
+        if (length > isp_periods_ps(REPEAT_RESET_PERIODS))
+          error($sformatf("win%0d_clk: low for %0d ps in a core reset %0s, longer than %0d ps", i, length,
+                          reset_kind_name(reset_kind), isp_periods_ps(REPEAT_RESET_PERIODS)));
+    endcase
   endfunction
 
   function automatic void check_pause(int i, longint start, longint t);
@@ -872,20 +950,16 @@ module caryatid_lb_tb;
     if (i == 0 && length > longest_pause_ps)
       longest_pause_ps = length;
 
-    // A pause that a switch began before a core reset is a switch pause up to the reset and a reset pause after it
     if (!core_reset_at(start) && core_reset_at(t)) begin
-      if (t - core_reset_fall_ps > RESET_PAUSE_PS)
-        error($sformatf("win%0d_clk: low for %0d ps inside a core reset (%0d ps in all), longer than 8 ns", i,
-                        t - core_reset_fall_ps, length));
       if (core_reset_fall_ps - start > PARK_HALF_PS && core_reset_fall_ps > switch_until_ps && !leg_due)
         error($sformatf("win%0d_clk: low for %0d ps before a core reset with no clock switch under way", i,
                         core_reset_fall_ps - start));
       else if (core_reset_fall_ps - start > SWITCH_PS)
         error($sformatf("win%0d_clk: low for %0d ps in a clock switch before a core reset, longer than 12 ns", i,
                         core_reset_fall_ps - start));
-    end else if (core_reset_at(start) || core_reset_at(t)) begin
-      if (length > RESET_PAUSE_PS)
-        error($sformatf("win%0d_clk: low for %0d ps inside a core reset, longer than 8 ns", i, length));
+    end
+    if (core_reset_at(start) || core_reset_at(t)) begin
+      check_reset_low(i, start, t);
     end else if (t > switch_until_ps && !leg_due) begin
       error($sformatf("win%0d_clk: low for %0d ps with no clock switch or core reset under way", i, length));
     end else if (length > SWITCH_PS) begin
@@ -917,14 +991,37 @@ module caryatid_lb_tb;
                       rise - leg_due_ps + leg_within_ps, leg_cause, leg_within_ps));
   endfunction
 
+  // The case of a core reset is taken at the pins as it falls. A switch to clk_park is pending from a rise of
+  // core_clk_sel, held over or not, to the next rise of stat_core_park, or to a core reset that ends with the select
+  // at 0 and so abandons it.
+  always @(posedge core_clk_sel)
+    park_pending = 1'b1;
+
+  always @(posedge stat_core_park)
+    park_pending = 1'b0;
+
+  always @(posedge clk_park)
+    park_rise_ps = ps_now();
+
   always @(rst_core_n) begin
     if (rst_core_n === 1'b0) begin
       core_reset_fall_ps = ps_now();
+      if (core_clk_sel && core_reset_rise_ps >= 0 && core_reset_fall_ps - core_reset_rise_ps < REPEAT_WINDOW_PS)
+        reset_kind = RESET_REPEATED;
+      else if (park_pending)
+        reset_kind = RESET_IN_SWITCH;
+      else
+        reset_kind = RESET_QUIET;
+      kind_resets[reset_kind]++;
+      reset_low_ps = 0;
+      reset_low_end_ps = 0;
       if (core_clk_sel)
-        expect_leg(1'b0, "the start of a core reset on clk_park", PARK_STOP_PS + RESET_PAUSE_PS);
+        expect_leg(1'b0, "a core reset falling with core_clk_sel = 1", PARK_STOP_PS + RESET_PAUSE_PS);
     end
     if (rst_core_n === 1'b1) begin
       core_reset_rise_ps = ps_now();
+      if (!core_clk_sel)
+        park_pending = 1'b0;
       if (core_clk_sel)
         expect_leg(1'b1, "the end of a core reset with core_clk_sel = 1", RESET_PARK_PS);
     end
@@ -1674,58 +1771,139 @@ module caryatid_lb_tb;
       select_clock(1'b0);
   endtask
 
-  // A core reset at its shortest, falling in each clk_isp cycle of a clock switch, both ways. The core must come out
-  // of the reset on the leg that core_clk_sel names, and every port must take a frame at the end of the handshake.
-  // The switch to clk_park goes last and from its latest reset down, because its early resets pause the core clock
-  // for more than 8 ns and end the run at the error limit.
-  task automatic switch_reset_sweep();
+  task automatic core_reset_pulse();
+    for (int p = 0; p < PORTS; p++)
+      reset_low(p);
+    rst_core_n = 1'b0;
+    #(RESET_NS);
+    rst_core_n = 1'b1;
+    resets_applied++;
+    for (int p = 0; p < PORTS; p++)
+      reset_end(p);
+  endtask
+
+  // After a core reset every port must take a frame at the end of the handshake, and the core must come out on the
+  // leg that core_clk_sel names.
+  task automatic check_after_reset(int step, string label);
     realtime rise;
     realtime limit;
-    bit park;
-    int step;
-    for (int way = 0; way < 2; way++) begin
-      park = way == 1;
-      for (int index = 0; index < 14; index++) begin
-        step = park ? 13 - index : index;
-        for (int p = 0; p < PORTS; p++)
-          wait_idle(p, 4000.0);
-        if (core_clk_sel == park)
-          select_clock(!park);
-        #50;
-        @(posedge clk_isp);
-        #0.1;
-        core_clk_sel = park;
-        expect_leg(park, $sformatf("core_clk_sel = %0b", park));
-        switches_applied++;
-        #(0.3 + 0.9 * step);
-        for (int p = 0; p < PORTS; p++)
-          reset_low(p);
-        rst_core_n = 1'b0;
-        #(RESET_NS);
-        rst_core_n = 1'b1;
-        resets_applied++;
-        rise = now();
-        for (int p = 0; p < PORTS; p++)
-          reset_end(p);
-        fork
-          frame_after_reset(0, rise, 1 + step % 3, 1);
-          frame_after_reset(1, rise, 1 + (step + 1) % 3, 1);
-          frame_after_reset(2, rise, 1 + (step + 2) % 3, 1);
-          frame_after_reset(3, rise, 1 + step % 3, 1);
-          frame_after_reset(4, rise, 1 + (step + 1) % 3, 1);
-          frame_after_reset(5, rise, 1 + (step + 2) % 3, 1);
-          frame_after_reset(6, rise, 1 + step % 3, 1);
-          frame_after_reset(7, rise, 1 + (step + 1) % 3, 1);
-          begin
-            limit = rise + 25.0;
-            while (stat_core_park !== park && now() < limit)
-              #0.5;
-            if (stat_core_park !== park)
-              error($sformatf("stat_core_park is %0b 25 ns after a core reset %0.1f ns into a switch to clk_%0s",
-                              stat_core_park, 0.3 + 0.9 * step, park ? "park" : "isp"));
-          end
-        join
+    rise = now();
+    fork
+      frame_after_reset(0, rise, 1 + step % 3, 1);
+      frame_after_reset(1, rise, 1 + (step + 1) % 3, 1);
+      frame_after_reset(2, rise, 1 + (step + 2) % 3, 1);
+      frame_after_reset(3, rise, 1 + step % 3, 1);
+      frame_after_reset(4, rise, 1 + (step + 1) % 3, 1);
+      frame_after_reset(5, rise, 1 + (step + 2) % 3, 1);
+      frame_after_reset(6, rise, 1 + step % 3, 1);
+      frame_after_reset(7, rise, 1 + (step + 1) % 3, 1);
+      begin
+        limit = rise + 25.0;
+        while (stat_core_park !== core_clk_sel && now() < limit)
+          #0.5;
+        if (stat_core_park !== core_clk_sel)
+          error($sformatf("stat_core_park is %0b 25 ns after a core reset %0s", stat_core_park, label));
       end
+    join
+    $display("core reset %0s (%0s): win0_clk low at most %0d ps, until %0d ps after the fall", label,
+             reset_kind_name(reset_kind), reset_low_ps, reset_low_end_ps);
+  endtask
+
+  // Wait until 0.1 ns after a clk_isp rising edge. With lead_ns >= 0 the edge is chosen so that a core reset falling
+  // delay_ns later comes lead_ns (within 25 ps) before a rising edge of clk_park, because the longest low times of
+  // the core clock need both clocks at a given phase.
+  task automatic isp_edge_for_park(real delay_ns, real lead_ns);
+    longint lead;
+    do begin
+      @(posedge clk_isp);
+      lead = PARK_PERIOD_PS - (ps_now() + 100 + ns_to_ps(delay_ns) - park_rise_ps) % PARK_PERIOD_PS;
+    end while (lead_ns >= 0.0 && (lead < ns_to_ps(lead_ns) - 25 || lead > ns_to_ps(lead_ns) + 25));
+    #0.1;
+  endtask
+
+  task automatic start_switch(bit park, real delay_ns, real lead_ns);
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p, 4000.0);
+    if (core_clk_sel == park)
+      select_clock(!park);
+    #50;
+    isp_edge_for_park(delay_ns, lead_ns);
+    core_clk_sel = park;
+    expect_leg(park, $sformatf("core_clk_sel = %0b", park));
+    switches_applied++;
+  endtask
+
+  task automatic on_park(real delay_ns, real lead_ns);
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p, 4000.0);
+    if (!core_clk_sel)
+      select_clock(1'b1);
+    #50;
+    isp_edge_for_park(delay_ns, lead_ns);
+  endtask
+
+  function automatic string lead_text(real lead_ns);
+    if (lead_ns < 0.0)
+      return "";
+    return $sformatf(", %0.2f ns before a clk_park edge", lead_ns);
+  endfunction
+
+  task automatic switch_reset_step(bit park, real offset_ns, int step, real lead_ns = -1.0);
+    start_switch(park, offset_ns, lead_ns);
+    #(offset_ns);
+    core_reset_pulse();
+    check_after_reset(step, $sformatf("%0.2f ns into a switch to clk_%0s%0s", offset_ns, park ? "park" : "isp",
+                                      lead_text(lead_ns)));
+  endtask
+
+  // A core reset at its shortest, falling in each clk_isp cycle of a clock switch, both ways. The switch to clk_park
+  // goes last and from its latest reset down, so that a failing run reaches as many steps as it can before the error
+  // limit. Finer steps follow between the select's fourth clk_isp edge and the park leg's first edge, each 0.15 ns
+  // before a clk_park edge, where the core clock stays low longest (13.5 clk_isp periods at 4.4 and 4.5 ns).
+  task automatic switch_reset_sweep();
+    real offsets [6] = '{3.6, 4.0, 4.4, 4.5, 5.0, 6.0};
+    for (int step = 0; step < 14; step++)
+      switch_reset_step(1'b0, 0.3 + 0.9 * step, step);
+    for (int step = 13; step >= 0; step--)
+      switch_reset_step(1'b1, 0.3 + 0.9 * step, step);
+    foreach (offsets[k])
+      switch_reset_step(1'b1, offsets[k], k, 0.15);
+  endtask
+
+  // A second core reset soon after a first with core_clk_sel at 1 finds the park leg still held off by the first,
+  // so the two low times add. The last gap gives the longest (21.5 clk_isp periods).
+  task automatic repeat_reset_sweep();
+    real gaps [4] = '{5.0, 8.0, 10.8, 11.7};
+    foreach (gaps[k]) begin
+      on_park(RESET_NS + gaps[k], 0.15);
+      core_reset_pulse();
+      #(gaps[k]);
+      core_reset_pulse();
+      check_after_reset(k, $sformatf("%0.2f ns after another%0s", gaps[k], lead_text(0.15)));
+    end
+  endtask
+
+  // A select that goes back to 1 while the switch to clk_isp is under way is held over, and a core reset falls
+  // before the held-over switch to clk_park ends.
+  task automatic held_over_reset_sweep();
+    real back [3] = '{2.0, 2.0, 5.0};
+    real fall [3] = '{3.0, 9.5, 6.5};
+    real leads [3] = '{-1.0, 0.15, 0.15};
+    foreach (back[k]) begin
+      on_park(back[k] + fall[k], leads[k]);
+      core_clk_sel = 1'b0;
+      expect_leg(1'b0, "core_clk_sel = 0");
+      #(back[k]);
+      core_clk_sel = 1'b1;
+      expect_leg(1'b1, "core_clk_sel = 1 held over from a switch to clk_isp", 2 * SWITCH_PS);
+      switches_applied += 2;
+      #(fall[k]);
+      core_reset_pulse();
+      if (reset_kind != RESET_IN_SWITCH)
+        error($sformatf("bench: core reset %0.1f ns after a held-over select found no switch to clk_park pending",
+                        fall[k]));
+      check_after_reset(k, $sformatf("%0.2f ns after core_clk_sel went back to 1, %0.1f ns into a switch to clk_isp%0s",
+                                     fall[k], back[k], lead_text(leads[k])));
     end
   endtask
 
@@ -2241,6 +2419,8 @@ module caryatid_lb_tb;
     check_flags_clear(8'hFF);
     drain(12000.0);
     switch_reset_sweep();
+    repeat_reset_sweep();
+    held_over_reset_sweep();
     drain(4000.0);
   endtask
 
