@@ -596,9 +596,9 @@ How long the core clock stays low in a core reset depends on the switch:
    :widths: 55 45
 
    * - core reset
-     - longest low time of the core clock
+     - longest low time of the core clock (each stretch between pulses)
    * - falls with no switch to ``clk_park`` pending
-     - 8 ns
+     - 8 ns inside the reset
    * - falls after ``core_clk_sel`` changes to 1 and before ``stat_core_park`` rises (also where the change was held over from a switch to ``clk_isp``)
      - 13.5 ``clk_isp`` periods (12 ns), ending at most 13 periods (11.6 ns) after the fall
    * - falls less than 12 ns after an earlier core reset rose, with ``core_clk_sel`` at 1

@@ -64,6 +64,8 @@ bounds in periods are 11,988, 11,544 and 19,092 ps. The part of a low time
 before the fall must also belong to a switch under way and last at most 12 ns,
 as every pause of a switch must.
 
+The reset rules and the runs that cover them:
+
 .. list-table::
    :header-rows: 1
    :widths: 18 12 30 28 12
@@ -245,15 +247,25 @@ above, taken at the pins.
 The results of this revision come from these runs, with the RTL of 7db8d4a:
 
 - H: ``signoff run signoff/caryatid_lb.toml --only bench --out
-  build/h10/top_bench``. BENCH PASS in all 12 runs, with 30.9 s of simulation
-  in all (2.6 s for ``park``). The bench check still fails, 25 of 26 items,
-  on one item: ``fail pending/run/test=park: nothing fails under the pending
-  row *:bench:run/test=park: remove the row``.
+  build/h10/top_bench``. ``PASS bench 25 of 25 items passed``, BENCH PASS in
+  all 12 runs. The runs took 62.6 s in all on a loaded machine (``note: the
+  runs took 63 s in all; over 40 s makes gatesim and mutants slow``) and
+  30.9 s in the first pass (below), for 333 us of simulated time, 30.4 us of
+  it in ``park``.
 - I: ``signoff run signoff/caryatid_lb.toml --only bench,coverage,mutants
-  --out build/h10/top_cov``. RESULT_I
+  --out build/h10/top_cov``. Bench as in H. ``PASS coverage 3 of 3 items
+  passed``: 99.3% of lines (591 of 595) and 99.2% of branches (256 of 258).
+  The lines missed are the parity-error branch of the read engine, which the
+  bench cannot reach (the parity row above), and a case default. ``PASS
+  mutants 2 of 2 items passed``: 27 of 30 caught in the ``all`` draw and 18
+  of 20 in the control draw (see Mutants).
 - J: ``signoff run signoff/lb_port.toml --only bench,coverage,mutants --out
   build/h10/port_cov``, the same bench through the partition's
-  configuration. RESULT_J
+  configuration. ``PASS bench 17 of 17 items passed`` (36.3 s of
+  simulation), ``PASS coverage``: 99.1% of lines (437 of 441) and 99.0% of
+  branches (207 of 209), missing the same read engine lines as I. ``PASS
+  mutants``: 27 of 30 in the ``all`` draw (2 more proved equivalent) and 18
+  of 20 in the control draw (1 more).
 - K: the ``park`` run on a copy of the testbench whose bounds are read from
   plusargs and whose error limit is lifted, built by hand with the sign-off
   command's Verilator options. Each bound was lowered in turn (below).
@@ -264,7 +276,12 @@ The results of this revision come from these runs, with the RTL of 7db8d4a:
   196 second resets 0 to 12 ns and 10.6 to 11.9 ns after a first, 264 and 112
   resets after a held-over select, and 121 in the switch to ``clk_isp``.
 
-Gate-level runs were not repeated.
+H and I were first run before the one-beat frames of ``frames`` (see
+Mutants) were added. That pass gave the same ``park`` figures and the same
+mutant verdicts. Its checks failed only on the ``signoff/pending`` rows of the
+earlier miss (``fail pending/run/test=park: nothing fails under the pending
+row *:bench:run/test=park: remove the row``), and those rows have since been
+removed. Gate-level runs were not repeated.
 
 In ``park`` (H) the low times of the two switch cases reached their bounds
 to the picosecond:
@@ -358,16 +375,17 @@ The steps gave these low times (``win0_clk``, the longest in each reset):
 The map of run L found no longer low time in either switch case, and ends
 after the fall of at most 11,532 ps in a pending switch. With no switch
 pending, the core clock stayed low for at most 3.9 ns inside a reset. The
-longest low times need both clocks at a given phase. In a pending switch, 13.5 periods came only
-from resets 4.4 to 4.7 ns after the select that fall at most 0.3 ns before a
-``clk_park`` rising edge, and 12.5 periods from 3.5 to 4.3 ns. For a second
-reset, 21.5 periods came only 11.7 to 11.9 ns after the first rose and at most
-0.3 ns before a ``clk_park`` edge. Below that the low time grows by one
-period for each ``clk_isp`` period of the gap, until the park leg starts
-before the second reset. After a held-over select, 13.5 periods came where
-the reset fell 11.0 to 11.5 ns after the select first changed. The bench therefore places its fine steps, its second resets and two
-of its held-over resets by the phase of its own ``clk_park``, which it can do
-because its clocks keep a fixed ratio.
+longest low times need both clocks at a given phase. In a pending switch, 13.5
+periods came only from resets 4.4 to 4.7 ns after the select that fall at most
+0.3 ns before a ``clk_park`` rising edge, and 12.5 periods from 3.5 to 4.3 ns.
+For a second reset, 21.5 periods came only 11.7 to 11.9 ns after the first
+rose and at most 0.3 ns before a ``clk_park`` edge. Below that the low time
+grows by one period for each ``clk_isp`` period of the gap, until the park leg
+starts before the second reset. After a held-over select, 13.5 periods came
+where the reset fell 11.0 to 11.5 ns after the select first changed. The bench
+therefore places its fine steps, its second resets and two of its held-over
+resets by the phase of its own ``clk_park``, which it can do because its
+clocks keep a fixed ratio.
 
 Notes and weaknesses:
 
@@ -423,7 +441,7 @@ Each new check was seen to fail on a bad input, on scratch copies:
   0 (testbench copy) fails with ``port 4: overrun flag cleared by the camera
   reset of port 0``.
 - Each bound of the clock monitor, lowered in turn on a testbench copy (K),
-  fails ``park``, and every other bound then passes:
+  fails ``park``, while the other bounds still pass:
 
   .. list-table::
      :header-rows: 1
@@ -459,16 +477,66 @@ on the routed database, the bench before the ``stopped_clock`` run). With
 control draw, from a ``--only mutants`` run of the partition's configuration.
 That run catches the two survivors in the reset handshake (``u_reset.wr_hold``
 held at 1, and the FIFO's empty test on ``wr_gray_core``), which let the core
-side leave the hold while a stopped pixel clock still held old writes.
+side leave the hold while a stopped pixel clock still held old writes. Run J
+of this revision gives the same figures.
 
-We judged five survivors unobservable at the ports. Reading the RTL gave
-these reasons, and no bench run confirms them:
+While ``park`` failed, the tool judged no mutant at either level, since it
+needs every run to pass. At the top run I caught 27 of 30 in the ``all`` draw and 18 of 20 in the control draw (1
+more proved equivalent), and the first pass gave the same verdict for every
+mutant. The partition's run J leaves the five survivors of its own draw that
+the second table lists.
+
+For survivor 106 the ``frames`` run now ends with eight one-line frames of one
+beat on every port, each after a one-line frame of another width, so that the
+frame's only line end reaches the top soon after its open. It did not catch
+the mutant. The other four got no test, for the reasons in the table. These
+reasons come from the interface and the mutant's place, and no run confirms
+them:
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - survivor
+   * - top survivor
+     - why the bench does not see it
+   * - 14: ``u_clock_root.rst_manager_n`` stuck at 1 (lb_clock_root.sv 72)
+     - the buffer manager loses its own reset, but every core reset holds
+       every port, and ``bm_hold`` frees every group and clears both
+       pointers of the port (interface, Buffer manager), so no pin can tell
+   * - 16: ``clk_scan`` into port 5's pixel-clock scan mux inverted
+       (lb_clock_mux.sv 16)
+     - the leg is selected only with ``test_mode`` = 1, and the RTL has no
+       scan chains, so no RTL run can see it. Whether the netlist's scan
+       shift simulation sees a chain that shifts on the falling edge was not
+       checked
+   * - 18: an address bit of a constant write into port 4's ``row_filled``
+     - the write moves one row's entry of the read engine's own bookkeeping,
+       which the interface does not describe, so we could not place a case
+       that shows it
+   * - 106: ``open`` of camera 5 inverted in the buffer manager
+       (lb_buffer_manager.sv 32)
+     - the manager takes ``bm_wr_width`` and ``bm_wr_ctrl`` one cycle after
+       the open instead of at it. That shows only if the frame's first line
+       end reaches the top in the very next cycle, which the interface
+       allows. The one-beat frames did not do it, so the partition appears to
+       leave at least two cycles
+   * - 110: ``frame_go`` stuck at 1 for port 1's ``last_word``
+       (lb_read_engine.sv 398)
+     - the read engine takes the width from ``bm_rd_width`` in every cycle
+       instead of at the frame's start. From the start to the frame's release
+       the reader's oldest group belongs to the frame, so the width is the
+       same. ``width_change`` holds ``win_ready`` low over a frame's last
+       lines while the next frame, of another width, is written, and does not
+       see it either
+
+We judged the partition's five survivors unobservable at the ports. Reading
+the RTL gave these reasons, and no bench run confirms them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - partition survivor
      - why no port can see it
    * - ``lines_q - 1`` constant bit, ``setup_reach >= lines_q + 2`` at 0 (lb_read_engine.sv 117, 119)
      - both change ``below`` only for rows 0 to 2, which read lines up to the centre line, and ``bm_lines`` always covers the centre line

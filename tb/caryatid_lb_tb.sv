@@ -500,6 +500,22 @@ module caryatid_lb_tb;
     return push_frame(p, height_b, s);
   endfunction
 
+  // One-line frames of one beat, each after a frame of another width, so that the only line end of the frame follows
+  // its open closely. The line must be stored with the new frame's width and border.
+  function automatic void push_one_beat_frames(int p);
+    Style s;
+    for (int k = 0; k < 8; k++) begin
+      push_config(p, 2, 1'($urandom));
+      void'(push_frame(p, 1));
+      push_idle(p, k);
+      push_config(p, 1, 1'($urandom));
+      s = new();
+      s.first_length = 2;
+      void'(push_frame(p, 1, s));
+      push_idle(p, 3);
+    end
+  endfunction
+
   // Whole frames of random size and setting, until the port has been given about duration_ns of beats.
   task automatic random_traffic(int p, real duration_ns, int words_low, int words_high, int height_low, int height_high,
                                 int vblank_low, int vblank_high);
@@ -1649,14 +1665,7 @@ module caryatid_lb_tb;
         core_sweep_port(7, round, fall);
         begin
           #40.0;
-          for (int p = 0; p < PORTS; p++)
-            reset_low(p);
-          rst_core_n = 1'b0;
-          #(RESET_NS);
-          rst_core_n = 1'b1;
-          resets_applied++;
-          for (int p = 0; p < PORTS; p++)
-            reset_end(p);
+          core_reset_pulse();
           if (round % 4 == 3)
             select_after_reset();
         end
@@ -2155,6 +2164,7 @@ module caryatid_lb_tb;
       end
       push_config(p, 4, 1'b0);
       void'(push_frame(p, 3));
+      push_one_beat_frames(p);
     end
     busy_tasks = PORTS;
     start_grant_after_close = 1'b1;
