@@ -240,6 +240,18 @@ the table give the cause and fix of each run that decided something.
      - n/a
      - 6,219
 
+   * - R19
+     - caryatid_lb, depth 3
+     - 321a1ae
+     - early return slots, slew limit at the partition pins, 150 um repeaters; after the ECO, extracted
+     - -29.5 (win3_ready), cycle 4 -28.5
+     - n/a
+     - -6.7 (FF), scan shift
+     - 3 gcells after repair (M6)
+     - 0 router violations
+     - 71,144 (23,503)
+     - 5,517.3 (taps and fill left out)
+
 .. toctree::
 
    r1_first_synthesis
@@ -257,3 +269,4 @@ the table give the cause and fix of each run that decided something.
    r16_lb_port_rebuild
    r17_lb_port_outline
    r18_top_rebuild
+   r19_top_rebuild
