@@ -175,3 +175,37 @@ so that their hold needs fewer buffers at the 0 ps minimum input delay (about
 and leave only the hold buffer that FF needs, measured per port; clock the
 partitions a little later against the top's mean at FF. Each needs a rebuild
 of the partition or the top's tree, which this run did not have time for.
+
+Sign-off runs
+-------------
+
+``signoff run --record`` ran on the final databases at 3b00e55, the top's on
+12 cores and the partition's (R17's database, now with the passing bench) on
+3, side by side. Neither reached its end before the session closed, so neither
+wrote its record. Up to then:
+
+.. code-block:: text
+
+   caryatid_lb: PASS lock size design equiv structure rtl bench coverage gatesim mutants
+                grid lvs drc placement macros power (16 checks, 7,489 s); none failed
+   lb_port:     PASS lock placement grid size structure design lvs equiv routing crossings
+                bench parasitics electrical slack corners power (16 checks, 4,950 s); none failed
+
+The top's timing reports that had been written (FULL at SS and FF, PARK at
+SS and FF, SHIFT at FF and TT, FULL at TT) read setup -28.5 ps at SS in FULL
+(cycle 4, then ``win3_ready`` at -11.9 ps and another return bit at -8.6 ps),
+hold -6.7 ps at FF in FULL and +10.1 ps in PARK, and no pin over the slew
+limit (274.3 ps worst at SS). The checks still to come were slack,
+electrical, clocks, IR, routing, crossings and the constraint checks at the
+top, and coverage, mutants, gate-level runs, DRC, IR, clocks and the
+constraint checks in the partition. At the top the electrical row of
+``signoff/pending`` at 3b00e55 still described R18's 67 slew pins, so the run
+would have failed on that stale row had its slew check passed. The row has
+since gone.
+
+Not run
+-------
+
+The flat clock check (``clock_skew.py``) and the window-clock check on R19's
+finals were still running at the end and gave no figure; ``make handoff`` and
+the barrel proof (RTL unchanged since 7db8d4a) were not run.
