@@ -187,21 +187,27 @@ wrote its record. Up to then:
 .. code-block:: text
 
    caryatid_lb: PASS lock size design equiv structure rtl bench coverage gatesim mutants
-                grid lvs drc placement macros power (16 checks, 7,489 s); none failed
+                grid lvs drc placement macros power parasitics corners
+   FAIL  electrical   19 of 20 items passed, 7832 s
+           fail pending/*: nothing fails under the pending row caryatid_lb:electrical: remove the row
+   OPEN  slack        50 of 54 items passed, 7833 s
+           fail setup/full/SS: -0.028517 ns (at least 0), u_barrel.return_data[396]$_DFF_P_/QN to u_port3/bank_ret[12];
+             5 of 12350 endpoints miss, by 0.05577 ns in all
+           fail hold/full/FF: -0.006701 ns (at least 0), u_barrel.bank_addr[16]$_DFF_P_/QN to u_barrel.bank_wdata[104]$_DFF_P_/SI;
+             3 of 12334 endpoints miss
+           fail hold/park/FF, hold/shift/FF: the same path, -0.006701 ns
    lb_port:     PASS lock placement grid size structure design lvs equiv routing crossings
                 bench parasitics electrical slack corners power (16 checks, 4,950 s); none failed
 
-The top's timing reports that had been written (FULL at SS and FF, PARK at
-SS and FF, SHIFT at FF and TT, FULL at TT) read setup -28.5 ps at SS in FULL
-(cycle 4, then ``win3_ready`` at -11.9 ps and another return bit at -8.6 ps),
-hold -6.7 ps at FF in FULL and +10.1 ps in PARK, and no pin over the slew
-limit (274.3 ps worst at SS). The checks still to come were slack,
-electrical, clocks, IR, routing, crossings and the constraint checks at the
+The top's electrical check passes every item of its own and fails only on
+the electrical row that ``signoff/pending`` still held at 3b00e55 (R18's 67
+slew pins); the row has since gone. Its slack check reads the same paths as
+the ECO's report: cycle 4 at -28.5 ps, then ``win3_ready`` at -11.9 ps (the
+flow's report, with the scan paths free in the partition's flow view, read
+-29.5 ps), and the scan shift hold miss at FF in every mode. The checks still
+to come were clocks, IR, routing, crossings and the constraint checks at the
 top, and coverage, mutants, gate-level runs, DRC, IR, clocks and the
-constraint checks in the partition. At the top the electrical row of
-``signoff/pending`` at 3b00e55 still described R18's 67 slew pins, so the run
-would have failed on that stale row had its slew check passed. The row has
-since gone.
+constraint checks in the partition.
 
 Not run
 -------
