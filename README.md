@@ -8,73 +8,69 @@ core cycle. The block has two levels: the port partition `lb_port`, hardened
 once and placed eight times, and the top `caryatid_lb` with the SRAM banks, the
 barrel, the buffer manager and the core clock root.
 
-![top after detailed route (R18)](runs/img/caryatid_lb_r18.png)
+![top after the ECO (R19)](runs/img/caryatid_lb_r19.png)
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
 are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
-The top's figures of R18 come from the flow's own reports (the partitions as
-their views); the top has had no sign-off run since R14, on the RTL before the
-barrel change.
+The top's figures of R19 come from its sign-off run at 3b00e55 and from the
+flow's own reports after the ECO (the partitions as their views); flat timing
+is our own script on the final netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R17, R18, 0aba9e3 |
-| window rate within a line | 100 per 100 cycles | 100 | R17 bench |
-| instances in all | about 194,000 | about 236,000 besides taps: partition 23,950 routed (R17), top 44,316 at placement (R18), against 18,505 for the partition at its first placement (R3) | R17, R18 |
+| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R17, R19 |
+| window rate within a line | 100 per 100 cycles | 100 | R19 sign-off bench |
+| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17), top 47,601 after the ECO (R19), against 18,505 for the partition at its first placement (R3) | R17, R19 |
 | partition setup, FULL at 888.9 ps | slack >= 0 | +21.3 ps SS, +133.5 ps FF, routed | R17 |
 | partition hold, FULL | slack >= 0 | +23.4 ps SS, +10.0 ps FF | R17 |
 | partition setup, PARK / SHIFT | slack >= 0 | +141.3 ps / +599.8 ps | R17 |
-| top setup, FULL | slack >= 0 | -119.3 ps at SS after detailed route, cycle 4 (return slot select and crossing to the partition); cycles 1 to 3 at +40.1, +102.2, +74.7 ps; flow report with the partitions as views (R14, before the barrel change: -77.4 ps on cycle 2) | R18 |
-| top hold | slack >= 0 | -7.2 ps SS, -6.9 ps FF on scan shift paths between barrel registers; window inputs +1.9 ps at FF (R15: -26.6 ps) | R18 |
-| top slew | 320 ps (Liberty) | 67 pins over 320 ps at SS after detailed route (428.0 ps worst), on the barrel's select nets; the ECO has not run | R18 |
-| top router violations | 0 | 0 after detailed route (R15: 4 shorts on M6) | R18 |
-| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 496.6 ps, 88.6 ps SS; 320.9 ps, 75.6 ps FF, estimated wires after the tree | R18 |
-| SRAM clock pins ahead of the registers | about 50 ps | 40.7 ps SS, 31.2 ps FF, estimated wires | R18 |
+| top setup, FULL | slack >= 0 | -28.5 ps at SS in the sign-off run (5 of 12,350 endpoints, -55.8 ps in all), cycle 4 (`u_barrel.return_data[396]` to `u_port3/bank_ret[12]`: return select fan-out and the crossing), then `win3_ready` -11.9 ps; cycles 1 to 3 at +95.7, +93.8, +43.8 ps in the flow's report (R18: -119.3 ps on cycle 4) | R19 |
+| top hold | slack >= 0 | -6.7 ps at FF in every mode in the sign-off run (3, 3 and 1 endpoints in FULL, PARK, SHIFT), a scan shift path in the barrel (`bank_addr[16]` to `bank_wdata[104]` SI) | R19 |
+| flat timing across both levels | slack >= 0 | FULL setup -67.1 ps SS (the partition's four hold buffers on `bank_ret` take 127 ps of it), hold -7.3 ps FF in every mode; PARK setup +217.8 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R19 (own script) |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of its 20 items and fails only on the stale R18 row of `signoff/pending` at 3b00e55, since removed (R18: 67 pins after route) | R19 |
+| top router violations | 0 | 0 after the ECO | R19 |
+| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 499.5 ps, 90.4 ps SS; 325.2 ps, 79.2 ps FF, estimated wires after the tree | R19 |
+| SRAM clock pins ahead of the registers | about 50 ps | 46.9 ps SS, 35.3 ps FF, estimated wires | R19 |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check on R12 and R5 |
-| static IR drop | 1% partition, 2% top | partition 0.18%; top 1.68% (11.8 mV) on the R12 database (estimate) | R17; R14 |
-| power on the workload | none | partition 6.90 mW; top 294.2 mW on R12 (estimate) | R17; R14 |
-| channels between partitions | <= 12 um | 11.88 um | own check on R18 placement |
-| M7 tracks reserved | one third | 33.2% | own check on R18 placement |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps on the R12 and R15 final netlists (not yet on R18's) | own simulation |
-| mutants, coverage | 85%; 90% lines and branches | not judged: the bench's `park` run fails (below) | R16, R17 |
+| static IR drop | 1% partition, 2% top | partition 0.18%; top 1.68% (11.8 mV) on the R12 database (estimate), not yet read on R19 | R17; R19 |
+| power on the workload | none | partition 6.90 mW; top 294.2 mW on R12 (estimate), not yet read on R19 | R17; R19 |
+| channels between partitions | <= 12 um | 11.88 um | own check on R19 |
+| M7 tracks reserved | one third | 33.2%, free of wires and straps after the ECO | own check on R19 |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R19's final netlists | own simulation, R19 |
+| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R19 sign-off; partition 3b00e55 |
 
 ## Status
 
-Neither level is signed off at this commit. The partition's last run, R17 on
-its rebuilt database, fails only where the top's bench fails: the `park` run's
-new sweep of a core reset across a clock switch finds the core clock paused
-for 8.4 to 11.1 ns inside a reset, against the 8 ns that the interface
-allows, so bench, coverage, mutants and gate-level simulation fail at both
-levels. That miss is in the top's clock switch (`lb_clock_switch`) or in the
-interface's figure, and is listed in `signoff/pending`, with the test kept.
-The top was rebuilt on the barrel change to detailed route (R18) and has had
-no ECO or sign-off run on it yet.
+Neither level is signed off at this commit. Sign-off runs at 3b00e55 did not
+reach their end before the session closed, so neither wrote its record. The
+top's, on its R19 database after the ECO, had reported 21 checks: slack is
+open (setup -28.5 ps at SS in FULL on 5 endpoints, hold -6.7 ps at FF in every
+mode), electrical failed only on a stale row of `signoff/pending` (removed
+since), and the other 19 passed (bench, coverage, gate-level runs, mutants,
+LVS, DRC, grid, power, placement, macros, parasitics and corners among them);
+clocks, IR, routing, crossings and the constraint checks had not reported.
+The partition's, on its R17 database, had passed 16 checks (bench, slack,
+electrical, power and routing among them) and failed none. Our flat timing
+misses by 67.1 ps and 7.3 ps.
 
 Closed in this round:
-- The outline is fixed at its frozen die in both levels' floorplans and held by the specification's die area limits (R17, R18).
-- The bank access is registered by bank on both sides of the barrels (8bb405a, 7db8d4a), proven equal to the frozen barrel at its ports by k-induction and a BMC of depth 12, reviewed once more (DR-17 to DR-26 in doc/design_review.rst), and the bench's logs are unchanged by it. Cycle 2 went from -77.4 ps (R14) to +141.8 ps at global route.
-- The four-state run passes on the synthesized netlists and on R18's routed top netlist with R17's final partition: every synchronous clear is a final library gate on D (98ffbf3).
-- The partition's timing views exist for each mode at each corner, written on one thread (write_timing_model on four threads filled some tables with values of 1e21); the top's mode constraints take out the view arcs that each mode's pixel mux leaves unclocked, and SHIFT budgets the camera inputs on `clk_scan`.
-- The top's clock tree: partitions on repeated branches with a buffer at each `clk_core` pin, balanced to the top's registers within 12 ps at SS; bank mux selects on the SRAM tree. The window inputs now pass through the views after detailed route (+6.6 ps setup SS, +1.9 ps hold FF, R18).
-- No top cell between a partition and the die edge drives across the partition (the net of R12's four M6 shorts): cells are moved out after each repair, and the floorplan check has a test for it that fails on R12's database.
-- `make handoff` builds GDS, LEF, per-mode Liberty, netlists, SPEF, plain and boundary SDC and a manifest, and reads them back (run on copies of the R15 and R5 finals); doc/integration.rst gives the SoC team's notes.
-- The reset rules of the specification stand beside their bench runs in doc/verification.rst.
-- The stage scripts share their set-up from flow/setup.tcl (24b33d4), checked stage by stage for identical results; the next make rebuilds both levels from the floorplan.
-- The four M6 shorts of R12 and R15 are gone: R18 routed with no violation.
+- The bench's `park` run: the interface's 8 ns low time of the core clock in a core reset did not hold where the reset meets a pending switch to `clk_park`. The interface now gives the low time by case (8 ns, 12 ns, and 19.1 ns for a second reset within 12 ns of the first), reviewed twice (DR-27 to DR-35); the bench judges each case at the pins and has new steps for the worst ones. Bench, coverage, mutants and gate-level runs pass at both levels.
+- Cycle 4 of the bank access from -119.3 ps (R18) to -28.5 ps after the ECO: the return slot copies are clocked early with the return registers, each early register tapped off its leaf's delay chain, the design carries the library's 320 ps slew limit on the partition pins (R18 had a 1.2 ns slew into `u_port0`), the top repeats wires every 150 um and its setup repair keeps those repeaters.
+- Slew: 67 pins over the limit after detailed route in R18, 2 in R19, none after the ECO.
+- The ECO stage ran on the routed top (R19): no router violation after it.
 
 Open (each with its figure in `signoff/pending`):
-- Cycle 4 of the bank access (return barrel and the crossing to the partitions): -119.3 ps at SS after detailed route (R18), from a return slot copy to a partition's `bank_ret`; the return barrel's select tree now sits in series at the start of cycle 4.
-- The bench's `park` run (above).
-- The top's slew: 67 pins over 320 ps at SS after detailed route (428.0 ps worst), on the barrel's select nets; the ECO has not run.
-- Flat timing on R18's routed netlist: FULL setup -322.8 ps at SS (a long unrepaired hop into `u_port0` and the partition's hold buffers on `bank_ret`), hold -8.1 ps at FF in every mode.
-- The ECO stage and a complete sign-off run of the rebuilt top, with `--record`; the scan shift and the gate-level mode switch on its final netlists.
-- The hold misses after detailed route (-7.2 ps SS, -6.9 ps FF, scan shift paths in the barrel), which the ECO's hold repair covers.
+- Top setup in FULL at SS: cycle 4 -28.5 ps and `win3_ready` -11.9 ps in the sign-off run's report (the flow's report, with the scan paths free, reads -29.5 ps on `win3_ready`). Cycle 4 is the return slot select and the crossing to the partitions. The window-ready inputs carry a port buffer and a hold buffer (36.6 ps at SS), and the partitions' registers run later than the top's mean at FF (12.5 ps) than at SS (5.4 ps).
+- Hold at FF: -6.7 ps in every mode in the sign-off run, on a scan shift path in the barrel (R19).
+- Flat timing on R19's final netlists: FULL setup -67.1 ps at SS, of which the partition's four hold buffers on `bank_ret` take 126.5 ps (its hold repair against the 0 ps minimum input delay of its bank inputs), hold -7.3 ps at FF in every mode. The next fixes are in runs/r19_top_rebuild.rst.
+- The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4): the refactor gave identical results through placement and for the views, but the partition's later stages were not rebuilt with it, so the next `make` rebuilds the partition, and then the top, from the floorplan.
+- A complete sign-off run of each level with `--record` on this round's databases: both runs above were cut off by the session's end.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit c820a82; each figure names its run.
+This README was brought up to date at commit 363cf8a; each figure names its run.
 
 ## Use
 
