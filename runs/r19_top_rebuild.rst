@@ -197,7 +197,7 @@ wrote its record. Up to then:
              3 of 12334 endpoints miss
            fail hold/park/FF, hold/shift/FF: the same path, -0.006701 ns
    lb_port:     PASS lock placement grid size structure design lvs equiv routing crossings
-                bench parasitics electrical slack corners power (16 checks, 4,950 s); none failed
+                bench parasitics electrical slack corners power ir (17 checks, 5,621 s); none failed
 
 The top's electrical check passes every item of its own and fails only on
 the electrical row that ``signoff/pending`` still held at 3b00e55 (R18's 67
@@ -206,8 +206,8 @@ the ECO's report: cycle 4 at -28.5 ps, then ``win3_ready`` at -11.9 ps (the
 flow's report, with the scan paths free in the partition's flow view, read
 -29.5 ps), and the scan shift hold miss at FF in every mode. The checks still
 to come were clocks, IR, routing, crossings and the constraint checks at the
-top, and coverage, mutants, gate-level runs, DRC, IR, clocks and the
-constraint checks in the partition.
+top, and coverage, mutants, gate-level runs, DRC, clocks and the constraint
+checks in the partition.
 
 Not run
 -------

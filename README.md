@@ -52,8 +52,8 @@ mode), electrical failed only on a stale row of `signoff/pending` (removed
 since), and the other 19 passed (bench, coverage, gate-level runs, mutants,
 LVS, DRC, grid, power, placement, macros, parasitics and corners among them);
 clocks, IR, routing, crossings and the constraint checks had not reported.
-The partition's, on its R17 database, had passed 16 checks (bench, slack,
-electrical, power and routing among them) and failed none. Our flat timing
+The partition's, on its R17 database, had passed 17 checks (bench, slack,
+electrical, power, IR and routing among them) and failed none. Our flat timing
 misses by 67.1 ps and 7.3 ps.
 
 Closed in this round:
