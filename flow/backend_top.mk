@@ -13,6 +13,8 @@ eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_
                        TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS RCX_RULES \
                        TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 eco_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
+eco2_top_SETTINGS   := $(eco_top_SETTINGS)
+eco2_top_LEVEL_SETTINGS := $(eco_top_LEVEL_SETTINGS)
 cts_top_LEVEL_SETTINGS := REPAIR_KEEP_BUFFERS
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
@@ -52,22 +54,34 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
-caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                              $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+ECO_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl \
+               $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(ECO_SCRIPTS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
 	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \
-	  OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	  ECO_NAME=eco OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco.rpt ROUTE_DIR=$(TOP_DIR)/route \
 	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco.def,$(TOP_DIR)/eco.png))
 
+# SECOND ECO ROUND
+# The same script on the first round's database and its own extraction: the first round's reroute
+# moves slack that its repair, on estimated wires for the nets that it changed, could not see.
+caryatid_lb_eco2_top_INPUTS := $(TOP_DIR)/eco.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(ECO_SCRIPTS)
+$(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2_top | $(PACKED)
+	$(call run,caryatid_lb,eco2_top,\
+	  IN_ODB=$(TOP_DIR)/eco.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb_eco.spef IN_DRC= \
+	  ECO_NAME=eco2 OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco2.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
+	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco2.def,$(TOP_DIR)/eco2.png))
+
 # FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
 # The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
-caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
+caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco2.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
 $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	$(call run,caryatid_lb,finish_top,\
 	  mkdir -p $(TOP_FINAL) && \
-	  IN_ODB=$(TOP_DIR)/eco.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
+	  IN_ODB=$(TOP_DIR)/eco2.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
 	    $(OPENROAD) $(FLOW_DIR)/finish.tcl && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(TOP_FINAL)/caryatid_lb.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb) \
@@ -78,7 +92,7 @@ $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	  $(call top_image,$(TOP_FINAL)/caryatid_lb.def,$(TOP_DIR)/final.png))
 $(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef: $(TOP_FINAL)/caryatid_lb.gds ;
 
-$(foreach stage,cts_top groute_top route_top eco_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
+$(foreach stage,cts_top groute_top route_top eco_top eco2_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
 )
 endef
 $(eval $(backend_top_rules))
@@ -87,10 +101,11 @@ caryatid_lb-cts: $(TOP_DIR)/cts.odb
 caryatid_lb-groute: $(TOP_DIR)/groute.odb
 caryatid_lb-route: $(TOP_DIR)/route.odb
 caryatid_lb-eco: $(TOP_DIR)/eco.odb
+caryatid_lb-eco2: $(TOP_DIR)/eco2.odb
 caryatid_lb-finish: $(TOP_FINAL)/caryatid_lb.gds
 
 # SIGN-OFF
 caryatid_lb-signoff: $(TOP_FINAL)/caryatid_lb.gds lb_port-views
 	signoff run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
 
-.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-finish caryatid_lb-signoff
+.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-eco2 caryatid_lb-finish caryatid_lb-signoff

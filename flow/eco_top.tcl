@@ -1,16 +1,24 @@
 # ECO on the routed top: the router's shorts, slew, setup and hold, with the extracted
-# parasitics of the detailed route for the nets that the ECO leaves alone.
+# parasitics of the detailed route for the nets that the ECO leaves alone. One round reads the
+# detailed route (ECO_NAME eco); a second reads the first round's database and its extraction
+# (ECO_NAME eco2), since the first round's own reroute moves slack that its repair could not see.
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 read_design_corners $::env(TOP_ECO_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
+# Repair reads the route's extraction. Nets that it changes have no parasitics until the ECO's own
+# extraction (EST-0027); placement estimates under the SPEF stopped repair_timing with GRT-0703.
+# The extraction comes before the SDC: the SDC's at_mean_arrival picks the register that its port
+# budgets count from when it is read. Without wires it had picked u_barrel.bank_slot[20], whose
+# extracted arrival is 15.5 ps after the mean at SS and 18.5 ps at FF, so the flow read win3_ready
+# at -29.5 ps setup where sign-off, which reads its extraction first, read -11.9 ps (R19). With the
+# extraction read first the pick lies within 1.3 ps of the mean at both corners.
+read_spef_corners $::env(IN_SPEF)
 read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
-# Repair reads the route's extraction. Nets that it changes have no parasitics until the ECO's own
-# extraction (EST-0027); placement estimates under the SPEF stopped repair_timing with GRT-0703.
-read_spef_corners $::env(IN_SPEF)
 close [open $::env(REPORT) w]
+append_report "port budgets count from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
 
 proc report_paths {title} {
   append_report "\n$title"
@@ -57,15 +65,18 @@ foreach inst [$block getInsts] {
 }
 
 # ROUTER SHORTS
-# Each net named in the detailed router's report loses its wires and is routed again.
+# Each net named in the detailed router's report loses its wires and is routed again. The second
+# round starts from a route with no violations and reads no report.
 set reroute {}
-set handle [open $::env(IN_DRC)]
-foreach {all net} [regexp -all -inline -line {^\s*srcs:.*net:(\S+)} [read $handle]] {
-  if {$net ni $reroute} {
-    lappend reroute $net
+if {$::env(IN_DRC) ne ""} {
+  set handle [open $::env(IN_DRC)]
+  foreach {all net} [regexp -all -inline -line {^\s*srcs:.*net:(\S+)} [read $handle]] {
+    if {$net ni $reroute} {
+      lappend reroute $net
+    }
   }
+  close $handle
 }
-close $handle
 
 global_route -start_incremental
 
@@ -129,17 +140,17 @@ global_route -end_incremental
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 detailed_route \
   -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
-  -output_drc $::env(ROUTE_DIR)/eco_drc.rpt \
+  -output_drc $::env(ROUTE_DIR)/$::env(ECO_NAME)_drc.rpt \
   -verbose 1
 global_connect
 write_db $::env(OUT_ODB)
-write_def $::env(ROUTE_DIR)/caryatid_lb_eco.def
+write_def $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).def
 
 # REPORT
-append_report "router violations after the ECO: [router_markers $::env(ROUTE_DIR)/eco_drc.rpt]"
+append_report "router violations after the ECO: [router_markers $::env(ROUTE_DIR)/$::env(ECO_NAME)_drc.rpt]"
 
-extract_spef $::env(ROUTE_DIR)/caryatid_lb_eco.spef
-read_spef_corners $::env(ROUTE_DIR)/caryatid_lb_eco.spef
+extract_spef $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
+read_spef_corners $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
 path_class_report "worst paths by class after the ECO, extracted parasitics"
 report_violators
 report_paths "worst paths after the ECO"
