@@ -233,6 +233,9 @@ export TOP_ROUTE_THREADS          ?= 12
 export TOP_ECO_THREADS            ?= 8
 # R12's worst setup path read 37 ps worse extracted than at global route.
 export TOP_ECO_SETUP_MARGIN_PS    ?= 10
+# Hold kept at the window-ready inputs where their hold buffer is taken out for setup; sign-off's SDC
+# adds 10 ps of hold uncertainty on the core clock on top.
+export TOP_READY_HOLD_MARGIN_PS   ?= 4
 
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES DIE_SIZE CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \

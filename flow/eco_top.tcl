@@ -86,18 +86,103 @@ repair_setup $::env(TOP_ECO_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
 # FUNCTIONAL SCAN BUDGETS
-# The flow's SDC budgets every scan port on clk_scan. In FULL and PARK each pixel chain's ports are
-# budgeted on its camera's clock as well (constraints/caryatid_lb.scan.sdc), against which the
-# partitions' pixel registers need hold at their pins (R14: -47.5 ps at SS). Those budgets are
-# added here for a second hold repair; OpenSTA keeps the first ones beside them.
-for {set port 0} {$port < 8} {incr port} {
-  set outside [at_mean_arrival clk_pix$port]
-  set budget [expr {0.40 * [get_property [get_clocks clk_pix$port] period]}]
-  set scan_input [get_ports "scan_in\[[expr {4 * $port + 3}]\]"]
-  set_input_delay {*}$outside -max $budget -add_delay $scan_input
-  set_input_delay {*}$outside -min 0 -add_delay $scan_input
+# The flow's SDC budgets every scan port on clk_scan. In FULL and PARK each chain's ports are
+# budgeted on the chain's functional clock as well (constraints/caryatid_lb.scan.sdc): a pixel chain
+# on its camera's clock, the core chains on the core clock. Against those the partitions' registers
+# need hold at their scan pins (R14: -47.5 ps at SS on the pixel chains; R19: -0.6 ps at FF on
+# scan_in[5] into u_port1, a core chain). Those budgets are added here, on clk_isp for the core chains,
+# for a second hold repair; OpenSTA keeps the first ones beside them. PARK's clk_park reaches the
+# registers through the same tree as clk_isp, and the hold budgets are the same 0 ps.
+array unset outside
+for {set bit 0} {$bit < 34} {incr bit} {
+  if {$bit < 32 && $bit % 4 == 3} {
+    set clock clk_pix[expr {$bit / 4}]
+  } else {
+    set clock clk_isp
+  }
+  if {![info exists outside($clock)]} {
+    set outside($clock) [at_mean_arrival $clock]
+  }
+  set budget [expr {0.40 * [get_property [get_clocks $clock] period]}]
+  set scan_input [get_ports "scan_in\[$bit\]"]
+  set_input_delay {*}$outside($clock) -max $budget -add_delay $scan_input
+  set_input_delay {*}$outside($clock) -min 0 -add_delay $scan_input
 }
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
+
+# WINDOW-READY INPUTS
+# Each win<i>_ready reaches its partition through the port's input buffer and, where hold repair put
+# one, a hold buffer ahead of it; each of these buffers is 18.8 ps at SS and 8.3 ps at FF (R19). The
+# pins' setup at SS and hold at FF leave 10 to 29 ps of window between them, but hold repair's margin
+# kept a hold buffer on inputs that then missed setup by up to 13 ps (win3_ready, R19), and put none
+# on win6_ready at 0.1 ps of hold, which sign-off read at -0.8 ps. Each input is set here, after the
+# last hold repair: where it misses setup and keeps TOP_READY_HOLD_MARGIN_PS of hold without its
+# hold buffer, that buffer comes out; where its hold is under that margin and its setup would keep
+# TOP_ECO_SETUP_MARGIN_PS with one more buffer, one like its input buffer goes in ahead of it. The
+# smaller hold margin rests on sign-off's own 10 ps of hold uncertainty on the core clock.
+proc ready_chain {port} {
+  set buffers {}
+  set net [get_nets $port]
+  while 1 {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {[llength $loads] != 1} {
+      error "window-ready input $port: [llength $loads] loads on [get_full_name $net]"
+    }
+    set inst [get_cells -of_objects $loads]
+    if {![get_property [get_lib_cells -of_objects $inst] is_buffer]} {
+      return [list $buffers $loads]
+    }
+    lappend buffers $inst
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+  }
+}
+proc path_slack {pin side corner} {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0] slack]
+}
+proc stage_delay {pin side corner inst} {
+  set path [lindex [find_timing_paths -to $pin -path_delay $side -corner $corner] 0]
+  set times {}
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    if {$name in [list "[get_full_name $inst]/A" "[get_full_name $inst]/Y"]} {
+      lappend times [get_property $point arrival]
+    }
+  }
+  if {[llength $times] != 2} {
+    error "no stage of [get_full_name $inst] on the path to [get_full_name $pin]"
+  }
+  return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+set ready_lines {}
+foreach port [lsort [lmap port [get_ports win*_ready] {get_name $port}]] {
+  lassign [ready_chain $port] buffers pin
+  set setup [path_slack $pin max ss]
+  set hold [path_slack $pin min ff]
+  set hold_buffers {}
+  foreach inst $buffers {
+    if {[string match hold* [get_full_name $inst]]} {
+      lappend hold_buffers $inst
+    }
+  }
+  set action "kept"
+  if {$setup < 0 && [llength $hold_buffers]} {
+    set inst [lindex $hold_buffers 0]
+    if {$hold - [stage_delay $pin min ff $inst] >= $::env(TOP_READY_HOLD_MARGIN_PS)} {
+      set action "hold buffer [get_full_name $inst] taken out"
+      remove_buffers [get_full_name $inst]
+    }
+  } elseif {$hold < $::env(TOP_READY_HOLD_MARGIN_PS) && [llength $buffers]} {
+    set inst [lindex $buffers end]
+    if {$setup - [stage_delay $pin max ss $inst] >= $::env(TOP_ECO_SETUP_MARGIN_PS)} {
+      set master [get_name [get_lib_cells -of_objects $inst]]
+      set input [get_pins -of_objects [lindex $buffers 0] -filter "direction==input"]
+      insert_buffer -buffer_cell $master -load_pins $input -buffer_name ready_hold -net_name ready_hold
+      set action "a $master put in"
+    }
+  }
+  lappend ready_lines [format "%-11s setup %6.1f hold %5.1f ps: %s; now setup %6.1f hold %5.1f ps" $port $setup $hold \
+    $action [path_slack $pin max ss] [path_slack $pin min ff]]
+}
 clear_strips
 
 # Cells that kept their master and place stay where they are; new and resized cells are legalized
@@ -133,6 +218,7 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
+append_report "\nwindow-ready inputs\n[join $ready_lines \n]"
 append_report "\nECO: [llength $locked] cells locked, [llength $reroute] nets from the router's report, $destroyed nets lost their wires"
 global_route -end_incremental
 
