@@ -12,7 +12,7 @@ level = os.environ["LEVEL"]
 level_dir = os.environ["LEVEL_DIR"]
 path = os.environ.get("CHECK_ODB")
 if not path:
-    stages = [f"{level_dir}/final/{level}.odb"] + [f"{level_dir}/{stage}.odb" for stage in ("eco", "route", "groute", "cts", "place")]
+    stages = [f"{level_dir}/final/{level}.odb"] + [f"{level_dir}/{stage}.odb" for stage in ("eco2", "eco", "route", "groute", "cts", "place")]
     stages = [stage for stage in stages if os.path.isfile(stage)]
     if not stages:
         sys.exit(f"FAIL no database of {level} under {level_dir}")

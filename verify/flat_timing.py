@@ -10,7 +10,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 SCRATCH = BUILD / "checks" / "flat"
-STAGES = ("eco", "route", "groute", "cts", "place")
+STAGES = ("eco2", "eco", "route", "groute", "cts", "place")
 MODES = ("full", "park", "shift")
 CORNERS = ("ss", "ff")
 SESSION_TIMEOUT = 3600

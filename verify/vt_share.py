@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
 SCRATCH = BUILD / "checks" / "vt"
 LEVELS = ("lb_port", "caryatid_lb")
-STAGES = ("eco", "route", "groute", "cts", "place")
+STAGES = ("eco2", "eco", "route", "groute", "cts", "place")
 SLVT_LIMIT_PCT = 35.0
 TIMEOUT = 900
 
