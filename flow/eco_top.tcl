@@ -93,20 +93,20 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 
 # scan_in[5] into u_port1, a core chain). Those budgets are added here, on clk_isp for the core chains,
 # for a second hold repair; OpenSTA keeps the first ones beside them. PARK's clk_park reaches the
 # registers through the same tree as clk_isp, and the hold budgets are the same 0 ps.
-array unset outside
+array unset functional_outside
 for {set bit 0} {$bit < 34} {incr bit} {
   if {$bit < 32 && $bit % 4 == 3} {
     set clock clk_pix[expr {$bit / 4}]
   } else {
     set clock clk_isp
   }
-  if {![info exists outside($clock)]} {
-    set outside($clock) [at_mean_arrival $clock]
+  if {![info exists functional_outside($clock)]} {
+    set functional_outside($clock) [at_mean_arrival $clock]
   }
   set budget [expr {0.40 * [get_property [get_clocks $clock] period]}]
   set scan_input [get_ports "scan_in\[$bit\]"]
-  set_input_delay {*}$outside($clock) -max $budget -add_delay $scan_input
-  set_input_delay {*}$outside($clock) -min 0 -add_delay $scan_input
+  set_input_delay {*}$functional_outside($clock) -max $budget -add_delay $scan_input
+  set_input_delay {*}$functional_outside($clock) -min 0 -add_delay $scan_input
 }
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
