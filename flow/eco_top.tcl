@@ -168,8 +168,15 @@ foreach port [lsort [lmap port [get_ports win*_ready] {get_name $port}]] {
   if {$setup < 0 && [llength $hold_buffers]} {
     set inst [lindex $hold_buffers 0]
     if {$hold - [stage_delay $pin min ff $inst] >= $::env(TOP_READY_HOLD_MARGIN_PS)} {
-      set action "hold buffer [get_full_name $inst] taken out"
-      remove_buffers [get_full_name $inst]
+      set name [get_full_name $inst]
+      # The incremental global route can stop on the merged net (GRT-0703, seen on win5_ready after
+      # the netlist change was made); the net is routed again below either way, so the message is
+      # kept for the report and the ECO goes on.
+      if {[catch {remove_buffers $name} message]} {
+        set action "hold buffer $name taken out, incremental route: $message"
+      } else {
+        set action "hold buffer $name taken out"
+      }
     }
   } elseif {$hold < $::env(TOP_READY_HOLD_MARGIN_PS) && [llength $buffers]} {
     set inst [lindex $buffers end]
