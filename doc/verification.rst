@@ -846,6 +846,16 @@ inside the copy covers the whole path from the pad.
    python3 verify/flat_timing.py
    python3 verify/flat_timing.py --modes full --corners ss --top build/caryatid_lb/cts.odb
 
+Flat timing is the only check that sees where the partition's views are
+kinder than its layout: sign-off times the top with the views as given
+(``signoff help levels``). On R19, flat timing read the same return bit into
+``u_port3/bank_ret[12]`` 38.6 ps worse than the sign-off run; about 29.5 ps of
+that is inside the partition, where the view's setup arc (-42.3 ps, one value,
+written at 0 ps input slew) is kinder than the flat path's -12.8 ps with the
+top's 41.6 ps slew at the pin (runs/r20_top_eco2.rst). Every partition input
+is written the same way, so a pass through the views does not close flat
+timing on its own.
+
 Clock insertion and skew
 ------------------------
 

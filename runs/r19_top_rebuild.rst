@@ -107,6 +107,13 @@ both close with any delay at the top: the partitions' registers run 5.4 ps
 after the top's mean at SS and 12.5 ps at FF (estimated wires after the
 tree), the wrong way round for an input that is budgeted from that mean.
 
+Correction from R20: the flow view and the FULL view have the same arcs at
+``win_ready``. The 17.6 ps between the flow's -29.5 ps and sign-off's -11.9 ps
+came from the register that the port budgets count from, which the ECO picked
+before reading its extraction (r20_top_eco2.rst). Likewise the 38.6 ps by
+which flat timing reads cycle 4 worse than the views is not the partition's
+hold buffers, which the view's arc holds too (same record).
+
 .. code-block:: text
 
    router violations after the ECO: 0

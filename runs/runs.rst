@@ -251,6 +251,17 @@ the table give the cause and fix of each run that decided something.
      - 0 router violations
      - 71,144 (23,503)
      - 5,517.3 (taps and fill left out)
+   * - R20
+     - caryatid_lb, depth 3
+     - aaf0185
+     - R19 with a second ECO round on its extraction, sign-off's port budgets; extracted
+     - +7.5 (cycle 4)
+     - 0
+     - +1.5 (FF, ``win7_ready``)
+     - n/a (incremental)
+     - 0 router violations
+     - 71,178 (23,503)
+     - 5,519.8 (taps and fill left out)
 
 .. toctree::
 
@@ -270,3 +281,4 @@ the table give the cause and fix of each run that decided something.
    r17_lb_port_outline
    r18_top_rebuild
    r19_top_rebuild
+   r20_top_eco2

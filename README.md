@@ -8,69 +8,59 @@ core cycle. The block has two levels: the port partition `lb_port`, hardened
 once and placed eight times, and the top `caryatid_lb` with the SRAM banks, the
 barrel, the buffer manager and the core clock root.
 
-![top after the ECO (R19)](runs/img/caryatid_lb_r19.png)
+![top after the second ECO round (R20)](runs/img/caryatid_lb_r20.png)
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
 are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
-The top's figures of R19 come from its sign-off run at 3b00e55 and from the
-flow's own reports after the ECO (the partitions as their views); flat timing
-is our own script on the final netlists.
+The top's figures of R20 come from its sign-off run at d19d51c and from the
+flow's own reports after the second ECO round (the partitions as their
+views); the partition's from its sign-off run at a57eaaa on R17's database;
+flat timing is our own script on the final netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R17, R19 |
-| window rate within a line | 100 per 100 cycles | 100 | R19 sign-off bench |
-| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17), top 47,601 after the ECO (R19), against 18,505 for the partition at its first placement (R3) | R17, R19 |
+| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R17, R20 |
+| window rate within a line | 100 per 100 cycles | 100 | R20 sign-off bench |
+| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R20 |
 | partition setup, FULL at 888.9 ps | slack >= 0 | +21.3 ps SS, +133.5 ps FF, routed | R17 |
 | partition hold, FULL | slack >= 0 | +23.4 ps SS, +10.0 ps FF | R17 |
 | partition setup, PARK / SHIFT | slack >= 0 | +141.3 ps / +599.8 ps | R17 |
-| top setup, FULL | slack >= 0 | -28.5 ps at SS in the sign-off run (5 of 12,350 endpoints, -55.8 ps in all), cycle 4 (`u_barrel.return_data[396]` to `u_port3/bank_ret[12]`: return select fan-out and the crossing), then `win3_ready` -11.9 ps; cycles 1 to 3 at +95.7, +93.8, +43.8 ps in the flow's report (R18: -119.3 ps on cycle 4) | R19 |
-| top hold | slack >= 0 | -6.7 ps at FF in every mode in the sign-off run (3, 3 and 1 endpoints in FULL, PARK, SHIFT), a scan shift path in the barrel (`bank_addr[16]` to `bank_wdata[104]` SI) | R19 |
-| flat timing across both levels | slack >= 0 | FULL setup -67.1 ps SS (the partition's four hold buffers on `bank_ret` take 127 ps of it), hold -7.3 ps FF in every mode; PARK setup +217.8 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R19 (own script) |
+| top setup, FULL | slack >= 0 | +7.5 ps at SS in the sign-off run, cycle 4 (`u_barrel.return_data[500]` to `u_port3/bank_ret[116]`), then `win3_ready` +8.2 ps; cycles 1 to 3 at +91.9, +93.2, +46.3 ps in the flow's report (R19: -28.5 ps on cycle 4) | R20 |
+| top hold | slack >= 0 | +2.4 ps at FF in FULL (`win7_ready`, `win4_ready`), +2.6 ps in PARK, in the sign-off run (R19: -6.7 ps on a scan shift path) | R20 |
+| flat timing across both levels | slack >= 0 | FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode (`u_port2/u_packer.bm_open` into `u_bm.g_camera[2].open`, a partition register into the buffer manager); PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R20 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of its 20 items and fails only on the stale R18 row of `signoff/pending` at 3b00e55, since removed (R18: 67 pins after route) | R19 |
-| top router violations | 0 | 0 after the ECO | R19 |
+| top router violations | 0 | 0 after the second ECO round | R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 499.5 ps, 90.4 ps SS; 325.2 ps, 79.2 ps FF, estimated wires after the tree | R19 |
 | SRAM clock pins ahead of the registers | about 50 ps | 46.9 ps SS, 35.3 ps FF, estimated wires | R19 |
-| SLVT share | <= 35% at each level | 0% (LVT and RVT only) | own check on R12 and R5 |
+| SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
 | static IR drop | 1% partition, 2% top | partition 0.18%; top 1.68% (11.8 mV) on the R12 database (estimate), not yet read on R19 | R17; R19 |
 | power on the workload | none | partition 6.90 mW; top 294.2 mW on R12 (estimate), not yet read on R19 | R17; R19 |
-| channels between partitions | <= 12 um | 11.88 um | own check on R19 |
-| M7 tracks reserved | one third | 33.2%, free of wires and straps after the ECO | own check on R19 |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R19's final netlists | own simulation, R19 |
-| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R19 sign-off; partition 3b00e55 |
+| channels between partitions | <= 12 um | 11.88 um | own check on R20 |
+| M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R20 |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
+| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R20 sign-off; partition a57eaaa |
 
 ## Status
 
-Neither level is signed off at this commit. Sign-off runs at 3b00e55 did not
-reach their end before the session closed, so neither wrote its record. The
-top's, on its R19 database after the ECO, had reported 21 checks: slack is
-open (setup -28.5 ps at SS in FULL on 5 endpoints, hold -6.7 ps at FF in every
-mode), electrical failed only on a stale row of `signoff/pending` (removed
-since), and the other 19 passed (bench, coverage, gate-level runs, mutants,
-LVS, DRC, grid, power, placement, macros, parasitics and corners among them);
-clocks, IR, routing, crossings and the constraint checks had not reported.
-The partition's, on its R17 database, had passed 17 checks (bench, slack,
-electrical, power, IR and routing among them) and failed none. Our flat timing
-misses by 67.1 ps and 7.3 ps.
+The partition is signed off: `signoff run --record` on its R17 database, at
+a57eaaa, gave `SIGNOFF PASS lb_port` with 27 checks passed (runs/r20_top_eco2.rst).
+The top is not signed off at this commit: @@TOP@@
 
 Closed in this round:
-- The bench's `park` run: the interface's 8 ns low time of the core clock in a core reset did not hold where the reset meets a pending switch to `clk_park`. The interface now gives the low time by case (8 ns, 12 ns, and 19.1 ns for a second reset within 12 ns of the first), reviewed twice (DR-27 to DR-35); the bench judges each case at the pins and has new steps for the worst ones. Bench, coverage, mutants and gate-level runs pass at both levels.
-- Cycle 4 of the bank access from -119.3 ps (R18) to -28.5 ps after the ECO: the return slot copies are clocked early with the return registers, each early register tapped off its leaf's delay chain, the design carries the library's 320 ps slew limit on the partition pins (R18 had a 1.2 ns slew into `u_port0`), the top repeats wires every 150 um and its setup repair keeps those repeaters.
-- Slew: 67 pins over the limit after detailed route in R18, 2 in R19, none after the ECO.
-- The ECO stage ran on the routed top (R19): no router violation after it.
+- Top setup and hold through the views (R20): a second ECO round on the first round's database and its own extraction took cycle 4 from -28.5 ps to +7.5 ps at SS and the scan shift hold miss from -6.7 ps to a pass; the ECO now reads its extraction before the SDC, so its port budgets count from the register that sign-off picks (the flow had read `win3_ready` 17.6 ps worse than sign-off); each window-ready input is set after the last hold repair (four hold buffers out, one in); the core scan chains' FULL budgets are in the ECO's hold repair.
+- A complete sign-off run of the partition with `--record` (R17's database, a57eaaa): `SIGNOFF PASS`.
+- Gate-level mode switch (3,430 windows, shortest phase 444.45 ps), four-state (0 unknown), scan shift (34 chains) and the floorplan check (14 of 14) pass on R20's final netlists and database.
 
 Open (each with its figure in `signoff/pending`):
-- Top setup in FULL at SS: cycle 4 -28.5 ps and `win3_ready` -11.9 ps in the sign-off run's report (the flow's report, with the scan paths free, reads -29.5 ps on `win3_ready`). Cycle 4 is the return slot select and the crossing to the partitions. The window-ready inputs carry a port buffer and a hold buffer (36.6 ps at SS), and the partitions' registers run later than the top's mean at FF (12.5 ps) than at SS (5.4 ps).
-- Hold at FF: -6.7 ps in every mode in the sign-off run, on a scan shift path in the barrel (R19).
-- Flat timing on R19's final netlists: FULL setup -67.1 ps at SS, of which the partition's four hold buffers on `bank_ret` take 126.5 ps (its hold repair against the 0 ps minimum input delay of its bank inputs), hold -7.3 ps at FF in every mode. The next fixes are in runs/r19_top_rebuild.rst.
-- The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4): the refactor gave identical results through placement and for the views, but the partition's later stages were not rebuilt with it, so the next `make` rebuilds the partition, and then the top, from the floorplan.
-- A complete sign-off run of each level with `--record` on this round's databases: both runs above were cut off by the session's end.
+@@OPEN@@
+- Flat timing on R20's final netlists: FULL setup -52.8 ps at SS into the partitions' return registers, hold -7.2 ps at FF in every mode from the partitions' output registers into the buffer manager. The partition's views are kinder than its layout at its pins: on R19, `bank_ret[12]`'s setup arc was about 29.5 ps kinder than the flat path (one value, written at 0 ps input slew against the top's 41.6 ps); sign-off does not judge views against layout, so only our flat timing sees this (runs/r20_top_eco2.rst).
+- Every flow stage after the tree reads its SDC before its parasitics, so its port budgets count from a register picked on the tree's cells alone; only the ECO is fixed. The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4), and the top's R19 stages were built before this round's changes, so the next `make` rebuilds the partition, and then the top, from the floorplan.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit 363cf8a; each figure names its run.
+This README was brought up to date at commit @@COMMIT@@; each figure names its run.
 
 ## Use
 
@@ -87,7 +77,7 @@ verify checks`). `make handoff` builds the hand-off views of both final
 databases into `build/handoff` (see doc/integration.rst).
 
 Other targets: `make lb_port-place`, `make caryatid_lb-floorplan` and so on by
-stage, `make lb_port-views`, `make caryatid_lb-eco` (the ECO on the routed top),
+stage, `make lb_port-views`, `make caryatid_lb-eco` and `make caryatid_lb-eco2` (the two ECO rounds on the routed top),
 `make model` (the Murphi models, outside CI), `make verify` (scan shift,
 four-state, mode switch and the barrel proof), `make checks` (flat timing,
 flat clock figures, SLVT share, floorplan and M7 reserve, window-clock timing).
