@@ -47,7 +47,11 @@ flat timing is our own script on the final netlists.
 
 The partition is signed off: `signoff run --record` on its R17 database, at
 a57eaaa, gave `SIGNOFF PASS lb_port` with 27 checks passed (runs/r20_top_eco2.rst).
-The top is not signed off at this commit: @@TOP@@
+The top is not signed off at this commit: its sign-off run on R20 at d19d51c
+had not ended when this README was written. Up to then it had passed lock,
+size, design, equiv, structure, rtl, bench, coverage, crossings, gatesim,
+mutants and grid, and its timing sessions read FULL setup +7.5 ps at SS and
+hold +2.4 ps at FF, PARK hold +2.6 ps at FF.
 
 Closed in this round:
 - Top setup and hold through the views (R20): a second ECO round on the first round's database and its own extraction took cycle 4 from -28.5 ps to +7.5 ps at SS and the scan shift hold miss from -6.7 ps to a pass; the ECO now reads its extraction before the SDC, so its port budgets count from the register that sign-off picks (the flow had read `win3_ready` 17.6 ps worse than sign-off); each window-ready input is set after the last hold repair (four hold buffers out, one in); the core scan chains' FULL budgets are in the ECO's hold repair.
@@ -55,12 +59,12 @@ Closed in this round:
 - Gate-level mode switch (3,430 windows, shortest phase 444.45 ps), four-state (0 unknown), scan shift (34 chains) and the floorplan check (14 of 14) pass on R20's final netlists and database.
 
 Open (each with its figure in `signoff/pending`):
-@@OPEN@@
+- The top's sign-off: `signoff/pending` still holds R19's slack row, which a run that passes slack fails as stale; the row goes once a run shows the slack check passing.
 - Flat timing on R20's final netlists: FULL setup -52.8 ps at SS into the partitions' return registers, hold -7.2 ps at FF in every mode from the partitions' output registers into the buffer manager. The partition's views are kinder than its layout at its pins: on R19, `bank_ret[12]`'s setup arc was about 29.5 ps kinder than the flat path (one value, written at 0 ps input slew against the top's 41.6 ps); sign-off does not judge views against layout, so only our flat timing sees this (runs/r20_top_eco2.rst).
 - Every flow stage after the tree reads its SDC before its parasitics, so its port budgets count from a register picked on the tree's cells alone; only the ECO is fixed. The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4), and the top's R19 stages were built before this round's changes, so the next `make` rebuilds the partition, and then the top, from the floorplan.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit @@COMMIT@@; each figure names its run.
+This README was brought up to date at commit 07774cc; each figure names its run.
 
 ## Use
 
