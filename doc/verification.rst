@@ -962,6 +962,38 @@ The SLVT input was written by this OpenROAD script:
 Results of the physical scripts
 -------------------------------
 
+On R20's final top (after the second ECO round, ``make caryatid_lb-finish`` at
+d19d51c) with R17's final partition, run at d19d51c:
+
+.. code-block:: text
+
+   mode   corner check     WNS_ps      TNS_ps
+   full   ss     setup      -52.8    -11025.1 FAIL
+   full   ss     hold        -0.2        -0.2 FAIL
+   full   ff     hold        -7.2       -58.3 FAIL
+   park   ss     setup      237.4         0.0 pass
+   park   ss     hold         1.5         0.0 pass
+   park   ff     hold        -7.2       -58.7 FAIL
+   shift  ss     setup      577.2         0.0 pass
+   shift  ss     hold        10.2         0.0 pass
+   shift  ff     hold        -7.2       -55.1 FAIL
+   flat timing FAIL
+   SCAN_SHIFT lb_port PASS (4 chains, 1390 shift cycles)
+   SCAN_SHIFT caryatid_lb PASS (34 chains, 1728 shift cycles)
+   netlist: FOUR_STATE PASS: 5941 checks over 1.0 us after a 30 ns reset, 0 unknown (final netlists)
+   MODE_SWITCH PASS: 3430 windows on 8 ports, 0 misses, 0 ports short, shortest phase 444.45 ps (final netlists)
+   SLVT share PASS: 0.0% at both levels (top 47,634 cells, partition 24,562)
+   floorplan check: 14 passed, 0 failed (top); channels 11.88 um, M7 reserve 33.2%
+
+The setup miss is a partition's return register (``u_port4/u_read.ret_q[72]``),
+the hold misses a partition's output register into the buffer manager
+(``u_port2/u_packer.bm_open`` into ``u_bm.g_camera[2].open``, the partition's
+register clocked 71 ps before the buffer manager's at FF). The sign-off run
+passes both through the partition's views; the flat timing note above gives the
+views' part. An earlier flat run on the first R20 final database, which still
+held an unconnected buffer (``hold30155``), failed on that buffer's missing
+parasitics as well and was run again on the second.
+
 After the top's ECO (R15, final netlist and SPEF of ``make caryatid_lb-finish``
 at d44ef8a), flat timing at commit 9e6c991:
 
