@@ -991,8 +991,8 @@ the hold misses a partition's output register into the buffer manager
 register clocked 71 ps before the buffer manager's at FF). The sign-off run
 passes both through the partition's views; the flat timing note above gives the
 views' part. An earlier flat run on the first R20 final database, which still
-held an unconnected buffer (``hold30155``), failed on that buffer's missing
-parasitics as well and was run again on the second.
+held an unconnected buffer (``hold30155``), reported that buffer as a driver
+without parasitics; it was stopped and run again on the second.
 
 After the top's ECO (R15, final netlist and SPEF of ``make caryatid_lb-finish``
 at d44ef8a), flat timing at commit 9e6c991:
