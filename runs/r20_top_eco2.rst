@@ -138,6 +138,49 @@ partitions as their flow views, in ps:
 ``win7_ready`` kept no hold buffer (4.9 ps of hold before the round's
 reroute); it reads +1.5 ps after it.
 
+The top's sign-off run
+----------------------
+
+``signoff run signoff/caryatid_lb.toml --record -j 14`` on R20's final
+database, from a worktree at d19d51c (the first run, at aaf0185, was stopped
+after its structure check failed the unconnected ``hold30155``, and finish
+was changed and run again). Worst slack of each timing session, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - SS setup / hold
+     - FF setup / hold
+     - TT setup / hold
+   * - FULL
+     - +7.5 / +13.7
+     - +233.0 / +2.4
+     - +161.2 / +15.3
+   * - PARK
+     - +261.5 / +14.1
+     - +486.3 / +2.6
+     - +414.5 / +15.5
+   * - SHIFT
+     - +577.2 / +26.3
+     - +723.9 / +8.0
+     - +670.7 / +16.3
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5788 s
+   PASS  parasitics   3 of 3 items passed, 5976 s
+   PASS  electrical   19 of 19 items passed, 5978 s
+   FAIL  slack        54 of 55 items passed, 5979 s
+           fail pending/*: nothing fails under the pending row caryatid_lb:slack: remove the row
+           note: timed by the project's Liberty views as given, not flat: lb_port
+   PASS  corners      14 of 14 items passed, 5979 s
+
+Every slack item passes; the one failure is R19's row in ``signoff/pending``,
+which the run shows to be stale. The row has gone since (a1360a5), so this
+run cannot give ``SIGNOFF PASS`` at its own commit; a run at a commit without
+the row is the next step.
+
 The partition's view against flat timing
 ----------------------------------------
 
