@@ -10,12 +10,24 @@ pipe. The ports and their protocols are given in :doc:`interface` and the
 plan in :doc:`specification`. These notes give what an integrator needs on
 top of them.
 
-The figures below come from the current final databases: the top after its
-ECO (run R15, final netlist ``fb2a05e3560f``) with the partition of run R5
-(final netlist ``65cbf52f0758``, signed off in R13). Netlists are named by the
-first 12 hex digits of their SHA-256. Notes headed "Next final run" say
-which figures the next final run of the top must refresh. The block is not
-signed off yet (see Open items).
+The figures below come from the top after its ECO of run R15 (final netlist
+``fb2a05e3560f``) with the partition of run R5 (final netlist
+``65cbf52f0758``, signed off in R13). They have not been refreshed on the
+current finals, the top of R20 (final netlist ``99b50918ff6a``, after a
+second ECO round) with the partition of R17 (``e3f5aa0f577c``, signed off at
+a57eaaa), and ``make handoff`` has not been run on those. Netlists are named
+by the first 12 hex digits of their SHA-256. Notes headed "Next final run"
+say which figures the next final run of the top must refresh. The block is
+not signed off yet (see Open items).
+
+On R20's finals, ``verify/window_clock_timing.py`` passes in FULL and PARK at
+SS and FF against each ``win<i>_clk``. Against the locked budget, which counts
+from the core clock's mean register arrival, the flat figures of
+``win<i>_ready`` are -5.3 to -17.6 ps of setup at SS in FULL (``win3_ready``
+worst) and down to -1.8 ps of hold at FF, while the sign-off run, through the
+partition's views, passes them (+8.2 ps setup, +2.4 ps hold at worst); the
+views are kinder than the layout at the partition pins
+(``runs/r20_top_eco2.rst``).
 
 Outline and placement
 ---------------------
