@@ -33,8 +33,8 @@ flat timing is our own script on the final netlists.
 | flat timing across both levels | slack >= 0 | FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode (`u_port2/u_packer.bm_open` into `u_bm.g_camera[2].open`, a partition register into the buffer manager); PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R20 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of its 20 items and fails only on the stale R18 row of `signoff/pending` at 3b00e55, since removed (R18: 67 pins after route) | R19 |
 | top router violations | 0 | 0 after the second ECO round | R20 |
-| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | 499.5 ps, 90.4 ps SS; 325.2 ps, 79.2 ps FF, estimated wires after the tree | R19 |
-| SRAM clock pins ahead of the registers | about 50 ps | 46.9 ps SS, 35.3 ps FF, estimated wires | R19 |
+| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
+| SRAM clock pins ahead of the registers | about 50 ps | 46.1 ps SS, 42.4 ps FF, flat on the final netlists | R20 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
 | static IR drop | 1% partition, 2% top | partition 0.18%; top 1.68% (11.8 mV) on the R12 database (estimate), not yet read on R19 | R17; R19 |
 | power on the workload | none | partition 6.90 mW; top 294.2 mW on R12 (estimate), not yet read on R19 | R17; R19 |
