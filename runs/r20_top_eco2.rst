@@ -181,6 +181,41 @@ which the run shows to be stale. The row has gone since (a1360a5), so this
 run cannot give ``SIGNOFF PASS`` at its own commit; a run at a commit without
 the row is the next step.
 
+Own checks on the final netlists
+--------------------------------
+
+On R20's final top (d19d51c) with R17's final partition:
+
+.. code-block:: text
+
+   mode   corner check     WNS_ps      TNS_ps
+   full   ss     setup      -52.8    -11025.1 FAIL
+   full   ss     hold        -0.2        -0.2 FAIL
+   full   ff     hold        -7.2       -58.3 FAIL
+   park   ss     setup      237.4         0.0 pass
+   park   ff     hold        -7.2       -58.7 FAIL
+   shift  ss     setup      577.2         0.0 pass
+   shift  ff     hold        -7.2       -55.1 FAIL
+   full  ss  core      33487    522.2   127.2    -46.1  595/100 skew over 100
+   full  ff  core      33487    325.8    86.6    -42.4  595/100 pass
+   clock check caryatid_lb FAIL
+   window clock timing PASS
+   SCAN_SHIFT lb_port PASS, SCAN_SHIFT caryatid_lb PASS
+   netlist: FOUR_STATE PASS: 5941 checks over 1.0 us after a 30 ns reset, 0 unknown
+   MODE_SWITCH PASS: 3430 windows on 8 ports, 0 misses, 0 ports short, shortest phase 444.45 ps
+   SLVT share PASS (0.0% at both levels)
+   floorplan check: 14 passed, 0 failed
+
+Flat setup is 14.3 ps better than R19's and still misses in the partitions'
+return registers (``u_port4/u_read.ret_q[72]``); flat hold misses at FF on a
+partition's output register into the buffer manager
+(``u_port2/u_packer.bm_open`` into ``u_bm.g_camera[2].open``), where the flat
+run clocks the partition's register 71 ps before the buffer manager's. The
+sign-off run passes both through the views. The flat core clock skew at SS,
+127.2 ps over both levels' registers, is over the 100 ps that the tree is
+held to; the flow's figure after the tree, on estimated wires, was 90.4 ps.
+The clock check ran in FULL only.
+
 The partition's view against flat timing
 ----------------------------------------
 
@@ -232,3 +267,27 @@ the file did not change.
    PASS  mutants      2 of 2 items passed, 6118 s
    figures: ... setup_slack_ns=0.02128 hold_slack_ns=0.009962 timed_endpoints=27882 ...
    SIGNOFF PASS lb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Next fixes
+----------
+
+- Read the parasitics before the SDC in every stage after the tree (clock
+  tree, global route and route at both levels), as the ECO now does, so that
+  each stage's port budgets count from sign-off's register.
+- Write the partition's views with the input slew that the top delivers at
+  its pins, as the clock pins already are, and find the rest of the 29.5 ps
+  by which ``bank_ret[12]``'s arc is kinder than the flat path; then the
+  top's repair sees the partition as flat timing does.
+- Balance the core clock on extracted wires over both levels: 127.2 ps of
+  flat skew at SS against 100.
+- A sign-off run of the top at a commit without the stale slack row, then
+  ``make signoff`` from a fresh clone for release 1.0.
+
+Not run
+-------
+
+``make handoff`` on R20's finals; the flat clock check in PARK and SHIFT; the
+barrel proof (RTL unchanged since 7db8d4a). R19's route and first ECO round
+were not run again with this round's ECO script, so a clean ``make`` would
+give a different first round (its port budgets now count from sign-off's
+register).
