@@ -31,13 +31,13 @@ flat timing is our own script on the final netlists.
 | top setup, FULL | slack >= 0 | +7.5 ps at SS in the sign-off run, cycle 4 (`u_barrel.return_data[500]` to `u_port3/bank_ret[116]`), then `win3_ready` +8.2 ps; cycles 1 to 3 at +91.9, +93.2, +46.3 ps in the flow's report (R19: -28.5 ps on cycle 4) | R20 |
 | top hold | slack >= 0 | +2.4 ps at FF in FULL (`win7_ready`, `win4_ready`), +2.6 ps in PARK, in the sign-off run (R19: -6.7 ps on a scan shift path) | R20 |
 | flat timing across both levels | slack >= 0 | FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode (`u_port2/u_packer.bm_open` into `u_bm.g_camera[2].open`, a partition register into the buffer manager); PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R20 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of its 20 items and fails only on the stale R18 row of `signoff/pending` at 3b00e55, since removed (R18: 67 pins after route) | R19 |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of 19 items (R18: 67 pins after route) | R20 |
 | top router violations | 0 | 0 after the second ECO round | R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 46.1 ps SS, 42.4 ps FF, flat on the final netlists | R20 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
-| static IR drop | 1% partition, 2% top | partition 0.18%; top 1.68% (11.8 mV) on the R12 database (estimate), not yet read on R19 | R17; R19 |
-| power on the workload | none | partition 6.90 mW; top 294.2 mW on R12 (estimate), not yet read on R19 | R17; R19 |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.68% (11.8 mV) on the R12 database (estimate); R20's sign-off run had not reported IR when this README was written | R17; R12 |
+| power on the workload | none | partition 6.90 mW (R17 sign-off run); top 294.2 mW on R12 (estimate); R20's sign-off run passes its power check (13 of 13 items), its figure comes with the run's end | R17; R12 |
 | channels between partitions | <= 12 um | 11.88 um | own check on R20 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R20 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
@@ -47,11 +47,16 @@ flat timing is our own script on the final netlists.
 
 The partition is signed off: `signoff run --record` on its R17 database, at
 a57eaaa, gave `SIGNOFF PASS lb_port` with 27 checks passed (runs/r20_top_eco2.rst).
-The top is not signed off at this commit: its sign-off run on R20 at d19d51c
-had not ended when this README was written. Up to then it had passed lock,
-size, design, equiv, structure, rtl, bench, coverage, crossings, gatesim,
-mutants and grid, and its timing sessions read FULL setup +7.5 ps at SS and
-hold +2.4 ps at FF, PARK hold +2.6 ps at FF.
+The top is not signed off at this commit. Its sign-off run on R20 at d19d51c
+(`--record`) had not ended when this README was written; up to then 20 checks
+had passed (lock, size, design, equiv, structure, rtl, bench, coverage,
+crossings, gatesim, mutants, grid, placement, power, drc, parasitics,
+electrical, corners, lvs, macros) and slack had failed only on R19's row in
+`signoff/pending`, which the run showed to be stale: every timing item passed
+(FULL setup +7.5 ps at SS, hold +2.4 ps at FF; PARK hold +2.6 ps at FF; SHIFT
+and TT with more). That row is removed at a1360a5, so a run at this commit is
+the next step. Clocks, IR, routing and the constraint checks had not
+reported. Our flat timing and flat clock check fail (below).
 
 Closed in this round:
 - Top setup and hold through the views (R20): a second ECO round on the first round's database and its own extraction took cycle 4 from -28.5 ps to +7.5 ps at SS and the scan shift hold miss from -6.7 ps to a pass; the ECO now reads its extraction before the SDC, so its port budgets count from the register that sign-off picks (the flow had read `win3_ready` 17.6 ps worse than sign-off); each window-ready input is set after the last hold repair (four hold buffers out, one in); the core scan chains' FULL budgets are in the ECO's hold repair.
@@ -59,12 +64,13 @@ Closed in this round:
 - Gate-level mode switch (3,430 windows, shortest phase 444.45 ps), four-state (0 unknown), scan shift (34 chains) and the floorplan check (14 of 14) pass on R20's final netlists and database.
 
 Open (each with its figure in `signoff/pending`):
-- The top's sign-off: `signoff/pending` still holds R19's slack row, which a run that passes slack fails as stale; the row goes once a run shows the slack check passing.
+- The top's sign-off at one commit: R20's run passed every slack item but failed on the stale pending row, since removed; clocks, IR, routing and the constraint checks had not reported when this README was written.
+- The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps (86.6 ps at FF); the flow's estimate after the tree read 90.4 ps.
 - Flat timing on R20's final netlists: FULL setup -52.8 ps at SS into the partitions' return registers, hold -7.2 ps at FF in every mode from the partitions' output registers into the buffer manager. The partition's views are kinder than its layout at its pins: on R19, `bank_ret[12]`'s setup arc was about 29.5 ps kinder than the flat path (one value, written at 0 ps input slew against the top's 41.6 ps); sign-off does not judge views against layout, so only our flat timing sees this (runs/r20_top_eco2.rst).
 - Every flow stage after the tree reads its SDC before its parasitics, so its port budgets count from a register picked on the tree's cells alone; only the ECO is fixed. The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4), and the top's R19 stages were built before this round's changes, so the next `make` rebuilds the partition, and then the top, from the floorplan.
 - Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
 
-This README was brought up to date at commit 07774cc; each figure names its run.
+This README was brought up to date at commit 445737a; each figure names its run.
 
 ## Use
 
