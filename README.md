@@ -48,15 +48,16 @@ flat timing is our own script on the final netlists.
 The partition is signed off: `signoff run --record` on its R17 database, at
 a57eaaa, gave `SIGNOFF PASS lb_port` with 27 checks passed (runs/r20_top_eco2.rst).
 The top is not signed off at this commit. Its sign-off run on R20 at d19d51c
-(`--record`) had not ended when this README was written; up to then 20 checks
-had passed (lock, size, design, equiv, structure, rtl, bench, coverage,
-crossings, gatesim, mutants, grid, placement, power, drc, parasitics,
-electrical, corners, lvs, macros) and slack had failed only on R19's row in
-`signoff/pending`, which the run showed to be stale: every timing item passed
-(FULL setup +7.5 ps at SS, hold +2.4 ps at FF; PARK hold +2.6 ps at FF; SHIFT
-and TT with more). That row is removed at a1360a5, so a run at this commit is
-the next step. Clocks, IR, routing and the constraint checks had not
-reported. Our flat timing and flat clock check fail (below).
+(`--record`, 9,665 s) ended `SIGNOFF FAIL caryatid_lb: 27 passed; failed:
+slack, levels`. Slack failed only on R19's row in `signoff/pending`, which the
+run showed to be stale: every timing item passed (FULL setup +7.5 ps at SS,
+hold +2.4 ps at FF; PARK hold +2.6 ps at FF; SHIFT and TT with more); the row
+is removed at a1360a5. Levels failed because the partition's passing run
+(a57eaaa) was made in another build folder, so this run found no run of
+lb_port on its GDS; `make signoff` runs both in one. Routing, IR (static),
+DRC, LVS, electrical, clocks and the constraint checks passed; power
+241.4 mW (estimate, typical SRAM model). Our flat timing and flat clock
+check fail (below).
 
 Closed in this round:
 - Top setup and hold through the views (R20): a second ECO round on the first round's database and its own extraction took cycle 4 from -28.5 ps to +7.5 ps at SS and the scan shift hold miss from -6.7 ps to a pass; the ECO now reads its extraction before the SDC, so its port budgets count from the register that sign-off picks (the flow had read `win3_ready` 17.6 ps worse than sign-off); each window-ready input is set after the last hold repair (four hold buffers out, one in); the core scan chains' FULL budgets are in the ECO's hold repair.
@@ -64,7 +65,7 @@ Closed in this round:
 - Gate-level mode switch (3,430 windows, shortest phase 444.45 ps), four-state (0 unknown), scan shift (34 chains) and the floorplan check (14 of 14) pass on R20's final netlists and database.
 
 Open (each with its figure in `signoff/pending`):
-- The top's sign-off at one commit: R20's run passed every slack item but failed on the stale pending row, since removed; clocks, IR, routing and the constraint checks had not reported when this README was written.
+- The top's sign-off at one commit: R20's run failed only on the stale pending row (since removed) and on levels (the partition's run was in another build folder).
 - The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps (86.6 ps at FF); the flow's estimate after the tree read 90.4 ps.
 - Flat timing on R20's final netlists: FULL setup -52.8 ps at SS into the partitions' return registers, hold -7.2 ps at FF in every mode from the partitions' output registers into the buffer manager. The partition's views are kinder than its layout at its pins: on R19, `bank_ret[12]`'s setup arc was about 29.5 ps kinder than the flat path (one value, written at 0 ps input slew against the top's 41.6 ps); sign-off does not judge views against layout, so only our flat timing sees this (runs/r20_top_eco2.rst).
 - Every flow stage after the tree reads its SDC before its parasitics, so its port budgets count from a register picked on the tree's cells alone; only the ECO is fixed. The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4), and the top's R19 stages were built before this round's changes, so the next `make` rebuilds the partition, and then the top, from the floorplan.
