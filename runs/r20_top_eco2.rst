@@ -291,3 +291,19 @@ barrel proof (RTL unchanged since 7db8d4a). R19's route and first ECO round
 were not run again with this round's ECO script, so a clean ``make`` would
 give a different first round (its port budgets now count from sign-off's
 register).
+
+The run's end
+-------------
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 9053 s
+   PASS  routing      6 of 6 items passed, 9665 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lb_port: no run of its own has judged this GDS; see 'signoff help levels'
+   figures: ... cell_area_um2=5519.7 power_mw=241.44 setup_slack_ns=0.007463 hold_slack_ns=0.002351 timed_endpoints=44476 ...
+   SIGNOFF FAIL caryatid_lb (not signed off): 27 passed; failed: slack, levels
+
+The partition's passing run was made in another build folder (a worktree at
+a57eaaa), so the top's run found no run of lb_port on its GDS. ``make
+signoff`` runs both levels in one build folder.
