@@ -36,11 +36,19 @@ set_input_delay {*}$core_outside -min 0 [get_ports win_ready]
 # the partition keeps 30% of the core period, the top's wire, barrel and registers 70%
 set bank_delay [expr {0.70 * $core_period}]
 set bank_outputs [get_ports {bank_req* bm_hold bm_open bm_close bm_release bm_wr_width* bm_wr_ctrl*}]
-set bank_inputs [get_ports {bank_ret* bank_slot* bm_grant bm_lines* bm_eof bm_rd_width* bm_rd_ctrl*}]
+set bank_inputs [get_ports {bank_slot* bm_grant bm_lines* bm_eof bm_rd_width* bm_rd_ctrl*}]
 set_output_delay {*}$core_outside -max $bank_delay $bank_outputs
 set_output_delay {*}$core_outside -min 0 $bank_outputs
 set_input_delay {*}$core_outside -max $bank_delay $bank_inputs
 set_input_delay {*}$core_outside -min 0 $bank_inputs
+# The top registers the return word before its barrel, so bank_ret changes no earlier than those
+# registers' clock-to-output and the barrel after the mean clock arrival: at least 40 ps in every mode
+# (R20's finals at FF: 60 ps after the partition's mean register clock on the earliest of the 1,024 bits).
+# A minimum of 0 had the partition repair hold at FF with four hold buffers on a return bit, which
+# cost cycle 4 about 110 ps at SS. The top's sign-off times the partition's hold arcs on these pins.
+set bank_return_min 40
+set_input_delay {*}$core_outside -max $bank_delay [get_ports bank_ret*]
+set_input_delay {*}$core_outside -min $bank_return_min [get_ports bank_ret*]
 
 # core reset
 # registered at the top like the bank return, so it has the same 70%

@@ -266,9 +266,20 @@ arrival at the registers:
    * - ``bank_req``, ``bm_*`` outputs
      - inside the die
      - output 70% of the core period; the partition keeps 30% (267 ps in FULL) for clock-to-output and its edge
-   * - ``bank_ret``, ``bank_slot``, ``bm_*`` inputs
+   * - ``bank_ret``
+     - inside the die
+     - input 70%; changes no earlier than 40 ps after the mean (the clock-to-output of the top's return registers and the barrel after them)
+   * - ``bank_slot``, ``bm_*`` inputs
      - inside the die
      - input 70%
+
+The minimum on ``bank_ret`` is the one hold budget above 0. With 0, the
+partition repaired hold at FF on every return bit inside itself (four hold
+buffers on ``bank_ret[12]``, about 110 ps at SS), in cycle 4, whose flat setup
+then missed by 52.8 ps on R20's finals; the top's return path is far longer at
+FF (60 ps after the partition's mean register clock on the earliest of the
+1,024 bits of R20), and the top's sign-off times the partition's hold arcs on
+these pins.
 
 Crossings (FIFO data, Gray pointers, handshake bits, the clock switch's
 synchronizers) and asynchronous inputs (``core_clk_sel``, ``rst_core_n``,

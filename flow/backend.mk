@@ -9,11 +9,17 @@ cts_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_P
 route_SETTINGS  := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CTS_WIRE_LAYER CTS_HOLD_MARGIN_PS \
                    SIGNAL_LAYERS CLOCK_LAYERS ROUTE_LAYER_ADJUSTMENT ROUTE_ITERATIONS ROUTE_MIN_SETUP_PS RCX_RULES
 finish_SETTINGS := SS_LIBS FILL_CELLS TAP_CELL STREAM_GDS KLAYOUT_TECH RCX_RULES
-views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS VIEW_CLOCK_SLEW_PS CTS_CLOCK_PORTS
+views_SETTINGS  := SS_LIBS FF_LIBS TT_LIBS VIEW_CLOCK_SLEW_PS_ss VIEW_CLOCK_SLEW_PS_ff VIEW_CLOCK_SLEW_PS_tt \
+                   VIEW_DATA_SLEWS_PS CTS_CLOCK_PORTS
 VIEW_LIBS_ss    := $(SS_LIBS)
 VIEW_LIBS_ff    := $(FF_LIBS)
 VIEW_LIBS_tt    := $(TT_LIBS)
 VIEW_MODES      := flow full park shift
+# Output arcs at the earliest change in the fast view, where hold binds, and at the latest elsewhere
+VIEW_CHANGE_ss  := latest
+VIEW_CHANGE_ff  := earliest
+VIEW_CHANGE_tt  := latest
+VIEW_JOBS       := $(foreach corner,ss ff tt,$(foreach mode,$(VIEW_MODES),$(foreach step,arcs model,$(step):$(mode):$(corner))))
 view_name        = lb_port_$(if $(filter flow,$(1)),,$(1)_)$(2)
 
 # TYPICAL LIBERTY
@@ -59,21 +65,20 @@ $(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef: $(FIN
 # TIMING VIEWS AND ABSTRACT
 # One session a corner, so that each view has its own clock-to-output. The flow view, from the flow SDC,
 # serves the top's flow; one view for each sign-off mode holds test_mode and scan_en as the mode does.
+# Each view's arcs are measured in a session of their own and mended into it by view_arcs.py
+# (derated setup and hold tables over the data slew; clock-to-output arcs as measured).
 lb_port_views_INPUTS := $(FINAL_DIR)/lb_port.gds $(SDC_lb_port) $(foreach mode,full park shift,constraints/lb_port.$(mode).sdc) \
-                        constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl
+                        constraints/lb_port.common.sdc constraints/lb_port.scan.sdc $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/views.tcl \
+                        $(FLOW_DIR)/views.sh $(FLOW_DIR)/view_arcs.tcl $(FLOW_DIR)/view_arcs.py
 $(VIEWS_DIR)/lb_port.lef: $(PORT_DIR)/stamps/views | $(PACKED) $(TT_PACKED)
 	$(call run,lb_port,views,\
-	  mkdir -p $(VIEWS_DIR) && rm -f $(VIEWS_DIR)/*.lib && \
-	  $(foreach corner,ss ff tt,\
-	    pids= && \
-	    $(foreach mode,$(VIEW_MODES),\
-	      { IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
-	          VIEW_MODE=$(mode) CORNER=$(corner) CORNER_LIBS='$(VIEW_LIBS_$(corner))' \
-	          REPORT=$(VIEWS_DIR)/$(subst lb_port_,clocks_,$(call view_name,$(mode),$(corner))).rpt \
-	          $(OPENROAD) $(FLOW_DIR)/views.tcl > $(PORT_DIR)/logs/views_$(mode)_$(corner).log 2>&1 & } && \
-	      pids="$$$$pids $$$$!" &&) \
-	    for pid in $$$$pids; do wait $$$$pid || exit 1; done &&) \
-	  $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,test -s $(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib &&)) true)
+	  mkdir -p $(VIEWS_DIR) && rm -f $(VIEWS_DIR)/*.lib $(VIEWS_DIR)/*.arcs && \
+	  export IN_ODB=$(FINAL_DIR)/lb_port.odb SPEF=$(FINAL_DIR)/lb_port.spef VIEWS_DIR=$(VIEWS_DIR) \
+	    LOG_DIR=$(PORT_DIR)/logs VIEW_LIBS_ss='$(VIEW_LIBS_ss)' VIEW_LIBS_ff='$(VIEW_LIBS_ff)' VIEW_LIBS_tt='$(VIEW_LIBS_tt)' && \
+	  echo $(VIEW_JOBS) | tr ' ' '\n' | tr ':' ' ' | xargs -P $(THREADS) -L 1 $(FLOW_DIR)/views.sh && \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,\
+	    $(PYTHON) $(FLOW_DIR)/view_arcs.py $(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib \
+	      $(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).arcs $(VIEW_CHANGE_$(corner)) &&)) true)
 $(foreach mode,$(VIEW_MODES),$(foreach corner,ss ff tt,$(VIEWS_DIR)/$(call view_name,$(mode),$(corner)).lib)) \
   $(VIEWS_DIR)/clocks_ss.rpt $(VIEWS_DIR)/clocks_ff.rpt $(VIEWS_DIR)/clocks_tt.rpt: $(VIEWS_DIR)/lb_port.lef ;
 

@@ -171,8 +171,13 @@ export SIGNAL_LAYERS        ?= M2-M6
 export CLOCK_LAYERS         ?= M4-M6
 
 # VIEWS
-# The top drives each partition clock pin from a buffer beside it; the views take that slew.
-export VIEW_CLOCK_SLEW_PS   ?= 40
+# The top drives each partition clock pin from a buffer beside it; each corner's views take the slew
+# that R20's finals give there (19.3 to 19.7 ps at SS, 11.5 to 12.0 at FF, 14.1 to 14.5 at TT).
+export VIEW_CLOCK_SLEW_PS_ss ?= 20
+export VIEW_CLOCK_SLEW_PS_ff ?= 12
+export VIEW_CLOCK_SLEW_PS_tt ?= 14
+# Slews of the data pins at which the views' setup and hold tables are measured
+export VIEW_DATA_SLEWS_PS    ?= 5 20 50 120
 
 # ROUTE
 export ROUTE_LAYER_ADJUSTMENT ?= 0.25

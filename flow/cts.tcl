@@ -51,8 +51,8 @@ write_db [file rootname $::env(OUT_ODB)]_tree.odb
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
 delete_clock [all_clocks]
-read_sdc_after_tree
 estimate_parasitics -placement
+read_sdc_after_tree
 
 # The window clock goes on the tree net whose arrival, plus the buffer and port delay, is nearest
 # the registers' mean arrival at SS.

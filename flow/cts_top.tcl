@@ -571,8 +571,8 @@ tree_report "clock tree from the scan mux output, estimated wires" core_tree
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.
 delete_clock [all_clocks]
-read_sdc_after_tree
 estimate_parasitics -placement
+read_sdc_after_tree
 timing_report "timing after the tree, before repair"
 source $::env(FLOW_DIR)/path_classes_top.tcl
 path_class_report "worst paths by class after the tree"

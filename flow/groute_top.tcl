@@ -1,7 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/repair.tcl
 read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
-read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
@@ -14,7 +13,10 @@ set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_ROUTE_L
 # Overflow left after the iterations is reported, not fatal, so that its areas can be read.
 tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_FIRST_ITERATIONS) \
   -congestion_report_file $::env(ROUTE_DIR)/congestion.rpt -allow_congestion -verbose]
+# The SDC is read once wires are estimated, since its port budgets count from the register whose clock
+# arrival is nearest the mean when it is read.
 estimate_parasitics -global_routing
+read_sdc_after_tree
 timing_report "timing at global route, estimated parasitics"
 path_class_report "worst paths by class at global route"
 write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb

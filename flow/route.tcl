@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_design_corners $::env(THREADS)
-read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
 close [open $::env(REPORT) w]
 
@@ -10,7 +9,10 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTE_LAYER_ADJUSTMENT)
 global_route -congestion_iterations 50 \
   -congestion_report_file $::env(ROUTE_DIR)/congestion.rpt -verbose
+# The SDC is read once wires are estimated, since its port budgets count from the register whose clock
+# arrival is nearest the mean when it is read.
 estimate_parasitics -global_routing
+read_sdc_after_tree
 timing_report "timing at global route"
 
 # REPAIR AT GLOBAL ROUTE

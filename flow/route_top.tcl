@@ -1,6 +1,5 @@
 source $::env(FLOW_DIR)/setup.tcl
 read_design_corners $::env(TOP_ROUTE_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
-read_sdc_after_tree
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 close [open $::env(REPORT) w]
@@ -21,5 +20,8 @@ append_report "router violations: [router_markers $::env(ROUTE_DIR)/drc.rpt]"
 # Both corners read the one extraction, each by its own read_spef.
 extract_spef $::env(ROUTE_DIR)/caryatid_lb.spef
 read_spef_corners $::env(ROUTE_DIR)/caryatid_lb.spef
+# The SDC is read once the extraction is read, since its port budgets count from the register whose clock
+# arrival is nearest the mean when it is read.
+read_sdc_after_tree
 path_class_report "worst paths by class after detailed route, extracted parasitics"
 report_violators

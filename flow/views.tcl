@@ -4,6 +4,20 @@ suppress_message STA 1212
 read_spef $::env(SPEF)
 
 # CONSTRAINTS
+# VIEW_STEP model writes the Liberty view; VIEW_STEP arcs measures what view_arcs.py mends in it, with the
+# port budgets left out, since each clock in turn takes 0 ps at every port there.
+if {$::env(VIEW_STEP) eq "arcs"} {
+  source $::env(FLOW_DIR)/view_arcs.tcl
+  rename set_input_delay sdc_set_input_delay
+  rename set_output_delay sdc_set_output_delay
+  proc set_input_delay {args} {}
+  proc set_output_delay {args} {}
+  rename set_load sdc_set_load
+  proc set_load {value objects} {
+    set ::view_arcs::load $value
+    sdc_set_load $value $objects
+  }
+}
 # The model must not count the neighbour's driver into every arc, so the SDC's driving cells are dropped.
 # A generated clock on win_clk would relate win_clk to itself in the model, and the top would lose the
 # path from clk_core that its own window clocks need, so a mode's window clock is dropped too.
@@ -27,8 +41,24 @@ if {$::env(VIEW_MODE) eq "shift"} {
   unset_case_analysis [get_ports scan_en]
 }
 
-# The top drives each clock pin from a buffer beside it.
+if {$::env(VIEW_STEP) eq "arcs"} {
+  rename set_input_delay {}
+  rename set_output_delay {}
+  rename sdc_set_input_delay set_input_delay
+  rename sdc_set_output_delay set_output_delay
+  rename set_load {}
+  rename sdc_set_load set_load
+  if {$::view_arcs::load eq ""} { error "views.tcl: the SDC sets no load on the outputs" }
+}
+
+# The top drives each clock pin from a buffer beside it, at the slew that it gives there at this corner.
 set_input_transition $::env(VIEW_CLOCK_SLEW_PS) [get_ports $::env(CTS_CLOCK_PORTS)]
+
+if {$::env(VIEW_STEP) eq "arcs"} {
+  set_clock_latency -source 0 [all_clocks]
+  view_arcs::measure $::env(ARCS) $::env(VIEW_DATA_SLEWS_PS)
+  exit
+}
 
 # CLOCKS
 # Latency of every register clock pin and the worst slew there, at this corner alone

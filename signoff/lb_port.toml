@@ -34,6 +34,12 @@ modes = ["park"]
 input_ns = [0.0, 0.5833]
 output_ns = [0.0, 0.5833]
 
+# The return word changes no earlier than 40 ps after the mean clock arrival, the clock-to-output of
+# the top's return registers and the barrel after them; 4.5% is 40.0 ps in FULL.
+[[timing.port]]
+name = ["bank_ret*"]
+input_pct = [4.5, 70.0]
+
 [[timing.port]]
 name = ["bank_*", "bm_*", "rst_core_n"]
 input_pct = [0.0, 70.0]
