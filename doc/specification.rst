@@ -277,7 +277,7 @@ The minimum on ``bank_ret`` is the one hold budget above 0. With 0, the
 partition repaired hold at FF on every return bit inside itself (four hold
 buffers on ``bank_ret[12]``, about 110 ps at SS), in cycle 4, whose flat setup
 then missed by 52.8 ps on R20's finals; the top's return path is far longer at
-FF (60 ps after the partition's mean register clock on the earliest of the
+FF (57 ps after the partition's mean register clock on the earliest of the
 1,024 bits of R20), and the top's sign-off times the partition's hold arcs on
 these pins.
 

@@ -856,6 +856,23 @@ top's 41.6 ps slew at the pin (runs/r20_top_eco2.rst). Every partition input
 is written the same way, so a pass through the views does not close flat
 timing on its own.
 
+The cause, read on R17's partition (runs/r21_partition_views.rst):
+``write_timing_model`` takes every delay at its nominal value, although the
+top does not derate a check arc; it times each data input at 0 ps slew; and it
+gives an output's earliest change the value of its latest, some ps late. The
+views stage now mends each view with figures that ``flow/view_arcs.tcl``
+measures on the partition (``flow/view_arcs.py``; its tests are
+``tests/test_view_arcs.py``): setup and hold become tables over the data pin's
+slew with the derates in them, and each clock-to-output arc gives the measured
+arrival, the latest in the SS and TT views and the earliest in the FF view
+(OpenSTA keeps only the first of arcs alike between two pins, so one view
+cannot carry both). On R20's top (FULL), the top read through R17's mended
+views gives setup -53.1 ps at SS, against -52.8 ps flat and +7.5 ps through the
+written views, and -5.7 ps of hold at FF on ``u_port2/bm_open`` into
+``u_bm.g_camera[2].open`` (-7.2 ps flat, +10.8 ps through the written view).
+The top's own Liberty for the hand-off is still written as ``write_timing_model``
+gives it.
+
 Clock insertion and skew
 ------------------------
 

@@ -262,6 +262,17 @@ the table give the cause and fix of each run that decided something.
      - 0 router violations
      - 71,178 (23,503)
      - 5,519.8 (taps and fill left out)
+   * - R21
+     - lb_port, depth 3
+     - 686bbe6
+     - R17's placement with a 40 ps hold budget on ``bank_ret`` and mended views; extracted (flow)
+     - +38.2
+     - 0
+     - +16.8 (SS), +12.0 (FF)
+     - n/a
+     - 0 router violations
+     - 24,754 (fill left out)
+     - see the record
 
 .. toctree::
 
@@ -282,3 +293,4 @@ the table give the cause and fix of each run that decided something.
    r18_top_rebuild
    r19_top_rebuild
    r20_top_eco2
+   r21_partition_views

@@ -43,6 +43,8 @@ def need(path, what):
 
 
 def run(command, log, timeout, env=None):
+    # With both levels' final files the scratch folder has not been made yet.
+    log.parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as handle:
         try:
             result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout,

@@ -1,0 +1,169 @@
+R21: the partition's views as the top times them, and the return word's hold budget
+===================================================================================
+
+R20's top passed every slack item of sign-off through the partition's views,
+while flat timing on the same finals missed FULL setup by 52.8 ps at SS (cycle
+4, into ``u_port4/u_read.ret_q[72]``) and hold by 7.2 ps at FF
+(``u_port2/u_packer.bm_open`` into ``u_bm.g_camera[2].open``). R21 finds why
+the views are kinder, mends them, and rebuilds the partition with a hold
+budget on ``bank_ret`` that takes the hold buffers out of cycle 4. The top was
+not rebuilt in this run.
+
+Causes, read on R17's partition
+-------------------------------
+
+Setup arcs. ``bank_ret[12]``'s setup arc in ``lb_port_ss.lib`` is -42.3 ps
+(data falling). The partition alone, with the view's SDC at 0 ps input slew,
+gives 135.9 ps from the pin to ``u_read.ret_q[12]``/D, 17.0 ps of setup and
+179.3 ps of capture clock (early): with the 5% derates taken out, 129.4 + 17.0
+- 188.7 = -42.3 ps, the arc to the last digit. So ``write_timing_model`` takes
+every delay at its nominal value, while the top does not derate a check arc;
+and it drives the pin at 0 ps, while the top's repeater gives it 41.6 ps, at
+which the first hold buffer alone takes 15 ps more. With both, the arc is
+-11.1 ps; flat timing reads about -12.8 ps.
+
+Output arcs. The FF view gives ``bm_open`` 183.9 ps from ``clk_core`` for both
+its arcs (one for each clock of the pin; the writer writes no earliest
+change). The partition alone, at nominal delays and the 12 ps of clock slew
+that R20's top gives at FF, reaches the pin at 177.6 ps at the latest and
+170.6 ps at the earliest; the view was also written at 40 ps of clock slew.
+OpenSTA then takes the first of arcs alike between two pins and drops the
+rest: a second arc with the earliest values changed nothing until it came
+first.
+
+Clock slew at the partitions' clock pins on R20's finals, all eight: 19.3 to
+19.7 ps at SS, 11.5 to 12.0 ps at FF, 14.1 to 14.5 ps at TT (the views took
+40 ps).
+
+Fix
+---
+
+- ``flow/view_arcs.tcl`` measures, in a session of its own for each view
+  beside the writer's, each data input's worst setup and hold figure (data
+  plus check less capture latency, from the pin's slack with 0 ps input delay
+  on one clock at a time, the other clocks' registers cut) with the SDC's
+  derates at 5, 20, 50 and 120 ps of slew and at the writer's state, and each
+  output's latest and earliest arrival at nominal delays and the SDC's 5 fF.
+  A path search from each pin gave the same figures at a hundred times the
+  cost (14 minutes a view against 1 to 2).
+- ``flow/view_arcs.py`` turns each setup and hold arc into a table over the
+  data pin's slew, moved by the measured change at each slew, and moves each
+  clock-to-output table to the measured arrival at 5 fF, the latest in the SS
+  and TT views and the earliest in the FF view, where hold binds. It stops on
+  any arc without figures, any figure without an arc and any arc kind that it
+  does not know. The forwarded window clock ``win_clk`` keeps the writer's
+  arcs.
+- Each corner's views take the clock slew of R20's top (20, 12 and 14 ps).
+- ``bank_ret`` gets a minimum input budget of 40 ps (``lb_port.common.sdc``,
+  ``signoff/lb_port.toml`` at 4.5%, ``doc/specification.rst``). R17 had 487
+  hold buffers in series behind the 128 ``bank_ret`` pins (four on 102 bits,
+  about 110 ps at SS on ``bank_ret[12]``), put there at FF against a minimum
+  of 0. R20's top delivers the earliest of the 1,024 bits 57.2 ps after the
+  partition's mean register clock at FF (175.5 ps after ``clk_core``, mean
+  118.3 ps; the SDC's comment rounds it to 60), and the top's sign-off times
+  the partition's hold arcs on these pins.
+
+The views against flat timing
+-----------------------------
+
+R20's top final with R17's partition, FULL, the flow's extraction, one corner
+a session (``/tmp`` probes of ``report_checks``; the flat figures are
+``verify/flat_timing.py`` on the same finals):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - written views
+     - mended views
+     - flat
+   * - setup WNS at SS
+     - +7.5 ps (sign-off)
+     - -53.1 ps (TNS -7,992.5)
+     - -52.8 ps (TNS -11,025.1)
+   * - hold at FF, ``u_port2/bm_open`` into ``u_bm.g_camera[2].open``
+     - +10.8 ps
+     - -5.7 ps
+     - -7.2 ps
+   * - worst hold at FF
+     - +2.4 ps (sign-off)
+     - -5.7 ps (TNS -30.1)
+     - -7.2 ps
+
+The mended views read setup at SS within 0.3 ps of flat timing and hold at
+FF within 1.5 ps on the path that flat timing reads worst. They read 3,000 ps
+less setup TNS than flat timing; which endpoints differ was not read.
+
+The rebuilt partition
+---------------------
+
+``make lb_port-views`` from the clock tree on at 686bbe6 (R17's placement;
+cts 165 s, route 4,315 s and finish 30 s on 4 threads, views 291 s on 6):
+
+.. code-block:: text
+
+   timing after detailed route, extracted parasitics
+   ss: setup WNS 38.2 ps TNS 0.0 ps, hold WNS 16.8 ps TNS 0.0 ps
+   ff: setup WNS 142.0 ps TNS 0.0 ps, hold WNS 12.0 ps TNS 0.0 ps
+   router violations: 0
+   cells 24754, fill cells 49706
+
+Hold buffers in series behind the ``bank_ret`` pins: 62 (one on 62 bits, none
+on 66), against 487. Hold buffers in all: 4,303 against 4,715. The abstract
+LEF equals R17's, so the top's databases take R21 as they stand.
+``bank_ret[12]``'s setup arc (data falling, 50 ps) is -92.4 ps, against
+-3.2 ps in R17's mended view: 89 ps more for cycle 4 on that bit.
+
+R20's top read through R21's mended views, before any work on the top:
+
+.. code-block:: text
+
+   ss: setup WNS -23.1 ps TNS -123.1 ps, hold WNS +13.7 ps  (win3_ready into u_port3)
+   ff: setup WNS +202.2 ps, hold WNS -6.1 ps TNS -55.4 ps   (u_port3/bm_wr_ctrl[1] into u_bm)
+
+Cycle 4 no longer binds. What is left at the top is ``win<i>_ready`` setup
+(the port's buffer and the partition's own arc against the locked 40%) and
+hold at FF on partition outputs into the buffer manager, which top hold
+buffers mend.
+
+Sign-off
+--------
+
+Release runs of R20 (top) and R17 (partition) in one build folder, from a
+worktree at f92ea18, which has no pending row under either level. Both ran
+with the written views, as at that commit:
+
+.. code-block:: text
+
+   signoff run signoff/lb_port.toml --release -j 6      (about 50 minutes)
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... power_mw=6.8994 setup_slack_ns=0.02128 hold_slack_ns=0.009962 timed_endpoints=27882
+
+   signoff run signoff/caryatid_lb.toml --release -j 9  (10,642 s to routing)
+   PASS  slack        54 of 54 items passed, 5819 s
+   PASS  levels       1 of 1 items passed, 0 s
+           note: each lb_port counts with the 6.899 mW of its own run
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 296.63, recorded as 241.44 (within 4.83)
+   SIGNOFF FAIL caryatid_lb (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check of the top passed but the record. Its power row came from R20's
+``--record`` run, whose build folder held no partition run, so the eight
+partitions counted nothing; with the partition's run beside it they add
+8 x 6.899 = 55.2 mW, and 241.44 + 55.2 = 296.6 mW (an estimate, on the typical
+SRAM model). ``--release`` refuses ``--record`` ("CI and releases compare
+figures with the record; write it in a run of your own"), so the row needs a
+recording run first. R20's top is not signed off, and it would not be with
+this commit's views either: read through them it misses FULL setup by
+53.1 ps at SS, as flat timing does.
+
+The rebuilt partition's own run (``signoff run signoff/lb_port.toml -j 5``
+from a worktree at 686bbe6 on R21's database) is reported below.
+
+Not run
+-------
+
+The top with R21: R20's top was only read through the new views, not
+rebuilt, so no top figure here is a sign-off figure. Flat timing with R21's
+partition. The top's hand-off Liberty is still written by
+``write_timing_model`` without these mends.

@@ -15,63 +15,66 @@ barrel, the buffer manager and the core clock root.
 Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
 are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
-The top's figures of R20 come from its sign-off run at d19d51c and from the
-flow's own reports after the second ECO round (the partitions as their
-views); the partition's from its sign-off run at a57eaaa on R17's database;
-flat timing is our own script on the final netlists.
+The top's figures of R20 come from its release run at f92ea18 (R17's
+partition beside it, in one build folder) and from the flow's reports after
+the second ECO round; both read the partition through the views as written
+then, which were kinder than its layout (see Status). R21 is the partition
+rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R17, R20 |
-| window rate within a line | 100 per 100 cycles | 100 | R20 sign-off bench |
-| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R20 |
-| partition setup, FULL at 888.9 ps | slack >= 0 | +21.3 ps SS, +133.5 ps FF, routed | R17 |
-| partition hold, FULL | slack >= 0 | +23.4 ps SS, +10.0 ps FF | R17 |
+| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R21, R20 |
+| window rate within a line | 100 per 100 cycles | 100 | R20 release run's bench |
+| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R21 24,754 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R21, R20 |
+| partition setup, FULL at 888.9 ps | slack >= 0 | +38.2 ps SS, +142.0 ps FF in the flow's report after route (R21); +21.3 ps SS in R17's release run | R21, R17 |
+| partition hold, FULL | slack >= 0 | +16.8 ps SS, +12.0 ps FF in the flow's report (R21); +10.0 ps FF in R17's release run | R21, R17 |
 | partition setup, PARK / SHIFT | slack >= 0 | +141.3 ps / +599.8 ps | R17 |
-| top setup, FULL | slack >= 0 | +7.5 ps at SS in the sign-off run, cycle 4 (`u_barrel.return_data[500]` to `u_port3/bank_ret[116]`), then `win3_ready` +8.2 ps; cycles 1 to 3 at +91.9, +93.2, +46.3 ps in the flow's report (R19: -28.5 ps on cycle 4) | R20 |
-| top hold | slack >= 0 | +2.4 ps at FF in FULL (`win7_ready`, `win4_ready`), +2.6 ps in PARK, in the sign-off run (R19: -6.7 ps on a scan shift path) | R20 |
-| flat timing across both levels | slack >= 0 | FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode (`u_port2/u_packer.bm_open` into `u_bm.g_camera[2].open`, a partition register into the buffer manager); PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R20 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: the sign-off run's electrical check passes 19 of 19 items (R18: 67 pins after route) | R20 |
-| top router violations | 0 | 0 after the second ECO round | R20 |
+| top setup, FULL | slack >= 0 | +7.5 ps at SS in R20's release run through R17's written views (cycle 4 into `u_port3/bank_ret[116]`); through R17's mended views -53.1 ps, through R21's mended views -23.1 ps (`win3_ready` into `u_port3`), both read on R20's top with the flow's extraction | R20, R21 |
+| top hold | slack >= 0 | +2.4 ps at FF in FULL in R20's release run; through R21's mended views -6.1 ps at FF (`u_port3/bm_wr_ctrl[1]` into `u_bm`, a partition output into the buffer manager) | R20, R21 |
+| flat timing across both levels | slack >= 0 | FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode (`u_port2/u_packer.bm_open` into `u_bm.g_camera[2].open`); PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown) | R20 with R17 (own script) |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items | R20 release run |
+| top router violations | 0 | 0 after the second ECO round; routing passes 6 of 6 items | R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 46.1 ps SS, 42.4 ps FF, flat on the final netlists | R20 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.68% (11.8 mV) on the R12 database (estimate); R20's sign-off run had not reported IR when this README was written | R17; R12 |
-| power on the workload | none | partition 6.90 mW (R17 sign-off run); top 294.2 mW on R12 (estimate); R20's sign-off run passes its power check (13 of 13 items), its figure comes with the run's end | R17; R12 |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) in R20's release run (estimate) | R17; R20 |
+| power on the workload | none | partition 6.90 mW (R17); top 296.63 mW with the eight partitions counted (R20 release run, estimate, typical SRAM model; the record holds 241.44 mW from a run that counted no partition) | R17; R20 |
 | channels between partitions | <= 12 um | 11.88 um | own check on R20 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R20 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
-| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R20 sign-off; partition a57eaaa |
+| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R20 release run; R17 release run |
 
 ## Status
 
-The partition is signed off: `signoff run --record` on its R17 database, at
-a57eaaa, gave `SIGNOFF PASS lb_port` with 27 checks passed (runs/r20_top_eco2.rst).
-The top is not signed off at this commit. Its sign-off run on R20 at d19d51c
-(`--record`, 9,665 s) ended `SIGNOFF FAIL caryatid_lb: 27 passed; failed:
-slack, levels`. Slack failed only on R19's row in `signoff/pending`, which the
-run showed to be stale: every timing item passed (FULL setup +7.5 ps at SS,
-hold +2.4 ps at FF; PARK hold +2.6 ps at FF; SHIFT and TT with more); the row
-is removed at a1360a5. Levels failed because the partition's passing run
-(a57eaaa) was made in another build folder, so this run found no run of
-lb_port on its GDS; `make signoff` runs both in one. Routing, IR (static),
-DRC, LVS, electrical, clocks and the constraint checks passed; power
-241.4 mW (estimate, typical SRAM model). Our flat timing and flat clock
-check fail (below).
+Nothing is signed off at this commit. The partition's views now carry what
+the top's timing needs (686bbe6), and through them R20's top misses FULL setup
+by 53.1 ps at SS, as flat timing does. The partition has been rebuilt on them
+(R21), and the top is being rebuilt on R21 with `make`; no top figure of R21
+exists yet.
+
+What the release runs at f92ea18 said (R20's top and R17's partition in one
+build folder, the written views; runs/r21_partition_views.rst):
+- `signoff run signoff/lb_port.toml --release`: `SIGNOFF PASS lb_port`, 28 passed.
+- `signoff run signoff/caryatid_lb.toml --release`: `SIGNOFF FAIL caryatid_lb`,
+  29 passed; only record failed: power 296.63 mW against the recorded
+  241.44 mW, which came from R20's `--record` run with no partition run beside
+  it (8 x 6.899 mW). Slack (54 of 54 items), levels, electrical, routing, DRC,
+  LVS, IR, clocks and power passed, all through the written views.
 
 Closed in this round:
-- Top setup and hold through the views (R20): a second ECO round on the first round's database and its own extraction took cycle 4 from -28.5 ps to +7.5 ps at SS and the scan shift hold miss from -6.7 ps to a pass; the ECO now reads its extraction before the SDC, so its port budgets count from the register that sign-off picks (the flow had read `win3_ready` 17.6 ps worse than sign-off); each window-ready input is set after the last hold repair (four hold buffers out, one in); the core scan chains' FULL budgets are in the ECO's hold repair.
-- A complete sign-off run of the partition with `--record` (R17's database, a57eaaa): `SIGNOFF PASS`.
-- Gate-level mode switch (3,430 windows, shortest phase 444.45 ps), four-state (0 unknown), scan shift (34 chains) and the floorplan check (14 of 14) pass on R20's final netlists and database.
+- Why the partition's views were kinder than its layout, read on R17: `write_timing_model` takes every delay at nominal (the top derates no check arc), times every input at 0 ps slew (the top drives 41.6 ps), and gives an output only its latest change, some ps late. The views stage now mends each view with figures measured on the partition (`flow/view_arcs.tcl`, `flow/view_arcs.py`, tested in `tests/test_view_arcs.py`): setup and hold tables over the data slew with the derates in them, and clock-to-output arcs at the measured latest change (SS, TT) or earliest (FF). On R20's top they read setup within 0.3 ps and the worst hold within 1.5 ps of flat timing.
+- The return word's hold budget: at 0 ps the partition had 487 hold buffers in series behind its 128 `bank_ret` pins (four on 102 bits, about 110 ps of cycle 4 at SS). With 40 ps, which R20's top exceeds by 17 ps at FF on the earliest bit, R21 keeps 62 and `bank_ret[12]`'s setup arc gains 89 ps; cycle 4 no longer binds at the top.
+- Release runs of both levels in one build folder: levels passes.
 
 Open (each with its figure in `signoff/pending`):
-- The top's sign-off at one commit: R20's run failed only on the stale pending row (since removed) and on levels (the partition's run was in another build folder).
-- The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps (86.6 ps at FF); the flow's estimate after the tree read 90.4 ps.
-- Flat timing on R20's final netlists: FULL setup -52.8 ps at SS into the partitions' return registers, hold -7.2 ps at FF in every mode from the partitions' output registers into the buffer manager. The partition's views are kinder than its layout at its pins: on R19, `bank_ret[12]`'s setup arc was about 29.5 ps kinder than the flat path (one value, written at 0 ps input slew against the top's 41.6 ps); sign-off does not judge views against layout, so only our flat timing sees this (runs/r20_top_eco2.rst).
-- Every flow stage after the tree reads its SDC before its parasitics, so its port budgets count from a register picked on the tree's cells alone; only the ECO is fixed. The partition's database is R17's, built before the stage scripts' shared set-up (24b33d4), and the top's R19 stages were built before this round's changes, so the next `make` rebuilds the partition, and then the top, from the floorplan.
-- Release 1.0: `make handoff` on signed-off databases, `signoff run --release`, a fresh clone's `make signoff`.
+- The top on R21: `make` rebuilds it from the clock tree on; then a `--record` run beside R21's partition run, and a `--release` run.
+- Flat timing on R20's finals (FULL setup -52.8 ps at SS, hold -7.2 ps at FF); not yet run with R21.
+- The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps.
+- The record's top power row (241.44 mW) counts no partition.
+- Release 1.0: `make handoff` on signed-off databases, a fresh clone's `make signoff` (about 7 hours with both sign-off runs, longer than one working session here), the release note. The top's own hand-off Liberty is written as `write_timing_model` gives it, without the partition views' mends.
 
-This README was brought up to date at commit 445737a; each figure names its run.
+This README was brought up to date at commit 686bbe6 and the commit that adds
+R21's record; each figure names its run.
 
 ## Use
 
