@@ -121,10 +121,24 @@ R20's top read through R21's mended views, before any work on the top:
    ss: setup WNS -23.1 ps TNS -123.1 ps, hold WNS +13.7 ps  (win3_ready into u_port3)
    ff: setup WNS +202.2 ps, hold WNS -6.1 ps TNS -55.4 ps   (u_port3/bm_wr_ctrl[1] into u_bm)
 
-Cycle 4 no longer binds. What is left at the top is ``win<i>_ready`` setup
-(the port's buffer and the partition's own arc against the locked 40%) and
-hold at FF on partition outputs into the buffer manager, which top hold
-buffers mend.
+Flat timing on the same pair (``verify/flat_timing.py --modes full --corners ss
+ff`` from a worktree at 686bbe6 whose build folder holds R20's top finals and
+R21's partition finals; the script's log folder fix came after):
+
+.. code-block:: text
+
+   mode   corner check     WNS_ps      TNS_ps
+   full   ss     setup      -15.3     -1864.7 FAIL   win3_ready into u_port3/u_skid.win_data[75]
+   full   ss     hold        -0.5        -0.5 FAIL
+   full   ff     hold        -8.3      -100.1 FAIL   u_port3/u_packer.bm_wr_ctrl[1] into u_bm.g_camera[3].open_ctrl[1]
+
+Against R17's partition the same finals gave -52.8 ps (TNS -11,025.1 ps) and
+-7.2 ps. Cycle 4 no longer binds, flat or through the views; the views read
+the worst hold at FF 2.2 ps kinder than flat timing and the window-ready setup
+7.8 ps harsher. What is left at the top is ``win<i>_ready`` setup (the port's
+buffer and the partition's own arc against the locked 40%) and hold at FF on
+partition outputs into the buffer manager, which top hold buffers mend. PARK
+and SHIFT were not run flat with R21.
 
 Sign-off
 --------
@@ -163,7 +177,7 @@ from a worktree at 686bbe6 on R21's database) is reported below.
 Not run
 -------
 
-The top with R21: R20's top was only read through the new views, not
-rebuilt, so no top figure here is a sign-off figure. Flat timing with R21's
-partition. The top's hand-off Liberty is still written by
+The top with R21: R20's top was only read through the new views and flat,
+not rebuilt, so no top figure here is a sign-off figure. Flat timing with
+R21's partition in PARK and SHIFT. The top's hand-off Liberty is still written by
 ``write_timing_model`` without these mends.
