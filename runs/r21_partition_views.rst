@@ -171,8 +171,25 @@ recording run first. R20's top is not signed off, and it would not be with
 this commit's views either: read through them it misses FULL setup by
 53.1 ps at SS, as flat timing does.
 
-The rebuilt partition's own run (``signoff run signoff/lb_port.toml -j 5``
-from a worktree at 686bbe6 on R21's database) is reported below.
+The rebuilt partition's own run, ``signoff run signoff/lb_port.toml -j 5``
+from a worktree at 686bbe6 on R21's database (4,116 s):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 6.739, recorded as 6.8994 (within 0.138)
+   figures: ... cell_area_um2=3562 wire_length_um=96887 power_mw=6.739 setup_slack_ns=0.037208 hold_slack_ns=0.012232 ...
+   SIGNOFF FAIL lb_port (not signed off): 27 passed; failed: record
+
+Every check passed but the record, whose rows are R17's: R21 has 425 fewer
+return-path hold buffers, 30 um2 less cell area and 2.3% less power, over the
+record's 2%. Setup at SS is +37.2 ps (R17 +21.3 ps) and hold +12.2 ps (R17
++10.0 ps). A ``--record`` run on the same database followed (below).
 
 Not run
 -------

@@ -26,9 +26,8 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 | die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R21, R20 |
 | window rate within a line | 100 per 100 cycles | 100 | R20 release run's bench |
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R21 24,754 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R21, R20 |
-| partition setup, FULL at 888.9 ps | slack >= 0 | +38.2 ps SS, +142.0 ps FF in the flow's report after route (R21); +21.3 ps SS in R17's release run | R21, R17 |
-| partition hold, FULL | slack >= 0 | +16.8 ps SS, +12.0 ps FF in the flow's report (R21); +10.0 ps FF in R17's release run | R21, R17 |
-| partition setup, PARK / SHIFT | slack >= 0 | +141.3 ps / +599.8 ps | R17 |
+| partition setup | slack >= 0 | +37.2 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R21's sign-off run (R17 +21.3 ps) | R21 |
+| partition hold | slack >= 0 | +12.2 ps at worst in R21's sign-off run (R17 +10.0 ps) | R21 |
 | top setup, FULL | slack >= 0 | +7.5 ps at SS in R20's release run through R17's written views (cycle 4 into `u_port3/bank_ret[116]`); through R17's mended views -53.1 ps, through R21's mended views -23.1 ps (`win3_ready` into `u_port3`), both read on R20's top with the flow's extraction | R20, R21 |
 | top hold | slack >= 0 | +2.4 ps at FF in FULL in R20's release run; through R21's mended views -6.1 ps at FF (`u_port3/bm_wr_ctrl[1]` into `u_bm`, a partition output into the buffer manager) | R20, R21 |
 | flat timing across both levels | slack >= 0 | with R17: FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode; PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown). With R21 (FULL only): setup -15.3 ps SS (TNS -1,864.7 ps, `win3_ready` into `u_port3`), hold -0.5 ps SS and -8.3 ps FF (partition outputs into `u_bm`) | R20 with R17, R20 with R21 (own script) |
@@ -38,7 +37,7 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 | SRAM clock pins ahead of the registers | about 50 ps | 46.1 ps SS, 42.4 ps FF, flat on the final netlists | R20 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
 | static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) in R20's release run (estimate) | R17; R20 |
-| power on the workload | none | partition 6.90 mW (R17); top 296.63 mW with the eight partitions counted (R20 release run, estimate, typical SRAM model; the record holds 241.44 mW from a run that counted no partition) | R17; R20 |
+| power on the workload | none | partition 6.74 mW (R21 sign-off run; R17 6.90 mW); top 296.63 mW with the eight partitions counted (R20 release run, estimate, typical SRAM model; the record holds 241.44 mW from a run that counted no partition) | R21; R20 |
 | channels between partitions | <= 12 um | 11.88 um | own check on R20 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R20 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
