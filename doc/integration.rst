@@ -689,6 +689,17 @@ The timing models of the top stand for the whole block with its partitions,
 for the SoC's own timing. The SRAM views are the platform's and are not
 copied.
 
+The partition's models are its views stage's, mended since 686bbe6
+(``flow/view_arcs.py``): setup and hold arcs are tables over the data pin's
+slew (5 to 120 ps) with the 5% derates in them, and each clock-to-output arc
+gives the latest change measured at SS and TT and the earliest at FF, since
+OpenSTA keeps only the first of two arcs alike between two pins. A tool that
+takes each view for both setup and hold at one corner is therefore
+optimistic for hold at SS and TT and for setup at FF by the spread between
+the two on R21's outputs: 3.5 to 18.8 ps at SS, 2.8 to 13.2 ps at TT and 2.2 to 9.9 ps at FF. The top's models are written by
+``write_timing_model`` as it gives them, with nominal check arcs at 0 ps data
+slew and the latest change only; they are not mended yet.
+
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
