@@ -191,6 +191,60 @@ return-path hold buffers, 30 um2 less cell area and 2.3% less power, over the
 record's 2%. Setup at SS is +37.2 ps (R17 +21.3 ps) and hold +12.2 ps (R17
 +10.0 ps). A ``--record`` run on the same database followed (below).
 
+The top rebuilt on R21 (R22), as far as it got
+-----------------------------------------------
+
+``make caryatid_lb-finish`` at 3dfae82 (R19's placement; the clock tree, global
+route, route and both ECO rounds again, on R21's mended views; eight threads,
+twelve for detailed route). Worst slack by class at SS against R19's at the
+same stage, from the flow's reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cycle 1
+     - cycle 2
+     - cycle 3
+     - cycle 4
+     - input ports
+   * - R19 at global route after repair
+     - +70.1
+     - +127.7
+     - +3.6
+     - -48.2
+     - -24.0
+   * - R22 at global route after repair
+     - +97.6
+     - +90.8
+     - +41.6
+     - -51.4 (``u_port0/bank_ret[45]``)
+     - -28.0 (``win6_ready``)
+
+Cycle 4's worst bits at the top are those that had no hold buffer in the
+partition even in R17, so they gain nothing from R21 and lose to the views'
+derated arcs what the mends add; the ECO rounds work on them as before. The
+tree after repair: insertion 499.9 ps and skew 90.5 ps over the top's
+registers and the partitions' (through the views) at SS, SRAM pins 47.0 ps
+ahead of the top's mean.
+
+Next fixes
+----------
+
+- Finish the top on R21 (``make caryatid_lb-finish``: started at 3dfae82 on
+  this session's machine; its clock tree and global route are done, see
+  below), then a ``--record`` run of the top beside R21's partition run in one
+  build folder, then ``--release`` on both.
+- ``win<i>_ready`` setup at SS: the mended views read -23.1 ps on R20's top
+  and flat timing -15.3 ps. The top's part is the port buffer and about
+  20 ps of wire; the rest is the partition's own arc from ``win_ready``
+  (211.5 ps of setup against its clock pin) and its registers' early clock
+  at the top. Shorten the partition's path from ``win_ready`` or give the
+  partitions' clock pins later arrival where hold allows.
+- Hold at FF on partition outputs into ``u_bm`` (-8.3 ps flat): the top's hold
+  repair now sees it through the FF view's earliest arcs.
+- Mend the top's own hand-off Liberty as the partition's are mended.
+
 Not run
 -------
 
