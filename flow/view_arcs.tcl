@@ -9,8 +9,8 @@
 #   out PORT CLOCK_PORT rise|fall LATEST_PS EARLIEST_PS LOAD_FF
 #     the latest and the earliest arrival at PORT after its clock's edge at the clock port, at nominal
 #     delays and the SDC's load on the port.
-# Each figure is the difference of two path searches, so the clock uncertainty and any multicycle of the
-# SDC drop out. The port budgets are left out: each clock in turn has 0 ps at every port.
+# Each check figure is the difference of two states' slacks at the pin, so the clock uncertainty and any
+# multicycle of the SDC drop out. The port budgets are left out: each clock in turn has 0 ps at every port.
 
 namespace eval view_arcs {}
 
@@ -37,15 +37,15 @@ set ::view_arcs::load ""
 
 # q of the worst path of one kind from a port, or the latest and earliest arrival at an output;
 # empty where there is none
-proc view_arcs::figure {kind port rf clocks} {
+proc view_arcs::figure {kind port rf clock} {
   if {$kind eq "out"} {
     # A path end lasts only until the next search. A search to the pin alone is fast; where its worst
     # path starts on another clock, the search is made again from the clock under measurement.
     set arrivals {}
     foreach delay {max min} {
       set path [find_timing_paths -${rf}_to $port -path_delay $delay]
-      if {[llength $path] && [get_name [get_property $path startpoint_clock]] ne [get_name $clocks]} {
-        set path [find_timing_paths -${rf}_to $port -from $clocks -path_delay $delay]
+      if {[llength $path] && [get_name [get_property $path startpoint_clock]] ne [get_name $clock]} {
+        set path [find_timing_paths -${rf}_to $port -from $clock -path_delay $delay]
       }
       if {![llength $path]} { return {} }
       lappend arrivals [view_arcs::end_arrival $path]
@@ -53,7 +53,7 @@ proc view_arcs::figure {kind port rf clocks} {
     return $arrivals
   }
   # The port's slack is that of its worst path; only the clock under measurement launches from it, and
-  # the SDC's clock groups keep the other group's registers out. A path search from the pin would give
+  # its paths to other clocks' registers are cut (view_arcs::figures). A path search from the pin would give
   # the same figure at a hundred times the cost. The port's 0 ps input delay on an ideal edge starts the
   # path at 0, so that setup: data + check - capture latency = -slack; hold: capture latency + check - data = -slack.
   # A pin with no path reads INF, or 0 after some changes of the state; no real path gives 0.000000.
