@@ -220,6 +220,29 @@ same stage, from the flow's reports:
      - +41.6
      - -51.4 (``u_port0/bank_ret[45]``)
      - -28.0 (``win6_ready``)
+   * - R19 after detailed route, extracted
+     - +87.5
+     - +92.9
+     - +80.1
+     - -54.5
+     - -29.9
+   * - R22 after detailed route, extracted
+     - +108.7
+     - +78.3
+     - +94.4
+     - -35.6 (``u_port0/bank_ret[45]``)
+     - -14.7 (``win3_ready``)
+
+After detailed route (5,126 s, 0 router violations; the stage now reads its
+SDC after the extraction, so its port budgets count from sign-off's
+register): hold at FF -14.6 ps on a cycle 3 path (``u_bank0.read_select[0]``
+to ``u_barrel.return_data[126]``) and -6.8 ps on ``win1_ready``; three pins
+over the 320 ps slew limit (347.9 ps at ``u_barrel.return_data[870]``/D).
+R19 reached cycle 4 -28.5 ps and the inputs -29.5 ps after its first ECO
+round and +7.5 and +8.2 ps after its second (through the written views);
+R22's ECO rounds start 18.9 ps ahead on cycle 4, through views that read as
+flat timing does. The first ECO round was running when this record was
+written.
 
 Cycle 4's worst bits at the top are those that had no hold buffer in the
 partition even in R17, so they gain nothing from R21 and lose to the views'
