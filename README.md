@@ -48,8 +48,8 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 Nothing is signed off at this commit. The partition's views now carry what
 the top's timing needs (686bbe6), and through them R20's top misses FULL setup
 by 53.1 ps at SS, as flat timing does. The partition has been rebuilt on them
-(R21), and the top is being rebuilt on R21 with `make`; no top figure of R21
-exists yet.
+(R21), and the top is being rebuilt on R21 with `make` (R22); it has reached
+its first ECO round, and no sign-off figure of it exists yet.
 
 What the release runs at f92ea18 said (R20's top and R17's partition in one
 build folder, the written views; runs/r21_partition_views.rst):
@@ -66,7 +66,7 @@ Closed in this round:
 - Release runs of both levels in one build folder: levels passes.
 
 Open (each with its figure in `signoff/pending`):
-- The top on R21: `make` rebuilds it from the clock tree on; then a `--record` run beside R21's partition run, and a `--release` run.
+- The top on R21 (R22): `make` rebuilds it from the clock tree on. After detailed route (0 router violations) the flow reads cycle 4 at -35.6 ps and `win3_ready` at -14.7 ps at SS through the mended views (R19 at the same stage: -54.5 and -29.9 ps through the written ones), hold at FF -14.6 ps, and three pins over the slew limit; its two ECO rounds and finish follow, then a `--record` run beside R21's partition run, and a `--release` run.
 - Flat timing: on R20's top with R21's partition, FULL setup -15.3 ps at SS (`win3_ready`, against the locked 40%) and hold -8.3 ps at FF (partition outputs into the buffer manager); with R17 it was -52.8 ps and -7.2 ps. PARK and SHIFT not yet run with R21.
 - The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps.
 - The record's top power row (241.44 mW) counts no partition.
