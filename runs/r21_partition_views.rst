@@ -131,14 +131,17 @@ R21's partition finals; the script's log folder fix came after):
    full   ss     setup      -15.3     -1864.7 FAIL   win3_ready into u_port3/u_skid.win_data[75]
    full   ss     hold        -0.5        -0.5 FAIL
    full   ff     hold        -8.3      -100.1 FAIL   u_port3/u_packer.bm_wr_ctrl[1] into u_bm.g_camera[3].open_ctrl[1]
+   park   ss     setup      238.4         0.0 pass
+   park   ss     hold        -0.1        -0.1 FAIL
+   park   ff     hold        -8.3       -98.1 FAIL
 
 Against R17's partition the same finals gave -52.8 ps (TNS -11,025.1 ps) and
 -7.2 ps. Cycle 4 no longer binds, flat or through the views; the views read
 the worst hold at FF 2.2 ps kinder than flat timing and the window-ready setup
 7.8 ps harsher. What is left at the top is ``win<i>_ready`` setup (the port's
 buffer and the partition's own arc against the locked 40%) and hold at FF on
-partition outputs into the buffer manager, which top hold buffers mend. PARK
-and SHIFT were not run flat with R21.
+partition outputs into the buffer manager, which top hold buffers mend.
+SHIFT was not run flat with R21 (PARK was, in a second run of the script).
 
 Sign-off
 --------
@@ -273,5 +276,5 @@ Not run
 
 The top with R21: R20's top was only read through the new views and flat,
 not rebuilt, so no top figure here is a sign-off figure. Flat timing with
-R21's partition in PARK and SHIFT. The top's hand-off Liberty is still written by
+R21's partition in SHIFT. The top's hand-off Liberty is still written by
 ``write_timing_model`` without these mends.

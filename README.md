@@ -30,7 +30,7 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 | partition hold | slack >= 0 | +12.2 ps at worst in R21's sign-off run (R17 +10.0 ps) | R21 |
 | top setup, FULL | slack >= 0 | +7.5 ps at SS in R20's release run through R17's written views (cycle 4 into `u_port3/bank_ret[116]`); through R17's mended views -53.1 ps, through R21's mended views -23.1 ps (`win3_ready` into `u_port3`), both read on R20's top with the flow's extraction | R20, R21 |
 | top hold | slack >= 0 | +2.4 ps at FF in FULL in R20's release run; through R21's mended views -6.1 ps at FF (`u_port3/bm_wr_ctrl[1]` into `u_bm`, a partition output into the buffer manager) | R20, R21 |
-| flat timing across both levels | slack >= 0 | with R17: FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode; PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown). With R21 (FULL only): setup -15.3 ps SS (TNS -1,864.7 ps, `win3_ready` into `u_port3`), hold -0.5 ps SS and -8.3 ps FF (partition outputs into `u_bm`) | R20 with R17, R20 with R21 (own script) |
+| flat timing across both levels | slack >= 0 | with R17: FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode; PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown). With R21 (FULL and PARK): setup -15.3 ps SS in FULL (TNS -1,864.7 ps, `win3_ready` into `u_port3`), +238.4 ps in PARK; hold -0.5 ps SS and -8.3 ps FF in both (partition outputs into `u_bm`) | R20 with R17, R20 with R21 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items | R20 release run |
 | top router violations | 0 | 0 after the second ECO round; routing passes 6 of 6 items | R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
@@ -67,7 +67,7 @@ Closed in this round:
 
 Open (each with its figure in `signoff/pending`):
 - The top on R21 (R22): `make` rebuilds it from the clock tree on. After detailed route (0 router violations) the flow reads cycle 4 at -35.6 ps and `win3_ready` at -14.7 ps at SS through the mended views (R19 at the same stage: -54.5 and -29.9 ps through the written ones), hold at FF -14.6 ps, and three pins over the slew limit; its two ECO rounds and finish follow, then a `--record` run beside R21's partition run, and a `--release` run.
-- Flat timing: on R20's top with R21's partition, FULL setup -15.3 ps at SS (`win3_ready`, against the locked 40%) and hold -8.3 ps at FF (partition outputs into the buffer manager); with R17 it was -52.8 ps and -7.2 ps. PARK and SHIFT not yet run with R21.
+- Flat timing: on R20's top with R21's partition, FULL setup -15.3 ps at SS (`win3_ready`, against the locked 40%) and hold -8.3 ps at FF (partition outputs into the buffer manager), PARK the same hold; with R17 it was -52.8 ps and -7.2 ps. SHIFT not yet run with R21.
 - The core clock's flat skew on R20's finals: 127.2 ps at SS over both levels' registers against 100 ps.
 - The record's top power row (241.44 mW) counts no partition.
 - Release 1.0: `make handoff` on signed-off databases, a fresh clone's `make signoff` (about 7 hours with both sign-off runs, longer than one working session here), the release note. The top's own hand-off Liberty is written as `write_timing_model` gives it, without the partition views' mends.
