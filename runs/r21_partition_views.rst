@@ -192,7 +192,18 @@ from a worktree at 686bbe6 on R21's database (4,116 s):
 Every check passed but the record, whose rows are R17's: R21 has 425 fewer
 return-path hold buffers, 30 um2 less cell area and 2.3% less power, over the
 record's 2%. Setup at SS is +37.2 ps (R17 +21.3 ps) and hold +12.2 ps (R17
-+10.0 ps). A ``--record`` run on the same database followed (below).
++10.0 ps). A ``--record`` run on the same database followed, from the same
+worktree at 686bbe6 (``-j 4``, 6,586 s, beside the top's rebuild):
+
+.. code-block:: text
+
+   PASS  slack        45 of 45 items passed, 3899 s
+   PASS  mutants      2 of 2 items passed, 6586 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lb_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+R21's partition is signed off at 686bbe6; ``runs/signoff.csv`` holds its
+figures (cell area 3,562 um2, power 6.739 mW, setup +37.2 ps, hold +12.2 ps).
 
 The top rebuilt on R21 (R22), as far as it got
 -----------------------------------------------

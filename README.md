@@ -26,7 +26,7 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 | die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R21, R20 |
 | window rate within a line | 100 per 100 cycles | 100 | R20 release run's bench |
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R21 24,754 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R21, R20 |
-| partition setup | slack >= 0 | +37.2 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R21's sign-off run (R17 +21.3 ps) | R21 |
+| partition setup | slack >= 0 | +37.2 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R21's sign-off runs (R17 +21.3 ps) | R21, 686bbe6 |
 | partition hold | slack >= 0 | +12.2 ps at worst in R21's sign-off run (R17 +10.0 ps) | R21 |
 | top setup, FULL | slack >= 0 | +7.5 ps at SS in R20's release run through R17's written views (cycle 4 into `u_port3/bank_ret[116]`); through R17's mended views -53.1 ps, through R21's mended views -23.1 ps (`win3_ready` into `u_port3`), both read on R20's top with the flow's extraction | R20, R21 |
 | top hold | slack >= 0 | +2.4 ps at FF in FULL in R20's release run; through R21's mended views -6.1 ps at FF (`u_port3/bm_wr_ctrl[1]` into `u_bm`, a partition output into the buffer manager) | R20, R21 |
@@ -45,11 +45,12 @@ rebuilt at 686bbe6; flat timing is our own script on the final netlists.
 
 ## Status
 
-Nothing is signed off at this commit. The partition's views now carry what
-the top's timing needs (686bbe6), and through them R20's top misses FULL setup
-by 53.1 ps at SS, as flat timing does. The partition has been rebuilt on them
-(R21), and the top is being rebuilt on R21 with `make` (R22); it has reached
-its first ECO round, and no sign-off figure of it exists yet.
+The partition is signed off: R21's database, at 686bbe6, gave `SIGNOFF PASS
+lb_port` (27 passed) in a `--record` run (runs/r21_partition_views.rst). The
+top is not signed off. The partition's views now carry what the top's timing
+needs (686bbe6), and through them R20's top misses FULL setup by 53.1 ps at
+SS, as flat timing does. The top is being rebuilt on R21 with `make` (R22); it
+has reached its first ECO round, and no sign-off figure of it exists yet.
 
 What the release runs at f92ea18 said (R20's top and R17's partition in one
 build folder, the written views; runs/r21_partition_views.rst):
@@ -64,6 +65,7 @@ Closed in this round:
 - Why the partition's views were kinder than its layout, read on R17: `write_timing_model` takes every delay at nominal (the top derates no check arc), times every input at 0 ps slew (the top drives 41.6 ps), and gives an output only its latest change, some ps late. The views stage now mends each view with figures measured on the partition (`flow/view_arcs.tcl`, `flow/view_arcs.py`, tested in `tests/test_view_arcs.py`): setup and hold tables over the data slew with the derates in them, and clock-to-output arcs at the measured latest change (SS, TT) or earliest (FF). On R20's top they read setup within 0.3 ps and the worst hold within 1.5 ps of flat timing.
 - The return word's hold budget: at 0 ps the partition had 487 hold buffers in series behind its 128 `bank_ret` pins (four on 102 bits, about 110 ps of cycle 4 at SS). With 40 ps, which R20's top exceeds by 17 ps at FF on the earliest bit, R21 keeps 62 and `bank_ret[12]`'s setup arc gains 89 ps; cycle 4 no longer binds at the top.
 - Release runs of both levels in one build folder: levels passes.
+- The rebuilt partition (R21) is signed off at 686bbe6, its figures recorded.
 
 Open (each with its figure in `signoff/pending`):
 - The top on R21 (R22): `make` rebuilds it from the clock tree on. After detailed route (0 router violations) the flow reads cycle 4 at -35.6 ps and `win3_ready` at -14.7 ps at SS through the mended views (R19 at the same stage: -54.5 and -29.9 ps through the written ones), hold at FF -14.6 ps, and three pins over the slew limit; its two ECO rounds and finish follow, then a `--record` run beside R21's partition run, and a `--release` run.
@@ -72,8 +74,9 @@ Open (each with its figure in `signoff/pending`):
 - The record's top power row (241.44 mW) counts no partition.
 - Release 1.0: `make handoff` on signed-off databases, a fresh clone's `make signoff` (about 7 hours with both sign-off runs, longer than one working session here), the release note. The top's own hand-off Liberty is written as `write_timing_model` gives it, without the partition views' mends.
 
-This README was brought up to date at commit 686bbe6 and the commit that adds
-R21's record; each figure names its run.
+This README was brought up to date at the commit that records R21's
+partition sign-off (after 686bbe6, whose flow built R21); each figure names
+its run.
 
 ## Use
 
