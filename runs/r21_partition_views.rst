@@ -108,6 +108,9 @@ cts 165 s, route 4,315 s and finish 30 s on 4 threads, views 291 s on 6):
    router violations: 0
    cells 24754, fill cells 49706
 
+.. image:: img/lb_port_r21.png
+   :width: 60%
+
 Hold buffers in series behind the ``bank_ret`` pins: 62 (one on 62 bits, none
 on 66), against 487. Hold buffers in all: 4,303 against 4,715. The abstract
 LEF equals R17's, so the top's databases take R21 as they stand.
@@ -257,6 +260,9 @@ round and +7.5 and +8.2 ps after its second (through the written views);
 R22's ECO rounds start 18.9 ps ahead on cycle 4, through views that read as
 flat timing does. The first ECO round was running when this record was
 written.
+
+.. image:: img/caryatid_lb_r22_route.png
+   :width: 80%
 
 Cycle 4's worst bits at the top are those that had no hold buffer in the
 partition even in R17, so they gain nothing from R21 and lose to the views'

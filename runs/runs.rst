@@ -265,14 +265,25 @@ the table give the cause and fix of each run that decided something.
    * - R21
      - lb_port, depth 3
      - 686bbe6
-     - R17's placement with a 40 ps hold budget on ``bank_ret`` and mended views; extracted (flow)
-     - +38.2
+     - R17's placement with a 40 ps hold budget on ``bank_ret`` and mended views; SIGNOFF PASS (``--record``)
+     - +37.2
      - 0
-     - +16.8 (SS), +12.0 (FF)
+     - +12.2
+     - n/a
+     - 0
+     - 24,754 (fill left out)
+     - 3,562.0
+   * - R22
+     - caryatid_lb, depth 3
+     - 3dfae82
+     - R19's placement rebuilt on R21's views; detailed route, extracted (ECO rounds not finished)
+     - -35.6 (cycle 4)
+     - n/a
+     - -14.6 (FF, cycle 3)
      - n/a
      - 0 router violations
-     - 24,754 (fill left out)
-     - see the record
+     - n/a
+     - n/a
 
 .. toctree::
 
