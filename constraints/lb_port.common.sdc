@@ -29,8 +29,12 @@ set window_delay [expr {0.40 * $core_period + 50}]
 set window_outputs [get_ports {win_valid win_data* win_frame_start win_line_end stat_*}]
 set_output_delay {*}$core_outside -max $window_delay $window_outputs
 set_output_delay {*}$core_outside -min 0 $window_outputs
-set_input_delay {*}$core_outside -max $window_delay [get_ports win_ready]
-set_input_delay {*}$core_outside -min 0 [get_ports win_ready]
+# The flow SDC may set ready_setup_margin and ready_hold_margin (ps) to build win_ready with margin at
+# the top's interface; the modes' SDC leave both at 0, so sign-off judges the budget itself.
+if {![info exists ready_setup_margin]} { set ready_setup_margin 0 }
+if {![info exists ready_hold_margin]} { set ready_hold_margin 0 }
+set_input_delay {*}$core_outside -max [expr {$window_delay + $ready_setup_margin}] [get_ports win_ready]
+set_input_delay {*}$core_outside -min [expr {-$ready_hold_margin}] [get_ports win_ready]
 
 # bank and buffer manager
 # the partition keeps 30% of the core period, the top's wire, barrel and registers 70%

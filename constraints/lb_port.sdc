@@ -28,6 +28,18 @@ set core_clock clk_isp
 set pixel_clock clk_pix
 # 2750 ps at the top's pins plus 50 ps of the top's buffer and wire
 set camera_input_delay 2800
+# win_ready is built with margin at the top's interface (flow only). On R22, the top on R21, the flow
+# read win_ready at -14.7 ps setup at SS and -6.8 ps hold at FF, and on every port setup at SS plus hold
+# at FF was below zero, so no top buffer could close both. Read on R22's extraction: the partitions'
+# registers are clocked up to 16 ps before the top's reference register at SS and up to 9 ps after it
+# at FF (their branches are mostly wire, the top's register tree mostly cells), and the clock root that
+# the reference register and the partition pin share gets no reconvergence credit (38.1 ps at SS,
+# 20.8 ps at FF), since the input delay counts from a reference pin. Inside the partition the path had
+# +37.4 ps at SS and +34.5 ps of hold at FF against the budget. The margins make the flow shorten the
+# setup path by at least 35 ps at SS and lengthen the shortest paths by about 15 ps at FF (the hold
+# repair keeps CTS_HOLD_MARGIN_PS).
+set ready_setup_margin 75
+set ready_hold_margin 35
 source constraints/lb_port.common.sdc
 
 set scan_core_clock clk_scan_core
