@@ -37,6 +37,38 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
   exit
 }
 
+# A CLEAN INPUT
+# A round whose input meets setup at SS and hold at FF, has no pin over a slew, capacitance or fanout
+# limit and no marker in the router's report passes its database through unchanged, so that a second
+# round after a clean first one costs no detailed route.
+proc worst_path_slack {side corner} {
+  set paths [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
+  if {![llength $paths]} {
+    error "no $side path at $corner"
+  }
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set check_file $::env(ROUTE_DIR)/$::env(ECO_NAME)_checks.rpt
+tee -quiet -file $check_file {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set handle [open $check_file]
+set limit_violations [regexp -all {VIOLATED} [read $handle]]
+close $handle
+set input_setup [worst_path_slack max ss]
+set input_hold [worst_path_slack min ff]
+set input_markers [expr {$::env(IN_DRC) eq "" ? 0 : [router_markers $::env(IN_DRC)]}]
+if {$input_setup >= 0 && $input_hold >= 0 && $limit_violations == 0 && $input_markers == 0} {
+  append_report [format "\nECO: the input meets setup (%.1f ps at SS) and hold (%.1f ps at FF) with no limit or router violation; passed through unchanged" \
+    $input_setup $input_hold]
+  write_db $::env(OUT_ODB)
+  write_def $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).def
+  file copy -force $::env(IN_SPEF) $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
+  exit
+}
+
 # NET SIGNATURES
 # A net is routed again when its pins or the places of its cells change.
 set block [ord::get_db_block]
