@@ -696,7 +696,7 @@ gives the latest change measured at SS and TT and the earliest at FF, since
 OpenSTA keeps only the first of two arcs alike between two pins. A tool that
 takes each view for both setup and hold at one corner is therefore
 optimistic for hold at SS and TT and for setup at FF by the spread between
-the two on R21's outputs: 3.5 to 18.8 ps at SS, 2.8 to 13.2 ps at TT and 2.2 to 9.9 ps at FF. The top's models are written by
+the two on R23's outputs timed from ``clk_core`` (its views' ``.arcs`` files): 4.5 to 19.9 ps at SS, 3.6 to 14.1 ps at TT and 2.9 to 10.5 ps at FF (R21: 3.5 to 18.8, 2.8 to 13.2 and 2.2 to 9.9 ps). The top's models are written by
 ``write_timing_model`` as it gives them, with nominal check arcs at 0 ps data
 slew and the latest change only; they are not mended yet.
 

@@ -1,0 +1,138 @@
+R23 and R24: the window-ready inputs at the top, and the partition built with margin there
+========================================================================================
+
+R22 (the top rebuilt on R21's partition) reached detailed route with
+``win<i>_ready`` setup at -14.7 ps at SS and hold at -6.8 ps at FF. Its first
+ECO round printed, for each port, the setup slack at SS and the hold slack at
+FF of the path from ``win<i>_ready`` into its partition:
+
+.. code-block:: text
+
+   win0_ready  setup   -4.9 hold  -6.1 ps
+   win1_ready  setup    2.2 hold  -5.3 ps
+   win2_ready  setup   -7.0 hold   2.8 ps
+   win3_ready  setup  -14.7 hold   3.0 ps
+   win4_ready  setup  -10.4 hold  -0.7 ps
+   win5_ready  setup  -10.0 hold   5.1 ps
+   win6_ready  setup    1.2 hold  -4.3 ps
+   win7_ready  setup   -9.2 hold  -2.1 ps
+
+Each path is the port, the top's input buffer and the partition pin. The sum
+of the two slacks lies between -3.1 and -11.7 ps on every port: a buffer or a
+wire that the top adds or takes away moves one slack against the other (a cell
+costs more at SS than it gives at FF), so no ECO at the top can close these
+pins. The ECO round was stopped (it was in its detailed route) and the cause
+read on R22's routed database.
+
+Cause, read on R22's extraction
+-------------------------------
+
+One corner a session, the route's SPEF, the flow SDC, R21's views (scripts in
+a scratch folder, not kept). Times in ps; "early" and "late" carry the 5%
+derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - reference register of the budget (``at_mean_arrival``), early / late
+     - 695.0 / 794.1
+     - 420.5 / 478.6
+   * - ``u_port3/clk_core`` (SS), ``u_port0/clk_core`` (FF), early / late
+     - 503.4 / 576.4
+     - 317.3 / 361.9
+   * - the partition's own mean insertion (its views' clock report)
+     - 188.5
+     - 118.2
+   * - partition registers against the reference register, nominal
+     - 16 before
+     - 8 after
+   * - clock root shared by both paths, up to the scan mux output, early / late
+     - 244.3 / 282.4
+     - 139.2 / 160.0
+   * - the partition's setup or hold arc on ``win_ready``
+     - 211.5 (setup)
+     - 64.1 (hold)
+   * - the top's input buffer
+     - 16.7
+     - 8.2
+
+So the loss at the top has three parts. The partitions' registers are clocked
+6 to 16 ps before the top's reference register at SS and up to 8 ps after it
+at FF: the partition branches of the tree are mostly wire (four BUFx12
+repeaters 100 um apart) and the top's register tree mostly cells, so the two
+track the corners differently, and the tree builder balanced them at SS on
+estimated wires. The input delay counts from a reference pin, so the shared
+clock root gets no reconvergence credit: 38.1 ps at SS and 20.8 ps at FF go to
+the derates alone. And the top's input buffer and wire take 17 ps at SS. The
+partition's share of the budget has 50 ps for the top's buffer and wire; the
+partition itself met its budget with +37.4 ps at SS and +34.5 ps of hold at FF
+(R21, flow SDC).
+
+Fix (R23)
+---------
+
+The partition's flow SDC asks for margin on ``win_ready`` at the top's
+interface (``constraints/lb_port.sdc``, ``ready_setup_margin`` 75 ps and
+``ready_hold_margin`` 35 ps, read by ``lb_port.common.sdc``); the modes' SDC
+leave both at 0, so sign-off judges the specification's split. Against R21's
+finals the new SDC reads -37.6 ps setup at SS and -0.5 ps hold at FF on
+``win_ready``: the flow must take at least 35 ps out of the path at SS and,
+with its 16 ps hold margin, add about 16 ps to the shortest paths at FF. Each
+port's window at the top grows by about that sum, against the 11.7 ps that
+the worst port lacks.
+
+The partition was rebuilt from its floorplan at the current flow
+(``make THREADS=10 lb_port-views``), since the stages before the tree were
+older than the flow's shared set-up.
+
+The top (R24) keeps R22's placement, tree and detailed route: the abstract is
+the same, only the views change, and its two ECO rounds and finish read R23's
+views (``make caryatid_lb-finish`` with the stamps of the stages up to
+route_top kept). The ECO now passes a round's database through when its input
+already meets setup, hold and the limits with no router marker, so that a
+clean first round costs no second detailed route.
+
+R23: the partition
+------------------
+
+``make THREADS=10 lb_port-views`` on f4f17e1's flow (the build read the same SDC with an earlier wording of its comment; floorplan 32 s, pdn 32 s,
+global placement 86 s, placement 47 s, tree 283 s, route 2,706 s, finish
+38 s, views 268 s). Figures at SS in ps against the flow SDC, that is with
+the 75 ps and 35 ps margins on ``win_ready``; the worst endpoints at each
+stage are the skid buffer's ``win_data`` registers behind ``win_ready``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (TNS)
+     - hold WNS SS / FF
+   * - placement
+     - +6.3 (0)
+     - n/a
+   * - tree, after repair
+     - +2.7 (0)
+     - +17.2 / +14.6
+   * - global route, after repair
+     - -5.2 (-36.8, 15 endpoints)
+     - +16.4 / +14.1
+   * - detailed route, extracted
+     - -4.1 (-19.1, 7 endpoints)
+     - +18.3 / +9.7
+
+0 router violations; 24,865 cells with taps, 4,398 hold buffers (R21
+4,303). Against the budget itself (the same finals read with R21's SDC, the
+margins left out), ``win_ready`` has +76.0 ps of setup at SS (R21 +37.4 ps)
+and +47.9 ps of hold at FF (R21 +34.5 ps). In the views, its setup arc at SS
+and 5 ps of slew is 170.8 ps (R21 210.8 ps) and its hold arc at FF 52.0 ps
+(R21 63.9 ps): 51.9 ps more window at the top. The other inputs and outputs
+moved by a few ps with the new placement (``bank_ret`` setup at SS +109.6 ps
+against +124.3 ps, hold at FF +15.7 ps against +17.9 ps).
+
+Sign-off, ``signoff run signoff/lb_port.toml --record -j 4`` on f47ec60's
+files (6,500 s): ``SIGNOFF PASS lb_port``, 27 passed; setup +36.7 ps, hold
++10.3 ps, cell area 3,570.7 um2, power 6.729 mW, wire 96,957 um
+(runs/signoff.csv).
