@@ -136,3 +136,83 @@ Sign-off, ``signoff run signoff/lb_port.toml --record -j 4`` on f47ec60's
 files (6,500 s): ``SIGNOFF PASS lb_port``, 27 passed; setup +36.7 ps, hold
 +10.3 ps, cell area 3,570.7 um2, power 6.729 mW, wire 96,957 um
 (runs/signoff.csv).
+
+R24: the top, R22's route with R23's views
+------------------------------------------
+
+``make caryatid_lb-finish`` at f47ec60 with the stamps up to route_top kept
+(``-o``), so that the ECO rounds and finish read R23's views on R22's
+detailed route. Worst slack by class at SS (setup) and FF (hold), flow
+extraction, two corners a session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R22 route, R21 views
+     - R22 route, R23 views
+     - after the first ECO round
+   * - cycle 1 setup / hold
+     - +108.7 / +10.5
+     - +107.7 / +10.5
+     - +115.7 / +10.4
+   * - cycle 2 setup / hold
+     - +78.3 / +31.6
+     - +78.3 / +31.6
+     - +98.3 / +32.1
+   * - cycle 3 setup / hold
+     - +94.4 / -14.6
+     - +94.4 / -14.6
+     - +14.0 / +7.6
+   * - cycle 4 setup / hold
+     - -35.6 / +58.9
+     - -60.2 / +50.3
+     - +4.9 / +49.3
+   * - input ports setup / hold
+     - -14.7 / -6.8
+     - +24.1 / -3.5 (``scan_en``)
+     - +4.3 (``win0_ready``) / +8.0
+   * - output ports setup / hold
+     - +202.9 / +45.0
+     - +202.9 / +45.2
+     - +204.4 / +45.2
+   * - all, hold at SS / FF
+     - +7.5 / -14.6
+     - +7.5 / -14.6
+     - -13.9 / -19.3
+
+R23's views cost cycle 4 24.6 ps at SS (``bank_ret``'s setup arcs of the new
+placement and its clock); the first round's repair took it to +10.0 ps
+before its reroute with 73 resized cells, 168 slew buffers and 80 hold
+buffers. Its window-ready table, with R23's views:
+
+.. code-block:: text
+
+   win0_ready  setup    4.6 hold  17.0 ps
+   win1_ready  setup   14.6 hold  16.2 ps
+   win2_ready  setup   31.8 hold  14.7 ps
+   win3_ready  setup   24.1 hold  14.9 ps
+   win4_ready  setup   28.4 hold  11.2 ps
+   win5_ready  setup   28.8 hold  17.0 ps
+   win6_ready  setup   10.8 hold  18.7 ps
+   win7_ready  setup   29.6 hold   9.7 ps
+
+Every port's window (setup plus hold) is now 21.6 to 46.5 ps wide (R22: -3.1 to -11.7 ps). The
+round's detailed route took 5,701 s in all for the stage (8 threads, 0
+router violations after it). After it, one scan hop in the request barrel,
+``u_barrel.bank_wdata[662]`` to ``bank_wdata[407]``/SI on ``clk_scan``,
+reads -19.3 ps of hold at FF: a direct QN to SI connection whose capture
+clock arrives 61.6 ps after its launch clock. The second round reads it.
+
+Not run, and next
+-----------------
+
+At the time of this record R24's second ECO round was in its detailed
+route; its finish, flat timing, the flat clock figures, the window-clock
+check, ``make handoff`` and both top sign-off runs (``--record``, then
+``--release``) have not run on R24. The corner tracking of the tree (the
+partition branches against the top's register tree) is not mended: the
+margin covers ``win_ready`` only, and the other partition inputs and outputs
+rely on the top's own hold and setup repair. A tree whose partition branches
+carry as much cell delay as the register tree, or a balance made on the
+extracted clock wires at both corners, would mend it at the cause.

@@ -284,6 +284,28 @@ the table give the cause and fix of each run that decided something.
      - 0 router violations
      - n/a
      - n/a
+   * - R23
+     - lb_port, depth 3
+     - f4f17e1
+     - rebuilt from the floorplan with 75 ps setup and 35 ps hold margin on ``win_ready`` (flow SDC); SIGNOFF PASS (``--record``)
+     - +36.7
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 24,865 (fill left out)
+     - 3,570.7
+   * - R24
+     - caryatid_lb, depth 3
+     - f47ec60
+     - R22's detailed route with R23's views; first ECO round, extracted (second round not finished)
+     - +4.3 (``win0_ready``)
+     - 0
+     - -19.3 (FF, a scan hop)
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a
 
 .. toctree::
 
@@ -305,3 +327,4 @@ the table give the cause and fix of each run that decided something.
    r19_top_rebuild
    r20_top_eco2
    r21_partition_views
+   r23_ready_margin
