@@ -137,6 +137,12 @@ files (6,500 s): ``SIGNOFF PASS lb_port``, 27 passed; setup +36.7 ps, hold
 +10.3 ps, cell area 3,570.7 um2, power 6.729 mW, wire 96,957 um
 (runs/signoff.csv).
 
+Release run, ``signoff run signoff/lb_port.toml --release -j 6`` on
+0c27da0's files (about 70 minutes, beside the top's second ECO round):
+``SIGNOFF PASS lb_port``, 28 passed, record 16 of 16 against the figures
+just recorded; not applicable: frozen, macros, antenna, rebuilt, levels,
+faults.
+
 R24: the top, R22's route with R23's views
 ------------------------------------------
 

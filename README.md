@@ -48,7 +48,8 @@ timing is our own script on the final netlists.
 ## Status
 
 The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
-passed) in a `--record` run on f47ec60's files (runs/r23_ready_margin.rst).
+passed) in a `--record` run on f47ec60's files, and `signoff run --release`
+on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
 The top is not signed off: R24, R22's routed top read through R23's views,
 was in its second ECO round when this README was written, and no sign-off
 run of it exists.
