@@ -210,13 +210,63 @@ router violations after it). After it, one scan hop in the request barrel,
 reads -19.3 ps of hold at FF: a direct QN to SI connection whose capture
 clock arrives 61.6 ps after its launch clock. The second round reads it.
 
+R24's second ECO round read the first round's extraction: 3 cells resized
+for setup, 16 hold buffers (the scan hop among them), 25 nets rerouted, 0
+router violations after it (5,600 s for the stage at 8 threads; finish
+428 s). After it, flow extraction, two corners a session:
+
+.. code-block:: text
+
+   class                                  corner check  slack_ps
+   cycle 1 partition to request register  ss     setup     115.3
+   cycle 1 partition to request register  ff     hold       10.4
+   cycle 2 request register to SRAM       ss     setup      98.2
+   cycle 2 request register to SRAM       ff     hold       32.1
+   cycle 3 SRAM to return register        ss     setup      13.5
+   cycle 3 SRAM to return register        ff     hold        8.2
+   cycle 4 return register to partition   ss     setup      10.6
+   cycle 4 return register to partition   ff     hold       49.1
+   input ports                            ss     setup      11.0  (win6_ready)
+   input ports                            ff     hold        8.0  (cam4_dtype[4])
+   output ports                           ss     setup     204.1
+   output ports                           ff     hold       45.6
+   all                                    ss     setup      10.6
+   all                                    ss     hold       21.5
+   all                                    ff     hold        8.0
+
+No pin is over a slew, capacitance or fanout limit. The window-ready table
+after it: setup at SS +10.4 to +31.9 ps, hold at FF +9.7 to +19.0 ps. These
+are the flow's figures through R23's views; sign-off has not judged R24.
+
+Flat timing of R24 with R23 (``verify/flat_timing.py --jobs 6`` at
+6b7a250's files, the final netlists and SPEF of both levels, each copy of the
+partition with its own parasitics, one corner a session):
+
+.. code-block:: text
+
+   mode   corner check     WNS_ps      TNS_ps
+   full   ss     setup        7.9         0.0 pass   u_port3/u_read.ret_q[75] (cycle 4)
+   full   ss     hold        21.5         0.0 pass   u_barrel.return_data[140]/SI
+   full   ff     hold         7.1         0.0 pass   u_bm.g_camera[5].open_width[5]
+   park   ss     setup      267.9         0.0 pass
+   park   ss     hold        21.5         0.0 pass
+   park   ff     hold         7.1         0.0 pass
+   shift  ss     setup      585.2         0.0 pass
+   shift  ss     hold        21.5         0.0 pass
+   shift  ff     hold         7.1         0.0 pass
+   flat timing PASS
+
+Flat and the flow read within 2.7 ps of each other on the worst setup (cycle
+4, +7.9 against +10.6 ps) and within 0.9 ps on the worst hold at FF. The
+floorplan checks pass on both finals (8 and 14 items), and the SLVT share is
+0% at both levels (``verify/vt_share.py``).
+
 Not run, and next
 -----------------
 
-At the time of this record R24's second ECO round was in its detailed
-route; its finish, flat timing, the flat clock figures, the window-clock
-check, ``make handoff`` and both top sign-off runs (``--record``, then
-``--release``) have not run on R24. The corner tracking of the tree (the
+``make handoff`` and both top sign-off runs (``--record``, then
+``--release``) have not run on R24: a top run takes about three hours, and
+R24's finals were written 55 minutes before this session's end. The corner tracking of the tree (the
 partition branches against the top's register tree) is not mended: the
 margin covers ``win_ready`` only, and the other partition inputs and outputs
 rely on the top's own hold and setup repair. A tree whose partition branches

@@ -298,10 +298,10 @@ the table give the cause and fix of each run that decided something.
    * - R24
      - caryatid_lb, depth 3
      - f47ec60
-     - R22's detailed route with R23's views; first ECO round, extracted (second round not finished)
-     - +4.3 (``win0_ready``)
+     - R22's detailed route with R23's views; two ECO rounds and finish, flow extraction (no sign-off run); flat timing passes in all modes
+     - +10.6 (cycle 4)
      - 0
-     - -19.3 (FF, a scan hop)
+     - +8.0 (FF)
      - n/a
      - 0 router violations
      - n/a

@@ -8,7 +8,7 @@ core cycle. The block has two levels: the port partition `lb_port`, hardened
 once and placed eight times, and the top `caryatid_lb` with the SRAM banks, the
 barrel, the buffer manager and the core clock root.
 
-![top after the second ECO round (R20)](runs/img/caryatid_lb_r20.png)
+![top after its second ECO round (R24: R22's route with R23's partition views)](runs/img/caryatid_lb_r24.png)
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ partition beside it, in one build folder) and from the flow's reports after
 the second ECO round; both read the partition through the views as written
 then, which were kinder than its layout (see Status). R23 is the partition
 rebuilt with margin on `win_ready` (f4f17e1's flow) and signed off; R24 is
-R22's routed top with R23's views in its ECO rounds, not yet finished; flat
+R22's routed top finished through R23's views (f47ec60's flow); flat
 timing is our own script on the final netlists.
 
 | target (specification) | limit | measured | run, commit |
@@ -30,9 +30,9 @@ timing is our own script on the final netlists.
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R23 24,865 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R23, R20 |
 | partition setup | slack >= 0 | +36.7 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R23's sign-off run (R21 +37.2 ps); `win_ready` +76.0 ps at SS against its budget (R21 +37.4 ps) | R23, f47ec60 |
 | partition hold | slack >= 0 | +10.3 ps at worst in R23's sign-off run (R21 +12.2 ps); `win_ready` +47.9 ps at FF against its budget (R21 +34.5 ps) | R23 |
-| top setup, FULL | slack >= 0 | +7.5 ps at SS in R20's release run through R17's written views; through R17's mended views -53.1 ps, through R21's -23.1 ps (`win3_ready`), both on R20's top. R24 after its first ECO round, flow extraction through R23's views: +4.3 ps at SS (`win0_ready`), every class positive; no sign-off run | R20, R21, R24 |
-| top hold | slack >= 0 | +2.4 ps at FF in FULL in R20's release run; through R21's mended views -6.1 ps at FF on R20's top. R24 after its first ECO round: -19.3 ps at FF on one scan hop in the request barrel (`u_barrel.bank_wdata[662]` to `bank_wdata[407]`/SI, clk_scan), the second round's to mend; `win<i>_ready` +9.7 ps or more | R20, R21, R24 |
-| flat timing across both levels | slack >= 0 | with R17: FULL setup -52.8 ps SS (TNS -11,025.1 ps), into `u_port4/u_read.ret_q[72]`; hold -0.2 ps SS in FULL and -7.2 ps FF in every mode; PARK setup +237.4 ps, SHIFT +577.2 ps; four-state pass (0 unknown). With R21 (FULL and PARK): setup -15.3 ps SS in FULL (TNS -1,864.7 ps, `win3_ready` into `u_port3`), +238.4 ps in PARK; hold -0.5 ps SS and -8.3 ps FF in both (partition outputs into `u_bm`) | R20 with R17, R20 with R21 (own script) |
+| top setup, FULL | slack >= 0 | R24 after its second ECO round, flow extraction through R23's views: +10.6 ps at SS (cycle 4 into `u_port3/bank_ret[75]`), `win<i>_ready` +10.4 ps or more; no sign-off run of R24. R20's release run read +7.5 ps through R17's written views, which were kinder than the layout | R24, R20 |
+| top hold | slack >= 0 | R24 after its second ECO round: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`), +21.5 ps at SS; `win<i>_ready` +9.7 ps or more at FF; no sign-off run of R24 (R20's release run: +2.4 ps) | R24, R20 |
+| flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items | R20 release run |
 | top router violations | 0 | 0 after the second ECO round; routing passes 6 of 6 items | R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
@@ -50,18 +50,19 @@ timing is our own script on the final netlists.
 The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
 passed) in a `--record` run on f47ec60's files, and `signoff run --release`
 on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
-The top is not signed off: R24, R22's routed top read through R23's views,
-was in its second ECO round when this README was written, and no sign-off
-run of it exists.
+The top is not signed off: R24, R22's routed top finished through R23's
+views, passes the flow's own timing and our flat timing in every mode, and no
+sign-off run of it exists yet.
 
 Closed in this round:
 - Why the top's `win<i>_ready` inputs could not close (R22, -14.7 ps setup at SS and -6.8 ps hold at FF): on every port setup at SS plus hold at FF was below zero, so no buffer at the top could mend both. Read on R22's extraction, the partitions' registers are clocked up to 16 ps before the top's reference register at SS and up to 9 ps after it at FF (their branches of the tree are mostly wire, the top's register tree mostly cells), and the clock root shared by the reference register and the partition pin gets no reconvergence credit (38.1 ps at SS, 20.8 ps at FF), since the input delay counts from a reference pin.
 - The partition now builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget): R23 has +76.0 ps setup at SS and +47.9 ps hold at FF on it against the budget (R21 +37.4 and +34.5 ps), and on R24 every port's window (setup plus hold) is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps).
 - R23 signed off and recorded; the ECO passes a clean round's database through without a second detailed route.
+- R24 finished (two ECO rounds, finish): the flow reads every class positive through R23's views (setup +10.6 ps at SS, hold +8.0 ps at FF, no limit or router violation), and our flat timing passes in FULL, PARK and SHIFT at SS and FF (FULL +7.9 ps setup, +7.1 ps hold at FF); the flat_timing row of `signoff/pending` is closed.
 
 Open (each with its figure in `signoff/pending` where it has one):
-- The top (R24): its second ECO round, finish, a `--record` run beside R23's partition run, and a `--release` run. After the first round every setup class is positive at SS (+4.3 ps worst, `win0_ready`; cycle 4 +4.9 ps) and one scan hop misses hold by 19.3 ps at FF.
-- Flat timing and the flat clock skew were last run on R20's finals (with R21's partition: FULL setup -15.3 ps at SS, hold -8.3 ps at FF; skew 127.2 ps at SS with R17's). Not yet run on R24.
+- The top (R24): a `--record` run beside R23's partition run (whose report in the build folder says PASS), then a `--release` run; `make handoff` on its finals.
+- The flat clock skew was last measured on R20's finals (127.2 ps at SS with R17's partition against 100 ps).
 - The tree's corner tracking between the partition branches and the top's register tree (above) stays; the partition's margin covers it on `win_ready`, not elsewhere.
 - The record's top power row (241.44 mW) counts no partition.
 - Release 1.0: `make handoff` on signed-off databases, a fresh clone's `make signoff` (about 7 hours with both sign-off runs, longer than one working session here), the release note. The top's own hand-off Liberty is written as `write_timing_model` gives it, without the partition views' mends.
@@ -73,7 +74,7 @@ only record failed: power 296.63 mW against the recorded 241.44 mW, which
 counted no partition).
 
 This README was brought up to date at the commit that records R23's
-partition sign-off and R24's first ECO round; each figure names its run.
+partition sign-off and R24's finish and flat timing; each figure names its run.
 
 ## Use
 
