@@ -731,11 +731,14 @@ final databases of the next sign-off run have not been built yet.
 Open items
 ----------
 
-The block is not signed off. ``lb_port`` passed its full sign-off run (R13 on
-the R5 database). ``caryatid_lb`` failed its only full run (R14 on the R12
-database) on routing, slack, electrical, constrained and record, and the
-database after its ECO (R15) has had no complete sign-off run. Each miss
-stands in ``signoff/pending``:
+The partition is signed off: R23's database gave ``SIGNOFF PASS lb_port`` in
+a ``--record`` run and in a ``--release`` run (28 passed). The top is not:
+R24 (the top of R22 routed, finished through R23's views; final netlist
+``19ca82aef7af`` with the partition's ``8157b6efa987``) passes the flow's own
+timing (setup +10.6 ps at SS, hold +8.0 ps at FF, no slew, capacitance or
+router violation) and our flat timing in FULL, PARK and SHIFT at SS and FF
+(FULL setup +7.9 ps at SS, hold +7.1 ps at FF), but no sign-off run has
+judged it yet. Rows of ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -744,39 +747,15 @@ stands in ``signoff/pending``:
    * - item
      - figure and cause
      - run
-   * - setup, cycle 2
-     - -52.7 ps at SS in FULL from the barrel to the SRAM inputs: the SRAMs clock 62 ps ahead of the barrel's registers on extracted wires, and the slot select crosses the die over four buffers
-     - R15 (-77.4 ps in R14)
-   * - window inputs
-     - ``win<i>_ready`` against its locked budget: setup -38.7 ps at SS (``win4_ready``) and hold -26.6 ps at FF (``win0_ready``) through the partitions' views; flat timing reads the hold 23 ps worse (-48.8 ps), because the top drives ``u_port0/clk_core`` over about 173 um of wire
-     - R15
-   * - views of the partition
-     - hold -591.4 ps in FULL and PARK and -278.3 ps in SHIFT on paths between ``clk_pix`` and ``clk_scan`` that only the partition's views show, since they cannot see the pixel mux's select; the fix is a view for each mode
-     - R14
-   * - slew
-     - 2 pins over the 320 ps limit at SS (326.7 ps worst)
-     - R15 (34 in R14)
-   * - routing
-     - 4 router shorts on M6 between ``net8566`` and the obstruction of ``u_port6`` at x 344.9 um: the net's driver sits south of the partition and its loads north of it
-     - R12, again in R15
-   * - flat timing
-     - FULL setup -52.7 ps at SS; hold at FF -48.8 ps in FULL (``win0_ready``), -50.2 ps in PARK and -49.5 ps in SHIFT
-     - own check on R15
-   * - four-state simulation
-     - the final netlists keep unknowns through a mapped reset in the partition's read engine; the RTL run passes
-     - own check on R12
+   * - clock skew across both levels
+     - 127.2 ps at SS over the registers of both levels against 100 ps, last measured on R20's finals; the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
+     - R20 (own script)
+   * - the top's record
+     - the record's power row counts no partition; a ``--record`` run of the top beside R23's partition run is due
+     - R20
    * - hand-off
-     - ``make handoff`` has run on copies of the R15 and R5 finals only (above), not on a signed-off database
+     - ``make handoff`` has run on copies of the R15 and R5 finals only (above), not on R24 and R23
      -
 
-For the SoC the window inputs matter most. Counted against ``win<i>_clk``, as
-an ISP pipe sees them, they keep the 40% budget (the tables above), so the
-miss lies in the reference that the locked budget counts from, not in what a
-pipe on ``win<i>_clk`` sees. The sign-off still judges the locked budget. The
-shorts are inside the block's outline and on a layer that the SoC does not
-use, but the GDS carries them until they are fixed.
-
-.. admonition:: Next final run
-
-   The top's next full sign-off run replaces the figures of R14 and R15 above,
-   and each row leaves ``signoff/pending`` when its check passes.
+The figures of the sections above that name R15 or R20 have not been
+refreshed on R24 unless they say so; the window-clock figures below are R24's.
