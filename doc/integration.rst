@@ -20,14 +20,15 @@ by the first 12 hex digits of their SHA-256. Notes headed "Next final run"
 say which figures the next final run of the top must refresh. The block is
 not signed off yet (see Open items).
 
-On R20's finals, ``verify/window_clock_timing.py`` passes in FULL and PARK at
-SS and FF against each ``win<i>_clk``. Against the locked budget, which counts
-from the core clock's mean register arrival, the flat figures of
-``win<i>_ready`` are -5.3 to -17.6 ps of setup at SS in FULL (``win3_ready``
-worst) and down to -1.8 ps of hold at FF, while the sign-off run, through the
-partition's views, passes them (+8.2 ps setup, +2.4 ps hold at worst); the
-views are kinder than the layout at the partition pins
-(``runs/r20_top_eco2.rst``).
+On R24's finals with R23's partition, ``verify/window_clock_timing.py``
+passes in FULL and PARK at SS and FF (run at 47e291f's files). Against each
+``win<i>_clk`` the window outputs keep 284.9 ps or more of setup at SS in
+FULL and ``win<i>_ready`` 51.9 ps or more; against the locked budget, which
+counts from the core clock's mean register arrival, ``win<i>_ready`` keeps
+13.0 ps (``win6_ready``) to 34.4 ps of setup at SS in FULL and 12.3 ps or
+more of hold at FF (``runs/r23_ready_margin.rst``). On R20's finals the same
+check passed against ``win<i>_clk`` while the locked budget read -5.3 to
+-17.6 ps of setup at SS (``runs/r20_top_eco2.rst``).
 
 Outline and placement
 ---------------------

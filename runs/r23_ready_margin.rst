@@ -261,6 +261,12 @@ Flat and the flow read within 2.7 ps of each other on the worst setup (cycle
 floorplan checks pass on both finals (8 and 14 items), and the SLVT share is
 0% at both levels (``verify/vt_share.py``).
 
+The window-clock check (``verify/window_clock_timing.py --jobs 4``) passes
+on the same finals in FULL and PARK at SS and FF. Against the locked budget,
+``win<i>_ready`` keeps 13.0 ps (``win6_ready``) to 34.4 ps of setup at SS in
+FULL and at least 12.3 ps of hold at FF; against ``win<i>_clk`` it keeps at
+least 51.9 ps of setup at SS, and the window outputs at least 284.9 ps.
+
 Not run, and next
 -----------------
 
