@@ -21,7 +21,7 @@ say which figures the next final run of the top must refresh. The block is
 not signed off yet (see Open items).
 
 On R24's finals with R23's partition, ``verify/window_clock_timing.py``
-passes in FULL and PARK at SS and FF (run at 47e291f's files). Against each
+passes in FULL and PARK at SS and FF (run on f47ec60's constraints and scripts). Against each
 ``win<i>_clk`` the window outputs keep 284.9 ps or more of setup at SS in
 FULL and ``win<i>_ready`` 51.9 ps or more; against the locked budget, which
 counts from the core clock's mean register arrival, ``win<i>_ready`` keeps

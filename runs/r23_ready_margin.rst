@@ -239,7 +239,7 @@ after it: setup at SS +10.4 to +31.9 ps, hold at FF +9.7 to +19.0 ps. These
 are the flow's figures through R23's views; sign-off has not judged R24.
 
 Flat timing of R24 with R23 (``verify/flat_timing.py --jobs 6`` at
-6b7a250's files, the final netlists and SPEF of both levels, each copy of the
+f47ec60's scripts and constraints, the final netlists and SPEF of both levels, each copy of the
 partition with its own parasitics, one corner a session):
 
 .. code-block:: text
