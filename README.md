@@ -34,14 +34,14 @@ timing is our own script on the final netlists.
 | top hold | slack >= 0 | R24 after its second ECO round: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`), +21.5 ps at SS; `win<i>_ready` +9.7 ps or more at FF; no sign-off run of R24 (R20's release run: +2.4 ps) | R24, R20 |
 | flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items | R20 release run |
-| top router violations | 0 | 0 after the second ECO round; routing passes 6 of 6 items | R20 |
+| top router violations | 0 | 0 after R24's second ECO round (the router's report); the floorplan check's test for top nets crossing a partition passes on R24. R20's release run: routing passes 6 of 6 items | R24, R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on the final netlists, FULL: 522.2 ps and 127.2 ps at SS (over the limit; the flow's estimate after the tree read 90.4 ps), 325.8 ps and 86.6 ps at FF | R20 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 46.1 ps SS, 42.4 ps FF, flat on the final netlists | R20 (own script) |
-| SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,562 cells, top 47,634 | own check on R17 and R20 |
+| SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
 | static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) in R20's release run (estimate) | R17; R20 |
 | power on the workload | none | partition 6.73 mW (R23 sign-off run; R21 6.74 mW); top 296.63 mW with the eight partitions counted (R20 release run, estimate, typical SRAM model; the record holds 241.44 mW from a run that counted no partition) | R23; R20 |
-| channels between partitions | <= 12 um | 11.88 um | own check on R20 |
-| M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R20 |
+| channels between partitions | <= 12 um | 11.88 um | own check on R24 |
+| M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
 | mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R20 release run; R17 release run |
 
