@@ -749,8 +749,8 @@ judged it yet. Rows of ``signoff/pending``:
      - figure and cause
      - run
    * - clock skew across both levels
-     - 127.2 ps at SS over the registers of both levels against 100 ps, last measured on R20's finals; the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
-     - R20 (own script)
+     - 135.9 ps at SS over the registers of both levels against 100 ps on R24's finals (98.0 ps at FF; R20: 127.2 ps); the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
+     - R24 (own script)
    * - the top's record
      - the record's power row counts no partition; a ``--record`` run of the top beside R23's partition run is due
      - R20

@@ -267,6 +267,12 @@ on the same finals in FULL and PARK at SS and FF. Against the locked budget,
 FULL and at least 12.3 ps of hold at FF; against ``win<i>_clk`` it keeps at
 least 51.9 ps of setup at SS, and the window outputs at least 284.9 ps.
 
+The flat clock check (``verify/clock_skew.py caryatid_lb --modes full park``)
+fails on the same finals: core clock skew 135.9 ps at SS over the 33,487
+sinks of both levels against 100 ps (98.0 ps at FF), insertion 525.8 ps at SS
+and 334.6 ps at FF, SRAM pins 53.5 ps ahead of the registers at SS, clock slew
+143.0 ps at worst; PARK reads the same. R20 with R17 read 127.2 ps.
+
 Not run, and next
 -----------------
 
