@@ -704,9 +704,10 @@ slew and the latest change only; they are not mended yet.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` was run once on copies of the R15 top and R5 partition
-finals, with the partition's per-mode views written by ``flow/views.tcl``
-(28.5 minutes on three threads, 556 MB). What was read back:
+``make handoff`` was run once on R24's top and R23's partition finals, at
+b01ec6c's scripts (41 minutes on three threads, 567 MB; its manifest names
+b01ec6c with one run record edited in the working tree). What the read-back
+(``READBACK.txt``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -715,19 +716,22 @@ finals, with the partition's per-mode views written by ``flow/views.tcl``
    * - view
      - read back and what it gave
    * - GDS (KLayout)
-     - ``lb_port``: one top cell, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 564.192 x 353.430 um, 147 cells, layers M1 to M9, eight merged ``lb_port`` instances and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). No drawn metal lies outside the LEF's obstructions and pins on any layer; the free M7 area holds no shape.
+     - ``lb_port``: one top cell, 104 cells, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 146 cells, 564.192 x 353.430 um, layers M1 to M9, eight merged ``lb_port`` instances (217,992 shapes each) and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). On every layer no drawn metal lies outside the LEF's obstructions and pins; the free M7 area holds no shape.
    * - LEF (OpenROAD)
-     - ``caryatid_lb``: 345 inputs and 2,483 outputs on M5, VDD and VSS on M9 (22 shapes each), obstructions on M1 to M6 and M8 to M9 as one rectangle each, M7 as 92 strips covering 65.6% of the width, which leaves 32 of every 96 tracks free on the block's grid. ``lb_port``: 194 inputs and 462 outputs on M5, supplies on M6, obstructions M1 to M6.
-   * - plain SDC (OpenSTA)
-     - every mode's SDC reads alone with the hand-off netlist and Liberty with no warning. ``check_setup`` flags 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``, asynchronous, bounded inside by ``set_max_delay``) and the 8 ``win<i>_clk`` outputs, which carry the generated clocks.
-   * - timing model and boundary SDC (OpenSTA, SS)
-     - FULL: setup from the inputs -2.8 ps in the model against -26.4 ps flat (``win4_ready``), hold from the inputs +36.8 against +4.7 ps (``win7_ready``), outputs +127.3 / +55.0 ps. PARK alike. SHIFT: hold from ``cam6_line_start`` -461.6 ps in the model and -500.6 ps flat, since the top's SHIFT constraints then budgeted the camera inputs on ``clk_pix`` while the partition captures them on ``clk_scan``; the SHIFT constraints now budget them on ``clk_scan`` (cb196e0). At FF the model gives -26.1 ps of input hold in FULL.
+     - ``caryatid_lb``: class BLOCK, 345 inputs and 2,483 outputs on M5, VDD and VSS on M9 (22 shapes each), obstructions on M1 to M6 and M8 to M9 as one rectangle each, M7 as 92 strips covering 65.6% of the width, which leaves 2,850 to 2,943 of the 8,815 M7 tracks free. ``lb_port``: 194 inputs and 462 outputs on M5, supplies on M6 (8 shapes each), obstructions on M1 to M6.
+   * - plain SDC with the netlist (OpenSTA, SS)
+     - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty, with no SDC warning. The top in FULL: setup from the inputs +11.0 ps (``win6_ready``), hold from the inputs +32.2 ps (a scan input), setup to the outputs +153.6 ps, hold to the outputs +100.2 ps; PARK +264.3 ps input setup. ``check_setup`` flags 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``: asynchronous, bounded inside by ``set_max_delay``) and the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.6 ps input setup, +15.4 ps input hold.
+   * - timing model and boundary SDC (OpenSTA)
+     - the top in FULL: input setup +38.5 ps at SS (``win6_ready``), input hold +10.6 ps at FF (``cam4_dtype[4]``), +61.5 ps at SS; outputs +103.4 ps setup at SS, +38.2 ps hold at FF. PARK and SHIFT read more at every corner (SHIFT input hold +23.4 ps at FF). The partition's mended views in FULL: input setup +36.1 ps at SS, input hold +11.4 ps at FF (``bank_ret[55]``), outputs +48.8 ps setup at SS and +30.8 ps hold at FF.
 
-The top's models are optimistic against the flat netlist by about 24 ps on
-input setup and 32 ps on input hold at SS, since ``write_timing_model`` writes
-the constraint arcs at an ideal input slew. Every top model uses the SRAM's
-typical view at every corner, so its figures are estimates. The views of the
-final databases of the next sign-off run have not been built yet.
+The top's models are optimistic against its netlist by 27.5 ps on input
+setup at SS (+38.5 against +11.0 ps on ``win6_ready``), since
+``write_timing_model`` writes the constraint arcs at an ideal input slew and
+without the derates; the partition's mended views read within 0.5 ps of its
+netlist on input setup. The flat input hold at FF is not in the read-back (it
+reads the plain SDC at SS only); flow extraction gives +8.0 ps on
+``cam4_dtype[4]`` against the model's +10.6 ps. Every top model uses the
+SRAM's typical view at every corner, so its figures are estimates.
 
 Open items
 ----------
@@ -754,9 +758,9 @@ judged it yet. Rows of ``signoff/pending``:
    * - the top's record
      - the record's power row counts no partition; a ``--record`` run of the top beside R23's partition run is due
      - R20
-   * - hand-off
-     - ``make handoff`` has run on copies of the R15 and R5 finals only (above), not on R24 and R23
-     -
+   * - the top's timing models
+     - written as ``write_timing_model`` gives them, not mended like the partition's: 27.5 ps optimistic on input setup at SS against the netlist (read-back above)
+     - R24 hand-off
 
 The figures of the sections above that name R15 or R20 have not been
 refreshed on R24 unless they say so; the window-clock figures below are R24's.

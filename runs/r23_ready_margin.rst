@@ -273,6 +273,21 @@ sinks of both levels against 100 ps (98.0 ps at FF), insertion 525.8 ps at SS
 and 334.6 ps at FF, SRAM pins 53.5 ps ahead of the registers at SS, clock slew
 143.0 ps at worst; PARK reads the same. R20 with R17 read 127.2 ps.
 
+Our own simulations on R24's and R23's final netlists (b01ec6c's scripts;
+top netlist ``19ca82aef7af``, partition ``8157b6efa987``, databases
+``b0f751fe9709`` and ``458a3c26a36b``), each run once:
+
+.. code-block:: text
+
+   verify/scan_shift.py      lb_port: 4 chains, 1,390 shift cycles (Icarus, 146 s)       PASS
+                             caryatid_lb: 34 chains, 1,728 shift cycles (Verilator, 482 s) PASS
+   verify/four_state.py      RTL: 11,173 checks over 3.0 us, 0 unknown                    PASS
+                             netlists: 5,941 checks over 1.0 us after a 30 ns reset,
+                             0 unknown, windows port 0 170, port 5 180 (607 s)           PASS
+   verify/mode_switch.py     FULL-PARK-FULL and a reversed select, eight cameras:
+                             3,430 windows on 8 ports, 0 wrong, shortest core-clock
+                             phase 444.45 ps (bound 444.45 ps), both legs enabled 0 times PASS
+
 Not run, and next
 -----------------
 
