@@ -10,15 +10,13 @@ pipe. The ports and their protocols are given in :doc:`interface` and the
 plan in :doc:`specification`. These notes give what an integrator needs on
 top of them.
 
-The figures below come from the top after its ECO of run R15 (final netlist
-``fb2a05e3560f``) with the partition of run R5 (final netlist
-``65cbf52f0758``, signed off in R13). They have not been refreshed on the
-current finals, the top of R20 (final netlist ``99b50918ff6a``, after a
-second ECO round) with the partition of R17 (``e3f5aa0f577c``, signed off at
-a57eaaa), and ``make handoff`` has not been run on those. Netlists are named
-by the first 12 hex digits of their SHA-256. Notes headed "Next final run"
-say which figures the next final run of the top must refresh. The block is
-not signed off yet (see Open items).
+The current finals are the top of R24 (final netlist ``19ca82aef7af``,
+R22's route after two ECO rounds) with the partition of R23 (final netlist
+``8157b6efa987``, signed off). Netlists are named by the first 12 hex digits
+of their SHA-256. Each table names the run that its figures come from; the
+figures that still come from older runs (R12, R14, R15) say so, and notes
+headed "Next final run" say which of them the next final run must refresh.
+See Open items for what is signed off.
 
 On R24's finals with R23's partition, ``verify/window_clock_timing.py``
 passes in FULL and PARK at SS and FF (run on f47ec60's constraints and scripts). Against each
@@ -181,7 +179,8 @@ Routing layers and the M7 reservation
 
 The top routes signals on M2 to M7 and each partition on M2 to M6. M8 and M9
 carry only the supply. The SRAMs block M1 to M4 over their outline. In the
-final top (R15) the signal wire lengths by layer are:
+final top (R24, the router's report after the second ECO round; the
+partitions' own wires not counted) the signal wire lengths by layer are:
 
 .. list-table::
    :header-rows: 1
@@ -195,31 +194,28 @@ final top (R15) the signal wire lengths by layer are:
      - M7
      - all
    * - wire (mm)
-     - 212.0
-     - 264.1
-     - 248.5
-     - 180.2
-     - 287.7
-     - 4.2
-     - 1,196.6
+     - 250.2
+     - 298.4
+     - 221.4
+     - 165.7
+     - 280.7
+     - 2.6
+     - 1,219.0
 
 M7 runs vertically with a pitch of 0.064 um, its first track at x = 0.016 um.
 One third of its tracks is kept free for the SoC's buses over the whole height
 of the die: 92 bands from x = 4.096 + 6.144 k to 6.144 + 6.144 k um (k = 0 to
 91, the last band ending at the die edge at 564.192). These are the tracks of
 index 64 to 95 in every group of 96, 2,928 of the 8,816 tracks (33.2%). The
-bands are routing obstructions on M7 in the final database and no wire of the
-block lies in them (own check on R12). The top's M7 supply straps run between
+bands are routing obstructions on M7 in the final database and no wire or
+strap of the block lies in them (own check on R24: 33.2% of the tracks). The
+hand-off LEF of R24 keeps them as 92 M7 obstruction strips, and its GDS has
+no shape in the free M7 area (read-back below). The top's M7 supply straps run between
 the bands, 0.544 um wide in pairs every 12.288 um.
 
 A bus of the SoC may cross the block on those M7 tracks only. M8 and M9 carry
 the block's supply grid over the whole die. Note that the block's M6 wires
 under the bands were extracted without the SoC's M7 wires above them.
-
-.. admonition:: Next final run
-
-   Check that the hand-off LEF keeps the 92 bands as M7 obstructions with the
-   same gaps, and measure the wire lengths again.
 
 Supply and IR drop
 ------------------
@@ -333,26 +329,34 @@ to every ``clk_pix<i>``, and every crossing between them is inside the block.
      - FF
      - run
    * - core insertion from the scan mux, flat, extracted (limit 595 ps)
-     - 499.3 ps
-     - 335.5 ps
-     - own check on R12
-   * - core skew over both levels (limit 100 ps)
-     - 59.4 ps
-     - 53.8 ps
-     - own check on R12
+     - 525.8 ps
+     - 334.6 ps
+     - own check on R24 with R23 (``verify/clock_skew.py``)
+   * - core skew over both levels' 33,487 sinks (limit 100 ps)
+     - 135.9 ps (over the limit, open)
+     - 98.0 ps
+     - own check on R24 with R23
+   * - SRAM clock pins ahead of the registers (about 50 ps by design)
+     - 53.5 ps
+     - 47.4 ps
+     - own check on R24 with R23
    * - mean register arrival from the ``clk_isp`` pin, midway between early and late
-     - 725.6 ps
-     - 449.8 ps
-     - R15, ``verify/window_clock_timing.py``
+     - 737.8 ps
+     - 452.8 ps
+     - R24, ``verify/window_clock_timing.py``
    * - pixel insertion and skew (limits 350 ps, 80 ps)
-     - 103.6 ps, 9.9 ps
-     - 65.1 ps, 8.6 ps
-     - own check on R12
+     - 104.5 ps, 9.5 ps
+     - 65.7 ps, 8.4 ps
+     - own check on R24 with R23
+   * - worst clock-pin slew (limit 320 ps)
+     - 143.0 ps
+     - 141.3 ps
+     - own check on R24 with R23
 
-.. admonition:: Next final run
-
-   Run ``make checks-clocks`` on the new final netlists: the clock figures
-   above were taken on R12, before the ECO.
+The core skew over both levels is open: the partitions' branches of the tree
+are mostly wire and the top's register tree mostly cells, so the two track
+the corners apart, and the skew counts the return registers that the tree
+clocks early on purpose. PARK reads the same figures as FULL.
 
 Forwarded window clocks
 -----------------------
@@ -697,17 +701,21 @@ gives the latest change measured at SS and TT and the earliest at FF, since
 OpenSTA keeps only the first of two arcs alike between two pins. A tool that
 takes each view for both setup and hold at one corner is therefore
 optimistic for hold at SS and TT and for setup at FF by the spread between
-the two on R23's outputs timed from ``clk_core`` (its views' ``.arcs`` files): 4.5 to 19.9 ps at SS, 3.6 to 14.1 ps at TT and 2.9 to 10.5 ps at FF (R21: 3.5 to 18.8, 2.8 to 13.2 and 2.2 to 9.9 ps). The top's models are written by
-``write_timing_model`` as it gives them, with nominal check arcs at 0 ps data
-slew and the latest change only; they are not mended yet.
+the two on R23's outputs timed from ``clk_core`` (its views' ``.arcs`` files): 4.5 to 19.9 ps at SS, 3.6 to 14.1 ps at TT and 2.9 to 10.5 ps at FF (R21: 3.5 to 18.8, 2.8 to 13.2 and 2.2 to 9.9 ps). The top's models are mended the same way since
+this revision (``flow/handoff_views.tcl`` measures each mode and corner in a
+session of its own, ``flow/view_arcs.py`` mends): 655 check arcs (656 in
+SHIFT) over the four data slews, and 2,475 output arcs at the latest change
+(the earliest at FF); the eight ``win<i>_clk`` outputs keep the writer's
+arcs.
 
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` was run once on R24's top and R23's partition finals, at
-b01ec6c's scripts (41 minutes on three threads, 567 MB; its manifest names
-b01ec6c with one run record edited in the working tree). What the read-back
-(``READBACK.txt``) gave:
+``make handoff`` was run on R24's top and R23's partition finals, first at
+b01ec6c's scripts (41 minutes on three threads, 567 MB), and the top's nine
+models again with the mend (each model and measurement about 20 minutes,
+about 35 in SHIFT, five at a time), followed by the read-back and the
+manifest. What the read-back (``READBACK.txt``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -722,16 +730,18 @@ b01ec6c with one run record edited in the working tree). What the read-back
    * - plain SDC with the netlist (OpenSTA, SS)
      - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty, with no SDC warning. The top in FULL: setup from the inputs +11.0 ps (``win6_ready``), hold from the inputs +32.2 ps (a scan input), setup to the outputs +153.6 ps, hold to the outputs +100.2 ps; PARK +264.3 ps input setup. ``check_setup`` flags 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``: asynchronous, bounded inside by ``set_max_delay``) and the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.6 ps input setup, +15.4 ps input hold.
    * - timing model and boundary SDC (OpenSTA)
-     - the top in FULL: input setup +38.5 ps at SS (``win6_ready``), input hold +10.6 ps at FF (``cam4_dtype[4]``), +61.5 ps at SS; outputs +103.4 ps setup at SS, +38.2 ps hold at FF. PARK and SHIFT read more at every corner (SHIFT input hold +23.4 ps at FF). The partition's mended views in FULL: input setup +36.1 ps at SS, input hold +11.4 ps at FF (``bank_ret[55]``), outputs +48.8 ps setup at SS and +30.8 ps hold at FF.
+     - the top's mended models in FULL: input setup +6.4 ps at SS (``win6_ready``), input hold +1.4 ps at FF (``scan_in[5]``) and +39.4 ps at SS; outputs +115.4 ps setup at SS, +21.3 ps hold at FF. PARK reads +259.7 ps input setup at SS and +1.9 ps input hold at FF, SHIFT +8.6 ps input hold at FF. The unmended models had read +38.5 ps input setup at SS and +10.6 ps input hold at FF in FULL. The partition's mended views in FULL: input setup +36.1 ps at SS, input hold +11.4 ps at FF (``bank_ret[55]``), outputs +48.8 ps setup at SS and +30.8 ps hold at FF.
 
-The top's models are optimistic against its netlist by 27.5 ps on input
-setup at SS (+38.5 against +11.0 ps on ``win6_ready``), since
+Unmended, the top's models were optimistic against its netlist by 27.5 ps on
+input setup at SS (+38.5 against +11.0 ps on ``win6_ready``), since
 ``write_timing_model`` writes the constraint arcs at an ideal input slew and
-without the derates; the partition's mended views read within 0.5 ps of its
-netlist on input setup. The flat input hold at FF is not in the read-back (it
-reads the plain SDC at SS only); flow extraction gives +8.0 ps on
-``cam4_dtype[4]`` against the model's +10.6 ps. Every top model uses the
-SRAM's typical view at every corner, so its figures are estimates.
+without the derates. Mended, they read 4.6 ps below the netlist there (+6.4
+against +11.0 ps), and the partition's mended views within 0.5 ps of its
+netlist. The read-back has no netlist run at FF (it reads the plain SDC at SS
+only); the flow's extraction at FF gives +8.0 ps of input hold at worst over
+all inputs, against the mended model's +1.4 ps, so the model is the more
+pessimistic there by 6.6 ps. Every top model uses the SRAM's typical view at
+every corner, so its figures are estimates.
 
 Open items
 ----------
@@ -759,7 +769,7 @@ judged it yet. Rows of ``signoff/pending``:
      - the record's power row counts no partition; a ``--record`` run of the top beside R23's partition run is due
      - R20
    * - the top's timing models
-     - written as ``write_timing_model`` gives them, not mended like the partition's: 27.5 ps optimistic on input setup at SS against the netlist (read-back above)
+     - mended like the partition's; the read-back's FF figures are compared with the flow's extraction only, not with a netlist run at FF (read-back above)
      - R24 hand-off
 
 The figures of the sections above that name R15 or R20 have not been

@@ -47,10 +47,10 @@ $(PORT_DIR)/route.odb: $(PORT_DIR)/stamps/route | $(PACKED)
 	  $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(ROUTE_DIR)/lb_port.def \
 	    -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS))' -rd image=$(PORT_DIR)/route.png)
 
-# FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS, written together by one rule
 # KLayout finds the LEFs of its technology file relative to the DEF, so the file is written beside it.
 lb_port_finish_INPUTS := $(PORT_DIR)/route.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl
-$(FINAL_DIR)/lb_port.gds: $(PORT_DIR)/stamps/finish | $(PACKED)
+$(FINAL_DIR)/lb_port.gds $(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef &: $(PORT_DIR)/stamps/finish | $(PACKED)
 	$(call run,lb_port,finish,\
 	  mkdir -p $(FINAL_DIR) && \
 	  IN_ODB=$(PORT_DIR)/route.odb FINAL_DIR=$(FINAL_DIR) REPORT=$(PORT_DIR)/finish.rpt \
@@ -58,9 +58,8 @@ $(FINAL_DIR)/lb_port.gds: $(PORT_DIR)/stamps/finish | $(PACKED)
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(FINAL_DIR)/lb_port.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) --reference-dir $(FINAL_DIR) && \
 	  $(KLAYOUT) -zz -rd design_name=lb_port -rd in_def=$(FINAL_DIR)/lb_port.def \
-	    -rd in_files='$(STREAM_GDS)' -rd out_file=$$@ -rd tech_file=$(FINAL_DIR)/lb_port.lyt \
+	    -rd in_files='$(STREAM_GDS)' -rd out_file=$(FINAL_DIR)/lb_port.gds -rd tech_file=$(FINAL_DIR)/lb_port.lyt \
 	    -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py)
-$(FINAL_DIR)/lb_port.odb $(FINAL_DIR)/lb_port.v $(FINAL_DIR)/lb_port.spef: $(FINAL_DIR)/lb_port.gds ;
 
 # TIMING VIEWS AND ABSTRACT
 # One session a corner, so that each view has its own clock-to-output. The flow view, from the flow SDC,

@@ -75,10 +75,10 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2_top | $(PACKED)
 	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco2.def,$(TOP_DIR)/eco2.png))
 
-# FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS
+# FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS, written together by one rule
 # The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
 caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco2.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
-$(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
+$(TOP_FINAL)/caryatid_lb.gds $(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef &: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	$(call run,caryatid_lb,finish_top,\
 	  mkdir -p $(TOP_FINAL) && \
 	  IN_ODB=$(TOP_DIR)/eco2.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
@@ -87,10 +87,9 @@ $(TOP_FINAL)/caryatid_lb.gds: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	    --output $(TOP_FINAL)/caryatid_lb.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb) \
 	    --reference-dir $(TOP_FINAL) && \
 	  GDS_ALLOW_EMPTY='$(SRAM_NAME)' $(KLAYOUT) -zz -rd design_name=caryatid_lb -rd in_def=$(TOP_FINAL)/caryatid_lb.def \
-	    -rd in_files='$(STREAM_GDS) $(FINAL_DIR)/lb_port.gds' -rd out_file=$$@ -rd tech_file=$(TOP_FINAL)/caryatid_lb.lyt \
+	    -rd in_files='$(STREAM_GDS) $(FINAL_DIR)/lb_port.gds' -rd out_file=$(TOP_FINAL)/caryatid_lb.gds -rd tech_file=$(TOP_FINAL)/caryatid_lb.lyt \
 	    -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py && \
 	  $(call top_image,$(TOP_FINAL)/caryatid_lb.def,$(TOP_DIR)/final.png))
-$(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef: $(TOP_FINAL)/caryatid_lb.gds ;
 
 $(foreach stage,cts_top groute_top route_top eco_top eco2_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
 )

@@ -25,21 +25,33 @@ define handoff_run
 endef
 
 # TIMING MODELS
-# The partition's models come from its views stage, the top's from one session a mode and corner.
+# The partition's models come from its views stage. The top's are written and measured one session a
+# mode, corner and step, and mended by view_arcs.py as the partition's are: check arcs as tables over the
+# data slew with the derates in them, and each output's latest change (earliest at FF).
+HANDOFF_CHANGE_ss := latest
+HANDOFF_CHANGE_ff := earliest
+HANDOFF_CHANGE_tt := latest
+handoff_top_view = IN_ODB=$(HANDOFF_TOP_FINAL)/caryatid_lb.odb SPEF=$(HANDOFF_TOP_FINAL)/caryatid_lb.spef LEVEL=caryatid_lb \
+	  MODE=$(word 1,$(subst _, ,$(1))) CORNER=$(word 2,$(subst _, ,$(1))) \
+	  MODE_SDC=constraints/caryatid_lb.$(word 1,$(subst _, ,$(1))).sdc \
+	  CORNER_LIBS='$(call handoff_libs,$(word 2,$(subst _, ,$(1))))' \
+	  MACRO_LIBS='$(SRAM_LIB) $(HANDOFF_PORT_VIEWS)/lb_port_$(1).lib'
+
 $(HANDOFF)/lib/lb_port_%.lib: $(HANDOFF_PORT_VIEWS)/lb_port_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF)/lib/caryatid_lb_%.lib: $(HANDOFF_TOP_FINAL)/caryatid_lb.odb $(HANDOFF_TOP_FINAL)/caryatid_lb.spef \
                                   $(HANDOFF_PORT_VIEWS)/lb_port_%.lib $(SRAM_LIB) $(wildcard constraints/caryatid_lb.*.sdc) \
-                                  $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/handoff_views.tcl | $(HANDOFF_PACKED)
-	$(call handoff_run,lib_caryatid_lb_$*,$(@D),\
-	  IN_ODB=$(HANDOFF_TOP_FINAL)/caryatid_lb.odb SPEF=$(HANDOFF_TOP_FINAL)/caryatid_lb.spef LEVEL=caryatid_lb \
-	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
-	  MODE_SDC=constraints/caryatid_lb.$(word 1,$(subst _, ,$*)).sdc \
-	  CORNER_LIBS='$(call handoff_libs,$(word 2,$(subst _, ,$*)))' \
-	  MACRO_LIBS='$(SRAM_LIB) $(HANDOFF_PORT_VIEWS)/lb_port_$*.lib' OUT_DIR=$(@D) \
-	    $(OPENROAD) $(FLOW_DIR)/handoff_views.tcl)
+                                  $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/handoff_views.tcl $(FLOW_DIR)/view_arcs.tcl \
+                                  $(FLOW_DIR)/view_arcs.py | $(HANDOFF_PACKED)
+	$(call handoff_run,lib_caryatid_lb_$*,$(@D) $(HANDOFF)/arcs,\
+	  $(call handoff_top_view,$*) OUT_DIR=$(HANDOFF)/arcs $(OPENROAD) $(FLOW_DIR)/handoff_views.tcl && \
+	  $(call handoff_top_view,$*) HANDOFF_STEP=arcs ARCS=$(HANDOFF)/arcs/caryatid_lb_$*.arcs \
+	    $(OPENROAD) $(FLOW_DIR)/handoff_views.tcl && \
+	  $(PYTHON) $(FLOW_DIR)/view_arcs.py $(HANDOFF)/arcs/caryatid_lb_$*.lib $(HANDOFF)/arcs/caryatid_lb_$*.arcs \
+	    $(HANDOFF_CHANGE_$(word 2,$(subst _, ,$*))) && \
+	  mv $(HANDOFF)/arcs/caryatid_lb_$*.lib $@)
 
 # ABSTRACTS
 $(HANDOFF)/lef/lb_port.lef: $(HANDOFF_PORT_VIEWS)/lb_port.lef

@@ -14,6 +14,28 @@
 
 namespace eval view_arcs {}
 
+# Around read_sdc: the SDC's port delays are dropped and its load on the outputs kept, so that each clock
+# in turn can take 0 ps at every port.
+proc view_arcs::drop_port_delays {} {
+  rename ::set_input_delay ::view_arcs::sdc_set_input_delay
+  rename ::set_output_delay ::view_arcs::sdc_set_output_delay
+  proc ::set_input_delay {args} {}
+  proc ::set_output_delay {args} {}
+  rename ::set_load ::view_arcs::sdc_set_load
+  proc ::set_load {value objects} {
+    set ::view_arcs::load $value
+    ::view_arcs::sdc_set_load $value $objects
+  }
+}
+
+proc view_arcs::restore_port_delays {} {
+  foreach command {set_input_delay set_output_delay set_load} {
+    rename ::$command {}
+    rename ::view_arcs::sdc_$command ::$command
+  }
+  if {$::view_arcs::load eq ""} { error "view_arcs: the SDC sets no load on the outputs" }
+}
+
 # The clock of each clock port, as a dict from port name to clock name. Where a port has several clocks
 # (the flow SDC's clk_isp and clk_scan_core), the one with the shortest period stands for all: they share
 # the port's tree, so derates and slews move their arcs alike.

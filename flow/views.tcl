@@ -8,15 +8,7 @@ read_spef $::env(SPEF)
 # port budgets left out, since each clock in turn takes 0 ps at every port there.
 if {$::env(VIEW_STEP) eq "arcs"} {
   source $::env(FLOW_DIR)/view_arcs.tcl
-  rename set_input_delay sdc_set_input_delay
-  rename set_output_delay sdc_set_output_delay
-  proc set_input_delay {args} {}
-  proc set_output_delay {args} {}
-  rename set_load sdc_set_load
-  proc set_load {value objects} {
-    set ::view_arcs::load $value
-    sdc_set_load $value $objects
-  }
+  view_arcs::drop_port_delays
 }
 # The model must not count the neighbour's driver into every arc, so the SDC's driving cells are dropped.
 # A generated clock on win_clk would relate win_clk to itself in the model, and the top would lose the
@@ -42,13 +34,7 @@ if {$::env(VIEW_MODE) eq "shift"} {
 }
 
 if {$::env(VIEW_STEP) eq "arcs"} {
-  rename set_input_delay {}
-  rename set_output_delay {}
-  rename sdc_set_input_delay set_input_delay
-  rename sdc_set_output_delay set_output_delay
-  rename set_load {}
-  rename sdc_set_load set_load
-  if {$::view_arcs::load eq ""} { error "views.tcl: the SDC sets no load on the outputs" }
+  view_arcs::restore_port_delays
 }
 
 # The top drives each clock pin from a buffer beside it, at the slew that it gives there at this corner.
