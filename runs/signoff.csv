@@ -8,7 +8,7 @@ caryatid_lb,exceptions,20
 caryatid_lb,hold_slack_ns,0.002351
 caryatid_lb,max_delays_ns,0.8889
 caryatid_lb,period_ns,0.8889
-caryatid_lb,power_mw,241.436
+caryatid_lb,power_mw,295.125
 caryatid_lb,setup_slack_ns,0.007463
 caryatid_lb,synth_cells,32895
 caryatid_lb,timed_endpoints,44476
