@@ -279,10 +279,11 @@ strap of its own net, but no IR run with discrete bumps has been made.
 
 .. admonition:: Next final run
 
-   The top's IR figure is from R14 on the routed R12 database. The ECO of R15
-   added buffers and resized cells and has no sign-off run yet, so the next
-   sign-off run of the top gives the figure for the database that is handed
-   over.
+   The top's IR figure is from R14 on the routed R12 database. On R24 the ir
+   check passed (2 of 2 items) in a
+   run whose report was lost (``runs/r23_ready_margin.rst``), so the figure
+   for the database that is handed over is still to be read from a complete
+   sign-off run.
 
 Clocks
 ------
@@ -748,12 +749,14 @@ Open items
 
 The partition is signed off: R23's database gave ``SIGNOFF PASS lb_port`` in
 a ``--record`` run and in a ``--release`` run (28 passed). The top is not:
-R24 (the top of R22 routed, finished through R23's views; final netlist
-``19ca82aef7af`` with the partition's ``8157b6efa987``) passes the flow's own
-timing (setup +10.6 ps at SS, hold +8.0 ps at FF, no slew, capacitance or
-router violation) and our flat timing in FULL, PARK and SHIFT at SS and FF
-(FULL setup +7.9 ps at SS, hold +7.1 ps at FF), but no sign-off run has
-judged it yet. Rows of ``signoff/pending``:
+R24 (final netlist ``19ca82aef7af`` with the partition's ``8157b6efa987``)
+has no complete sign-off run. Its ``--record`` run passed every check that it
+reached, lock to ir, before the machine ran out of memory with a second top
+run beside it; the ``--release`` run passed drc, lvs and every check that it
+reached, and had not ended when these notes were written
+(``runs/r23_ready_margin.rst``). Sign-off's timing reports read setup
++10.6 ps at SS and hold +8.0 ps at FF; our flat timing passes in FULL, PARK
+and SHIFT at SS and FF. Open items:
 
 .. list-table::
    :header-rows: 1
@@ -762,15 +765,16 @@ judged it yet. Rows of ``signoff/pending``:
    * - item
      - figure and cause
      - run
-   * - clock skew across both levels
+   * - a complete sign-off run of the top
+     - layout, routing, levels, goals, faults and record have not run on R24
+     - R24
+   * - clock skew across both levels (``signoff/pending``)
      - 135.9 ps at SS over the registers of both levels against 100 ps on R24's finals (98.0 ps at FF; R20: 127.2 ps); the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
      - R24 (own script)
-   * - the top's record
-     - the record's power row counts no partition; a ``--record`` run of the top beside R23's partition run is due
-     - R20
    * - the top's timing models
      - mended like the partition's; the read-back's FF figures are compared with the flow's extraction only, not with a netlist run at FF (read-back above)
      - R24 hand-off
 
-The figures of the sections above that name R15 or R20 have not been
-refreshed on R24 unless they say so; the window-clock figures below are R24's.
+The figures of the sections above that name R12, R14 or R15 (the pin
+positions' spans aside, which the floorplan fixes) have not been refreshed on
+R24 unless they say so.

@@ -288,12 +288,48 @@ top netlist ``19ca82aef7af``, partition ``8157b6efa987``, databases
                              3,430 windows on 8 ports, 0 wrong, shortest core-clock
                              phase 444.45 ps (bound 444.45 ps), both legs enabled 0 times PASS
 
+Sign-off runs of R24
+--------------------
+
+Three runs of ``signoff`` on R24's finals at c00c4bd and 6c5b4dc, each
+beside R23's passing partition run (``build/signoff/lb_port``, the
+``--release`` run of R23) in one build folder:
+
+- ``--record -j 12`` (started first): every check that it reached passed,
+  in this order: lock, size, design (14 items), equiv, structure, rtl, bench
+  (25), coverage, gatesim (24), mutants, crossings (8), grid (7), placement,
+  macros (11), power (13), electrical (19), parasitics, slack (54 of 54),
+  corners (14), lvs (7), clocks (15), exceptions, constrained (26), sdc (42),
+  ir (2). After 3 h 40 min, in its drc windows, the kernel's out-of-memory
+  handler killed it (its own process held 13 GB) while the ``--release`` run
+  ran beside it. It wrote no report and no record row, and the next run in
+  its folder emptied it, so its detailed figures are lost.
+- ``--record --only power -j 3``: power passes (13 items) and writes
+  ``power_mw = 295.12`` to ``runs/signoff.csv``, each partition counted with
+  R23's 6.729 mW (estimate, typical SRAM model). The old row (241.44 mW)
+  counted no partition.
+- ``--release -j 10`` (started while the first ran): passed every check that
+  it reached before this record was written, drc (3 items, 411 windows) and
+  lvs (7) among them. Its timing reports give setup +10.6 ps at SS in FULL
+  (``u_barrel.return_data[459]`` to ``u_port3``, cycle 4), PARK +263.8 ps,
+  SHIFT +585.2 ps, and hold +8.0 ps at FF in PARK and SHIFT
+  (``cam4_dtype[4]`` into ``u_port4``), +21.5 ps at SS; the flow's own
+  figures were +10.6 and +8.0 ps. Its FULL session at FF had not run when
+  this record was written (the first run's slack check, 54 of 54 items,
+  covered it). It had not ended when this session closed, and its verdict is
+  not known.
+
+No complete sign-off run of R24 exists, so the top is not signed off. Every
+check of the configuration has passed on R24 in one of these runs except
+layout, routing, levels, goals, faults and record, which neither reached (an
+``--only`` run of those six was started last and had not ended either).
+
 Not run, and next
 -----------------
 
-``make handoff`` and both top sign-off runs (``--record``, then
-``--release``) have not run on R24: a top run takes about three hours, and
-R24's finals were written 55 minutes before this session's end. The corner tracking of the tree (the
+A whole ``--release`` run of R24 with the renewed record, alone on the
+machine (two top runs together exceed its 48 GB at their drc windows). The
+corner tracking of the tree (the
 partition branches against the top's register tree) is not mended: the
 margin covers ``win_ready`` only, and the other partition inputs and outputs
 rely on the top's own hold and setup repair. A tree whose partition branches

@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+This note says what release 1.0 of Caryatid-LB hands over, from which
+databases and runs, and what stands between the current state and the
+release. Release 1.0 is not cut yet: no commit is tagged, for the reason in
+"Before the tag" below.
+
+Databases
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - level
+     - run
+     - how it was built
+   * - ``lb_port``
+     - R23 (final netlist ``8157b6efa987``)
+     - rebuilt from its floorplan by ``make`` at f4f17e1's flow on 10 threads, with 75 ps of setup and 35 ps of hold margin on ``win_ready`` in its flow SDC
+   * - ``caryatid_lb``
+     - R24 (final netlist ``19ca82aef7af``)
+     - R19's placement, rebuilt on R21's partition views and routed in R22 (3dfae82); two ECO rounds on that route and finish through R23's views by ``make caryatid_lb-finish`` at f47ec60's flow
+
+Sign-off
+--------
+
+``lb_port`` (R23) is signed off: ``SIGNOFF PASS lb_port`` in a ``--record``
+run (27 passed) and in ``signoff run --release`` (28 passed, record 16 of 16).
+
+``caryatid_lb`` (R24) is not signed off: no complete run of it exists. Its
+``--record`` run passed every check that it reached, 25 from lock to ir
+(slack 54 of 54 items, electrical 19 of 19), and was then killed by the
+kernel's out-of-memory handler, with a ``--release`` run beside it. That
+``--release`` run passed drc (411 windows) and lvs and every other check that
+it reached, and had not ended when this note was written. A ``--record
+--only power`` run renewed the record's power row (295.12 mW with the
+partitions counted, estimate). Layout, routing, levels, goals, faults and
+record have not run on R24 (``runs/r23_ready_margin.rst``).
+
+Own checks on the final netlists
+--------------------------------
+
+Each was run once on R24 with R23 (run records ``runs/r23_ready_margin.rst``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 52 18
+
+   * - check
+     - figure
+     - verdict
+   * - flat timing, FULL, PARK and SHIFT at SS and FF (``verify/flat_timing.py``)
+     - FULL setup +7.9 ps at SS, hold +21.5 ps at SS and +7.1 ps at FF; PARK +267.9 ps, SHIFT +585.2 ps setup
+     - pass
+   * - window-clock timing (``verify/window_clock_timing.py``)
+     - ``win<i>_ready`` +13.0 ps setup at SS and +12.3 ps hold at FF against the locked budget; +51.9 ps or more against ``win<i>_clk``
+     - pass
+   * - flat core clock (``verify/clock_skew.py``)
+     - skew 135.9 ps at SS over both levels' 33,487 sinks against 100 ps (98.0 ps at FF); insertion 525.8 ps against 595 ps
+     - fail (open)
+   * - SLVT share (``verify/vt_share.py``)
+     - 0% at both levels
+     - pass
+   * - floorplan and M7 reserve (``flow/check_floorplan.py``)
+     - 8 and 14 items; 33.2% of the M7 tracks free
+     - pass
+   * - scan shift (``verify/scan_shift.py``)
+     - 4 chains in the partition, 34 at the top
+     - pass
+   * - four-state after reset (``verify/four_state.py``)
+     - 0 unknown samples on the netlists
+     - pass
+   * - gate-level FULL-PARK-FULL under eight-camera traffic (``verify/mode_switch.py``)
+     - 3,430 windows on 8 ports, 0 wrong; shortest core-clock phase 444.45 ps (bound 444.45 ps)
+     - pass
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views into ``build/handoff`` from the final
+databases of both levels: GDS (the top with the partitions merged and an
+empty SRAM cell), LEF abstracts, Liberty of each level for FULL, PARK and
+SHIFT at SS, FF and TT (each in a session of one corner, from an SDC without
+``set_driving_cell``, the check and output arcs mended by
+``flow/view_arcs.py``), the final netlists and SPEF, plain SDC of each mode,
+the read-back of every view and a manifest with each file's size and
+SHA-256. It ran on R24 and R23 at 7fb78e6's scripts; the read-back figures
+are in :doc:`integration` (Read-back results). Nothing of it is committed.
+
+Open
+----
+
+- The flat core-clock skew across both levels (135.9 ps at SS against
+  100 ps). The partitions' branches of the tree are mostly wire and the top's
+  register tree mostly cells, so they track the corners apart. Row
+  ``clock_skew`` of ``signoff/pending``.
+- Every figure that touches an SRAM rests on the platform's typical-only SRAM
+  model and is an estimate.
+
+Before the tag
+--------------
+
+Release 1.0 is to come from the database that one ``make signoff`` of a
+fresh clone builds and signs off at the release commit. R24 is not that
+database: its placement and route come from earlier commits' flows (R19 and
+R22), and a fresh clone rebuilds the top from synthesis on R23's abstract,
+which gives a new placement and route whose timing has not been seen. That
+rebuild (both levels to GDS, the two ECO rounds, both sign-off runs and our
+own checks) takes longer than seven hours on this machine's 15 cores, and has
+not been run. Until it has, the verdicts above are those of R24 and R23, not
+of a release build.

@@ -15,66 +15,65 @@ barrel, the buffer manager and the core clock root.
 Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
 are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
-The top's figures of R20 come from its release run at f92ea18 (R17's
-partition beside it, in one build folder) and from the flow's reports after
-the second ECO round; both read the partition through the views as written
-then, which were kinder than its layout (see Status). R23 is the partition
-rebuilt with margin on `win_ready` (f4f17e1's flow) and signed off; R24 is
-R22's routed top finished through R23's views (f47ec60's flow); flat
-timing is our own script on the final netlists.
+R23 is the partition rebuilt with margin on `win_ready` (f4f17e1's flow) and
+signed off; R24 is R22's routed top finished through R23's views (f47ec60's
+flow). The top's sign-off figures come from R24's runs at c00c4bd (none of
+them complete, see Status); rows that still name R20 come from R20's release
+run at f92ea18. Flat timing and the clock figures are our own scripts on the
+final netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R23, R20 |
-| window rate within a line | 100 per 100 cycles | 100 | R20 release run's bench |
+| window rate within a line | 100 per 100 cycles | the bench passes 25 of 25 items on R24, the window rate among them (R20's record: 100) | R24 runs, c00c4bd; R20 |
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R23 24,865 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R23, R20 |
 | partition setup | slack >= 0 | +36.7 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R23's sign-off run (R21 +37.2 ps); `win_ready` +76.0 ps at SS against its budget (R21 +37.4 ps) | R23, f47ec60 |
 | partition hold | slack >= 0 | +10.3 ps at worst in R23's sign-off run (R21 +12.2 ps); `win_ready` +47.9 ps at FF against its budget (R21 +34.5 ps) | R23 |
-| top setup, FULL | slack >= 0 | R24 after its second ECO round, flow extraction through R23's views: +10.6 ps at SS (cycle 4 into `u_port3/bank_ret[75]`), `win<i>_ready` +10.4 ps or more; no sign-off run of R24. R20's release run read +7.5 ps through R17's written views, which were kinder than the layout | R24, R20 |
-| top hold | slack >= 0 | R24 after its second ECO round: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`), +21.5 ps at SS; `win<i>_ready` +9.7 ps or more at FF; no sign-off run of R24 (R20's release run: +2.4 ps) | R24, R20 |
+| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS in the sign-off command's timing reports of its `--release` run (cycle 4, `u_barrel.return_data[459]` into `u_port3`; PARK +263.8, SHIFT +585.2 ps), the flow's figure after the second ECO round too; slack passed 54 of 54 items in the `--record` run that was killed later. No complete sign-off run | R24, c00c4bd |
+| top hold | slack >= 0 | R24: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`) and +21.5 ps at SS in the `--release` run's reports of PARK and SHIFT, and in the flow; `win<i>_ready` +9.7 ps or more at FF (flow) | R24, c00c4bd |
 | flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items | R20 release run |
-| top router violations | 0 | 0 after R24's second ECO round (the router's report); the floorplan check's test for top nets crossing a partition passes on R24. R20's release run: routing passes 6 of 6 items | R24, R20 |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items on R24 (`--record` run, killed after ir) | R24, c00c4bd |
+| top router violations, DRC, LVS | 0 | 0 after R24's second ECO round (the router's report); drc passes 3 of 3 items (411 windows) and lvs 7 of 7 on R24 in the `--release` run; the sign-off routing check has not run on R24 (R20: 6 of 6) | R24, c00c4bd; R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R24's finals with R23, FULL and PARK: 525.8 ps and 135.9 ps at SS (skew over the limit), 334.6 ps and 98.0 ps at FF (R20: 127.2 ps at SS) | R24 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 53.5 ps SS, 47.4 ps FF, flat on R24's finals | R24 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) in R20's release run (estimate) | R17; R20 |
-| power on the workload | none | partition 6.73 mW (R23 sign-off run; R21 6.74 mW); top 296.63 mW with the eight partitions counted (R20 release run, estimate, typical SRAM model; the record holds 241.44 mW from a run that counted no partition) | R23; R20 |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) on R24 in the `--record` run (estimate; its figures were not kept) | R17; R24 |
+| power on the workload | none | partition 6.73 mW (R23 sign-off run); top 295.12 mW with the eight partitions counted at 6.729 mW each (R24, `--record --only power`, estimate, typical SRAM model), now the record's row | R23; R24, c00c4bd |
 | channels between partitions | <= 12 um | 11.88 um | own check on R24 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R20's final netlists | own simulation, R20 |
-| mutants, coverage | 85%; 90% lines and branches | pass at both levels; five mutants survive at the top | R20 release run; R17 release run |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R24's and R23's final netlists | own simulation, R24, b01ec6c |
+| mutants, coverage | 85%; 90% lines and branches | pass at both levels (top: mutants and coverage in R24's runs; partition: R23's release run) | R24; R23 |
 
 ## Status
 
 The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
 passed) in a `--record` run on f47ec60's files, and `signoff run --release`
 on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
-The top is not signed off: R24, R22's routed top finished through R23's
-views, passes the flow's own timing and our flat timing in every mode, and no
-sign-off run of it exists yet.
+
+The top is not signed off. R24 (R22's routed top finished through R23's
+views) has no complete sign-off run. Its `--record` run passed every check
+that it reached (25, from lock to ir, slack 54 of 54 items among them) and was
+then killed by the kernel's out-of-memory handler, with a `--release` run
+beside it; that `--release` run passed drc and lvs and every other check
+that it reached, and had not ended when this README was written. Layout,
+routing, levels, goals, faults and record have not run on R24. The record's
+top power row is renewed (295.12 mW, partitions counted).
 
 Closed in this round:
-- Why the top's `win<i>_ready` inputs could not close (R22, -14.7 ps setup at SS and -6.8 ps hold at FF): on every port setup at SS plus hold at FF was below zero, so no buffer at the top could mend both. Read on R22's extraction, the partitions' registers are clocked up to 16 ps before the top's reference register at SS and up to 9 ps after it at FF (their branches of the tree are mostly wire, the top's register tree mostly cells), and the clock root shared by the reference register and the partition pin gets no reconvergence credit (38.1 ps at SS, 20.8 ps at FF), since the input delay counts from a reference pin.
-- The partition now builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget): R23 has +76.0 ps setup at SS and +47.9 ps hold at FF on it against the budget (R21 +37.4 and +34.5 ps), and on R24 every port's window (setup plus hold) is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps).
-- R23 signed off and recorded; the ECO passes a clean round's database through without a second detailed route.
-- R24 finished (two ECO rounds, finish): the flow reads every class positive through R23's views (setup +10.6 ps at SS, hold +8.0 ps at FF, no limit or router violation), and our flat timing passes in FULL, PARK and SHIFT at SS and FF (FULL +7.9 ps setup, +7.1 ps hold at FF); the flat_timing row of `signoff/pending` is closed.
+- The top's `win<i>_ready` inputs: the partition builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget), and on R24 every port's window is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps); sign-off's reports on R24 read setup +10.6 ps and hold +8.0 ps at worst.
+- Our flat timing passes on R24 with R23 in FULL, PARK and SHIFT at SS and FF (FULL +7.9 ps setup, +7.1 ps hold at FF); the window-clock check passes.
+- Scan shift (34 chains), four-state (0 unknown after reset) and the gate-level FULL-PARK-FULL run (3,430 windows, shortest phase 444.45 ps) pass on R24's and R23's final netlists.
+- `make handoff` runs on R24 and R23 and reads every view back; the top's timing models are now mended like the partition's (FULL input setup +6.4 ps at SS in the model against +11.0 ps in the netlist; unmended +38.5 ps).
+- The record's top power row counts the partitions.
 
 Open (each with its figure in `signoff/pending` where it has one):
-- The top (R24): a `--record` run beside R23's partition run (whose report in the build folder says PASS), then a `--release` run; `make handoff` on its finals.
-- The core clock's flat skew on R24's finals: 135.9 ps at SS over both levels' registers against 100 ps (98.0 ps at FF).
-- The tree's corner tracking between the partition branches and the top's register tree (above) stays; the partition's margin covers it on `win_ready`, not elsewhere.
-- The record's top power row (241.44 mW) counts no partition.
-- Release 1.0: `make handoff` on signed-off databases, a fresh clone's `make signoff` (about 7 hours with both sign-off runs, longer than one working session here), the release note. The top's own hand-off Liberty is written as `write_timing_model` gives it, without the partition views' mends.
+- A complete `--release` run of R24, alone on the machine (two top runs at once ran out of its 48 GB).
+- The core clock's flat skew on R24's finals: 135.9 ps at SS over both levels' registers against 100 ps (98.0 ps at FF), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
+- Release 1.0 (doc/release.rst): a fresh clone's `make signoff` at one commit, which rebuilds the top from synthesis and so gives a new placement and route, has not run (longer than one working session here).
 
-What the release runs at f92ea18 said (R20's top and R17's partition in one
-build folder, the written views; runs/r21_partition_views.rst):
-`SIGNOFF PASS lb_port` (28 passed) and `SIGNOFF FAIL caryatid_lb` (29 passed,
-only record failed: power 296.63 mW against the recorded 241.44 mW, which
-counted no partition).
-
-This README was brought up to date at the commit that records R23's
-partition sign-off and R24's finish and flat timing; each figure names its run.
+The figures of this README come from R23 and R24, made at the commits that
+each row names; the README was brought up to date at the commit that records
+R24's sign-off runs.
 
 ## Use
 
@@ -116,5 +115,5 @@ rumur for `make model`. The ASAP7 platform is read from
 | `flow/` | Yosys and OpenROAD stages, OpenDB scripts for scan, pins, macros and registers, the hand-off rules, settings |
 | `verify/` | our own checks: scan shift, four-state, gate-level mode switch, barrel proof, flat and window-clock timing |
 | `signoff/` | the specification's limits, the sign-off configuration of each level, pending items |
-| `doc/` | specification, interface, design review, models, verification, integration notes |
+| `doc/` | specification, interface, design review, models, verification, integration notes, release note |
 | `runs/` | the run table, run records and layout pictures |
