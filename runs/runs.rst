@@ -298,7 +298,7 @@ the table give the cause and fix of each run that decided something.
    * - R24
      - caryatid_lb, depth 3
      - f47ec60
-     - R22's detailed route with R23's views; two ECO rounds and finish, flow extraction (no sign-off run); flat timing passes in all modes
+     - R22's detailed route with R23's views; two ECO rounds and finish; flat timing passes in all modes; sign-off runs incomplete (every check reached passes; slack +10.6 / +8.0 ps in their reports)
      - +10.6 (cycle 4)
      - 0
      - +8.0 (FF)
