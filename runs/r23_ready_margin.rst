@@ -291,8 +291,8 @@ top netlist ``19ca82aef7af``, partition ``8157b6efa987``, databases
 Sign-off runs of R24
 --------------------
 
-Three runs of ``signoff`` on R24's finals at c00c4bd and 6c5b4dc, each
-beside R23's passing partition run (``build/signoff/lb_port``, the
+Three runs of ``signoff`` on R24's finals, the first at b01ec6c and the
+other two at c00c4bd, each beside R23's passing partition run (``build/signoff/lb_port``, the
 ``--release`` run of R23) in one build folder:
 
 - ``--record -j 12`` (started first): every check that it reached passed,

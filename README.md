@@ -17,8 +17,8 @@ are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
 R23 is the partition rebuilt with margin on `win_ready` (f4f17e1's flow) and
 signed off; R24 is R22's routed top finished through R23's views (f47ec60's
-flow). The top's sign-off figures come from R24's runs at c00c4bd (none of
-them complete, see Status); rows that still name R20 come from R20's release
+flow). The top's sign-off figures come from R24's runs at b01ec6c (the
+`--record` run) and c00c4bd (the others), none of them complete (see Status); rows that still name R20 come from R20's release
 run at f92ea18. Flat timing and the clock figures are our own scripts on the
 final netlists.
 
@@ -32,12 +32,12 @@ final netlists.
 | top setup, FULL | slack >= 0 | R24: +10.6 ps at SS in the sign-off command's timing reports of its `--release` run (cycle 4, `u_barrel.return_data[459]` into `u_port3`; PARK +263.8, SHIFT +585.2 ps), the flow's figure after the second ECO round too; slack passed 54 of 54 items in the `--record` run that was killed later. No complete sign-off run | R24, c00c4bd |
 | top hold | slack >= 0 | R24: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`) and +21.5 ps at SS in the `--release` run's reports of PARK and SHIFT, and in the flow; `win<i>_ready` +9.7 ps or more at FF (flow) | R24, c00c4bd |
 | flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items on R24 (`--record` run, killed after ir) | R24, c00c4bd |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items on R24 (`--record` run, killed after ir) | R24, b01ec6c |
 | top router violations, DRC, LVS | 0 | 0 after R24's second ECO round (the router's report); drc passes 3 of 3 items (411 windows) and lvs 7 of 7 on R24 in the `--release` run; the sign-off routing check has not run on R24 (R20: 6 of 6) | R24, c00c4bd; R20 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R24's finals with R23, FULL and PARK: 525.8 ps and 135.9 ps at SS (skew over the limit), 334.6 ps and 98.0 ps at FF (R20: 127.2 ps at SS) | R24 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 53.5 ps SS, 47.4 ps FF, flat on R24's finals | R24 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) on R24 in the `--record` run (estimate; its figures were not kept) | R17; R24 |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) on R24 in the `--record` run (estimate; its figures were not kept) | R17; R24, b01ec6c |
 | power on the workload | none | partition 6.73 mW (R23 sign-off run); top 295.12 mW with the eight partitions counted at 6.729 mW each (R24, `--record --only power`, estimate, typical SRAM model), now the record's row | R23; R24, c00c4bd |
 | channels between partitions | <= 12 um | 11.88 um | own check on R24 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
