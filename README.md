@@ -29,7 +29,7 @@ final netlists.
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R23 24,865 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R23, R20 |
 | partition setup | slack >= 0 | +36.7 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R23's sign-off run (R21 +37.2 ps); `win_ready` +76.0 ps at SS against its budget (R21 +37.4 ps) | R23, f47ec60 |
 | partition hold | slack >= 0 | +10.3 ps at worst in R23's sign-off run (R21 +12.2 ps); `win_ready` +47.9 ps at FF against its budget (R21 +34.5 ps) | R23 |
-| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS in the sign-off command's timing reports of its `--release` run (cycle 4, `u_barrel.return_data[459]` into `u_port3`; PARK +263.8, SHIFT +585.2 ps), the flow's figure after the second ECO round too; slack passed 54 of 54 items in the `--record` run that was killed later. No complete sign-off run | R24, c00c4bd |
+| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS in the sign-off command's timing reports of its `--release` run (cycle 4, `u_barrel.return_data[459]` into `u_port3`; PARK +263.8, SHIFT +585.2 ps), the flow's figure after the second ECO round too; slack passed 54 of 54 items in the `--record` run that was killed later. No complete sign-off run | R24, c00c4bd; b01ec6c |
 | top hold | slack >= 0 | R24: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`) and +21.5 ps at SS in the `--release` run's reports of PARK and SHIFT, and in the flow; `win<i>_ready` +9.7 ps or more at FF (flow) | R24, c00c4bd |
 | flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
 | top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items on R24 (`--record` run, killed after ir) | R24, b01ec6c |
