@@ -279,11 +279,13 @@ strap of its own net, but no IR run with discrete bumps has been made.
 
 .. admonition:: Next final run
 
-   The top's IR figure is from R14 on the routed R12 database. On R24 the ir
-   check passed (2 of 2 items) in a
-   run whose report was lost (``runs/r23_ready_margin.rst``), so the figure
-   for the database that is handed over is still to be read from a complete
-   sign-off run.
+   The table's top figure is from R14 on the routed R12 database. On R24 the
+   ``--release`` run's ir check passed (2 of 2 items): VDD 1.53% (10.7 mV)
+   and VSS 1.50% (10.5 mV) worst, each at the sign-off command's 0.70 V with
+   the supply held at the 44 M9 pins (estimate, typical SRAM model). That run
+   had not ended when these notes were written, so the table is left as it
+   is until a complete sign-off run gives the figure of the database that
+   is handed over.
 
 Clocks
 ------

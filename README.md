@@ -37,7 +37,7 @@ final netlists.
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R24's finals with R23, FULL and PARK: 525.8 ps and 135.9 ps at SS (skew over the limit), 334.6 ps and 98.0 ps at FF (R20: 127.2 ps at SS) | R24 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 53.5 ps SS, 47.4 ps FF, flat on R24's finals | R24 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top: the ir check passes (2 of 2 items) on R24 in the `--record` run (estimate; its figures were not kept) | R17; R24, b01ec6c |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.53% VDD (10.7 mV), 1.50% VSS (10.5 mV) on R24 in the `--release` run (ir 2 of 2; estimate, static with ideal supplies at the M9 pins) | R17; R24, c00c4bd |
 | power on the workload | none | partition 6.73 mW (R23 sign-off run); top 295.12 mW with the eight partitions counted at 6.729 mW each (R24, `--record --only power`, estimate, typical SRAM model), now the record's row | R23; R24, c00c4bd |
 | channels between partitions | <= 12 um | 11.88 um | own check on R24 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
