@@ -33,8 +33,8 @@ run (27 passed) and in ``signoff run --release`` (28 passed, record 16 of 16).
 ``--record`` run passed every check that it reached, 25 from lock to ir
 (slack 54 of 54 items, electrical 19 of 19), and was then killed by the
 kernel's out-of-memory handler, with a ``--release`` run beside it. That
-``--release`` run passed drc (411 windows) and lvs and every other check that
-it reached, and had not ended when this note was written. A ``--record
+``--release`` run passed drc (411 windows), lvs, slack (54 of 54 items),
+electrical, ir and every other check that it reached, and had not ended when this note was written. A ``--record
 --only power`` run renewed the record's power row (295.12 mW with the
 partitions counted, estimate). Layout, routing, levels, goals, faults and
 record have not run on R24 (``runs/r23_ready_margin.rst``).

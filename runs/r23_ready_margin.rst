@@ -310,8 +310,9 @@ other two at c00c4bd, each beside R23's passing partition run (``build/signoff/l
   counted no partition.
 - ``--release -j 10`` (started while the first ran): passed every check that
   it reached before this record was written, drc (3 items, 411 windows), lvs
-  (7) and ir (2; VDD 1.53%, VSS 1.50% worst drop, static, ideal supplies at
-  the M9 pins, estimate) among them. Its timing reports give setup +10.6 ps at SS in FULL
+  (7), ir (2; VDD 1.53%, VSS 1.50% worst drop, static, ideal supplies at
+  the M9 pins, estimate), slack (54 of 54), electrical (19) and corners (14)
+  among them. Its timing reports give setup +10.6 ps at SS in FULL
   (``u_barrel.return_data[459]`` to ``u_port3``, cycle 4), PARK +263.8 ps,
   SHIFT +585.2 ps, and hold +8.0 ps at FF in PARK and SHIFT
   (``cam4_dtype[4]`` into ``u_port4``), +21.5 ps at SS; the flow's own
