@@ -55,7 +55,7 @@ views) has no complete sign-off run. Its `--record` run passed every check
 that it reached (25, from lock to ir, slack 54 of 54 items among them) and was
 then killed by the kernel's out-of-memory handler, with a `--release` run
 beside it; that `--release` run passed drc, lvs, slack (54 of 54 items),
-electrical, ir and every other check that it reached (20 by 15:25), and had not ended when this README was written. Layout,
+electrical, ir and every other check that it reached (22 by 15:25 UTC), and had not ended when this README was written. Layout,
 routing, levels, goals, faults and record have not run on R24. The record's
 top power row is renewed (295.12 mW, partitions counted).
 
