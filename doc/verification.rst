@@ -481,7 +481,7 @@ side leave the hold while a stopped pixel clock still held old writes. Run J
 of this revision gives the same figures.
 
 While ``park`` failed, the tool judged no mutant at either level, since it
-needs every run to pass. At the top run I caught 27 of 30 in the ``all`` draw and 18 of 20 in the control draw (1
+needs every run to pass. At the top, run I caught 27 of 30 in the ``all`` draw and 18 of 20 in the control draw (1
 more proved equivalent), and the first pass gave the same verdict for every
 mutant. The partition's run J leaves the five survivors of its own draw that
 the second table lists.
