@@ -291,9 +291,9 @@ top netlist ``19ca82aef7af``, partition ``8157b6efa987``, databases
 Sign-off runs of R24
 --------------------
 
-Three runs of ``signoff`` on R24's finals, the first at b01ec6c and the
-other two at c00c4bd, each beside R23's passing partition run (``build/signoff/lb_port``, the
-``--release`` run of R23) in one build folder:
+Four runs of ``signoff`` on R24's finals, the first at b01ec6c, the next two
+at c00c4bd and the last at c91d352, each beside R23's passing partition run
+(``build/signoff/lb_port``, the ``--release`` run of R23) in one build folder:
 
 - ``--record -j 12`` (started first): every check that it reached passed,
   in this order: lock, size, design (14 items), equiv, structure, rtl, bench
@@ -308,32 +308,57 @@ other two at c00c4bd, each beside R23's passing partition run (``build/signoff/l
   ``power_mw = 295.12`` to ``runs/signoff.csv``, each partition counted with
   R23's 6.729 mW (estimate, typical SRAM model). The old row (241.44 mW)
   counted no partition.
-- ``--release -j 10`` (started while the first ran): passed every check that
-  it reached before this record was written, drc (3 items, 411 windows), lvs
-  (7), ir (2; VDD 1.53%, VSS 1.50% worst drop, static, ideal supplies at
-  the M9 pins, estimate), slack (54 of 54), electrical (19) and corners (14)
-  among them. Its timing reports give setup +10.6 ps at SS in FULL
-  (``u_barrel.return_data[459]`` to ``u_port3``, cycle 4), PARK +263.8 ps,
-  SHIFT +585.2 ps, and hold +8.0 ps at FF in PARK and SHIFT
-  (``cam4_dtype[4]`` into ``u_port4``), +21.5 ps at SS; the flow's own
-  figures were +10.6 and +8.0 ps. Its FULL session at FF had not run when
-  this record was written (the first run's slack check, 54 of 54 items,
-  covered it). It had not ended when this session closed, and its verdict is
-  not known.
+- ``--release -j 10`` (started while the first ran): passed 22 checks, and
+  was ended with the session that started it. Its figures match the
+  complete run below.
+- ``--release -j 12`` at c91d352, alone among the sign-off runs (a rebuild in
+  another folder ran beside it at the lowest priority, set to be the first
+  process killed if memory ran out, which happened once):
+  ``SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults`` in 2 h 53 min. Lines of its report:
 
-No complete sign-off run of R24 exists, so the top is not signed off. Every
-check of the configuration has passed on R24 in one of these runs except
-layout, routing, levels, goals, faults and record, which neither reached (an
-``--only`` run of those six was started last and had not ended either).
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 5363 s
+   PASS  lvs          7 of 7 items passed, 6171 s
+   PASS  power        13 of 13 items passed, 6413 s
+   PASS  electrical   19 of 19 items passed, 7556 s
+   PASS  slack        54 of 54 items passed, 7556 s
+   PASS  ir           2 of 2 items passed, 8560 s
+   PASS  routing      6 of 6 items passed, 10332 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   setup/full/SS   0.010605 ns  u_barrel.return_data[459]$_DFF_P_/QN to u_port3/bank_ret[75]
+   setup/park/SS   0.2638 ns    win6_ready to u_port6/win_ready
+   setup/shift/SS  0.58517 ns   u_clock_root.u_switch.reset_age[1]$_DFF_P_/QN to u_clock_root.u_switch.target$_SDFFE_PP0P_/D
+   hold/full/FF    0.00777 ns   scan_in[5] to u_port1/scan_in[1]
+   hold/park/FF    0.008008 ns  cam4_dtype[4] to u_port4/cam_dtype[4]
+   hold/shift/FF   0.008018 ns  u_barrel.bank_wdata[260]$_DFF_P_/QN to u_barrel.bank_wdata[770]$_DFF_P_/SI
+   hold/full/SS    0.021475 ns  u_barrel.return_data[227]$_DFF_P_/QN to u_barrel.return_data[140]$_DFF_P_/SI
+   electrical      worst slew 305.7 ps (u_barrel.bank_addr[78]$_DFF_P_/SE, at most 320 ps)
+   ir              VDD 1.5336 % (10.7 mV), VSS 1.5011 % (10.5 mV), at most 2 %
+   clocks          clock slew 34.7 ps (at most 60 ps), port skew 28.9 ps (at most 44.4 ps)
+   figures: cell_area_um2=5534.3 wire_length_um=1.219e+06 power_mw=295.12
+            setup_slack_ns=0.010605 hold_slack_ns=0.00777 timed_endpoints=44476 exceptions=20
+
+The worst hold, +7.8 ps in FULL at FF, is on a scan input into port 1's
+chain; the FULL session at FF had not run in the first ``--release`` run's
+reports. The record check compares the figures with ``runs/signoff.csv``,
+whose rows other than power are still R20's (setup 7.463 ps, hold 2.351 ps,
+cell area 5,519.7 um2), each within its tolerance. No ``--record`` run has
+renewed them on R24.
+
+R24 with R23 is signed off by this run. It is not a release build, since its
+placement and route come from earlier commits' flows (doc/release.rst).
 
 Not run, and next
 -----------------
 
-A whole ``--release`` run of R24 with the renewed record, alone on the
-machine (two top runs together exceed its 48 GB at their drc windows). The
-corner tracking of the tree (the
-partition branches against the top's register tree) is not mended: the
-margin covers ``win_ready`` only, and the other partition inputs and outputs
-rely on the top's own hold and setup repair. A tree whose partition branches
-carry as much cell delay as the register tree, or a balance made on the
-extracted clock wires at both corners, would mend it at the cause.
+A ``--record`` run of R24, which would renew the record's rows from R24's
+figures. The corner tracking of the tree (the partition branches against the
+top's register tree) is not mended: the margin covers ``win_ready`` only, and
+the other partition inputs and outputs rely on the top's own hold and setup
+repair. A tree whose partition branches carry as much cell delay as the
+register tree, or a balance made on the extracted clock wires at both
+corners, would mend it at the cause.

@@ -298,14 +298,14 @@ the table give the cause and fix of each run that decided something.
    * - R24
      - caryatid_lb, depth 3
      - f47ec60
-     - R22's detailed route with R23's views; two ECO rounds and finish; flat timing passes in all modes; sign-off runs incomplete (every check reached passes; slack +10.6 / +8.0 ps in their reports)
+     - R22's detailed route with R23's views; two ECO rounds and finish; flat timing passes in all modes; ``SIGNOFF PASS caryatid_lb`` (30 passed) in a ``--release`` run at c91d352
      - +10.6 (cycle 4)
      - 0
-     - +8.0 (FF)
+     - +7.8 (FF)
      - n/a
-     - 0 router violations
-     - n/a
-     - n/a
+     - 0 (drc 3 of 3)
+     - 48,002
+     - 5,534.3
 
 .. toctree::
 

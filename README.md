@@ -17,32 +17,32 @@ are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
 its row names. Figures that rest on the typical-only SRAM model are estimates.
 R23 is the partition rebuilt with margin on `win_ready` (f4f17e1's flow) and
 signed off; R24 is R22's routed top finished through R23's views (f47ec60's
-flow). The top's sign-off figures come from R24's runs at b01ec6c (the
-`--record` run) and c00c4bd (the others), none of them complete (see Status); rows that still name R20 come from R20's release
-run at f92ea18. Flat timing and the clock figures are our own scripts on the
-final netlists.
+flow) and signed off. The top's sign-off figures come from R24's `--release`
+run at c91d352; rows that still name R20 come from R20's release run at
+f92ea18. Flat timing and the clock figures are our own scripts on the final
+netlists.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
 | die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R23, R20 |
-| window rate within a line | 100 per 100 cycles | the bench passes 25 of 25 items on R24, the window rate among them (R20's record: 100) | R24 runs, c00c4bd; R20 |
+| window rate within a line | 100 per 100 cycles | 100: the bench passes 25 of 25 items on R24 in its `--release` run, the window rate among them | R24, c91d352 |
 | instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R23 24,865 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R23, R20 |
 | partition setup | slack >= 0 | +36.7 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R23's sign-off run (R21 +37.2 ps); `win_ready` +76.0 ps at SS against its budget (R21 +37.4 ps) | R23, f47ec60 |
 | partition hold | slack >= 0 | +10.3 ps at worst in R23's sign-off run (R21 +12.2 ps); `win_ready` +47.9 ps at FF against its budget (R21 +34.5 ps) | R23 |
-| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS in the sign-off command's timing reports of its `--release` run (cycle 4, `u_barrel.return_data[459]` into `u_port3`; PARK +263.8, SHIFT +585.2 ps), the flow's figure after the second ECO round too; slack passed 54 of 54 items in the `--record` run that was killed later. No complete sign-off run | R24, c00c4bd; b01ec6c |
-| top hold | slack >= 0 | R24: +8.0 ps at FF (`cam4_dtype[4]` into `u_port4`) and +21.5 ps at SS in the `--release` run's reports of PARK and SHIFT, and in the flow; `win<i>_ready` +9.7 ps or more at FF (flow) | R24, c00c4bd |
+| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS (cycle 4, `u_barrel.return_data[459]` into `u_port3`); PARK +263.8 ps, SHIFT +585.2 ps; slack passes 54 of 54 items | R24 `--release` run, c91d352 |
+| top hold | slack >= 0 | R24: +7.8 ps at FF in FULL (`scan_in[5]` into port 1's chain), +8.0 ps in PARK and SHIFT, +21.5 ps at SS; `win<i>_ready` +9.7 ps or more at FF (flow) | R24 `--release` run, c91d352 |
 | flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | none over the limit: electrical passes 19 of 19 items on R24 (`--record` run, killed after ir) | R24, b01ec6c |
-| top router violations, DRC, LVS | 0 | 0 after R24's second ECO round (the router's report); drc passes 3 of 3 items (411 windows) and lvs 7 of 7 on R24 in the `--release` run; the sign-off routing check has not run on R24 (R20: 6 of 6) | R24, c00c4bd; R20 |
+| top slew | 320 ps (Liberty, and on the partition pins from R19) | worst 305.7 ps (`u_barrel.bank_addr[78]` scan enable); electrical passes 19 of 19 items | R24 `--release` run, c91d352 |
+| top router violations, DRC, LVS | 0 | 0 after R24's second ECO round (the router's report); drc passes 3 of 3 items (411 windows), lvs 7 of 7, routing 6 of 6 (0 opens, 0 shorts) | R24 `--release` run, c91d352 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R24's finals with R23, FULL and PARK: 525.8 ps and 135.9 ps at SS (skew over the limit), 334.6 ps and 98.0 ps at FF (R20: 127.2 ps at SS) | R24 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 53.5 ps SS, 47.4 ps FF, flat on R24's finals | R24 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.53% VDD (10.7 mV), 1.50% VSS (10.5 mV) on R24 in the `--release` run (ir 2 of 2; estimate, static with ideal supplies at the M9 pins) | R17; R24, c00c4bd |
+| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.53% VDD (10.7 mV), 1.50% VSS (10.5 mV) on R24 (ir 2 of 2 in its `--release` run; estimate, static with ideal supplies at the M9 pins) | R17; R24, c91d352 |
 | power on the workload | none | partition 6.73 mW (R23 sign-off run); top 295.12 mW with the eight partitions counted at 6.729 mW each (R24, `--record --only power`, estimate, typical SRAM model), now the record's row | R23; R24, c00c4bd |
 | channels between partitions | <= 12 um | 11.88 um | own check on R24 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R24's and R23's final netlists | own simulation, R24, b01ec6c |
-| mutants, coverage | 85%; 90% lines and branches | pass at both levels (top: mutants and coverage in R24's runs; partition: R23's release run) | R24; R23 |
+| mutants, coverage | 85%; 90% lines and branches | pass at both levels (top: R24's `--release` run, mutants 90% in both draws, lines 99.3%, branches 99.2%; partition: R23's release run) | R24; R23 |
 
 ## Status
 
@@ -50,30 +50,33 @@ The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
 passed) in a `--record` run on f47ec60's files, and `signoff run --release`
 on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
 
-The top is not signed off. R24 (R22's routed top finished through R23's
-views) has no complete sign-off run. Its `--record` run passed every check
-that it reached (25, from lock to ir, slack 54 of 54 items among them) and was
-then killed by the kernel's out-of-memory handler, with a `--release` run
-beside it; that `--release` run passed drc, lvs, slack (54 of 54 items),
-electrical, ir and every other check that it reached (22 by 15:25 UTC), and had not ended when this README was written. Layout,
-routing, levels, goals, faults and record have not run on R24. The record's
-top power row is renewed (295.12 mW, partitions counted).
+The top is signed off: `signoff run --release` on R24's database (R22's
+routed top finished through R23's views) with R23's partition gave `SIGNOFF
+PASS caryatid_lb` (30 passed; not applicable: frozen, antenna, rebuilt,
+faults) at c91d352, with setup +10.6 ps and hold +7.8 ps at worst
+(runs/r23_ready_margin.rst). R24 is not a release build: its placement and
+route come from earlier commits' flows, so `make signoff` at this commit does
+not rebuild it (see Open). The design as a whole is therefore not signed off
+in the specification's sense (one `make signoff` from a clean checkout with
+SIGNOFF PASS at both levels and our own scripts passing): that run has not
+ended, and our flat clock-skew check fails.
 
 Closed in this round:
-- The top's `win<i>_ready` inputs: the partition builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget), and on R24 every port's window is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps); sign-off's reports on R24 read setup +10.6 ps and hold +8.0 ps at worst.
+- The top's sign-off: `SIGNOFF PASS caryatid_lb` on R24 in a `--release` run alone on the machine (2 h 53 min), every check of the configuration in one run.
+- The top's `win<i>_ready` inputs: the partition builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget), and on R24 every port's window is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps); sign-off on R24 reads setup +10.6 ps and hold +7.8 ps at worst.
 - Our flat timing passes on R24 with R23 in FULL, PARK and SHIFT at SS and FF (FULL +7.9 ps setup, +7.1 ps hold at FF); the window-clock check passes.
 - Scan shift (34 chains), four-state (0 unknown after reset) and the gate-level FULL-PARK-FULL run (3,430 windows, shortest phase 444.45 ps) pass on R24's and R23's final netlists.
 - `make handoff` runs on R24 and R23 and reads every view back; the top's timing models are now mended like the partition's (FULL input setup +6.4 ps at SS in the model against +11.0 ps in the netlist; unmended +38.5 ps).
 - The record's top power row counts the partitions.
 
 Open (each with its figure in `signoff/pending` where it has one):
-- A complete `--release` run of R24, alone on the machine (two top runs at once ran out of its 48 GB).
 - The core clock's flat skew on R24's finals: 135.9 ps at SS over both levels' registers against 100 ps (98.0 ps at FF), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
-- Release 1.0 (doc/release.rst): a fresh clone's `make signoff` at one commit, which rebuilds the top from synthesis and so gives a new placement and route, has not run (longer than one working session here).
+- Release 1.0 (doc/release.rst): one `make signoff` of a fresh clone at one commit. It rebuilds the top from synthesis, so it gives a new placement and route, and takes longer than one working session here. A fresh clone of c91d352 has rebuilt the partition (the same netlist as R23, `SIGNOFF PASS lb_port`, 28 passed) and the top to global route; the top's detailed route, ECO rounds, sign-off and our own checks on it have not run.
+- The record's rows other than power are R20's (each within its tolerance of R24's figures in the record check); no `--record` run has renewed them on R24.
 
 The figures of this README come from R23 and R24, made at the commits that
 each row names; the README was brought up to date at the commit that records
-R24's sign-off runs.
+R24's `--release` run.
 
 ## Use
 
