@@ -252,21 +252,21 @@ figures are:
      - VSS drop
      - share
    * - ``caryatid_lb`` (top)
-     - R14, on the R12 database
-     - 294.2 mW, each partition at 6.79 mW, each SRAM at 3.0 mW
-     - 1.68% (11.8 mV)
-     - 1.51% (10.6 mV)
+     - R24, ``--release`` run at c91d352
+     - 295.1 mW, each partition at 6.73 mW, each SRAM at 3.0 mW
+     - 1.53% (10.7 mV)
+     - 1.50% (10.5 mV)
      - 2%
    * - ``lb_port``
-     - R13, on the R5 database
-     - 6.79 mW on the workload
-     - 0.16% (1.09 mV)
-     - 0.16% (1.11 mV)
+     - R23, ``--release`` run
+     - 6.73 mW on the workload
+     - 0.21% (1.47 mV)
+     - 0.16% (1.13 mV)
      - 1%
 
 Both figures are those of the sign-off command at its typical supply of
-0.70 V. Against the 0.63 V of the SS corner the two drops together (12.9 mV)
-are 2.05%. The top's figure is an estimate, because the SRAMs are taken at the
+0.70 V. Against the 0.63 V of the SS corner the two drops together on VDD
+(12.2 mV) are 1.93%. The top's figure is an estimate, because the SRAMs are taken at the
 specification's 3.0 mW and the platform's SRAM model is typical-only.
 
 The sign-off feeds each net at its block pins on their highest layer, so the
@@ -276,16 +276,6 @@ is not in it. The SoC must therefore feed every one of the 44 M9 pins along
 its length and count the drop above them in its own budget. The flow plans
 bumps at 50 um pitch over the M9 and M8 pairs, so that each bump lands on a
 strap of its own net, but no IR run with discrete bumps has been made.
-
-.. admonition:: Next final run
-
-   The table's top figure is from R14 on the routed R12 database. On R24 the
-   ``--release`` run's ir check passed (2 of 2 items): VDD 1.53% (10.7 mV)
-   and VSS 1.50% (10.5 mV) worst, each at the sign-off command's 0.70 V with
-   the supply held at the 44 M9 pins (estimate, typical SRAM model). That run
-   had not ended when these notes were written, so the table is left as it
-   is until a complete sign-off run gives the figure of the database that
-   is handed over.
 
 Clocks
 ------
@@ -750,15 +740,12 @@ Open items
 ----------
 
 The partition is signed off: R23's database gave ``SIGNOFF PASS lb_port`` in
-a ``--record`` run and in a ``--release`` run (28 passed). The top is not:
+a ``--record`` run and in a ``--release`` run (28 passed). The top is too:
 R24 (final netlist ``19ca82aef7af`` with the partition's ``8157b6efa987``)
-has no complete sign-off run. Its ``--record`` run passed every check that it
-reached, lock to ir, before the machine ran out of memory with a second top
-run beside it; the ``--release`` run passed drc, lvs and every check that it
-reached, and had not ended when these notes were written
-(``runs/r23_ready_margin.rst``). Sign-off's timing reports read setup
-+10.6 ps at SS and hold +8.0 ps at FF; our flat timing passes in FULL, PARK
-and SHIFT at SS and FF. Open items:
+gave ``SIGNOFF PASS caryatid_lb`` (30 passed) in a ``--release`` run at
+c91d352, with setup +10.6 ps at SS and hold +7.8 ps at FF
+(``runs/r23_ready_margin.rst``). Our flat timing passes in FULL, PARK and
+SHIFT at SS and FF. Open items:
 
 .. list-table::
    :header-rows: 1
@@ -767,9 +754,9 @@ and SHIFT at SS and FF. Open items:
    * - item
      - figure and cause
      - run
-   * - a complete sign-off run of the top
-     - layout, routing, levels, goals, faults and record have not run on R24
-     - R24
+   * - a release build
+     - R24's placement and route come from earlier commits' flows; one ``make signoff`` of a fresh clone at one commit has not ended (doc/release.rst)
+     - fresh clone of c91d352
    * - clock skew across both levels (``signoff/pending``)
      - 135.9 ps at SS over the registers of both levels against 100 ps on R24's finals (98.0 ps at FF; R20: 127.2 ps); the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
      - R24 (own script)

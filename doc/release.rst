@@ -29,15 +29,14 @@ Sign-off
 ``lb_port`` (R23) is signed off: ``SIGNOFF PASS lb_port`` in a ``--record``
 run (27 passed) and in ``signoff run --release`` (28 passed, record 16 of 16).
 
-``caryatid_lb`` (R24) is not signed off: no complete run of it exists. Its
-``--record`` run passed every check that it reached, 25 from lock to ir
-(slack 54 of 54 items, electrical 19 of 19), and was then killed by the
-kernel's out-of-memory handler, with a ``--release`` run beside it. That
-``--release`` run passed drc (411 windows), lvs, slack (54 of 54 items),
-electrical, ir and every other check that it reached, and had not ended when this note was written. A ``--record
---only power`` run renewed the record's power row (295.12 mW with the
-partitions counted, estimate). Layout, routing, levels, goals, faults and
-record have not run on R24 (``runs/r23_ready_margin.rst``).
+``caryatid_lb`` (R24) is signed off: ``signoff run --release`` at c91d352
+gave ``SIGNOFF PASS caryatid_lb`` (30 passed; not applicable: frozen,
+antenna, rebuilt, faults), with setup +10.6 ps at SS in FULL, hold +7.8 ps at
+FF in FULL, drc 3 of 3 (411 windows), lvs 7 of 7, routing 6 of 6, IR drop
+1.53% on VDD and 1.50% on VSS (estimate) and record 16 of 16
+(``runs/r23_ready_margin.rst``). The record's rows other than power are
+still R20's, each within its tolerance; no ``--record`` run has renewed
+them on R24.
 
 Own checks on the final netlists
 --------------------------------
