@@ -304,8 +304,30 @@ the table give the cause and fix of each run that decided something.
      - +7.8 (FF)
      - n/a
      - 0 (drc 3 of 3)
-     - 48,002
+     - 48,002 (sign-off's count)
      - 5,534.3
+   * - R25
+     - lb_port, depth 4
+     - c91d352
+     - fresh clone through make; same netlist as R23, other detailed wires; ``SIGNOFF PASS lb_port`` (28 passed)
+     - +36.4
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 24,261 (sign-off's count)
+     - 3,570.7
+   * - R26
+     - caryatid_lb, depth 3
+     - c91d352
+     - fresh clone through make on R25; global route (detailed route and ECO rounds running)
+     - -51.6 (global route)
+     - -1,047.4
+     - -14.4 (FF)
+     - 1
+     - n/a
+     - n/a
+     - n/a
 
 .. toctree::
 
@@ -328,3 +350,4 @@ the table give the cause and fix of each run that decided something.
    r20_top_eco2
    r21_partition_views
    r23_ready_margin
+   r25_fresh_clone
