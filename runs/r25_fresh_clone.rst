@@ -74,3 +74,20 @@ The worst setup path is in cycle 4 (``u_barrel.return_data[778]`` into
 between two return registers. R22 went from the same figures through
 detailed route and two ECO rounds to R24's +10.6 ps, so the same steps were
 started on R26 without a change.
+
+Detailed route (3,013 s on 12 threads, after the killed attempt) ended with
+no router violation. On the route's extraction:
+
+.. code-block:: text
+
+   class                                  corner check  slack_ps  startpoint -> endpoint
+   cycle 4 return register to partition   ss     setup     -54.0  u_barrel.return_data[337]$_DFF_P_/QN -> u_port7/bank_ret[81]
+   cycle 3 SRAM to return register        ss     setup      68.4  u_bank4.read_select[0]$_DFFE_PP_/QN -> u_barrel.return_data[518]$_DFF_P_/D
+   input ports                            ss     setup      11.3  win1_ready -> u_port1/win_ready
+   input ports                            ss     hold      -14.8  scan_in[33] -> u_barrel.return_data[972]$_DFF_P_/SI
+   cycle 3 SRAM to return register        ff     hold      -10.5  u_bank4.read_select[1]$_DFFE_PP_/QN -> u_barrel.return_data[27]$_DFF_P_/SI
+   max slew: place23700/A 327.41 ps (limit 320)
+
+R22's route read -35.6 ps of setup at SS and -14.6 ps of hold at FF before
+its ECO rounds; the first round on R24's database took cycle 4 from -60.2 to
++4.9 ps. R26's first ECO round was started from this route.

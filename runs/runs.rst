@@ -320,12 +320,12 @@ the table give the cause and fix of each run that decided something.
    * - R26
      - caryatid_lb, depth 3
      - c91d352
-     - fresh clone through make on R25; global route (detailed route and ECO rounds running)
-     - -51.6 (global route)
-     - -1,047.4
-     - -14.4 (FF)
-     - 1
+     - fresh clone through make on R25; detailed route, 0 router violations (ECO rounds to follow)
+     - -54.0 (cycle 4)
      - n/a
+     - -14.8 (SS)
+     - 1 (global route)
+     - 0 router violations
      - n/a
      - n/a
 
