@@ -104,9 +104,11 @@ Before the tag
 Release 1.0 is to come from the database that one ``make signoff`` of a
 fresh clone builds and signs off at the release commit. R24 is not that
 database: its placement and route come from earlier commits' flows (R19 and
-R22), and a fresh clone rebuilds the top from synthesis on R23's abstract,
-which gives a new placement and route whose timing has not been seen. That
-rebuild (both levels to GDS, the two ECO rounds, both sign-off runs and our
-own checks) takes longer than seven hours on this machine's 15 cores, and has
-not been run. Until it has, the verdicts above are those of R24 and R23, not
-of a release build.
+R22). A fresh clone of c91d352 is being built by make, stage by stage, at the
+thread counts that ``make signoff`` pins (``runs/r25_fresh_clone.rst``). Its
+partition (R25) repeats R23's netlist and gives ``SIGNOFF PASS lb_port`` (28
+passed). Its top (R26) is routed with no violation, at -54.0 ps of setup and
+-14.8 ps of hold before the two ECO rounds. The ECO rounds, finish, the top's
+sign-off run and our own checks on R26 have not ended. Until they have, the
+verdicts above are those of R24 and R23, not of a release build, and no
+commit is tagged.
