@@ -91,3 +91,28 @@ no router violation. On the route's extraction:
 R22's route read -35.6 ps of setup at SS and -14.6 ps of hold at FF before
 its ECO rounds; the first round on R24's database took cycle 4 from -60.2 to
 +4.9 ps. R26's first ECO round was started from this route.
+
+First ECO round
+---------------
+
+The first round (3,452 s) repaired 109 slew misses with 155 buffers, resized
+112 cells for setup and added 80 hold buffers, and rerouted with no router
+violation. Its repair read +10.2 ps of setup, but on its own extraction:
+
+.. code-block:: text
+
+   cycle 4 return register to partition   ss     setup     -29.8  u_barrel.return_data[185]$_DFF_P_/QN -> u_port0/bank_ret[57]
+   all                                    ss     hold       14.7  u_barrel.bank_wdata[636]$_DFF_P_/QN -> u_barrel.request_slot[8]$_SDFF_PN0_/SI
+   all                                    ff     hold       -2.7  u_barrel.bank_wdata[636]$_DFF_P_/QN -> u_barrel.request_slot[8]$_SDFF_PN0_/SI
+   input ports                            ss     setup      12.6  win1_ready -> u_port1/win_ready
+   router violations after the ECO: 0
+
+The repair times the nets that it changes without wires (EST-0027, as
+``flow/eco_top.tcl`` notes), so it saw 40 ps more than the extraction gave;
+on R24 the gap was 5 ps. The worst path runs from the barrel to the corner
+port 0 through three placement buffers of 86 to 125 ps each on a long wire,
+and a buffer that the round added for a long wire (``wire31828``) sits on it.
+The report lists no pin over the slew, capacitance or fanout limits after the
+round (the route's one miss, ``place23700/A`` at 327.4 ps, is gone). The
+second round, which reads this extraction, was
+started and had not ended when this record was written.

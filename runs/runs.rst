@@ -320,10 +320,10 @@ the table give the cause and fix of each run that decided something.
    * - R26
      - caryatid_lb, depth 3
      - c91d352
-     - fresh clone through make on R25; detailed route, 0 router violations (ECO rounds to follow)
-     - -54.0 (cycle 4)
+     - fresh clone through make on R25; detailed route with 0 router violations (-54.0 ps), first ECO round; second round not ended
+     - -29.8 (cycle 4)
      - n/a
-     - -14.8 (SS)
+     - -2.7 (FF)
      - 1 (global route)
      - 0 router violations
      - n/a
