@@ -108,7 +108,8 @@ R22). A fresh clone of c91d352 is being built by make, stage by stage, at the
 thread counts that ``make signoff`` pins (``runs/r25_fresh_clone.rst``). Its
 partition (R25) repeats R23's netlist and gives ``SIGNOFF PASS lb_port`` (28
 passed). Its top (R26) is routed with no violation, at -54.0 ps of setup and
--14.8 ps of hold before the two ECO rounds. The ECO rounds, finish, the top's
+-14.8 ps of hold before the ECO rounds, and reads -29.8 ps of setup and
+-2.7 ps of hold after the first. The second ECO round, finish, the top's
 sign-off run and our own checks on R26 have not ended. Until they have, the
 verdicts above are those of R24 and R23, not of a release build, and no
 commit is tagged.

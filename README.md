@@ -71,7 +71,7 @@ Closed in this round:
 
 Open (each with its figure in `signoff/pending` where it has one):
 - The core clock's flat skew on R24's finals: 135.9 ps at SS over both levels' registers against 100 ps (98.0 ps at FF), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
-- Release 1.0 (doc/release.rst): one `make signoff` of a fresh clone at one commit. It rebuilds the top from synthesis, so it gives a new placement and route, and takes longer than one working session here. A fresh clone of c91d352 has rebuilt the partition (the same netlist as R23, `SIGNOFF PASS lb_port`, 28 passed) and the top to global route; the top's detailed route, ECO rounds, sign-off and our own checks on it have not run.
+- Release 1.0 (doc/release.rst): one `make signoff` of a fresh clone at one commit. It rebuilds the top from synthesis, so it gives a new placement and route, and takes longer than one working session here. A fresh clone of c91d352 has rebuilt the partition (R25: the same netlist as R23, `SIGNOFF PASS lb_port`, 28 passed) and the top through detailed route (0 router violations) and the first ECO round (R26: setup -29.8 ps at SS, hold -2.7 ps at FF on its own extraction; runs/r25_fresh_clone.rst). The second ECO round, finish, the top's sign-off and our own checks on R26 have not ended.
 - The record's rows other than power are R20's (each within its tolerance of R24's figures in the record check); no `--record` run has renewed them on R24.
 
 The figures of this README come from R23 and R24, made at the commits that
