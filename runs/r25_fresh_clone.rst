@@ -116,3 +116,9 @@ The report lists no pin over the slew, capacitance or fanout limits after the
 round (the route's one miss, ``place23700/A`` at 327.4 ps, is gone). The
 second round, which reads this extraction, was
 started and had not ended when this record was written.
+
+.. figure:: img/caryatid_lb_r26_eco.png
+
+   R26 after its first ECO round (``flow/layout_image.py`` on the round's
+   DEF): the barrel in the centre between the SRAM rows, the partitions
+   along the north and south edges.
