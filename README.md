@@ -80,7 +80,7 @@ R24's `--release` run.
 
 ## Use
 
-The test command that `.ci/run` calls is `make ci`. It runs:
+The test command that `.ci/run` calls is `make -j3 ci`. Its four parts run side by side:
 
 - `signoff run` with `--only lock,design,bench,coverage,mutants` on the top and `--only lock,design,bench` on the partition;
 - the reference model's tests (`python3 -m pytest tests`);
