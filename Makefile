@@ -221,6 +221,10 @@ FORCE:
 include model/murphi/model.mk
 
 SIGNOFF ?= signoff
+# Each level's sign-off run (lb_port-signoff, caryatid_lb-signoff) applies the release bars, under which
+# nothing may be open, on SIGNOFF_JOBS cores.
+SIGNOFF_JOBS ?= 12
+SIGNOFF_ARGS ?= --release -j $(SIGNOFF_JOBS)
 CI_OUT  := $(BUILD)/ci
 CI_ONLY ?= lock,design,bench,coverage,mutants
 

@@ -93,6 +93,6 @@ lb_port-views: $(VIEWS_DIR)/lb_port.lef
 
 # SIGN-OFF
 lb_port-signoff: $(FINAL_DIR)/lb_port.gds
-	signoff run signoff/lb_port.toml --out $(BUILD)/signoff/lb_port
+	$(SIGNOFF) run signoff/lb_port.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lb_port
 
 .PHONY: lb_port-cts lb_port-route lb_port-finish lb_port-views lb_port-signoff

@@ -105,6 +105,6 @@ caryatid_lb-finish: $(TOP_FINAL)/caryatid_lb.gds
 
 # SIGN-OFF
 caryatid_lb-signoff: $(TOP_FINAL)/caryatid_lb.gds lb_port-views
-	signoff run signoff/caryatid_lb.toml --out $(BUILD)/signoff/caryatid_lb
+	$(SIGNOFF) run signoff/caryatid_lb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/caryatid_lb
 
 .PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-eco2 caryatid_lb-finish caryatid_lb-signoff
