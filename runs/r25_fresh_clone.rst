@@ -53,8 +53,8 @@ in the same places. ``signoff run`` on the clone's files:
      - 0.210%
      - 0.211%
 
-R26: the top, so far
---------------------
+R26: the top
+------------
 
 Synthesis, floorplan and the grid repeat the top's earlier files exactly
 (synthesized netlist ``33f6477245e4``). Placement starts from R23's abstract
@@ -114,11 +114,43 @@ port 0 through three placement buffers of 86 to 125 ps each on a long wire,
 and a buffer that the round added for a long wire (``wire31828``) sits on it.
 The report lists no pin over the slew, capacitance or fanout limits after the
 round (the route's one miss, ``place23700/A`` at 327.4 ps, is gone). The
-second round, which reads this extraction, was
-started and had not ended when this record was written.
+second round reads this extraction.
 
 .. figure:: img/caryatid_lb_r26_eco.png
 
    R26 after its first ECO round (``flow/layout_image.py`` on the round's
    DEF): the barrel in the centre between the SRAM rows, the partitions
    along the north and south edges.
+
+Second ECO round and finish
+---------------------------
+
+The first attempt at the second round was ended with the working session
+that had started it; ``make caryatid_lb-finish`` restarted it from the saved
+first round at e2fbba7 (the clone pulled, with documents only changed since
+c91d352). On the first round's extraction the repair found 6 slew misses
+inside its 20% margin (6 buffers), 4 setup endpoints in cycle 4 (5 cells
+resized, 3 of them to a faster threshold voltage only; repair then read
++10.1 ps) and 17 hold endpoints at FF (17 hold buffers). 35 nets lost their
+wires and were routed again; the round took 3,324 s on 8 threads. On its own
+extraction:
+
+.. code-block:: text
+
+   cycle 3 SRAM to return register        ff     hold        7.9  u_barrel.return_data[53]$_DFF_P_/QN -> u_barrel.return_data[52]$_DFF_P_/SI
+   cycle 4 return register to partition   ss     setup      10.4  u_barrel.return_data[264]$_DFF_P_/QN -> u_port0/bank_ret[8]
+   input ports                            ss     setup      13.0  win1_ready -> u_port1/win_ready
+   input ports                            ff     hold        4.9  win7_ready -> u_port7/win_ready
+   all                                    ss     setup      10.4  u_barrel.return_data[264]$_DFF_P_/QN -> u_port0/bank_ret[8]
+   all                                    ff     hold        4.9  win7_ready -> u_port7/win_ready
+   router violations after the ECO: 0
+
+This round mostly resized cells, and its repair's figure (+10.1 ps) and the
+extraction's (+10.4 ps) agree; the first round had added buffers on long
+wires, whose nets its repair timed without wires. The finish (315 s) added
+2,908,890 fill cells and took out no cell without a connected signal pin.
+
+.. figure:: img/caryatid_lb_r26_eco2.png
+
+   R26 after its second ECO round (``flow/layout_image.py`` on the round's
+   DEF).

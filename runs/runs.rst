@@ -320,10 +320,10 @@ the table give the cause and fix of each run that decided something.
    * - R26
      - caryatid_lb, depth 3
      - c91d352
-     - fresh clone through make on R25; detailed route with 0 router violations (-54.0 ps), first ECO round; second round not ended
-     - -29.8 (cycle 4)
+     - fresh clone through make on R25; detailed route with 0 router violations (-54.0 ps), two ECO rounds (-29.8 ps, then +10.4 ps) and finish; sign-off run of the release bars running at this row's commit
+     - +10.4 (cycle 4, second ECO round's extraction)
      - n/a
-     - -2.7 (FF)
+     - +4.9 (FF, ``win7_ready``)
      - 1 (global route)
      - 0 router violations
      - n/a
