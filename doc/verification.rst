@@ -915,6 +915,14 @@ Both trees are measured in FULL and PARK at SS and FF. There are two runs:
   and leave out the top's share, so only their skew is judged (a partition over
   100 ps cannot meet the limit flat).
 
+SHIFT is measured too, with no limit, at both levels. OpenSTA passes no rising
+edge through an ICG whose SE is held at 1, and SHIFT holds ``scan_en`` at 1,
+so each session measures SHIFT's trees with ``scan_en`` free, as the circuit
+passes the clock there. The partition's run lacked that line until R26's own
+checks: it failed SHIFT with 1,800 of the 3,786 core sinks "without
+clk_scan_core" on R26's partition (R25), and passed with the line on R23's
+(SHIFT core skew 24.6 ps at SS and 17.2 ps at FF).
+
 ``--database`` names another database of the level.
 
 SLVT share

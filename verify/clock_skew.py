@@ -79,7 +79,10 @@ def partition_session(mode, corner, database, spef, config, slew):
         + wires +
         "set ::clock_tree_built 1\n"
         f"read_sdc constraints/lb_port.{mode}.sdc\n"
-        "source verify/clock_skew.tcl\n"
+        # As in the flat sessions (verify/flat_timing.tcl): OpenSTA passes no rising edge through an ICG
+        # whose SE is held at 1, and SHIFT holds scan_en at 1, so the tree is measured with scan_en free.
+        + ("unset_case_analysis [get_ports scan_en]\nsta::worst_slack_cmd max\n" if mode == "shift" else "")
+        + "source verify/clock_skew.tcl\n"
         "puts \"session complete\"\n")
     clock_roots = " ".join(" ".join(root[:3]) for root in roots(mode, False))
     env = dict(os.environ, MODE=mode, CORNER=corner, CLOCK_ROOTS=clock_roots, SRAM_NAME=config["SRAM_NAME"][0],
