@@ -15,6 +15,8 @@ eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_
 eco_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
 eco2_top_SETTINGS   := $(eco_top_SETTINGS)
 eco2_top_LEVEL_SETTINGS := $(eco_top_LEVEL_SETTINGS)
+eco_clock_top_SETTINGS := SS_LIBS FF_LIBS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ECO_THREADS \
+                          TOP_CLOCK_LEAF_SLEW_PS RCX_RULES TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 cts_top_LEVEL_SETTINGS := REPAIR_KEEP_BUFFERS
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
@@ -75,13 +77,26 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2_top | $(PACKED)
 	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco2.def,$(TOP_DIR)/eco2.png))
 
+# CLOCK LEAVES
+# A leaf net of the clock tree whose register clock pins read over TOP_CLOCK_LEAF_SLEW_PS at SS on the
+# second round's extraction is split between its driver and a copy of it (R26: one leaf at 64.9 ps at
+# TT against sign-off's 60 ps).
+caryatid_lb_eco_clock_top_INPUTS := $(TOP_DIR)/eco2.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
+                                    $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco_clock_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+$(TOP_DIR)/eco_clock.odb: $(TOP_DIR)/stamps/eco_clock_top | $(PACKED)
+	$(call run,caryatid_lb,eco_clock_top,\
+	  IN_ODB=$(TOP_DIR)/eco2.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb_eco2.spef \
+	  OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco_clock.rpt ROUTE_DIR=$(TOP_DIR)/route \
+	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_clock_top.tcl && \
+	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco_clock.def,$(TOP_DIR)/eco_clock.png))
+
 # FILL, FINAL DATABASE, NETLIST, PARASITICS AND GDS, written together by one rule
 # The partitions' GDS is merged in. The SRAM model has no layout, so its cell stays empty.
-caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco2.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
+caryatid_lb_finish_top_INPUTS := $(TOP_DIR)/eco_clock.odb $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/finish.tcl $(FINAL_DIR)/lb_port.gds
 $(TOP_FINAL)/caryatid_lb.gds $(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_lb.v $(TOP_FINAL)/caryatid_lb.spef &: $(TOP_DIR)/stamps/finish_top | $(PACKED)
 	$(call run,caryatid_lb,finish_top,\
 	  mkdir -p $(TOP_FINAL) && \
-	  IN_ODB=$(TOP_DIR)/eco2.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
+	  IN_ODB=$(TOP_DIR)/eco_clock.odb FINAL_DIR=$(TOP_FINAL) REPORT=$(TOP_DIR)/finish.rpt \
 	    $(OPENROAD) $(FLOW_DIR)/finish.tcl && \
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
 	    --output $(TOP_FINAL)/caryatid_lb.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb) \
@@ -91,7 +106,7 @@ $(TOP_FINAL)/caryatid_lb.gds $(TOP_FINAL)/caryatid_lb.odb $(TOP_FINAL)/caryatid_
 	    -rd layer_map= -rd seal_file= -r $(FLOW_HOME)/util/def2stream.py && \
 	  $(call top_image,$(TOP_FINAL)/caryatid_lb.def,$(TOP_DIR)/final.png))
 
-$(foreach stage,cts_top groute_top route_top eco_top eco2_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
+$(foreach stage,cts_top groute_top route_top eco_top eco2_top eco_clock_top finish_top,$(call stamp_rule,caryatid_lb,$(stage))
 )
 endef
 $(eval $(backend_top_rules))
@@ -101,10 +116,11 @@ caryatid_lb-groute: $(TOP_DIR)/groute.odb
 caryatid_lb-route: $(TOP_DIR)/route.odb
 caryatid_lb-eco: $(TOP_DIR)/eco.odb
 caryatid_lb-eco2: $(TOP_DIR)/eco2.odb
+caryatid_lb-eco-clock: $(TOP_DIR)/eco_clock.odb
 caryatid_lb-finish: $(TOP_FINAL)/caryatid_lb.gds
 
 # SIGN-OFF
 caryatid_lb-signoff: $(TOP_FINAL)/caryatid_lb.gds lb_port-views
 	$(SIGNOFF) run signoff/caryatid_lb.toml $(SIGNOFF_ARGS) --out $(BUILD)/signoff/caryatid_lb
 
-.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-eco2 caryatid_lb-finish caryatid_lb-signoff
+.PHONY: caryatid_lb-cts caryatid_lb-groute caryatid_lb-route caryatid_lb-eco caryatid_lb-eco2 caryatid_lb-eco-clock caryatid_lb-finish caryatid_lb-signoff

@@ -241,6 +241,9 @@ export TOP_ECO_SETUP_MARGIN_PS    ?= 10
 # Hold kept at the window-ready inputs where their hold buffer is taken out for setup; sign-off's SDC
 # adds 10 ps of hold uncertainty on the core clock on top.
 export TOP_READY_HOLD_MARGIN_PS   ?= 4
+# Sign-off limits register clock-pin slew to 60 ps at TT. On R26's leaves SS read 1.08 to 1.22 times TT,
+# so a leaf over 50 ps at SS is split.
+export TOP_CLOCK_LEAF_SLEW_PS     ?= 50
 
 # LEVEL SETTINGS PASSED TO EVERY STAGE
 LEVEL_SETTINGS := BLACKBOXES DIE_SIZE CORE_MARGIN PIN_LAYER PIN_SIDE_LAYER ROUTE_LAYERS \
