@@ -75,7 +75,7 @@ if {![llength $over]} {
 
 proc center {inst} {
   set box [$inst getBBox]
-  return [list [$box xCenter] [$box yCenter]]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 global_route -start_incremental
