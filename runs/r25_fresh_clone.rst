@@ -154,3 +154,122 @@ wires, whose nets its repair timed without wires. The finish (315 s) added
 
    R26 after its second ECO round (``flow/layout_image.py`` on the round's
    DEF).
+
+Sign-off runs (make's targets with the release bars)
+----------------------------------------------------
+
+From 6a008e8 on, ``make lb_port-signoff`` and ``make caryatid_lb-signoff``
+run ``signoff run --release -j 12``, so that the release build's ``make
+signoff`` is its ``--release`` run; no stage is rebuilt by that change. The
+top's run (``make caryatid_lb-signoff THREADS=8``) was started at 6a008e8
+on R26's final files, and the partition's (``make lb_port-signoff
+SIGNOFF_JOBS=3``) 30 seconds after it, beside it. That order was a mistake:
+``make signoff`` runs the partition first, and the top's ``levels`` check
+reads the partition's own run, whose folder the second run had just emptied.
+
+The partition, R25 (74 minutes on 3 cores):
+
+.. code-block:: text
+
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   figures: ... setup_slack_ns=0.036432 hold_slack_ns=0.010976 ... power_mw=6.7301
+
+The top, R26 (2 h 28 min on 12 cores):
+
+.. code-block:: text
+
+   FAIL  clocks       12 of 15 items passed, 5998 s
+           fail slew/full/TT: 64.939 ps (at most 60), u_barrel.return_data[431]$_DFF_P_/CLK; 10 of 3230 pins over
+           fail slew/park/TT: 64.939 ps (at most 60), u_barrel.return_data[431]$_DFF_P_/CLK; 10 of 3230 pins over
+           fail slew/shift/TT: 64.939 ps (at most 60), u_barrel.return_data[431]$_DFF_P_/CLK; 10 of 3230 pins over
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail lb_port: no run of its own has judged this GDS; see 'signoff help levels'
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 241.26, recorded as 295.12 (within 5.9)
+   SIGNOFF FAIL caryatid_lb (not signed off): 27 passed; failed: clocks, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed: slack 54 of 54 (setup +10.4 ps at SS in FULL,
+cycle 4 into ``u_port0``; hold +4.4 ps at FF in FULL at ``win7_ready``),
+electrical 19 of 19 (worst slew 264.6 ps), drc 3 of 3, lvs 7 of 7, routing
+6 of 6, ir 2 of 2 (VDD 1.61%, VSS 1.76%, estimate), grid, power, bench,
+coverage, mutants (the known survivors), equiv, crossings and goals.
+
+- ``levels``: ``signoff run --only levels`` on the same files, once the
+  partition's run had ended, passed (1 of 1). The miss came from the order
+  of the two runs, not from the design.
+- ``record``: the top's power counts each partition with its own run's
+  power (``signoff help levels``); with no partition run found, the eight
+  partitions (8 x 6.73 = 53.8 mW) dropped out of the 295.12 mW that R24's
+  row holds. 295.12 - 241.26 = 53.86 mW.
+- ``clocks``: a real miss. One leaf net of the top's tree,
+  ``clk_leaf_delay_385_net`` (a BUFx12 of the early-clock delay chain driving
+  24 return registers), is routed to its far sinks through about 1.1 kohm of
+  M2 and M3 segments (305, 283, 363 and 121 ohm among them in the SPEF). Its
+  driver's output reads 21.4 ps at TT and its far clock pins 64.9 ps (69.9 ps
+  at SS). The next worst of the 216 leaves reads 38.5 ps at TT (46.8 ps at
+  SS). R24's worst clock-pin slew was 34.7 ps. The tree builder estimates
+  clock wires on M5; the detailed router took this leaf down to M2 and M3.
+
+The fix (1ac10d6) is a stage after the second ECO round,
+``flow/eco_clock_top.tcl``: a leaf whose register clock pins read more than
+50 ps at SS on the extraction is split, the half of its sinks farthest from
+its driver moving to a copy of the driver at their centroid, driven from the
+same net, so that both halves keep the tree's stage count.
+
+Own checks on R26 and R25
+-------------------------
+
+``make -k verify checks`` at 6a008e8, beside the sign-off runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 50 18
+
+   * - check
+     - figure
+     - verdict
+   * - scan shift
+     - 4 chains in the partition, 34 at the top
+     - pass
+   * - four-state after reset
+     - RTL 11,173 checks, netlists 3,690 checks, 0 unknown
+     - pass
+   * - gate-level FULL-PARK-FULL
+     - 3,430 windows on 8 ports, 0 wrong; shortest phase 444.45 ps
+     - pass
+   * - barrel retiming proof
+     - k-induction and 12-cycle BMC against 7cf79ff
+     - pass
+   * - flat timing
+     - FULL setup +7.5 ps at SS, hold +15.9 ps at SS and +7.2 ps at FF; PARK +265.4 ps, SHIFT +583.8 ps setup
+     - pass
+   * - window-clock timing
+     - ``win<i>_ready`` +13.7 ps setup at SS and +9.5 ps hold at FF against the locked budget; +47.3 ps or more against ``win<i>_clk``
+     - pass
+   * - SLVT share
+     - 0% at both levels (top 47,982 cells)
+     - pass
+   * - floorplan and M7 reserve
+     - 8 and 14 items; 33.2% of the M7 tracks free
+     - pass
+   * - flat clock, partition
+     - SHIFT failed: 1,800 of 3,786 core sinks unclocked in the check's own session (scan_en held at 1); fixed in a06d95f, then FULL, PARK and SHIFT pass (core skew 25.3 ps at SS)
+     - pass at a06d95f
+   * - flat clock, both levels
+     - see below
+     - fail (open)
+
+The flat clock check over both levels (``verify/clock_skew.py caryatid_lb``)
+on R26 with R25, at a06d95f:
+
+.. code-block:: text
+
+   mode  cnr root      sinks   insert    skew sram_off   limits
+   full  ss  core      33487    525.5   134.7    -59.0  595/100 skew over 100
+   full  ff  core      33487    326.3    90.3    -52.5  595/100 pass
+   full  ss  slew      49059 pins, worst 139.0 at clk_port_408/A: pass
+   (PARK as FULL; SHIFT 134.7 ps at SS with no limit; pixel trees 9.0 ps at SS)
+
+This is the open row ``clock_skew`` of ``signoff/pending`` (R24: 135.9 ps at
+SS, 98.0 ps at FF). ``make verify checks`` therefore still fails on this
+check alone.
