@@ -309,7 +309,7 @@ the table give the cause and fix of each run that decided something.
    * - R25
      - lb_port, depth 4
      - c91d352
-     - fresh clone through make; same netlist as R23, other detailed wires; ``SIGNOFF PASS lb_port`` (28 passed)
+     - fresh clone through make; same netlist as R23, other detailed wires; ``SIGNOFF PASS lb_port`` (28 passed), again under the release bars at 6a008e8
      - +36.4
      - 0
      - +11.0
@@ -319,15 +319,15 @@ the table give the cause and fix of each run that decided something.
      - 3,570.7
    * - R26
      - caryatid_lb, depth 3
-     - c91d352
-     - fresh clone through make on R25; detailed route with 0 router violations (-54.0 ps), two ECO rounds (-29.8 ps, then +10.4 ps) and finish; sign-off run of the release bars running at this row's commit
-     - +10.4 (cycle 4, second ECO round's extraction)
-     - n/a
-     - +4.9 (FF, ``win7_ready``)
+     - c91d352, e2fbba7 (second ECO round), 6a008e8 (sign-off)
+     - fresh clone through make on R25; detailed route with 0 router violations (-54.0 ps), two ECO rounds (-29.8 ps, then +10.4 ps) and finish; ``SIGNOFF FAIL caryatid_lb`` under the release bars: clocks (one leaf at 64.9 ps at TT against 60 ps), levels and record (the partition's run started beside the top's)
+     - +10.4 (sign-off, cycle 4)
+     - 0
+     - +4.4 (sign-off, FF, ``win7_ready``)
      - 1 (global route)
-     - 0 router violations
-     - n/a
-     - n/a
+     - 0 (drc 3 of 3)
+     - 47,982 (own count)
+     - 5,530.9
 
 .. toctree::
 
