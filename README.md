@@ -88,12 +88,13 @@ The test command that `.ci/run` calls is `make -j3 ci`. Its four parts run side 
 - `signoff run --early` on the partition's placed database and the top's synthesized netlist.
 
 `make signoff` rebuilds both levels from RTL to GDS, the top's ECO included,
-runs `signoff` on each level, and then our own simulations and checks (`make
-verify checks`). `make handoff` builds the hand-off views of both final
+runs `signoff run --release` on the partition and then on the top (the top's
+`levels` check reads the partition's run, so the two must not overlap), and
+then our own simulations and checks (`make verify checks`). `make handoff` builds the hand-off views of both final
 databases into `build/handoff` (see doc/integration.rst).
 
 Other targets: `make lb_port-place`, `make caryatid_lb-floorplan` and so on by
-stage, `make lb_port-views`, `make caryatid_lb-eco` and `make caryatid_lb-eco2` (the two ECO rounds on the routed top),
+stage, `make lb_port-views`, `make caryatid_lb-eco` and `make caryatid_lb-eco2` (the two ECO rounds on the routed top), `make caryatid_lb-eco-clock` (the clock-leaf ECO after them),
 `make model` (the Murphi models, outside CI), `make verify` (scan shift,
 four-state, mode switch and the barrel proof), `make checks` (flat timing,
 flat clock figures, SLVT share, floorplan and M7 reserve, window-clock timing).
