@@ -200,7 +200,10 @@ coverage, mutants (the known survivors), equiv, crossings and goals.
 - ``record``: the top's power counts each partition with its own run's
   power (``signoff help levels``); with no partition run found, the eight
   partitions (8 x 6.73 = 53.8 mW) dropped out of the 295.12 mW that R24's
-  row holds. 295.12 - 241.26 = 53.86 mW.
+  row holds. 295.12 - 241.26 = 53.86 mW. ``signoff run --only
+  levels,power,record`` on the same files, with the partition's run in place,
+  gave ``power_mw=295.1`` ("each lb_port counts with the 6.73 mW of its own
+  run") and passed levels and record.
 - ``clocks``: a real miss. One leaf net of the top's tree,
   ``clk_leaf_delay_385_net`` (a BUFx12 of the early-clock delay chain driving
   24 return registers), is routed to its far sinks through about 1.1 kohm of
