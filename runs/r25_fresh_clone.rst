@@ -276,3 +276,30 @@ on R26 with R25, at a06d95f:
 This is the open row ``clock_skew`` of ``signoff/pending`` (R24: 135.9 ps at
 SS, 98.0 ps at FF). ``make verify checks`` therefore still fails on this
 check alone.
+
+R27: the clock-leaf ECO on R26
+------------------------------
+
+``make caryatid_lb-eco-clock`` at 31a18b0's flow (1ac10d6 with the fix of
+a cell centre's arithmetic, after a first attempt stopped on it in 103 s)
+ran ``flow/eco_clock_top.tcl`` on R26's second round in 3,464 s on 8 threads
+(most of it the detailed router's passes). R27 is R26 with that stage:
+
+.. code-block:: text
+
+   worst clock leaves before the ECO, extracted parasitics
+     clk_leaf_delay_385_net        24 clock pins, worst  69.9 ps at SS (u_barrel.return_data[431]$_DFF_P_/CLK)
+     clk_leaf_delay_244_net        24 clock pins, worst  46.8 ps at SS (u_barrel.return_data[451]$_DFF_P_/CLK)
+   leaves over 50 ps at SS: 1
+   clk_leaf_delay_385_net: 12 of 24 sinks moved to clk_leaf_split_0 (BUFx12_ASAP7_75t_L) at 333.60 152.91 um, driven from clk_leaf_delay_242_net
+   clk_leaf_split_0 legalized at 329.40 153.50 um
+   router violations after the ECO: 0
+   the treated leaves after the ECO, extracted parasitics
+     clk_leaf_delay_385_net        12 clock pins, worst  19.6 ps at SS (u_barrel.return_data[395]$_DFF_P_/CLK)
+     clk_leaf_split_0_net          12 clock pins, worst  26.1 ps at SS (u_barrel.return_data[393]$_DFF_P_/CLK)
+   all                                    ss     setup       9.7  u_barrel.return_data[264]$_DFF_P_/QN -> u_port0/bank_ret[8]
+   all                                    ff     hold        4.8  win7_ready -> u_port7/win_ready
+
+The worst leaf is now ``clk_leaf_delay_244_net`` at 46.8 ps at SS (38.5 ps at
+TT on R26). Setup moved from +10.4 to +9.7 ps and hold from +4.9 to +4.8 ps
+on the flow's extraction.

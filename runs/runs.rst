@@ -328,6 +328,17 @@ the table give the cause and fix of each run that decided something.
      - 0 (drc 3 of 3)
      - 47,982 (own count)
      - 5,530.9
+   * - R27
+     - caryatid_lb, depth 3
+     - 31a18b0
+     - R26's second ECO round with the clock-leaf ECO (one leaf split, 69.9 to 26.1 ps of clock-pin slew at SS), 0 router violations, and finish; not signed off in a complete run
+     - +9.7 (cycle 4, the stage's extraction)
+     - n/a
+     - +4.8 (FF, ``win7_ready``)
+     - n/a
+     - 0 router violations
+     - n/a
+     - n/a
 
 .. toctree::
 
