@@ -49,34 +49,45 @@ netlists.
 The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
 passed) in a `--record` run on f47ec60's files, and `signoff run --release`
 on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
+The fresh clone's partition, R25 (the same netlist as R23, built by make),
+gave `SIGNOFF PASS lb_port` (28 passed) under the release bars at 6a008e8.
 
-The top is signed off: `signoff run --release` on R24's database (R22's
-routed top finished through R23's views) with R23's partition gave `SIGNOFF
-PASS caryatid_lb` (30 passed; not applicable: frozen, antenna, rebuilt,
-faults) at c91d352, with setup +10.6 ps and hold +7.8 ps at worst
+The top is signed off on R24: `signoff run --release` on R24's database
+(R22's routed top finished through R23's views) with R23's partition gave
+`SIGNOFF PASS caryatid_lb` (30 passed; not applicable: frozen, antenna,
+rebuilt, faults) at c91d352, with setup +10.6 ps and hold +7.8 ps at worst
 (runs/r23_ready_margin.rst). R24 is not a release build: its placement and
-route come from earlier commits' flows, so `make signoff` at this commit does
-not rebuild it (see Open). The design as a whole is therefore not signed off
-in the specification's sense (one `make signoff` from a clean checkout with
-SIGNOFF PASS at both levels and our own scripts passing): that run has not
-ended, and our flat clock-skew check fails.
+route come from earlier commits' flows.
+
+The release build is not signed off. A fresh clone rebuilt the top by make
+(R26, runs/r25_fresh_clone.rst): two ECO rounds closed its timing, and
+`make caryatid_lb-signoff` under the release bars gave `SIGNOFF FAIL
+caryatid_lb` (27 passed; failed: clocks, levels, record), with setup +10.4 ps
+and hold +4.4 ps. `clocks` is a real miss: one leaf of the top's clock tree,
+routed through about 1.1 kohm of M2 and M3, reached 64.9 ps of slew at 10
+register clock pins at TT against 60 ps. `levels` and `record` came from
+starting the partition's run beside the top's, so that the top's run found
+no partition run (its power then left out the eight partitions); run alone
+afterwards, both pass (295.1 mW). A clock-leaf ECO stage (1ac10d6, 31a18b0)
+split that leaf: R27 reads 19.6 and 26.1 ps on its halves at SS (69.9 ps
+before), setup +9.7 ps and hold +4.8 ps on the flow's extraction, 0 router
+violations. R27 has had no complete sign-off run, so release 1.0 is not cut.
+Our own checks on R26 and R25 pass except the flat clock skew (below).
 
 Closed in this round:
-- The top's sign-off: `SIGNOFF PASS caryatid_lb` on R24 in a `--release` run alone on the machine (2 h 53 min), every check of the configuration in one run.
-- The top's `win<i>_ready` inputs: the partition builds `win_ready` with margin at that interface (flow SDC only; the modes' SDC keep the budget), and on R24 every port's window is 21.6 to 46.5 ps wide (R22 -3.1 to -11.7 ps); sign-off on R24 reads setup +10.6 ps and hold +7.8 ps at worst.
-- Our flat timing passes on R24 with R23 in FULL, PARK and SHIFT at SS and FF (FULL +7.9 ps setup, +7.1 ps hold at FF); the window-clock check passes.
-- Scan shift (34 chains), four-state (0 unknown after reset) and the gate-level FULL-PARK-FULL run (3,430 windows, shortest phase 444.45 ps) pass on R24's and R23's final netlists.
-- `make handoff` runs on R24 and R23 and reads every view back; the top's timing models are now mended like the partition's (FULL input setup +6.4 ps at SS in the model against +11.0 ps in the netlist; unmended +38.5 ps).
-- The record's top power row counts the partitions.
+- R26's timing through two ECO rounds, in sign-off: setup +10.4 ps at SS (cycle 4), hold +4.4 ps at FF (`win7_ready`); drc, lvs, routing, electrical, ir (VDD 1.61%, VSS 1.76%, estimate) and slack pass on the release build.
+- `make signoff` runs each level's sign-off with the release bars (`--release -j 12`).
+- Our flat timing on R26 with R25 passes in FULL, PARK and SHIFT at SS and FF (FULL +7.5 ps setup at SS, +7.2 ps hold at FF); scan shift, four-state, the gate-level FULL-PARK-FULL run, the barrel proof, window-clock timing, SLVT share and the floorplan checks pass.
+- The partition's own clock check measured SHIFT with `scan_en` held, so OpenSTA passed no edge through its clock gates and 1,800 sinks read as unclocked; it now frees `scan_en` as the flat check does, and passes.
+- `make ci` runs its four parts side by side (`make -j3 ci`).
 
 Open (each with its figure in `signoff/pending` where it has one):
-- The core clock's flat skew on R24's finals: 135.9 ps at SS over both levels' registers against 100 ps (98.0 ps at FF), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
-- Release 1.0 (doc/release.rst): one `make signoff` of a fresh clone at one commit. It rebuilds the top from synthesis, so it gives a new placement and route, and takes longer than one working session here. A fresh clone of c91d352 has rebuilt the partition (R25: the same netlist as R23, `SIGNOFF PASS lb_port`, 28 passed) and the top through detailed route (0 router violations) and the first ECO round (R26: setup -29.8 ps at SS, hold -2.7 ps at FF on its own extraction; runs/r25_fresh_clone.rst). The second ECO round, finish, the top's sign-off and our own checks on R26 have not ended.
-- The record's rows other than power are R20's (each within its tolerance of R24's figures in the record check); no `--record` run has renewed them on R24.
+- The core clock's flat skew: 134.7 ps at SS over both levels' registers on R26 against 100 ps (90.3 ps at FF; R24 135.9 ps), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
+- Release 1.0 (doc/release.rst): R27 needs `make caryatid_lb-signoff` (about 2.5 hours) and then `make handoff`; the clone's `make handoff` on R26 was stopped when R27's finish replaced its inputs.
+- The record's rows other than power are R20's (each within its tolerance of R24's and R26's figures); no `--record` run has renewed them.
 
-The figures of this README come from R23 and R24, made at the commits that
-each row names; the README was brought up to date at the commit that records
-R24's `--release` run.
+The figures of this README come from the runs that each row names: R23 and
+R24 in the table, R25 to R27 in this section (runs/r25_fresh_clone.rst).
 
 ## Use
 
