@@ -755,8 +755,8 @@ SHIFT at SS and FF. Open items:
      - figure and cause
      - run
    * - a release build
-     - R24's placement and route come from earlier commits' flows; one ``make signoff`` of a fresh clone at one commit has not ended (doc/release.rst)
-     - fresh clone of c91d352
+     - R24's placement and route come from earlier commits' flows. The fresh clone's top (R26) failed sign-off on one clock leaf's slew (64.9 ps at TT against 60 ps); R27 splits that leaf and has not had a complete sign-off run (doc/release.rst)
+     - R25 to R27, fresh clone
    * - clock skew across both levels (``signoff/pending``)
      - 135.9 ps at SS over the registers of both levels against 100 ps on R24's finals (98.0 ps at FF; R20: 127.2 ps); the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
      - R24 (own script)

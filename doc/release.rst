@@ -104,12 +104,23 @@ Before the tag
 Release 1.0 is to come from the database that one ``make signoff`` of a
 fresh clone builds and signs off at the release commit. R24 is not that
 database: its placement and route come from earlier commits' flows (R19 and
-R22). A fresh clone of c91d352 is being built by make, stage by stage, at the
-thread counts that ``make signoff`` pins (``runs/r25_fresh_clone.rst``). Its
-partition (R25) repeats R23's netlist and gives ``SIGNOFF PASS lb_port`` (28
-passed). Its top (R26) is routed with no violation, at -54.0 ps of setup and
--14.8 ps of hold before the ECO rounds, and reads -29.8 ps of setup and
--2.7 ps of hold after the first. The second ECO round, finish, the top's
-sign-off run and our own checks on R26 have not ended. Until they have, the
-verdicts above are those of R24 and R23, not of a release build, and no
-commit is tagged.
+R22). A fresh clone was built by make, stage by stage, at the thread counts
+that ``make signoff`` pins (``runs/r25_fresh_clone.rst``):
+
+- R25, the partition, repeats R23's netlist and gives ``SIGNOFF PASS
+  lb_port`` (28 passed) under the release bars.
+- R26, the top, closed timing in two ECO rounds, and its sign-off run under
+  the release bars gave ``SIGNOFF FAIL caryatid_lb`` (27 passed; failed:
+  clocks, levels, record). One clock leaf read 64.9 ps of slew at TT against
+  60 ps; levels and record failed because the partition's run was started
+  beside the top's, and pass once it has ended.
+- R27 is R26 with the clock-leaf ECO stage that ``make`` now runs after the
+  second round: the leaf was split (26.1 ps at SS at worst on its halves),
+  with 0 router violations and setup +9.7 ps, hold +4.8 ps on the flow's
+  extraction.
+
+What remains before the tag: ``make caryatid_lb-signoff`` on R27, alone on
+the machine after the partition's run; then ``make handoff`` and ``make
+verify checks`` on R27, and this note, the README and the integration notes
+brought to those runs. Until then the verdicts above are those of R24 and
+R23, not of a release build, and no commit is tagged.
