@@ -303,3 +303,15 @@ ran ``flow/eco_clock_top.tcl`` on R26's second round in 3,464 s on 8 threads
 The worst leaf is now ``clk_leaf_delay_244_net`` at 46.8 ps at SS (38.5 ps at
 TT on R26). Setup moved from +10.4 to +9.7 ps and hold from +4.9 to +4.8 ps
 on the flow's extraction.
+
+On R27's finals (``make caryatid_lb-finish`` after the stage, 312 s), with
+R25's partition:
+
+- our flat timing (``verify/flat_timing.py``) passes in FULL, PARK and SHIFT
+  at SS and FF: FULL setup +6.8 ps at SS, hold +13.8 ps at SS and +7.3 ps at
+  FF; PARK +266.8 ps and SHIFT +583.8 ps of setup;
+- an OpenSTA session at TT (the TT Liberty, R27's SPEF, FULL's SDC) reads
+  38.5 ps of slew at worst over the register clock pins of the top's 217
+  leaves (``clk_leaf_delay_244_net``), none over 40 ps.
+
+R27 has had no complete sign-off run.
