@@ -314,4 +314,6 @@ R25's partition:
   38.5 ps of slew at worst over the register clock pins of the top's 217
   leaves (``clk_leaf_delay_244_net``), none over 40 ps.
 
-R27 has had no complete sign-off run.
+R27 has had no complete sign-off run. ``signoff run --only clocks -j 12``
+on R27 was started at 02:24 and had not ended 56 minutes later, when this
+working session closed and ended it with it.
