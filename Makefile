@@ -259,7 +259,7 @@ verify-four-state: synth
 	$(PYTHON) verify/four_state.py
 
 verify-mode-switch: synth
-	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT)
+	$(PYTHON) verify/mode_switch.py --port $(VERIFY_PORT) $(if $(VERIFY_TOP),--top $(VERIFY_TOP))
 
 # The retimed barrel against the frozen RTL's, at its ports (sby, k-induction)
 verify-barrel:
