@@ -314,6 +314,135 @@ R25's partition:
   38.5 ps of slew at worst over the register clock pins of the top's 217
   leaves (``clk_leaf_delay_244_net``), none over 40 ps.
 
-R27 has had no complete sign-off run. ``signoff run --only clocks -j 12``
-on R27 was started at 02:24 and had not ended 56 minutes later, when this
-working session closed and ended it with it.
+``signoff run --only clocks -j 12`` on R27 was started at 02:24 and had not
+ended 56 minutes later, when that working session closed and ended it with
+it.
+
+R27 and R25: ``make signoff`` at 1e56951
+----------------------------------------
+
+The clone was pulled to 1e56951, whose changes since 31a18b0 are documents
+and ``signoff/pending`` only, so that no stage of either level ran again.
+``make signoff`` then ran alone on the machine (a first attempt to rerun the
+partition's sign-off by an old script was stopped after 90 s, before any
+check had ended; it had emptied the partition's folder, so ``make signoff``
+ran the partition's sign-off again in full). Its three steps, in order:
+
+.. code-block:: text
+
+   make lb_port-signoff        signoff run signoff/lb_port.toml --release -j 12      1,699 s
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   make caryatid_lb-signoff    signoff run signoff/caryatid_lb.toml --release -j 12  8,549 s
+   SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   make verify checks          fails on the flat clock skew (below), as on R26
+
+The top's run, by check (seconds from the run's start, as the tool prints
+them):
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 5811 s
+   PASS  electrical   19 of 19 items passed, 5811 s
+   PASS  clocks       15 of 15 items passed, 7011 s
+   PASS  ir           2 of 2 items passed, 7504 s
+   PASS  routing      6 of 6 items passed, 8549 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+
+   setup/full/SS   0.009744 ns (at least 0), u_barrel.return_data[264]$_DFF_P_/QN to u_port0/bank_ret[8]
+   hold/full/FF    0.004753 ns (at least 0), win7_ready to u_port7/win_ready
+   hold/park/FF    0.004629 ns (at least 0), win7_ready to u_port7/win_ready
+   slew/full/TT    38.515 ps (at most 60), u_barrel.return_data[451]$_DFF_P_/CLK; 0 of 3230 pins over
+   port_skew/full/SS/clk_isp  0.032806 ns (at most 0.044445)
+   slew/full/SS    0 pins over; worst u_barrel.g10878/B 0.2646 ns (at most 0.32)
+   drop/VDD        1.6104 % (at most 2), 11.3 mV at clk_sram_540 (358.344, 170.37)
+   drop/VSS        1.7626 % (at most 2), 12.3 mV at clkbuf_4_11_0_clk_core (358.344, 170.1)
+   total           295.1 mW on the run test=workload, mode full, corner TT
+   opens           0 of 56120 signal nets open
+   deck            ran 258 rules (411 of the die's 2052 windows)
+   lb_port         build/signoff/lb_port/report.json says PASS
+
+.. list-table:: R26 against R27 in sign-off
+   :header-rows: 1
+
+   * - figure
+     - R26
+     - R27
+   * - setup slack at SS, FULL (ps)
+     - +10.4
+     - +9.7
+   * - hold slack at FF (ps)
+     - +4.4
+     - +4.6 (PARK), +4.8 (FULL)
+   * - clock-pin slew at TT (ps, at most 60)
+     - 64.9 (fail)
+     - 38.5
+   * - IR drop VDD, VSS (estimate)
+     - 1.61%, 1.76%
+     - 1.61%, 1.76%
+   * - power (mW, estimate)
+     - 295.1 (``--only`` run)
+     - 295.1
+   * - placed cells
+     - 47,982
+     - 47,983
+   * - wire length (um)
+     - n/a
+     - 1,219,434
+
+The partition's second release run (R25 again, same files) repeats the
+first: setup +36.4 ps, hold +11.0 ps, IR drop 0.211% on VDD, power
+6.730 mW.
+
+Our own checks on R27 with R25 (``make -k verify checks`` at 1e56951, at
+the lowest priority beside the sign-off run, 114 minutes):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 56 18
+
+   * - check
+     - figure
+     - verdict
+   * - scan shift
+     - 4 chains in the partition (1,390 shift cycles), 34 at the top (1,728)
+     - pass
+   * - four-state after reset
+     - RTL 11,173 checks, netlists 3,690 checks, 0 unknown
+     - pass
+   * - gate-level FULL-PARK-FULL
+     - on the final netlists of both levels (the top's final database
+       ``07afdc859bfb``, run by hand with ``--top``, since ``make verify``
+       at 1e56951 gave the top's synthesized netlist; 716a556 passes the
+       final one): 3,430 windows on 8 ports, 0 wrong, shortest phase
+       444.45 ps; the same on the synthesized top
+     - pass
+   * - barrel retiming proof
+     - k-induction and 12-cycle BMC against 7cf79ff
+     - pass
+   * - flat timing
+     - FULL setup +6.8 ps at SS, hold +13.8 ps at SS and +7.3 ps at FF; PARK +266.8 ps, SHIFT +583.8 ps setup
+     - pass
+   * - window-clock timing
+     - ``win<i>_ready`` +12.3 ps setup at SS (port 1) and +9.5 ps hold at FF (port 7, PARK) against the locked budget; +47.3 ps or more of setup against ``win<i>_clk``
+     - pass
+   * - SLVT share
+     - 0% at both levels (top 47,983 cells)
+     - pass
+   * - floorplan and M7 reserve
+     - 8 and 14 items; 33.2% of the M7 tracks free, no wire or strap in them (56,120 routed nets)
+     - pass
+   * - flat clock, partition
+     - core skew 25.3 ps at SS
+     - pass
+   * - flat clock, both levels
+     - skew 134.6 ps at SS against 100 ps, 90.9 ps at FF; insertion 525.5 ps at SS
+     - fail (open, ``clock_skew``)
+
+.. code-block:: text
+
+   mode  cnr root      sinks   insert    skew sram_off   limits
+   full  ss  core      33487    525.5   134.6    -59.1  595/100 skew over 100
+   full  ss  slew      49061 pins, worst 139.0 at clk_port_408/A: pass
+   full  ff  core      33487    326.9    90.9    -52.5  595/100 pass
+   (PARK as FULL; SHIFT 134.6 ps at SS with no limit)

@@ -309,7 +309,7 @@ the table give the cause and fix of each run that decided something.
    * - R25
      - lb_port, depth 4
      - c91d352
-     - fresh clone through make; same netlist as R23, other detailed wires; ``SIGNOFF PASS lb_port`` (28 passed), again under the release bars at 6a008e8
+     - fresh clone through make; same netlist as R23, other detailed wires; ``SIGNOFF PASS lb_port`` (28 passed), again under the release bars at 6a008e8 and in ``make signoff`` at 1e56951
      - +36.4
      - 0
      - +11.0
@@ -330,15 +330,15 @@ the table give the cause and fix of each run that decided something.
      - 5,530.9
    * - R27
      - caryatid_lb, depth 3
-     - 31a18b0
-     - R26's second ECO round with the clock-leaf ECO (one leaf split, 69.9 to 26.1 ps of clock-pin slew at SS), 0 router violations, and finish; not signed off in a complete run
-     - +9.7 (cycle 4, the stage's extraction)
+     - 31a18b0 (flow), 1e56951 (``make signoff``)
+     - R26's second ECO round with the clock-leaf ECO (one leaf split, 69.9 to 26.1 ps of clock-pin slew at SS), 0 router violations, and finish; ``make signoff`` at 1e56951 (R25's sign-off again, then the top's): ``SIGNOFF PASS caryatid_lb`` (30 passed) under the release bars; the release 1.0 database
+     - +9.7 (sign-off, cycle 4)
+     - 0
+     - +4.6 (sign-off, FF, PARK, ``win7_ready``)
      - n/a
-     - +4.8 (FF, ``win7_ready``)
-     - n/a
-     - 0 router violations
-     - n/a
-     - n/a
+     - 0 (drc 3 of 3)
+     - 47,983 (sign-off's count)
+     - 5,531.1
 
 .. toctree::
 

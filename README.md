@@ -8,86 +8,89 @@ core cycle. The block has two levels: the port partition `lb_port`, hardened
 once and placed eight times, and the top `caryatid_lb` with the SRAM banks, the
 barrel, the buffer manager and the core clock root.
 
-![top after its second ECO round (R24: R22's route with R23's partition views)](runs/img/caryatid_lb_r24.png)
+![the top of release 1.0 (R27) after its clock-leaf ECO, from flow/layout_image.py](runs/img/caryatid_lb_r27_eco_clock.png)
+
+## Release 1.0
+
+Release 1.0 is commit 1e56951 (tag `v1.0`). A fresh clone built both levels
+by make, stage by stage and from RTL (the partition R25, the top R27 with
+its two ECO rounds and its clock-leaf ECO), at commits c91d352 to 31a18b0,
+whose stage inputs are those of 1e56951 (the stamps hash their content). At
+1e56951 `make signoff` in that clone found every stage up to date and gave:
+
+    SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both runs are `signoff run --release`. Our own checks on the same finals pass
+except one, which is the release's listed miss: the core clock's flat skew
+over both levels, 134.6 ps at SS against 100 ps (`signoff/pending`, row
+`clock_skew`). The release note is doc/release.rst; the integration notes
+for the SoC team are doc/integration.rst.
 
 ## Targets and results
 
 Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
-are the runs in [runs/runs.rst](runs/runs.rst), each made from the commit that
-its row names. Figures that rest on the typical-only SRAM model are estimates.
-R23 is the partition rebuilt with margin on `win_ready` (f4f17e1's flow) and
-signed off; R24 is R22's routed top finished through R23's views (f47ec60's
-flow) and signed off. The top's sign-off figures come from R24's `--release`
-run at c91d352; rows that still name R20 come from R20's release run at
-f92ea18. Flat timing and the clock figures are our own scripts on the final
-netlists.
+are the runs in [runs/runs.rst](runs/runs.rst). Unless a row names another
+run, sign-off figures come from `make signoff` at 1e56951 on R25 and R27
+(runs/r25_fresh_clone.rst), and own figures from `make -k verify checks` on
+the same finals at 1e56951. Figures that rest on the typical-only SRAM model
+are estimates.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,401 um2) | R23, R20 |
-| window rate within a line | 100 per 100 cycles | 100: the bench passes 25 of 25 items on R24 in its `--release` run, the window rate among them | R24, c91d352 |
-| instances in all | about 194,000 | about 239,000 besides taps and fill: partition 23,950 routed (R17; R23 24,865 with taps), top 47,635 after the second ECO round (R20), against 18,505 for the partition at its first placement (R3) | R17, R23, R20 |
-| partition setup | slack >= 0 | +36.7 ps at worst over FULL, PARK and SHIFT at SS, FF and TT in R23's sign-off run (R21 +37.2 ps); `win_ready` +76.0 ps at SS against its budget (R21 +37.4 ps) | R23, f47ec60 |
-| partition hold | slack >= 0 | +10.3 ps at worst in R23's sign-off run (R21 +12.2 ps); `win_ready` +47.9 ps at FF against its budget (R21 +34.5 ps) | R23 |
-| top setup, FULL | slack >= 0 | R24: +10.6 ps at SS (cycle 4, `u_barrel.return_data[459]` into `u_port3`); PARK +263.8 ps, SHIFT +585.2 ps; slack passes 54 of 54 items | R24 `--release` run, c91d352 |
-| top hold | slack >= 0 | R24: +7.8 ps at FF in FULL (`scan_in[5]` into port 1's chain), +8.0 ps in PARK and SHIFT, +21.5 ps at SS; `win<i>_ready` +9.7 ps or more at FF (flow) | R24 `--release` run, c91d352 |
-| flat timing across both levels | slack >= 0 | R24 with R23, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +7.9 ps at SS (`u_port3/u_read.ret_q[75]`, cycle 4), hold +21.5 ps at SS and +7.1 ps at FF (`u_bm.g_camera[5].open_width[5]`, a partition output into the buffer manager); PARK setup +267.9 ps, SHIFT +585.2 ps. R20 with R17 had failed (-52.8 ps setup, -7.2 ps hold) | R24 (own script) |
-| top slew | 320 ps (Liberty, and on the partition pins from R19) | worst 305.7 ps (`u_barrel.bank_addr[78]` scan enable); electrical passes 19 of 19 items | R24 `--release` run, c91d352 |
-| top router violations, DRC, LVS | 0 | 0 after R24's second ECO round (the router's report); drc passes 3 of 3 items (411 windows), lvs 7 of 7, routing 6 of 6 (0 opens, 0 shorts) | R24 `--release` run, c91d352 |
-| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R24's finals with R23, FULL and PARK: 525.8 ps and 135.9 ps at SS (skew over the limit), 334.6 ps and 98.0 ps at FF (R20: 127.2 ps at SS) | R24 (own script) |
-| SRAM clock pins ahead of the registers | about 50 ps | 53.5 ps SS, 47.4 ps FF, flat on R24's finals | R24 (own script) |
-| SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 48,002 | own check on R23 and R24 |
-| static IR drop | 1% partition, 2% top | partition 0.18% (R17); top 1.53% VDD (10.7 mV), 1.50% VSS (10.5 mV) on R24 (ir 2 of 2 in its `--release` run; estimate, static with ideal supplies at the M9 pins) | R17; R24, c91d352 |
-| power on the workload | none | partition 6.73 mW (R23 sign-off run); top 295.12 mW with the eight partitions counted at 6.729 mW each (R24, `--record --only power`, estimate, typical SRAM model), now the record's row | R23; R24, c00c4bd |
-| channels between partitions | <= 12 um | 11.88 um | own check on R24 |
-| M7 tracks reserved | one third | 33.2%, free of wires and straps after the second ECO round | own check on R24 |
-| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R24's and R23's final netlists | own simulation, R24, b01ec6c |
-| mutants, coverage | 85%; 90% lines and branches | pass at both levels (top: R24's `--release` run, mutants 90% in both draws, lines 99.3%, branches 99.2%; partition: R23's release run) | R24; R23 |
+| die area | 5,300 um2 partition, 201,400 um2 top | 122.904 x 42.660 um (5,243 um2); 564.192 x 353.430 um (199,402 um2) | R25, R27 |
+| window rate within a line | 100 per 100 cycles | 100: the bench passes 25 of 25 items in R27's release run, the window rate among them | R27, 1e56951 |
+| instances in all | about 194,000 | 242,071 placed besides taps and fill: 8 x 24,261 in the partitions (R25) and 47,983 in the top (R27); sign-off counts 177,083 cells over both levels before placement (8 x 18,024 and 32,895) | R25, R27 |
+| partition setup | slack >= 0 | +36.4 ps at worst over FULL, PARK and SHIFT at SS, FF and TT; `win_ready` +76.0 ps at SS against its budget on R23's netlist, which R25 repeats | R25, 1e56951; R23 |
+| partition hold | slack >= 0 | +11.0 ps at worst | R25, 1e56951 |
+| top setup, FULL | slack >= 0 | +9.7 ps at SS (cycle 4, `u_barrel.return_data[264]` into `u_port0`); PARK +263.7 ps, SHIFT +583.8 ps; slack passes 54 of 54 items | R27, 1e56951 |
+| top hold | slack >= 0 | +4.6 ps at FF in PARK and +4.8 ps in FULL (`win7_ready` into `u_port7`), +7.3 ps in SHIFT, +18.4 ps at SS | R27, 1e56951 |
+| flat timing across both levels | slack >= 0 | R27 with R25, final netlists and SPEF: pass in FULL, PARK and SHIFT at SS and FF; FULL setup +6.8 ps at SS, hold +13.8 ps at SS and +7.3 ps at FF; PARK +266.8 ps, SHIFT +583.8 ps setup | R27 (own script) |
+| top slew | 320 ps (Liberty, and on the partition pins) | worst 264.6 ps (`u_barrel.g10878/B`); electrical passes 19 of 19 items | R27, 1e56951 |
+| clock slew at the top's register pins | 60 ps at TT (sign-off's bar) | 38.5 ps (`u_barrel.return_data[451]`, 0 of 3,230 pins over; R26 64.9 ps before the clock-leaf ECO) | R27, 1e56951 |
+| top router violations, DRC, LVS | 0 | 0 after the clock-leaf ECO (the router's report); drc passes 3 of 3 items (411 windows), lvs 7 of 7, routing 6 of 6 (0 opens, 0 shorts in 56,120 nets) | R27, 1e56951 |
+| core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R27 with R25, FULL and PARK: 525.5 ps and 134.6 ps at SS (skew over the limit: listed miss), 326.9 ps and 90.9 ps at FF | R27 (own script) |
+| SRAM clock pins ahead of the registers | about 50 ps | 59.1 ps SS, 52.5 ps FF, flat | R27 (own script) |
+| SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 47,983 | own check on R25 and R27 |
+| static IR drop | 1% partition, 2% top | partition 0.21% VDD, 0.16% VSS; top 1.61% VDD (11.3 mV), 1.76% VSS (12.3 mV); estimates, static with ideal supplies at the M9 pins | R25, R27, 1e56951 |
+| power on the workload | none | partition 6.73 mW; top 295.1 mW with the eight partitions counted at 6.73 mW each (estimate, typical SRAM model) | R25, R27, 1e56951 |
+| channels between partitions | <= 12 um | 11.88 um | own check on R27 |
+| M7 tracks reserved | one third | 33.2%, free of wires and straps (56,120 routed nets) | own check on R27 |
+| core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on R27's and R25's final netlists | own simulation, R27 |
+| mutants, coverage | 85%; 90% lines and branches | top: mutants 90% in both draws, lines 99.3%, branches 99.2%; partition: mutants 90%, lines 99.1%, branches 99.0% | R27, R25, 1e56951 |
 
 ## Status
 
-The partition is signed off: R23's database gave `SIGNOFF PASS lb_port` (27
-passed) in a `--record` run on f47ec60's files, and `signoff run --release`
-on 0c27da0's files gave `SIGNOFF PASS lb_port` (28 passed; runs/r23_ready_margin.rst).
-The fresh clone's partition, R25 (the same netlist as R23, built by make),
-gave `SIGNOFF PASS lb_port` (28 passed) under the release bars at 6a008e8.
+Signed off: both levels of release 1.0. At 1e56951 a fresh clone's
+`make signoff` gave `SIGNOFF PASS lb_port` (28 passed) on R25 and then
+`SIGNOFF PASS caryatid_lb` (30 passed) on R27, both under the release bars.
+R27 is the top rebuilt by make from RTL: two ECO rounds closed its timing
+(R26) and the clock-leaf ECO split the one leaf that had failed R26's
+sign-off on clock-pin slew (64.9 ps at TT against 60 ps). Earlier signed-off
+databases (R23, R24) are superseded; their records stay in runs/.
 
-The top is signed off on R24: `signoff run --release` on R24's database
-(R22's routed top finished through R23's views) with R23's partition gave
-`SIGNOFF PASS caryatid_lb` (30 passed; not applicable: frozen, antenna,
-rebuilt, faults) at c91d352, with setup +10.6 ps and hold +7.8 ps at worst
-(runs/r23_ready_margin.rst). R24 is not a release build: its placement and
-route come from earlier commits' flows.
+Our own checks on R27 with R25 pass: scan shift, four-state after reset (0
+unknown), the gate-level FULL-PARK-FULL run on the final netlists, the barrel
+proof, flat timing in FULL, PARK and SHIFT at SS and FF, window-clock
+timing, SLVT share, floorplan and M7 reserve, and the partition's clock.
+`make verify checks`, the last step of `make signoff`, ends with an error on
+the one that fails, below.
 
-The release build is not signed off. A fresh clone rebuilt the top by make
-(R26, runs/r25_fresh_clone.rst): two ECO rounds closed its timing, and
-`make caryatid_lb-signoff` under the release bars gave `SIGNOFF FAIL
-caryatid_lb` (27 passed; failed: clocks, levels, record), with setup +10.4 ps
-and hold +4.4 ps. `clocks` is a real miss: one leaf of the top's clock tree,
-routed through about 1.1 kohm of M2 and M3, reached 64.9 ps of slew at 10
-register clock pins at TT against 60 ps. `levels` and `record` came from
-starting the partition's run beside the top's, so that the top's run found
-no partition run (its power then left out the eight partitions); run alone
-afterwards, both pass (295.1 mW). A clock-leaf ECO stage (1ac10d6, 31a18b0)
-split that leaf: R27 reads 19.6 and 26.1 ps on its halves at SS (69.9 ps
-before), setup +9.7 ps and hold +4.8 ps on the flow's extraction, 0 router
-violations. R27 has had no complete sign-off run, so release 1.0 is not cut.
-Our own checks on R26 and R25 pass except the flat clock skew (below).
+Open (each with its figure in `signoff/pending`):
+- The core clock's flat skew over both levels' registers: 134.6 ps at SS on
+  R27 against 100 ps (90.9 ps at FF), row `clock_skew`, after attempts in
+  R18 to R24. The partitions' branches of the tree (mostly wire) and the
+  top's register tree (mostly cells) track the corners apart, and the return
+  registers clocked early on purpose count in the spread. Sign-off's own
+  clock checks (port skew 32.8 ps against 44.4 ps, clock-pin slew) pass.
+- The record's rows other than power are R20's, each within its tolerance
+  of R27's figures (`record` 16 of 16); see runs/r25_fresh_clone.rst for any
+  later `--record` run.
+- Every figure that touches an SRAM rests on the platform's typical-only
+  SRAM model and is an estimate.
 
-Closed in this round:
-- R26's timing through two ECO rounds, in sign-off: setup +10.4 ps at SS (cycle 4), hold +4.4 ps at FF (`win7_ready`); drc, lvs, routing, electrical, ir (VDD 1.61%, VSS 1.76%, estimate) and slack pass on the release build.
-- `make signoff` runs each level's sign-off with the release bars (`--release -j 12`).
-- Our flat timing on R26 with R25 passes in FULL, PARK and SHIFT at SS and FF (FULL +7.5 ps setup at SS, +7.2 ps hold at FF); scan shift, four-state, the gate-level FULL-PARK-FULL run, the barrel proof, window-clock timing, SLVT share and the floorplan checks pass.
-- The partition's own clock check measured SHIFT with `scan_en` held, so OpenSTA passed no edge through its clock gates and 1,800 sinks read as unclocked; it now frees `scan_en` as the flat check does, and passes.
-- `make ci` runs its four parts side by side (`make -j3 ci`).
-
-Open (each with its figure in `signoff/pending` where it has one):
-- The core clock's flat skew: 134.7 ps at SS over both levels' registers on R26 against 100 ps (90.3 ps at FF; R24 135.9 ps), row `clock_skew`. The tree's partition branches (mostly wire) and the top's register tree (mostly cells) track the corners apart.
-- Release 1.0 (doc/release.rst): R27 needs `make caryatid_lb-signoff` (about 2.5 hours) and then `make handoff`; the clone's `make handoff` on R26 was stopped when R27's finish replaced its inputs.
-- The record's rows other than power are R20's (each within its tolerance of R24's and R26's figures); no `--record` run has renewed them.
-
-The figures of this README come from the runs that each row names: R23 and
-R24 in the table, R25 to R27 in this section (runs/r25_fresh_clone.rst).
+The figures of this README come from the runs that each row names; the
+release figures from `make signoff` and `make -k verify checks` at 1e56951.
 
 ## Use
 
