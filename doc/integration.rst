@@ -10,23 +10,24 @@ pipe. The ports and their protocols are given in :doc:`interface` and the
 plan in :doc:`specification`. These notes give what an integrator needs on
 top of them.
 
-The current finals are the top of R24 (final netlist ``19ca82aef7af``,
-R22's route after two ECO rounds) with the partition of R23 (final netlist
-``8157b6efa987``, signed off). Netlists are named by the first 12 hex digits
-of their SHA-256. Each table names the run that its figures come from; the
-figures that still come from older runs (R12, R14, R15) say so, and notes
-headed "Next final run" say which of them the next final run must refresh.
-See Open items for what is signed off.
+The finals of release 1.0 (commit 1e56951) are the top of R27 (final
+netlist ``1d9c0e8ad74f``, rebuilt by make from RTL with two ECO rounds and
+the clock-leaf ECO) with the partition of R25 (final netlist
+``8157b6efa987``), both signed off by ``make signoff`` at 1e56951
+(doc/release.rst). Netlists are named by the first 12 hex digits of their
+SHA-256. Each table names the run that its figures come from; the figures
+that still come from older runs (R12, R14, R15) say so. See Open items for
+what is open.
 
-On R24's finals with R23's partition, ``verify/window_clock_timing.py``
-passes in FULL and PARK at SS and FF (run on f47ec60's constraints and scripts). Against each
-``win<i>_clk`` the window outputs keep 284.9 ps or more of setup at SS in
-FULL and ``win<i>_ready`` 51.9 ps or more; against the locked budget, which
-counts from the core clock's mean register arrival, ``win<i>_ready`` keeps
-13.0 ps (``win6_ready``) to 34.4 ps of setup at SS in FULL and 12.3 ps or
-more of hold at FF (``runs/r23_ready_margin.rst``). On R20's finals the same
-check passed against ``win<i>_clk`` while the locked budget read -5.3 to
--17.6 ps of setup at SS (``runs/r20_top_eco2.rst``).
+On R27's finals with R25's partition, ``verify/window_clock_timing.py``
+passes in FULL and PARK at SS and FF. Against each ``win<i>_clk`` the window
+outputs keep 320.1 ps or more of setup at SS in FULL and ``win<i>_ready``
+47.3 ps or more; against the locked budget, which counts from the core
+clock's mean register arrival, ``win<i>_ready`` keeps 12.3 ps or more of
+setup at SS and 9.5 ps or more of hold at FF (Forwarded window clocks,
+below). On R20's finals the same check passed against ``win<i>_clk`` while
+the locked budget read -5.3 to -17.6 ps of setup at SS
+(``runs/r20_top_eco2.rst``).
 
 Outline and placement
 ---------------------
@@ -179,7 +180,7 @@ Routing layers and the M7 reservation
 
 The top routes signals on M2 to M7 and each partition on M2 to M6. M8 and M9
 carry only the supply. The SRAMs block M1 to M4 over their outline. In the
-final top (R24, the router's report after the second ECO round; the
+final top (R27, sign-off's routing figures in the release run; the
 partitions' own wires not counted) the signal wire lengths by layer are:
 
 .. list-table::
@@ -194,13 +195,13 @@ partitions' own wires not counted) the signal wire lengths by layer are:
      - M7
      - all
    * - wire (mm)
-     - 250.2
-     - 298.4
-     - 221.4
-     - 165.7
-     - 280.7
-     - 2.6
-     - 1,219.0
+     - 250.8
+     - 298.5
+     - 219.4
+     - 165.8
+     - 282.0
+     - 3.0
+     - 1,219.4
 
 M7 runs vertically with a pitch of 0.064 um, its first track at x = 0.016 um.
 One third of its tracks is kept free for the SoC's buses over the whole height
@@ -208,8 +209,8 @@ of the die: 92 bands from x = 4.096 + 6.144 k to 6.144 + 6.144 k um (k = 0 to
 91, the last band ending at the die edge at 564.192). These are the tracks of
 index 64 to 95 in every group of 96, 2,928 of the 8,816 tracks (33.2%). The
 bands are routing obstructions on M7 in the final database and no wire or
-strap of the block lies in them (own check on R24: 33.2% of the tracks). The
-hand-off LEF of R24 keeps them as 92 M7 obstruction strips, and its GDS has
+strap of the block lies in them (own check on R27: 33.2% of the tracks, 56,120
+routed nets). The hand-off LEF of R27 keeps them as 92 M7 obstruction strips, and its GDS has
 no shape in the free M7 area (read-back below). The top's M7 supply straps run between
 the bands, 0.544 um wide in pairs every 12.288 um.
 
@@ -252,13 +253,13 @@ figures are:
      - VSS drop
      - share
    * - ``caryatid_lb`` (top)
-     - R24, ``--release`` run at c91d352
+     - R27, ``make signoff`` at 1e56951
      - 295.1 mW, each partition at 6.73 mW, each SRAM at 3.0 mW
-     - 1.53% (10.7 mV)
-     - 1.50% (10.5 mV)
+     - 1.61% (11.3 mV)
+     - 1.76% (12.3 mV)
      - 2%
    * - ``lb_port``
-     - R23, ``--release`` run
+     - R25, ``make signoff`` at 1e56951
      - 6.73 mW on the workload
      - 0.21% (1.47 mV)
      - 0.16% (1.13 mV)
@@ -266,7 +267,7 @@ figures are:
 
 Both figures are those of the sign-off command at its typical supply of
 0.70 V. Against the 0.63 V of the SS corner the two drops together on VDD
-(12.2 mV) are 1.93%. The top's figure is an estimate, because the SRAMs are taken at the
+(12.8 mV) are 2.03%, and on VSS (13.4 mV) 2.13%, against 3% for each rail. The top's figure is an estimate, because the SRAMs are taken at the
 specification's 3.0 mW and the platform's SRAM model is typical-only.
 
 The sign-off feeds each net at its block pins on their highest layer, so the
@@ -322,29 +323,33 @@ to every ``clk_pix<i>``, and every crossing between them is inside the block.
      - FF
      - run
    * - core insertion from the scan mux, flat, extracted (limit 595 ps)
-     - 525.8 ps
-     - 334.6 ps
-     - own check on R24 with R23 (``verify/clock_skew.py``)
+     - 525.5 ps
+     - 326.9 ps
+     - own check on R27 with R25 (``verify/clock_skew.py``)
    * - core skew over both levels' 33,487 sinks (limit 100 ps)
-     - 135.9 ps (over the limit, open)
-     - 98.0 ps
-     - own check on R24 with R23
+     - 134.6 ps (over the limit, open)
+     - 90.9 ps
+     - own check on R27 with R25
    * - SRAM clock pins ahead of the registers (about 50 ps by design)
-     - 53.5 ps
-     - 47.4 ps
-     - own check on R24 with R23
+     - 59.1 ps
+     - 52.5 ps
+     - own check on R27 with R25
    * - mean register arrival from the ``clk_isp`` pin, midway between early and late
-     - 737.8 ps
-     - 452.8 ps
-     - R24, ``verify/window_clock_timing.py``
+     - 732.1 ps
+     - 448.3 ps
+     - R27, ``verify/window_clock_timing.py``
    * - pixel insertion and skew (limits 350 ps, 80 ps)
-     - 104.5 ps, 9.5 ps
-     - 65.7 ps, 8.4 ps
-     - own check on R24 with R23
+     - 104.5 ps, 9.0 ps
+     - 65.7 ps, 8.1 ps
+     - own check on R27 with R25
    * - worst clock-pin slew (limit 320 ps)
-     - 143.0 ps
-     - 141.3 ps
-     - own check on R24 with R23
+     - 139.0 ps
+     - 139.8 ps
+     - own check on R27 with R25
+
+Sign-off's own clock checks on R27 pass: the slew at the top's 3,230
+register clock pins is 38.5 ps at worst at TT against its bar of 60 ps, and
+the skew of the port registers 32.8 ps at SS against 44.4 ps in FULL.
 
 The core skew over both levels is open: the partitions' branches of the tree
 are mostly wire and the top's register tree mostly cells, so the two track
@@ -420,8 +425,9 @@ and any line of its report that it cannot parse.
    python3 verify/window_clock_timing.py            # final netlists, FULL and PARK at SS and FF
    python3 verify/window_clock_timing.py --top-netlist X.v --top-spef X.spef --modes full --corners ss
 
-Results on R15 with R5 (times in ps after the edge at the pin; margins and
-slacks in ps):
+Results on R27 with R25, the finals of release 1.0 (``make checks-window``
+within ``make -k verify checks`` at 1e56951; times in ps after the edge at
+the pin, margins and slacks in ps, worst of the eight ports):
 
 .. list-table:: Window outputs, worst of the eight ports
    :header-rows: 1
@@ -436,36 +442,36 @@ slacks in ps):
      - locked budget, hold
    * - FULL
      - SS
-     - 84.3
-     - 188.6
-     - +318.0
-     - +74.3
-     - +303.5
-     - +94.6
+     - 54.3
+     - 186.5
+     - +320.1
+     - +44.3
+     - +282.1 (port 6)
+     - +89.9 (port 3)
    * - FULL
      - FF
-     - 47.6
-     - 100.5
-     - +406.1
-     - +37.6
-     - +382.3
-     - +36.7
+     - 24.4
+     - 93.1
+     - +413.5
+     - +14.4
+     - +392.0 (port 6)
+     - +40.7 (port 3)
    * - PARK
      - SS
-     - 84.3
-     - 188.6
-     - +571.4
-     - +74.3
-     - +558.8
-     - +96.5
+     - 54.3
+     - 186.5
+     - +573.5
+     - +44.3
+     - +534.1 (port 6)
+     - +88.5 (port 3)
    * - PARK
      - FF
-     - 47.6
-     - 100.5
-     - +659.5
-     - +37.6
-     - +636.7
-     - +37.7
+     - 24.4
+     - 93.1
+     - +666.9
+     - +14.4
+     - +645.7 (port 6)
+     - +41.0 (port 3)
 
 .. list-table:: ``win<i>_ready``, worst of the eight ports
    :header-rows: 1
@@ -480,72 +486,57 @@ slacks in ps):
      - locked budget, hold
    * - FULL
      - SS
-     - 435.2
-     - -98.4
-     - +52.9
-     - +88.4
-     - -25.5 (port 3)
-     - -26.5 (port 0)
+     - 429.6
+     - -182.4
+     - +47.3
+     - +172.4
+     - +12.3 (port 1)
+     - +49.1 (port 7)
    * - FULL
      - FF
-     - 636.3
-     - -43.4
-     - +254.0
-     - +33.4
-     - +196.0
-     - -48.8 (port 0)
+     - 620.4
+     - -96.3
+     - +238.1
+     - +86.3
+     - +214.4 (port 1)
+     - +9.9 (port 7)
    * - PARK
      - SS
-     - 879.6
-     - -98.4
-     - +306.3
-     - +88.4
-     - +225.2
-     - -29.1 (port 0)
+     - 874.0
+     - -182.4
+     - +300.7
+     - +172.4
+     - +266.8 (port 1)
+     - +50.2 (port 7)
    * - PARK
      - FF
-     - 1080.7
-     - -43.4
-     - +507.4
-     - +33.4
-     - +447.9
-     - -50.2 (port 0)
+     - 1064.8
+     - -96.3
+     - +491.5
+     - +86.3
+     - +467.3 (port 1)
+     - +9.5 (port 7)
 
-The eight ports differ by at most 0.5 ps in every figure measured against
-their own ``win<i>_clk``, because each clock is taken from its partition's own
-tree. The clocks themselves reach the pins 681 to 806 ps after the
-``clk_isp`` pin at SS and 412 to 512 ps at FF (early and late arrivals).
-Midway between the two they lie 5 to 29 ps after the mean register arrival at
-SS and from 9 ps before it to 29 ps after it at FF, with port 0 the latest, so
-the locked budgets differ by port while the figures against ``win<i>_clk`` do
-not.
+The window outputs of the eight ports differ by at most 0.4 ps against their
+own ``win<i>_clk``, because each clock is taken from its partition's own
+tree. ``win<i>_ready`` differs by up to 28.6 ps at SS (12.5 ps at FF): ports
+1 and 6 allow it 429.6 ps after the edge at SS in FULL and the other six
+about 458 ps. The eight partitions are one hardened block, and the window
+outputs, timed against the same clocks, do not differ, so the difference
+lies on the ``win<i>_ready`` input's way from the pin to its partition in
+the top (its wire and buffers); those paths were not read one by one. The
+clocks reach the pins
+701.8 to 836.1 ps after the ``clk_isp`` pin at SS and 429.7 to 508.9 ps at
+FF (early and late arrivals over both modes); the mean register arrival is
+732.1 ps at SS and 448.3 ps at FF in FULL.
 
 Against ``win<i>_clk`` every port keeps the 40% split in both modes at both
-corners, so an ISP pipe constrained as above meets the block. The locked
-budget of ``win<i>_ready`` still fails in flat timing as in the sign-off run,
-because it counts from the mean register arrival with the late derate on the
-whole clock path and no credit for the part that the pin's clock shares with
-the partition's skid registers (82 to 89 ps at SS, 48 to 56 ps at FF). The
-sign-off judges the locked budget, so that miss stays open.
+corners, so an ISP pipe constrained as above meets the block; its tightest
+figure is the window outputs' hold, 14.4 ps at FF. The locked budget, which
+the sign-off judges and which counts from the mean register arrival, passes
+too: ``win<i>_ready`` keeps +12.3 ps of setup at SS and +9.5 ps of hold at
+FF at worst. No SRAM path enters these figures.
 
-The figures rest on the SDC of each mode as it stood in the working tree of
-the run, whose changes since the last commit touch only partitions read as
-views and so leave flat timing alone. No SRAM path enters them. The four
-sessions took 30.5 minutes, one at a time on two threads, with about 3 GB
-each.
-
-The check was seen to fail on a copy of the top's netlist (``60ef18ddaf41``)
-in which the port buffer of ``win0_clk`` takes ``clk_isp`` straight from its
-pin. In FULL at SS port 0 then reads its window outputs changing up to
-938.4 ps after its clock edge, a setup margin of -431.8 ps, and a hold margin
-of -661.4 ps on ``win0_ready``. The script names ``clk_isp`` as a driver
-without parasitics, reads the other seven ports as before, and ends with
-``window clock timing FAIL`` (exit 1). A top SPEF that does not exist gives
-``FAIL window clock timing cannot run: no top spef at ...``.
-
-.. admonition:: Next final run
-
-   Run ``make checks-window`` on the new final netlists and replace the table.
 
 Clock switch, from the SoC's side
 ---------------------------------

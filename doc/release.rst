@@ -2,46 +2,98 @@ Release 1.0
 ===========
 
 This note says what release 1.0 of Caryatid-LB hands over, from which
-databases and runs, and what stands between the current state and the
-release. Release 1.0 is not cut yet: no commit is tagged, for the reason in
-"Before the tag" below.
+commit, databases and runs, with which verdicts, and what stays open.
 
-Databases
----------
+Release commit
+--------------
+
+Release 1.0 is commit ``1e56951``, tagged ``v1.0``. The commits after it
+change documents and run records, and the ``verify-mode-switch`` target of
+the Makefile (716a556, which gives the mode-switch simulation the top's
+final database); none of them is an input of a flow stage or of a sign-off
+run.
+
+How it was built
+----------------
+
+A fresh clone of the repository was built by ``make``, stage by stage and
+from RTL, at the thread counts that ``make signoff`` pins (10 for the
+partition, 8 for the top, 12 for the top's detailed route), at the commits
+c91d352 (both levels through the top's first ECO round), e2fbba7 (second
+ECO round) and 31a18b0 (clock-leaf ECO and finish). Each stage's stamp
+hashes the content of its inputs, and the inputs of every stage at 1e56951
+are those of the commit at which it ran: at 1e56951 ``make signoff`` in that
+clone found every stage up to date and ran only the sign-off and our own
+checks (``runs/r25_fresh_clone.rst``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 34 50
+   :widths: 16 20 64
 
    * - level
      - run
-     - how it was built
+     - database
    * - ``lb_port``
-     - R23 (final netlist ``8157b6efa987``)
-     - rebuilt from its floorplan by ``make`` at f4f17e1's flow on 10 threads, with 75 ps of setup and 35 ps of hold margin on ``win_ready`` in its flow SDC
+     - R25
+     - final netlist ``8157b6efa987`` (the same as R23's), final database
+       ``3b0346cbdc29``, GDS ``17f202edb79a``
    * - ``caryatid_lb``
-     - R24 (final netlist ``19ca82aef7af``)
-     - R19's placement, rebuilt on R21's partition views and routed in R22 (3dfae82); two ECO rounds on that route and finish through R23's views by ``make caryatid_lb-finish`` at f47ec60's flow
+     - R27
+     - synthesized netlist ``33f6477245e4``, final netlist ``1d9c0e8ad74f``,
+       final database ``07afdc859bfb``, GDS ``f2f7ab52b40e``; route, two ECO
+       rounds and the clock-leaf ECO on R25's views
 
-Sign-off
+The hashes are the first twelve hexadecimal digits of each file's SHA-256,
+as sign-off's report and our scripts list them.
+
+Verdicts
 --------
 
-``lb_port`` (R23) is signed off: ``SIGNOFF PASS lb_port`` in a ``--record``
-run (27 passed) and in ``signoff run --release`` (28 passed, record 16 of 16).
+``make signoff`` at 1e56951, whose level runs are ``signoff run --release
+-j 12``:
 
-``caryatid_lb`` (R24) is signed off: ``signoff run --release`` at c91d352
-gave ``SIGNOFF PASS caryatid_lb`` (30 passed; not applicable: frozen,
-antenna, rebuilt, faults), with setup +10.6 ps at SS in FULL, hold +7.8 ps at
-FF in FULL, drc 3 of 3 (411 windows), lvs 7 of 7, routing 6 of 6, IR drop
-1.53% on VDD and 1.50% on VSS (estimate) and record 16 of 16
-(``runs/r23_ready_margin.rst``). The record's rows other than power are
-still R20's, each within its tolerance; no ``--record`` run has renewed
-them on R24.
+.. code-block:: text
+
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table:: Main figures of the two runs
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - ``lb_port`` (R25)
+     - ``caryatid_lb`` (R27)
+   * - setup slack, worst over modes and corners
+     - +36.4 ps
+     - +9.7 ps (FULL, SS, cycle 4)
+   * - hold slack, worst over modes and corners
+     - +11.0 ps
+     - +4.6 ps (PARK, FF, ``win7_ready``)
+   * - clock-pin slew at TT (at most 60 ps)
+     - 31.8 ps
+     - 38.5 ps
+   * - worst slew (at most 320 ps)
+     - pass
+     - 264.6 ps
+   * - DRC, LVS, routing
+     - pass
+     - 0 violations (the deck on 411 windows), 0 opens, 0 shorts
+   * - static IR drop, VDD and VSS (estimate)
+     - 0.21%, 0.16% (at most 1%)
+     - 1.61%, 1.76% (at most 2%)
+   * - power on the workload at TT (estimate)
+     - 6.73 mW
+     - 295.1 mW, partitions included
+   * - mutants, lines, branches
+     - 90%, 99.1%, 99.0%
+     - 90%, 99.3%, 99.2%
 
 Own checks on the final netlists
 --------------------------------
 
-Each was run once on R24 with R23 (run records ``runs/r23_ready_margin.rst``):
+``make -k verify checks`` at 1e56951 on R27 with R25, and the mode-switch
+simulation on both final databases (``runs/r25_fresh_clone.rst``):
 
 .. list-table::
    :header-rows: 1
@@ -51,14 +103,17 @@ Each was run once on R24 with R23 (run records ``runs/r23_ready_margin.rst``):
      - figure
      - verdict
    * - flat timing, FULL, PARK and SHIFT at SS and FF (``verify/flat_timing.py``)
-     - FULL setup +7.9 ps at SS, hold +21.5 ps at SS and +7.1 ps at FF; PARK +267.9 ps, SHIFT +585.2 ps setup
+     - FULL setup +6.8 ps at SS, hold +13.8 ps at SS and +7.3 ps at FF; PARK +266.8 ps, SHIFT +583.8 ps setup
      - pass
    * - window-clock timing (``verify/window_clock_timing.py``)
-     - ``win<i>_ready`` +13.0 ps setup at SS and +12.3 ps hold at FF against the locked budget; +51.9 ps or more against ``win<i>_clk``
+     - ``win<i>_ready`` +12.3 ps setup at SS and +9.5 ps hold at FF against the locked budget; +47.3 ps or more of setup against ``win<i>_clk``
      - pass
    * - flat core clock (``verify/clock_skew.py``)
-     - skew 135.9 ps at SS over both levels' 33,487 sinks against 100 ps (98.0 ps at FF); insertion 525.8 ps against 595 ps
-     - fail (open)
+     - skew 134.6 ps at SS over both levels' 33,487 sinks against 100 ps (90.9 ps at FF); insertion 525.5 ps against 595 ps
+     - fail (listed miss)
+   * - partition clock (``verify/clock_skew.py lb_port``)
+     - core skew 25.3 ps at SS
+     - pass
    * - SLVT share (``verify/vt_share.py``)
      - 0% at both levels
      - pass
@@ -69,11 +124,36 @@ Each was run once on R24 with R23 (run records ``runs/r23_ready_margin.rst``):
      - 4 chains in the partition, 34 at the top
      - pass
    * - four-state after reset (``verify/four_state.py``)
-     - 0 unknown samples on the netlists
+     - 0 unknown samples on the RTL and on the netlists
      - pass
    * - gate-level FULL-PARK-FULL under eight-camera traffic (``verify/mode_switch.py``)
-     - 3,430 windows on 8 ports, 0 wrong; shortest core-clock phase 444.45 ps (bound 444.45 ps)
+     - on both final databases: 3,430 windows on 8 ports, 0 wrong; shortest core-clock phase 444.45 ps (bound 444.45 ps)
      - pass
+   * - barrel retiming proof (``verify/barrel_retiming.py``)
+     - k-induction and 12-cycle BMC against the frozen RTL
+     - pass
+
+Because the flat clock check fails, ``make verify checks``, the last step of
+``make signoff``, ends with an error; the sign-off verdicts above are those
+of the two ``signoff run`` steps before it.
+
+Listed misses
+-------------
+
+- Flat core-clock skew over both levels: 134.6 ps at SS against 100 ps on
+  R27 with R25 (90.9 ps at FF). The partitions' branches of the tree are
+  mostly wire and the top's register tree mostly cells, so they track the
+  corners apart; the return registers that are clocked early on purpose
+  count in the spread. After the attempts of R18 to R24 it read 127.2 ps
+  (R20) and 135.9 ps (R24). Row ``clock_skew`` of ``signoff/pending``. Sign-off's own clock
+  checks, port skew (32.8 ps against 44.4 ps at SS) and clock-pin slew,
+  pass.
+- Every figure that touches an SRAM rests on the platform's typical-only
+  SRAM model (``fakeram_256x128``) and is an estimate: the SRAM paths'
+  timing, the power and the IR drop.
+- The record's rows in ``runs/signoff.csv`` other than power come from R20,
+  each within its tolerance of R27's figures (``record`` 16 of 16 in the
+  release run).
 
 Hand-off views
 --------------
@@ -85,42 +165,5 @@ SHIFT at SS, FF and TT (each in a session of one corner, from an SDC without
 ``set_driving_cell``, the check and output arcs mended by
 ``flow/view_arcs.py``), the final netlists and SPEF, plain SDC of each mode,
 the read-back of every view and a manifest with each file's size and
-SHA-256. It ran on R24 and R23 at 7fb78e6's scripts; the read-back figures
-are in :doc:`integration` (Read-back results). Nothing of it is committed.
-
-Open
-----
-
-- The flat core-clock skew across both levels (135.9 ps at SS against
-  100 ps). The partitions' branches of the tree are mostly wire and the top's
-  register tree mostly cells, so they track the corners apart. Row
-  ``clock_skew`` of ``signoff/pending``.
-- Every figure that touches an SRAM rests on the platform's typical-only SRAM
-  model and is an estimate.
-
-Before the tag
---------------
-
-Release 1.0 is to come from the database that one ``make signoff`` of a
-fresh clone builds and signs off at the release commit. R24 is not that
-database: its placement and route come from earlier commits' flows (R19 and
-R22). A fresh clone was built by make, stage by stage, at the thread counts
-that ``make signoff`` pins (``runs/r25_fresh_clone.rst``):
-
-- R25, the partition, repeats R23's netlist and gives ``SIGNOFF PASS
-  lb_port`` (28 passed) under the release bars.
-- R26, the top, closed timing in two ECO rounds, and its sign-off run under
-  the release bars gave ``SIGNOFF FAIL caryatid_lb`` (27 passed; failed:
-  clocks, levels, record). One clock leaf read 64.9 ps of slew at TT against
-  60 ps; levels and record failed because the partition's run was started
-  beside the top's, and pass once it has ended.
-- R27 is R26 with the clock-leaf ECO stage that ``make`` now runs after the
-  second round: the leaf was split (26.1 ps at SS at worst on its halves),
-  with 0 router violations and setup +9.7 ps, hold +4.8 ps on the flow's
-  extraction.
-
-What remains before the tag: ``make caryatid_lb-signoff`` on R27, alone on
-the machine after the partition's run; then ``make handoff`` and ``make
-verify checks`` on R27, and this note, the README and the integration notes
-brought to those runs. Until then the verdicts above are those of R24 and
-R23, not of a release build, and no commit is tagged.
+SHA-256. Nothing of it is committed. Its run on R27 and R25 and the
+read-back figures are in :doc:`integration` (Read-back results).
