@@ -351,10 +351,39 @@ Sign-off's own clock checks on R27 pass: the slew at the top's 3,230
 register clock pins is 38.5 ps at worst at TT against its bar of 60 ps, and
 the skew of the port registers 32.8 ps at SS against 44.4 ps in FULL.
 
-The core skew over both levels is open: the partitions' branches of the tree
-are mostly wire and the top's register tree mostly cells, so the two track
-the corners apart, and the skew counts the return registers that the tree
-clocks early on purpose. PARK reads the same figures as FULL.
+The core skew over both levels is open. A one-off OpenSTA session on R27's
+finals at SS, which listed every register clock pin's arrival, shows where
+its ends lie (mean 474.8 ps from the scan mux):
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - pins
+     - arrival at SS
+     - why
+   * - ``u_bank<b>.read_select``
+     - 16
+     - 390.9 to 442.4 ps
+     - clocked with the SRAMs (SRAM pins 390.4 to 441.4 ps), on purpose
+   * - ``u_barrel.return_data``, ``return_slot``
+     - 1,120
+     - 422.2 to 482.1 ps
+     - useful skew, 50 ps early, for the return barrel's cycle
+   * - the partitions' registers
+     - 30,288
+     - 446.6 to 498.4 ps
+     - the tree's own balance
+   * - the barrel's request registers beside the banks (``bank_wdata``, ``bank_addr``, ``bank_valid``, ``bank_write``)
+     - 859 of the 945 pins over 500 ps
+     - up to 525.5 ps
+     - the deepest leaves of the top's tree
+
+Without the read-select registers the spread is 103.3 ps, and without them
+and the return registers 78.8 ps: the useful skew and the SRAM-side
+registers do not stay inside the 100 ps that the specification allows them.
+PARK reads the same figures as FULL. For the SoC this skew is internal: the
+figures at the block's edge (port skew, ``win<i>_clk``) are those above.
 
 Forwarded window clocks
 -----------------------
@@ -730,13 +759,12 @@ every corner, so its figures are estimates.
 Open items
 ----------
 
-The partition is signed off: R23's database gave ``SIGNOFF PASS lb_port`` in
-a ``--record`` run and in a ``--release`` run (28 passed). The top is too:
-R24 (final netlist ``19ca82aef7af`` with the partition's ``8157b6efa987``)
-gave ``SIGNOFF PASS caryatid_lb`` (30 passed) in a ``--release`` run at
-c91d352, with setup +10.6 ps at SS and hold +7.8 ps at FF
-(``runs/r23_ready_margin.rst``). Our flat timing passes in FULL, PARK and
-SHIFT at SS and FF. Open items:
+Both levels of release 1.0 are signed off: ``make signoff`` at 1e56951
+gave ``SIGNOFF PASS lb_port`` (28 passed) on R25 and ``SIGNOFF PASS
+caryatid_lb`` (30 passed) on R27, both under the release bars, with the
+top's setup at +9.7 ps at SS and its hold at +4.6 ps at FF
+(doc/release.rst). Our flat timing passes in FULL, PARK and SHIFT at SS and
+FF. Open items:
 
 .. list-table::
    :header-rows: 1
@@ -745,16 +773,13 @@ SHIFT at SS and FF. Open items:
    * - item
      - figure and cause
      - run
-   * - a release build
-     - R24's placement and route come from earlier commits' flows. The fresh clone's top (R26) failed sign-off on one clock leaf's slew (64.9 ps at TT against 60 ps); R27 splits that leaf and has not had a complete sign-off run (doc/release.rst)
-     - R25 to R27, fresh clone
    * - clock skew across both levels (``signoff/pending``)
-     - 135.9 ps at SS over the registers of both levels against 100 ps on R24's finals (98.0 ps at FF; R20: 127.2 ps); the partition branches of the tree track the corners differently from the top's register tree (mostly wire against mostly cells)
-     - R24 (own script)
+     - 134.6 ps at SS over the registers of both levels against 100 ps on R27's finals (90.9 ps at FF; R24 135.9 ps, R20 127.2 ps); its ends are the bank read-select registers clocked with the SRAMs, the return registers clocked early by useful skew and the barrel's request registers beside the banks (Clocks, above)
+     - R27 (own script and a one-off OpenSTA session)
    * - the top's timing models
      - mended like the partition's; the read-back's FF figures are compared with the flow's extraction only, not with a netlist run at FF (read-back above)
      - R24 hand-off
 
 The figures of the sections above that name R12, R14 or R15 (the pin
 positions' spans aside, which the floorplan fixes) have not been refreshed on
-R24 unless they say so.
+R27 unless they say so.

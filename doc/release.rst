@@ -141,11 +141,15 @@ Listed misses
 -------------
 
 - Flat core-clock skew over both levels: 134.6 ps at SS against 100 ps on
-  R27 with R25 (90.9 ps at FF). The partitions' branches of the tree are
-  mostly wire and the top's register tree mostly cells, so they track the
-  corners apart; the return registers that are clocked early on purpose
-  count in the spread. After the attempts of R18 to R24 it read 127.2 ps
-  (R20) and 135.9 ps (R24). Row ``clock_skew`` of ``signoff/pending``. Sign-off's own clock
+  R27 with R25 (90.9 ps at FF). Its ends are the 16 bank read-select
+  registers, clocked with the SRAMs on purpose (390.9 ps at SS against a
+  mean of 474.8 ps), the 1,120 return registers clocked 50 ps early by
+  useful skew (from 422.2 ps), and the barrel's request registers beside the
+  banks (up to 525.5 ps); the partitions' registers lie at 446.6 to
+  498.4 ps. Without the read-select registers the spread is 103.3 ps, and
+  without them and the return registers 78.8 ps (doc/integration.rst,
+  Clocks). After the attempts of R18 to R24 it read 127.2 ps (R20) and
+  135.9 ps (R24). Row ``clock_skew`` of ``signoff/pending``. Sign-off's own clock
   checks, port skew (32.8 ps against 44.4 ps at SS) and clock-pin slew,
   pass.
 - Every figure that touches an SRAM rests on the platform's typical-only

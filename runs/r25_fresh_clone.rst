@@ -446,3 +446,33 @@ the lowest priority beside the sign-off run, 114 minutes):
    full  ss  slew      49061 pins, worst 139.0 at clk_port_408/A: pass
    full  ff  core      33487    326.9    90.9    -52.5  595/100 pass
    (PARK as FULL; SHIFT 134.6 ps at SS with no limit)
+
+Where R27's flat clock skew comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A one-off OpenSTA session on R27's finals with R25 (the flat design of
+``verify/flat_timing.py``, FULL at SS, two threads, about 15 minutes; its
+script was not committed) listed the arrival of ``clk_isp`` from the scan
+mux at every register and SRAM clock pin, taken midway between early and
+late as ``verify/clock_skew.py`` takes it. It reads the same 33,487
+register pins and the same 134.6 ps:
+
+.. code-block:: text
+
+   all registers           33487 pins   390.9 .. 525.5 ps   mean 474.8
+   u_bank*.read_select        16 pins   390.9 .. 442.4      each on its own clk_sram_* buffer
+   SRAM clock pins            32 pins   390.4 .. 441.4
+   return registers         1120 pins   422.2 .. 482.1      (TOP_EARLY_REGISTERS, 50 ps early)
+   partitions' registers   30288 pins   446.6 .. 498.4
+   pins over 500 ps          945        859 of them u_barrel.bank_wdata, bank_addr, bank_valid, bank_write
+   spread without read_select                     103.3 ps
+   spread without read_select and return          78.8 ps
+
+The 16 read-select registers are clocked with the SRAMs on purpose
+(``SRAM_CLOCK_REGISTERS`` in ``flow/config.mk``), and the return registers
+early by useful skew; the comment beside ``TOP_EARLY_REGISTERS`` says
+"inside the 100 ps skew limit", which these figures do not bear out. The
+late end is the barrel's request registers, placed beside the banks on the
+deepest leaves of the top's tree. That is the cause written in row
+``clock_skew`` of ``signoff/pending``; no fix was attempted on R27.
+

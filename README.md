@@ -79,10 +79,16 @@ the one that fails, below.
 Open (each with its figure in `signoff/pending`):
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`, after attempts in
-  R18 to R24. The partitions' branches of the tree (mostly wire) and the
-  top's register tree (mostly cells) track the corners apart, and the return
-  registers clocked early on purpose count in the spread. Sign-off's own
-  clock checks (port skew 32.8 ps against 44.4 ps, clock-pin slew) pass.
+  R18 to R24. Its ends are two groups of the top's registers that are
+  clocked apart on purpose, and the barrel's request registers: the 16 bank
+  read-select registers run with the SRAMs (390.9 ps at SS, against a mean
+  of 474.8 ps), the 1,120 return registers 50 ps early by useful skew (from
+  422.2 ps), and 859 request registers beside the banks arrive up to
+  525.5 ps. The partitions' registers lie at 446.6 to 498.4 ps. Without the
+  read-select registers the spread is 103.3 ps, without them and the return
+  registers 78.8 ps, so the useful skew does not stay inside the 100 ps.
+  Sign-off's own clock checks (port skew 32.8 ps against 44.4 ps, clock-pin
+  slew) pass.
 - The record's rows other than power are R20's, each within its tolerance
   of R27's figures (`record` 16 of 16); see runs/r25_fresh_clone.rst for any
   later `--record` run.
