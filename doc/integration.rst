@@ -724,11 +724,15 @@ arcs.
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` was run on R24's top and R23's partition finals, first at
-b01ec6c's scripts (41 minutes on three threads, 567 MB), and the top's nine
-models again with the mend (each model and measurement about 20 minutes,
-about 35 in SHIFT, five at a time), followed by the read-back and the
-manifest. What the read-back (``READBACK.txt``) gave:
+``make handoff`` was run on the finals of release 1.0 (R27's top, R25's
+partition) at 1e56951 in the fresh clone that ``make signoff`` had just
+signed off, on two threads at the lowest priority beside the sign-off run:
+2 h 21 min for the top's views, the read-back and the manifest. The
+partition's views had been written by the same target at 00:26 to 00:28 of
+that day, by a run on the same R25 finals and scripts that was stopped
+later, and make kept them. The manifest (``MANIFEST.txt``) names commit
+1e56951 with a clean working tree, and lists 62 files with their sizes
+and SHA-256 (571 MB). What the read-back (``READBACK.txt``) gave:
 
 .. list-table::
    :header-rows: 1
@@ -737,24 +741,28 @@ manifest. What the read-back (``READBACK.txt``) gave:
    * - view
      - read back and what it gave
    * - GDS (KLayout)
-     - ``lb_port``: one top cell, 104 cells, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 146 cells, 564.192 x 353.430 um, layers M1 to M9, eight merged ``lb_port`` instances (217,992 shapes each) and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). On every layer no drawn metal lies outside the LEF's obstructions and pins; the free M7 area holds no shape.
+     - ``lb_port``: one top cell, 104 cells, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 145 cells, 564.192 x 353.430 um, layers M1 to M9, eight merged ``lb_port`` instances (217,926 shapes each) and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). On every layer no drawn metal lies outside the LEF's obstructions and pins; the free M7 area holds no shape.
    * - LEF (OpenROAD)
      - ``caryatid_lb``: class BLOCK, 345 inputs and 2,483 outputs on M5, VDD and VSS on M9 (22 shapes each), obstructions on M1 to M6 and M8 to M9 as one rectangle each, M7 as 92 strips covering 65.6% of the width, which leaves 2,850 to 2,943 of the 8,815 M7 tracks free. ``lb_port``: 194 inputs and 462 outputs on M5, supplies on M6 (8 shapes each), obstructions on M1 to M6.
    * - plain SDC with the netlist (OpenSTA, SS)
-     - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty, with no SDC warning. The top in FULL: setup from the inputs +11.0 ps (``win6_ready``), hold from the inputs +32.2 ps (a scan input), setup to the outputs +153.6 ps, hold to the outputs +100.2 ps; PARK +264.3 ps input setup. ``check_setup`` flags 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``: asynchronous, bounded inside by ``set_max_delay``) and the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.6 ps input setup, +15.4 ps input hold.
+     - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty. The top in FULL: setup from the inputs +13.1 ps (``win1_ready``), hold from the inputs +19.9 ps (``scan_in[33]``), setup to the outputs +199.5 ps, hold to the outputs +99.0 ps; PARK +266.2 ps input setup, SHIFT +742.1 ps. OpenSTA warns of 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``: asynchronous, bounded inside by ``set_max_delay``) and of the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.2 ps input setup, +16.3 ps input hold, +58.0 ps output setup, +76.4 ps output hold.
    * - timing model and boundary SDC (OpenSTA)
-     - the top's mended models in FULL: input setup +6.4 ps at SS (``win6_ready``), input hold +1.4 ps at FF (``scan_in[5]``) and +39.4 ps at SS; outputs +115.4 ps setup at SS, +21.3 ps hold at FF. PARK reads +259.7 ps input setup at SS and +1.9 ps input hold at FF, SHIFT +8.6 ps input hold at FF. The unmended models had read +38.5 ps input setup at SS and +10.6 ps input hold at FF in FULL. The partition's mended views in FULL: input setup +36.1 ps at SS, input hold +11.4 ps at FF (``bank_ret[55]``), outputs +48.8 ps setup at SS and +30.8 ps hold at FF.
+     - the top's mended models in FULL: input setup +8.6 ps at SS (``win1_ready``), input hold -2.4 ps at FF (``win7_ready``) and +27.0 ps at SS; outputs +159.6 ps setup at SS, +22.5 ps hold at FF. PARK reads +261.6 ps input setup at SS and -1.9 ps input hold at FF (``win7_ready``), SHIFT +4.9 ps input hold at FF. The partition's mended views in FULL: input setup +35.9 ps at SS, input hold +12.1 ps at FF (``bank_ret[55]``), outputs +48.6 ps setup at SS and +30.9 ps hold at FF; SHIFT +8.5 ps input hold at FF (``scan_in[3]``).
 
-Unmended, the top's models were optimistic against its netlist by 27.5 ps on
-input setup at SS (+38.5 against +11.0 ps on ``win6_ready``), since
-``write_timing_model`` writes the constraint arcs at an ideal input slew and
-without the derates. Mended, they read 4.6 ps below the netlist there (+6.4
-against +11.0 ps), and the partition's mended views within 0.5 ps of its
-netlist. The read-back has no netlist run at FF (it reads the plain SDC at SS
-only); the flow's extraction at FF gives +8.0 ps of input hold at worst over
-all inputs, against the mended model's +1.4 ps, so the model is the more
-pessimistic there by 6.6 ps. Every top model uses the SRAM's typical view at
-every corner, so its figures are estimates.
+The top's mended models read 4.5 ps below its netlist on input setup at SS
+(+8.6 against +13.1 ps on ``win1_ready``), and the partition's within 0.3 ps
+of its netlist (+35.9 against +36.2 ps). At FF the read-back has no netlist
+run, so the models compare with sign-off's run on the same netlist:
+``win7_ready`` reads +4.8 ps of hold there in FULL and +4.6 ps in PARK, and
+the top's models -2.4 and -1.9 ps. The models are thus 6.5 to 7.2 ps more
+pessimistic than the netlist on that input at FF (R24's were 6.6 ps), and
+with R27's smaller hold margin they now show a hold miss that the netlist
+does not have. An SoC that times the block by its Liberty at FF will see
+``win7_ready`` fail
+hold by up to 2.4 ps: it must either time the block by its netlist and SPEF,
+or hold ``win<i>_ready`` 2.4 ps longer after its ``win<i>_clk`` edge than the
+boundary SDC asks. This is listed under Open items. Every top model uses the
+SRAM's typical view at every corner, so its figures are estimates.
 
 Open items
 ----------
@@ -776,9 +784,9 @@ FF. Open items:
    * - clock skew across both levels (``signoff/pending``)
      - 134.6 ps at SS over the registers of both levels against 100 ps on R27's finals (90.9 ps at FF; R24 135.9 ps, R20 127.2 ps); its ends are the bank read-select registers clocked with the SRAMs, the return registers clocked early by useful skew and the barrel's request registers beside the banks (Clocks, above)
      - R27 (own script and a one-off OpenSTA session)
-   * - the top's timing models
-     - mended like the partition's; the read-back's FF figures are compared with the flow's extraction only, not with a netlist run at FF (read-back above)
-     - R24 hand-off
+   * - the top's timing models at FF
+     - ``win7_ready`` reads -2.4 ps of hold in FULL and -1.9 ps in PARK through the hand-off Liberty at FF, against +4.8 and +4.6 ps in sign-off's run on the netlist: the mended models are 6.5 to 7.2 ps pessimistic on that input, so an SoC that times the block by its Liberty sees a hold miss that the netlist does not have (read-back above)
+     - R27 hand-off at 1e56951
 
 The figures of the sections above that name R12, R14 or R15 (the pin
 positions' spans aside, which the floorplan fixes) have not been refreshed on

@@ -155,6 +155,11 @@ Listed misses
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model (``fakeram_256x128``) and is an estimate: the SRAM paths'
   timing, the power and the IR drop.
+- The top's hand-off Liberty at FF reads -2.4 ps of hold on ``win7_ready``
+  in FULL (-1.9 ps in PARK), where sign-off's run on the netlist reads
+  +4.8 ps (+4.6 ps): the mended models are 6.5 to 7.2 ps pessimistic on that
+  input. An SoC that times the block by its Liberty sees a hold miss that
+  the netlist does not have (doc/integration.rst, Read-back results).
 - The record's rows in ``runs/signoff.csv`` other than power come from R20,
   each within its tolerance of R27's figures (``record`` 16 of 16 in the
   release run).
@@ -169,5 +174,7 @@ SHIFT at SS, FF and TT (each in a session of one corner, from an SDC without
 ``set_driving_cell``, the check and output arcs mended by
 ``flow/view_arcs.py``), the final netlists and SPEF, plain SDC of each mode,
 the read-back of every view and a manifest with each file's size and
-SHA-256. Nothing of it is committed. Its run on R27 and R25 and the
-read-back figures are in :doc:`integration` (Read-back results).
+SHA-256. Nothing of it is committed. It ran on R27 and R25 at 1e56951 in
+the clone that ``make signoff`` signed off (``handoff rc 0``; the manifest
+names 1e56951 with a clean working tree and 62 files, 571 MB); the read-back
+figures are in :doc:`integration` (Read-back results).

@@ -89,6 +89,11 @@ Open (each with its figure in `signoff/pending`):
   registers 78.8 ps, so the useful skew does not stay inside the 100 ps.
   Sign-off's own clock checks (port skew 32.8 ps against 44.4 ps, clock-pin
   slew) pass.
+- The top's hand-off Liberty at FF reads -2.4 ps of hold on `win7_ready`
+  (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
+  timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
+  timing the block by its Liberty sees a hold miss that the netlist does not
+  have (doc/integration.rst).
 - The record's rows other than power are R20's, each within its tolerance
   of R27's figures (`record` 16 of 16); see runs/r25_fresh_clone.rst for any
   later `--record` run.
