@@ -292,4 +292,4 @@ checks-floorplan:
 signoff:
 	$(MAKE) lb_port-signoff THREADS=$(lb_port_THREADS)
 	$(MAKE) caryatid_lb-signoff THREADS=$(caryatid_lb_THREADS)
-	$(MAKE) verify checks
+	$(MAKE) -k verify checks

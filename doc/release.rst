@@ -8,10 +8,11 @@ Release commit
 --------------
 
 Release 1.0 is commit ``1e56951``, tagged ``v1.0``. The commits after it
-change documents and run records, and the ``verify-mode-switch`` target of
-the Makefile (716a556, which gives the mode-switch simulation the top's
-final database); none of them is an input of a flow stage or of a sign-off
-run.
+change documents and run records, and two targets of the Makefile that run
+our own checks: ``verify-mode-switch`` gives the mode-switch simulation the
+top's final database (716a556), and ``make signoff`` runs ``make -k verify
+checks`` so that every own check runs after a failing one. None of them is
+an input of a flow stage or of a sign-off run.
 
 How it was built
 ----------------
@@ -133,9 +134,12 @@ simulation on both final databases (``runs/r25_fresh_clone.rst``):
      - k-induction and 12-cycle BMC against the frozen RTL
      - pass
 
-Because the flat clock check fails, ``make verify checks``, the last step of
-``make signoff``, ends with an error; the sign-off verdicts above are those
-of the two ``signoff run`` steps before it.
+Because the flat clock check fails, the last step of ``make signoff`` ends
+with an error; the sign-off verdicts above are those of the two ``signoff
+run`` steps before it. At 1e56951 that step was ``make verify checks``,
+which stopped at the failing check, before the SLVT, floorplan and
+window-clock checks; the ``make -k verify checks`` run beside it ran them
+all, and the figures above are that run's.
 
 Listed misses
 -------------

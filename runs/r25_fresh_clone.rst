@@ -336,6 +336,13 @@ ran the partition's sign-off again in full). Its three steps, in order:
    SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    make verify checks          fails on the flat clock skew (below), as on R26
 
+``make signoff`` ran from 03:44:30 to 07:39:54 and ended with ``Error 2``
+on the clock check. Its ``make verify checks`` stopped there, before the
+SLVT, floorplan and window-clock checks; those ran in the ``make -k verify
+checks`` beside it (below). ``make signoff`` now calls ``make -k verify
+checks`` (a commit after 1e56951), so that every own check runs before the
+exit status reports the miss.
+
 The top's run, by check (seconds from the run's start, as the tool prints
 them):
 

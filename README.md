@@ -73,8 +73,9 @@ Our own checks on R27 with R25 pass: scan shift, four-state after reset (0
 unknown), the gate-level FULL-PARK-FULL run on the final netlists, the barrel
 proof, flat timing in FULL, PARK and SHIFT at SS and FF, window-clock
 timing, SLVT share, floorplan and M7 reserve, and the partition's clock.
-`make verify checks`, the last step of `make signoff`, ends with an error on
-the one that fails, below.
+`make -k verify checks`, the last step of `make signoff`, ends with an
+error on the one that fails, below (at 1e56951 that step was `make verify
+checks` and stopped at it; the rest ran beside it with `-k`).
 
 Open (each with its figure in `signoff/pending`):
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
@@ -115,7 +116,7 @@ The test command that `.ci/run` calls is `make -j3 ci`. Its four parts run side 
 `make signoff` rebuilds both levels from RTL to GDS, the top's ECO included,
 runs `signoff run --release` on the partition and then on the top (the top's
 `levels` check reads the partition's run, so the two must not overlap), and
-then our own simulations and checks (`make verify checks`). `make handoff` builds the hand-off views of both final
+then our own simulations and checks (`make -k verify checks`). `make handoff` builds the hand-off views of both final
 databases into `build/handoff` (see doc/integration.rst).
 
 Other targets: `make lb_port-place`, `make caryatid_lb-floorplan` and so on by
