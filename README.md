@@ -24,8 +24,10 @@ whose stage inputs are those of 1e56951 (the stamps hash their content). At
 Both runs are `signoff run --release`. Our own checks on the same finals pass
 except one, which is the release's listed miss: the core clock's flat skew
 over both levels, 134.6 ps at SS against 100 ps (`signoff/pending`, row
-`clock_skew`). The release note is doc/release.rst; the integration notes
-for the SoC team are doc/integration.rst.
+`clock_skew`). The release note, doc/release.rst, lists every miss, among
+them the top's hand-off Liberty, which reads 2.4 ps of hold miss at FF on
+`win7_ready` where the netlist has +4.8 ps. The integration notes for the
+SoC team are doc/integration.rst.
 
 ## Targets and results
 
