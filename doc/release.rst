@@ -164,9 +164,17 @@ Listed misses
   +4.8 ps (+4.6 ps): the mended models are 6.5 to 7.2 ps pessimistic on that
   input. An SoC that times the block by its Liberty sees a hold miss that
   the netlist does not have (doc/integration.rst, Read-back results).
-- The record's rows in ``runs/signoff.csv`` other than power come from R20,
-  each within its tolerance of R27's figures (``record`` 16 of 16 in the
-  release run).
+
+Record
+------
+
+After the release run, a complete ``signoff run --record -j 12`` on the
+same R27 files (06:57 to 09:14, ``--out`` of its own) gave ``SIGNOFF PASS
+caryatid_lb: 29 passed`` (record not applicable in a recording run) and
+wrote ``runs/signoff.csv``: the top's rows are now R27's (setup 9.744 ps,
+hold 4.629 ps, cell area 5,531.1 um2, wire length 1,219,430 um, power
+295.111 mW); the partition's rows are R23's, which R25 repeats within
+tolerance. A later release run compares with these.
 
 Hand-off views
 --------------

@@ -454,6 +454,25 @@ the lowest priority beside the sign-off run, 114 minutes):
    full  ff  core      33487    326.9    90.9    -52.5  595/100 pass
    (PARK as FULL; SHIFT 134.6 ps at SS with no limit)
 
+R27's record run
+~~~~~~~~~~~~~~~~
+
+``signoff run signoff/caryatid_lb.toml --record -j 12 --out
+build/signoff/caryatid_lb_record`` on R27's files, after the release run,
+from 06:57 to 09:14 beside the hand-off at low priority:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 6630 s
+   PASS  clocks       15 of 15 items passed, 7908 s
+   PASS  routing      6 of 6 items passed, 8202 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS caryatid_lb: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It rewrote the top's rows of ``runs/signoff.csv`` with R27's figures
+(setup_slack_ns 0.009744, hold_slack_ns 0.004629, cell_area_um2 5531.1,
+power_mw 295.111, wire_length_um 1.21943e+06; the rest unchanged).
+
 Where R27's flat clock skew comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -1,18 +1,18 @@
 name,figure,value
 caryatid_lb,bench_window_rate_pct,100
-caryatid_lb,cell_area_um2,5519.7
+caryatid_lb,cell_area_um2,5531.1
 caryatid_lb,core_area_um2,197425
 caryatid_lb,die_area_um2,199402
 caryatid_lb,excepted_endpoints,95
 caryatid_lb,exceptions,20
-caryatid_lb,hold_slack_ns,0.002351
+caryatid_lb,hold_slack_ns,0.004629
 caryatid_lb,max_delays_ns,0.8889
 caryatid_lb,period_ns,0.8889
-caryatid_lb,power_mw,295.125
-caryatid_lb,setup_slack_ns,0.007463
+caryatid_lb,power_mw,295.111
+caryatid_lb,setup_slack_ns,0.009744
 caryatid_lb,synth_cells,32895
 caryatid_lb,timed_endpoints,44476
-caryatid_lb,wire_length_um,1.21874e+06
+caryatid_lb,wire_length_um,1.21943e+06
 lb_port,bench_window_rate_pct,100
 lb_port,cell_area_um2,3570.69
 lb_port,core_area_um2,4933.87

@@ -97,9 +97,6 @@ Open (each with its figure in `signoff/pending`):
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
   timing the block by its Liberty sees a hold miss that the netlist does not
   have (doc/integration.rst).
-- The record's rows other than power are R20's, each within its tolerance
-  of R27's figures (`record` 16 of 16); see runs/r25_fresh_clone.rst for any
-  later `--record` run.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
