@@ -40,7 +40,8 @@ $(PACKED): $(LIB_CACHE)/%.lib:
 	gunzip -c $(PLATFORM_LIB)/$*.lib.gz > $@
 
 # STAGE MACROS
-# Each stage runs when the hash of its inputs and settings changes; the log and the run time go under build.
+# Each stage runs when the hash of its inputs and settings changes; the log, the run time and the hash
+# of its output go under build, so that two builds can be compared stage by stage.
 level_env = LEVEL=$(1) LEVEL_DIR=$(BUILD)/$(1) SDC=$(SDC_$(1)) \
             MACRO_LEFS='$(MACRO_LEFS_$(1))' MACRO_LIBS='$(MACRO_LIBS_$(1))' \
             $(foreach v,$(LEVEL_SETTINGS),$(v)='$($(1)_$(v))')
@@ -53,7 +54,7 @@ define run
 	@start=$$$$(date +%s); \
 	( export $(call level_env,$(1)); set -e; $(3) ) > $(BUILD)/$(1)/logs/$(2).log 2>&1; \
 	status=$$$$?; \
-	echo "$(2) $$$$(( $$$$(date +%s) - start )) s threads $(THREADS) status $$$$status" >> $(BUILD)/$(1)/runtime.txt; \
+	echo "$(2) $$$$(( $$$$(date +%s) - start )) s threads $(THREADS) status $$$$status output $$$$(sha256sum $$@ 2>/dev/null | cut -c1-12)" >> $(BUILD)/$(1)/runtime.txt; \
 	if [ $$$$status -ne 0 ]; then tail -25 $(BUILD)/$(1)/logs/$(2).log; exit $$$$status; fi
 endef
 

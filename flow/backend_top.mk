@@ -2,21 +2,23 @@ TOP_DIR := $(BUILD)/caryatid_lb
 
 cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
                        SRAM_NAME $(filter TOP_CTS_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT TOP_REPEATER_UM TOP_PORT_REPEATER_UM TOP_EARLY_REGISTERS TOP_EARLY_PS \
+                       TOP_LEAF_TARGET_QUANTILE TOP_CLOCK_GROUPS TOP_SKEW_TARGET_PS \
                        TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
 groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF \
-                       SRAM_NAME
+                       SRAM_NAME TOP_CLOCK_GROUPS PORT_CLOCK_PIN CORE_CLOCK_ROOT CTS_CORE_CLOCK
 groute_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
-route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS RCX_RULES
+CLOCK_GROUP_SETTINGS := TOP_CLOCK_GROUPS PORT_CLOCK_PIN CORE_CLOCK_ROOT CTS_CORE_CLOCK SRAM_NAME
+route_top_SETTINGS  := TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ROUTE_THREADS RCX_RULES $(CLOCK_GROUP_SETTINGS)
 eco_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_ITERATIONS TOP_ECO_THREADS TOP_ECO_SETUP_MARGIN_PS TOP_HOLD_MARGIN_PS TOP_READY_HOLD_MARGIN_PS RCX_RULES \
-                       TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+                       TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF $(CLOCK_GROUP_SETTINGS)
 eco_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
 eco2_top_SETTINGS   := $(eco_top_SETTINGS)
 eco2_top_LEVEL_SETTINGS := $(eco_top_LEVEL_SETTINGS)
 eco_clock_top_SETTINGS := SS_LIBS FF_LIBS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_ROUTE_ITERATIONS TOP_ECO_THREADS \
-                          TOP_CLOCK_LEAF_SLEW_PS RCX_RULES TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
+                          TOP_CLOCK_LEAF_SLEW_PS RCX_RULES TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF $(CLOCK_GROUP_SETTINGS)
 cts_top_LEVEL_SETTINGS := REPAIR_KEEP_BUFFERS
 finish_top_SETTINGS := $(finish_SETTINGS) CELL_LEFS SRAM_NAME
 TOP_FINAL := $(TOP_DIR)/final
@@ -39,7 +41,8 @@ $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 
 # GLOBAL ROUTE
 caryatid_lb_groute_top_INPUTS := $(TOP_DIR)/cts.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+                                 $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/groute_top.tcl $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl \
+                                 $(FLOW_DIR)/clock_groups.tcl $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt
 $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	$(call run,caryatid_lb,groute_top,\
 	  mkdir -p $(TOP_DIR)/route && \
@@ -47,7 +50,8 @@ $(TOP_DIR)/groute.odb: $(TOP_DIR)/stamps/groute_top | $(PACKED)
 	    $(OPENROAD) $(FLOW_DIR)/groute_top.tcl)
 
 # DETAILED ROUTE
-caryatid_lb_route_top_INPUTS := $(TOP_DIR)/groute.odb $(SDC_caryatid_lb) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_top.tcl
+CLOCK_GROUP_INPUTS := $(FLOW_DIR)/clock_groups.tcl $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt
+caryatid_lb_route_top_INPUTS := $(TOP_DIR)/groute.odb $(SDC_caryatid_lb) $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/route_top.tcl $(CLOCK_GROUP_INPUTS)
 $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 	$(call run,caryatid_lb,route_top,\
 	  IN_ODB=$(TOP_DIR)/groute.odb OUT_ODB=$$@ REPORT=$(TOP_DIR)/route.rpt ROUTE_DIR=$(TOP_DIR)/route \
@@ -57,7 +61,7 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
 ECO_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl \
-               $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl
+               $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl $(CLOCK_GROUP_INPUTS)
 caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(ECO_SCRIPTS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
@@ -82,7 +86,8 @@ $(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2_top | $(PACKED)
 # second round's extraction is split between its driver and a copy of it (R26: one leaf at 64.9 ps at
 # TT against sign-off's 60 ps).
 caryatid_lb_eco_clock_top_INPUTS := $(TOP_DIR)/eco2.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
-                                    $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco_clock_top.tcl $(FLOW_DIR)/path_classes_top.tcl
+                                    $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/eco_clock_top.tcl $(FLOW_DIR)/path_classes_top.tcl \
+                                    $(CLOCK_GROUP_INPUTS)
 $(TOP_DIR)/eco_clock.odb: $(TOP_DIR)/stamps/eco_clock_top | $(PACKED)
 	$(call run,caryatid_lb,eco_clock_top,\
 	  IN_ODB=$(TOP_DIR)/eco2.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb_eco2.spef \

@@ -203,13 +203,23 @@ export TOP_CTS_CLUSTER_DIAMETER   ?= 40
 export TOP_CTS_MAX_DELAY_BUFFERS  ?= 12
 export TOP_PIN_BALANCE_PS         ?= 12
 export TOP_DELAY_BUFFER_PS        ?= 26
-# Registers clocked early by useful skew, and by how much (inside the 100 ps skew limit)
+# Leaves later than this share of the leaves get branches of their own; the rest are evened to it.
+export TOP_LEAF_TARGET_QUANTILE   ?= 0.8
+# Registers clocked early by useful skew for cycle 4, and by how much. The offset stays inside the
+# skew window, with the partitions' own spread.
 export TOP_EARLY_REGISTERS        ?= u_barrel.return_data* u_barrel.return_slot*
-export TOP_EARLY_PS               ?= 50
+export TOP_EARLY_PS               ?= 25
 # SRAM clock pins run this far ahead of the registers' mean.
 export SRAM_CLOCK_OFFSET_PS       ?= 50
-# Registers clocked with the SRAMs
-export SRAM_CLOCK_REGISTERS       ?= u_bank*.read_select*
+# Registers clocked with the SRAMs, none since the skew window counts every register
+export SRAM_CLOCK_REGISTERS       ?=
+# Register groups of the tree report, and the estimated skew over all registers that the tree
+# stage accepts, 15 ps inside the specification's 100 ps for the change on extraction
+export TOP_CLOCK_GROUPS           ?= select u_bank*.read_select* return {u_barrel.return_data* u_barrel.return_slot*} \
+                                     request u_barrel.bank_* slot u_barrel.request_slot* manager u_bm.*
+export TOP_SKEW_TARGET_PS         ?= 85
+# The partition's core clock pin
+export PORT_CLOCK_PIN             ?= clk_core
 export TOP_REPEATER_UM            ?= 60
 export TOP_PORT_REPEATER_UM       ?= 100
 export TOP_SIGNAL_LAYERS          ?= M2-M7

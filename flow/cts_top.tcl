@@ -153,16 +153,15 @@ lassign [location $root_iterm] root_x root_y
 
 # MACROS OFF THE TREE
 # The tree builder gives SRAMs and partitions one macro tree of their own, clocked well apart from the
-# registers. Both are taken off and get trees of their own once the register tree stands. The bank
-# mux's select registers are loaded on the SRAM's edge and start cycle 3's longest path, so they
-# join the SRAMs' tree and its offset.
+# registers. Both are taken off and get trees of their own once the register tree stands. Registers
+# named in SRAM_CLOCK_REGISTERS (none by default) join the SRAMs' tree and its offset.
 set sram_pins {}
 set port_pins {}
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   if {![$master isBlock]} {
-    if {[string match $::env(SRAM_CLOCK_REGISTERS) [$inst getName]]} {
+    if {$::env(SRAM_CLOCK_REGISTERS) ne "" && [string match $::env(SRAM_CLOCK_REGISTERS) [$inst getName]]} {
       lappend sram_pins $iterm
     }
     continue
@@ -239,8 +238,75 @@ proc delay_count {target mean} {
 
 detailed_placement
 estimate_parasitics -placement
+
+# LATE LEAVES
+# The builder reaches the leaves in the die's corners (the buffer manager's camera registers beside
+# the corner partitions) through long-wire buffers on 100 to 165 um nets, about 90 ps after the
+# median leaf, and extraction adds to such wires what the estimate leaves out. Rather than delay
+# every other leaf to them, the leaves later than the target get a branch of their own from the
+# root, one for each net that fed them, with repeaters at most TOP_REPEATER_UM apart. Buffers left
+# without loads go.
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(round($fraction * ([llength $sorted] - 1)))}]]
+}
+
+proc remove_unloaded {net} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || ![regexp {^(clkbuf_|wire|max_length)} [$inst getName]]} {
+      return
+    }
+    set upper [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+set means [leaf_means]
+set leaf_target [quantile [dict values $means] $::env(TOP_LEAF_TARGET_QUANTILE)]
+set late_inputs {}
+dict for {leaf mean} $means {
+  if {$mean <= $leaf_target + $::env(TOP_PIN_BALANCE_PS) || ![string match clkbuf_* $leaf]} continue
+  set input [[$block findInst $leaf] findITerm A]
+  dict lappend late_inputs [[$input getNet] getName] $input
+}
+set late_branches 0
+set late_leaves 0
+if {[dict size $late_inputs]} {
+  set late_head [buffer_after $root_net clk_late_head $root_x $root_y]
+  dict for {net_name inputs} $late_inputs {
+    set old_net [$block findNet $net_name]
+    lassign [centroid $inputs] x y
+    set branch [repeat_along $late_head [list [list $root_x $root_y] [list $x $root_y] [list $x $y]] clk_late]
+    foreach input $inputs {
+      $input disconnect
+      $input connect $branch
+      incr late_leaves
+    }
+    remove_unloaded $old_net
+    incr late_branches
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+set late_line [format "late leaves: %d leaves later than %.1f ps at SS on %d branches of their own" \
+  $late_leaves [expr {$leaf_target + $::env(TOP_PIN_BALANCE_PS)}] $late_branches]
+puts $late_line
+
 set leaf_buffers 0
-set latest [tcl::mathfunc::max {*}[dict values [leaf_means]]]
+set latest $leaf_target
 set early_target [expr {$latest - $::env(TOP_EARLY_PS)}]
 for {set pass 0} {$pass < 3} {incr pass} {
   set means [leaf_means]
@@ -294,8 +360,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   if {!$changed} break
 }
 set means [leaf_means]
-puts [format "leaves evened with %d buffers: leaf means %.1f to %.1f ps" $leaf_buffers \
-  [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+set leaf_line [format "leaves evened with %d buffers to %.1f ps: leaf means %.1f to %.1f ps at SS" $leaf_buffers \
+  $latest [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
+puts $leaf_line
 
 # PARTITION CLOCKS
 # The partitions get a tree of their own from the root. The builder's macro tree hung the partition
@@ -522,21 +589,41 @@ proc spread {values} {
   return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
+proc register_group {name} {
+  foreach {group patterns} $::env(TOP_CLOCK_GROUPS) {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        return $group
+      }
+    }
+  }
+  return other
+}
+
 proc tree_report {title clock} {
   global port_pins sram_pins root_pin
   set handle [open $::env(REPORT) a]
   puts $handle "\n$title"
   puts $handle [format "%-6s %-22s %6s %8s %8s %8s" corner sinks count min_ps mean_ps max_ps]
+  set windows {}
   foreach corner {ss ff} {
     set root [arrival [get_full_name $root_pin] $corner $clock]
     lassign [::clock_arrival::measure $clock] name pins means
     set registers {}
+    set groups {}
     # Registers of the clock switch are clocked ahead of the root and are no sinks of the tree.
     dict for {pin corners} $pins {
       set time [expr {[ps [dict get $corners $corner]] - $root}]
       if {$time >= 0} {
         lappend registers $time
+        dict lappend groups [register_group [[[sta::sta_to_db_pin $pin] getInst] getName]] $time
       }
+    }
+    foreach group [lsort [dict keys $groups]] {
+      set times [dict get $groups $group]
+      lassign [spread $times] group_min group_mean group_max
+      puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "top $group" [llength $times] \
+        $group_min $group_mean $group_max]
     }
     set ports [lmap iterm $port_pins {expr {[arrival [iterm_name $iterm] $corner $clock] - $root}}]
     set srams [lmap iterm $sram_pins {expr {[arrival [iterm_name $iterm] $corner $clock] - $root}}]
@@ -556,17 +643,48 @@ proc tree_report {title clock} {
     set high [expr {max($top_max, $port_max + $inner_max)}]
     puts $handle [format "%-6s insertion %.1f ps, skew %.1f ps over all registers, SRAM pins %.1f ps ahead of the top's mean" \
       $corner $high [expr {$high - $low}] [expr {$top_mean - $sram_mean}]]
+    dict set windows $corner [expr {$high - $low}]
   }
   close $handle
+  return $windows
 }
 
 close [open $::env(REPORT) w]
 set handle [open $::env(REPORT) a]
+puts $handle $late_line
+puts $handle $leaf_line
 puts $handle $port_line
 puts $handle $sram_line
 puts $handle $scan_line
 close $handle
-tree_report "clock tree from the scan mux output, estimated wires" core_tree
+set windows [tree_report "clock tree from the scan mux output, estimated wires" core_tree]
+
+# CLOCK POWER
+# Clock buffers, their area and the clock network's power at TT-like default activity, as OpenSTA
+# estimates them on the SS corner, for comparing trees.
+set clock_buffers 0
+set clock_area 0.0
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf_|clkload|clk_)} [$inst getName]] && [[$inst getMaster] getType] eq "CORE"} {
+    incr clock_buffers
+    set clock_area [expr {$clock_area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / double($dbu * $dbu)}]
+  }
+}
+set power_text [sta::with_output_to_variable power_table {report_power -corner ss}]
+if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_table -> clock_internal clock_switching clock_leakage clock_total]} {
+  error "report_power gave no Clock row"
+}
+append_report [format "clock network: %d buffers, %.1f um2, %.3f mW at SS (internal %.3f, switching %.3f mW)" \
+  $clock_buffers $clock_area [expr {$clock_total * 1e3}] [expr {$clock_internal * 1e3}] [expr {$clock_switching * 1e3}]]
+
+# SKEW WINDOW
+# The estimate moves by several ps against extraction, so the tree must leave room under the
+# specification's limit. A tree outside it stops here, ahead of repair.
+dict for {corner window} $windows {
+  if {$window > $::env(TOP_SKEW_TARGET_PS)} {
+    error [format "skew %.1f ps at %s over the tree's target of %s ps" $window $corner $::env(TOP_SKEW_TARGET_PS)]
+  }
+}
 
 # PROPAGATED CLOCKS
 # The SDC is read again so that the port budgets count from the built tree's mean arrival.

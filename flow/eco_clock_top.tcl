@@ -12,6 +12,7 @@ read_design_corners $::env(TOP_ECO_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP
 read_spef_corners $::env(IN_SPEF)
 read_sdc_after_tree
 source $::env(FLOW_DIR)/path_classes_top.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 close [open $::env(REPORT) w]
 
 set block [ord::get_db_block]
@@ -182,4 +183,5 @@ report_leaves "the treated leaves after the ECO, extracted parasitics" $after $t
 set ranked [lsort -real -decreasing -index 1 [lmap {name figures} $after {list $name [lindex $figures 0]}]]
 report_leaves "worst clock leaves after the ECO" $after [lmap row [lrange $ranked 0 4] {lindex $row 0}]
 path_class_report "worst paths by class after the ECO, extracted parasitics"
+clock_group_report "core clock after the ECO, extracted parasitics" $::env(CTS_CORE_CLOCK)
 report_violators

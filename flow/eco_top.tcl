@@ -17,6 +17,7 @@ read_sdc_after_tree
 set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 close [open $::env(REPORT) w]
 append_report "port budgets count from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
 
@@ -277,5 +278,6 @@ append_report "router violations after the ECO: [router_markers $::env(ROUTE_DIR
 extract_spef $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
 read_spef_corners $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
 path_class_report "worst paths by class after the ECO, extracted parasitics"
+clock_group_report "core clock after the ECO, extracted parasitics" $::env(CTS_CORE_CLOCK)
 report_violators
 report_paths "worst paths after the ECO"

@@ -4,6 +4,7 @@ read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_L
 set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 close [open $::env(REPORT) w]
 
 # GLOBAL ROUTE
@@ -35,6 +36,7 @@ global_connect
 estimate_parasitics -global_routing
 timing_report "timing at global route after repair"
 path_class_report "worst paths by class at global route after repair"
+clock_group_report "core clock at global route after repair, from the scan mux output" $::env(CTS_CORE_CLOCK)
 report_violators
 report_end_paths
 

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/setup.tcl
 read_design_corners $::env(TOP_ROUTE_THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_LIBS_FF)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 close [open $::env(REPORT) w]
 
 # DETAILED ROUTE
@@ -24,4 +25,5 @@ read_spef_corners $::env(ROUTE_DIR)/caryatid_lb.spef
 # arrival is nearest the mean when it is read.
 read_sdc_after_tree
 path_class_report "worst paths by class after detailed route, extracted parasitics"
+clock_group_report "core clock after detailed route, extracted parasitics" $::env(CTS_CORE_CLOCK)
 report_violators
