@@ -249,8 +249,8 @@ ci-early: lb_port-abstract caryatid_lb-synth
 VERIFY_PORT ?= $(firstword $(wildcard $(BUILD)/lb_port/final/lb_port.odb $(BUILD)/lb_port/place.odb))
 VERIFY_TOP  ?= $(firstword $(wildcard $(BUILD)/caryatid_lb/final/caryatid_lb.odb $(BUILD)/caryatid_lb/place.odb))
 
-.PHONY: verify verify-scan verify-four-state verify-mode-switch verify-barrel
-verify: verify-scan verify-four-state verify-mode-switch verify-barrel
+.PHONY: verify verify-scan verify-four-state verify-mode-switch verify-barrel verify-mutants
+verify: verify-scan verify-four-state verify-mode-switch verify-barrel verify-mutants
 
 verify-scan:
 	$(PYTHON) verify/scan_shift.py --port $(VERIFY_PORT) --top $(VERIFY_TOP)
@@ -264,6 +264,11 @@ verify-mode-switch: synth
 # The retimed barrel against the frozen RTL's, at its ports (sby, k-induction)
 verify-barrel:
 	$(PYTHON) verify/barrel_retiming.py
+
+# Surviving mutants against the unmutated RTL at the ports (sby); each job's control must fail
+verify-mutants:
+	$(PYTHON) verify/mutant_proofs.py
+	$(PYTHON) verify/mutant_proofs.py --control
 
 # OWN PHYSICAL CHECKS
 # Each takes the newest database of each level, the final one once it exists; make -k runs them all.

@@ -1,0 +1,170 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+import gate_netlist as gates
+from gate_netlist import Miss, ROOT
+
+JOBS = ROOT / "verify" / "mutants"
+STATUS = re.compile(r"DONE \((\w+), rc=(\d+)\)")
+CHANGE = re.compile(r"^#\s*(?:(\w+):\s*)?(rtl/\S+\.sv) (\d+): (.+?) => (.+)$")
+CONTROL = "control"
+VERDICTS = {"PASS": "PROVED", "FAIL": "FAILED", "UNKNOWN": "UNDECIDED"}
+
+
+def tasks_of(text):
+    tasks = []
+    inside = False
+    for line in text.splitlines():
+        line = line.strip()
+        if line.startswith("["):
+            inside = line == "[tasks]"
+            continue
+        if inside and line and not line.startswith("#"):
+            tasks.append(line.split()[0])
+    return tasks
+
+
+# A job names its mutant in comment lines, one for every task or one for a single task:
+#   # rtl/FILE.sv LINE: OLD => NEW
+#   # control: rtl/FILE.sv LINE: OLD => NEW
+def changes_of(text):
+    changes = {}
+    for line in text.splitlines():
+        found = CHANGE.match(line.strip())
+        if found:
+            task, path, number, old, new = found.groups()
+            if task in changes:
+                raise Miss(f"two mutants for task {task or 'default'}")
+            changes[task] = (path, int(number), old, new)
+    return changes
+
+
+def mutant_copy(change, scratch):
+    path, number, old, new = change
+    source = gates.need(ROOT / path, "RTL of the mutant")
+    lines = source.read_text().splitlines(keepends=True)
+    if not 1 <= number <= len(lines) or lines[number - 1].count(old) != 1:
+        raise Miss(f"{path}:{number} does not hold '{old}' exactly once")
+    lines[number - 1] = lines[number - 1].replace(old, new)
+
+    # The copy's module gets its own name so that both copies elaborate together.
+    module = source.stem
+    renamed = 0
+    for index, line in enumerate(lines):
+        if re.match(rf"^module {module}\b", line):
+            lines[index] = line.replace(f"module {module}", f"module {module}_mutant", 1)
+            renamed += 1
+    if renamed != 1:
+        raise Miss(f"expected one module {module} in {path}, found {renamed}")
+    (scratch / f"{module}_mutant.sv").write_text("".join(lines))
+
+
+def run_task(job, task, scratch, timeout):
+    name = f"{job.stem}_{task}" if task else job.stem
+    log = scratch / f"{name}.log"
+    command = ["sby", "-f", job.name] + ([task] if task else [])
+    started = time.time()
+    with open(log, "w") as handle:
+        try:
+            subprocess.run(command, cwd=scratch, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            return "UNDECIDED", f"time-out after {timeout} s", log
+    text = log.read_text(errors="replace")
+    done = STATUS.findall(text)
+    seconds = time.time() - started
+    if not done:
+        return "ERROR", f"no closing status, {seconds:.0f} s", log
+    status, code = done[-1]
+    detail = f"{status}, {seconds:.0f} s"
+    for line in text.splitlines():
+        if "summary:" in line and "failed assertion" in line:
+            detail += ", " + line.split("summary:", 1)[1].strip()
+            break
+    return VERDICTS.get(status, "ERROR"), detail, log
+
+
+# The scratch folder mirrors the checkout, so that a job may name its files either
+# plainly (copies beside it) or by their path from verify/mutants.
+def prepare(job, scratch):
+    if scratch.exists():
+        shutil.rmtree(scratch)
+    folder = scratch / "verify" / "mutants"
+    folder.mkdir(parents=True)
+    for tree in ("rtl", "sim", "tb"):
+        if (ROOT / tree).is_dir():
+            shutil.copytree(ROOT / tree, scratch / tree)
+    for source in list(JOBS.glob("*.sv")) + list((ROOT / "rtl").glob("*.sv")):
+        shutil.copy(source, folder / source.name)
+    shutil.copy(job, folder / job.name)
+    return folder
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the mutant proofs under verify/mutants.")
+    parser.add_argument("jobs", nargs="*", help="job names (default: every verify/mutants/*.sby)")
+    parser.add_argument("--control", action="store_true",
+                        help="run each job's negative control, which must fail, in place of its proof")
+    parser.add_argument("--scratch", default="build/verify/mutants")
+    parser.add_argument("--timeout", type=int, default=3600, help="per task, in seconds")
+    args = parser.parse_args()
+
+    for tool in ("sby", "yosys", "yosys-abc"):
+        gates.need_tool(tool)
+    jobs = sorted(JOBS.glob("*.sby"))
+    if args.jobs:
+        jobs = [job for job in jobs if job.stem in args.jobs]
+        missing = set(args.jobs) - {job.stem for job in jobs}
+        if missing:
+            raise Miss(f"no job {', '.join(sorted(missing))} under {JOBS}")
+    if not jobs:
+        raise Miss(f"no SBY job under {JOBS}")
+
+    missed = 0
+    controls = 0
+    for job in jobs:
+        text = job.read_text()
+        tasks = tasks_of(text)
+        changes = changes_of(text)
+        if args.control:
+            chosen = [CONTROL] if CONTROL in tasks else []
+            if not chosen:
+                print(f"{job.stem}: no control task")
+                continue
+            controls += 1
+        else:
+            chosen = [task for task in tasks if task != CONTROL] or [None]
+
+        folder = prepare(job, (ROOT / args.scratch / job.stem).resolve())
+        results = []
+        for task in chosen:
+            change = changes.get(task, changes.get(None))
+            if change:
+                mutant_copy(change, folder)
+            results.append((task,) + run_task(job, task, folder, args.timeout))
+
+        # PROVED needs every task proved. A control must end in a counterexample.
+        verdicts = [verdict for _, verdict, _, _ in results]
+        if args.control:
+            verdict = "FAILED" if verdicts == ["FAILED"] else verdicts[0]
+            passed = verdict == "FAILED"
+        else:
+            order = ["ERROR", "FAILED", "UNDECIDED", "PROVED"]
+            verdict = min(verdicts, key=order.index)
+            passed = verdict == "PROVED"
+        missed += not passed
+        steps = "; ".join(f"{task or 'default'} {detail}, log {log}" for task, _, detail, log in results)
+        expected = " (expected)" if args.control and passed else ""
+        print(f"{job.stem}{' control' if args.control else ''}: {verdict}{expected}: {steps}")
+
+    if args.control and controls == 0:
+        raise Miss("no job has a control task")
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(gates.exit_on_miss(main)())

@@ -1,0 +1,431 @@
+// Read engine beside a one-line mutant of it, on shared inputs, with the top's answers as the interface allows them.
+module engine_miter #(
+  parameter int ANSWERS  = 0,   // 0 free, 1 with the width rule, 2 also from the group model
+  parameter int SURVIVOR = 0,   // line of the surviving mutant, which picks the lemma
+  parameter bit LEMMA    = 0,   // 1 proves the lemma alone, 0 takes it and compares the copies
+  parameter bit STRENGTHEN = 1  // 0 leaves out the state correspondence, for a bounded search
+) (
+  input  logic         clk_core,
+  input  logic         core_hold,
+  input  logic         scan_en,
+  input  logic [2:0]   bank_slot,
+  input  logic [127:0] bank_ret,
+  input  logic         queue_valid,
+  input  logic [2:0]   queue_slot,
+  input  logic [6:0]   queue_addr,
+  input  logic         queue_line_end,
+  input  logic         queue_write,
+  input  logic [127:0] queue_data,
+  input  logic [3:0]   free_lines,
+  input  logic         free_eof,
+  input  logic [7:0]   bm_rd_width,
+  input  logic [1:0]   bm_rd_ctrl,
+  input  logic         clear_parity,
+  input  logic         column_ready,
+  input  logic         writer_line_end,
+  input  logic         writer_close,
+  input  logic [1:0]   answer_lag
+);
+
+  localparam int RETURN_DEPTH = 3;    // lb_port's own value
+
+  logic [3:0] bm_lines;
+  logic       bm_eof;
+
+  // ORIGINAL AND MUTANT
+
+  logic [137:0] bank_req   [2];
+  logic         queue_pop  [2];
+  logic         bm_release [2];
+  logic         stat_parity [2];
+  logic         column_valid [2];
+  logic [59:0]  column_pixels [2];
+  logic         column_first [2];
+  logic         column_last [2];
+  logic [4:0]   column_outside [2];
+  logic         column_border_zero [2];
+  logic         column_frame_first [2];
+
+  lb_read_engine #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) original (
+    .clk_core           (clk_core),
+    .core_hold          (core_hold),
+    .scan_en            (scan_en),
+    .bank_slot          (bank_slot),
+    .bank_ret           (bank_ret),
+    .bank_req           (bank_req[0]),
+    .queue_valid        (queue_valid),
+    .queue_slot         (queue_slot),
+    .queue_addr         (queue_addr),
+    .queue_line_end     (queue_line_end),
+    .queue_write        (queue_write),
+    .queue_data         (queue_data),
+    .queue_pop          (queue_pop[0]),
+    .bm_lines           (bm_lines),
+    .bm_eof             (bm_eof),
+    .bm_rd_width        (bm_rd_width),
+    .bm_rd_ctrl         (bm_rd_ctrl),
+    .bm_release         (bm_release[0]),
+    .clear_parity       (clear_parity),
+    .stat_parity        (stat_parity[0]),
+    .column_valid       (column_valid[0]),
+    .column_pixels      (column_pixels[0]),
+    .column_first       (column_first[0]),
+    .column_last        (column_last[0]),
+    .column_outside     (column_outside[0]),
+    .column_border_zero (column_border_zero[0]),
+    .column_frame_first (column_frame_first[0]),
+    .column_ready       (column_ready)
+  );
+
+  lb_read_engine_mutant #(
+    .RETURN_DEPTH (RETURN_DEPTH)
+  ) mutant (
+    .clk_core           (clk_core),
+    .core_hold          (core_hold),
+    .scan_en            (scan_en),
+    .bank_slot          (bank_slot),
+    .bank_ret           (bank_ret),
+    .bank_req           (bank_req[1]),
+    .queue_valid        (queue_valid),
+    .queue_slot         (queue_slot),
+    .queue_addr         (queue_addr),
+    .queue_line_end     (queue_line_end),
+    .queue_write        (queue_write),
+    .queue_data         (queue_data),
+    .queue_pop          (queue_pop[1]),
+    .bm_lines           (bm_lines),
+    .bm_eof             (bm_eof),
+    .bm_rd_width        (bm_rd_width),
+    .bm_rd_ctrl         (bm_rd_ctrl),
+    .bm_release         (bm_release[1]),
+    .clear_parity       (clear_parity),
+    .stat_parity        (stat_parity[1]),
+    .column_valid       (column_valid[1]),
+    .column_pixels      (column_pixels[1]),
+    .column_first       (column_first[1]),
+    .column_last        (column_last[1]),
+    .column_outside     (column_outside[1]),
+    .column_border_zero (column_border_zero[1]),
+    .column_frame_first (column_frame_first[1]),
+    .column_ready       (column_ready)
+  );
+
+  // HOLD AND EVENTS
+  // bm_hold is core_hold registered once, as lb_port_reset drives it.
+
+  logic       bm_hold;
+  logic [4:0] recent_event;    // a hold or release in each of the last five cycles
+
+  always_ff @(posedge clk_core) begin
+    bm_hold      <= core_hold;
+    recent_event <= {recent_event[3:0], bm_hold | bm_release[0]};
+  end
+
+  // GROUP MODEL
+  // The top's groups as the interface's buffer manager section defines them. The
+  // writer's line ends and closes are free, limited only by its rule that a line
+  // goes into a free group.
+
+  logic [3:0] group_full;
+  logic [3:0] group_pair;
+  logic [3:0] group_end;
+  logic [1:0] write_group;
+  logic       write_half;
+  logic [1:0] read_group;
+
+  logic [3:0] full_next;
+  logic [3:0] pair_next;
+  logic [3:0] end_next;
+  logic [1:0] write_next;
+  logic       half_next;
+  logic [1:0] read_next;
+
+  always_comb begin
+    full_next  = group_full;
+    pair_next  = group_pair;
+    end_next   = group_end;
+    write_next = write_group;
+    half_next  = write_half;
+    read_next  = read_group;
+    if (bm_hold) begin
+      full_next  = '0;
+      write_next = '0;
+      half_next  = 1'b0;
+      read_next  = '0;
+    end else begin
+      if (writer_line_end) begin
+        if (write_half) begin
+          full_next[write_group] = 1'b1;
+          pair_next[write_group] = 1'b1;
+          end_next[write_group]  = 1'b0;
+          write_next             = write_group + 2'd1;
+          half_next              = 1'b0;
+        end else begin
+          half_next = 1'b1;
+        end
+      end
+      if (writer_close) begin
+        if (half_next) begin
+          full_next[write_next] = 1'b1;
+          pair_next[write_next] = 1'b0;
+          end_next[write_next]  = 1'b1;
+          write_next            = write_next + 2'd1;
+          half_next             = 1'b0;
+        end else begin
+          end_next[write_next - 2'd1] = 1'b1;
+        end
+      end
+      if (bm_release[0]) begin
+        full_next[read_group] = 1'b0;
+        read_next             = read_group + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    group_full  <= full_next;
+    group_pair  <= pair_next;
+    group_end   <= end_next;
+    write_group <= write_next;
+    write_half  <= half_next;
+    read_group  <= read_next;
+  end
+
+  // line count from the reader's group, up to the first group that ends a frame
+  logic [3:0] model_lines;
+  logic       model_eof;
+
+  always_comb begin
+    logic       walking;
+    logic [1:0] group;
+    model_lines = '0;
+    model_eof   = 1'b0;
+    walking     = 1'b1;
+    for (int offset = 0; offset < 4; offset++) begin
+      group = read_group + 2'(offset);
+      if (walking & group_full[group]) begin
+        model_lines = model_lines + (group_pair[group] ? 4'd2 : 4'd1);
+        if (group_end[group]) begin
+          model_eof = 1'b1;
+          walking   = 1'b0;
+        end
+      end else begin
+        walking = 1'b0;
+      end
+    end
+  end
+
+  // Answers lag the group state by answer_lag cycles. A lag of 3 shows an event
+  // of the partition's output register 4 cycles after it was loaded, the most that
+  // the interface allows. The lag may shrink at any rate but grow by one a cycle,
+  // so the answers never step back to an older state.
+  logic [3:0] lines_history [4];
+  logic       eof_history [4];
+  logic [1:0] lag_q;
+
+  assign lines_history[0] = model_lines;
+  assign eof_history[0]   = model_eof;
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 1; k < 4; k++) begin
+      lines_history[k] <= lines_history[k-1];
+      eof_history[k]   <= eof_history[k-1];
+    end
+    lag_q <= answer_lag;
+  end
+
+  assign bm_lines = (ANSWERS == 2) ? lines_history[answer_lag] : free_lines;
+  assign bm_eof   = (ANSWERS == 2) ? eof_history[answer_lag] : free_eof;
+
+  // INPUT RULES
+
+  always_comb begin
+    if (ANSWERS == 2) begin
+      assume (!writer_line_end | !group_full[write_group]);
+      assume (answer_lag <= lag_q + 2'd1 | lag_q == 2'd3);
+    end
+    if (ANSWERS >= 1) begin
+      if ((bm_lines != 4'd0) & !bm_hold & (recent_event == 5'd0)) begin
+        assume ((bm_rd_width >= 8'd1) & (bm_rd_width <= 8'd128));
+      end
+    end
+  end
+
+  // LEMMAS
+  // Each is a property of the original alone, proved in its own task by PDR and
+  // then taken as an assumption by the comparison, which is then inductive.
+
+  logic lemma;
+
+  always_comb begin
+    case (SURVIVOR)
+      117: lemma = !original.line_go | !original.g_setup[0].below;
+      119: lemma = !original.line_go | !original.g_setup[2].below;
+      347: lemma = !original.line_go | (original.row_count[0] == '0 & original.row_count[1] == '0 &
+                                        original.row_count[2] == '0 & original.row_count[3] == '0 &
+                                        original.row_count[4] == '0);
+      453: lemma = !bm_hold | (original.read_state == 3'd0 & !original.bm_release);
+      default: lemma = 1'b1;
+    endcase
+  end
+
+  if (LEMMA) begin : g_lemma
+    always_comb begin
+      assert (lemma);
+    end
+
+    // ROW ACCOUNTING
+    // Strengthens the lemma of 347 for k-induction. In a line each row has made
+    // as many reads as it has words buffered or in flight beyond those popped,
+    // so the last pop leaves it empty.
+    if (SURVIVOR == 347) begin : g_rows
+      localparam logic [2:0] IDLE  = 3'd0;
+      localparam logic [2:0] FETCH = 3'd2;
+
+      logic [7:0] width;
+      logic [7:0] reads [5];
+      logic [2:0] in_flight [5];
+      logic [4:0] owned;
+
+      assign width = original.frame_width;
+
+      always_comb begin
+        for (int i = 0; i < 5; i++) begin
+          reads[i]     = original.row_done[i] ? width : {1'b0, original.row_next[i]};
+          in_flight[i] = '0;
+          for (int k = 0; k < 5; k++) begin
+            in_flight[i] = in_flight[i] + 3'(original.track_read[k] & (original.track_slot[k] == original.row_slot[i]));
+          end
+        end
+        for (int k = 0; k < 5; k++) begin
+          owned[k] = 1'b0;
+          for (int i = 0; i < 5; i++) begin
+            owned[k] = owned[k] | (original.track_slot[k] == original.row_slot[i]);
+          end
+        end
+      end
+
+      always_comb begin
+        assert (original.read_state <= 3'd4);
+        assert (!bm_hold | (original.answer_wait == 4'd8));
+        assert (!bm_release[0] | (original.answer_wait == 4'd8));
+        for (int k = 0; k < 5; k++) begin
+          assert (!recent_event[k] | (original.answer_wait >= 4'(7 - k)));
+        end
+        if ((original.answer_wait == 4'd0) & (original.lines_q != 4'd0)) begin
+          assert ((original.width_q >= 8'd1) & (original.width_q <= 8'd128));
+        end
+        if (original.read_state != IDLE) begin
+          assert ((width >= 8'd1) & (width <= 8'd128));
+          assert (original.last_word == width[6:0] - 7'd1);
+          assert (original.single_word == (width == 8'd1));
+        end
+        if (original.read_state != FETCH) begin
+          for (int i = 0; i < 5; i++) begin
+            assert (original.row_count[i] == '0);
+            assert (original.row_filled[i] == '0);
+            assert (!original.track_read[i]);
+          end
+        end else begin
+          assert ({1'b0, original.column_word} < width);
+          for (int i = 0; i < 5; i++) begin
+            assert (original.row_done[i] | ({1'b0, original.row_next[i]} < width));
+            assert (!original.row_done[i] | (original.row_next[i] == width[6:0]));
+            assert (reads[i] - {1'b0, original.column_word} == {6'd0, original.row_count[i]});
+            assert (original.row_filled[i] <= original.row_count[i]);
+            assert ({1'b0, original.row_count[i]} - {1'b0, original.row_filled[i]} == in_flight[i]);
+            assert (!original.track_read[i] | owned[i]);
+            for (int j = 0; j < 5; j++) begin
+              if (original.row_slot[i] == original.row_slot[j]) begin
+                assert (original.row_next[i] == original.row_next[j]);
+                assert (original.row_done[i] == original.row_done[j]);
+              end
+            end
+          end
+        end
+      end
+    end
+  end else begin : g_compare
+    always_comb begin
+      assume (lemma);
+    end
+
+    // PORTS COMPARED
+    // The top ignores every event of a port while its bm_hold is 1, bm_release included.
+    always_comb begin
+      assert (bank_req[0] == bank_req[1]);
+      assert (queue_pop[0] == queue_pop[1]);
+      assert (bm_hold | (bm_release[0] == bm_release[1]));
+      assert (stat_parity[0] == stat_parity[1]);
+      assert (column_valid[0] == column_valid[1]);
+      assert (column_pixels[0] == column_pixels[1]);
+      assert (column_first[0] == column_first[1]);
+      assert (column_last[0] == column_last[1]);
+      assert (column_outside[0] == column_outside[1]);
+      assert (column_border_zero[0] == column_border_zero[1]);
+      assert (column_frame_first[0] == column_frame_first[1]);
+    end
+
+    // STATE CORRESPONDENCE
+    // Every register of the mutant equals its twin, bm_release aside, which
+    // differs only while bm_hold is 1.
+    always_comb if (STRENGTHEN) begin
+      assert (original.slot_q == mutant.slot_q);
+      assert (original.ret_q == mutant.ret_q);
+      assert (original.lines_q == mutant.lines_q);
+      assert (original.eof_q == mutant.eof_q);
+      assert (original.width_q == mutant.width_q);
+      assert (original.border_q == mutant.border_q);
+      assert (original.read_state == mutant.read_state);
+      assert (original.frame_width == mutant.frame_width);
+      assert (original.last_word == mutant.last_word);
+      assert (original.single_word == mutant.single_word);
+      assert (original.border_zero == mutant.border_zero);
+      assert (original.first_line == mutant.first_line);
+      assert (original.last_line == mutant.last_line);
+      assert (original.line_offset == mutant.line_offset);
+      assert (original.read_group == mutant.read_group);
+      assert (original.release_left == mutant.release_left);
+      assert (original.answer_wait == mutant.answer_wait);
+      assert (original.stream_on == mutant.stream_on);
+      assert (original.pixel_index == mutant.pixel_index);
+      assert (original.column_word == mutant.column_word);
+      assert (original.head_ptr == mutant.head_ptr);
+      assert (original.row_outside == mutant.row_outside);
+      assert (original.row_done == mutant.row_done);
+      assert (original.parity_error == mutant.parity_error);
+      assert (original.stat_parity == mutant.stat_parity);
+      assert (original.bank_req == mutant.bank_req);
+      assert (original.column_valid == mutant.column_valid);
+      assert (original.column_pixels == mutant.column_pixels);
+      assert (original.column_first == mutant.column_first);
+      assert (original.column_last == mutant.column_last);
+      assert (original.column_outside == mutant.column_outside);
+      assert (original.column_border_zero == mutant.column_border_zero);
+      assert (original.column_frame_first == mutant.column_frame_first);
+      assert (mutant.bm_release == (original.bm_release | (SURVIVOR == 453 & bm_hold)));
+      for (int i = 0; i < 5; i++) begin
+        assert (original.row_slot[i] == mutant.row_slot[i]);
+        assert (original.row_next[i] == mutant.row_next[i]);
+        assert (original.row_count[i] == mutant.row_count[i]);
+        assert (original.row_filled[i] == mutant.row_filled[i]);
+        assert (original.row_wptr[i] == mutant.row_wptr[i]);
+        assert (original.track_read[i] == mutant.track_read[i]);
+        assert (original.track_slot[i] == mutant.track_slot[i]);
+      end
+    end
+
+    for (genvar i = 0; i < 5; i++) begin : g_row
+      for (genvar j = 0; j < RETURN_DEPTH; j++) begin : g_word
+        always_comb if (STRENGTHEN) begin
+          assert (original.g_row[i].g_word[j].word_q == mutant.g_row[i].g_word[j].word_q);
+          assert (original.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched ==
+                  mutant.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched);
+        end
+      end
+    end
+  end
+
+endmodule
