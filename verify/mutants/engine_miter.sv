@@ -347,6 +347,95 @@ module engine_miter #(
         end
       end
     end
+
+    // LINE ACCOUNTING
+    // Strengthens the lemmas of 117 and 119 for k-induction. The groups stay one
+    // run of full groups from the reader's pointer. Once no hold or release has
+    // reached the top for four cycles, an answer never counts more lines than the
+    // groups hold, and one that ends the frame counts them exactly. The reader's
+    // line, and the groups whose release is under way, always lie in the run.
+    if ((SURVIVOR == 117) | (SURVIVOR == 119)) begin : g_lines
+      localparam logic [2:0] IDLE    = 3'd0;
+      localparam logic [2:0] WAIT    = 3'd1;
+      localparam logic [2:0] FETCH   = 3'd2;
+      localparam logic [2:0] DONE    = 3'd3;
+      localparam logic [2:0] RELEASE = 3'd4;
+
+      logic [2:0] state;
+      logic [3:0] offset;
+      logic [2:0] pending;    // releases that the group model has still to apply
+      logic [1:0] span;
+
+      assign state   = original.read_state;
+      assign offset  = {2'b00, original.line_offset};
+      assign pending = {1'b0, original.release_left} + {2'b00, bm_release[0]};
+      assign span    = write_group - read_group;
+
+      always_comb begin
+        assert (state <= RELEASE);
+        assert (!bm_hold | ((state == IDLE) & (original.answer_wait == 4'd8) & !bm_release[0] &
+                            (original.read_group == 2'd0)));
+        assert (!bm_release[0] | ((state == RELEASE) & (original.answer_wait == 4'd8)));
+        for (int k = 0; k < 5; k++) begin
+          assert (!recent_event[k] | (original.answer_wait >= 4'(7 - k)));
+        end
+        if ((state != RELEASE) & (state != IDLE)) begin
+          assert (original.release_left == 2'd0);
+        end
+        if (state == IDLE) begin
+          assert ((original.release_left == 2'd0) & !bm_release[0]);
+        end
+
+        // group run
+        assert (bm_hold | (read_group == original.read_group - 2'(bm_release[0])));
+        assert (!write_half | !group_full[write_group]);
+        for (int g = 0; g < 4; g++) begin
+          assert (!group_full[g] | group_pair[g] | group_end[g]);
+        end
+        for (int d = 0; d < 4; d++) begin
+          if (span != 2'd0) begin
+            assert (group_full[read_group + 2'(d)] == (2'(d) < span));
+          end else begin
+            assert (group_full[read_group + 2'(d)] == group_full[read_group]);
+          end
+        end
+        assert (!bm_release[0] | group_full[read_group]);
+
+        // answers
+        for (int k = 1; k < 4; k++) begin
+          if ((recent_event & 5'((1 << k) - 1)) == 5'd0) begin
+            assert (lines_history[k] <= model_lines);
+            assert (!eof_history[k] | ((lines_history[k] == model_lines) & model_eof));
+          end
+        end
+        if (recent_event[3:0] == 4'd0) begin
+          assert (original.lines_q <= model_lines);
+          assert (!original.eof_q | ((original.lines_q == model_lines) & model_eof));
+        end
+
+        // reader position
+        if (!bm_hold) begin
+          if (state == WAIT) begin
+            assert (model_lines >= offset + 4'd1);
+          end
+          if (((state == FETCH) | (state == DONE)) & !original.last_line) begin
+            assert (model_lines >= offset + 4'd2);
+          end
+          if (((state == FETCH) | (state == DONE)) & original.last_line) begin
+            assert ((model_lines == offset + 4'd1) & model_eof);
+          end
+          if ((state == RELEASE) & !original.last_line) begin
+            assert (pending <= 3'd1);
+            assert (model_lines >= offset + 4'd1 + {pending, 1'b0});
+          end
+          if ((state == RELEASE) & original.last_line) begin
+            assert (pending <= 3'd2);
+            assert ((pending == 3'd0) | group_full[read_group]);
+            assert ((pending != 3'd2) | group_full[read_group + 2'd1]);
+          end
+        end
+      end
+    end
   end else begin : g_compare
     always_comb begin
       assume (lemma);
