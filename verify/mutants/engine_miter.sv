@@ -29,6 +29,13 @@ module engine_miter #(
 
   localparam int RETURN_DEPTH = 3;    // lb_port's own value
 
+  // The copies are compared at the read engine's ports rather than lb_port's. The
+  // rest of lb_port is the same logic in both, the engine's inputs from it are left
+  // free here, and every engine output reaches lb_port's ports only through that
+  // logic, so equal engine outputs in every cycle give equal lb_port outputs. The
+  // bm_ answer ports pass straight from lb_port's ports to the engine, which keeps
+  // the interface's rules on them exact. Both copies start from zeros.
+
   logic [3:0] bm_lines;
   logic       bm_eof;
 
@@ -124,9 +131,10 @@ module engine_miter #(
   end
 
   // GROUP MODEL
-  // The top's groups as the interface's buffer manager section defines them. The
+  // The top's groups as the interface (Buffer manager) defines them: states, line
+  // counts, frame ends, both pointers, the events' order and bm_hold's reset. The
   // writer's line ends and closes are free, limited only by its rule that a line
-  // goes into a free group.
+  // goes into a free group. They stand for the writer that the miter leaves out.
 
   logic [3:0] group_full;
   logic [3:0] group_pair;
@@ -219,8 +227,8 @@ module engine_miter #(
 
   // Answers lag the group state by answer_lag cycles. A lag of 3 shows an event
   // of the partition's output register 4 cycles after it was loaded, the most that
-  // the interface allows. The lag may shrink at any rate but grow by one a cycle,
-  // so the answers never step back to an older state.
+  // the interface (Buffer manager) allows. The lag may shrink at any rate but grow
+  // by one a cycle, so the answers never step back to an older state.
   logic [3:0] lines_history [4];
   logic       eof_history [4];
   logic [1:0] lag_q;
@@ -240,11 +248,15 @@ module engine_miter #(
   assign bm_eof   = (ANSWERS == 2) ? eof_history[answer_lag] : free_eof;
 
   // INPUT RULES
+  // The width rule follows from the interface's Registers (LINE_WORDS is 1 to 128)
+  // and Buffer manager sections. Lines held means a full group at the reader's
+  // pointer, whose width was stored at its first line end, so the answer is that
+  // frame's width once the top has taken every hold and release.
 
   always_comb begin
     if (ANSWERS == 2) begin
       assume (!writer_line_end | !group_full[write_group]);
-      assume (answer_lag <= lag_q + 2'd1 | lag_q == 2'd3);
+      assume ((answer_lag <= lag_q + 2'd1) | (lag_q == 2'd3));
     end
     if (ANSWERS >= 1) begin
       if ((bm_lines != 4'd0) & !bm_hold & (recent_event == 5'd0)) begin
@@ -254,8 +266,8 @@ module engine_miter #(
   end
 
   // LEMMAS
-  // Each is a property of the original alone, proved in its own task by PDR and
-  // then taken as an assumption by the comparison, which is then inductive.
+  // Each is a property of the original alone, proved in its own task and then
+  // taken as an assumption by the comparison, which is then inductive.
 
   logic lemma;
 

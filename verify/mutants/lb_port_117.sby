@@ -1,5 +1,7 @@
 # MUTANT
+# Draw 22: '{1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2' stuck at 0 in g_setup[0].below
 # rtl/lb_read_engine.sv 117: eof_q & ({1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2) => eof_q & (i != 0) & ({1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2)
+# Control, draw 15 (caught): read_group[0] stuck at 1 in row 1's setup_slot
 # control: rtl/lb_read_engine.sv 120: {read_group, 1'b0} => {read_group[1], read_group[0] | (i == 1), 1'b0}
 
 [tasks]
@@ -8,6 +10,7 @@ proof
 control
 
 [options]
+# The miter compares the read engine's ports, which settles lb_port's (see engine_miter.sv)
 ~control: mode prove
 ~control: depth 6
 control: mode bmc

@@ -1,5 +1,7 @@
 # MUTANT
+# Draw 16: bit 0 of the constant in 'lines_q - 4'd1' inverted, in row 2's setup_line
 # rtl/lb_read_engine.sv 119: lines_q - 4'd1 => lines_q - ((i == 2) ? 4'd0 : 4'd1)
+# Control, draw 15 (caught): read_group[0] stuck at 1 in row 1's setup_slot
 # control: rtl/lb_read_engine.sv 120: {read_group, 1'b0} => {read_group[1], read_group[0] | (i == 1), 1'b0}
 
 [tasks]
@@ -8,6 +10,7 @@ proof
 control
 
 [options]
+# The miter compares the read engine's ports, which settles lb_port's (see engine_miter.sv)
 ~control: mode prove
 ~control: depth 6
 control: mode bmc

@@ -1,5 +1,7 @@
 # MUTANT
+# Draw 90: line_go stuck at 0 in row_count's clear, which the tool places at the row state's if
 # rtl/lb_read_engine.sv 360: row_count[i]   <= '0; => row_count[i]   <= row_count[i] + COUNT_BITS'(read_issue & row_match[i]) - COUNT_BITS'(row_pop);
+# Control, draw 91 (caught): the value after 'else if (line_go)' inverted in row_count
 # control: rtl/lb_read_engine.sv 360: row_count[i]   <= '0; => row_count[i]   <= '1;
 
 [tasks]
@@ -8,6 +10,7 @@ proof
 control
 
 [options]
+# The miter compares the read engine's ports, which settles lb_port's (see engine_miter.sv)
 ~control: mode prove
 ~control: depth 6
 control: mode bmc

@@ -1,5 +1,7 @@
 # MUTANT
+# Draw 100: bit 0 of the constant in 'bm_release <= 1'b0;' inverted
 # rtl/lb_read_engine.sv 453: bm_release <= 1'b0; => bm_release <= 1'b1;
+# Control, draw 97 (caught): the state and count terms of release_fire stuck at 1
 # control: rtl/lb_read_engine.sv 381: (read_state == READ_RELEASE) & (release_left != 2'd0) & !bm_release => 1'b1 & !bm_release
 
 [tasks]
@@ -8,6 +10,7 @@ proof
 control
 
 [options]
+# The miter compares the read engine's ports, which settles lb_port's (see engine_miter.sv)
 ~control: mode prove
 ~control: depth 6
 control: mode bmc
