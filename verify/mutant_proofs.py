@@ -98,7 +98,8 @@ def prepare(job, scratch):
     for tree in ("rtl", "sim", "tb"):
         if (ROOT / tree).is_dir():
             shutil.copytree(ROOT / tree, scratch / tree)
-    for source in list(JOBS.glob("*.sv")) + list((ROOT / "rtl").glob("*.sv")):
+    sources = set(JOBS.glob("*.sv")) | set(job.parent.glob("*.sv")) | set((ROOT / "rtl").glob("*.sv"))
+    for source in sorted(sources):
         shutil.copy(source, folder / source.name)
     shutil.copy(job, folder / job.name)
     return folder
@@ -109,20 +110,23 @@ def main():
     parser.add_argument("jobs", nargs="*", help="job names (default: every verify/mutants/*.sby)")
     parser.add_argument("--control", action="store_true",
                         help="run each job's negative control, which must fail, in place of its proof")
+    parser.add_argument("--folder", default=str(JOBS.relative_to(ROOT)),
+                        help="folder of the jobs (verify/mutants/open holds survivors that are not proofs)")
     parser.add_argument("--scratch", default="build/verify/mutants")
     parser.add_argument("--timeout", type=int, default=3600, help="per task, in seconds")
     args = parser.parse_args()
 
     for tool in ("sby", "yosys", "yosys-abc"):
         gates.need_tool(tool)
-    jobs = sorted(JOBS.glob("*.sby"))
+    folder = (ROOT / args.folder).resolve()
+    jobs = sorted(folder.glob("*.sby"))
     if args.jobs:
         jobs = [job for job in jobs if job.stem in args.jobs]
         missing = set(args.jobs) - {job.stem for job in jobs}
         if missing:
-            raise Miss(f"no job {', '.join(sorted(missing))} under {JOBS}")
+            raise Miss(f"no job {', '.join(sorted(missing))} under {folder}")
     if not jobs:
-        raise Miss(f"no SBY job under {JOBS}")
+        raise Miss(f"no SBY job under {folder}")
 
     missed = 0
     controls = 0

@@ -518,12 +518,14 @@ module engine_miter #(
       end
     end
 
-    for (genvar i = 0; i < 5; i++) begin : g_row
-      for (genvar j = 0; j < RETURN_DEPTH; j++) begin : g_word
-        always_comb if (STRENGTHEN) begin
-          assert (original.g_row[i].g_word[j].word_q == mutant.g_row[i].g_word[j].word_q);
-          assert (original.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched ==
-                  mutant.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched);
+    if (STRENGTHEN) begin : g_words
+      for (genvar i = 0; i < 5; i++) begin : g_row
+        for (genvar j = 0; j < RETURN_DEPTH; j++) begin : g_word
+          always_comb begin
+            assert (original.g_row[i].g_word[j].word_q == mutant.g_row[i].g_word[j].word_q);
+            assert (original.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched ==
+                    mutant.g_row[i].g_word[j].u_gate_word.u_icg.enable_latched);
+          end
         end
       end
     end
