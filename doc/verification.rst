@@ -529,23 +529,101 @@ them:
        lines while the next frame, of another width, is written, and does not
        see it either
 
-We judged the partition's five survivors unobservable at the ports. Reading
-the RTL gave these reasons, and no bench run confirms them:
+A ``--only mutants`` run of the partition's configuration on this revision
+draws the same five survivors (``signoff run signoff/lb_port.toml --only
+mutants --out /var/cache/mut-port-runs/base -j 2``, 2026-12-28: ``PASS
+mutants``, 27 of 30 caught in the ``all`` draw with 2 more proved equivalent,
+18 of 20 in the control draw with 1 more). We compared each with the
+unmutated RTL in SBY (below). Four change nothing at the ports under the
+interface's input rules. The fifth is visible at ``bank_req`` but only in
+timing that the interface leaves free, so it stays open. The proofs and the
+search come from ``make verify-mutants`` and ``python3 verify/mutant_proofs.py
+--folder verify/mutants/open`` on 2026-12-28.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - partition survivor
-     - why no port can see it
-   * - ``lines_q - 1`` constant bit, ``setup_reach >= lines_q + 2`` at 0 (lb_read_engine.sv 117, 119)
-     - both change ``below`` only for rows 0 to 2, which read lines up to the centre line, and ``bm_lines`` always covers the centre line
-   * - ``answer_wait[1]`` at 0 (lb_read_engine.sv 124)
-     - ``line_go`` comes 6 cycles after a release instead of 8, and the top updates its answers within 4, so the entry register is already current
-   * - ``line_go`` at 0 in the ``row_count`` clear (lb_read_engine.sv 347)
-     - at every line end each row has made exactly ``frame_width`` reads and pops, so ``row_count`` is already 0
-   * - ``bm_release`` constant bit (lb_read_engine.sv 453)
-     - the raised release comes only with ``bm_hold``, and the top ignores every event while ``bm_hold`` is 1
+     - what settles it
+   * - draw 22: ``setup_reach >= lines_q + 2`` at 0 in row 0's ``below``
+       (lb_read_engine.sv 117)
+     - proved (``verify/mutants/lb_port_117.sby``, PROVED). A lemma, proved by
+       k-induction under the group model, shows that a line never starts with
+       the frame's end in view and the reader's line past the counted lines,
+       so row 0 and row 2 never take ``below``
+   * - draw 16: bit 0 of the constant in row 2's ``lines_q - 1``
+       (lb_read_engine.sv 119)
+     - proved (``verify/mutants/lb_port_119.sby``, PROVED), with the lemma
+       above for row 2
+   * - draw 19: ``answer_wait[1]`` at 0 in ``line_go`` (lb_read_engine.sv
+       124)
+     - open. The earlier reason holds for the data: a line start 6 cycles
+       after a release still reads answers that the top has updated. But the
+       line starts two cycles early, and ``verify/mutants/open/lb_port_124.sby``
+       ends in a counterexample at step 237 of one legal run (3-word lines,
+       answers 4 cycles after each event), where a read request leaves
+       ``bank_req`` two cycles early. The interface does not fix the time
+       between lines, so no case written from it can fail on this, and the
+       miter cannot prove it
+   * - draw 90: ``line_go`` at 0 in the ``row_count`` clear
+       (lb_read_engine.sv 347)
+     - proved (``verify/mutants/lb_port_347.sby``, PROVED). A lemma, proved by
+       k-induction with the row accounting, shows every ``row_count`` at 0 at
+       each line start, given the width rule
+   * - draw 100: the constant in ``bm_release <= 1'b0`` inverted
+       (lb_read_engine.sv 453)
+     - proved (``verify/mutants/lb_port_453.sby``, PROVED). ``bm_release``
+       differs only while ``bm_hold`` is 1, when the top ignores every event of
+       the port, and the comparison skips it there
+
+Each job compares the read engine with its mutant at the engine's ports
+(``verify/mutants/engine_miter.sv``). The rest of the partition is the same
+logic in both copies, and the engine's inputs from it are left free, so equal
+engine outputs in every cycle give equal partition outputs. Each job first
+proves a lemma about the unmutated engine, then the comparison by k-induction
+with every register of the two copies equal, taking the lemma as an
+assumption. The top's answers follow these rules of the interface (Buffer
+manager and Registers sections):
+
+- a model of the groups (free, full, one or two lines, frame end, both
+  pointers, the events' order and ``bm_hold``), in which the writer's line
+  ends and closes are free but a line goes only into a free group,
+- ``bm_lines`` and ``bm_eof`` from that model, at most 4 cycles after the
+  event, never stepping back to an older state,
+- ``bm_rd_width`` between 1 and 128 while lines are held, once the top has
+  taken every hold and release.
+
+453 needs none of them, and 347 only the width rule.
+
+``make verify-mutants`` runs ``verify/mutant_proofs.py`` twice. The first pass
+runs every ``verify/mutants/*.sby`` in a copy of the checkout under
+``build/verify/mutants/`` and prints one line per job: PROVED, FAILED,
+UNDECIDED (a time-out too) or ERROR. It exits non-zero unless every job is
+proved. A job names its mutant as a one-line change to an RTL file in comment
+lines, and the driver writes the changed copy, under a module name of its own,
+into the job's scratch folder. The second pass (``--control``) is the negative
+control. It runs the ``control`` task of each job, the same miter on a mutant
+that the bench catches (draws 15, 91 and 97), as a bounded search without the
+state correspondence, and fails unless each ends in a counterexample. On
+2026-12-28 the controls failed at steps 9 (117, 119), 7 (347) and 1 (453), on
+``bank_req`` or ``bm_release``.
+
+Notes and weaknesses:
+
+- Both copies start from zeros, as the sign-off tool's own proof of a mutant
+  does, and a hold can come in any cycle. Unknown power-up values are not
+  covered.
+- The writer is replaced by free line ends and closes under its group rule.
+  Whether the partition's own writer keeps that rule is not proved here.
+- The kit clock gate is a stand-in of its latch and AND
+  (``verify/mutants/kit_cells.sv``). The search for 124 runs on one clock with
+  the gates held open, which changes only the buffered words that
+  ``bank_req`` does not use.
+- PDR (abc) gave no result on the lemma of 347 in about 2 minutes, nor on
+  that of 119 in about 7, so the lemmas of 117, 119 and 347 are proved by
+  k-induction with strengthening invariants that are asserted and proved
+  with them. The lemma of 453 is proved by PDR.
 
 Simulation scripts
 ------------------
