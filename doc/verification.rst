@@ -531,7 +531,7 @@ them:
 
 A ``--only mutants`` run of the partition's configuration on this revision
 draws the same five survivors (``signoff run signoff/lb_port.toml --only
-mutants --out /var/cache/mut-port-runs/base -j 2``, 2026-12-28: ``PASS
+mutants -j 2`` with an out folder of its own, 2026-12-28: ``PASS
 mutants``, 27 of 30 caught in the ``all`` draw with 2 more proved equivalent,
 18 of 20 in the control draw with 1 more). We compared each with the
 unmutated RTL in SBY (below). Four change nothing at the ports under the

@@ -4,6 +4,7 @@ read_design_corners $::env(THREADS) $::env(TOP_MACRO_LIBS_SS) $::env(TOP_MACRO_L
 set_repair_rules
 source $::env(FLOW_DIR)/strips.tcl
 source /opt/signoff/sdc.tcl
+source $::env(FLOW_DIR)/clock_groups.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -35,19 +36,6 @@ proc new_buffer {name master x y} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# Clock insertion of the partition's registers (min, mean, max) at a corner, from its own views
-proc view_latency {corner clock} {
-  set handle [open $::env(PORT_VIEWS)/clocks_$corner.rpt]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  foreach line $lines {
-    if {[lindex $line 0] eq $clock} {
-      return [lrange $line 2 4]
-    }
-  }
-  error "the partition's $corner clock report has no line for $clock"
 }
 
 # A clock buffer driven from a net, placed at x y, with a net of its own on its output. Nets never
@@ -582,73 +570,6 @@ global_connect
 estimate_parasitics -placement
 write_db [file rootname $::env(OUT_ODB)]_tree.odb
 
-# TREE REPORT
-# Arrivals count from the scan mux output. A partition's registers are its pin plus its own insertion.
-proc spread {values} {
-  set total [tcl::mathop::+ {*}$values]
-  return [list [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-}
-
-proc register_group {name} {
-  foreach {group patterns} $::env(TOP_CLOCK_GROUPS) {
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        return $group
-      }
-    }
-  }
-  return other
-}
-
-proc tree_report {title clock} {
-  global port_pins sram_pins root_pin
-  set handle [open $::env(REPORT) a]
-  puts $handle "\n$title"
-  puts $handle [format "%-6s %-22s %6s %8s %8s %8s" corner sinks count min_ps mean_ps max_ps]
-  set windows {}
-  foreach corner {ss ff} {
-    set root [arrival [get_full_name $root_pin] $corner $clock]
-    lassign [::clock_arrival::measure $clock] name pins means
-    set registers {}
-    set groups {}
-    # Registers of the clock switch are clocked ahead of the root and are no sinks of the tree.
-    dict for {pin corners} $pins {
-      set time [expr {[ps [dict get $corners $corner]] - $root}]
-      if {$time >= 0} {
-        lappend registers $time
-        dict lappend groups [register_group [[[sta::sta_to_db_pin $pin] getInst] getName]] $time
-      }
-    }
-    foreach group [lsort [dict keys $groups]] {
-      set times [dict get $groups $group]
-      lassign [spread $times] group_min group_mean group_max
-      puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "top $group" [llength $times] \
-        $group_min $group_mean $group_max]
-    }
-    set ports [lmap iterm $port_pins {expr {[arrival [iterm_name $iterm] $corner $clock] - $root}}]
-    set srams [lmap iterm $sram_pins {expr {[arrival [iterm_name $iterm] $corner $clock] - $root}}]
-    lassign [spread $registers] top_min top_mean top_max
-    lassign [spread $ports] port_min port_mean port_max
-    lassign [spread $srams] sram_min sram_mean sram_max
-    lassign [view_latency $corner $::env(CTS_CORE_CLOCK)] inner_min inner_mean inner_max
-    puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "top registers" [llength $registers] \
-      $top_min $top_mean $top_max]
-    puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "partition pins" [llength $ports] \
-      $port_min $port_mean $port_max]
-    puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "partition registers" [llength $ports] \
-      [expr {$port_min + $inner_min}] [expr {$port_mean + $inner_mean}] [expr {$port_max + $inner_max}]]
-    puts $handle [format "%-6s %-22s %6d %8.1f %8.1f %8.1f" $corner "SRAM pins" [llength $srams] \
-      $sram_min $sram_mean $sram_max]
-    set low [expr {min($top_min, $port_min + $inner_min)}]
-    set high [expr {max($top_max, $port_max + $inner_max)}]
-    puts $handle [format "%-6s insertion %.1f ps, skew %.1f ps over all registers, SRAM pins %.1f ps ahead of the top's mean" \
-      $corner $high [expr {$high - $low}] [expr {$top_mean - $sram_mean}]]
-    dict set windows $corner [expr {$high - $low}]
-  }
-  close $handle
-  return $windows
-}
-
 close [open $::env(REPORT) w]
 set handle [open $::env(REPORT) a]
 puts $handle $late_line
@@ -657,7 +578,7 @@ puts $handle $port_line
 puts $handle $sram_line
 puts $handle $scan_line
 close $handle
-set windows [tree_report "clock tree from the scan mux output, estimated wires" core_tree]
+set windows [clock_group_report "clock tree from the scan mux output, estimated wires" core_tree]
 
 # CLOCK POWER
 # Clock buffers, their area and the clock network's power at TT-like default activity, as OpenSTA
@@ -696,7 +617,7 @@ source $::env(FLOW_DIR)/path_classes_top.tcl
 path_class_report "worst paths by class after the tree"
 
 # TIMING REPAIR
-repair_setup $::env(SETUP_MARGIN_PS)
+repair_setup $::env(TOP_SETUP_MARGIN_PS)
 clear_strips
 detailed_placement
 estimate_parasitics -placement
@@ -711,7 +632,7 @@ global_connect
 estimate_parasitics -placement
 timing_report "timing after setup and hold repair"
 path_class_report "worst paths by class after repair"
-tree_report "clock tree after repair, clk_isp from the scan mux output" $::env(CTS_CORE_CLOCK)
+clock_group_report "clock tree after repair, clk_isp from the scan mux output" $::env(CTS_CORE_CLOCK)
 report_violators
 report_end_paths
 
