@@ -1,11 +1,11 @@
 TOP_DIR := $(BUILD)/caryatid_lb
 
-cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE SETUP_MARGIN_PS CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
+cts_top_SETTINGS    := SS_LIBS FF_LIBS PLACE_DONT_USE TOP_SETUP_MARGIN_PS PORT_CLOCK_PIN CLOCK_PERIOD_PS CTS_CORE_CLOCK CTS_WIRE_LAYER \
                        SRAM_NAME $(filter TOP_CTS_% SRAM_CLOCK_%,$(.VARIABLES)) CORE_CLOCK_ROOT TOP_REPEATER_UM TOP_PORT_REPEATER_UM TOP_EARLY_REGISTERS TOP_EARLY_PS \
                        TOP_LEAF_TARGET_QUANTILE TOP_CLOCK_GROUPS TOP_SKEW_TARGET_PS \
                        TOP_PIN_BALANCE_PS TOP_DELAY_BUFFER_PS TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_HOLD_MARGIN_PS TOP_HOLD_BUFFER_PERCENT TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF
-groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
+groute_top_SETTINGS := SS_LIBS FF_LIBS PLACE_DONT_USE TOP_GROUTE_SETUP_MARGIN_PS CTS_WIRE_LAYER TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS \
                        TOP_ROUTE_LAYER_ADJUSTMENT TOP_ROUTE_FIRST_ITERATIONS TOP_ROUTE_CONGESTION_ITERATIONS TOP_MACRO_LIBS_SS TOP_MACRO_LIBS_FF \
                        SRAM_NAME TOP_CLOCK_GROUPS PORT_CLOCK_PIN CORE_CLOCK_ROOT CTS_CORE_CLOCK
 groute_top_LEVEL_SETTINGS := REPAIR_SLEW_MARGIN_PCT REPAIR_MAX_WIRE_UM REPAIR_KEEP_BUFFERS
@@ -31,7 +31,7 @@ define backend_top_rules
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
                               $(PORT_VIEWS)/clocks_ss.rpt $(PORT_VIEWS)/clocks_ff.rpt \
                               $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/cts_top.tcl $(FLOW_DIR)/path_classes_top.tcl \
-                              $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py
+                              $(FLOW_DIR)/strips.tcl $(FLOW_DIR)/layout_image.py $(FLOW_DIR)/clock_groups.tcl
 $(TOP_DIR)/cts.odb: $(TOP_DIR)/stamps/cts_top | $(PACKED)
 	$(call run,caryatid_lb,cts_top,\
 	  mkdir -p $(TOP_DIR)/cts && \

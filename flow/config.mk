@@ -138,6 +138,12 @@ caryatid_lb_UTILIZATION_RANGE ?= 0.43 0.60
 lb_port_PLACE_DENSITY     ?= 0.66
 caryatid_lb_PLACE_DENSITY ?= 0.60
 export SETUP_MARGIN_PS    ?= 0
+# The top's crossings to the partitions lost about 100 ps from the placement's wire estimate to
+# global route, while the tree stage's repair stopped at 0 ps. It now aims 60 ps above zero there,
+# where resizing and buffering are cheapest.
+export TOP_SETUP_MARGIN_PS ?= 60
+# Detailed route lost another 5 to 20 ps on the crossings against global route (R19, R26).
+export TOP_GROUTE_SETUP_MARGIN_PS ?= 20
 # Extracted wires came out slower than the estimate; repair leaves this share of the slew and
 # capacitance limits free. With 10% the top still had 67 pins over the limit after detailed route
 # (R18), most on the barrel's select nets.

@@ -26,7 +26,7 @@ write_db [file rootname $::env(OUT_ODB)]_unrepaired.odb
 # The incremental router stops on the overflow left at the partitions' edges (GRT-0232), so the
 # repaired design is routed again in full.
 repair_design_level
-repair_setup $::env(SETUP_MARGIN_PS)
+repair_setup $::env(TOP_GROUTE_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 5
 clear_strips
 detailed_placement
