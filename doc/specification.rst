@@ -323,6 +323,23 @@ tree about 50 ps early, and that offset is reported beside the skew. Pixel
 clocks stay inside their partition (insertion at most 350 ps, skew at most
 80 ps).
 
+Every register of both levels counts in the 100 ps, so no register is clocked
+with the SRAMs. The one planned offset inside the window is useful skew for
+cycle 4: the 1,120 return registers and return slot copies of the barrel
+(``u_barrel.return_data*``, ``u_barrel.return_slot*``) are clocked 25 ps
+ahead of the other registers, which gives the crossing from the return barrel
+to the partitions 25 ps and takes them from cycle 3. Release 1.0 clocked them
+50 ps early and the bank mux's select registers with the SRAMs, about 85 ps
+early, and its flat skew came out at 134.6 ps. The window is planned with
+room for the change from the estimate to extraction: the tree stage stops if
+its estimated skew exceeds 85 ps at SS or FF, and every later stage of the top
+reports the arrivals by register group.
+
+The builder's leaves in the die's corners, behind long-wire buffers, came
+about 90 ps after the median leaf. They get branches of their own from the
+root with repeaters at most 60 um apart, and every other leaf is evened to the
+80th percentile of the leaves rather than to the latest one.
+
 Power
 -----
 

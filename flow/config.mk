@@ -245,8 +245,12 @@ export TOP_ROUTE_LAYER_ADJUSTMENT ?= 0.15
 # The first route only gives repair its parasitics; the route after repair is the one kept.
 export TOP_ROUTE_FIRST_ITERATIONS ?= 3
 # In R11 fifteen passes after repair cut the overflow from 113 to 75 gcells, but setup came out at
-# -252 ps against -84 ps before repair, so the second pass is kept as short as the first.
+# -252 ps against -84 ps before repair, so the second pass is kept as short as the first. Ten passes
+# again cost cycle 4 62 ps of detours (R31).
 export TOP_ROUTE_CONGESTION_ITERATIONS ?= 3
+# Three passes left 31 gcells of one M4 row in the barrel one track over (R31). M4 keeps 12% of its
+# tracks back instead of 15%, as the router advises (GRT-0704).
+export TOP_ROUTE_M4_ADJUSTMENT ?= 0.12
 export TOP_ROUTE_ITERATIONS       ?= 64
 export TOP_ROUTE_THREADS          ?= 12
 

@@ -11,6 +11,7 @@ close [open $::env(REPORT) w]
 # Signals on M2 to M7 around the M7 reservation blockages of the floorplan, the clock on M4 to M7.
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set_global_routing_layer_adjustment $::env(TOP_SIGNAL_LAYERS) $::env(TOP_ROUTE_LAYER_ADJUSTMENT)
+set_global_routing_layer_adjustment M4 $::env(TOP_ROUTE_M4_ADJUSTMENT)
 # Overflow left after the iterations is reported, not fatal, so that its areas can be read.
 tee -append -file $::env(REPORT) [list global_route -congestion_iterations $::env(TOP_ROUTE_FIRST_ITERATIONS) \
   -congestion_report_file $::env(ROUTE_DIR)/congestion.rpt -allow_congestion -verbose]
