@@ -185,6 +185,7 @@ module caryatid_lb_tb;
   bit checking = 1'b0;
   bit status_checking = 1'b0;
   bit chaos = 1'b0;
+  bit scan_camera = 1'b0;        // camera beats timed on clk_scan in test mode
   realtime deadline_ns = 100000.0;
   int resets_applied = 0;
   int busy_tasks = 0;            // forked per-port sequences still running
@@ -697,8 +698,31 @@ module caryatid_lb_tb;
     end
 
     always @(negedge clk_pix[i])
-      camera_cycle(i);
+      if (!scan_camera)
+        camera_cycle(i);
   end
+
+  // In test mode the pixel side runs on clk_scan. Each beat is driven 2.5 ns before a rising edge and taken away
+  // 2.5 ns after it, so a pixel side that sampled on the falling edge would see no beat at all. The camera takes one
+  // clk_scan cycle in four, near the ratio of the core clock to the pixel clock in PARK, because the writer needs
+  // more than one core cycle per beat.
+  int scan_cycle = 0;
+
+  always @(negedge clk_scan)
+    if (scan_camera) begin
+      #2.5;
+      scan_cycle++;
+      for (int p = 0; p < PORTS; p++)
+        if (scan_cycle % 4 == 0)
+          camera_cycle(p);
+    end
+
+  always @(posedge clk_scan)
+    if (scan_camera) begin
+      #2.5;
+      for (int p = 0; p < PORTS; p++)
+        drive_idle(p);
+    end
 
   // WINDOW CHECKERS
   function automatic bit choose_ready(int p);
@@ -2537,6 +2561,28 @@ module caryatid_lb_tb;
         wait_done(after[p], 3000.0);
     end
     drain(4000.0);
+    scan_clock_frames();
+  endtask
+
+  // With test_mode = 1 and scan_en = 0 every register but the clock switch's runs on clk_scan, the pixel side of
+  // each port included, and a camera beat is sampled on the rising edge of clk_scan. The run ends in this mode.
+  task automatic scan_clock_frames();
+    Frame f [PORTS];
+    pulse_checking = 1'b0;
+    test_mode = 1'b1;
+    #20;
+    reset_all_ports(100.0);
+    scan_camera = 1'b1;
+    #400;
+    for (int p = 0; p < PORTS; p++) begin
+      push_config(p, 1 + p % 3, p[0]);
+      f[p] = push_frame(p, 2 + p % 4);
+      push_idle(p, 10);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_done(f[p], 10000.0);
+    drain(2000.0);
+    $display("test mode: %0d frames on clk_scan", PORTS);
   endtask
 
   // PER-PORT SEQUENCES
