@@ -1,0 +1,19 @@
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+plugin -i slang
+read_slang lb_packer.sv lb_clock_gate.sv lb_read_engine.sv kit_cells.sv lb_buffer_manager.sv caryatid_lb_14.sv --top caryatid_lb_14
+prep -top caryatid_lb_14
+setundef -zero -init
+
+[files]
+rtl/lb_packer.sv
+rtl/lb_clock_gate.sv
+rtl/lb_read_engine.sv
+verify/mutants/kit_cells.sv
+rtl/lb_buffer_manager.sv
+verify/mutants/open/caryatid_lb_14.sv
