@@ -486,48 +486,133 @@ more proved equivalent), and the first pass gave the same verdict for every
 mutant. The partition's run J leaves the five survivors of its own draw that
 the second table lists.
 
-For survivor 106 the ``frames`` run now ends with eight one-line frames of one
+For survivor 106 the ``frames`` run ends with eight one-line frames of one
 beat on every port, each after a one-line frame of another width, so that the
 frame's only line end reaches the top soon after its open. It did not catch
-the mutant. The other four got no test, for the reasons in the table. These
-reasons come from the interface and the mutant's place, and no run confirms
-them:
+the mutant, and the proof below shows why.
+
+For survivor 16 the ``stopped_clock`` run ends in test mode: ``test_mode`` =
+1 and ``scan_en`` = 0, with every port reset again for 100 ns on
+``clk_scan``. Each camera then sends one frame of 2 to 5 lines of 10 to 30
+pixels, one beat in four ``clk_scan`` cycles, and each beat is held only from
+2.5 ns before a rising edge of ``clk_scan`` to 2.5 ns after it. A pixel side
+that samples on the falling edge sees no beat, so its frame never comes out.
+The camera is slowed to one beat in four cycles because the writer needs more
+than one core cycle for each beat: at one beat a cycle ports 2 and 5 overran.
+The whole ``stopped_clock`` run took 1.1 s of the bench's 33.1 s in run M
+(below).
+
+Where a survivor has a proof, the check is an SBY file in ``verify/mutants/``
+that runs from the repository root (``sby -f
+verify/mutants/caryatid_lb_<number>.sby``). It puts the RTL beside a copy of
+the changed module with the mutant applied (marked ``MUTANT``), and the kit
+cells are modelled in ``verify/mutants/kit_cells.sv``. The copies must be
+made again if the module changes. Each proof was seen to fail once, on a
+scratch copy under ``build/`` with a mutant that the bench catches in the
+copy's place.
+
+The runs:
+
+- M: ``signoff run signoff/caryatid_lb.toml --only bench,mutants --out
+  /var/cache/mut-top-runs/m1 -j 1`` at 3fcaac5, 28 December 2026. ``PASS
+  bench 25 of 25 items passed`` (the runs took 33.1 s together) and ``PASS
+  mutants 2 of 2 items passed``: 28 of 30 caught in the ``all`` draw and 18
+  of 20 in the control draw (1 more equivalent). Mutant 16 is ``caught,
+  test=stopped_clock``, and 14, 18, 106 and 110 survive. The run took 51 min
+  at one job. The same check at 7db8d4a with two jobs (``--out
+  /var/cache/mut-top-runs/base``) took 24 min and left all five survivors.
+- P106: ``sby -f verify/mutants/caryatid_lb_106.sby``, abc pdr, ``DONE
+  (PASS, rc=0)`` after 69 s.
+- P110: ``sby -f verify/mutants/caryatid_lb_110.sby``, k-induction of depth 2
+  on smtbmc yices, ``successful proof by k-induction``, ``DONE (PASS, rc=0)``
+  after 4 min.
+- P14: ``sby -f verify/mutants/open/caryatid_lb_14.sby``, abc pdr, stopped
+  by its 40 min limit in frame 63 with no counterexample. Undecided.
+- P18: ``sby -f verify/mutants/open/caryatid_lb_18.sby``, abc pdr, stopped by
+  its 45 min limit in frame 32 with no counterexample. Undecided. Split in two
+  (``caryatid_lb_18_reader.sby`` and ``caryatid_lb_18_width.sby``, both in
+  ``verify/mutants/open/``), abc pdr, each stopped by its 25 min limit with
+  no counterexample, the reader in frame 31 and the loop in frame 40.
+  Undecided.
+
+The undecided checks stay in ``verify/mutants/open/``, apart from the proofs,
+so that they can be run again but take no part in the proofs' runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - top survivor
-     - why the bench does not see it
+     - what settles it
    * - 14: ``u_clock_root.rst_manager_n`` stuck at 1 (lb_clock_root.sv 72)
-     - the buffer manager loses its own reset, but every core reset holds
-       every port, and ``bm_hold`` frees every group and clears both
-       pointers of the port (interface, Buffer manager), so no pin can tell
+     - open. The manager then loses its own reset, and only ``bm_hold``
+       clears it, two to four cycles later than the reset would. The answers
+       differ in those cycles, and port 0's reader and writer must not act on
+       them. ``caryatid_lb_14.sby`` puts port 0's writer and reader in a loop
+       with the manager with and without its reset, and checks that every
+       answer is equal wherever port 0 acts on it (grant for a group's first
+       word, line count and end of frame once ``answer_wait`` has run out,
+       width and border at a frame start). P14 ended undecided, which is no
+       proof. We expect a split to decide it: the manager alone, equal
+       answers once a port has been out of hold for 7 cycles and has sent no
+       event that they depend on, and the partition, which acts on no answer
+       sooner
    * - 16: ``clk_scan`` into port 5's pixel-clock scan mux inverted
        (lb_clock_mux.sv 16)
-     - the leg is selected only with ``test_mode`` = 1, and the RTL has no
-       scan chains, so no RTL run can see it. Whether the netlist's scan
-       shift simulation sees a chain that shifts on the falling edge was not
-       checked
+     - caught by the test-mode frames of ``stopped_clock`` in run M:
+       ``port 5: frame 16 (3 lines of 30 pixels) not delivered within 10000
+       ns``, as in a hand-built run of the bench on the tool's mutated RTL.
+       The same run passes with no mutant on
    * - 18: an address bit of a constant write into port 4's ``row_filled``
-     - the write moves one row's entry of the read engine's own bookkeeping,
-       which the interface does not describe, so we could not place a case
-       that shows it
+     - open. The mutant leaves ``row_filled[1]`` as it is when a line
+       starts, where the design clears it. At the end of every line each row
+       has had as many words returned as it has popped, provided that the
+       frame's width is 1 to 128 words, so the count is already 0 there. Where
+       it is 0 the mutant takes the design's next state, so the assertion that
+       ``row_filled[1]`` is 0 at every line start of the design would prove
+       the mutant unobservable without a second copy.
+       ``caryatid_lb_18.sby`` asserts it with port 4's config, writer and
+       reader in a loop with the buffer manager, and P18 ended undecided.
+       The split asserts it on the reader alone, with widths of 1 to 128
+       assumed at each frame start, and asserts that assumption in the loop.
+       Neither is a proof. A first run of the reader alone failed in frame 2
+       because the unpacked arrays of the read engine start from any value,
+       which ``setundef -init`` leaves alone, so it now starts in a hold
    * - 106: ``open`` of camera 5 inverted in the buffer manager
        (lb_buffer_manager.sv 32)
-     - the manager takes ``bm_wr_width`` and ``bm_wr_ctrl`` one cycle after
-       the open instead of at it. That shows only if the frame's first line
-       end reaches the top in the very next cycle, which the interface
-       allows. The one-beat frames did not do it, so the partition appears to
-       leave at least two cycles
+     - proved unobservable (P106). The mutant takes a frame's width and
+       control into the manager one cycle late, so only a line end of the
+       frame in the cycle after the open register could store the old width.
+       The proof runs port 5's writer (``lb_packer``) and reader
+       (``lb_read_engine``), the barrel's line-end register and both managers
+       together, with every register from zero and the unpacked arrays from
+       any value, and every answer to every port is equal. The
+       config and FIFO outputs, ``bank_slot``, ``bank_ret``, ``win_ready``,
+       the hold sequence, the reset, every release and the other ports'
+       events are free. ``bm_hold`` is ``core_hold`` one cycle later, as
+       ``lb_port_reset`` writes it. The mutant shows only where the line end
+       enters the partition's request register in the cycle after
+       ``bm_open``, which the interface allows. Reading ``lb_packer``, its
+       steps (open, data, line end) and the write queue put it there three
+       cycles after ``bm_open`` at the earliest, so no port can show it. The
+       manager's answers are its only outputs and go only to the partitions,
+       so equal answers leave every port of the top unchanged. With mutant 105 (camera 5's
+       ``write_lines`` left at 1 by a hold) in its place, in
+       ``build/fail106``, pdr found an answer different in frame 18 (``FAIL``;
+       SBY then failed to write the trace, so the run ended in ``ERROR``)
    * - 110: ``frame_go`` stuck at 1 for port 1's ``last_word``
        (lb_read_engine.sv 398)
-     - the read engine takes the width from ``bm_rd_width`` in every cycle
-       instead of at the frame's start. From the start to the frame's release
-       the reader's oldest group belongs to the frame, so the width is the
-       same. ``width_change`` holds ``win_ready`` low over a frame's last
-       lines while the next frame, of another width, is written, and does not
-       see it either
+     - proved unobservable (P110). The mutant loads ``last_word`` in every
+       ``READ_IDLE`` cycle, and the design only as it leaves ``READ_IDLE``,
+       with the same value. ``last_word`` is read only in ``READ_FETCH``.
+       The proof runs the read engine and its mutant on the same free inputs,
+       with any clock (multiclock) and the same start state, whatever it is,
+       and shows every register equal but ``last_word`` in ``READ_IDLE``,
+       and every output equal. The read engine's outputs are its only link to
+       the rest of ``lb_port``, so every port of the top is unchanged. With
+       mutant 95 (a constant bit of ``line_offset`` at the frame start
+       inverted) in its place, in ``build/fail110``, the base case failed at
+       step 1 (``DONE (FAIL, rc=2)``)
 
 We judged the partition's five survivors unobservable at the ports. Reading
 the RTL gave these reasons, and no bench run confirms them:
