@@ -1,9 +1,9 @@
-// Logic stand-in of the kit's clock gate for formal tools, which cannot read the kit's UDP models.
+// Functional models of the kit cells that the RTL instantiates, for formal checks.
 module ICGx1_ASAP7_75t_R (
-  output logic GCLK,
+  input  logic CLK,
   input  logic ENA,
   input  logic SE,
-  input  logic CLK
+  output logic GCLK
 );
 
   logic enable_latched;
@@ -15,5 +15,42 @@ module ICGx1_ASAP7_75t_R (
   end
 
   assign GCLK = CLK & enable_latched;
+
+endmodule
+
+module DFFHQNx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic D,
+  output logic QN
+);
+
+  logic state;
+
+  always_ff @(posedge CLK) begin
+    state <= D;
+  end
+
+  assign QN = !state;
+
+endmodule
+
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = !A;
+
+endmodule
+
+module AO22x2_ASAP7_75t_R (
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2,
+  output logic Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2);
 
 endmodule
