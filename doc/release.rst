@@ -7,7 +7,8 @@ commit, databases and runs, with which verdicts, and what stays open.
 Release commit
 --------------
 
-Release 1.0 is commit ``1e56951``, tagged ``v1.0``. The commits after it
+Release 1.0 is commit ``1e56951``. The tag ``v1.0`` that was made for it is
+not in the repository, so the release is named by its commit. The commits after it
 change documents and run records, and two targets of the Makefile that run
 our own checks: ``verify-mode-switch`` gives the mode-switch simulation the
 top's final database (716a556), and ``make signoff`` runs ``make -k verify

@@ -12,7 +12,8 @@ barrel, the buffer manager and the core clock root.
 
 ## Release 1.0
 
-Release 1.0 is commit 1e56951 (tag `v1.0`). A fresh clone built both levels
+Release 1.0 is commit 1e56951; it is named by its commit, since the tag
+made for it is not in the repository. A fresh clone built both levels
 by make, stage by stage and from RTL (the partition R25, the top R27 with
 its two ECO rounds and its clock-leaf ECO), at commits c91d352 to 31a18b0,
 whose stage inputs are those of 1e56951 (the stamps hash their content). At
@@ -53,6 +54,7 @@ are estimates.
 | top router violations, DRC, LVS | 0 | 0 after the clock-leaf ECO (the router's report); drc passes 3 of 3 items (411 windows), lvs 7 of 7, routing 6 of 6 (0 opens, 0 shorts in 56,120 nets) | R27, 1e56951 |
 | core clock insertion, skew | <= 595 ps, <= 100 ps over both levels | flat on R27 with R25, FULL and PARK: 525.5 ps and 134.6 ps at SS (skew over the limit: listed miss), 326.9 ps and 90.9 ps at FF | R27 (own script) |
 | SRAM clock pins ahead of the registers | about 50 ps | 59.1 ps SS, 52.5 ps FF, flat | R27 (own script) |
+| pixel clock insertion, skew in each partition | <= 350 ps, <= 80 ps | 104.5 ps and 9.0 ps at SS, flat, the worst of the eight | R27 (own script) |
 | SLVT share | <= 35% at each level | 0% (LVT and RVT only): partition 24,261 cells, top 47,983 | own check on R25 and R27 |
 | static IR drop | 1% partition, 2% top | partition 0.21% VDD, 0.16% VSS; top 1.61% VDD (11.3 mV), 1.76% VSS (12.3 mV); estimates, static with ideal supplies at the M9 pins | R25, R27, 1e56951 |
 | power on the workload | none | partition 6.73 mW; top 295.1 mW with the eight partitions counted at 6.73 mW each (estimate, typical SRAM model) | R25, R27, 1e56951 |
