@@ -131,12 +131,46 @@ $(HANDOFF)/READBACK.txt: $(HANDOFF_VIEWS) $(addprefix $(FLOW_DIR)/,handoff_gds.p
 	  ! grep -n '\.sdc line' $@.part && \
 	  mv $@.part $@)
 
+# MODELS AGAINST NETLISTS
+# Each level's models with their boundary SDC, and its netlist with the plain SDC and SPEF, one corner a
+# session, give the worst slack of every port group. The step fails where a group misses through a model
+# while the netlist meets it, or where the model reads more than the tolerance above the netlist.
+HANDOFF_COMPARE_MODES      ?= $(HANDOFF_MODES)
+HANDOFF_COMPARE_CORNERS    ?= ss ff
+HANDOFF_MODEL_TOLERANCE_PS ?= 1
+HANDOFF_COMPARED := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_COMPARE_MODES),\
+                      $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(level)_$(mode)_$(corner))))
+handoff_ports = LIBS='$(2)' NETLIST=$(strip $(3)) TOP=$(strip $(4)) SPEF='$(strip $(5))' SDC=$(strip $(6)) OUT=$(strip $(1)) \
+                $(STA) $(FLOW_DIR)/handoff_ports.tcl
+handoff_netlist_libs = $(call handoff_libs,$(2)) \
+                       $(if $(filter caryatid_lb,$(1)),$(SRAM_LIB) $(HANDOFF)/lib/lb_port_$(3)_$(2).lib)
+
+$(HANDOFF)/PORTS.txt: $(foreach level,$(LEVELS),$(HANDOFF)/netlist/$(level).v $(HANDOFF)/spef/$(level).spef \
+                        $(foreach mode,$(HANDOFF_COMPARE_MODES),$(HANDOFF)/sdc/$(level)_$(mode).sdc \
+                          $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib \
+                            $(HANDOFF)/lib/lb_port_$(mode)_$(corner).lib $(HANDOFF)/sdc/$(level)_$(mode)_$(corner)_boundary.sdc))) \
+                      $(addprefix $(FLOW_DIR)/,handoff_wrapper.py handoff_ports.tcl handoff_ports.py)
+	$(call handoff_run,ports,$(HANDOFF)/ports,\
+	  rm -f $(HANDOFF)/ports/*.txt && \
+	  $(foreach level,$(LEVELS),\
+	    $(PYTHON) $(FLOW_DIR)/handoff_wrapper.py $(HANDOFF)/netlist/$(level).v $(level) $(HANDOFF)/ports/$(level)_wrapper.v && \
+	    $(foreach mode,$(HANDOFF_COMPARE_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+	      $(call handoff_ports,$(HANDOFF)/ports/$(level)_$(mode)_$(corner)_model.txt,\
+	        $(call handoff_libs,$(corner)) $(HANDOFF)/lib/$(level)_$(mode)_$(corner).lib,\
+	        $(HANDOFF)/ports/$(level)_wrapper.v,$(level)_wrapper,,$(HANDOFF)/sdc/$(level)_$(mode)_$(corner)_boundary.sdc) && \
+	      $(call handoff_ports,$(HANDOFF)/ports/$(level)_$(mode)_$(corner)_netlist.txt,\
+	        $(call handoff_netlist_libs,$(level),$(corner),$(mode)),\
+	        $(HANDOFF)/netlist/$(level).v,$(level),$(HANDOFF)/spef/$(level).spef,$(HANDOFF)/sdc/$(level)_$(mode).sdc) &&))) \
+	  $(PYTHON) $(FLOW_DIR)/handoff_ports.py --tolerance $(HANDOFF_MODEL_TOLERANCE_PS) --table $(HANDOFF)/ports/table.txt \
+	    $(HANDOFF)/ports $(HANDOFF_COMPARED) && \
+	  cp $(HANDOFF)/ports/table.txt $@)
+
 # MANIFEST
-$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF)/READBACK.txt $(FLOW_DIR)/handoff_manifest.py
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF)/READBACK.txt $(HANDOFF)/PORTS.txt $(FLOW_DIR)/handoff_manifest.py
 	$(PYTHON) $(FLOW_DIR)/handoff_manifest.py $(HANDOFF) > $@.part
 	mv $@.part $@
 
 handoff: $(HANDOFF)/MANIFEST.txt
 
 # A session on the top takes about 3 GB, so the views are built one after another even under make -j.
-.NOTPARALLEL: $(HANDOFF)/READBACK.txt $(HANDOFF)/MANIFEST.txt
+.NOTPARALLEL: $(HANDOFF)/READBACK.txt $(HANDOFF)/PORTS.txt $(HANDOFF)/MANIFEST.txt
