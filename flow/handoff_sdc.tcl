@@ -11,7 +11,14 @@ foreach corner {ss ff tt} {
 }
 read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
-read_spef $::env(SPEF)
+
+# PARASITICS
+# The SPEF is read into every corner. Read once without a corner, it left FF and TT timed about 3% fast
+# against a session of that corner alone, and each port budget there counted from a reference arrival
+# that no model or netlist session sees.
+foreach corner {ss ff tt} {
+  read_spef -corner $corner $::env(SPEF)
+}
 
 # MODE CONSTRAINTS
 set ::clock_tree_built 1
