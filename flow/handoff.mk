@@ -84,6 +84,7 @@ $(HANDOFF)/sdc/$(1)_%.sdc: $(HANDOFF_FINAL_$(1))/$(1).v $(HANDOFF_FINAL_$(1))/$(
                            | $(HANDOFF_PACKED)
 	$(call handoff_run,sdc_$(1)_$$*,$$(@D),\
 	  NETLIST=$(HANDOFF_FINAL_$(1))/$(1).v SPEF=$(HANDOFF_FINAL_$(1))/$(1).spef LEVEL=$(1) MODE=$$* \
+	  MODEL_DERATED=$(if $(filter caryatid_lb,$(1)),1,0) \
 	  MODE_SDC=constraints/$(1).$$*.sdc OUT_DIR=$$(@D) MACRO_LEFS='$(HANDOFF_LEFS_$(1))' \
 	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)='$(call handoff_libs,$(corner)) \
 	    $(if $(filter caryatid_lb,$(1)),$(SRAM_LIB) $(HANDOFF_PORT_VIEWS)/lb_port_$$*_$(corner).lib)') \

@@ -13,9 +13,9 @@ read_verilog $::env(NETLIST)
 link_design $::env(LEVEL)
 
 # PARASITICS
-# The SPEF is read into every corner. Read once without a corner, it left FF and TT timed about 3% fast
-# against a session of that corner alone, and each port budget there counted from a reference arrival
-# that no model or netlist session sees.
+# The SPEF is read into every corner. Read once without a corner, it left FF and TT timed fast against a
+# session of that corner alone (FF by about 3%), and each port budget there counted from a reference
+# arrival that no model or netlist session sees.
 foreach corner {ss ff tt} {
   read_spef -corner $corner $::env(SPEF)
 }
@@ -28,10 +28,12 @@ write_sdc -no_timestamp $name.sdc
 
 # BOUNDARY CONSTRAINTS
 # A timing model has no registers to refer to, so a port delay that counts from a register's clock pin
-# takes in that pin's clock arrival at the corner, as the timer would: late for an input's -max and an
-# output's -min, early for the others. Cell and pin constraints are inside the model, and so are the
-# derates. Timing is brought up to date first, since the constraints read after the last reference have
-# dropped the arrivals.
+# takes in that pin's clock arrival at the corner, as the timer does on the netlist: the late arrival for
+# -max and the early one for -min, at inputs and outputs alike. Cell and pin constraints are inside the
+# model. The top's model carries the derates in every arc, so they are dropped here (MODEL_DERATED 1). The
+# partition's views carry them in their check arcs alone, because the top derates their delay arcs like
+# any cell's, so the partition's boundary SDC keeps them. Timing is brought up to date first, since the
+# constraints read after the last reference have dropped the arrivals.
 report_worst_slack -max
 set handle [open $name.sdc]
 set lines [split [string map [list "\\\n" ""] [read $handle]] "\n"]
@@ -41,7 +43,7 @@ foreach corner {ss ff tt} {
   puts $handle "# $::env(LEVEL) $::env(MODE) at $corner, at the ports of its timing model"
   set dropped 0
   foreach line $lines {
-    if {[regexp {^(#|current_design|set_timing_derate|$)} $line]} {
+    if {[regexp {^(#|current_design|$)} $line] || ($::env(MODEL_DERATED) && [regexp {^set_timing_derate} $line])} {
       continue
     }
     if {[regexp {^(set_\w+_delay) (\S+) (-clock \[get_clocks \{([^\}]+)\}\].*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} \
@@ -49,7 +51,7 @@ foreach corner {ss ff tt} {
       if {![regexp -- {-(min|max)\M} $options -> bound]} {
         error "no -min or -max in: $line"
       }
-      set late [expr {($command eq "set_input_delay") == ($bound eq "max")}]
+      set late [expr {$bound eq "max"}]
       set vertex [lindex [[sta::find_pin $pin] vertices] 0]
       set arrivals [::clock_arrival::edges $vertex rise [expr {$late ? "max" : "min"}]]
       set latency [sta::time_sta_ui [dict get $arrivals [list $clock $corner rise]]]

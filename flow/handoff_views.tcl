@@ -24,7 +24,41 @@ read_sdc $::env(MODE_SDC)
 
 if {$step eq "arcs"} {
   view_arcs::restore_port_delays
+
+  # OUTPUT ARRIVALS WITH DERATES
+  # The model is read without derates, so its outputs' arrivals must carry them as its check arcs do.
+  # view_arcs::measure takes them at nominal delays, as the partition's views need, so they are taken
+  # here first and replace its figures.
+  set outputs [get_ports -quiet [lmap port [get_ports -quiet *] \
+    {expr {[get_property $port direction] eq "output" ? [get_name $port] : [continue]}}]]
+  set derated {}
+  dict for {clock_port name} [view_arcs::clock_ports] {
+    set clock [get_clocks $name]
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $outputs {
+      foreach rf {rise fall} {
+        view_arcs::keep derated [list [get_name $port] $clock_port $rf] [view_arcs::figure out $port $rf $clock]
+      }
+    }
+    unset_output_delay -clock $clock $outputs
+  }
   view_arcs::measure $::env(ARCS) $::env(VIEW_DATA_SLEWS_PS)
+
+  set handle [open $::env(ARCS)]
+  set lines [split [string trimright [read $handle] "\n"] "\n"]
+  close $handle
+  set handle [open $::env(ARCS) w]
+  foreach line $lines {
+    if {[regexp {^out (\S+) (\S+) (\S+) \S+ \S+ (\S+)$} $line -> port clock_port rf load]} {
+      if {![dict exists $derated [list $port $clock_port $rf]]} {
+        close $handle
+        error "handoff_views.tcl: no derated arrival at $port from $clock_port ($rf)"
+      }
+      set line [format "out %s %s %s %.3f %.3f %s" $port $clock_port $rf {*}[dict get $derated [list $port $clock_port $rf]] $load]
+    }
+    puts $handle $line
+  }
+  close $handle
   exit
 }
 
