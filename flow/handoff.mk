@@ -139,6 +139,11 @@ $(HANDOFF)/READBACK.txt: $(HANDOFF_VIEWS) $(addprefix $(FLOW_DIR)/,handoff_gds.p
 HANDOFF_COMPARE_MODES      ?= $(HANDOFF_MODES)
 HANDOFF_COMPARE_CORNERS    ?= ss ff
 HANDOFF_MODEL_TOLERANCE_PS ?= 1
+# The specification times setup at SS alone, and the FF models carry each output's earliest change, so
+# setup at FF is tabulated and not judged. The asynchronous inputs are bounded by set_max_delay to the
+# first stages of their synchronizers, which a model can't carry, so only the netlist times them.
+HANDOFF_UNJUDGED     ?= setup:ff
+HANDOFF_NETLIST_ONLY ?= caryatid_lb:core_clk_sel caryatid_lb:rst_core_n caryatid_lb:rst_pix<i>_n lb_port:rst_pix_n
 HANDOFF_COMPARED := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_COMPARE_MODES),\
                       $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(level)_$(mode)_$(corner))))
 handoff_ports = LIBS='$(2)' NETLIST=$(strip $(3)) TOP=$(strip $(4)) SPEF='$(strip $(5))' SDC=$(strip $(6)) OUT=$(strip $(1)) \
@@ -163,6 +168,7 @@ $(HANDOFF)/PORTS.txt: $(foreach level,$(LEVELS),$(HANDOFF)/netlist/$(level).v $(
 	        $(call handoff_netlist_libs,$(level),$(corner),$(mode)),\
 	        $(HANDOFF)/netlist/$(level).v,$(level),$(HANDOFF)/spef/$(level).spef,$(HANDOFF)/sdc/$(level)_$(mode).sdc) &&))) \
 	  $(PYTHON) $(FLOW_DIR)/handoff_ports.py --tolerance $(HANDOFF_MODEL_TOLERANCE_PS) --table $(HANDOFF)/ports/table.txt \
+	    $(foreach item,$(HANDOFF_UNJUDGED),--unjudged '$(item)') $(foreach item,$(HANDOFF_NETLIST_ONLY),--netlist-only '$(item)') \
 	    $(HANDOFF)/ports $(HANDOFF_COMPARED) && \
 	  cp $(HANDOFF)/ports/table.txt $@)
 

@@ -1,12 +1,14 @@
 """Compares each level's timing models, read with their boundary SDC, with its netlist, port group by port group.
 
-  python3 flow/handoff_ports.py [--tolerance PS] [--table FILE] FOLDER LEVEL_MODE_CORNER...
+  python3 flow/handoff_ports.py [--tolerance PS] [--table FILE] [--unjudged CHECK:CORNER]...
+                                [--netlist-only LEVEL:GROUP]... FOLDER LEVEL_MODE_CORNER...
 
 FOLDER holds NAME_model.txt and NAME_netlist.txt for each NAME, as flow/handoff_ports.tcl writes them. A port
 group is the ports of one name without bit index and port number (win<i>_ready, scan_in). The run fails when
 a group misses through the model while the netlist meets it, when the model reads more than the tolerance
 above the netlist, or when a report is missing, cut short, holds a line it does not parse, or times other
-ports or groups than its twin.
+ports or groups than its twin. A check at a corner named unjudged is tabulated only, and a group named
+netlist-only may be timed through the netlist alone.
 """
 import argparse
 import re
@@ -59,8 +61,17 @@ def worst_by_group(slacks):
     return worst, groups
 
 
-def compare(name, model, netlist, tolerance):
+def split_name(name):
+    """LEVEL, MODE and CORNER of LEVEL_MODE_CORNER; the level may hold underscores."""
+    parts = name.split("_")
+    if len(parts) < 3:
+        raise ValueError(f"{name} is not LEVEL_MODE_CORNER")
+    return "_".join(parts[:-2]), parts[-2], parts[-1]
+
+
+def compare(name, model, netlist, tolerance, unjudged=(), netlist_only=()):
     """Rows of the table and the failures of one level, mode and corner."""
+    level, _, corner = split_name(name)
     rows, failures = [], []
     if set(model) != set(netlist):
         only = sorted(set(model) ^ set(netlist))
@@ -74,6 +85,10 @@ def compare(name, model, netlist, tolerance):
             if key not in model_worst and key not in netlist_worst:
                 continue
             if (key in model_worst) != (key in netlist_worst):
+                if key in netlist_worst and (level, group) in netlist_only:
+                    slack, port = netlist_worst[key]
+                    rows.append((name, group, check, None, slack, None, "netlist only", "", port))
+                    continue
                 side = "model" if key in model_worst else "netlist"
                 failures.append(f"{name} {group} {check}: timed through the {side} alone")
                 continue
@@ -86,7 +101,9 @@ def compare(name, model, netlist, tolerance):
                 verdict = "FAIL optimistic"
             else:
                 verdict = "ok"
-            if verdict != "ok":
+            if verdict != "ok" and (check, corner) in unjudged:
+                verdict = "not judged"
+            elif verdict != "ok":
                 failures.append(f"{name} {group} {check}: model {model_slack:+.1f} ps ({model_port}), "
                                 f"netlist {netlist_slack:+.1f} ps ({netlist_port}): {verdict[5:]}")
             rows.append((name, group, check, model_slack, netlist_slack, difference, verdict, model_port, netlist_port))
@@ -97,10 +114,16 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tolerance", type=float, default=1.0, help="model slack allowed above the netlist's (ps)")
     parser.add_argument("--table", type=Path, help="file for the table, written whether the run passes or not")
+    parser.add_argument("--unjudged", action="append", default=[], metavar="CHECK:CORNER",
+                        help="a check at a corner that is tabulated but never fails")
+    parser.add_argument("--netlist-only", action="append", default=[], metavar="LEVEL:GROUP",
+                        help="a port group that only the netlist times")
     parser.add_argument("folder", type=Path)
     parser.add_argument("names", nargs="+", help="LEVEL_MODE_CORNER of each pair of reports")
     args = parser.parse_args()
 
+    unjudged = {tuple(item.split(":", 1)) for item in args.unjudged}
+    netlist_only = {tuple(item.split(":", 1)) for item in args.netlist_only}
     rows, failures = [], []
     for name in args.names:
         try:
@@ -109,17 +132,24 @@ def main():
         except ValueError as error:
             failures.append(f"{name}: {error}")
             continue
-        found, failed = compare(name, model, netlist, args.tolerance)
+        found, failed = compare(name, model, netlist, args.tolerance, unjudged, netlist_only)
         rows += found
         failures += failed
 
     lines = [f"Model against netlist, worst slack of each port group (ps); tolerance {args.tolerance:.1f} ps",
+             f"not judged: {' '.join(sorted(args.unjudged)) or '-'}; netlist only: {' '.join(sorted(args.netlist_only)) or '-'}",
              f"{'view':24} {'group':18} {'check':5} {'model':>9} {'netlist':>9} {'diff':>7}  {'verdict':18} worst port (model, netlist)"]
+
+    def number(value, width):
+        return f"{'-':>{width}}" if value is None else f"{value:+{width}.1f}"
+
     for name, group, check, model_slack, netlist_slack, difference, verdict, model_port, netlist_port in rows:
-        ports = model_port if model_port == netlist_port else f"{model_port}, {netlist_port}"
-        lines.append(f"{name:24} {group:18} {check:5} {model_slack:+9.1f} {netlist_slack:+9.1f} {difference:+7.1f}  "
-                     f"{verdict:18} {ports}")
-    lines.append(f"{len(rows) - sum(row[6] != 'ok' for row in rows)} passed, {len(failures)} failed")
+        ports = model_port if model_port in (netlist_port, "") else f"{model_port}, {netlist_port}"
+        ports = ports or netlist_port
+        lines.append(f"{name:24} {group:18} {check:5} {number(model_slack, 9)} {number(netlist_slack, 9)} "
+                     f"{number(difference, 7)}  {verdict:18} {ports}")
+    passed = sum(not row[6].startswith("FAIL") for row in rows)
+    lines.append(f"{passed} passed, {len(failures)} failed")
     text = "\n".join(lines) + "\n"
     if args.table:
         args.table.write_text(text)

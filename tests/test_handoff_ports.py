@@ -103,3 +103,22 @@ def test_group_timed_on_one_side_fails(tmp_path):
     result, _ = run(tmp_path, with_slack("rst_core_n", "setup", 100.0))
     assert result.returncode == 1
     assert "alone" in result.stderr
+
+
+def test_unjudged_check_is_tabulated_only(tmp_path):
+    (tmp_path / "top_full_ff_model.txt").write_text(report(with_slack("win0_ready", "setup", 20.0)))
+    (tmp_path / "top_full_ff_netlist.txt").write_text(report(NETLIST))
+    result = subprocess.run([sys.executable, str(SCRIPT), "--unjudged", "setup:ff", str(tmp_path), "top_full_ff"],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "not judged" in result.stdout
+
+
+def test_listed_netlist_only_group_passes(tmp_path):
+    (tmp_path / "top_full_ff_model.txt").write_text(report(NETLIST))
+    (tmp_path / "top_full_ff_netlist.txt").write_text(report(with_slack("rst_core_n", "setup", 100.0)))
+    command = [sys.executable, str(SCRIPT), str(tmp_path), "top_full_ff"]
+    assert subprocess.run(command, capture_output=True, text=True).returncode == 1
+    result = subprocess.run(command[:2] + ["--netlist-only", "top:rst_core_n"] + command[2:], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "netlist only" in result.stdout
