@@ -38,6 +38,15 @@ report_worst_slack -max
 set handle [open $name.sdc]
 set lines [split [string map [list "\\\n" ""] [read $handle]] "\n"]
 close $handle
+
+# The top's model holds the SDC's driver of each clock port (MODEL_DERATED 1), so its boundary SDC drives
+# those ports with nothing.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {[$source is_top_level_port]} { lappend clock_ports [get_name $source] }
+  }
+}
 foreach corner {ss ff tt} {
   set handle [open ${name}_${corner}_boundary.sdc w]
   puts $handle "# $::env(LEVEL) $::env(MODE) at $corner, at the ports of its timing model"
@@ -59,6 +68,9 @@ foreach corner {ss ff tt} {
         set latency [expr {-$latency}]
       }
       set line [format "%s %.4f %s%s" $command [expr {$delay + $latency}] $options $ports]
+    }
+    if {$::env(MODEL_DERATED) && [regexp {^set_driving_cell .*\[get_ports \{([^\}]+)\}\]$} $line -> port] && $port in $clock_ports} {
+      continue
     }
     if {[regexp {get_pins|get_cells|get_nets} $line]} {
       incr dropped

@@ -14,10 +14,25 @@ if {$step eq "arcs"} {
 }
 
 # CONSTRAINTS
-# The model must not count the SoC's driver into every arc, so the SDC's driving cells are dropped.
+# The model must not count the SoC's driver into every data arc, so the SDC's driving cells are dropped
+# on the data inputs. They stay on the clock ports: the netlist times that driver into the pin's own wire,
+# which a model pin can't carry, and the reader that drove the model's lumped pin instead came out 1.3 ps
+# early at FF and 6.3 ps at SS. The boundary SDC leaves those ports undriven.
 # A generated clock on a window clock output makes the model time that pin against itself and lose
 # its arc from the core clock, so the window clocks stay plain clock paths here.
-proc set_driving_cell {args} {}
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[$source is_top_level_port]} { lappend clock_ports [get_name $source] }
+    }
+  }
+  set ports [lmap port [lindex $args end] {expr {[get_name $port] in $clock_ports ? $port : [continue]}}]
+  if {[llength $ports]} {
+    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
+  }
+}
 proc create_generated_clock {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
