@@ -764,6 +764,24 @@ or hold ``win<i>_ready`` 2.4 ps longer after its ``win<i>_clk`` edge than the
 boundary SDC asks. This is listed under Open items. Every top model uses the
 SRAM's typical view at every corner, so its figures are estimates.
 
+The cause lies in the boundary SDC, not in the model (``runs/handoff_models.rst``).
+``flow/handoff_sdc.tcl`` timed SS, FF and TT in one session with the SPEF
+read once, which left FF timed about 3% fast, so the input delays at the FF
+model's ports counted from a reference arrival that was early by 12.9 ps on
+a test database. The same script counted each output's ``-min`` from the
+late reference arrival, and the top's output arcs carried no derates, two
+errors of 67 and 27 ps that hid each other. Since this revision the SPEF is
+read into each corner, every budget counts from the arrival on the side of
+its check, the top's output arcs carry the derates, and ``make handoff``
+compares every port group through the models with the netlist
+(``PORTS.txt``). The top's models also hold the specified driver
+(``BUFx4f_ASAP7_75t_R``) of each clock pin, because the netlist times it
+into the pin's own wire, and their boundary SDC drives the clock ports with
+nothing. An SoC that counts its own clock driver into the pin adds the same
+offset to every arc from that pin, which cancels where the window ports are
+timed against ``win<i>_clk``. The hand-off of release 1.0 has not been made
+again with these scripts, so the figures above are those of the release.
+
 Open items
 ----------
 
@@ -785,8 +803,8 @@ FF. Open items:
      - 134.6 ps at SS over the registers of both levels against 100 ps on R27's finals (90.9 ps at FF; R24 135.9 ps, R20 127.2 ps); its ends are the bank read-select registers clocked with the SRAMs, the return registers clocked early by useful skew and the barrel's request registers beside the banks (Clocks, above)
      - R27 (own script and a one-off OpenSTA session)
    * - the top's timing models at FF
-     - ``win7_ready`` reads -2.4 ps of hold in FULL and -1.9 ps in PARK through the hand-off Liberty at FF, against +4.8 and +4.6 ps in sign-off's run on the netlist: the mended models are 6.5 to 7.2 ps pessimistic on that input, so an SoC that times the block by its Liberty sees a hold miss that the netlist does not have (read-back above)
-     - R27 hand-off at 1e56951
+     - ``win7_ready`` reads -2.4 ps of hold in FULL and -1.9 ps in PARK through the hand-off Liberty at FF, against +4.8 and +4.6 ps in sign-off's run on the netlist: the mended models are 6.5 to 7.2 ps pessimistic on that input, so an SoC that times the block by its Liberty sees a hold miss that the netlist does not have (read-back above). The boundary SDC's FF reference arrivals were the cause and are fixed in the scripts, and the release's views are to be made again. On a test database the top's fixed models read within 0.6 ps of the netlist on every judged check except output hold at SS, 118 to 147 ps optimistic because the SS model carries each output's latest change; the partition's views read up to 1.8 ps optimistic at FF and 3.9 ps on setup at SS. ``make handoff`` therefore stops at ``PORTS.txt`` until these are resolved
+     - R27 hand-off at 1e56951; test database in ``runs/handoff_models.rst``
 
 The figures of the sections above that name R12, R14 or R15 (the pin
 positions' spans aside, which the floorplan fixes) have not been refreshed on

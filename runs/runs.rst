@@ -362,3 +362,4 @@ the table give the cause and fix of each run that decided something.
    r21_partition_views
    r23_ready_margin
    r25_fresh_clone
+   handoff_models

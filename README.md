@@ -96,7 +96,12 @@ Open (each with its figure in `signoff/pending`):
   (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
   timing the block by its Liberty sees a hold miss that the netlist does not
-  have (doc/integration.rst).
+  have (doc/integration.rst). The cause, FF budgets in the boundary SDC
+  counted from reference arrivals of a session whose SPEF was not read into
+  that corner, is fixed in the hand-off scripts, and `make handoff` now
+  compares the models with the netlist by port group
+  ([runs/handoff_models.rst](runs/handoff_models.rst)). The release's views
+  have not been made again.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
