@@ -140,9 +140,11 @@ HANDOFF_COMPARE_MODES      ?= $(HANDOFF_MODES)
 HANDOFF_COMPARE_CORNERS    ?= ss ff
 HANDOFF_MODEL_TOLERANCE_PS ?= 1
 # The specification times setup at SS alone, and the FF models carry each output's earliest change, so
-# setup at FF is tabulated and not judged. The asynchronous inputs are bounded by set_max_delay to the
-# first stages of their synchronizers, which a model can't carry, so only the netlist times them.
-HANDOFF_UNJUDGED     ?= setup:ff
+# setup at FF is tabulated and not judged. The SS models carry each output's latest change, since OpenSTA
+# keeps one arc between two pins, so output hold is judged at FF alone. The asynchronous inputs are
+# bounded by set_max_delay to the first stages of their synchronizers, which a model can't carry, so only
+# the netlist times them.
+HANDOFF_UNJUDGED     ?= setup:ff hold:ss:outputs
 HANDOFF_NETLIST_ONLY ?= caryatid_lb:core_clk_sel caryatid_lb:rst_core_n caryatid_lb:rst_pix<i>_n lb_port:rst_pix_n
 HANDOFF_COMPARED := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_COMPARE_MODES),\
                       $(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(level)_$(mode)_$(corner))))

@@ -1,13 +1,14 @@
 """Compares each level's timing models, read with their boundary SDC, with its netlist, port group by port group.
 
-  python3 flow/handoff_ports.py [--tolerance PS] [--table FILE] [--unjudged CHECK:CORNER]...
+  python3 flow/handoff_ports.py [--tolerance PS] [--table FILE] [--unjudged CHECK:CORNER[:outputs]]...
                                 [--netlist-only LEVEL:GROUP]... FOLDER LEVEL_MODE_CORNER...
 
 FOLDER holds NAME_model.txt and NAME_netlist.txt for each NAME, as flow/handoff_ports.tcl writes them. A port
 group is the ports of one name without bit index and port number (win<i>_ready, scan_in). The run fails when
 a group misses through the model while the netlist meets it, when the model reads more than the tolerance
 above the netlist, or when a report is missing, cut short, holds a line it does not parse, or times other
-ports or groups than its twin. A check at a corner named unjudged is tabulated only, and a group named
+ports or groups than its twin. A check at a corner named unjudged is tabulated only, at every port or, with
+':outputs', where the group's worst ports are outputs (a report marks them 'out'), and a group named
 netlist-only may be timed through the netlist alone.
 """
 import argparse
@@ -16,6 +17,8 @@ import sys
 from pathlib import Path
 
 CHECKS = ("setup", "hold")
+# Output ports of every report read, for checks that are not judged at outputs
+OUTPUTS = set()
 
 
 def group_of(port):
@@ -30,6 +33,9 @@ def read_report(path):
     slacks, count = {}, None
     for number, line in enumerate(path.read_text().splitlines(), 1):
         fields = line.split()
+        if len(fields) == 5 and fields[4] == "out" and fields[0] == "port":
+            OUTPUTS.add(fields[1])
+            fields = fields[:4]
         if len(fields) == 4 and fields[0] == "port" and fields[2] in CHECKS:
             try:
                 value = None if fields[3] == "none" else float(fields[3])
@@ -101,7 +107,8 @@ def compare(name, model, netlist, tolerance, unjudged=(), netlist_only=()):
                 verdict = "FAIL optimistic"
             else:
                 verdict = "ok"
-            if verdict != "ok" and (check, corner) in unjudged:
+            outputs = all(port in OUTPUTS for port in (model_port, netlist_port))
+            if verdict != "ok" and ((check, corner) in unjudged or outputs and (check, corner, "outputs") in unjudged):
                 verdict = "not judged"
             elif verdict != "ok":
                 failures.append(f"{name} {group} {check}: model {model_slack:+.1f} ps ({model_port}), "
@@ -114,15 +121,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--tolerance", type=float, default=1.0, help="model slack allowed above the netlist's (ps)")
     parser.add_argument("--table", type=Path, help="file for the table, written whether the run passes or not")
-    parser.add_argument("--unjudged", action="append", default=[], metavar="CHECK:CORNER",
-                        help="a check at a corner that is tabulated but never fails")
+    parser.add_argument("--unjudged", action="append", default=[], metavar="CHECK:CORNER[:outputs]",
+                        help="a check at a corner, at every port or at the outputs alone, that is tabulated but never fails")
     parser.add_argument("--netlist-only", action="append", default=[], metavar="LEVEL:GROUP",
                         help="a port group that only the netlist times")
     parser.add_argument("folder", type=Path)
     parser.add_argument("names", nargs="+", help="LEVEL_MODE_CORNER of each pair of reports")
     args = parser.parse_args()
 
-    unjudged = {tuple(item.split(":", 1)) for item in args.unjudged}
+    unjudged = {tuple(item.split(":", 2)) for item in args.unjudged}
     netlist_only = {tuple(item.split(":", 1)) for item in args.netlist_only}
     rows, failures = [], []
     for name in args.names:

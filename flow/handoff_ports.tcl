@@ -34,13 +34,14 @@ foreach port [get_ports *] {
   set name [get_name $port]
   if {$name in $clock_ports} continue
   set timed [connected $name]
+  set output [expr {[get_property $port direction] eq "output" ? " out" : ""}]
   foreach {check side} {setup max hold min} {
     set slack [get_property $port slack_$side]
     # A port with no path reads INF, or 0 in some states of the timer; no real path gives 0.000000.
     if {!$timed || $slack eq "" || abs($slack) > 1e20 || $slack == 0.0} {
-      puts $handle "port $name $check none"
+      puts $handle "port $name $check none$output"
     } else {
-      puts $handle [format "port %s %s %.2f" $name $check $slack]
+      puts $handle [format "port %s %s %.2f%s" $name $check $slack $output]
     }
   }
   incr count

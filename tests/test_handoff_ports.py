@@ -122,3 +122,19 @@ def test_listed_netlist_only_group_passes(tmp_path):
     result = subprocess.run(command[:2] + ["--netlist-only", "top:rst_core_n"] + command[2:], capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
     assert "netlist only" in result.stdout
+
+
+def test_output_hold_at_ss_unjudged_at_outputs_only(tmp_path):
+    for name, model, netlist in (("top_full_ss", 200.0, 100.0),):
+        for side, slack in (("model", model), ("netlist", netlist)):
+            (tmp_path / f"{name}_{side}.txt").write_text(
+                f"port win0_data[0] setup 50.00 out\nport win0_data[0] hold {slack:.2f} out\n"
+                f"port win0_ready setup 20.00\nport win0_ready hold {slack:.2f}\ncomplete 2 ports\n")
+    run = lambda *extra: subprocess.run([sys.executable, str(SCRIPT), *extra, str(tmp_path), "top_full_ss"],
+                                        capture_output=True, text=True)
+    assert run("--unjudged", "hold:ss:outputs").returncode != 0
+    (tmp_path / "top_full_ss_model.txt").write_text(
+        "port win0_data[0] setup 50.00 out\nport win0_data[0] hold 200.00 out\n"
+        "port win0_ready setup 20.00\nport win0_ready hold 100.00\ncomplete 2 ports\n")
+    assert run("--unjudged", "hold:ss:outputs").returncode == 0
+    assert run().returncode != 0
