@@ -130,3 +130,68 @@ Global route of R31 was run three times:
   registers reads 525.1 ps against 505.4 ps in the first.
 
 The third went on to detailed route.
+
+Detailed route of R31
+---------------------
+
+``make caryatid_lb-route`` (12 threads, 4,721 s; the first pass left
+9,546 violations, the last none) read on its extraction:
+
+.. code-block:: text
+
+   router violations: 0
+   cycle 1 partition to request register  ss     setup      91.3
+   cycle 2 request register to SRAM       ss     setup      72.5
+   cycle 3 SRAM to return register        ss     setup      22.6  u_bank5.read_select[0] -> u_barrel.return_data[666]
+   cycle 4 return register to partition   ss     setup     -32.0  u_barrel.return_data[407] -> u_port3/bank_ret[23]
+   input ports                            ss     setup      -2.9  win0_ready -> u_port0/win_ready
+   cycle 3 SRAM to return register        ff     hold       -7.3  u_barrel.return_data[308] -> u_barrel.return_data[303]/SI
+   ss     insertion 523.4 ps, skew 75.3 ps over all registers, SRAM pins 65.1 ps ahead of the top's mean
+
+R26 read -54.0 ps of setup at the same stage, with 50 ps of useful skew and
+the select registers on the SRAM tree.
+
+The flat clock check (``verify/clock_skew.py caryatid_lb --database
+build/caryatid_lb/route.odb --modes full``), with the route's extracted SPEF
+put in place of the placement estimate that the script writes for a routed
+database that is not final, and the partition's final netlist and SPEF, gave
+over all 33,487 register clock pins:
+
+.. list-table:: core clock, FULL, flat over both levels (ps)
+   :header-rows: 1
+
+   * - build
+     - insertion SS
+     - skew SS
+     - skew FF
+     - SRAM pins ahead, SS
+   * - R27 final (release 1.0)
+     - 525.5
+     - 134.6
+     - 90.9
+     - 59.1
+   * - R31 route, placement estimate of the top's wires
+     - 494.2
+     - 54.8
+     - 48.6
+     - 43.6
+   * - R31 route, extracted
+     - 523.4
+     - 76.8
+     - 66.4
+     - 51.9
+
+The late end is one subtree of the builder's tree, the four leaves under
+``clkbuf_4_9_0_clk_core``: the return registers there read 505 to 523 ps at
+SS and were not clocked early, since at the tree stage those leaves stood at
+the target. Estimated, they were inside the window, and global route with
+M4 at 12% moved them (525.1 ps against 505.4 ps with 15%). Without them the
+extracted skew would be about 62 ps. The early end is the return registers
+of the other leaves and the partitions' earliest registers, both at about
+448 ps.
+
+.. figure:: img/caryatid_lb_r31_route.png
+
+   R31 after detailed route (``flow/layout_image.py`` on the route's DEF):
+   the barrel between the SRAM rows at the centre, the buffer manager's
+   camera registers beside each partition.

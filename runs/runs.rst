@@ -339,6 +339,50 @@ the table give the cause and fix of each run that decided something.
      - 0 (drc 3 of 3)
      - 47,983 (sign-off's count)
      - 5,531.1
+   * - R28
+     - lb_port, depth 4
+     - fee543a
+     - rebuilt by make on a new machine through its views; final netlist and database R23's (``8157b6efa987``, ``458a3c26a36b``), the detailed route repeated exactly
+     - +36.4 (R25's sign-off on the same netlist)
+     - 0
+     - +11.0
+     - n/a
+     - 0
+     - 24,261
+     - 3,570.7
+   * - R29
+     - caryatid_lb, depth 3
+     - 4de9eba
+     - release 1.0's tree on R28's placement with the report by register group; stopped by the tree stage's new window check at 90.8 ps estimated skew (85 ps target)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R30
+     - caryatid_lb, depth 3
+     - 4de9eba
+     - new tree (late leaves on their own branches, no register on the SRAM tree, 25 ps useful skew): 53.8 ps estimated skew; global route after repair -62.3 ps (cycle 4)
+     - -62.3 (global route)
+     - -1,433.2
+     - +0.3 (FF)
+     - 0 (global route)
+     - n/a
+     - n/a
+     - n/a
+   * - R31
+     - caryatid_lb, depth 3
+     - e31eb34
+     - R30's tree with repair margins of 60 ps at the tree and 20 ps at global route, M4 at 12% in global route; detailed route with 0 router violations; flat skew 76.8 ps at SS on the route's extraction; ECO rounds follow
+     - -32.0 (route, cycle 4)
+     - n/a
+     - -7.3 (route, FF)
+     - 1 (global route)
+     - 0 (router)
+     - n/a
+     - n/a
 
 .. toctree::
 
@@ -362,4 +406,5 @@ the table give the cause and fix of each run that decided something.
    r21_partition_views
    r23_ready_margin
    r25_fresh_clone
+   r28_clock_window
    handoff_models
