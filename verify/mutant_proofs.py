@@ -129,17 +129,20 @@ def main():
         raise Miss(f"no SBY job under {folder}")
 
     missed = 0
-    controls = 0
     for job in jobs:
-        text = job.read_text()
-        tasks = tasks_of(text)
-        changes = changes_of(text)
+        label = f"{job.stem}{' control' if args.control else ''}"
+        try:
+            text = job.read_text()
+            tasks = tasks_of(text)
+            changes = changes_of(text)
+            if args.control and CONTROL not in tasks:
+                raise Miss("no control task")
+        except (Miss, OSError, UnicodeDecodeError) as problem:
+            print(f"{label}: ERROR: {problem}")
+            missed += 1
+            continue
         if args.control:
-            chosen = [CONTROL] if CONTROL in tasks else []
-            if not chosen:
-                print(f"{job.stem}: no control task")
-                continue
-            controls += 1
+            chosen = [CONTROL]
         else:
             chosen = [task for task in tasks if task != CONTROL] or [None]
 
@@ -147,9 +150,12 @@ def main():
         results = []
         for task in chosen:
             change = changes.get(task, changes.get(None))
-            if change:
-                mutant_copy(change, folder)
-            results.append((task,) + run_task(job, task, folder, args.timeout))
+            try:
+                if change:
+                    mutant_copy(change, folder)
+                results.append((task,) + run_task(job, task, folder, args.timeout))
+            except Miss as problem:
+                results.append((task, "ERROR", str(problem), folder))
 
         # PROVED needs every task proved. A control must end in a counterexample.
         verdicts = [verdict for _, verdict, _, _ in results]
@@ -163,10 +169,8 @@ def main():
         missed += not passed
         steps = "; ".join(f"{task or 'default'} {detail}, log {log}" for task, _, detail, log in results)
         expected = " (expected)" if args.control and passed else ""
-        print(f"{job.stem}{' control' if args.control else ''}: {verdict}{expected}: {steps}")
+        print(f"{label}: {verdict}{expected}: {steps}")
 
-    if args.control and controls == 0:
-        raise Miss("no job has a control task")
     return 1 if missed else 0
 
 

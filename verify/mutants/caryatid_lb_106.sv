@@ -1,4 +1,4 @@
-// Buffer manager against its mutant 106, in a loop with the writer and request register of port 5.
+// Buffer manager against a mutant of it, in a loop with the writer and request register of port 5.
 module caryatid_lb_106 (
   input  logic            clk,
   input  logic            rst_n,           // rst_manager_n and rst_barrel_n, copies of one register
@@ -114,7 +114,7 @@ module caryatid_lb_106 (
     .bm_rd_width (design_rd_width), .bm_rd_ctrl (design_rd_ctrl)
   );
 
-  lb_buffer_manager_106 u_mutant (
+  lb_buffer_manager_mutant u_mutant (
     .clk, .rst_n, .bm_hold (hold), .bm_open (open), .bm_close (close), .bm_release (release_group),
     .bm_wr_width (width), .bm_wr_ctrl (ctrl), .line_end,
     .bm_grant (mutant_grant), .bm_lines (mutant_lines), .bm_eof (mutant_eof),

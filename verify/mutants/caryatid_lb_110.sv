@@ -1,5 +1,7 @@
-// Read engine of port 1 against its mutant 110, with the same inputs on both and any clock.
-module caryatid_lb_110 (
+// Read engine of port 1 against a mutant of it, with the same inputs on both and any clock.
+module caryatid_lb_110 #(
+  parameter bit CORRESPONDENCE = 1   // 0 leaves only the outputs asserted, for a bounded search
+) (
   input  logic         clk_core,
   input  logic         core_hold,
   input  logic         scan_en,
@@ -58,7 +60,7 @@ module caryatid_lb_110 (
     .column_ready
   );
 
-  lb_read_engine_110 #(.RETURN_DEPTH(DEPTH)) u_mutant (
+  lb_read_engine_mutant #(.RETURN_DEPTH(DEPTH)) u_mutant (
     .clk_core, .core_hold, .scan_en, .bank_slot, .bank_ret,
     .bank_req           (mutant_out.bank_req),
     .queue_valid, .queue_slot, .queue_addr, .queue_line_end, .queue_write, .queue_data,
@@ -155,7 +157,9 @@ module caryatid_lb_110 (
   end
 
   always_comb begin
-    assert (state_same);
+    if (CORRESPONDENCE) begin
+      assert (state_same);
+    end
     assert (design_out == mutant_out);
   end
 
