@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
+import signal
 import shutil
 import subprocess
 import sys
@@ -69,10 +71,15 @@ def run_task(job, task, scratch, timeout):
     log = scratch / f"{name}.log"
     command = ["sby", "-f", job.name] + ([task] if task else [])
     started = time.time()
+    # sby runs in a session of its own, so that a time-out also stops its solvers.
     with open(log, "w") as handle:
+        process = subprocess.Popen(command, cwd=scratch, stdout=handle, stderr=subprocess.STDOUT,
+                                   start_new_session=True)
         try:
-            subprocess.run(command, cwd=scratch, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+            process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGTERM)
+            process.wait()
             return "UNDECIDED", f"time-out after {timeout} s", log
     text = log.read_text(errors="replace")
     done = STATUS.findall(text)
