@@ -279,6 +279,7 @@ module engine_miter #(
                                         original.row_count[2] == '0 & original.row_count[3] == '0 &
                                         original.row_count[4] == '0);
       453: lemma = !bm_hold | (original.read_state == 3'd0 & !original.bm_release);
+      361: lemma = !original.line_go | (original.row_filled[1] == '0);
       default: lemma = 1'b1;
     endcase
   end
@@ -289,10 +290,10 @@ module engine_miter #(
     end
 
     // ROW ACCOUNTING
-    // Strengthens the lemma of 347 for k-induction. In a line each row has made
-    // as many reads as it has words buffered or in flight beyond those popped,
+    // Strengthens the lemmas of 347 and 361 for k-induction. In a line each row has
+    // made as many reads as it has words buffered or in flight beyond those popped,
     // so the last pop leaves it empty.
-    if (SURVIVOR == 347) begin : g_rows
+    if ((SURVIVOR == 347) | (SURVIVOR == 361)) begin : g_rows
       localparam logic [2:0] IDLE  = 3'd0;
       localparam logic [2:0] FETCH = 3'd2;
 

@@ -1,20 +1,0 @@
-[options]
-mode prove
-
-[engines]
-abc pdr
-
-[script]
-plugin -i slang
-read_slang lb_config.sv lb_packer.sv lb_clock_gate.sv lb_read_engine.sv kit_cells.sv lb_buffer_manager.sv caryatid_lb_18_width.sv --top caryatid_lb_18_width
-prep -top caryatid_lb_18_width
-setundef -zero -init
-
-[files]
-rtl/lb_config.sv
-rtl/lb_packer.sv
-rtl/lb_clock_gate.sv
-rtl/lb_read_engine.sv
-verify/mutants/kit_cells.sv
-rtl/lb_buffer_manager.sv
-verify/mutants/open/caryatid_lb_18_width.sv
