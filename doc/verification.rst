@@ -502,14 +502,22 @@ than one core cycle for each beat: at one beat a cycle ports 2 and 5 overran.
 The whole ``stopped_clock`` run took 1.1 s of the bench's 33.1 s in run M
 (below).
 
-Where a survivor has a proof, the check is an SBY file in ``verify/mutants/``
-that runs from the repository root (``sby -f
-verify/mutants/caryatid_lb_<number>.sby``). It puts the RTL beside a copy of
-the changed module with the mutant applied (marked ``MUTANT``), and the kit
-cells are modelled in ``verify/mutants/kit_cells.sv``. The copies must be
-made again if the module changes. Each proof was seen to fail once, on a
-scratch copy under ``build/`` with a mutant that the bench catches in the
-copy's place.
+Every survivor that no case catches is settled by a proof that no port can
+see it. Each proof is an SBY job in ``verify/mutants/``, and ``make
+verify-mutants`` runs them all through ``verify/mutant_proofs.py`` (see
+below). A job names its mutant in comment lines as a one-line change to an RTL
+file::
+
+   # rtl/lb_buffer_manager.sv 139: if (open && !hold) begin => if ((open ^ (port == 5)) && !hold) begin
+   # control: rtl/lb_buffer_manager.sv 103: if (release_group) begin => ...
+
+The driver writes the changed file into the job's scratch folder with its
+module renamed ``<module>_mutant``, so that the design and the mutant
+elaborate side by side. No mutated copy of an RTL module is kept in the
+repository, and a job fails once its line no longer holds the text. Where the
+tool's change has no one-line form in the source, the job says how its line
+stands for it. Every job reads the kit cell models from
+``verify/mutants/kit_cells.sv``.
 
 The runs:
 
@@ -521,22 +529,19 @@ The runs:
   test=stopped_clock``, and 14, 18, 106 and 110 survive. The run took 51 min
   at one job. The same check at 7db8d4a with two jobs (``--out
   /var/cache/mut-top-runs/base``) took 24 min and left all five survivors.
-- P106: ``sby -f verify/mutants/caryatid_lb_106.sby``, abc pdr, ``DONE
-  (PASS, rc=0)`` after 69 s.
-- P110: ``sby -f verify/mutants/caryatid_lb_110.sby``, k-induction of depth 2
-  on smtbmc yices, ``successful proof by k-induction``, ``DONE (PASS, rc=0)``
-  after 4 min.
-- P14: ``sby -f verify/mutants/open/caryatid_lb_14.sby``, abc pdr, stopped
-  by its 40 min limit in frame 63 with no counterexample. Undecided.
-- P18: ``sby -f verify/mutants/open/caryatid_lb_18.sby``, abc pdr, stopped by
-  its 45 min limit in frame 32 with no counterexample. Undecided. Split in two
-  (``caryatid_lb_18_reader.sby`` and ``caryatid_lb_18_width.sby``, both in
-  ``verify/mutants/open/``), abc pdr, each stopped by its 25 min limit with
-  no counterexample, the reader in frame 31 and the loop in frame 40.
-  Undecided.
-
-The undecided checks stay in ``verify/mutants/open/``, apart from the proofs,
-so that they can be run again but take no part in the proofs' runs.
+- V: ``make verify-mutants`` at a38fea0, 28 December 2026, from 20:29 to
+  20:47 UTC (18 min). All eight jobs ``PROVED`` and all eight controls
+  ``FAILED (expected)``, and make exited 0. The table after the survivors
+  gives each job's figures.
+- P14 and P18, the checks that came before the split jobs, on 28 December
+  2026, each on the loop of one port's writer and reader with the manager
+  (``sby -f verify/mutants/open/caryatid_lb_14.sby`` and ``sby -f
+  verify/mutants/open/caryatid_lb_18.sby`` from the repository root, abc
+  pdr). The first stopped at its 40 min limit in frame 63 and the second at
+  its 45 min limit in frame 32, both with no counterexample. A split of 18
+  into the reader alone and the loop's width check stopped at its 25 min
+  limit in frames 31 and 40. All were undecided, and the jobs of run V
+  replace them.
 
 .. list-table::
    :header-rows: 1
@@ -545,18 +550,25 @@ so that they can be run again but take no part in the proofs' runs.
    * - top survivor
      - what settles it
    * - 14: ``u_clock_root.rst_manager_n`` stuck at 1 (lb_clock_root.sv 72)
-     - open. The manager then loses its own reset, and only ``bm_hold``
-       clears it, two to four cycles later than the reset would. The answers
-       differ in those cycles, and port 0's reader and writer must not act on
-       them. ``caryatid_lb_14.sby`` puts port 0's writer and reader in a loop
-       with the manager with and without its reset, and checks that every
-       answer is equal wherever port 0 acts on it (grant for a group's first
-       word, line count and end of frame once ``answer_wait`` has run out,
-       width and border at a frame start). P14 ended undecided, which is no
-       proof. We expect a split to decide it: the manager alone, equal
-       answers once a port has been out of hold for 7 cycles and has sent no
-       event that they depend on, and the partition, which acts on no answer
-       sooner
+     - proved unobservable (``caryatid_lb_14.sby``, run V). The manager's
+       ``rst_n`` is the only load of ``rst_manager_n``, so the job removes
+       the reset's branch (lb_buffer_manager.sv 111). The manager then keeps its group state
+       through a reset until the port's hold clears it. ``manager`` runs
+       both managers on shared inputs from zeros, with each port's
+       ``core_hold`` set two cycles after every cycle of reset (the port and
+       manager resets are copies of one register, and ``lb_port_reset``
+       registers its reset once before it sets ``core_hold``). It proves
+       (abc pdr) that a port's grant, line count and end of frame are equal
+       once its ``core_hold`` has been 0 for seven cycles, and its width and
+       control bits once it also has sent no release for seven cycles and
+       holds lines.
+       ``reader`` and ``writer`` run two copies of the read engine and of the
+       writer from any state that is equal in both, with answers that may
+       differ outside those cycles, and prove every output equal
+       (k-induction of depth 2). Each counts ``answer_wait`` or
+       ``grant_wait`` down from 8 after every hold (the reader also after
+       every release) and reads no answer before it reaches 0. In lb_port the answers reach only these two units, and at the
+       top they come only from the manager
    * - 16: ``clk_scan`` into port 5's pixel-clock scan mux inverted
        (lb_clock_mux.sv 16)
      - caught by the test-mode frames of ``stopped_clock`` in run M:
@@ -564,55 +576,86 @@ so that they can be run again but take no part in the proofs' runs.
        ns``, as in a hand-built run of the bench on the tool's mutated RTL.
        The same run passes with no mutant on
    * - 18: an address bit of a constant write into port 4's ``row_filled``
-     - open. The mutant leaves ``row_filled[1]`` as it is when a line
-       starts, where the design clears it. At the end of every line each row
-       has had as many words returned as it has popped, provided that the
-       frame's width is 1 to 128 words, so the count is already 0 there. Where
-       it is 0 the mutant takes the design's next state, so the assertion that
-       ``row_filled[1]`` is 0 at every line start of the design would prove
-       the mutant unobservable without a second copy.
-       ``caryatid_lb_18.sby`` asserts it with port 4's config, writer and
-       reader in a loop with the buffer manager, and P18 ended undecided.
-       The split asserts it on the reader alone, with widths of 1 to 128
-       assumed at each frame start, and asserts that assumption in the loop.
-       Neither is a proof. A first run of the reader alone failed in frame 2
-       because the unpacked arrays of the read engine start from any value,
-       which ``setundef -init`` leaves alone, so it now starts in a hold
+     - proved unobservable (``caryatid_lb_18.sby``, run V). The write
+       that clears ``row_filled[1]`` at a line start goes to row 5, which
+       does not exist, so the job skips row 1 in that clear
+       (lb_read_engine.sv 361). ``lemma`` and ``proof`` run the engine miter
+       of the partition's jobs (below) with the width rule: the row
+       accounting of 347 shows ``row_filled[1]`` already 0 at every line
+       start, and the copies then match by k-induction. The miter mutates
+       the module, which covers port 4 alone. ``writer`` and ``manager``
+       (abc pdr) show that the top keeps the width rule for port 4:
+       ``lb_config``, ``lb_packer`` and the request path send every
+       ``bm_open`` with a width of 1 to 128 and no line end until two cycles
+       after the first open, for any answers, and given that, the manager
+       answers a width of 1 to 128 wherever the rule asks for it
    * - 106: ``open`` of camera 5 inverted in the buffer manager
        (lb_buffer_manager.sv 32)
-     - proved unobservable (P106). The mutant takes a frame's width and
-       control into the manager one cycle late, so only a line end of the
-       frame in the cycle after the open register could store the old width.
-       The proof runs port 5's writer (``lb_packer``) and reader
-       (``lb_read_engine``), the barrel's line-end register and both managers
-       together, with every register from zero and the unpacked arrays from
-       any value, and every answer to every port is equal. The
-       config and FIFO outputs, ``bank_slot``, ``bank_ret``, ``win_ready``,
-       the hold sequence, the reset, every release and the other ports'
-       events are free. ``bm_hold`` is ``core_hold`` one cycle later, as
-       ``lb_port_reset`` writes it. The mutant shows only where the line end
-       enters the partition's request register in the cycle after
-       ``bm_open``, which the interface allows. Reading ``lb_packer``, its
-       steps (open, data, line end) and the write queue put it there three
-       cycles after ``bm_open`` at the earliest, so no port can show it. The
-       manager's answers are its only outputs and go only to the partitions,
-       so equal answers leave every port of the top unchanged. With mutant 105 (camera 5's
-       ``write_lines`` left at 1 by a hold) in its place, in
-       ``build/fail106``, pdr found an answer different in frame 18 (``FAIL``;
-       SBY then failed to write the trace, so the run ended in ``ERROR``)
+     - proved unobservable (``caryatid_lb_106.sby``, run V). The
+       mutant takes a frame's width and control into the manager one cycle
+       late, so only a line end of the frame in the cycle after the open
+       register could store the old width. The job inverts ``open`` where its
+       only reader takes it (line 139). The proof runs port 5's writer
+       (``lb_packer``) and reader (``lb_read_engine``), the barrel's line-end
+       register and both managers together, with every register from zero
+       and the unpacked arrays from any value, and every answer to every
+       port is equal (abc pdr). The config and FIFO outputs,
+       ``bank_slot``, ``bank_ret``, ``win_ready``, the hold sequence, the
+       reset, every release and the other ports' events are free.
+       ``bm_hold`` is ``core_hold`` one cycle later, as ``lb_port_reset``
+       writes it. The manager's answers are its only outputs and go only to
+       the partitions, so equal answers leave every port of the top
+       unchanged
    * - 110: ``frame_go`` stuck at 1 for port 1's ``last_word``
        (lb_read_engine.sv 398)
-     - proved unobservable (P110). The mutant loads ``last_word`` in every
-       ``READ_IDLE`` cycle, and the design only as it leaves ``READ_IDLE``,
-       with the same value. ``last_word`` is read only in ``READ_FETCH``.
-       The proof runs the read engine and its mutant on the same free inputs,
-       with any clock (multiclock) and the same start state, whatever it is,
-       and shows every register equal but ``last_word`` in ``READ_IDLE``,
-       and every output equal. The read engine's outputs are its only link to
-       the rest of ``lb_port``, so every port of the top is unchanged. With
-       mutant 95 (a constant bit of ``line_offset`` at the frame start
-       inverted) in its place, in ``build/fail110``, the base case failed at
-       step 1 (``DONE (FAIL, rc=2)``)
+     - proved unobservable (``caryatid_lb_110.sby``, run V). The mutant
+       loads ``last_word`` in every ``READ_IDLE`` cycle, and the design only
+       as it leaves ``READ_IDLE``, with the same value. The job puts the
+       load ahead of the ``if`` on line 398, which has that effect.
+       ``last_word`` is read only in ``READ_FETCH``. The proof runs the read
+       engine and its mutant on the same free inputs, with any clock
+       (multiclock) and the same start state, whatever it is, and shows every
+       register equal but ``last_word`` in ``READ_IDLE``, and every output
+       equal (k-induction of depth 2). The read engine's outputs are its only
+       link to the rest of ``lb_port``, so every port of the top is unchanged
+
+Run V gave these figures. Each control is a bounded search (smtbmc yices) on a
+mutant that the bench catches, from the top's control draw in run M for the
+top's jobs and from the partition's own draw for its jobs. It leaves out the
+state correspondence where the proof has one, and its step is the first at
+which an output differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - job
+     - proof tasks (time)
+     - control (mutant, failing step, time)
+   * - ``caryatid_lb_14``
+     - ``manager`` 170 s (abc pdr), ``reader`` 211 s and ``writer`` 5 s (k-induction of depth 2)
+     - draw 105 in the manager, ``bm_lines`` at step 4, 6 s
+   * - ``caryatid_lb_18``
+     - ``lemma`` 17 s and ``proof`` 40 s (k-induction of depth 6), ``manager`` 2 s and ``writer`` 3 s (abc pdr)
+     - draw 91 (``row_match[2]`` inverted), ``bank_req`` at step 7, 6 s
+   * - ``caryatid_lb_106``
+     - ``proof`` 58 s (abc pdr)
+     - draw 105, ``bm_lines`` at step 9, 116 s
+   * - ``caryatid_lb_110``
+     - ``proof`` 164 s (k-induction of depth 2)
+     - draw 95, an engine output at step 5, 70 s
+   * - ``lb_port_117``
+     - ``lemma`` 2 s, ``proof`` 39 s (k-induction of depth 6)
+     - draw 15, ``bank_req`` at step 9, 6 s
+   * - ``lb_port_119``
+     - ``lemma`` 2 s, ``proof`` 38 s (k-induction of depth 6)
+     - draw 15, ``bank_req`` at step 9, 7 s
+   * - ``lb_port_347``
+     - ``lemma`` 19 s, ``proof`` 36 s (k-induction of depth 6)
+     - draw 91, ``bank_req`` at step 7, 6 s
+   * - ``lb_port_453``
+     - ``lemma`` 2 s (abc pdr), ``proof`` 41 s (k-induction of depth 6)
+     - draw 97, ``bm_release`` at step 1, 4 s
 
 A ``--only mutants`` run of the partition's configuration on this revision
 draws the same five survivors (``signoff run signoff/lb_port.toml --only
@@ -621,9 +664,10 @@ mutants``, 27 of 30 caught in the ``all`` draw with 2 more proved equivalent,
 18 of 20 in the control draw with 1 more). We compared each with the
 unmutated RTL in SBY (below). Four change nothing at the ports under the
 interface's input rules. The fifth is visible at ``bank_req`` but only in
-timing that the interface leaves free, so it stays open. The proofs and the
-search come from ``make verify-mutants`` and ``python3 verify/mutant_proofs.py
---folder verify/mutants/open`` on 2026-12-28.
+timing that the interface leaves free, so it stays open. The proofs come from
+run V. The search for 124 comes from ``python3 verify/mutant_proofs.py
+--folder verify/mutants/open`` on 2026-12-28, before the two sets of jobs
+were merged, and was not run again.
 
 .. list-table::
    :header-rows: 1
@@ -633,13 +677,13 @@ search come from ``make verify-mutants`` and ``python3 verify/mutant_proofs.py
      - what settles it
    * - draw 22: ``setup_reach >= lines_q + 2`` at 0 in row 0's ``below``
        (lb_read_engine.sv 117)
-     - proved (``verify/mutants/lb_port_117.sby``, PROVED). A lemma, proved by
+     - proved (``verify/mutants/lb_port_117.sby``, run V). A lemma, proved by
        k-induction under the group model, shows that a line never starts with
        the frame's end in view and the reader's line past the counted lines,
        so row 0 and row 2 never take ``below``
    * - draw 16: bit 0 of the constant in row 2's ``lines_q - 1``
        (lb_read_engine.sv 119)
-     - proved (``verify/mutants/lb_port_119.sby``, PROVED), with the lemma
+     - proved (``verify/mutants/lb_port_119.sby``, run V), with the lemma
        above for row 2
    * - draw 19: ``answer_wait[1]`` at 0 in ``line_go`` (lb_read_engine.sv
        124)
@@ -653,12 +697,12 @@ search come from ``make verify-mutants`` and ``python3 verify/mutant_proofs.py
        miter cannot prove it
    * - draw 90: ``line_go`` at 0 in the ``row_count`` clear
        (lb_read_engine.sv 347)
-     - proved (``verify/mutants/lb_port_347.sby``, PROVED). A lemma, proved by
+     - proved (``verify/mutants/lb_port_347.sby``, run V). A lemma, proved by
        k-induction with the row accounting, shows every ``row_count`` at 0 at
        each line start, given the width rule
    * - draw 100: the constant in ``bm_release <= 1'b0`` inverted
        (lb_read_engine.sv 453)
-     - proved (``verify/mutants/lb_port_453.sby``, PROVED). ``bm_release``
+     - proved (``verify/mutants/lb_port_453.sby``, run V). ``bm_release``
        differs only while ``bm_hold`` is 1, when the top ignores every event of
        the port, and the comparison skips it there
 
@@ -679,36 +723,87 @@ manager and Registers sections):
 - ``bm_rd_width`` between 1 and 128 while lines are held, once the top has
   taken every hold and release.
 
-453 needs none of them, and 347 only the width rule.
+453 needs none of them, and 347 and the top's 18 (line 361) only the width
+rule, which ``caryatid_lb_18.sby`` also proves for the top's port 4.
 
 ``make verify-mutants`` runs ``verify/mutant_proofs.py`` twice. The first pass
-runs every ``verify/mutants/*.sby`` in a copy of the checkout under
-``build/verify/mutants/`` and prints one line per job: PROVED, FAILED,
+copies the RTL and the jobs' sources into ``build/verify/mutants/<job>/``,
+applies each task's change, runs every task but ``control`` and prints one line
+per job: PROVED when every task ends in ``DONE (PASS)``, or else FAILED,
 UNDECIDED (a time-out too) or ERROR. It exits non-zero unless every job is
-proved. A job names its mutant as a one-line change to an RTL file in comment
-lines, and the driver writes the changed copy, under a module name of its own,
-into the job's scratch folder. The second pass (``--control``) is the negative
-control. It runs the ``control`` task of each job, the same miter on a mutant
-that the bench catches (draws 15, 91 and 97), as a bounded search without the
-state correspondence, and fails unless each ends in a counterexample. On
-2026-12-28 the controls failed at steps 9 (117, 119), 7 (347) and 1 (453), on
-``bank_req`` or ``bm_release``.
+proved. ERROR covers a job that cannot be read, a change that cannot be
+applied and an SBY run with no closing status, and the driver goes on to the
+next job. A time-out stops SBY together with its solvers. The second pass
+(``--control``) runs the ``control`` task of each job and fails unless each
+ends in a counterexample. A job without a control task is an ERROR there.
+The partition's controls use draws 15, 91 and 97 of its own draw, and the
+top's use draws 105, 95 and 91 of the top's control draw in run M.
+
+We showed the ERROR path once, on three jobs in a scratch folder (``python3
+verify/mutant_proofs.py --folder build/bad_jobs``, then the same with
+``--control``, 28 December 2026): a copy of ``caryatid_lb_106.sby`` whose
+change names line 138, a job that names a missing file, and a file that is not
+text. The first pass printed ERROR for all three (``proof
+rtl/lb_buffer_manager.sv:138 does not hold 'if (open && !hold) begin' exactly
+once``, ``default no closing status``, and the decoder's message) and exited
+1. The control pass printed ERROR for the job without a control task and for
+the file that is not text, and exited 1.
+
+The control task of 14 tries its manager half, and that of 18 its miter. The
+other halves were each seen to fail once on 28 December 2026, as bounded
+searches (smtbmc yices) on scratch copies run by hand with SBY:
+
+- 14, ``manager`` with the answers compared whenever ``core_hold`` is 0,
+  without the seven cycles: a line count differs at step 4.
+- 14, ``reader`` and ``writer`` with the second copy's answers free in every
+  cycle: an output differs at step 5 (reader, with its arrays mapped to
+  registers) and step 2 (writer).
+- 18, ``manager`` without the rule on line ends: the width rule fails at
+  step 4.
+- 18, ``writer`` with its assertions replaced by "never a line end" and "a
+  width of at most 127": they fail at steps 13 and 4, so both properties are
+  reached.
+
+``verify/mutants/open/`` now holds only the search for 124, which make does
+not run (``python3 verify/mutant_proofs.py --folder verify/mutants/open``).
 
 Notes and weaknesses:
 
-- Both copies start from zeros, as the sign-off tool's own proof of a mutant
-  does, and a hold can come in any cycle. Unknown power-up values are not
-  covered.
+- The partition's jobs and the top's 14 (``manager``), 18 and 106 start from
+  zeros, as the sign-off tool's own proof of a mutant does, and a hold can
+  come in any cycle. 110 and the ``reader`` and ``writer`` halves of 14 start
+  from any state that is equal in both copies. Unknown power-up values are
+  otherwise not covered.
 - The writer is replaced by free line ends and closes under its group rule.
-  Whether the partition's own writer keeps that rule is not proved here.
+  Whether the partition's own writer keeps that rule is not proved here. The
+  width rule is proved for the top's port 4 only, and its writer half assumes
+  that the port starts in reset (``core_hold`` in its first two cycles).
+- The split of 14 rests on facts read from the RTL rather than proved: the
+  port and manager resets are copies of one register in ``lb_clock_root``,
+  ``lb_port_reset`` sets ``core_hold`` two cycles after a reset cycle, and
+  each answer has one load in ``lb_port`` (the writer's ``grant_q`` or the
+  read engine's entry registers) and one source at the top. A change to any
+  of these must bring the job up to date.
+- The tool mutates one port (camera 5 for 106, port 1 for 110, port 4 for
+  18), and the jobs of 110 and 18 mutate the module, which covers any one
+  port.
 - The kit clock gate is a stand-in of its latch and AND
   (``verify/mutants/kit_cells.sv``). The search for 124 runs on one clock with
   the gates held open, which changes only the buffered words that
   ``bank_req`` does not use.
 - PDR (abc) gave no result on the lemma of 347 in about 2 minutes, nor on
-  that of 119 in about 7, so the lemmas of 117, 119 and 347 are proved by
-  k-induction with strengthening invariants that are asserted and proved
+  that of 119 in about 7, so the lemmas of 117, 119, 347 and 361 are proved
+  by k-induction with strengthening invariants that are asserted and proved
   with them. The lemma of 453 is proved by PDR.
+- Counterexamples from abc (``pdr``, ``bmc3``) on the top's harnesses come
+  back as ``ERROR``, because ``yosys-witness aiw2yw`` stops with an
+  ``AssertionError`` on the trace. The controls of 106 and 110 therefore run
+  on smtbmc, and the one of 110 maps the engine's arrays to registers first,
+  since without that smtbmc spent over a minute on step 3 alone.
+- Draw 105 sets camera 5's ``write_lines_next`` to 1 on the path that does
+  not pass the hold, as the tool's mutated netlist shows (an OR of the
+  mutant's select into the hold multiplexer's other input). The control used
+  before the merge set it in the hold branch, which is a different change.
 
 Simulation scripts
 ------------------
