@@ -537,7 +537,7 @@ The runs:
   2026, each on the loop of one port's writer and reader with the manager
   (``sby -f verify/mutants/open/caryatid_lb_14.sby`` and ``sby -f
   verify/mutants/open/caryatid_lb_18.sby`` from the repository root, abc
-  pdr). The first stopped at its 40 min limit in frame 63 and the second at
+  pdr, both removed since). The first stopped at its 40 min limit in frame 63 and the second at
   its 45 min limit in frame 32, both with no counterexample. A split of 18
   into the reader alone and the loop's width check stopped at its 25 min
   limit in frames 31 and 40. All were undecided, and the jobs of run V
