@@ -83,17 +83,17 @@ checks` and stopped at it; the rest ran beside it with `-k`).
 
 Open (each with its figure in `signoff/pending`):
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
-  R27 against 100 ps (90.9 ps at FF), row `clock_skew`, after attempts in
-  R18 to R24. Its ends are two groups of the top's registers that are
-  clocked apart on purpose, and the barrel's request registers: the 16 bank
-  read-select registers run with the SRAMs (390.9 ps at SS, against a mean
-  of 474.8 ps), the 1,120 return registers 50 ps early by useful skew (from
-  422.2 ps), and 859 request registers beside the banks arrive up to
-  525.5 ps. The partitions' registers lie at 446.6 to 498.4 ps. Without the
-  read-select registers the spread is 103.3 ps, without them and the return
-  registers 78.8 ps, so the useful skew does not stay inside the 100 ps.
-  Sign-off's own clock checks (port skew 32.8 ps against 44.4 ps, clock-pin
-  slew) pass.
+  R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
+  groups of the top's registers clocked apart on purpose (the 16 bank
+  read-select registers with the SRAMs, the 1,120 return registers 50 ps
+  early) and the barrel's request registers behind the tree's long-wire
+  buffers. Release 1.1 is under way on a rebuilt top (R29 to R31, record
+  [runs/r28_clock_window.rst](runs/r28_clock_window.rst)): no register on
+  the SRAM tree, 25 ps of useful skew, the late corner leaves on branches of
+  their own, and the tree stage stops above 85 ps of estimated skew. On R31's
+  detailed route the flat skew is 76.8 ps at SS and 66.4 ps at FF on the
+  route's extraction, with setup at -32.0 ps (cycle 4) before the ECO rounds;
+  the finals and sign-off of that build are still to come, so the row stays.
 - The top's hand-off Liberty at FF reads -2.4 ps of hold on `win7_ready`
   (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
@@ -102,8 +102,18 @@ Open (each with its figure in `signoff/pending`):
   counted from reference arrivals of a session whose SPEF was not read into
   that corner, is fixed in the hand-off scripts, and `make handoff` now
   compares the models with the netlist by port group
-  ([runs/handoff_models.rst](runs/handoff_models.rst)). The release's views
-  have not been made again.
+  ([runs/handoff_models.rst](runs/handoff_models.rst)). On the tree-stage
+  test database the top's models agree with the netlist within 0.6 ps. The
+  partition's views, made by its views stage, still read 1.1 to 1.8 ps
+  optimistic on hold at FF and 2.4 to 3.9 ps on setup at SS (the clock
+  driver's term that the top's models had), so that comparison fails until
+  the views stage is changed. The release's views have not been made again.
+- Surviving mutants: the test-mode case of the `stopped_clock` run now kills
+  the top's survivor 16, and `make verify-mutants` proves 14, 18, 106 and 110
+  at the top and 117, 119, 347 and 453 in the partition unobservable at the
+  ports, each proof with a control that fails on a mutant the bench catches
+  (doc/verification.rst, Mutants). The partition's 124 stays open: it is
+  visible at `bank_req`, but only in timing that the interface leaves free.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
