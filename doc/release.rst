@@ -191,3 +191,29 @@ SHA-256. Nothing of it is committed. It ran on R27 and R25 at 1e56951 in
 the clone that ``make signoff`` signed off (``handoff rc 0``; the manifest
 names 1e56951 with a clean working tree and 62 files, 571 MB); the read-back
 figures are in :doc:`integration` (Read-back results).
+
+Repeatability between builds
+----------------------------
+
+A clean checkout of 1e56951, built by ``make signoff`` on another machine,
+repeated the partition exactly and did not repeat the top: its detailed
+route read -72.2 ps of setup before the ECO rounds (R26 -54.0 ps), its
+final netlist differs from R27's, and sign-off there read setup +8.0 ps at
+SS, hold +6.4 ps at FF and a flat skew of 123.8 ps. Those builds kept no
+hash of the top's stages, so the first stage that differed there is not
+known. What is known:
+
+- synthesis repeats (the top's netlist ``33f6477245e4`` in every build),
+  and so do the grid, global placement and placement, at 4 and at 8
+  threads (R28);
+- the partition's detailed route differed between R23 and R25 on one
+  machine (6,327 of 24,455 nets wired otherwise, with the same netlist), and
+  repeated R23 exactly in R28 on another, so the detailed router is the
+  first stage that can differ between builds at the pinned thread counts;
+- on the top, the ECO rounds repair whatever the route leaves, so a
+  different route gives a different final netlist.
+
+Each stage now writes its output's hash into ``runtime.txt``, so the next
+two builds can be compared stage by stage. Release 1.1's margins are sized
+for the spread seen between these builds: about 2 ps of setup and hold at
+the top and 11 ps of flat skew (134.6 against 123.8 ps).
