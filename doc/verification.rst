@@ -521,14 +521,13 @@ stands for it. Every job reads the kit cell models from
 
 The runs:
 
-- M: ``signoff run signoff/caryatid_lb.toml --only bench,mutants --out
-  /var/cache/mut-top-runs/m1 -j 1`` at 3fcaac5, 28 December 2026. ``PASS
+- M: ``signoff run signoff/caryatid_lb.toml --only bench,mutants -j 1``,
+  with an out folder of its own, at 3fcaac5, 28 December 2026. ``PASS
   bench 25 of 25 items passed`` (the runs took 33.1 s together) and ``PASS
   mutants 2 of 2 items passed``: 28 of 30 caught in the ``all`` draw and 18
   of 20 in the control draw (1 more equivalent). Mutant 16 is ``caught,
   test=stopped_clock``, and 14, 18, 106 and 110 survive. The run took 51 min
-  at one job. The same check at 7db8d4a with two jobs (``--out
-  /var/cache/mut-top-runs/base``) took 24 min and left all five survivors.
+  at one job. The same check before the new case, with two jobs, took 24 min and left all five survivors.
 - V: ``make verify-mutants`` at a38fea0, 28 December 2026, from 20:29 to
   20:47 UTC (18 min). All eight jobs ``PROVED`` and all eight controls
   ``FAILED (expected)``, and make exited 0. The table after the survivors
