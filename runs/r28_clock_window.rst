@@ -195,3 +195,34 @@ of the other leaves and the partitions' earliest registers, both at about
    R31 after detailed route (``flow/layout_image.py`` on the route's DEF):
    the barrel between the SRAM rows at the centre, the buffer manager's
    camera registers beside each partition.
+
+First ECO round of R31
+----------------------
+
+``make caryatid_lb-eco`` (8 threads, 5,298 s) repaired 111 slew misses with
+159 buffers, resized 25 cells for setup (20 of them to a faster threshold
+voltage only; its repair read -2.9 ps, on ``win0_ready``, which no cell of
+the top can mend) and added 64 hold buffers, then rerouted with no router
+violation. On its own extraction:
+
+.. code-block:: text
+
+   router violations after the ECO: 0
+   cycle 1 partition to request register  ss     setup      91.7
+   cycle 2 request register to SRAM       ss     setup     108.5
+   cycle 3 SRAM to return register        ss     setup      62.6  u_bank5.read_select[0] -> u_barrel.return_data[655]
+   cycle 4 return register to partition   ss     setup       9.0  u_barrel.return_data[752] -> u_port3/bank_ret[112]
+   input ports                            ss     setup       5.9  win4_ready -> u_port4/win_ready
+   all                                    ff     hold        0.9  u_barrel.bank_wdata[742] -> u_barrel.bank_wdata[360]/SI
+   ss     insertion 523.8 ps, skew 79.5 ps over all registers, SRAM pins 65.4 ps ahead of the top's mean
+   ff     insertion 339.3 ps, skew 67.1 ps over all registers, SRAM pins 41.9 ps ahead of the top's mean
+
+Every bank-access cycle keeps setup margin at SS after one round, where R26
+needed two to reach +10.4 ps, and with half the useful skew. The second
+round, the clock-leaf ECO, the finish and sign-off were not run in this
+session.
+
+.. figure:: img/caryatid_lb_r31_eco.png
+
+   R31 after its first ECO round (``flow/layout_image.py`` on the round's
+   DEF).

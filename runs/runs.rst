@@ -375,10 +375,10 @@ the table give the cause and fix of each run that decided something.
    * - R31
      - caryatid_lb, depth 3
      - e31eb34
-     - R30's tree with repair margins of 60 ps at the tree and 20 ps at global route, M4 at 12% in global route; detailed route with 0 router violations; flat skew 76.8 ps at SS on the route's extraction; ECO rounds follow
-     - -32.0 (route, cycle 4)
-     - n/a
-     - -7.3 (route, FF)
+     - R30's tree with repair margins of 60 ps at the tree and 20 ps at global route, M4 at 12% in global route; detailed route with 0 router violations (-32.0 ps, flat skew 76.8 ps at SS on its extraction); first ECO round with 0 router violations; second round, clock-leaf ECO, finish and sign-off not run yet
+     - +5.9 (first ECO round, ``win4_ready``; cycle 4 +9.0)
+     - 0
+     - +0.9 (first ECO round, FF)
      - 1 (global route)
      - 0 (router)
      - n/a
