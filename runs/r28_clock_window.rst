@@ -217,6 +217,12 @@ violation. On its own extraction:
    ss     insertion 523.8 ps, skew 79.5 ps over all registers, SRAM pins 65.4 ps ahead of the top's mean
    ff     insertion 339.3 ps, skew 67.1 ps over all registers, SRAM pins 41.9 ps ahead of the top's mean
 
+The flat clock check on the round's database, with the round's extracted
+SPEF swapped in as for the route, reads the core clock at 523.8 ps insertion
+and 81.0 ps skew at SS, and 339.3 ps and 67.1 ps at FF, the same in FULL and
+PARK (SRAM pins 51.4 ps ahead at SS). That leaves 19 ps under the limit,
+against the 11 ps that the flat skew moved between two builds of 1.0.
+
 Every bank-access cycle keeps setup margin at SS after one round, where R26
 needed two to reach +10.4 ps, and with half the useful skew. The second
 round, the clock-leaf ECO, the finish and sign-off were not run in this

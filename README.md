@@ -90,10 +90,12 @@ Open (each with its figure in `signoff/pending`):
   buffers. Release 1.1 is under way on a rebuilt top (R29 to R31, record
   [runs/r28_clock_window.rst](runs/r28_clock_window.rst)): no register on
   the SRAM tree, 25 ps of useful skew, the late corner leaves on branches of
-  their own, and the tree stage stops above 85 ps of estimated skew. On R31's
-  detailed route the flat skew is 76.8 ps at SS and 66.4 ps at FF on the
-  route's extraction, with setup at -32.0 ps (cycle 4) before the ECO rounds;
-  the finals and sign-off of that build are still to come, so the row stays.
+  their own, and the tree stage stops above 85 ps of estimated skew. After
+  R31's first ECO round the flat skew is 81.0 ps at SS and 67.1 ps at FF in
+  FULL and PARK on the round's extraction, with setup +5.9 ps at SS
+  (`win4_ready`; cycle 4 +9.0 ps) and hold +0.9 ps at FF, 0 router
+  violations. The second round, the clock-leaf ECO, the finish and sign-off
+  of that build are still to come, so the row stays.
 - The top's hand-off Liberty at FF reads -2.4 ps of hold on `win7_ready`
   (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
@@ -119,6 +121,8 @@ Open (each with its figure in `signoff/pending`):
 
 The figures of this README come from the runs that each row names; the
 release figures from `make signoff` and `make -k verify checks` at 1e56951.
+Release 1.1's figures under Open come from R31, built by make at 4de9eba to
+e31eb34 (flow) with the first ECO round at e31eb34.
 
 ## Use
 
