@@ -13,8 +13,9 @@ top of them.
 The finals of release 1.0 (commit 1e56951) are the top of R27 (final
 netlist ``1d9c0e8ad74f``, rebuilt by make from RTL with two ECO rounds and
 the clock-leaf ECO) with the partition of R25 (final netlist
-``8157b6efa987``), both signed off by ``make signoff`` at 1e56951
-(doc/release.rst). Netlists are named by the first 12 hex digits of their
+``8157b6efa987``), on which ``make signoff`` at 1e56951 gave ``SIGNOFF
+PASS`` at both levels (doc/release.rst). They are not signed off, because
+our own ``clock_skew`` check fails on them (134.6 ps at SS against 100 ps). Netlists are named by the first 12 hex digits of their
 SHA-256. Each table names the run that its figures come from; the figures
 that still come from older runs (R12, R14, R15) say so. See Open items for
 what is open.
@@ -725,8 +726,8 @@ Read-back results
 ~~~~~~~~~~~~~~~~~
 
 ``make handoff`` was run on the finals of release 1.0 (R27's top, R25's
-partition) at 1e56951 in the fresh clone that ``make signoff`` had just
-signed off, on two threads at the lowest priority beside the sign-off run:
+partition) at 1e56951 in the fresh clone in which ``make signoff`` had just
+passed both levels, on two threads at the lowest priority beside the sign-off run:
 2 h 21 min for the top's views, the read-back and the manifest. The
 partition's views had been written by the same target at 00:26 to 00:28 of
 that day, by a run on the same R25 finals and scripts that was stopped
@@ -785,7 +786,8 @@ again with these scripts, so the figures above are those of the release.
 Open items
 ----------
 
-Both levels of release 1.0 are signed off: ``make signoff`` at 1e56951
+Release 1.0 is not signed off, because our own ``clock_skew`` check fails
+(134.6 ps at SS against 100 ps). ``make signoff`` at 1e56951
 gave ``SIGNOFF PASS lb_port`` (28 passed) on R25 and ``SIGNOFF PASS
 caryatid_lb`` (30 passed) on R27, both under the release bars, with the
 top's setup at +9.7 ps at SS and its hold at +4.6 ps at FF

@@ -44,7 +44,7 @@ Top ports
      - in
      - 1
      -
-     - camera ``i`` pixel clock, 200 MHz
+     - camera ``i`` pixel clock, up to 200 MHz
    * - ``clk_scan``
      - in
      - 1
@@ -340,6 +340,11 @@ Every beat with ``cam_valid`` = 1 carries a data type. The port acts on two:
 
 A beat of any other type is discarded. It sets no flag.
 
+``clk_pix<i>`` may run at any frequency up to 200 MHz. It may stop between
+beats and run again without a reset, and beats already sampled are kept. The
+last beat sampled before a stop is written into the input FIFO on the next
+rising edge, so it reaches the core side only after the clock runs again.
+
 On image beats the flags mark the frame and the lines. ``cam_frame_start`` is
 set on the first beat of a frame and implies ``cam_line_start``.
 ``cam_frame_end`` is set on the last beat of a frame, together with
@@ -387,7 +392,7 @@ the register unchanged.
      - ``CLEAR``
      - [0] clears the overrun flag, [1] clears the parity flag (write 1); [15:2] ignored
      - none
-     - at once
+     - when the port takes the write from its input FIFO, in stream order
    * - others
      - none
      - ignored
@@ -428,10 +433,10 @@ window (n, P-1) of each line. Pixels of a word that the camera did not send in
 this frame (a short line) are not defined.
 
 The stream follows valid/ready rules: while ``win_valid`` is 1 and
-``win_ready`` is 0, the window and its flags hold. Within a line, with
-``win_ready`` held at 1, the port sends one window every core cycle from the
-line's first window to its last (100 windows per 100 cycles). Between lines
-and frames there are gaps. A line is started only when the five lines it needs
+``win_ready`` is 0, the window and its flags hold. Within a line the port
+offers a window in every core cycle in which ``win_ready`` is 1, from the
+line's first window to its last, also after a stall (100 windows per 100
+cycles with ``win_ready`` held at 1). Between lines and frames there are gaps. A line is started only when the five lines it needs
 are in the buffer, so a slow camera shows as gaps between lines, never inside
 one.
 
@@ -552,9 +557,13 @@ cycles of the loss, and stays set until a ``CLEAR`` write or a reset of the
 port. A ``CLEAR`` clears the losses that came before it in the camera stream;
 a loss after it sets the flag again, at the latest when the next beat after
 the loss is taken. A beat refused while the port is in reset sets no flag.
+With the input FIFO empty, a ``CLEAR`` beat clears its flags one ``clk_pix<i>``
+period and at most 5 core cycles after it is sampled. While the writer stalls
+it waits behind the beats ahead of it in the FIFO, so it takes longer.
 
 ``stat_parity[i]`` is set when a word read for port ``i`` fails its parity
-check, and is cleared like the overrun flag. Words that a short line left
+check. It rises 2 core cycles after the failing word is loaded into the port's
+return register, and is cleared like the overrun flag. Words that a short line left
 unwritten hold stale or power-up data and may set it.
 
 Resets
@@ -572,10 +581,10 @@ qualifies them.
      - minimum low time
      - what it resets
    * - ``rst_core_n``
-     - 30 ns, with ``clk_isp``, ``clk_park`` and every ``clk_pix<i>`` running
+     - 30 ns, with ``clk_isp`` and ``clk_park`` running; a port whose ``clk_pix<i>`` is stopped stays held until it runs
      - the top's core logic (slot counts, the valid and line-end bits of the bank requests, buffer manager), the clock switch's request, and the core side of every port, which then runs the port handshake below
    * - ``rst_pix<i>_n``
-     - 30 ns, with ``clk_pix<i>``, and the core clock running
+     - 6 ``clk_pix<i>`` periods (30 ns at 200 MHz), with ``clk_pix<i>`` and the core clock running
      - the pixel side of port ``i``, which then runs the port handshake; no other port is touched
 
 The top synchronizes ``rst_core_n`` to the core clock and sends it to every
@@ -624,12 +633,20 @@ Each port has a reset handshake, because its input FIFO spans two clocks:
 While any logic behind a port is held, ``win<i>_valid`` is 0 and camera beats
 are discarded without setting the overrun flag. The frames in flight at a
 reset are lost: the windows sent before the hold are a prefix of their
-expected stream, and none of them is sent after it. The port accepts beats again at
-most 60 ns after the later of its reset inputs rises, in either mode. From
-then on a register write is taken at once and image beats wait for the next
-frame start. The first frame start after that may come in the very next pixel
-cycle. A port whose pixel clock is stopped stays held after a core reset until
-its clock runs.
+expected stream, and none of them is sent after it. ``win<i>_valid`` is 0 from
+seven core-clock edges after ``rst_core_n`` falls, which is at most 20 ns in
+either mode, pauses of the core clock in the reset included. It is 0 from two
+``clk_pix<i>`` edges and four core-clock edges after ``rst_pix<i>_n`` falls,
+which is at most 16 ns with a 200 MHz pixel clock, longer only by the pause of
+a clock switch under way.
+
+The port accepts beats again at most 5 ``clk_pix<i>`` periods and 6 core-clock
+periods after the later of its reset inputs rises, longer only by the pause of a
+clock switch under way. With a 200 MHz pixel clock that is at most 60 ns in
+either mode. From then on a register write is taken at once and image beats
+wait for the next frame start. The first frame start after that may come in
+the very next pixel cycle. These figures count each synchronizer at its
+nominal two stages.
 
 Clock switch
 ------------
@@ -640,7 +657,9 @@ way. The running leg is disabled first, at a low phase of its own clock, and
 the new leg is enabled only after the old leg's disable has been seen through
 a two-flop synchronizer in the new leg's domain. A select that changes during a
 switch is therefore held over: if it differs from the new leg once the switch
-completes, the next switch starts then. The core clock is low between the
+completes, the next switch starts then. The comparison uses the synchronized
+select, so a change undone less than three ``clk_isp`` periods before the end
+can still give a switch and its reverse. The core clock is low between the
 legs, so no pulse is shorter than half a ``clk_isp`` period.
 
 ``stat_core_park`` is 1 once the core runs on ``clk_park`` and 0 once it runs

@@ -188,7 +188,7 @@ SHIFT at SS, FF and TT (each in a session of one corner, from an SDC without
 ``flow/view_arcs.py``), the final netlists and SPEF, plain SDC of each mode,
 the read-back of every view and a manifest with each file's size and
 SHA-256. Nothing of it is committed. It ran on R27 and R25 at 1e56951 in
-the clone that ``make signoff`` signed off (``handoff rc 0``; the manifest
+the clone in which ``make signoff`` passed both levels (``handoff rc 0``; the manifest
 names 1e56951 with a clean working tree and 62 files, 571 MB); the read-back
 figures are in :doc:`integration` (Read-back results).
 

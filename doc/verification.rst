@@ -406,8 +406,7 @@ Notes and weaknesses:
 - The clock monitor checks that ``clk_isp`` returns within 14 ns of the fall,
   not the 6 ns stop of the ``clk_park`` leg, and cannot see the request return
   after eight ``clk_isp`` cycles.
-- ``stopped_clock`` resets the core for 40 ns, above the minimum, since the
-  minimum holds only with every pixel clock running.
+- ``stopped_clock`` resets the core for 40 ns, above the 30 ns minimum.
 - The two switch cases meet their bounds with no margin: 11,988 and 19,092 ps
   at the worst phases, exactly 13.5 and 21.5 periods (DR-35). A gate-level
   run with duty-cycle distortion can exceed them.

@@ -65,13 +65,17 @@ are estimates.
 
 ## Status
 
-Signed off: both levels of release 1.0. At 1e56951 a fresh clone's
-`make signoff` gave `SIGNOFF PASS lb_port` (28 passed) on R25 and then
-`SIGNOFF PASS caryatid_lb` (30 passed) on R27, both under the release bars.
+Not signed off: our own check `clock_skew` fails on release 1.0's finals,
+with a flat core clock skew of 134.6 ps at SS against the specification's
+100 ps (`signoff/pending`). The design counts as signed off only when
+`signoff` passes at every level and every own check passes. At 1e56951 a
+fresh clone's `make signoff` gave `SIGNOFF PASS lb_port` (28 passed) on R25
+and then `SIGNOFF PASS caryatid_lb` (30 passed) on R27, both under the
+release bars, and then ended with an error on that check.
 R27 is the top rebuilt by make from RTL: two ECO rounds closed its timing
 (R26) and the clock-leaf ECO split the one leaf that had failed R26's
-sign-off on clock-pin slew (64.9 ps at TT against 60 ps). Earlier signed-off
-databases (R23, R24) are superseded; their records stay in runs/.
+sign-off on clock-pin slew (64.9 ps at TT against 60 ps). Earlier databases
+that passed `signoff` (R23, R24) are superseded; their records stay in runs/.
 
 Our own checks on R27 with R25 pass: scan shift, four-state after reset (0
 unknown), the gate-level FULL-PARK-FULL run on the final netlists, the barrel
