@@ -44,7 +44,8 @@ module lb_read_engine #(
   localparam int COUNT_BITS = (RETURN_DEPTH > 3) ? 3 : 2;
   localparam logic [PTR_BITS-1:0] LAST_PTR = PTR_BITS'(RETURN_DEPTH - 1);
   localparam logic [COUNT_BITS-1:0] FULL_COUNT = COUNT_BITS'(RETURN_DEPTH);
-  localparam logic [3:0] ANSWER_WAIT = 4'd8;
+  localparam logic [3:0] RELEASE_WAIT = 4'd5;    // bm_release register to an entry register that counts it
+  localparam logic [3:0] HOLD_WAIT = 4'd8;
 
   // ENTRY REGISTERS
 
@@ -64,36 +65,51 @@ module lb_read_engine #(
     border_q <= bm_rd_ctrl[1];
   end
 
-  // READER STATE
+  // REQUEST SIDE STATE
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     READ_IDLE,
     READ_WAIT,
-    READ_FETCH,
-    READ_DONE,
-    READ_RELEASE
+    READ_ISSUE
   } read_state_e;
 
-  read_state_e         read_state;
-  logic [7:0]          frame_width;
-  logic [6:0]          last_word;
-  logic                single_word;
-  logic                border_zero;
-  logic                first_line;
-  logic                last_line;
-  logic [1:0]          line_offset;    // current line less the first line of the oldest held group
-  logic [1:0]          read_group;     // oldest held group
-  logic [1:0]          release_left;
-  logic [3:0]          answer_wait;
-  logic                stream_on;
-  logic [3:0]          pixel_index;
-  logic [6:0]          column_word;
-  logic [PTR_BITS-1:0] head_ptr;
+  read_state_e read_state;
+  logic [7:0]  frame_width;
+  logic [6:0]  frame_last_word;
+  logic        frame_border;
+  logic        last_line;       // the line being issued ends its frame
+  logic [2:0]  line_offset;     // next line to set up, less the first line of the oldest held group
+  logic [1:0]  read_group;      // oldest held group
+  logic [1:0]  release_left;
+  logic [3:0]  answer_wait;
 
-  logic [2:0]            row_slot [ROWS];
-  logic [ROWS-1:0]       row_outside;
-  logic [6:0]            row_next [ROWS];
-  logic [ROWS-1:0]       row_done;
+  logic [2:0]      row_slot [ROWS];
+  logic [6:0]      row_next [ROWS];
+  logic [ROWS-1:0] row_done;
+  logic            all_done;
+
+  assign all_done = &row_done;
+
+  // LINE RECORD
+
+  typedef struct packed {
+    logic [4:0] outside;
+    logic       first;
+    logic [6:0] last_word;
+    logic       border;
+  } line_record_t;
+
+  line_record_t record_in;
+  line_record_t record_head;     // line of the column stream
+  line_record_t record_next;     // line set up behind it
+  logic [1:0]   record_count;
+
+  // STREAM STATE
+
+  logic                  stream_on;
+  logic [3:0]            pixel_index;
+  logic [6:0]            column_word;
+  logic [PTR_BITS-1:0]   head_ptr;
   logic [COUNT_BITS-1:0] row_count [ROWS];    // words buffered or in flight
   logic [COUNT_BITS-1:0] row_filled [ROWS];   // words buffered
   logic [PTR_BITS-1:0]   row_wptr [ROWS];
@@ -104,15 +120,18 @@ module lb_read_engine #(
   logic [3:0]      setup_line [ROWS];
   logic [2:0]      setup_slot [ROWS];
   logic [ROWS-1:0] setup_outside;
+  logic            setup_open;
+  logic            answer_fresh;
+  logic            lines_enough;
   logic            line_go;
-  logic            frame_go;
+  logic            line_done;
 
   // Row i reads line n-2+i, clamped to the frame, in offsets from the oldest held line
   for (genvar i = 0; i < ROWS; i++) begin : g_setup
     logic above;
     logic below;
 
-    assign setup_reach[i]   = {2'b00, line_offset} + 4'(i);
+    assign setup_reach[i]   = {1'b0, line_offset} + 4'(i);
     assign above            = setup_reach[i] < 4'd2;
     assign below            = eof_q & ({1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2);
     assign setup_outside[i] = above | below;
@@ -120,19 +139,23 @@ module lb_read_engine #(
     assign setup_slot[i]    = {read_group, 1'b0} + setup_line[i][2:0];
   end
 
-  assign frame_go = (read_state == READ_IDLE) & (answer_wait == 4'd0) & (lines_q != 4'd0);
-  assign line_go  = (read_state == READ_WAIT) & (answer_wait == 4'd0) & (eof_q | (lines_q >= {2'b00, line_offset} + 4'd3));
+  // A line is set up as soon as the one before it has issued every read. At
+  // that point its own release has not left yet, so the answer still counts
+  // from the old oldest group, which line_offset does too.
+  assign line_done    = (read_state == READ_ISSUE) & all_done;
+  assign setup_open   = (read_state != READ_ISSUE) | (all_done & !last_line);
+  assign answer_fresh = (answer_wait == 4'd0) & (release_left == 2'd0);
+  assign lines_enough = eof_q | (lines_q >= {1'b0, line_offset} + 4'd3);
+  assign line_go      = setup_open & answer_fresh & lines_enough & (record_count != 2'd2);
 
   // REQUEST CHOICE
 
-  logic            fetching;
   logic            write_hit;
   logic [ROWS-1:0] row_match;
   logic [ROWS-1:0] row_room;
   logic            read_issue;
   logic [6:0]      read_addr;
 
-  assign fetching  = read_state == READ_FETCH;
   assign write_hit = queue_valid & (queue_slot == slot_q);
   assign queue_pop = write_hit;
 
@@ -148,7 +171,7 @@ module lb_read_engine #(
     end
   end
 
-  assign read_issue = fetching & !write_hit & |(row_match & ~row_done) & &(~row_match | row_room);
+  assign read_issue = !write_hit & |(row_match & ~row_done) & &(~row_match | row_room);
 
   // request register
   always_ff @(posedge clk_core) begin
@@ -168,27 +191,23 @@ module lb_read_engine #(
 
   // RETURN TRACKING
 
-  logic       track_read [5];
-  logic [2:0] track_slot [5];
+  logic            track_read [5];
+  logic [ROWS-1:0] track_rows [5];
 
   // Stage 0 sits beside the request register, stage 4 beside the return register
   always_ff @(posedge clk_core) begin
     if (core_hold) begin
       for (int k = 0; k < 5; k++) begin
         track_read[k] <= 1'b0;
+        track_rows[k] <= '0;
       end
     end else begin
       track_read[0] <= read_issue;
+      track_rows[0] <= read_issue ? row_match : '0;
       for (int k = 1; k < 5; k++) begin
         track_read[k] <= track_read[k-1];
+        track_rows[k] <= track_rows[k-1];
       end
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    track_slot[0] <= slot_q;
-    for (int k = 1; k < 5; k++) begin
-      track_slot[k] <= track_slot[k-1];
     end
   end
 
@@ -222,10 +241,11 @@ module lb_read_engine #(
   logic [ROWS-1:0] row_fill;
   logic [127:0]    head_word [ROWS];
 
+  // Each row is a queue across lines: a line's words follow the words of the line before
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     logic [127:0] buffer_word [RETURN_DEPTH];
 
-    assign row_fill[i] = track_read[4] & (row_slot[i] == track_slot[4]);
+    assign row_fill[i] = track_rows[4][i];
 
     for (genvar j = 0; j < RETURN_DEPTH; j++) begin : g_word
       logic         word_enable;
@@ -253,8 +273,9 @@ module lb_read_engine #(
 
   // COLUMN STREAM
 
-  logic row_threshold;
+  logic start_ready;
   logic heads_ready;
+  logic head_issued;
   logic column_advance;
   logic word_end;
   logic line_end;
@@ -271,12 +292,16 @@ module lb_read_engine #(
     return pixel;
   endfunction
 
+  // A row starts with one word buffered when its next word is in flight (back
+  // within 6 cycles, before ten pixels are used) or the line has no more reads.
+  assign head_issued = (record_count == 2'd2) | all_done;
+
   always_comb begin
-    row_threshold = 1'b1;
-    heads_ready   = 1'b1;
+    start_ready = record_count != 2'd0;
+    heads_ready = 1'b1;
     for (int i = 0; i < ROWS; i++) begin
-      if ((row_filled[i] == '0) | (!single_word & (row_filled[i] == COUNT_BITS'(1)))) begin
-        row_threshold = 1'b0;
+      if ((row_filled[i] == '0) | ((row_count[i] < COUNT_BITS'(2)) & !head_issued)) begin
+        start_ready = 1'b0;
       end
       if (row_filled[i] == '0) begin
         heads_ready = 1'b0;
@@ -284,10 +309,10 @@ module lb_read_engine #(
     end
   end
 
-  assign column_advance = fetching & stream_on & heads_ready & (!column_valid | column_ready);
+  assign column_advance = stream_on & heads_ready & (!column_valid | column_ready);
   assign word_end       = pixel_index == 4'd9;
   assign row_pop        = column_advance & word_end;
-  assign line_end       = row_pop & (column_word == last_word);
+  assign line_end       = row_pop & (column_word == record_head.last_word);
 
   always_ff @(posedge clk_core) begin
     if (core_hold) begin
@@ -305,10 +330,10 @@ module lb_read_engine #(
         column_pixels[12*i +: 12] <= word_pixel(head_word[i], pixel_index);
       end
       column_first       <= (column_word == 7'd0) & (pixel_index == 4'd0);
-      column_last        <= (column_word == last_word) & word_end;
-      column_outside     <= row_outside;
-      column_border_zero <= border_zero;
-      column_frame_first <= first_line;
+      column_last        <= (column_word == record_head.last_word) & word_end;
+      column_outside     <= record_head.outside;
+      column_border_zero <= record_head.border;
+      column_frame_first <= record_head.first;
     end
   end
 
@@ -318,25 +343,49 @@ module lb_read_engine #(
       pixel_index <= '0;
       column_word <= '0;
       head_ptr    <= '0;
-    end else if (line_go) begin
-      stream_on   <= 1'b0;
-      pixel_index <= '0;
-      column_word <= '0;
-      head_ptr    <= '0;
     end else begin
-      if (fetching & !stream_on & row_threshold) begin
-        stream_on <= 1'b1;
-      end
       if (line_end) begin
         stream_on <= 1'b0;
+      end else if (start_ready) begin
+        stream_on <= 1'b1;
       end
       if (column_advance) begin
         pixel_index <= word_end ? 4'd0 : pixel_index + 4'd1;
       end
-      if (row_pop) begin
+      if (line_end) begin
+        column_word <= '0;
+      end else if (row_pop) begin
         column_word <= column_word + 7'd1;
-        head_ptr    <= (head_ptr == LAST_PTR) ? '0 : head_ptr + PTR_BITS'(1);
       end
+      if (row_pop) begin
+        head_ptr <= (head_ptr == LAST_PTR) ? '0 : head_ptr + PTR_BITS'(1);
+      end
+    end
+  end
+
+  // LINE RECORD UPDATE
+
+  assign record_in.outside   = setup_outside;
+  assign record_in.first     = read_state == READ_IDLE;
+  assign record_in.last_word = (read_state == READ_IDLE) ? width_q[6:0] - 7'd1 : frame_last_word;
+  assign record_in.border    = (read_state == READ_IDLE) ? border_q : frame_border;
+
+  always_ff @(posedge clk_core) begin
+    if (core_hold) begin
+      record_count <= '0;
+    end else begin
+      record_count <= record_count + 2'(line_go) - 2'(line_end);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (line_end) begin
+      record_head <= (record_count == 2'd2) ? record_next : record_in;
+    end else if (line_go & (record_count == 2'd0)) begin
+      record_head <= record_in;
+    end
+    if (line_go) begin
+      record_next <= record_in;
     end
   end
 
@@ -345,23 +394,18 @@ module lb_read_engine #(
   always_ff @(posedge clk_core) begin
     for (int i = 0; i < ROWS; i++) begin
       if (core_hold) begin
-        row_slot[i]    <= '0;
-        row_outside[i] <= 1'b0;
-        row_next[i]    <= '0;
-        row_done[i]    <= 1'b1;
-        row_count[i]   <= '0;
-        row_filled[i]  <= '0;
-        row_wptr[i]    <= '0;
-      end else if (line_go) begin
-        row_slot[i]    <= setup_slot[i];
-        row_outside[i] <= setup_outside[i];
-        row_next[i]    <= '0;
-        row_done[i]    <= 1'b0;
-        row_count[i]   <= '0;
-        row_filled[i]  <= '0;
-        row_wptr[i]    <= '0;
+        row_slot[i]   <= '0;
+        row_next[i]   <= '0;
+        row_done[i]   <= 1'b1;
+        row_count[i]  <= '0;
+        row_filled[i] <= '0;
+        row_wptr[i]   <= '0;
       end else begin
-        if (read_issue & row_match[i]) begin
+        if (line_go) begin
+          row_slot[i] <= setup_slot[i];
+          row_next[i] <= '0;
+          row_done[i] <= 1'b0;
+        end else if (read_issue & row_match[i]) begin
           row_next[i] <= row_next[i] + 7'd1;
           row_done[i] <= {1'b0, row_next[i]} + 8'd1 == frame_width;
         end
@@ -376,91 +420,74 @@ module lb_read_engine #(
 
   // FRAME AND LINE SEQUENCE
 
-  logic release_fire;
+  logic       group_free;      // the line just issued was the last to need the oldest group
+  logic [1:0] frame_groups;    // groups still held at the frame's last line
+  logic [1:0] release_count;
+  logic       release_fire;
 
-  assign release_fire = (read_state == READ_RELEASE) & (release_left != 2'd0) & !bm_release;
+  assign group_free    = line_offset == 3'd4;
+  assign frame_groups  = 2'((line_offset + 3'd1) >> 1);
+  assign release_count = !line_done ? 2'd0 : (last_line ? frame_groups : {1'b0, group_free});
 
   always_ff @(posedge clk_core) begin
     if (core_hold) begin
-      read_state   <= READ_IDLE;
-      frame_width  <= 8'd1;
-      last_word    <= '0;
-      single_word  <= 1'b1;
-      border_zero  <= 1'b0;
-      first_line   <= 1'b0;
-      last_line    <= 1'b0;
-      line_offset  <= '0;
-      read_group   <= '0;
+      read_state      <= READ_IDLE;
+      frame_width     <= 8'd1;
+      frame_last_word <= '0;
+      frame_border    <= 1'b0;
+      last_line       <= 1'b0;
+      line_offset     <= '0;
+      read_group      <= '0;
+    end else begin
+      if (line_done & last_line) begin
+        read_state  <= READ_IDLE;
+        line_offset <= '0;
+        read_group  <= read_group + frame_groups;
+      end else begin
+        if (line_go) begin
+          read_state <= READ_ISSUE;
+        end else if (line_done) begin
+          read_state <= READ_WAIT;
+        end
+        line_offset <= line_offset + 3'(line_go) - ((line_done & group_free) ? 3'd2 : 3'd0);
+        if (line_done & group_free) begin
+          read_group <= read_group + 2'd1;
+        end
+      end
+      if (line_go) begin
+        last_line <= eof_q & ({1'b0, line_offset} + 4'd1 == lines_q);
+      end
+      if (line_go & (read_state == READ_IDLE)) begin
+        frame_width     <= width_q;
+        frame_last_word <= width_q[6:0] - 7'd1;
+        frame_border    <= border_q;
+      end
+    end
+  end
+
+  // RELEASES
+
+  // A group is released once its last read has been issued. Those reads reach
+  // the SRAM two edges after the request register, and a write that the
+  // release allows reaches it no sooner than seven edges after bm_release.
+  // Releases leave one idle cycle between them so that each is its own pulse.
+  assign release_fire = (release_left != 2'd0) & !bm_release;
+
+  always_ff @(posedge clk_core) begin
+    if (core_hold) begin
       release_left <= '0;
+      bm_release   <= 1'b0;
     end else begin
-      case (read_state)
-        READ_IDLE: begin
-          if (frame_go) begin
-            frame_width <= width_q;
-            last_word   <= width_q[6:0] - 7'd1;
-            single_word <= width_q == 8'd1;
-            border_zero <= border_q;
-            first_line  <= 1'b1;
-            line_offset <= '0;
-            read_state  <= READ_WAIT;
-          end
-        end
-        READ_WAIT: begin
-          if (line_go) begin
-            last_line  <= eof_q & ({2'b00, line_offset} + 4'd1 == lines_q);
-            read_state <= READ_FETCH;
-          end
-        end
-        READ_FETCH: begin
-          if (line_end) begin
-            read_state <= READ_DONE;
-          end
-        end
-        READ_DONE: begin
-          // the last line frees the rest of the frame's groups, ceil((offset + 1) / 2) of them
-          if (last_line) begin
-            release_left <= {1'b0, line_offset[1]} + 2'd1;
-          end else if (line_offset == 2'd3) begin
-            release_left <= 2'd1;
-            line_offset  <= 2'd2;
-          end else begin
-            release_left <= 2'd0;
-            line_offset  <= line_offset + 2'd1;
-          end
-          first_line <= 1'b0;
-          read_state <= READ_RELEASE;
-        end
-        READ_RELEASE: begin
-          if (release_fire) begin
-            release_left <= release_left - 2'd1;
-            read_group   <= read_group + 2'd1;
-          end else if ((release_left == 2'd0) & last_line) begin
-            read_state <= READ_IDLE;
-          end else if (release_left == 2'd0) begin
-            read_state <= READ_WAIT;
-          end
-        end
-        default: begin
-          read_state <= READ_IDLE;
-        end
-      endcase
-    end
-  end
-
-  // Releases leave one idle cycle between them so that each is its own pulse
-  always_ff @(posedge clk_core) begin
-    if (core_hold) begin
-      bm_release <= 1'b0;
-    end else begin
-      bm_release <= release_fire;
+      release_left <= release_left + release_count - 2'(release_fire);
+      bm_release   <= release_fire;
     end
   end
 
   always_ff @(posedge clk_core) begin
     if (core_hold) begin
-      answer_wait <= ANSWER_WAIT;
+      answer_wait <= HOLD_WAIT;
     end else if (release_fire) begin
-      answer_wait <= ANSWER_WAIT;
+      answer_wait <= RELEASE_WAIT;
     end else if (answer_wait != 4'd0) begin
       answer_wait <= answer_wait - 4'd1;
     end
