@@ -274,6 +274,7 @@ module lb_read_engine #(
   // COLUMN STREAM
 
   logic start_ready;
+  logic line_ended;
   logic heads_ready;
   logic head_issued;
   logic column_advance;
@@ -297,7 +298,7 @@ module lb_read_engine #(
   assign head_issued = (record_count == 2'd2) | all_done;
 
   always_comb begin
-    start_ready = record_count != 2'd0;
+    start_ready = (record_count != 2'd0) & !line_ended;
     heads_ready = 1'b1;
     for (int i = 0; i < ROWS; i++) begin
       if ((row_filled[i] == '0) | ((row_count[i] < COUNT_BITS'(2)) & !head_issued)) begin
@@ -365,6 +366,16 @@ module lb_read_engine #(
 
   // LINE RECORD UPDATE
 
+  // The record moves on in the cycle after the line's last column, which keeps
+  // column_ready out of its enables. No column can be taken in that cycle.
+  always_ff @(posedge clk_core) begin
+    if (core_hold) begin
+      line_ended <= 1'b0;
+    end else begin
+      line_ended <= line_end;
+    end
+  end
+
   assign record_in.outside   = setup_outside;
   assign record_in.first     = read_state == READ_IDLE;
   assign record_in.last_word = (read_state == READ_IDLE) ? width_q[6:0] - 7'd1 : frame_last_word;
@@ -374,12 +385,12 @@ module lb_read_engine #(
     if (core_hold) begin
       record_count <= '0;
     end else begin
-      record_count <= record_count + 2'(line_go) - 2'(line_end);
+      record_count <= record_count + 2'(line_go) - 2'(line_ended);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (line_end) begin
+    if (line_ended) begin
       record_head <= (record_count == 2'd2) ? record_next : record_in;
     end else if (line_go & (record_count == 2'd0)) begin
       record_head <= record_in;
