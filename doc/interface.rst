@@ -497,10 +497,18 @@ of its second line, or at a frame close after its first line. A frame close
 with an even number of lines marks the group just filled as the frame's last.
 
 The reader reads line ``n`` of a frame only when lines ``n-2`` to ``n+2``
-(clamped to the frame) are in full groups. After line ``n`` it releases its
-oldest group if both lines of that group are below ``n-1``. After the last
-line of a frame it releases every group of that frame. A writer that finds its
-next group not free stalls, and the input FIFO fills behind it.
+(clamped to the frame) are in full groups. Once every read of line ``n`` has
+been issued, it releases its oldest group if both lines of that group are
+below ``n-1``. Once every read of the last line of a frame has been issued,
+it releases every group of that frame. A writer that finds its next group not
+free stalls, and the input FIFO fills behind it.
+
+A release is asserted on ``bm_release`` no sooner than 2 cycles after the
+partition's request register held its last read of that group, so the read
+reaches the SRAM no later than the edge that loads ``bm_release``. No read of
+the released group's line slots follows the release until the writer has
+written the group again. A write that the release allows reaches the SRAM
+no sooner than 8 edges after ``bm_release`` is loaded.
 
 Events from the partition, as seen at the top:
 
@@ -534,9 +542,11 @@ stored with the next frame's width. The top's answers:
 - ``bm_rd_width``, ``bm_rd_ctrl``: the frame values of the group at the reader pointer.
 
 The top changes these answers at most 4 core cycles after an event is loaded
-into the partition's output register, and the partition reads them no sooner
-than 8 cycles after its own last event that they depend on, and no sooner
-than 8 cycles after the last cycle of ``bm_hold``. A group's pointer
+into the partition's output register. The partition's writer uses them no
+sooner than 8 cycles after its own last line end or close. Its reader loads
+them into its entry register no sooner than 5 cycles after its own last
+``bm_release`` was loaded, and uses them from then on. Neither uses them
+sooner than 8 cycles after the last cycle of ``bm_hold``. A group's pointer
 order and its contents are the same in the partition and at the top, because
 both start from zero at every port reset and count the same events.
 
@@ -667,6 +677,8 @@ Where requests meet
      - cannot happen: the writer's line slot is in a group that is not full, and the reader reads only full groups
    * - two ports on one bank
      - cannot happen: in slot ``s`` port ``p`` owns bank ``(p + s) mod 8`` alone
+   * - a release against a read of the released group
+     - cannot happen: the last read of a group reaches the SRAM no later than the edge that loads its ``bm_release``, and a write to the group reaches it at least 8 edges later
    * - two rows of one window on one line slot (frame edges)
      - one read serves them; the returned word is written to every row that maps to that line
    * - writer and reader of one port in one slot

@@ -28,6 +28,131 @@ slot. The writer needs one word every 28 cycles in FULL (18.75 in PARK) in its
 own line slot. Five read rows and the writer thus use six of the eight line
 slots, with two spare.
 
+Reader sequence
+---------------
+
+The read engine has a request side, which issues the reads of one line at a
+time, and a column stream, which sends that line's columns to the window
+array. Row ``i`` of line ``n`` reads line ``n-2+i``, clamped to the frame.
+Rows on one line slot share each read, and a returned word is written to every
+row named in a mask that travels with its read through the 4 cycles of the
+read latency. Each row buffer holds ``RETURN_DEPTH`` words as one queue across
+lines.
+
+The request side sets up line ``n+1`` as soon as the reads of line ``n`` are
+all issued, provided that the buffer manager's answer shows the five lines it
+needs. Its reads then go into the row buffers behind the words of line ``n``
+as room appears. A two-entry line record keeps what the stream needs of each
+line set up (rows outside the frame, first line of a frame, last word, border
+mode), so the request side runs at most one line ahead of the stream.
+
+The stream starts a line when every row holds the line's first word and
+either its second word is in flight or the line has no reads left. A word in
+flight is buffered within 6 cycles of its read, before the row's first ten
+pixels are used, and from then on each row's slot comes every 8 cycles while
+the row uses a word every 10. A line, once started, therefore never waits.
+When the next line's first words are buffered, the stream goes from a line's
+last column to the next line's first column inside the two flush cycles of
+the window array, so a line of ``W`` words takes ``10 W + 2`` cycles. The
+camera needs 28.1 ``W`` cycles a line in FULL and 18.75 ``W`` in PARK.
+
+Releases and answers
+~~~~~~~~~~~~~~~~~~~~
+
+A group is released once its last read has been issued: after line ``n`` if
+both its lines are below ``n-1``, and after a frame's last line for every
+group of the frame, with one idle cycle between releases. ``bm_release`` is
+loaded 2 cycles after the request register took that last read, which reaches
+the SRAM 2 edges after the request register. A write that the release allows
+reaches the SRAM no sooner than 8 edges after ``bm_release``: the top's input
+register, the group state, ``bm_grant``, the writer's copy of the grant, its
+write queue, the request register, the top's request register and the SRAM
+input. The data are correct only because of this order. The testbench
+therefore checks at the partition's pins that the request register never
+holds a read of a released group's line slots between the ``bm_release`` of
+that group and the group's next write.
+
+The answer counts a release in the engine's entry registers 6 cycles after
+the release decision:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - cycle
+     - register
+     - unit
+   * - 0
+     - release decision (``release_fire``)
+     - read engine
+   * - 1
+     - ``bm_release``
+     - read engine
+   * - 2
+     - input register
+     - ``lb_buffer_manager``
+   * - 3
+     - group state, reader pointer
+     - ``lb_buffer_manager``
+   * - 4
+     - reader view, ``bm_rd_width``, ``bm_rd_ctrl``
+     - ``lb_buffer_manager``
+   * - 5
+     - ``bm_lines``, ``bm_eof``
+     - ``lb_buffer_manager``
+   * - 6
+     - ``lines_q``, ``eof_q``, ``width_q``
+     - read engine
+
+The engine loads a wait of 5 cycles with ``bm_release`` and uses no answer
+before it ends or while a release is still to leave. The line set up in the
+cycle of the release decision is judged on the answer from before the
+release, which still counts from the old oldest group, as the engine's line
+offset does. Only the line after it waits for the new answer, and by then the
+request side has issued a whole line.
+
+Frames
+~~~~~~
+
+``bm_lines`` counts only up to the end of the oldest frame, so the next frame
+becomes visible with the answer that counts the last release of the frame
+before. The engine sets up the first line of that frame in the same cycle,
+with the frame values of the answer, while the stream may still be sending
+the frame before. For a frame of one line of one word the sequence is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - cycle
+     - event
+   * - 0
+     - the answer shows the frame, and its line is set up
+   * - 1
+     - the read is issued (up to 7 cycles later if its line slot is not due)
+   * - 2
+     - every read of the line issued
+   * - 3
+     - release decision
+   * - 6
+     - the word is in the return register
+   * - 7
+     - the stream starts
+   * - 9 to 18
+     - the ten columns
+   * - 9
+     - the answer counts the release, and the next frame can be set up
+   * - 19, 20
+     - flush of the window array
+
+The next frame's read is issued from cycle 10, in cycle 11 when its line
+slot follows the one before (consecutive frames take consecutive groups), and
+its first column can follow in cycle 21. When the reader is behind the
+camera, the line record sets up a frame only once the frame two before it
+has left the stream, and a read then waits up to 7 cycles for its slot. One-line
+frames of one word thus follow each other every 12 to 14 cycles, against
+18.75 cycles for the camera in PARK.
+
 Port partition
 --------------
 
@@ -57,7 +182,7 @@ Port partition
      - 1,000
    * - ``lb_read_engine``
      - core
-     - slot tracking, request and return registers, five row buffers of ``RETURN_DEPTH`` words, parity check, reader state, column feed
+     - slot tracking, request and return registers, five row buffers of ``RETURN_DEPTH`` words, parity check, reader state, two-entry line record, column feed
      - 6,500 at depth 4
    * - ``lb_window``
      - core
