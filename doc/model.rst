@@ -72,8 +72,11 @@ in every cycle.
      - buffer manager state
    * - 3
      -
-     - top answer register
+     - reader view register
    * - 4
+     -
+     - top answer register
+   * - 5
      -
      - partition answer register
 
@@ -85,10 +88,19 @@ interface:
 
 - the writer's first line of a group waits for ``bm_grant``,
 - the reader waits for its lines,
-- an answer is used no sooner than 8 cycles after the last event of the same
-  side that it depends on, and after the last cycle of ``bm_hold``,
+- the writer uses an answer no sooner than 8 cycles after its own last line
+  end or close, the reader no sooner than 6 cycles after its own last
+  release, and neither sooner than 8 cycles after the last cycle of
+  ``bm_hold``,
 - a request waits for its slot,
-- a line's windows wait for ``win_ready``.
+- a line's windows wait for ``win_ready``, and the reader sets up a line
+  only while fewer than two lines set up still have windows to send.
+
+The reader releases a line's groups in the cycle after its last read, one
+release every other cycle. In the cycle that decides a release it may set up
+the next line of the frame on the answer from before the release, with the
+group numbers and first line from before the release, which is what the read
+engine does.
 
 ``bm_hold`` can rise in any cycle and last any number of cycles. Requests that
 are in flight when it rises still reach the SRAM, and the model ignores their
@@ -134,8 +146,10 @@ clears both bits, so a reset can never be the way out of a stuck state.
 Cover properties in both models confirm that the cases that matter occur: the
 writer stalling on a held group, a release freeing a waiting writer, a stale
 ``bm_grant`` in flight, all eight lines held, a frame end freeing two groups, a
-line end, close and open in one cycle, and a reset with events or requests in
-flight. The message model also covers a writer that wraps into the groups of
+line end, close and open in one cycle, a reset with events or requests in
+flight, and in the pipeline model two lines set up ahead of the windows and
+(with frames of 5 lines or more) a line read while the release decided with
+it waits to leave. The message model also covers a writer that wraps into the groups of
 its own frame.
 
 Sizes and runs
@@ -160,18 +174,18 @@ Sizes and runs
    * - ``lb_groups_pipe``
      - 1 to 3
      - yes
-     - 2,093,166
-     - 180 s
+     - 2,763,838
+     - 192 s
      - no error
    * - ``lb_groups_pipe_tall``
      - 1 to 10
      - no
-     - 2,297,742
+     - 3,828,156
      - 28 s
      - no error
 
 Times are wall clock with 4 threads. The deadlock run of the pipeline model
-took between 155 and 180 s in our runs. Heights of 5 lines are the least that
+took between 192 and 201 s in our runs, with other jobs on the machine. Heights of 5 lines are the least that
 exercise the release inside a frame, and 9 the least at which the writer
 needs a group released inside its own frame, so the message model and the tall
 pipeline run go to 10. The deadlock check of the pipeline model ran past five
@@ -220,16 +234,15 @@ before gives that group the next frame's ``LINE_WORDS`` and ``CONTROL``.
 ``bm_hold`` among the events, but does not say that the 8-cycle wait runs from
 its last cycle, nor how long it lasts at least.
 
-- Pipeline model (``lb_groups_pipe_hold``, assertion "writer and reader in one
-  slot"): after power-up, frame A of one line is written to line slot 0
-  (write loaded in cycle 9), and the frame start of B in cycle 11 closes A.
-  ``bm_hold`` is 1 in cycle 13 only. The close of A reaches the buffer manager
-  in cycle 14 and the hold in cycle 15, but the partition's answer register,
-  loaded at the end of cycle 16, still shows ``bm_lines`` = 1 and ``bm_eof`` = 1
-  from cycle 14. Frame C starts in cycle 15 and its first line ends in cycle 16. In cycle 17 the reader, whose
-  wait ended with the hold, starts line 0 from those answers and wants line
-  slot 0 in the cycle that C's write takes it. Without that collision the read
-  finds a line slot not written since the reset.
+- Pipeline model (``lb_groups_pipe_hold``, assertion "frame end of a frame not
+  written"): after power-up, frame A of one line starts in cycle 7 and ends in
+  cycle 8, and its write and close leave in the cycles after. ``bm_hold`` is 1
+  in cycle 14 only. In cycle 15 the reader, whose wait ended with the hold,
+  sets up line 0 of a frame from answers that still show A's line and frame
+  end, although the reset has cleared every frame of the port. With the
+  reader view register of the pipeline model (see Pipeline model) the reader
+  finds this at set-up; the earlier model without it let the read leave and
+  collide with the next frame's write.
 - With no wait after the hold, the model passes only when ``bm_hold`` lasts at
   least 5 cycles. The handshake in Resets holds the core side through two
   synchronizer crossings, which we estimate at 10 core cycles or more, so the
@@ -242,9 +255,17 @@ its last cycle, nor how long it lasts at least.
 - Fix assumed by the passing runs: the answers are read no sooner than 8
   cycles after the last cycle of ``bm_hold``.
 
-The 8-cycle wait itself has 3 cycles of margin. With the answer register of
-the partition loaded 4 cycles after an event, the pipeline model passes with
-a wait of 5 cycles and fails with 4.
+**A release answered too early.** The reader's wait after a release has no
+margin, because the interface lets the top take 4 cycles and the engine's
+entry register takes one more.
+
+- Pipeline model (``lb_groups_pipe_release``, frames of up to 10 lines,
+  assertion "frame values of another frame"): with a wait of 5 cycles instead
+  of 6, the reader sets up the next frame from an answer that does not yet
+  count the last release of the frame before.
+- Fix assumed by the passing runs: the reader uses no answer sooner than 6
+  cycles after its last release, which is the read engine's wait of 5 cycles
+  from ``bm_release``.
 
 Decisions
 ---------
@@ -260,18 +281,19 @@ below.
   both after ``bm_hold``. The models show that this is enough, because the
   other side's events can only add lines for the reader or free groups for
   the writer.
-- The answers reach the partition's register exactly 4 cycles after the event
-  (the most the interface allows), and an answer may steer a request loaded 8
-  cycles after the event.
+- The answers reach the partition's register exactly 5 cycles after the event
+  (the top's 4, the most the interface allows, and the partition's entry
+  register). The reader's answer may steer a request loaded 6 cycles after a
+  release, the writer's 8 cycles after its line end or close.
 - The writer sends its requests in the order of its words, so the first word
   of a line waits behind the line end of the line before.
 - The close leaves in the cycle of the last line end when it can. The reader
-  releases after the line's last read has left and its windows have been
-  taken, one release per cycle at a frame end.
+  releases in the cycle after the line's last read has left, whether or not
+  its windows have been taken.
 - A release is taken after the other events of its cycle. A run with the
   release taken first gives the same states.
-- The reader starts the reads of a line only after the windows of the line
-  before have left.
+- The reader may set up a line while the windows of at most one line before
+  it are still to leave.
 - The camera has no minimum line time, which allows more interleavings than a
   real camera.
 
@@ -280,9 +302,10 @@ Left out
 
 - Other ports, and the core reset of the whole block (only ``bm_hold`` of the
   port).
-- Lines of more than one word, the return buffers, the window array and
-  reads of the next line while a line's windows are still leaving. Reads are
-  checked at the SRAM input, not at the return register.
+- Lines of more than one word, the return buffers and the window array. The
+  windows of a line are one free choice, so the model does not check that
+  the stream never waits inside a line. Reads are checked at the SRAM input,
+  not at the return register.
 - Frames with ``ENABLE`` = 0, the configuration values themselves (a frame tag
   stands for them), parity and the input FIFO. An overrun is seen only as a
   frame cut by the next frame start.

@@ -6,6 +6,7 @@ const
   MAX_HEIGHT  : 3;                      -- lines in a frame, 1 to MAX_HEIGHT
   FRAMES      : 6;                      -- frame tag modulus, above the frames in flight
   ANSWER_WAIT : 8;                      -- cycles from an event to an answer read that depends on it
+  RELEASE_WAIT : 6;                     -- cycles from a release to the first answer read after it
 
   -- False lets bm_open leave in any cycle after its frame start is taken,
   -- and the top then takes an open and a line end of one cycle in either order.
@@ -25,6 +26,7 @@ type
   lines_t  : 0..SLOTS;
   tag_t    : 0..FRAMES-1;
   wait_t   : 0..ANSWER_WAIT-1;
+  records_t : 0..2;
 
   camera_t : enum { CAM_NONE, CAM_FRAME_START, CAM_LINE_START, CAM_LINE_END, CAM_FRAME_END };
 
@@ -64,7 +66,7 @@ type
   end;
 
   writer_phase_t : enum { W_IDLE, W_LINE, W_GAP };
-  reader_phase_t : enum { R_WAIT, R_READ, R_DRAIN };
+  reader_phase_t : enum { R_WAIT, R_READ, R_DONE };
 
   slot_data_t : record
     tag  : tag_t;
@@ -87,7 +89,8 @@ var
   top_rp    : group_t;
   top_tag   : tag_t;
 
-  -- top answer register, partition answer register
+  -- top view register, top answer register, partition answer register
+  top_view    : answer_t;
   top_answer  : answer_t;
   port_answer : answer_t;
 
@@ -110,6 +113,8 @@ var
   reader_wait     : wait_t;
   reader_mask     : array [slot_t] of boolean;
   reader_releases : 0..GROUPS;
+  reader_last     : boolean;            -- the line being read ends its frame
+  reader_records  : records_t;          -- lines set up whose windows have not all left
 
   -- for checking only
   epoch        : boolean;
@@ -347,6 +352,8 @@ begin
     reader_mask[s] := false;
   end;
   reader_releases := 0;
+  reader_last := false;
+  reader_records := 0;
 
   epoch := !epoch;
   undefine slot_data;
@@ -461,16 +468,25 @@ begin
   return reader_base + 2 * ((s / 2 + GROUPS - reader_group) % GROUPS) + s % 2;
 end;
 
-procedure reader_start();
+-- The line's slots are taken from the given oldest group and its first line,
+-- which are those of the answer: the reader's own before a release that has
+-- not left yet.
+procedure reader_start(base : line_t; group0 : group_t);
 var
   top   : 0..SLOTS + MAX_HEIGHT;
   row   : 0..SLOTS + MAX_HEIGHT;
   group : group_t;
 begin
-  assert top_rp = reader_group "reader pointer differs";
+  assert top_rp = group0 "reader pointer differs";
   assert port_answer.tag = 0 "frame values of another frame";
+  reader_last := false;
   if port_answer.eof then
-    top := reader_base + port_answer.lines - 1;
+    top := base + port_answer.lines - 1;
+    if reader_line = top then
+      reader_last := true;
+      assert !isundefined(frame_height[0]) "frame end of a frame not written";
+      assert frame_height[0] = top + 1 "frame height differs";
+    end;
   else
     top := reader_line + 2;
   end;
@@ -483,10 +499,22 @@ begin
       row := reader_line + r - 2;
     end;
     assert row >= reader_base "row already released";
-    group := (reader_group + (row - reader_base) / 2) % GROUPS;
+    group := (group0 + (row - base) / 2) % GROUPS;
     reader_mask[2 * group + row % 2] := true;
   end;
+  reader_records := reader_records + 1;
   reader_phase := R_READ;
+end;
+
+function lines_ready(base : line_t) : boolean;
+var
+  lines : 0..SLOTS + MAX_HEIGHT;
+begin
+  lines := base + port_answer.lines;
+  if port_answer.eof then
+    assert reader_line < lines "frame ends above reader";
+  end;
+  return port_answer.lines > 0 & (port_answer.eof | reader_line + 2 < lines);
 end;
 
 -- Tags count frames from the one being read, so that tag 0 is always the
@@ -510,6 +538,7 @@ begin
     shift_tag(top_group[g].tag);
   end;
   shift_tag(top_tag);
+  shift_tag(top_view.tag);
   shift_tag(top_answer.tag);
   shift_tag(port_answer.tag);
   shift_tag(writer_tag);
@@ -531,18 +560,9 @@ begin
 end;
 
 procedure reader_done();
-var
-  height : 0..SLOTS + MAX_HEIGHT;
-  last   : boolean;
 begin
-  last := false;
-  if port_answer.eof then
-    height := reader_base + port_answer.lines;
-    last := reader_line = height - 1;
-  end;
-  if last then
-    assert frame_height[0] = height "frame height differs";
-    reader_releases := (height - reader_base + 1) / 2;
+  if reader_last then
+    reader_releases := (reader_line - reader_base + 2) / 2;
     reader_group := (reader_group + reader_releases) % GROUPS;
     shift_tags();
     reader_line := 0;
@@ -558,36 +578,43 @@ begin
   watch_reader := false;
 end;
 
+-- A line's groups are released in the cycle after its last read, and the
+-- next line of the frame is set up in that cycle on the answer from before
+-- the release. ready takes the windows of the oldest line set up.
 procedure reader_cycle(ready : boolean);
 var
-  lines  : 0..SLOTS + MAX_HEIGHT;
-  empty  : boolean;
-  waited : boolean;
+  empty      : boolean;
+  waited     : boolean;
+  last       : boolean;
+  old_base   : line_t;
+  old_group  : group_t;
 begin
   waited := reader_releases = 0 & reader_wait = 0;
-  if reader_releases > 0 then
+  if reader_releases > 0 & !port_out.release then
     port_next.release := true;
     reader_releases := reader_releases - 1;
-    reader_wait := ANSWER_WAIT - 1;
+    reader_wait := RELEASE_WAIT - 1;
   elsif reader_wait > 0 then
     reader_wait := reader_wait - 1;
   end;
 
   switch reader_phase
   case R_WAIT:
-    if waited then
-      lines := reader_base + port_answer.lines;
-      if port_answer.eof then
-        assert reader_line < lines "frame ends above reader";
-      end;
-      if port_answer.lines > 0 & (port_answer.eof | reader_line + 2 < lines) then
-        reader_start();
+    if waited & reader_records < 2 then
+      if lines_ready(reader_base) then
+        reader_start(reader_base, reader_group);
       end;
     end;
-  case R_DRAIN:
-    if ready then
-      reader_done();
-      reader_phase := R_WAIT;
+  case R_DONE:
+    last := reader_last;
+    old_base := reader_base;
+    old_group := reader_group;
+    reader_done();
+    reader_phase := R_WAIT;
+    if !last & waited & reader_records < 2 then
+      if lines_ready(old_base) then
+        reader_start(old_base, old_group);
+      end;
     end;
   else
   end;
@@ -608,8 +635,12 @@ begin
       end;
     end;
     if empty then
-      reader_phase := R_DRAIN;
+      reader_phase := R_DONE;
     end;
+  end;
+
+  if ready then
+    reader_records := reader_records - 1;
   end;
 end;
 
@@ -620,7 +651,8 @@ begin
   clear_event(top_in);
   undefine port_next;
   top_reset();
-  compute_answer(top_answer);
+  compute_answer(top_view);
+  top_answer := top_view;
   port_answer := top_answer;
   port_held := false;
   epoch := false;
@@ -636,7 +668,7 @@ end;
 ruleset camera : camera_t; ready : boolean; hold : boolean; open_first : boolean do
   rule "cycle"
     camera_allowed(camera) &
-    (ready -> reader_phase = R_DRAIN) &
+    (ready -> reader_records = 2 | (reader_records = 1 & reader_phase != R_READ)) &
     (open_first -> !OPEN_AFTER_CLOSE & top_in.open & top_in.req_valid & top_in.req_write) &
     (hold -> port_held | (!watch_writer & !watch_reader)) &
     ((hold | port_held) -> (camera = CAM_NONE & !ready))
@@ -664,7 +696,8 @@ ruleset camera : camera_t; ready : boolean; hold : boolean; open_first : boolean
 
     -- top and the registers between
     port_answer := top_answer;
-    compute_answer(top_answer);
+    top_answer := top_view;
+    compute_answer(top_view);
     top_take(open_first);
     top_in := port_out;
     port_out := port_next;
@@ -695,6 +728,13 @@ cover "stale grant"
 
 cover "two releases at a frame end"
   reader_releases = 2;
+
+-- Releases inside a frame need five lines, so the check is void below that.
+cover "a line read while its release waits"
+  MAX_HEIGHT < 5 | (reader_phase = R_READ & reader_releases > 0);
+
+cover "two lines set up"
+  reader_records = 2;
 
 cover "line end, close and open in one cycle"
   top_in.req_valid & top_in.req_write & top_in.close & top_in.open;

@@ -11,11 +11,12 @@ RUMUR_FLAGS  := --deadlock-detection off
 # the interface back and must stop at the named assertion, one thread so
 # that the first error found is always the same.
 MODEL_PASS  := lb_groups lb_groups_pipe lb_groups_pipe_tall
-MODEL_FAULT := lb_groups_open lb_groups_pipe_open lb_groups_pipe_hold
+MODEL_FAULT := lb_groups_open lb_groups_pipe_open lb_groups_pipe_hold lb_groups_pipe_release
 
 FAULT_lb_groups_open      := frame values of another frame
 FAULT_lb_groups_pipe_open := frame values of another frame
-FAULT_lb_groups_pipe_hold := writer and reader in one slot
+FAULT_lb_groups_pipe_hold := frame end of a frame not written
+FAULT_lb_groups_pipe_release := frame values of another frame
 
 $(addprefix $(MODEL_BUILD)/,$(MODEL_PASS:=.c)):  MODEL_THREADS := 4
 $(addprefix $(MODEL_BUILD)/,$(MODEL_FAULT:=.c)): MODEL_THREADS := 1
@@ -70,6 +71,11 @@ $(MODEL_BUILD)/lb_groups_pipe_hold.m: $(MODEL_DIR)/lb_groups_pipe.m
 	mkdir -p $(@D)
 	sed -e 's/^\(  WAIT_AFTER_HOLD *: \)true;/\1false;/' -e 's/^\(  PROGRESS *: \)true;/\1false;/' $< > $@
 	grep -q '^  WAIT_AFTER_HOLD *: false;' $@
+
+$(MODEL_BUILD)/lb_groups_pipe_release.m: $(MODEL_DIR)/lb_groups_pipe.m
+	mkdir -p $(@D)
+	sed -e 's/^\(  RELEASE_WAIT *: \)6;/\15;/' -e 's/^\(  MAX_HEIGHT *: \)3;/\110;/' -e 's/^\(  PROGRESS *: \)true;/\1false;/' $< > $@
+	grep -q '^  RELEASE_WAIT *: 5;' $@
 
 # VERIFIERS
 .SECONDARY: $(addprefix $(MODEL_BUILD)/,$(MODEL_PASS:=.c) $(MODEL_FAULT:=.c))
