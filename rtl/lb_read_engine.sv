@@ -241,7 +241,7 @@ module lb_read_engine #(
   logic [ROWS-1:0] row_fill;
   logic [127:0]    head_word [ROWS];
 
-  // Each row is a queue across lines: a line's words follow the words of the line before
+  // Each row is one queue across lines, with a line's words behind those of the line before
   for (genvar i = 0; i < ROWS; i++) begin : g_row
     logic [127:0] buffer_word [RETURN_DEPTH];
 
@@ -478,9 +478,10 @@ module lb_read_engine #(
 
   // RELEASES
 
-  // A group is released once its last read has been issued. Those reads reach
-  // the SRAM two edges after the request register, and a write that the
-  // release allows reaches it no sooner than seven edges after bm_release.
+  // A group is released once its last read has been issued. That read reaches
+  // the SRAM two edges after the request register, so by the edge that loads
+  // bm_release, and a write that the release allows reaches it no sooner than
+  // eight edges later.
   // Releases leave one idle cycle between them so that each is its own pulse.
   assign release_fire = (release_left != 2'd0) & !bm_release;
 
