@@ -68,7 +68,7 @@ module caryatid_lb_tb;
   // FRAME STYLE
   class Style;
     int flags;           // 1 no line start with frame start, 2 no frame end, 4 last line open, 8 middle line open,
-                         // 16 no gap after the last line
+                         // 16 no gap after the last line, 32 no gap between lines
     int trim;
     int extra;
     int first_length;
@@ -467,6 +467,8 @@ module caryatid_lb_tb;
       end
       if (n == height - 1 && s.flags[4])
         break;
+      if (n < height - 1 && s.flags[5])
+        continue;
       push_idle(p, line_gap(p, f.pixels()));
       if (junk[p] && $urandom_range(0, 99) < 10)
         push_junk(p, 1'b1);
@@ -2163,11 +2165,70 @@ module caryatid_lb_tb;
     end
   endtask
 
-  task automatic test_frames();
-    int heights [14] = '{1, 2, 3, 5, 4, 1, 6, 2, 7, 3, 9, 1, 5, 8};
+  // Full-rate cameras with ready held high. Every port sends one frame of long_lines lines and a run of one-line and
+  // two-line frames of short_lines lines in all, in either order, with a beat in every pixel cycle from the first
+  // frame start to the last frame end. The camera is not paced, so a reader that falls behind loses a beat.
+  task automatic back_to_back(int words [PORTS], int long_lines, int short_lines);
+    int heights [6] = '{1, 1, 2, 2, 1, 2};
+    int windows_before [PORTS];
+    int frames_before [PORTS];
+    int windows_due [PORTS];
+    int frames_due [PORTS];
+    int lines;
     Style s;
     Frame f;
-    deadline_ns = 30000.0;
+    for (int p = 0; p < PORTS; p++)
+      wait_idle(p, 8000.0);
+    s = new();
+    s.flags = 48;
+    for (int p = 0; p < PORTS; p++) begin
+      pacing[p] = 1'b0;
+      ready_pct[p] = 100;
+      junk[p] = 1'b0;
+      gap_pct[p] = 0;
+      windows_before[p] = windows_checked[p];
+      frames_before[p] = frames_checked[p];
+      windows_due[p] = 0;
+      frames_due[p] = 0;
+      push_config(p, words[p], p[1]);
+      for (int part = 0; part < 2; part++) begin
+        if ((part + p) % 2 == 0) begin
+          f = push_frame(p, long_lines, s);
+          windows_due[p] += f.height * f.pixels();
+          frames_due[p]++;
+        end else begin
+          lines = 0;
+          for (int k = 0; lines < short_lines; k++) begin
+            f = push_frame(p, heights[(k + p) % 6], s);
+            lines += f.height;
+            windows_due[p] += f.height * f.pixels();
+            frames_due[p]++;
+          end
+        end
+      end
+      push_idle(p, 10);
+    end
+    drain(4000.0);
+
+    for (int p = 0; p < PORTS; p++) begin
+      if (stat_overrun[p] !== 1'b0)
+        error($sformatf("port %0d: overrun with %0d-word lines back to back", p, words[p]));
+      if (windows_checked[p] - windows_before[p] != windows_due[p] || frames_checked[p] - frames_before[p] != frames_due[p])
+        error($sformatf("port %0d: %0d of %0d windows and %0d of %0d frames of %0d-word lines back to back", p,
+                        windows_checked[p] - windows_before[p], windows_due[p], frames_checked[p] - frames_before[p],
+                        frames_due[p], words[p]));
+      pacing[p] = 1'b1;
+      $display("port %0d: %0d-word lines back to back on clk_%0s, %0d windows in %0d frames", p, words[p],
+               stat_core_park ? "park" : "isp", windows_due[p], frames_due[p]);
+    end
+  endtask
+
+  task automatic test_frames();
+    int heights [14] = '{1, 2, 3, 5, 4, 1, 6, 2, 7, 3, 9, 1, 5, 8};
+    int full_words [PORTS] = '{default: 1};
+    Style s;
+    Frame f;
+    deadline_ns = 40000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 90;
       hblank[p] = 2;
@@ -2194,6 +2255,7 @@ module caryatid_lb_tb;
     start_grant_after_close = 1'b1;
     wait (busy_tasks == 0);
     drain(10000.0);
+    back_to_back(full_words, 250, 120);
   endtask
 
   // Every even frame holds ready low from its line height-2 until the next frame has two lines written, so that the
@@ -2407,8 +2469,10 @@ module caryatid_lb_tb;
   endtask
 
   task automatic test_park();
+    int three_words [PORTS] = '{default: 3};
+    int short_words [PORTS] = '{1, 2, 1, 2, 2, 1, 2, 1};
     realtime t;
-    deadline_ns = 60000.0;
+    deadline_ns = 110000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 80;
       hblank[p] = 6;
@@ -2456,6 +2520,10 @@ module caryatid_lb_tb;
     repeat_reset_sweep();
     held_over_reset_sweep();
     drain(4000.0);
+    if (stat_core_park !== 1'b1)
+      select_clock(1'b1);
+    back_to_back(three_words, 250, 120);
+    back_to_back(short_words, 250, 120);
   endtask
 
   // The clock of port p stops after the given number of its rising edges once the core reset has begun, or at
