@@ -7,6 +7,47 @@ command, which runs that bench on the RTL and the netlists beside equivalence,
 crossing, timing and layout checks. Our own scripts in ``verify/`` cover the
 rest.
 
+Lines back to back
+------------------
+
+The interface gives no minimum line or frame time, and the reader is faster
+than any camera (specification, Data flow). The other runs keep every line at
+120 ns or more, so ``frames`` and ``park`` end with cameras at full rate on all
+eight ports at once:
+
+- a beat on every pixel cycle, with no idle cycle between lines or between
+  frames, and ``win_ready`` held at 1,
+- on each port one frame of 250 lines and 120 lines of one-line and two-line
+  frames (heights 1, 1, 2, 2, 1, 2 in turn), the long frame first on even
+  ports and last on odd ports,
+- no pacing by the bench's count of held groups, so a writer that waits for a
+  group loses beats.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 40 28
+
+   * - run
+     - core clock
+     - words per line, ports 0 to 7
+     - line time
+   * - ``frames``
+     - ``clk_isp``
+     - 1 on every port
+     - 25 ns
+   * - ``park``, first pass
+     - ``clk_park``
+     - 3 on every port
+     - 75 ns
+   * - ``park``, second pass
+     - ``clk_park``
+     - 1, 2, 1, 2, 2, 1, 2, 1
+     - 25 and 50 ns
+
+The case fails on an overrun flag, on a window that differs from the model or
+is missing, on a line with a gap, and on a count of windows or frames per port
+below the one sent.
+
 Reset rules
 -----------
 
