@@ -23,7 +23,7 @@ names the test or run that covers it.
    * - DR-2
      - At a return-buffer depth of 2 a row can run dry while its next word waits up to 7 cycles for its slot and 5 more to arrive: about 94 windows per 100 cycles.
      - serious if chosen
-     - Depth of 3 or more; a line starts only with two words in every row.
+     - Depth of 3 or more; a line starts only when every row holds its first word and has its second in flight or no read left.
      - ``FIGURE window_rate_pct`` of the workload run
    * - DR-3
      - The eight identical partitions cannot tell which line slot a bank holds for them.

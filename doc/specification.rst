@@ -67,10 +67,10 @@ the SRAM 2 edges after the request register. A write that the release allows
 reaches the SRAM no sooner than 8 edges after ``bm_release``: the top's input
 register, the group state, ``bm_grant``, the writer's copy of the grant, its
 write queue, the request register, the top's request register and the SRAM
-input. The data are correct only because of this order. The testbench
-therefore checks at the partition's pins that the request register never
-holds a read of a released group's line slots between the ``bm_release`` of
-that group and the group's next write.
+input. The data are correct only because of this order. No check watches
+the order at the partition's pins. A read that lost the race would return the
+next frame's pixels, which the testbench's pixel comparisons show under the
+full-rate traffic of the ``frames`` and ``park`` runs.
 
 The answer counts a release in the engine's entry registers 6 cycles after
 the release decision:
@@ -530,7 +530,12 @@ The RTL was frozen at commit 7cf79ff, where ``RETURN_DEPTH`` became 3. A later
 change needs a reason from a report, a review or a failing test, and is
 recorded with that reason. The freeze point of the top moved to 7db8d4a with
 the barrel change below, and the top's runs R12 to R15, and the ECO of R15,
-describe the RTL before it. The partition's RTL is unchanged since 7cf79ff.
+describe the RTL before it. The partition's RTL changed once since 7cf79ff,
+in ``lb_read_engine`` at commit c89ee6f, because the testbench's full-rate
+case failed: with lines or frames back to back at one word a line in FULL,
+or one to three in PARK, the reader's fixed cost between lines let the input
+FIFO overrun (see Reader sequence). The request side now runs one line ahead
+of the stream and releases a group after its last read.
 
 Since the freeze the barrel's registers moved from the ports' side of each
 barrel to the banks' side, because cycle 2 missed setup on the routed top
