@@ -229,3 +229,43 @@ The RTL is unchanged.
      - note
      - The interface counts synchronizers at their nominal two stages throughout; listed as a weakness.
      - n/a
+   * - DR-36
+     - A camera at full rate with lines back to back at one word in FULL, or one to three words in PARK, and one-line or two-line frames back to back, overran the input FIFO: the reader started a line's reads only after the previous line's last column and waited 8 cycles for every answer after a release, 15 to 33 cycles a line on top of its 10 ``W`` columns.
+     - serious
+     - The request side runs one line ahead of the stream with a two-entry line record, a group is released once its last read is issued, and the answer is read 5 cycles after ``bm_release``. A line then costs 10 ``W`` + 2 cycles and one-line frames follow every 12 to 14 cycles (Reader sequence).
+     - bench runs ``frames`` and ``park`` (full-rate cases, failing before the change); Murphi pipeline model
+   * - DR-37
+     - The stream's start rule, read literally ("second word in flight"), never starts a line whose second word is already buffered while reads remain (``W`` of 3 or more, ``win_ready`` low at a line end).
+     - minor
+     - The rule says "has been read (in flight or buffered)", which is what the engine tests.
+     - bench runs ``edges`` and ``park`` (random ready)
+   * - DR-38
+     - For even heights of 4 or more the two release rules overlap on a frame's last line, and read literally give one release too many, which would free the next frame's first group.
+     - minor
+     - Both documents say "every group of that frame that it still holds", ``ceil(H/2)`` releases a frame.
+     - bench run ``frames`` (heights 1 to 8)
+   * - DR-39
+     - Nothing checks the release order at the partition's pins. A release decided one cycle early still leaves the write 7 edges behind, so no pixel comparison would fail.
+     - minor
+     - Left: the specification says that no check watches the order. A wrong order of more than that would show in the full-rate runs' pixel comparisons.
+     - none (listed as a weakness)
+   * - DR-40
+     - When a line leaves the stream was not defined, and the frame-to-frame figure depends on it (12 to 14 cycles against 12 and 16 in turn).
+     - note
+     - Defined as the cycle after its last column enters the window array. Either reading is below the 18.75 cycles of PARK.
+     - n/a
+   * - DR-41
+     - The answer rule excluded the cycle of a release decision, while the next sentence sets up a line in that cycle.
+     - note
+     - Stated as the one exception.
+     - n/a
+   * - DR-42
+     - The spacing of ``bm_release`` pulses was given only in the specification.
+     - note
+     - The interface gives it: at least two cycles apart, each pulse one release.
+     - n/a
+   * - DR-43
+     - The slot of a request that carries only a line end was not given; in a read row's slot it would delay a word by a cycle.
+     - note
+     - The interface gives it: the writer's own line slot.
+     - n/a

@@ -483,7 +483,8 @@ A read returns on ``bank_ret`` so that it is loaded into the partition's return
 register exactly 4 core cycles after the request was loaded into the request
 register. ``bank_ret`` has no valid bit: the partition keeps a 4-stage record of
 its own requests. A write returns nothing useful. A request with valid = 1,
-write = 0 and line end = 1 carries only the line-end mark; its read data are
+write = 0 and line end = 1 carries only the line-end mark, in the writer's
+own line slot; its read data are
 not used.
 
 Buffer manager
@@ -505,8 +506,11 @@ The reader reads line ``n`` of a frame only when lines ``n-2`` to ``n+2``
 (clamped to the frame) are in full groups. Once every read of line ``n`` has
 been issued, it releases its oldest group if both lines of that group are
 below ``n-1``. Once every read of the last line of a frame has been issued,
-it releases every group of that frame. A writer that finds its next group not
-free stalls, and the input FIFO fills behind it.
+it releases every group of that frame that it still holds, so a frame of
+``H`` lines gives ``ceil(H/2)`` releases in all. Two ``bm_release`` pulses
+are at least two cycles apart, and the top takes each pulse as one release. A
+writer that finds its next group not free stalls, and the input FIFO fills
+behind it.
 
 A release is asserted on ``bm_release`` no sooner than 2 cycles after the
 partition's request register held its last read of that group, so the read

@@ -35,7 +35,7 @@ refreshed from the top at any time, so it can lag behind by any number of events
 - The reader reads line ``n`` when lines ``n-2`` to ``n+2``, clamped to the
   frame, are in full groups by its copy of the answers, with all of its own
   releases answered. It then releases per the rule of the interface, and
-  after the last line every group of the frame.
+  after the last line every group of the frame that it still holds.
 - A port reset can start at any point. The partition restarts, the hold
   reaches the top in order, and the port leaves hold only after the top has
   taken it, because the shortest reset is far longer than the answer latency.

@@ -47,7 +47,8 @@ line set up (rows outside the frame, first line of a frame, last word, border
 mode), so the request side runs at most one line ahead of the stream.
 
 The stream starts a line when every row holds the line's first word and
-either its second word is in flight or the line has no reads left. A word in
+either its second word has been read (in flight or buffered) or the line has
+no reads left. A word in
 flight is buffered within 6 cycles of its read, before the row's first ten
 pixels are used, and from then on each row's slot comes every 8 cycles while
 the row uses a word every 10. A line, once started, therefore never waits.
@@ -61,7 +62,8 @@ Releases and answers
 
 A group is released once its last read has been issued: after line ``n`` if
 both its lines are below ``n-1``, and after a frame's last line for every
-group of the frame, with one idle cycle between releases. ``bm_release`` is
+group of the frame that is still held, so a frame of ``H`` lines gives
+``ceil(H/2)`` releases in all, with one idle cycle between releases. ``bm_release`` is
 loaded 2 cycles after the request register took that last read, which reaches
 the SRAM 2 edges after the request register. A write that the release allows
 reaches the SRAM no sooner than 8 edges after ``bm_release``: the top's input
@@ -69,7 +71,7 @@ register, the group state, ``bm_grant``, the writer's copy of the grant, its
 write queue, the request register, the top's request register and the SRAM
 input. The data are correct only because of this order. No check watches
 the order at the partition's pins. A read that lost the race would return the
-next frame's pixels, which the testbench's pixel comparisons show under the
+pixels of a later line, which the testbench's pixel comparisons show under the
 full-rate traffic of the ``frames`` and ``park`` runs.
 
 The answer counts a release in the engine's entry registers 6 cycles after
@@ -105,8 +107,8 @@ the release decision:
      - read engine
 
 The engine loads a wait of 5 cycles with ``bm_release`` and uses no answer
-before it ends or while a release is still to leave. The line set up in the
-cycle of the release decision is judged on the answer from before the
+before it ends or while a release is still to leave, with one exception. The
+line set up in the cycle of the release decision is judged on the answer from before the
 release, which still counts from the old oldest group, as the engine's line
 offset does. Only the line after it waits for the new answer, and by then the
 request side has issued a whole line.
@@ -149,7 +151,8 @@ The next frame's read is issued from cycle 10, in cycle 11 when its line
 slot follows the one before (consecutive frames take consecutive groups), and
 its first column can follow in cycle 21. When the reader is behind the
 camera, the line record sets up a frame only once the frame two before it
-has left the stream, and a read then waits up to 7 cycles for its slot. One-line
+has left the stream, which a line does in the cycle after its last column
+enters the window array, and a read then waits up to 7 cycles for its slot. One-line
 frames of one word thus follow each other every 12 to 14 cycles, against
 18.75 cycles for the camera in PARK.
 
