@@ -243,7 +243,7 @@ The RTL is unchanged.
      - For even heights of 4 or more the two release rules overlap on a frame's last line, and read literally give one release too many, which would free the next frame's first group.
      - minor
      - Both documents say "every group of that frame that it still holds", ``ceil(H/2)`` releases a frame.
-     - bench run ``frames`` (heights 1 to 8)
+     - bench run ``frames`` (heights 1 to 9)
    * - DR-39
      - Nothing checks the release order at the partition's pins. A release decided one cycle early still leaves the write 7 edges behind, so no pixel comparison would fail.
      - minor
