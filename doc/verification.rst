@@ -48,6 +48,13 @@ The case fails on an overrun flag, on a window that differs from the model or
 is missing, on a line with a gap, and on a count of windows or frames per port
 below the one sent.
 
+On the reader before the line-ahead change (commit 102cdfa) ``frames`` and
+``park`` failed on overruns and wrong windows on every port, and the other
+ten runs passed. Weaknesses: the 250-line frame at one word in FULL did not
+overrun on that RTL in this bench, only the short frames did; the second
+``park`` pass was never reached there; and four words in PARK, which also
+overran on that RTL in short frames in a scratch run, is not in the case.
+
 Reset rules
 -----------
 
