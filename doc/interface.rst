@@ -283,7 +283,7 @@ chain ports. The top's own two chains use bits 32 and 33.
      - in
      - 4
      - core
-     - full lines held for the reader, up to its frame's end
+     - lines written and held for the reader, up to its frame's end
    * - ``bm_eof``
      - in
      - 1
@@ -503,7 +503,8 @@ of its second line, or at a frame close after its first line. A frame close
 with an even number of lines marks the group just filled as the frame's last.
 
 The reader reads line ``n`` of a frame only when lines ``n-2`` to ``n+2``
-(clamped to the frame) are in full groups. Once every read of line ``n`` has
+(clamped to the frame) have been written: they lie in full groups, or one of
+them is the first line of the group that the writer is filling. Once every read of line ``n`` has
 been issued, it releases its oldest group if both lines of that group are
 below ``n-1``. Once every read of the last line of a frame has been issued,
 it releases every group of that frame that it still holds, so a frame of
@@ -546,7 +547,7 @@ that order a one-line frame cut by the next frame start would have its line
 stored with the next frame's width. The top's answers:
 
 - ``bm_grant``: the group at the writer pointer is free.
-- ``bm_lines``: the number of lines in consecutive full groups from the reader pointer, stopping after the first group that ends a frame (0 to 8).
+- ``bm_lines``: the number of lines in consecutive full groups from the reader pointer, stopping after the first group that ends a frame (0 to 8). Where the count reaches the writer's group with its first line written, that line is counted too.
 - ``bm_eof``: that count ends at a frame's last line.
 - ``bm_rd_width``, ``bm_rd_ctrl``: the frame values of the group at the reader pointer.
 
@@ -697,7 +698,7 @@ Where requests meet
    * - case
      - outcome
    * - a write and a read on one line slot
-     - cannot happen: the writer's line slot is in a group that is not full, and the reader reads only full groups
+     - cannot happen: the reader reads only lines whose line end has reached the top, and the writer writes only a later line
    * - two ports on one bank
      - cannot happen: in slot ``s`` port ``p`` owns bank ``(p + s) mod 8`` alone
    * - a release against a read of the released group

@@ -33,7 +33,7 @@ refreshed from the top at any time, so it can lag behind by any number of events
   close it has sent has been taken by the top and answered. The line end
   request then waits for its write slot, so it can leave later.
 - The reader reads line ``n`` when lines ``n-2`` to ``n+2``, clamped to the
-  frame, are in full groups by its copy of the answers, with all of its own
+  frame, have been written by its copy of the answers, with all of its own
   releases answered. It then releases per the rule of the interface, and
   after the last line every group of the frame that it still holds.
 - A port reset can start at any point. The partition restarts, the hold

@@ -540,6 +540,13 @@ or one to three in PARK, the reader's fixed cost between lines let the input
 FIFO overrun (see Reader sequence). The request side now runs one line ahead
 of the stream and releases a group after its last read.
 
+The top's buffer manager changed with it: its line count includes the first
+line of the group that the writer is filling. Before, a line counted only once
+its group was full, so the reader reached a tall frame's last two lines only
+after the frame's close. In PARK at 128 words a line, an 8-line frame followed
+at once by one-line and two-line frames then kept the group that the third
+frame needed until after that frame started, and the input FIFO overran.
+
 Since the freeze the barrel's registers moved from the ports' side of each
 barrel to the banks' side, because cycle 2 missed setup on the routed top
 (R14, R15, see Read latency). The ports see no change.

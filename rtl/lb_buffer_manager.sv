@@ -148,12 +148,14 @@ module lb_buffer_manager (
     logic [3:0] view_full;
     logic [3:0] view_two_lines;
     logic [3:0] view_frame_end;
+    logic [3:0] view_first_line;    // the writer's group with its first line written
 
     always_ff @(posedge clk) begin
       for (int offset = 0; offset < 4; offset++) begin
         view_full[offset] <= full[read_pointer + 2'(offset)];
         view_two_lines[offset] <= two_lines[read_pointer + 2'(offset)];
         view_frame_end[offset] <= frame_end[read_pointer + 2'(offset)];
+        view_first_line[offset] <= write_lines && (read_pointer + 2'(offset) == write_pointer);
       end
     end
 
@@ -164,6 +166,8 @@ module lb_buffer_manager (
     end
 
     // LINE COUNT
+    // A line counts as soon as it is written, so that the reader can reach the
+    // last lines of a tall frame before the writer closes the frame's last group.
     logic [3:0] lines;
     logic       lines_end_frame;
     logic       walking;
@@ -181,6 +185,9 @@ module lb_buffer_manager (
           end
         end
         else begin
+          if (walking && view_first_line[offset]) begin
+            lines = lines + 4'd1;
+          end
           walking = 1'b0;
         end
       end
