@@ -703,8 +703,26 @@ which an output differs.
      - ``lemma`` 2 s (abc pdr), ``proof`` 41 s (k-induction of depth 6)
      - draw 97, ``bm_release`` at step 1, 4 s
 
-A ``--only mutants`` run of the partition's configuration on this revision
-draws the same five survivors (``signoff run signoff/lb_port.toml --only
+The read engine changed at c89ee6f (the request side runs one line ahead of
+the stream). On it, ``signoff run signoff/lb_port.toml --only bench,mutants
+-j 4`` (2026-12-29, RTL of a12a9de) gave ``PASS mutants``: 27 of 30 caught in
+the ``all`` draw with 2 more proved equivalent, and 18 of 20 in the control
+draw. Its survivors are open; no proof or case has been written for them:
+
+- 12: ``line_go`` at 1 in ``line_go & (record_count == 2'd0)``, the load of the line record's head (lb_read_engine.sv 395).
+- 20: bit 0 of the constant in ``lines_q - 4'd1``, the bottom clamp of ``setup_line`` (lb_read_engine.sv 138).
+- 26: ``setup_reach >= lines_q + 2`` at 0 in row 0's ``below`` (lb_read_engine.sv 136), the same expression as draw 22 below.
+- 90 (control): ``head_issued`` at 1 in the start rule (lb_read_engine.sv 304).
+- 100 (control): ``row_count[i] < 2`` at 0 in the start rule (lb_read_engine.sv 304). Like 90 it starts a line earlier, which shows only if a row's second read is late.
+
+The SBY jobs below were written for the engine before that change (commit
+102cdfa). The partition's jobs (``lb_port_117``, 119, 347 and 453, and the
+search for 124) name lines and signals of that engine, and the top's jobs 14,
+18, 106 and 110 include it, so none of them has been run on the changed
+engine, and ``make verify-mutants`` does not pass until they are redone.
+
+Before that change, a ``--only mutants`` run of the partition's configuration
+drew the same five survivors (``signoff run signoff/lb_port.toml --only
 mutants -j 2`` with an out folder of its own, 2026-12-28: ``PASS
 mutants``, 27 of 30 caught in the ``all`` draw with 2 more proved equivalent,
 18 of 20 in the control draw with 1 more). We compared each with the
