@@ -218,12 +218,16 @@ begin
           done := true;
         end;
       else
+        -- writer's first line
+        if g = top_wp & !isundefined(top_group[g].lines) then
+          count := count + 1;
+        end;
         done := true;
       end;
     end;
   end;
   view_lines := count;
-  if top_group[top_rp].full then
+  if !isundefined(top_group[top_rp].lines) then
     view_tag := top_group[top_rp].tag;
   else
     undefine view_tag;
@@ -414,7 +418,9 @@ begin
     assert row >= reader_base "row already released";
     group := (reader_group + (row - reader_base) / 2) % GROUPS;
     slot := 2 * group + row % 2;
-    assert top_group[group].full "reader in a group not full";
+    assert top_group[group].full | (row % 2 = 0 & !isundefined(top_group[group].lines))
+      "reader reads a line not written";
+    cover !top_group[group].full "reader reads the writer's first line";
     assert !isundefined(slot_data[slot].tag) "reader finds no line";
     assert slot_data[slot].tag = reader_tag "line of another frame";
     assert slot_data[slot].line = row "line out of order";

@@ -249,7 +249,9 @@ begin
       slot_data[top_in.req_slot].tag := top_in.req_tag;
       slot_data[top_in.req_slot].line := top_in.req_line;
     else
-      assert top_group[group].full "read of a group not full";
+      assert top_group[group].full | (top_in.req_slot % 2 = 0 & !isundefined(top_group[group].lines))
+        "read of a line not written";
+      cover !top_group[group].full "read of the writer's first line";
       assert !isundefined(slot_data[top_in.req_slot].tag) "read finds no line";
       assert slot_data[top_in.req_slot].tag = top_in.req_tag "read of another frame";
       assert slot_data[top_in.req_slot].line = top_in.req_line "read of the wrong line";
@@ -309,12 +311,16 @@ begin
           done := true;
         end;
       else
+        -- writer's first line
+        if g = top_wp & !isundefined(top_group[g].lines) then
+          count := count + 1;
+        end;
         done := true;
       end;
     end;
   end;
   answer.lines := count;
-  if top_group[top_rp].full then
+  if !isundefined(top_group[top_rp].lines) then
     answer.tag := top_group[top_rp].tag;
   else
     undefine answer.tag;
