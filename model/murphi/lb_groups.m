@@ -11,6 +11,10 @@ const
   -- still waiting for its write slot, which the interface does not forbid.
   OPEN_AFTER_CLOSE : true;
 
+  -- False counts the writer's first line while its line end is still the next
+  -- event on its way to the top, one step before the top has taken it.
+  COUNT_AFTER_LINE_END : true;
+
 type
   group_t  : 0..GROUPS-1;
   slot_t   : 0..SLOTS-1;
@@ -221,6 +225,10 @@ begin
         -- writer's first line
         if g = top_wp & !isundefined(top_group[g].lines) then
           count := count + 1;
+        elsif g = top_wp & !COUNT_AFTER_LINE_END & channel_count > 0 then
+          if channel[0].kind = LINE_END then
+            count := count + 1;
+          end;
         end;
         done := true;
       end;

@@ -11,9 +11,10 @@ RUMUR_FLAGS  := --deadlock-detection off
 # the interface back and must stop at the named assertion, one thread so
 # that the first error found is always the same.
 MODEL_PASS  := lb_groups lb_groups_pipe lb_groups_pipe_tall
-MODEL_FAULT := lb_groups_open lb_groups_pipe_open lb_groups_pipe_hold lb_groups_pipe_release
+MODEL_FAULT := lb_groups_open lb_groups_count lb_groups_pipe_open lb_groups_pipe_hold lb_groups_pipe_release
 
 FAULT_lb_groups_open      := frame values of another frame
+FAULT_lb_groups_count     := reader reads a line not written
 FAULT_lb_groups_pipe_open := frame values of another frame
 FAULT_lb_groups_pipe_hold := frame end of a frame not written
 FAULT_lb_groups_pipe_release := frame values of another frame
@@ -61,6 +62,11 @@ $(MODEL_BUILD)/lb_groups_open.m: $(MODEL_DIR)/lb_groups.m
 	mkdir -p $(@D)
 	sed -e 's/^\(  OPEN_AFTER_CLOSE *: \)true;/\1false;/' $< > $@
 	grep -q '^  OPEN_AFTER_CLOSE *: false;' $@
+
+$(MODEL_BUILD)/lb_groups_count.m: $(MODEL_DIR)/lb_groups.m
+	mkdir -p $(@D)
+	sed -e 's/^\(  COUNT_AFTER_LINE_END *: \)true;/\1false;/' $< > $@
+	grep -q '^  COUNT_AFTER_LINE_END *: false;' $@
 
 $(MODEL_BUILD)/lb_groups_pipe_open.m: $(MODEL_DIR)/lb_groups_pipe.m
 	mkdir -p $(@D)
