@@ -24,6 +24,9 @@ release and the two edges of ``bm_hold`` as messages on one channel, and the
 top takes them in order. The partition sees the answers (``bm_grant``,
 ``bm_lines``, ``bm_eof``, ``bm_rd_width``, ``bm_rd_ctrl``) as a copy that is
 refreshed from the top at any time, so it can lag behind by any number of events.
+The line count covers the consecutive full groups from the reader pointer up
+to the first frame end, and, where it reaches the writer's group after the top
+has taken that group's first line end, that line too.
 
 - The camera sends frames of 1 to 10 lines. At every line end it may end the
   frame, go on, or leave the frame open until the next frame start closes it
@@ -80,6 +83,10 @@ in every cycle.
      -
      - partition answer register
 
+The top computes its answers as the RTL does, from the state after edge 2,
+so the first line of the writer's group counts from the reader view register
+in the cycle after its line end is taken, together with the full groups.
+
 A request loaded at the end of a cycle in which the partition's copy of
 ``bank_slot`` reads ``k`` reaches line slot ``k``. A line is one word, so its
 write carries the line end, and the reader reads each line slot of its five
@@ -118,8 +125,10 @@ What they check
    * - ownership
      - The writer never writes a line slot of a full group or one whose line
        is still held (a released slot reads as undefined until it is written).
-       The reader reads only full groups, never a released row, and (in the
-       pipeline model) never in the slot the writer uses in the same cycle.
+       The reader reads a line only after its line end has reached the top (a
+       line of a full group, or the first line of the group that the writer
+       is filling), never a released row, and (in the pipeline model) never in
+       the slot the writer uses in the same cycle.
        The pointers of the partition and the top agree whenever an answer is
        used.
    * - data
@@ -147,10 +156,11 @@ Cover properties in both models confirm that the cases that matter occur: the
 writer stalling on a held group, a release freeing a waiting writer, a stale
 ``bm_grant`` in flight, all eight lines held, a frame end freeing two groups, a
 line end, close and open in one cycle, a reset with events or requests in
-flight, and in the pipeline model two lines set up ahead of the windows and
-(with frames of 5 lines or more) a line read while the release decided with
-it waits to leave. The message model also covers a writer that wraps into the groups of
-its own frame.
+flight, a read of the first line of the writer's group, and in the pipeline
+model two lines set up ahead of the windows and (with frames of 5 lines or
+more) a line read while the release decided with it waits to leave. The
+message model also covers a writer that wraps into the groups of its own
+frame.
 
 Sizes and runs
 --------------
@@ -168,27 +178,28 @@ Sizes and runs
    * - ``lb_groups``
      - 1 to 10
      - yes
-     - 2,023,414
-     - 33 s
+     - 2,053,974
+     - 19 s
      - no error
    * - ``lb_groups_pipe``
      - 1 to 3
      - yes
-     - 2,763,838
-     - 192 s
+     - 2,789,098
+     - 195 s
      - no error
    * - ``lb_groups_pipe_tall``
      - 1 to 10
      - no
-     - 3,828,156
-     - 28 s
+     - 3,909,244
+     - 42 s
      - no error
 
-Times are wall clock with 4 threads. The deadlock run of the pipeline model
-took between 192 and 201 s in our runs, with other jobs on the machine. Heights of 5 lines are the least that
-exercise the release inside a frame, and 9 the least at which the writer
-needs a group released inside its own frame, so the message model and the tall
-pipeline run go to 10. The deadlock check of the pipeline model ran past five
+Times are those reported by rumur for ``make model MODEL_THREADS=3``.
+Heights of 3 lines already let the reader read line 0 before the frame's
+close, on the count of the second group's first line. Heights of 5 lines are
+the least that exercise the release inside a frame, and 9 the least at which
+the writer needs a group released inside its own frame, so the message model
+and the tall pipeline run go to 10. The deadlock check of the pipeline model ran past five
 minutes at 5 lines, so it is kept at 3 lines and the tall run checks safety
 only.
 
@@ -196,7 +207,7 @@ The pipeline model counts frame tags from the frame being read and group
 numbers from the top's reader pointer, turning every index and the slot count
 with them. Both are symmetries of the protocol. Without them an earlier
 version of the deadlock run had passed 37 million states when it was stopped
-at five minutes, and with them the run ends at 2.1 million.
+at five minutes, and with them the run now ends at 2.8 million.
 
 Faults in the interface
 -----------------------
@@ -267,6 +278,24 @@ entry register takes one more.
   cycles after its last release, which is the read engine's wait of 5 cycles
   from ``bm_release``.
 
+**A line counted before the top has taken its line end.** The line count
+may include the first line of the writer's group only once the top has taken
+that line's line end, because the reader treats every counted line as written.
+
+- Message model (``lb_groups_count``, assertion "reader reads a line not
+  written"): the top counts the writer's first line while its line end is
+  still the next event to reach the top. After power-up, frame A opens and
+  lines 0 and 1 are written and taken, so group 0 is full. Line 2 is written
+  into group 1 and its line end is sent. The answers reach the port with 3
+  lines while that line end is still on its way, and the reader reads line 0,
+  whose window needs line 2.
+- The pipeline model has no such run. With its latencies a read reaches the
+  SRAM input 6 cycles or more after the line end that it depends on is
+  taken, so a count one cycle early still passes there (a run by hand with the
+  count taken from the top request register found no error).
+- The passing runs count the first line from the state after its line end,
+  as the reader view register of the buffer manager does.
+
 Decisions
 ---------
 
@@ -302,9 +331,11 @@ Left out
 
 - Other ports, and the core reset of the whole block (only ``bm_hold`` of the
   port).
-- Lines of more than one word, the return buffers and the window array. The
-  windows of a line are one free choice, so the model does not check that
-  the stream never waits inside a line. Reads are checked at the SRAM input,
+- Lines of more than one word, the return buffers and the window array. A
+  line is written in one request that carries its line end, so the models do
+  not check that every word of the writer's first line is stored before it
+  is counted. The windows of a line are one free choice, so the model does
+  not check that the stream never waits inside a line. Reads are checked at the SRAM input,
   not at the return register.
 - Frames with ``ENABLE`` = 0, the configuration values themselves (a frame tag
   stands for them), parity and the input FIFO. An overrun is seen only as a
@@ -318,4 +349,5 @@ Running
 ``make model`` runs every model in ``build/model_murphi`` with a limit of 300 s
 a run and fails on an error, a time-out, a missing tool, or a fault run that
 does not stop at its assertion. The fault runs use one thread so that the
-first error found is always the same. The whole target takes about 5 minutes.
+first error found is always the same. The whole target took 4 min 41 s with
+3 threads.
