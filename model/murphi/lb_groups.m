@@ -11,6 +11,10 @@ const
   -- still waiting for its write slot, which the interface does not forbid.
   OPEN_AFTER_CLOSE : true;
 
+  -- False counts the writer's first line while its line end is still the next
+  -- event on its way to the top, one step before the top has taken it.
+  COUNT_AFTER_LINE_END : true;
+
 type
   group_t  : 0..GROUPS-1;
   slot_t   : 0..SLOTS-1;
@@ -218,12 +222,20 @@ begin
           done := true;
         end;
       else
+        -- writer's first line
+        if g = top_wp & !isundefined(top_group[g].lines) then
+          count := count + 1;
+        elsif g = top_wp & !COUNT_AFTER_LINE_END & channel_count > 0 then
+          if channel[0].kind = LINE_END then
+            count := count + 1;
+          end;
+        end;
         done := true;
       end;
     end;
   end;
   view_lines := count;
-  if top_group[top_rp].full then
+  if !isundefined(top_group[top_rp].lines) then
     view_tag := top_group[top_rp].tag;
   else
     undefine view_tag;
@@ -414,7 +426,9 @@ begin
     assert row >= reader_base "row already released";
     group := (reader_group + (row - reader_base) / 2) % GROUPS;
     slot := 2 * group + row % 2;
-    assert top_group[group].full "reader in a group not full";
+    assert top_group[group].full | (row % 2 = 0 & !isundefined(top_group[group].lines))
+      "reader reads a line not written";
+    cover !top_group[group].full "reader reads the writer's first line";
     assert !isundefined(slot_data[slot].tag) "reader finds no line";
     assert slot_data[slot].tag = reader_tag "line of another frame";
     assert slot_data[slot].line = row "line out of order";
