@@ -2165,22 +2165,25 @@ module caryatid_lb_tb;
     end
   endtask
 
-  // Full-rate cameras with ready held high. Every port sends one frame of long_lines lines and a run of one-line and
-  // two-line frames of short_lines lines in all, in either order, with a beat in every pixel cycle from the first
-  // frame start to the last frame end. The camera is not paced, so a reader that falls behind loses a beat.
-  task automatic back_to_back(int words [PORTS], int long_lines, int short_lines);
-    int heights [6] = '{1, 1, 2, 2, 1, 2};
+  // Full-rate cameras with ready held high. Port p sends one frame of long_lines[p] lines and a run of short frames of
+  // short_lines lines in all, with heights taken in turn from heights, and a beat in every pixel cycle from the first
+  // frame start to the last frame end. The long frame comes first on every port with long_first, else on even ports
+  // only. The camera is not paced, so a reader that falls behind loses a beat.
+  task automatic back_to_back(int words [PORTS], int long_lines [PORTS], int short_lines, int heights [$],
+                              bit long_first);
     int windows_before [PORTS];
     int frames_before [PORTS];
     int windows_due [PORTS];
     int frames_due [PORTS];
     int lines;
+    int widest;
     Style s;
     Frame f;
     for (int p = 0; p < PORTS; p++)
       wait_idle(p, 8000.0);
     s = new();
     s.flags = 48;
+    widest = 1;
     for (int p = 0; p < PORTS; p++) begin
       pacing[p] = 1'b0;
       ready_pct[p] = 100;
@@ -2191,15 +2194,17 @@ module caryatid_lb_tb;
       windows_due[p] = 0;
       frames_due[p] = 0;
       push_config(p, words[p], p[1]);
+      if (words[p] > widest)
+        widest = words[p];
       for (int part = 0; part < 2; part++) begin
-        if ((part + p) % 2 == 0) begin
-          f = push_frame(p, long_lines, s);
+        if ((part + (long_first ? 0 : p)) % 2 == 0) begin
+          f = push_frame(p, long_lines[p], s);
           windows_due[p] += f.height * f.pixels();
           frames_due[p]++;
         end else begin
           lines = 0;
           for (int k = 0; lines < short_lines; k++) begin
-            f = push_frame(p, heights[(k + p) % 6], s);
+            f = push_frame(p, heights[(k + p) % heights.size()], s);
             lines += f.height;
             windows_due[p] += f.height * f.pixels();
             frames_due[p]++;
@@ -2208,7 +2213,7 @@ module caryatid_lb_tb;
       end
       push_idle(p, 10);
     end
-    drain(4000.0);
+    drain(4000.0 + 100.0 * (widest - 1));
 
     for (int p = 0; p < PORTS; p++) begin
       if (stat_overrun[p] !== 1'b0)
@@ -2218,14 +2223,17 @@ module caryatid_lb_tb;
                         windows_checked[p] - windows_before[p], windows_due[p], frames_checked[p] - frames_before[p],
                         frames_due[p], words[p]));
       pacing[p] = 1'b1;
-      $display("port %0d: %0d-word lines back to back on clk_%0s, %0d windows in %0d frames", p, words[p],
-               stat_core_park ? "park" : "isp", windows_due[p], frames_due[p]);
+      $display("port %0d: %0d-word lines back to back on clk_%0s, a %0d-line frame %0s, %0d windows in %0d frames", p,
+               words[p], stat_core_park ? "park" : "isp", long_lines[p],
+               long_first || p % 2 == 0 ? "first" : "last", windows_due[p], frames_due[p]);
     end
   endtask
 
   task automatic test_frames();
     int heights [14] = '{1, 2, 3, 5, 4, 1, 6, 2, 7, 3, 9, 1, 5, 8};
     int full_words [PORTS] = '{default: 1};
+    int long_lines [PORTS] = '{default: 250};
+    int short_heights [$] = '{1, 1, 2, 2, 1, 2};
     Style s;
     Frame f;
     deadline_ns = 40000.0;
@@ -2255,7 +2263,7 @@ module caryatid_lb_tb;
     start_grant_after_close = 1'b1;
     wait (busy_tasks == 0);
     drain(10000.0);
-    back_to_back(full_words, 250, 120);
+    back_to_back(full_words, long_lines, 120, short_heights, 1'b0);
   endtask
 
   // Every even frame holds ready low from its line height-2 until the next frame has two lines written, so that the
@@ -2471,6 +2479,8 @@ module caryatid_lb_tb;
   task automatic test_park();
     int three_words [PORTS] = '{default: 3};
     int short_words [PORTS] = '{1, 2, 1, 2, 2, 1, 2, 1};
+    int long_lines [PORTS] = '{default: 250};
+    int short_heights [$] = '{1, 1, 2, 2, 1, 2};
     realtime t;
     deadline_ns = 110000.0;
     for (int p = 0; p < PORTS; p++) begin
@@ -2522,8 +2532,8 @@ module caryatid_lb_tb;
     drain(4000.0);
     if (stat_core_park !== 1'b1)
       select_clock(1'b1);
-    back_to_back(three_words, 250, 120);
-    back_to_back(short_words, 250, 120);
+    back_to_back(three_words, long_lines, 120, short_heights, 1'b0);
+    back_to_back(short_words, long_lines, 120, short_heights, 1'b0);
   endtask
 
   // The clock of port p stops after the given number of its rising edges once the core reset has begun, or at
