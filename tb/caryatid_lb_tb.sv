@@ -2479,10 +2479,13 @@ module caryatid_lb_tb;
   task automatic test_park();
     int three_words [PORTS] = '{default: 3};
     int short_words [PORTS] = '{1, 2, 1, 2, 2, 1, 2, 1};
+    int widest_words [PORTS] = '{default: 128};
     int long_lines [PORTS] = '{default: 250};
+    int tall_lines [PORTS] = '{8, 6, 8, 6, 8, 6, 8, 6};
     int short_heights [$] = '{1, 1, 2, 2, 1, 2};
+    int tall_heights [$] = '{1, 2, 1, 1, 2};
     realtime t;
-    deadline_ns = 110000.0;
+    deadline_ns = 150000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 80;
       hblank[p] = 6;
@@ -2534,6 +2537,7 @@ module caryatid_lb_tb;
       select_clock(1'b1);
     back_to_back(three_words, long_lines, 120, short_heights, 1'b0);
     back_to_back(short_words, long_lines, 120, short_heights, 1'b0);
+    back_to_back(widest_words, tall_lines, 7, tall_heights, 1'b1);
   endtask
 
   // The clock of port p stops after the given number of its rising edges once the core reset has begun, or at
