@@ -580,7 +580,7 @@ stand. Its runs:
    * - overrun
      - a full FIFO with ready held low, the flag, a lost frame end closed by the next frame start, recovery
    * - frames
-     - back-to-back frames of even and odd height (DR-1); full-rate cameras at one word a line with lines and frames back to back
+     - back-to-back frames of even and odd height (DR-1); full-rate cameras with lines and frames back to back, at one word a line and with a tall frame ahead of short frames at 128 words
    * - width_change
      - new width and control between frames with short blanking and ready low at the frame end (DR-4)
    * - edges
@@ -588,7 +588,7 @@ stand. Its runs:
    * - config_after_reset
      - configuration sent right after a reset, and reset values
    * - park
-     - traffic in PARK with random ready; full-rate cameras at one to three words a line with lines and frames back to back
+     - traffic in PARK with random ready; full-rate cameras with lines and frames back to back, at one to three words a line and with a tall frame ahead of short frames at 128 words
    * - stopped_clock
      - a core reset while pixel clocks stop at different points of the reset handshake and with different numbers of earlier writes; the frame in flight at the restart is dropped and the next one comes out at the reset values
 

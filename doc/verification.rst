@@ -31,7 +31,7 @@ eight ports at once:
      - core clock
      - words per line, ports 0 to 7
      - line time
-   * - ``frames``
+   * - ``frames``, first pass
      - ``clk_isp``
      - 1 on every port
      - 25 ns
