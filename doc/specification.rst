@@ -580,7 +580,7 @@ stand. Its runs:
    * - overrun
      - a full FIFO with ready held low, the flag, a lost frame end closed by the next frame start, recovery
    * - frames
-     - back-to-back frames of even and odd height (DR-1); full-rate cameras with lines and frames back to back, at one word a line and with a tall frame ahead of short frames at 128 words
+     - back-to-back frames of even and odd height (DR-1); full-rate cameras at one word a line with lines and frames back to back
    * - width_change
      - new width and control between frames with short blanking and ready low at the frame end (DR-4)
    * - edges

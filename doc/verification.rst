@@ -31,7 +31,7 @@ eight ports at once:
      - core clock
      - words per line, ports 0 to 7
      - line time
-   * - ``frames``, first pass
+   * - ``frames``
      - ``clk_isp``
      - 1 on every port
      - 25 ns
@@ -43,12 +43,12 @@ eight ports at once:
      - ``clk_park``
      - 1, 2, 1, 2, 2, 1, 2, 1
      - 25 and 50 ns
-   * - ``frames``, second pass, and ``park``, third pass
-     - ``clk_isp``, ``clk_park``
+   * - ``park``, third pass
+     - ``clk_park``
      - 128 on every port
      - 3.2 us
 
-The pass at 128 words sends a tall frame first on every port, 8 lines on
+The third ``park`` pass sends a tall frame first on every port, 8 lines on
 even ports and 6 lines on odd ports, and then one-line and two-line frames of
 7 lines in all (heights 1, 2, 1, 1, 2 in turn). The tall frame holds three or
 four of the camera's groups at the widest line, so the short frames behind it

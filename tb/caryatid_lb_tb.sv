@@ -2232,14 +2232,11 @@ module caryatid_lb_tb;
   task automatic test_frames();
     int heights [14] = '{1, 2, 3, 5, 4, 1, 6, 2, 7, 3, 9, 1, 5, 8};
     int full_words [PORTS] = '{default: 1};
-    int widest_words [PORTS] = '{default: 128};
     int long_lines [PORTS] = '{default: 250};
-    int tall_lines [PORTS] = '{8, 6, 8, 6, 8, 6, 8, 6};
     int short_heights [$] = '{1, 1, 2, 2, 1, 2};
-    int tall_heights [$] = '{1, 2, 1, 1, 2};
     Style s;
     Frame f;
-    deadline_ns = 100000.0;
+    deadline_ns = 40000.0;
     for (int p = 0; p < PORTS; p++) begin
       ready_pct[p] = 90;
       hblank[p] = 2;
@@ -2267,7 +2264,6 @@ module caryatid_lb_tb;
     wait (busy_tasks == 0);
     drain(10000.0);
     back_to_back(full_words, long_lines, 120, short_heights, 1'b0);
-    back_to_back(widest_words, tall_lines, 7, tall_heights, 1'b1);
   endtask
 
   // Every even frame holds ready low from its line height-2 until the next frame has two lines written, so that the
