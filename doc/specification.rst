@@ -595,7 +595,7 @@ stand. Its runs:
    * - config_after_reset
      - configuration sent right after a reset, and reset values
    * - park
-     - traffic in PARK with random ready; full-rate cameras at one to three words a line with lines and frames back to back
+     - traffic in PARK with random ready; full-rate cameras with lines and frames back to back, at one to three words a line and with a tall frame ahead of short frames at 128 words
    * - stopped_clock
      - a core reset while pixel clocks stop at different points of the reset handshake and with different numbers of earlier writes; the frame in flight at the restart is dropped and the next one comes out at the reset values
 
