@@ -438,7 +438,11 @@ offers a window in every core cycle in which ``win_ready`` is 1, from the
 line's first window to its last, also after a stall (100 windows per 100
 cycles with ``win_ready`` held at 1). Between lines and frames there are gaps. A line is started only when the five lines it needs
 are in the buffer, so a slow camera shows as gaps between lines, never inside
-one.
+one. With ``win_ready`` at 1 and no earlier line of the port still to be sent,
+the line's first window is taken at most one ``clk_pix<i>`` period and 44
+core cycles after the camera beat that ends the last line it needs (that
+line's line end, or the frame end) is sampled, or 41 core cycles with
+``LINE_WORDS`` = 1. Synchronizers are counted at their nominal two stages.
 
 ``win<i>_clk`` is the core clock as it reaches the window registers of port
 ``i``. An ISP pipe clocks its window input on it, so it sees exactly the core
