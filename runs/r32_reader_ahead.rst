@@ -1,0 +1,106 @@
+R32 and R33: the reader one line ahead
+======================================
+
+The testbench's full-rate case (cameras at 200 MHz with a beat on every
+pixel cycle, lines and frames back to back, ``win_ready`` at 1) failed on
+release 1.0's RTL (102cdfa) in ``frames`` and ``park`` on every port, and the
+other ten runs passed:
+
+.. code-block:: text
+
+   ERROR at 22033.500 ns: port 5: overrun flag set
+   ERROR at 22231.968 ns: port 5: frame 86 (2 lines of 10 pixels, border replicated) line 0 column 2: pixel (3,4) expected 8de got 000
+   BENCH FAIL 12 errors in run frames
+   ERROR at 33415.944 ns: port 6: overrun flag set
+   ERROR at 49345.961 ns: port 6: frame 49 (250 lines of 30 pixels, border zero) line 37 column 12: pixel (4,4) expected de6 got 000
+   BENCH FAIL 12 errors in run park
+
+Cause
+-----
+
+The read engine started a line's reads only after the previous line's last
+column, then waited for every row's threshold (up to one turn of the eight
+slots and the read latency), and after each release it waited 8 cycles for
+the answer. Each line carried 15 to 33 core cycles on top of its 10 ``W``
+columns, where the camera leaves 28.1 ``W`` cycles a line in FULL and 18.75
+``W`` in PARK, so at one word a line in FULL and one to three in PARK the
+FIFO filled by the difference.
+
+Fix
+---
+
+At c89ee6f the request side runs one line ahead of the stream (see the
+specification, Reader sequence). It sets up line ``n+1`` once the reads of
+line ``n`` are issued, a two-entry line record carries each line's facts to
+the stream, a group is released once its last read is issued, and the answer
+is read 5 cycles after ``bm_release`` (it was 8). A scratch harness that
+drives the whole top, outside the repository, counted the core cycles from a
+line's last column to the next line's first on port 0, with windows held back
+until the groups were full so that the reader worked on a backlog (the same
+figures at ``RETURN_DEPTH`` 3 to 6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - before: overrun
+     - gap before (cycles)
+     - gap after (cycles)
+   * - FULL, one word, one frame
+     - at 3.88 us
+     - 16 to 18, 24 after a release
+     - 3 to 5
+   * - PARK, one word, one frame
+     - at 0.94 us
+     - 16 to 18, 24 after a release
+     - 3 to 5
+   * - PARK, two words, one frame
+     - at 1.24 us
+     - 26, 34 after a release
+     - 3
+   * - PARK, one word, one-line frames
+     - at 0.89 us
+     - 20 to 25 between frames
+     - 3 and more (12 to 14 cycles a frame)
+
+Three cycles is the window array's two flush cycles and the stream's own
+step, so a line costs 10 ``W`` + 2 cycles. With the camera running from the
+start, no case of FULL at one and two words, PARK at one to four words, or
+one-line and two-line frames overran after the change.
+
+A scratch measurement of the first window's latency then found another
+overrun, in PARK at 128 words a line: an 8-line frame followed at once by
+one-line and two-line frames. The buffer manager counted only full groups,
+so the reader reached the tall frame's last lines only after its close, and
+the third frame's writer waited for a group longer than the 16-entry FIFO
+lasts. At 19074de the buffer manager also counts the written first line of
+the writer's group. The ``park`` run gained a pass at 128 words (8-line and
+6-line frames followed by one-line and two-line frames), which failed on the
+earlier buffer manager (overruns on ports 3, 5 and 7) and passes after the
+change. The whole bench then took 38.5 s of simulation (``park`` 9.8 s), on a
+loaded machine.
+
+A review of the changed plan found no serious fault and seven smaller ones
+(doc/design_review.rst, DR-37 to DR-43). The Murphi models count the written
+first line too; ``make model`` passes, and the new fault run stops at
+``reader reads a line not written``.
+
+R32: the partition
+------------------
+
+``make lb_port-views`` at 10 threads (synthesis 13 s, placement 23 s, tree
+127 s, detailed route 1,341 s, finish 18 s, views 114 s):
+
+.. code-block:: text
+
+   cells 19953, cell area 3071.3 um2, utilization 62.2%            (placement)
+   setup WNS 1.5 ps, TNS 0.0 ps, failing endpoints 0               (placement, SS)
+   router violations: 0
+   ss: setup WNS 13.9 ps TNS 0.0 ps, hold WNS 8.4 ps TNS 0.0 ps    (detailed route, extracted)
+   ff: setup WNS 142.2 ps TNS 0.0 ps, hold WNS 3.8 ps TNS 0.0 ps
+   cells 24936, fill cells 50011                                   (finish)
+
+The synthesized netlist has 18,043 cells (18,029 before) and the read engine
+6,720 (6,704). A first build of the same inputs, made with the build folder
+given as an absolute path, wrote another tree database (``93486ba2c4fd``
+against ``d6282ddfcd9e``) from the same placement; that was not examined.

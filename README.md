@@ -65,9 +65,12 @@ are estimates.
 
 ## Status
 
-Not signed off: our own check `clock_skew` fails on release 1.0's finals,
-with a flat core clock skew of 134.6 ps at SS against the specification's
-100 ps (`signoff/pending`). The design counts as signed off only when
+Not signed off. Release 1.0 has a functional fault: a camera at full rate
+with lines back to back at one word a line in FULL, or one to three in PARK,
+or with short frames back to back, overruns its input FIFO, and the bench's
+full-rate case fails on its RTL. Our own check `clock_skew` also fails on
+release 1.0's finals, with a flat core clock skew of 134.6 ps at SS against
+the specification's 100 ps (`signoff/pending`). The design counts as signed off only when
 `signoff` passes at every level and every own check passes. At 1e56951 a
 fresh clone's `make signoff` gave `SIGNOFF PASS lb_port` (28 passed) on R25
 and then `SIGNOFF PASS caryatid_lb` (30 passed) on R27, both under the
@@ -84,6 +87,14 @@ timing, SLVT share, floorplan and M7 reserve, and the partition's clock.
 `make -k verify checks`, the last step of `make signoff`, ends with an
 error on the one that fails, below (at 1e56951 that step was `make verify
 checks` and stopped at it; the rest ran beside it with `-k`).
+
+Release 1.1 mends the fault in the RTL: the read engine's request side runs
+one line ahead of the stream (c89ee6f), and the buffer manager counts the
+written first line of the writer's group (19074de). The bench passes 25 of 25
+at d3b1772 with the full-rate case in `frames` and `park`
+([runs/r32_reader_ahead.rst](runs/r32_reader_ahead.rst)). Both levels are
+being rebuilt from that RTL: the partition R32 through its views, and the
+top R33 (see Open).
 
 Open (each with its figure in `signoff/pending`):
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
