@@ -383,6 +383,28 @@ the table give the cause and fix of each run that decided something.
      - 0 (router)
      - n/a
      - n/a
+   * - R32
+     - lb_port, depth 3
+     - 19074de
+     - the read engine one line ahead (c89ee6f); rebuilt by make from RTL through its views; detailed route with 0 router violations, extracted
+     - +13.9
+     - 0
+     - +3.8 (FF)
+     - n/a
+     - 0 (router)
+     - 24,936 (fill left out)
+     - n/a
+   * - R33
+     - caryatid_lb, depth 3
+     - 19074de
+     - the buffer manager counting written lines (19074de), with R32; R31's flow from synthesis; global route after repair
+     - -11.4 (global route, cycle 4)
+     - -15.7
+     - +5.6 (FF, global route)
+     - 1
+     - n/a
+     - n/a
+     - n/a
 
 .. toctree::
 
@@ -407,4 +429,5 @@ the table give the cause and fix of each run that decided something.
    r23_ready_margin
    r25_fresh_clone
    r28_clock_window
+   r32_reader_ahead
    handoff_models
