@@ -725,11 +725,21 @@ draw. Its survivors are open; no proof or case has been written for them:
 - 90 (control): ``head_issued`` at 1 in the start rule (lb_read_engine.sv 304).
 - 100 (control): ``row_count[i] < 2`` at 0 in the start rule (lb_read_engine.sv 304). Like 90 it starts a line earlier, which shows only if a row's second read is late.
 
+At the top, ``signoff run signoff/caryatid_lb.toml --only
+lock,design,bench,coverage,mutants -j 3`` (2026-12-29, RTL of 19074de) gave
+``PASS mutants`` with three survivors: 14 (``rst_manager_n`` at 1, as
+before), 95 in the control draw (``core_hold`` at 1 in the read engine's
+``track_read`` shift of port 5, new and open), and 103 in the control draw
+(camera 5's ``open`` inverted, the mutant that was draw 106).
+
 The SBY jobs below were written for the engine before that change (commit
-102cdfa). The partition's jobs (``lb_port_117``, 119, 347 and 453, and the
-search for 124) name lines and signals of that engine, and the top's jobs 14,
-18, 106 and 110 include it, so none of them has been run on the changed
-engine, and ``make verify-mutants`` does not pass until they are redone.
+102cdfa). Run on the current RTL with ``verify/mutant_proofs.py``:
+
+- ``caryatid_lb_106`` is proved (52 s) and its control fails as expected, so 103 stays settled.
+- ``caryatid_lb_14``: the manager and writer tasks pass and the control fails as expected, but the reader task no longer elaborates against the changed engine (ERROR), so 14 is open again.
+- ``caryatid_lb_18``, ``caryatid_lb_110`` and the partition's ``lb_port_117``, 119, 347 and 453 end in ERROR, since the lines that their mutants change are gone. Their mutants are no longer drawn.
+
+``make verify-mutants`` therefore fails until those jobs are redone or retired.
 
 Before that change, a ``--only mutants`` run of the partition's configuration
 drew the same five survivors (``signoff run signoff/lb_port.toml --only
