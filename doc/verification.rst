@@ -737,7 +737,7 @@ The SBY jobs below were written for the engine before that change (commit
 
 - ``caryatid_lb_106`` is proved (52 s) and its control fails as expected, so 103 stays settled.
 - ``caryatid_lb_14``: the manager and writer tasks pass and the control fails as expected, but the reader task no longer elaborates against the changed engine (ERROR), so 14 is open again.
-- ``caryatid_lb_18``, ``caryatid_lb_110`` and the partition's ``lb_port_117``, 119, 347 and 453 end in ERROR, since the lines that their mutants change are gone. Their mutants are no longer drawn.
+- ``caryatid_lb_18``, ``caryatid_lb_110`` and the partition's ``lb_port_117``, 119, 347 and 453 end in ERROR, since the lines that their mutants change are gone or have moved. The expressions of 117 and 119 are now the partition's survivors 26 and 20 (lines 136 and 138), and the jobs' miter and lemmas name signals of the earlier engine.
 
 ``make verify-mutants`` therefore fails until those jobs are redone or retired.
 
