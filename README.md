@@ -91,12 +91,23 @@ checks` and stopped at it; the rest ran beside it with `-k`).
 Release 1.1 mends the fault in the RTL: the read engine's request side runs
 one line ahead of the stream (c89ee6f), and the buffer manager counts the
 written first line of the writer's group (19074de). The bench passes 25 of 25
-at d3b1772 with the full-rate case in `frames` and `park`
-([runs/r32_reader_ahead.rst](runs/r32_reader_ahead.rst)). Both levels are
-being rebuilt from that RTL: the partition R32 through its views, and the
-top R33 (see Open).
+with the full-rate case in `frames` and `park`
+([runs/r32_reader_ahead.rst](runs/r32_reader_ahead.rst)). Both levels were
+rebuilt by make from that RTL at 19074de. The partition R32 gave `SIGNOFF
+FAIL lb_port` with 27 checks passed and one failed, `rtl` (row `lb_port:rtl`
+in `signoff/pending`), with setup +25.6 ps and hold +4.8 ps over all modes
+and corners. The top R33 reached its first ECO round from a detailed route
+at -15.2 ps of setup at SS with 0 router violations; its sign-off and our own
+checks on it have not been run.
 
 Open (each with its figure in `signoff/pending`):
+- Release 1.0's functional fault, mended in the RTL as above; release 1.1's
+  layout is not signed off yet.
+- The partition's `rtl` check on R32: 2,131 of 4,402 registers not shown
+  equal to the RTL. The read engine's tracking registers, which synthesis
+  names as flattened arrays (`u_read.track_rows[0][n]`), find no partner,
+  and what they enable is left unmatched. The next partition build needs
+  register names that the check can pair.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -125,19 +136,22 @@ Open (each with its figure in `signoff/pending`):
   optimistic on hold at FF and 2.4 to 3.9 ps on setup at SS (the clock
   driver's term that the top's models had), so that comparison fails until
   the views stage is changed. The release's views have not been made again.
-- Surviving mutants: the test-mode case of the `stopped_clock` run now kills
-  the top's survivor 16, and `make verify-mutants` proves 14, 18, 106 and 110
-  at the top and 117, 119, 347 and 453 in the partition unobservable at the
-  ports, each proof with a control that fails on a mutant the bench catches
-  (doc/verification.rst, Mutants). The partition's 124 stays open: it is
-  visible at `bank_req`, but only in timing that the interface leaves free.
+- Surviving mutants on the current RTL: both levels pass the mutant bars
+  (partition 27 of 30 and 18 of 20, top `PASS mutants`), with survivors 12,
+  20, 26, 90 and 100 in the partition and 14 and 95 at the top open. The
+  proof of 103 (camera 5's `open`) still holds. The other SBY jobs were
+  written for the read engine before c89ee6f and end in ERROR, so `make
+  verify-mutants` fails (doc/verification.rst, Mutants).
+- The bench's twelve runs took 38.5 s alone and 43 s beside other jobs,
+  against the 40 s that the sign-off command asks for.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
 The figures of this README come from the runs that each row names; the
 release figures from `make signoff` and `make -k verify checks` at 1e56951.
-Release 1.1's figures under Open come from R31, built by make at 4de9eba to
-e31eb34 (flow) with the first ECO round at e31eb34.
+The clock-skew figures of R31 come from the build at 4de9eba to e31eb34.
+The figures of R32 and R33 come from builds by make at 19074de (the flow of
+e31eb34 with the RTL of 19074de), and the bench figures from d3b1772.
 
 ## Use
 
