@@ -104,3 +104,77 @@ The synthesized netlist has 18,043 cells (18,029 before) and the read engine
 6,720 (6,704). A first build of the same inputs, made with the build folder
 given as an absolute path, wrote another tree database (``93486ba2c4fd``
 against ``d6282ddfcd9e``) from the same placement; that was not examined.
+
+``make lb_port-signoff`` on R32 (``--release``) gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL lb_port (not signed off): 27 passed; failed: rtl; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   FAIL  rtl          4 of 5 items passed
+           fail registers: 2131 of 4402 registers' next states differ from the RTL: u_read.column_border_zero, ...
+           note: 34 registers of the RTL have no partner: u_read.track_rows[0][3], ...
+           note: 33 registers of the final netlist have no partner: u_packer.g1899, u_packer.queue_count[0], u_read.track_read[0][0], ...
+   figures: ... setup_slack_ns=0.025596 hold_slack_ns=0.004847 ...
+
+The cause lies in the names, not the logic. Synthesis merges the write ports
+of the new engine's unpacked tracking arrays (``track_read [5]`` and
+``track_rows [5]``, both with a reset) into one wide word, so their flops
+are named ``track_rows[0][n]``. The check reads the stem ``track_rows[0]``
+as a recoded state register against the RTL's 5-bit element 0, which leaves
+67 registers without a partner and everything that they enable unproved.
+Release 1.0's ``track_slot`` had the same naming without a reset, and passed.
+On the same synthesized netlist, a scratch run of the check passed once only
+those flops were renamed, and again with the two arrays declared packed (6 of
+6 items, 61 s, 18,165 cells against 18,043). The packed declaration is in the
+RTL after this run, so R32 and R33 predate it.
+
+R33: the top
+------------
+
+``make caryatid_lb-route`` and ``caryatid_lb-eco`` at 8 threads (detailed
+route at 12) on R32's views, with the flow of R31. The global placement
+differs from R31's, since the partition's abstract changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R31
+     - R33
+   * - tree: estimated skew SS / FF (ps)
+     - 53.8 / 49.0
+     - 59.6 / 55.7
+   * - global route after repair: setup SS (ps), overflow
+     - -29.9, 1 gcell
+     - -11.4, 1 gcell
+   * - detailed route (s)
+     - 4,721
+     - 2,665
+   * - detailed route, extracted: setup SS (ps)
+     - -32.0
+     - -15.2 (cycle 4, ``u_barrel.return_data[344]`` into ``u_port4``)
+   * - detailed route, extracted: hold FF (ps)
+     - -7.3
+     - -3.1 (``u_port4/bm_wr_ctrl[0]`` into the buffer manager)
+   * - top registers, extracted: insertion / skew SS (ps)
+     - n/a
+     - 503.9 / 67.0
+
+The first ECO round stopped in its detailed route after 2,882 s:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_bm.bm_eof\[3\]$_DFF_P_/SI does not have access point
+
+The pin belongs to a scan flop whose net the round did not change. The round
+needs to destroy the wires of such nets as well and route again, and it was
+not run again in this session. No sign-off and none of our own checks (flat
+timing, flat clock skew) ran on R33.
+
+.. figure:: img/caryatid_lb_r33_route.png
+
+   R33 after detailed route (``flow/layout_image.py`` on the route's DEF).
+
+.. figure:: img/lb_port_r32_route.png
+
+   R32, the partition, after detailed route.

@@ -386,7 +386,7 @@ the table give the cause and fix of each run that decided something.
    * - R32
      - lb_port, depth 3
      - 19074de
-     - the read engine one line ahead (c89ee6f); rebuilt by make from RTL through its views; detailed route with 0 router violations, extracted
+     - the read engine one line ahead (c89ee6f); rebuilt by make from RTL through its views; detailed route with 0 router violations, extracted; SIGNOFF FAIL (27 passed, ``rtl`` failed on flop names)
      - +13.9
      - 0
      - +3.8 (FF)
@@ -397,12 +397,12 @@ the table give the cause and fix of each run that decided something.
    * - R33
      - caryatid_lb, depth 3
      - 19074de
-     - the buffer manager counting written lines (19074de), with R32; R31's flow from synthesis; global route after repair
-     - -11.4 (global route, cycle 4)
-     - -15.7
-     - +5.6 (FF, global route)
-     - 1
+     - the buffer manager counting written lines (19074de), with R32; R31's flow from synthesis; detailed route with 0 router violations, extracted; the first ECO round stopped at DRT-1231 (a scan pin without access point)
+     - -15.2 (cycle 4)
      - n/a
+     - -3.1 (FF)
+     - 1 (global route)
+     - 0 (router)
      - n/a
      - n/a
 
