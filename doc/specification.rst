@@ -538,7 +538,10 @@ in ``lb_read_engine`` at commit c89ee6f, because the testbench's full-rate
 case failed: with lines or frames back to back at one word a line in FULL,
 or one to three in PARK, the reader's fixed cost between lines let the input
 FIFO overrun (see Reader sequence). The request side now runs one line ahead
-of the stream and releases a group after its last read.
+of the stream and releases a group after its last read. Its two tracking
+arrays of the read latency are declared packed, so that synthesis keeps one
+flip-flop name for each RTL bit, which sign-off's comparison with the RTL
+needs.
 
 The top's buffer manager changed with it: its line count includes the first
 line of the group that the writer is filling. Before, a line counted only once

@@ -729,13 +729,16 @@ At the top, ``signoff run signoff/caryatid_lb.toml --only
 lock,design,bench,coverage,mutants -j 3`` (2026-12-29, RTL of 19074de) gave
 ``PASS mutants`` with three survivors: 14 (``rst_manager_n`` at 1, as
 before), 95 in the control draw (``core_hold`` at 1 in the read engine's
-``track_read`` shift of port 5, new and open), and 103 in the control draw
-(camera 5's ``open`` inverted, the mutant that was draw 106).
+``track_read`` shift of port 5), and 103 in the control draw (camera 5's
+``open`` inverted, the mutant that was draw 106). With the tracking arrays
+declared packed, the same run gave ``PASS mutants`` with two survivors, 14
+and 102 (camera 5's ``open`` again). The partition's own draw has not been
+run on the packed arrays.
 
 The SBY jobs below were written for the engine before that change (commit
 102cdfa). Run on the current RTL with ``verify/mutant_proofs.py``:
 
-- ``caryatid_lb_106`` is proved (52 s) and its control fails as expected, so 103 stays settled.
+- ``caryatid_lb_106`` is proved (52 s) and its control fails as expected, so camera 5's ``open`` (102) stays settled.
 - ``caryatid_lb_14``: the manager and writer tasks pass and the control fails as expected, but the reader task no longer elaborates against the changed engine (ERROR), so 14 is open again.
 - ``caryatid_lb_18``, ``caryatid_lb_110`` and the partition's ``lb_port_117``, 119, 347 and 453 end in ERROR, since the lines that their mutants change are gone or have moved. The expressions of 117 and 119 are now the partition's survivors 26 and 20 (lines 136 and 138), and the jobs' miter and lemmas name signals of the earlier engine.
 

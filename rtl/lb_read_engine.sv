@@ -191,8 +191,8 @@ module lb_read_engine #(
 
   // RETURN TRACKING
 
-  logic            track_read [5];
-  logic [ROWS-1:0] track_rows [5];
+  logic [4:0]           track_read;
+  logic [4:0][ROWS-1:0] track_rows;
 
   // Stage 0 sits beside the request register, stage 4 beside the return register
   always_ff @(posedge clk_core) begin

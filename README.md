@@ -96,18 +96,23 @@ with the full-rate case in `frames` and `park`
 rebuilt by make from that RTL at 19074de. The partition R32 gave `SIGNOFF
 FAIL lb_port` with 27 checks passed and one failed, `rtl` (row `lb_port:rtl`
 in `signoff/pending`), with setup +25.6 ps and hold +4.8 ps over all modes
-and corners. The top R33 reached its first ECO round from a detailed route
-at -15.2 ps of setup at SS with 0 router violations; its sign-off and our own
-checks on it have not been run.
+and corners. The top R33 reached detailed route with 0 router violations,
+-15.2 ps of setup at SS and -3.1 ps of hold at FF on its extraction. Its
+first ECO round stopped in its detailed route on a scan pin without an
+access point (DRT-1231), and its sign-off and our own checks on it have not
+been run. The `rtl` miss comes from the names that synthesis gives two
+arrays of the new read engine. The RTL now declares them packed, which a
+scratch run of the check passed, so both levels must be built again from
+it.
 
 Open (each with its figure in `signoff/pending`):
 - Release 1.0's functional fault, mended in the RTL as above; release 1.1's
   layout is not signed off yet.
 - The partition's `rtl` check on R32: 2,131 of 4,402 registers not shown
   equal to the RTL. The read engine's tracking registers, which synthesis
-  names as flattened arrays (`u_read.track_rows[0][n]`), find no partner,
-  and what they enable is left unmatched. The next partition build needs
-  register names that the check can pair.
+  names as one merged word (`u_read.track_rows[0][n]`), find no partner,
+  and what they enable is left unmatched. The RTL after R32 declares the
+  arrays packed, and the next build of both levels takes it.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -137,9 +142,10 @@ Open (each with its figure in `signoff/pending`):
   driver's term that the top's models had), so that comparison fails until
   the views stage is changed. The release's views have not been made again.
 - Surviving mutants on the current RTL: both levels pass the mutant bars
-  (partition 27 of 30 and 18 of 20, top `PASS mutants`), with survivors 12,
-  20, 26, 90 and 100 in the partition and 14 and 95 at the top open. The
-  proof of 103 (camera 5's `open`) still holds. The other SBY jobs were
+  (partition 27 of 30 and 18 of 20 before the packed arrays, top `PASS
+  mutants` after them), with survivors 12, 20, 26, 90 and 100 in the
+  partition and 14 at the top open. The proof of 102 (camera 5's `open`)
+  still holds. The other SBY jobs were
   written for the read engine before c89ee6f and end in ERROR, so `make
   verify-mutants` fails (doc/verification.rst, Mutants).
 - The bench's twelve runs took 38.5 s alone and 43 s beside other jobs,
