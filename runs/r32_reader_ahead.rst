@@ -126,7 +126,9 @@ Release 1.0's ``track_slot`` had the same naming without a reset, and passed.
 On the same synthesized netlist, a scratch run of the check passed once only
 those flops were renamed, and again with the two arrays declared packed (6 of
 6 items, 61 s, 18,165 cells against 18,043). The packed declaration is in the
-RTL after this run, so R32 and R33 predate it.
+RTL after this run, so R32 and R33 predate it. Placed with the packed
+arrays (a scratch build at 4 threads, through ``make ci-flow``), the
+partition has 20,113 cells and +0.6 ps of setup at SS on estimated wires.
 
 R33: the top
 ------------
