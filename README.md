@@ -27,8 +27,10 @@ except one, which is the release's listed miss: the core clock's flat skew
 over both levels, 134.6 ps at SS against 100 ps (`signoff/pending`, row
 `clock_skew`). The release note, doc/release.rst, lists every miss, among
 them the top's hand-off Liberty, which reads 2.4 ps of hold miss at FF on
-`win7_ready` where the netlist has +4.8 ps. The integration notes for the
-SoC team are doc/integration.rst.
+`win7_ready` where the netlist has +4.8 ps. Release 1.0's RTL also has a
+functional fault that was found later, an input FIFO overrun with short
+lines or frames back to back at full camera rate (Status). The integration
+notes for the SoC team are doc/integration.rst.
 
 ## Targets and results
 
@@ -105,14 +107,15 @@ arrays of the new read engine. The RTL now declares them packed, which a
 scratch run of the check passed, so both levels must be built again from
 it.
 
-Open (each with its figure in `signoff/pending`):
+Open (rows of `signoff/pending` are named):
 - Release 1.0's functional fault, mended in the RTL as above; release 1.1's
   layout is not signed off yet.
 - The partition's `rtl` check on R32: 2,131 of 4,402 registers not shown
   equal to the RTL. The read engine's tracking registers, which synthesis
   names as one merged word (`u_read.track_rows[0][n]`), find no partner,
   and what they enable is left unmatched. The RTL after R32 declares the
-  arrays packed, and the next build of both levels takes it.
+  arrays packed, and the next build of both levels takes it. Row
+  `lb_port:rtl`.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -125,8 +128,10 @@ Open (each with its figure in `signoff/pending`):
   R31's first ECO round the flat skew is 81.0 ps at SS and 67.1 ps at FF in
   FULL and PARK on the round's extraction, with setup +5.9 ps at SS
   (`win4_ready`; cycle 4 +9.0 ps) and hold +0.9 ps at FF, 0 router
-  violations. The second round, the clock-leaf ECO, the finish and sign-off
-  of that build are still to come, so the row stays.
+  violations. R33, built after the RTL change, reads 67.0 ps over the top's
+  own registers at SS on its detailed route's extraction (the flat figure
+  over both levels was not measured). No build of 1.1 has reached its
+  finals, so the row stays.
 - The top's hand-off Liberty at FF reads -2.4 ps of hold on `win7_ready`
   (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
