@@ -801,6 +801,9 @@ FF. Open items:
    * - item
      - figure and cause
      - run
+   * - input FIFO overrun at full camera rate
+     - release 1.0's RTL overruns a port's input FIFO when a camera sends lines back to back at one word a line in FULL or one to three in PARK, or short frames back to back, with ``win_ready`` at 1; the frame is cut and ``stat_overrun`` rises. With blanking, a camera is exposed only while a line, blanking included, takes less than about 10 W + 33 core cycles (the reader's columns and its fixed cost in that release). The RTL is mended after release 1.0 (reader one line ahead, buffer manager counting written lines); no layout of it is signed off yet
+     - bench runs ``frames`` and ``park`` on 102cdfa; ``runs/r32_reader_ahead.rst``
    * - clock skew across both levels (``signoff/pending``)
      - 134.6 ps at SS over the registers of both levels against 100 ps on R27's finals (90.9 ps at FF; R24 135.9 ps, R20 127.2 ps); its ends are the bank read-select registers clocked with the SRAMs, the return registers clocked early by useful skew and the barrel's request registers beside the banks (Clocks, above)
      - R27 (own script and a one-off OpenSTA session)

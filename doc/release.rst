@@ -145,6 +145,13 @@ all, and the figures above are that run's.
 Listed misses
 -------------
 
+- A functional fault found after the release: with lines back to back at
+  one word a line in FULL or one to three in PARK, or with short frames back
+  to back, a camera at full rate overruns its port's input FIFO. The
+  testbench's full-rate case in ``frames`` and ``park`` fails on this
+  release's RTL. The RTL after it is mended (``runs/r32_reader_ahead.rst``),
+  and no layout of it is signed off yet.
+
 - Flat core-clock skew over both levels: 134.6 ps at SS against 100 ps on
   R27 with R25 (90.9 ps at FF). Its ends are the 16 bank read-select
   registers, clocked with the SRAMs on purpose (390.9 ps at SS against a
