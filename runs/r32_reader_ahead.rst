@@ -130,6 +130,24 @@ RTL after this run, so R32 and R33 predate it. Placed with the packed
 arrays (a scratch build at 4 threads, through ``make ci-flow``), the
 partition has 20,113 cells and +0.6 ps of setup at SS on estimated wires.
 
+R34: the partition with the packed arrays
+-----------------------------------------
+
+``make lb_port-views`` at 10 threads at 377d5d0 (detailed route 1,619 s),
+then ``signoff run signoff/lb_port.toml --only rtl,equiv``:
+
+.. code-block:: text
+
+   router violations: 0
+   ss: setup WNS 20.2 ps TNS 0.0 ps, hold WNS 20.8 ps TNS 0.0 ps    (detailed route, extracted)
+   ff: setup WNS 138.9 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps
+   cells 25001, fill cells 48453                                   (finish)
+   PASS  equiv        5 of 5 items passed, 23 s
+   rtl: 6 of 7 items passed, 64 s; the one miss: nothing fails under the pending row lb_port:rtl
+
+The row was then removed. The rest of R34's sign-off has not been run, and
+no top has been built on it.
+
 R33: the top
 ------------
 

@@ -405,6 +405,17 @@ the table give the cause and fix of each run that decided something.
      - 0 (router)
      - n/a
      - n/a
+   * - R34
+     - lb_port, depth 3
+     - 377d5d0
+     - R32 with the tracking arrays packed; through its views; detailed route with 0 router violations, extracted; ``rtl`` and ``equiv`` pass, the rest of sign-off not run
+     - +20.2
+     - 0
+     - +8.2 (FF)
+     - n/a
+     - 0 (router)
+     - 25,001 (fill left out)
+     - n/a
 
 .. toctree::
 

@@ -102,20 +102,16 @@ and corners. The top R33 reached detailed route with 0 router violations,
 -15.2 ps of setup at SS and -3.1 ps of hold at FF on its extraction. Its
 first ECO round stopped in its detailed route on a scan pin without an
 access point (DRT-1231), and its sign-off and our own checks on it have not
-been run. The `rtl` miss comes from the names that synthesis gives two
-arrays of the new read engine. The RTL now declares them packed, which a
-scratch run of the check passed, so both levels must be built again from
-it.
+been run. The `rtl` miss came from the names that synthesis gave two arrays
+of the new read engine. The RTL declares them packed since 377d5d0, and the
+partition built from it, R34, passes `rtl` and `equiv` (the rest of its
+sign-off has not been run). The top has not been built on R34.
 
 Open (rows of `signoff/pending` are named):
 - Release 1.0's functional fault, mended in the RTL as above; release 1.1's
   layout is not signed off yet.
-- The partition's `rtl` check on R32: 2,131 of 4,402 registers not shown
-  equal to the RTL. The read engine's tracking registers, which synthesis
-  names as one merged word (`u_read.track_rows[0][n]`), find no partner,
-  and what they enable is left unmatched. The RTL after R32 declares the
-  arrays packed, and the next build of both levels takes it. Row
-  `lb_port:rtl`.
+- The partition R34 (the RTL of 377d5d0) has passed only `rtl` and `equiv`
+  so far; its full sign-off, and a top built on it, are still to come.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -162,7 +158,8 @@ The figures of this README come from the runs that each row names; the
 release figures from `make signoff` and `make -k verify checks` at 1e56951.
 The clock-skew figures of R31 come from the build at 4de9eba to e31eb34.
 The figures of R32 and R33 come from builds by make at 19074de (the flow of
-e31eb34 with the RTL of 19074de), and the bench figures from d3b1772.
+e31eb34 with the RTL of 19074de), those of R34 from 377d5d0, and the bench
+and mutant figures from 377d5d0.
 
 ## Use
 
