@@ -96,8 +96,7 @@ written first line of the writer's group (19074de). The bench passes 25 of 25
 with the full-rate case in `frames` and `park`
 ([runs/r32_reader_ahead.rst](runs/r32_reader_ahead.rst)). Both levels were
 rebuilt by make from that RTL at 19074de. The partition R32 gave `SIGNOFF
-FAIL lb_port` with 27 checks passed and one failed, `rtl` (row `lb_port:rtl`
-in `signoff/pending`), with setup +25.6 ps and hold +4.8 ps over all modes
+FAIL lb_port` with 27 checks passed and one failed, `rtl`, with setup +25.6 ps and hold +4.8 ps over all modes
 and corners. The top R33 reached detailed route with 0 router violations,
 -15.2 ps of setup at SS and -3.1 ps of hold at FF on its extraction. Its
 first ECO round stopped in its detailed route on a scan pin without an
