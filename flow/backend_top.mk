@@ -26,6 +26,11 @@ TOP_FINAL := $(TOP_DIR)/final
 top_image = $(KLAYOUT) -zz -r $(FLOW_DIR)/layout_image.py -rd def=$(1) \
   -rd lefs='$(abspath $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS_caryatid_lb))' -rd image=$(2)
 
+# An ECO round (eco_top.tcl). One that changes the database writes ROUTE_DIR/ECO_NAME_unrouted.odb, which eco_route.sh routes.
+eco_round = rm -f $(TOP_DIR)/route/$(1)_unrouted.odb && \
+	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
+	    if [ -f $(TOP_DIR)/route/$(1)_unrouted.odb ]; then $(FLOW_DIR)/eco_route.sh; fi
+
 define backend_top_rules
 # CLOCK TREE AND REPAIR AT SS AND FF
 caryatid_lb_cts_top_INPUTS := $(TOP_DIR)/place.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) \
@@ -60,14 +65,15 @@ $(TOP_DIR)/route.odb: $(TOP_DIR)/stamps/route_top | $(PACKED)
 
 # ECO ON THE ROUTED DATABASE
 # Shorts, slew, setup and hold, with the route's extracted parasitics for the nets left alone.
-ECO_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl \
+ECO_SCRIPTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/eco_top.tcl $(FLOW_DIR)/eco_common_top.tcl \
+               $(FLOW_DIR)/eco_route_top.tcl $(FLOW_DIR)/eco_route.sh \
                $(FLOW_DIR)/path_classes_top.tcl $(FLOW_DIR)/strips.tcl $(CLOCK_GROUP_INPUTS)
 caryatid_lb_eco_top_INPUTS := $(TOP_DIR)/route.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(ECO_SCRIPTS)
 $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 	$(call run,caryatid_lb,eco_top,\
-	  IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \
-	  ECO_NAME=eco OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco.rpt ROUTE_DIR=$(TOP_DIR)/route \
-	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
+	  export IN_ODB=$(TOP_DIR)/route.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb.spef IN_DRC=$(TOP_DIR)/route/drc.rpt \
+	  ECO_NAME=eco OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco.rpt ROUTE_DIR=$(TOP_DIR)/route && \
+	    $(call eco_round,eco) && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco.def,$(TOP_DIR)/eco.png))
 
 # SECOND ECO ROUND
@@ -76,9 +82,9 @@ $(TOP_DIR)/eco.odb: $(TOP_DIR)/stamps/eco_top | $(PACKED)
 caryatid_lb_eco2_top_INPUTS := $(TOP_DIR)/eco.odb $(SDC_caryatid_lb) $(TOP_MACRO_LIBS_SS) $(TOP_MACRO_LIBS_FF) $(ECO_SCRIPTS)
 $(TOP_DIR)/eco2.odb: $(TOP_DIR)/stamps/eco2_top | $(PACKED)
 	$(call run,caryatid_lb,eco2_top,\
-	  IN_ODB=$(TOP_DIR)/eco.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb_eco.spef IN_DRC= \
-	  ECO_NAME=eco2 OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco2.rpt ROUTE_DIR=$(TOP_DIR)/route \
-	    openroad -no_init -no_splash -threads $(TOP_ECO_THREADS) -exit $(FLOW_DIR)/eco_top.tcl && \
+	  export IN_ODB=$(TOP_DIR)/eco.odb IN_SPEF=$(TOP_DIR)/route/caryatid_lb_eco.spef IN_DRC= \
+	  ECO_NAME=eco2 OUT_ODB=$$@ REPORT=$(TOP_DIR)/eco2.rpt ROUTE_DIR=$(TOP_DIR)/route && \
+	    $(call eco_round,eco2) && \
 	  $(call top_image,$(TOP_DIR)/route/caryatid_lb_eco2.def,$(TOP_DIR)/eco2.png))
 
 # CLOCK LEAVES

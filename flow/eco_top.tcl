@@ -18,18 +18,9 @@ set_repair_rules $::env(CTS_WIRE_LAYER)
 source $::env(FLOW_DIR)/strips.tcl
 source $::env(FLOW_DIR)/path_classes_top.tcl
 source $::env(FLOW_DIR)/clock_groups.tcl
+source $::env(FLOW_DIR)/eco_common_top.tcl
 close [open $::env(REPORT) w]
 append_report "port budgets count from [join [lsort [array names ::clock_arrival::chosen]] {, }]"
-
-proc report_paths {title} {
-  append_report "\n$title"
-  foreach corner {ss ff} {
-    tee -append -file $::env(REPORT) \
-      [list report_checks -path_delay max -corner $corner -group_path_count 2 -fields {fanout cap slew} -digits 1]
-    tee -append -file $::env(REPORT) \
-      [list report_checks -path_delay min -corner $corner -group_path_count 2 -fields {fanout cap slew} -digits 1]
-  }
-}
 
 path_class_report "worst paths by class before the ECO, extracted parasitics"
 report_violators
@@ -118,29 +109,8 @@ repair_design_level
 repair_setup $::env(TOP_ECO_SETUP_MARGIN_PS)
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
-# FUNCTIONAL SCAN BUDGETS
-# The flow's SDC budgets every scan port on clk_scan. In FULL and PARK each chain's ports are
-# budgeted on the chain's functional clock as well (constraints/caryatid_lb.scan.sdc): a pixel chain
-# on its camera's clock, the core chains on the core clock. Against those the partitions' registers
-# need hold at their scan pins (R14: -47.5 ps at SS on the pixel chains; R19: -0.6 ps at FF on
-# scan_in[5] into u_port1, a core chain). Those budgets are added here, on clk_isp for the core chains,
-# for a second hold repair; OpenSTA keeps the first ones beside them. PARK's clk_park reaches the
-# registers through the same tree as clk_isp, and the hold budgets are the same 0 ps.
-array unset functional_outside
-for {set bit 0} {$bit < 34} {incr bit} {
-  if {$bit < 32 && $bit % 4 == 3} {
-    set clock clk_pix[expr {$bit / 4}]
-  } else {
-    set clock clk_isp
-  }
-  if {![info exists functional_outside($clock)]} {
-    set functional_outside($clock) [at_mean_arrival $clock]
-  }
-  set budget [expr {0.40 * [get_property [get_clocks $clock] period]}]
-  set scan_input [get_ports "scan_in\[$bit\]"]
-  set_input_delay {*}$functional_outside($clock) -max $budget -add_delay $scan_input
-  set_input_delay {*}$functional_outside($clock) -min 0 -add_delay $scan_input
-}
+# FUNCTIONAL SCAN BUDGETS (eco_common_top.tcl), for a second hold repair
+add_functional_scan_budgets
 repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN_PS) -max_buffer_percent 2
 
 # WINDOW-READY INPUTS
@@ -262,22 +232,6 @@ append_report "\nwindow-ready inputs\n[join $ready_lines \n]"
 append_report "\nECO: [llength $locked] cells locked, [llength $reroute] nets from the router's report, $destroyed nets lost their wires"
 global_route -end_incremental
 
-# DETAILED ROUTE
-set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
-detailed_route \
-  -droute_end_iter $::env(TOP_ROUTE_ITERATIONS) \
-  -output_drc $::env(ROUTE_DIR)/$::env(ECO_NAME)_drc.rpt \
-  -verbose 1
-global_connect
-write_db $::env(OUT_ODB)
-write_def $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).def
-
-# REPORT
-append_report "router violations after the ECO: [router_markers $::env(ROUTE_DIR)/$::env(ECO_NAME)_drc.rpt]"
-
-extract_spef $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
-read_spef_corners $::env(ROUTE_DIR)/caryatid_lb_$::env(ECO_NAME).spef
-path_class_report "worst paths by class after the ECO, extracted parasitics"
-clock_group_report "core clock after the ECO, extracted parasitics" $::env(CTS_CORE_CLOCK)
-report_violators
-report_paths "worst paths after the ECO"
+# The detailed route and the reports after it run in sessions of their own (flow/eco_route.sh,
+# eco_route_top.tcl), from this database with its wires and guides.
+write_db $::env(ROUTE_DIR)/$::env(ECO_NAME)_unrouted.odb
