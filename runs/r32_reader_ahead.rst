@@ -1,5 +1,5 @@
-R32 and R33: the reader one line ahead
-======================================
+R32 to R35: the reader one line ahead
+=====================================
 
 The testbench's full-rate case (cameras at 200 MHz with a beat on every
 pixel cycle, lines and frames back to back, ``win_ready`` at 1) failed on
@@ -145,8 +145,28 @@ then ``signoff run signoff/lb_port.toml --only rtl,equiv``:
    PASS  equiv        5 of 5 items passed, 23 s
    rtl: 6 of 7 items passed, 64 s; the one miss: nothing fails under the pending row lb_port:rtl
 
-The row was then removed. The rest of R34's sign-off has not been run, and
-no top has been built on it.
+The row was then removed. ``make lb_port-signoff SIGNOFF_JOBS=4`` on R34
+(``--release``, 20:52 to 22:19 UTC on 29 December 2026, beside the top's
+route) then gave:
+
+.. code-block:: text
+
+   PASS  rtl          6 of 6 items passed, 2156 s
+   PASS  bench        17 of 17 items passed, 3162 s
+           note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
+   PASS  gatesim      24 of 24 items passed, 5006 s
+   PASS  mutants      2 of 2 items passed, 5210 s
+           note: survivor 12 (all): rtl/lb_read_engine.sv:395: u_read.line_go stuck at 1 in 'line_go & (record_count == 2'd0)', ...
+           note: survivor 19 (all): rtl/lb_read_engine.sv:138: bit 0 of a constant inverted in 'lines_q - 4'd1', ...
+           note: survivor 25 (all): rtl/lb_read_engine.sv:136: '{1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2' stuck at 0, ...
+           note: survivor 90 (control): rtl/lb_read_engine.sv:304: u_read.head_issued stuck at 1 in '!head_issued', ...
+           note: survivor 100 (control): rtl/lb_read_engine.sv:304: 'row_count[i] < COUNT_BITS'(2)' stuck at 0, ...
+   figures: ... cell_area_um2=3598.1 wire_length_um=98792 power_mw=6.7866 ... setup_slack_ns=0.038144 hold_slack_ns=0.007209 ...
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The five survivors are those of the draw before the packed arrays, renumbered
+(20 and 26 are now 19 and 25). The bench's 44 s is over the 40 s that the
+tool asks for, on a loaded machine.
 
 R33: the top
 ------------
@@ -190,6 +210,67 @@ The pin belongs to a scan flop whose net the round did not change. The round
 needs to destroy the wires of such nets as well and route again, and it was
 not run again in this session. No sign-off and none of our own checks (flat
 timing, flat clock skew) ran on R33.
+
+R35: the top on R34
+-------------------
+
+``make caryatid_lb-route`` at 8 threads (detailed route at 12) at 27a4b5f on
+R34's views, then ``make caryatid_lb-eco`` at 8889fc8, whose only change is
+the ECO's detailed route. That route now runs in sessions of its own
+(``flow/eco_route.sh`` and ``flow/eco_route_top.tcl``) from the round's
+database with its guides. Where the router stops with ``DRT-1231``, the
+next attempt also takes the wires off the net on the named pin, and a third
+and last attempt would route every signal net from its guide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R33
+     - R35
+   * - global route after repair: setup SS (ps), overflow
+     - -11.4, 1 gcell
+     - -49.6, 6 gcells
+   * - detailed route (s), router violations
+     - 2,665, 0
+     - 3,002, 0
+   * - detailed route, extracted: setup SS / hold FF (ps)
+     - -15.2 / -3.1
+     - -49.2 / -2.4
+   * - first ECO round: setup SS / hold FF (ps)
+     - stopped (DRT-1231)
+     - +9.0 / -2.0
+   * - first ECO round: top registers' insertion / skew SS (ps)
+     - n/a
+     - 517.9 / 75.7
+
+The global route's -49.6 ps lay on cycle 4 (return register to partition).
+On placement estimates the same path had +32.0 ps, and on the detailed
+route's extraction the worst, ``u_barrel.return_data[50]`` into
+``u_port3/bank_ret[50]``, spent 280.5 ps in three repeaters (two BUFx3 with
+131 and 119 ps of output slew) on the way to the partition pin. The first
+ECO round's repair took the cycle to +9.0 ps. We started the detailed
+route with the 6 gcells of overflow, since R33's one gcell had routed clean.
+
+The first ECO round (5,276 s in all) changed 356 nets. Its first routing
+attempt stopped with ``DRT-1231`` on ``u_barrel.bank_wdata[409]$_DFF_P_/D``,
+and the second, with that net's wires taken off as well, routed with 0
+violations in 36.7 minutes:
+
+.. code-block:: text
+
+   ECO: 46932 cells locked, 0 nets from the router's report, 356 nets lost their wires
+   detailed route, attempt 2: 1 pins without access point named, 1 more nets lost their wires
+   router violations after the ECO: 0
+   all  ss  setup   9.0  u_barrel.return_data[486]$_DFF_P_/QN -> u_port0/bank_ret[102]
+   all  ff  hold   -2.0  u_barrel.bank_wdata[944]$_DFF_P_/QN -> u_barrel.bank_wdata[40]$_DFF_P_/SI
+
+The hold miss is a scan shift path inside the barrel, which the second ECO
+round repairs.
+
+.. figure:: img/caryatid_lb_r35_eco.png
+
+   R35 after the first ECO round (``flow/layout_image.py`` on the round's DEF).
 
 .. figure:: img/caryatid_lb_r33_route.png
 

@@ -408,13 +408,24 @@ the table give the cause and fix of each run that decided something.
    * - R34
      - lb_port, depth 3
      - 377d5d0
-     - R32 with the tracking arrays packed; through its views; detailed route with 0 router violations, extracted; ``rtl`` and ``equiv`` pass, the rest of sign-off not run
-     - +20.2
+     - R32 with the tracking arrays packed; through its views; ``make lb_port-signoff`` (``--release``): SIGNOFF PASS, 28 passed
+     - +38.1 (sign-off)
      - 0
-     - +8.2 (FF)
+     - +7.2 (sign-off)
      - n/a
-     - 0 (router)
+     - 0 (router), drc 3 of 3
      - 25,001 (fill left out)
+     - 3,598.1 (sign-off)
+   * - R35
+     - caryatid_lb, depth 3
+     - 8889fc8
+     - the top on R34; R33's flow with the ECO's detailed route in sessions of its own; first ECO round routed at its second attempt (DRT-1231 in the first), 0 router violations, extracted
+     - +9.0 (first ECO round, SS)
+     - 0
+     - -2.0 (first ECO round, FF, a scan shift path)
+     - 6 (global route)
+     - 0 (router)
+     - n/a
      - n/a
 
 .. toctree::

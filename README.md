@@ -103,14 +103,21 @@ first ECO round stopped in its detailed route on a scan pin without an
 access point (DRT-1231), and its sign-off and our own checks on it have not
 been run. The `rtl` miss came from the names that synthesis gave two arrays
 of the new read engine. The RTL declares them packed since 377d5d0, and the
-partition built from it, R34, passes `rtl` and `equiv` (the rest of its
-sign-off has not been run). The top has not been built on R34.
+partition built from it, R34, gave `SIGNOFF PASS lb_port` (28 passed, setup
++38.1 ps and hold +7.2 ps over all modes and corners) in `make
+lb_port-signoff` at 27a4b5f. The top R35 on R34 reached detailed route
+with 0 router violations and -49.2 ps of setup at SS (cycle 4). Its first
+ECO round, whose detailed route now runs in sessions of its own and routes
+again after a `DRT-1231` stop, ended with 0 router violations, setup +9.0
+ps at SS and hold -2.0 ps at FF (a scan shift path) at 8889fc8. The rest of
+R35 and its sign-off are still to come.
 
 Open (rows of `signoff/pending` are named):
 - Release 1.0's functional fault, mended in the RTL as above; release 1.1's
   layout is not signed off yet.
-- The partition R34 (the RTL of 377d5d0) has passed only `rtl` and `equiv`
-  so far; its full sign-off, and a top built on it, are still to come.
+- The top R35, built on the signed-off partition R34, has had its first ECO
+  round; its second round, clock-leaf ECO, finish, sign-off and our own
+  checks are still to come.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -142,13 +149,13 @@ Open (rows of `signoff/pending` are named):
   driver's term that the top's models had), so that comparison fails until
   the views stage is changed. The release's views have not been made again.
 - Surviving mutants on the current RTL: both levels pass the mutant bars
-  (partition 27 of 30 and 18 of 20 before the packed arrays, top `PASS
-  mutants` after them), with survivors 12, 20, 26, 90 and 100 in the
-  partition and 14 at the top open. The proof of 102 (camera 5's `open`)
+  (partition `PASS mutants` in R34's sign-off, top `PASS mutants` at
+  377d5d0), with survivors 12, 19, 25, 90 and 100 in the partition and 14
+  at the top open. The proof of 102 (camera 5's `open`)
   still holds. The other SBY jobs were
   written for the read engine before c89ee6f and end in ERROR, so `make
   verify-mutants` fails (doc/verification.rst, Mutants).
-- The bench's twelve runs took 38.5 s alone and 43 s beside other jobs,
+- The bench's twelve runs took 38.5 s alone and 43 to 44 s beside other jobs,
   against the 40 s that the sign-off command asks for.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
@@ -157,8 +164,10 @@ The figures of this README come from the runs that each row names; the
 release figures from `make signoff` and `make -k verify checks` at 1e56951.
 The clock-skew figures of R31 come from the build at 4de9eba to e31eb34.
 The figures of R32 and R33 come from builds by make at 19074de (the flow of
-e31eb34 with the RTL of 19074de), those of R34 from 377d5d0, and the bench
-and mutant figures from 377d5d0.
+e31eb34 with the RTL of 19074de), those of R34 from 377d5d0 and its
+sign-off at 27a4b5f, those of R35 from 27a4b5f (to detailed route) and
+8889fc8 (first ECO round), and the top's bench and mutant figures from
+377d5d0.
 
 ## Use
 
