@@ -1,7 +1,7 @@
 // Read engine beside a one-line mutant of it, on shared inputs, with the top's answers as the interface allows them.
 module engine_miter #(
   parameter int ANSWERS  = 0,   // 0 free, 1 with the width rule, 2 also from the group model
-  parameter int SURVIVOR = 0,   // line of the surviving mutant, which picks the lemma
+  parameter int SURVIVOR = 0,   // draw of the surviving mutant, which picks the lemma
   parameter bit LEMMA    = 0,   // 1 proves the lemma alone, 0 takes it and compares the copies
   parameter bit STRENGTHEN = 1  // 0 leaves out the state correspondence, for a bounded search
 ) (
@@ -201,7 +201,8 @@ module engine_miter #(
     read_group  <= read_next;
   end
 
-  // line count from the reader's group, up to the first group that ends a frame
+  // line count from the reader's group, up to the first group that ends a frame,
+  // with the first line of the writer's group where the count reaches it
   logic [3:0] model_lines;
   logic       model_eof;
 
@@ -220,6 +221,9 @@ module engine_miter #(
           walking   = 1'b0;
         end
       end else begin
+        if (walking & (group == write_group) & write_half) begin
+          model_lines = model_lines + 4'd1;
+        end
         walking = 1'b0;
       end
     end
@@ -273,13 +277,8 @@ module engine_miter #(
 
   always_comb begin
     case (SURVIVOR)
-      117: lemma = !original.line_go | !original.g_setup[0].below;
-      119: lemma = !original.line_go | !original.g_setup[2].below;
-      347: lemma = !original.line_go | (original.row_count[0] == '0 & original.row_count[1] == '0 &
-                                        original.row_count[2] == '0 & original.row_count[3] == '0 &
-                                        original.row_count[4] == '0);
-      453: lemma = !bm_hold | (original.read_state == 3'd0 & !original.bm_release);
-      361: lemma = !original.line_go | (original.row_filled[1] == '0);
+      20: lemma = !original.line_go | !original.g_setup[2].below;
+      26: lemma = !original.line_go | !original.g_setup[0].below;
       default: lemma = 1'b1;
     endcase
   end
@@ -289,118 +288,42 @@ module engine_miter #(
       assert (lemma);
     end
 
-    // ROW ACCOUNTING
-    // Strengthens the lemmas of 347 and 361 for k-induction. In a line each row has
-    // made as many reads as it has words buffered or in flight beyond those popped,
-    // so the last pop leaves it empty.
-    if ((SURVIVOR == 347) | (SURVIVOR == 361)) begin : g_rows
-      localparam logic [2:0] IDLE  = 3'd0;
-      localparam logic [2:0] FETCH = 3'd2;
-
-      logic [7:0] width;
-      logic [7:0] reads [5];
-      logic [2:0] in_flight [5];
-      logic [4:0] owned;
-
-      assign width = original.frame_width;
-
-      always_comb begin
-        for (int i = 0; i < 5; i++) begin
-          reads[i]     = original.row_done[i] ? width : {1'b0, original.row_next[i]};
-          in_flight[i] = '0;
-          for (int k = 0; k < 5; k++) begin
-            in_flight[i] = in_flight[i] + 3'(original.track_read[k] & (original.track_slot[k] == original.row_slot[i]));
-          end
-        end
-        for (int k = 0; k < 5; k++) begin
-          owned[k] = 1'b0;
-          for (int i = 0; i < 5; i++) begin
-            owned[k] = owned[k] | (original.track_slot[k] == original.row_slot[i]);
-          end
-        end
-      end
-
-      always_comb begin
-        assert (original.read_state <= 3'd4);
-        assert (!bm_hold | (original.answer_wait == 4'd8));
-        assert (!bm_release[0] | (original.answer_wait == 4'd8));
-        for (int k = 0; k < 5; k++) begin
-          assert (!recent_event[k] | (original.answer_wait >= 4'(7 - k)));
-        end
-        if ((original.answer_wait == 4'd0) & (original.lines_q != 4'd0)) begin
-          assert ((original.width_q >= 8'd1) & (original.width_q <= 8'd128));
-        end
-        if (original.read_state != IDLE) begin
-          assert ((width >= 8'd1) & (width <= 8'd128));
-          assert (original.last_word == width[6:0] - 7'd1);
-          assert (original.single_word == (width == 8'd1));
-        end
-        if (original.read_state != FETCH) begin
-          for (int i = 0; i < 5; i++) begin
-            assert (original.row_count[i] == '0);
-            assert (original.row_filled[i] == '0);
-            assert (!original.track_read[i]);
-          end
-        end else begin
-          assert ({1'b0, original.column_word} < width);
-          for (int i = 0; i < 5; i++) begin
-            assert (original.row_done[i] | ({1'b0, original.row_next[i]} < width));
-            assert (!original.row_done[i] | (original.row_next[i] == width[6:0]));
-            assert (reads[i] - {1'b0, original.column_word} == {6'd0, original.row_count[i]});
-            assert (original.row_filled[i] <= original.row_count[i]);
-            assert ({1'b0, original.row_count[i]} - {1'b0, original.row_filled[i]} == in_flight[i]);
-            assert (!original.track_read[i] | owned[i]);
-            for (int j = 0; j < 5; j++) begin
-              if (original.row_slot[i] == original.row_slot[j]) begin
-                assert (original.row_next[i] == original.row_next[j]);
-                assert (original.row_done[i] == original.row_done[j]);
-              end
-            end
-          end
-        end
-      end
-    end
-
     // LINE ACCOUNTING
-    // Strengthens the lemmas of 117 and 119 for k-induction. The groups stay one
-    // run of full groups from the reader's pointer. Once no hold or release has
-    // reached the top for four cycles, an answer never counts more lines than the
-    // groups hold, and one that ends the frame counts them exactly. The reader's
-    // line, and the groups whose release is under way, always lie in the run.
-    if ((SURVIVOR == 117) | (SURVIVOR == 119)) begin : g_lines
-      localparam logic [2:0] IDLE    = 3'd0;
-      localparam logic [2:0] WAIT    = 3'd1;
-      localparam logic [2:0] FETCH   = 3'd2;
-      localparam logic [2:0] DONE    = 3'd3;
-      localparam logic [2:0] RELEASE = 3'd4;
+    // Strengthens the lemmas of 20 and 26 for k-induction. The groups stay one run
+    // of full groups from the model's reader pointer, which trails the engine's by
+    // the releases still to reach the top. Once no hold or release has reached the
+    // top for four cycles, an answer never counts more lines than the groups hold,
+    // and one that ends the frame counts them exactly. The line after the one being
+    // issued always lies in the run, and the last line of a frame is the run's last.
+    if ((SURVIVOR == 20) | (SURVIVOR == 26)) begin : g_lines
+      localparam logic [1:0] IDLE  = 2'd0;
+      localparam logic [1:0] WAIT  = 2'd1;
+      localparam logic [1:0] ISSUE = 2'd2;
 
-      logic [2:0] state;
-      logic [3:0] offset;
+      logic [1:0] state;
       logic [2:0] pending;    // releases that the group model has still to apply
+      logic [4:0] position;   // line_offset counted from the model's reader pointer
+      logic [4:0] lines;
       logic [1:0] span;
 
-      assign state   = original.read_state;
-      assign offset  = {2'b00, original.line_offset};
-      assign pending = {1'b0, original.release_left} + {2'b00, bm_release[0]};
-      assign span    = write_group - read_group;
+      assign state    = original.read_state;
+      assign pending  = {1'b0, original.release_left} + {2'b00, bm_release[0]};
+      assign position = {2'b00, original.line_offset} + {1'b0, pending, 1'b0};
+      assign lines    = {1'b0, model_lines};
+      assign span     = write_group - read_group;
 
       always_comb begin
-        assert (state <= RELEASE);
+        assert (state <= ISSUE);
         assert (!bm_hold | ((state == IDLE) & (original.answer_wait == 4'd8) & !bm_release[0] &
+                            (original.release_left == 2'd0) & (original.line_offset == 3'd0) &
                             (original.read_group == 2'd0)));
-        assert (!bm_release[0] | ((state == RELEASE) & (original.answer_wait == 4'd8)));
-        for (int k = 0; k < 5; k++) begin
-          assert (!recent_event[k] | (original.answer_wait >= 4'(7 - k)));
-        end
-        if ((state != RELEASE) & (state != IDLE)) begin
-          assert (original.release_left == 2'd0);
-        end
-        if (state == IDLE) begin
-          assert ((original.release_left == 2'd0) & !bm_release[0]);
+        assert (!bm_release[0] | (original.answer_wait == 4'd5));
+        for (int k = 0; k < 4; k++) begin
+          assert (!recent_event[k] | (original.answer_wait >= 4'(4 - k)));
         end
 
         // group run
-        assert (bm_hold | (read_group == original.read_group - 2'(bm_release[0])));
+        assert (bm_hold | (read_group == original.read_group - 2'(pending)));
         assert (!write_half | !group_full[write_group]);
         for (int g = 0; g < 4; g++) begin
           assert (!group_full[g] | group_pair[g] | group_end[g]);
@@ -427,24 +350,23 @@ module engine_miter #(
         end
 
         // reader position
+        assert (original.line_offset <= 3'd4);
+        assert ((state != IDLE) | (original.line_offset == 3'd0));
+        assert ((state != WAIT) | (original.line_offset <= 3'd3));
+        assert ((state != ISSUE) | (original.line_offset != 3'd0));
         if (!bm_hold) begin
-          if (state == WAIT) begin
-            assert (model_lines >= offset + 4'd1);
-          end
-          if (((state == FETCH) | (state == DONE)) & !original.last_line) begin
-            assert (model_lines >= offset + 4'd2);
-          end
-          if (((state == FETCH) | (state == DONE)) & original.last_line) begin
-            assert ((model_lines == offset + 4'd1) & model_eof);
-          end
-          if ((state == RELEASE) & !original.last_line) begin
+          if (state == IDLE) begin
+            assert (pending <= 3'd3);
+            assert ((pending == 3'd0) | (model_eof & ((lines == {1'b0, pending, 1'b0}) |
+                                                      (lines + 5'd1 == {1'b0, pending, 1'b0}))));
+          end else begin
             assert (pending <= 3'd1);
-            assert (model_lines >= offset + 4'd1 + {pending, 1'b0});
-          end
-          if ((state == RELEASE) & original.last_line) begin
-            assert (pending <= 3'd2);
-            assert ((pending == 3'd0) | group_full[read_group]);
-            assert ((pending != 3'd2) | group_full[read_group + 2'd1]);
+            assert ((pending == 3'd0) | (original.line_offset <= 3'd3));
+            if ((state == ISSUE) & original.last_line) begin
+              assert (model_eof & (lines == position));
+            end else begin
+              assert (lines >= position + 5'd1);
+            end
           end
         end
       end
@@ -471,9 +393,13 @@ module engine_miter #(
     end
 
     // STATE CORRESPONDENCE
-    // Every register of the mutant equals its twin, bm_release aside, which
-    // differs only while bm_hold is 1.
+    // Every register of the mutant equals its twin but the head of the line record,
+    // which may differ while the record is empty and the stream is off.
     always_comb if (STRENGTHEN) begin
+      assert (original.record_count <= 2'd2);
+      assert (!original.stream_on | (original.record_count != 2'd0));
+      assert (!original.line_ended | ((original.record_count != 2'd0) & !original.stream_on));
+
       assert (original.slot_q == mutant.slot_q);
       assert (original.ret_q == mutant.ret_q);
       assert (original.lines_q == mutant.lines_q);
@@ -482,21 +408,25 @@ module engine_miter #(
       assert (original.border_q == mutant.border_q);
       assert (original.read_state == mutant.read_state);
       assert (original.frame_width == mutant.frame_width);
-      assert (original.last_word == mutant.last_word);
-      assert (original.single_word == mutant.single_word);
-      assert (original.border_zero == mutant.border_zero);
-      assert (original.first_line == mutant.first_line);
+      assert (original.frame_last_word == mutant.frame_last_word);
+      assert (original.frame_border == mutant.frame_border);
       assert (original.last_line == mutant.last_line);
       assert (original.line_offset == mutant.line_offset);
       assert (original.read_group == mutant.read_group);
       assert (original.release_left == mutant.release_left);
       assert (original.answer_wait == mutant.answer_wait);
+      assert (original.bm_release == mutant.bm_release);
+      assert (original.record_count == mutant.record_count);
+      assert (original.record_next == mutant.record_next);
+      assert ((original.record_count == 2'd0) | (original.record_head == mutant.record_head));
+      assert (original.line_ended == mutant.line_ended);
       assert (original.stream_on == mutant.stream_on);
       assert (original.pixel_index == mutant.pixel_index);
       assert (original.column_word == mutant.column_word);
       assert (original.head_ptr == mutant.head_ptr);
-      assert (original.row_outside == mutant.row_outside);
       assert (original.row_done == mutant.row_done);
+      assert (original.track_read == mutant.track_read);
+      assert (original.track_rows == mutant.track_rows);
       assert (original.parity_error == mutant.parity_error);
       assert (original.stat_parity == mutant.stat_parity);
       assert (original.bank_req == mutant.bank_req);
@@ -507,15 +437,12 @@ module engine_miter #(
       assert (original.column_outside == mutant.column_outside);
       assert (original.column_border_zero == mutant.column_border_zero);
       assert (original.column_frame_first == mutant.column_frame_first);
-      assert (mutant.bm_release == (original.bm_release | (SURVIVOR == 453 & bm_hold)));
       for (int i = 0; i < 5; i++) begin
         assert (original.row_slot[i] == mutant.row_slot[i]);
         assert (original.row_next[i] == mutant.row_next[i]);
         assert (original.row_count[i] == mutant.row_count[i]);
         assert (original.row_filled[i] == mutant.row_filled[i]);
         assert (original.row_wptr[i] == mutant.row_wptr[i]);
-        assert (original.track_read[i] == mutant.track_read[i]);
-        assert (original.track_slot[i] == mutant.track_slot[i]);
       end
     end
 
