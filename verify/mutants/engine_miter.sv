@@ -277,8 +277,8 @@ module engine_miter #(
 
   always_comb begin
     case (SURVIVOR)
-      20: lemma = !original.line_go | !original.g_setup[2].below;
-      26: lemma = !original.line_go | !original.g_setup[0].below;
+      19: lemma = !original.line_go | !original.g_setup[2].below;
+      25: lemma = !original.line_go | !original.g_setup[0].below;
       default: lemma = 1'b1;
     endcase
   end
@@ -289,13 +289,13 @@ module engine_miter #(
     end
 
     // LINE ACCOUNTING
-    // Strengthens the lemmas of 20 and 26 for k-induction. The groups stay one run
+    // Strengthens the lemmas of 19 and 25 for k-induction. The groups stay one run
     // of full groups from the model's reader pointer, which trails the engine's by
     // the releases still to reach the top. Once no hold or release has reached the
     // top for four cycles, an answer never counts more lines than the groups hold,
     // and one that ends the frame counts them exactly. The line after the one being
     // issued always lies in the run, and the last line of a frame is the run's last.
-    if ((SURVIVOR == 20) | (SURVIVOR == 26)) begin : g_lines
+    if ((SURVIVOR == 19) | (SURVIVOR == 25)) begin : g_lines
       localparam logic [1:0] IDLE  = 2'd0;
       localparam logic [1:0] WAIT  = 2'd1;
       localparam logic [1:0] ISSUE = 2'd2;

@@ -1,7 +1,7 @@
 # MUTANT
-# Draw 26: '{1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2' stuck at 0 in g_setup[0].below
+# Draw 25: '{1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2' stuck at 0 in g_setup[0].below
 # rtl/lb_read_engine.sv 136: eof_q & ({1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2) => eof_q & (i != 0) & ({1'b0, setup_reach[i]} >= {1'b0, lines_q} + 5'd2)
-# Control, draw 19 (caught): read_group[0] stuck at 1 in row 1's setup_slot
+# Control, draw 18 (caught): read_group[0] stuck at 1 in row 1's setup_slot
 # control: rtl/lb_read_engine.sv 139: {read_group, 1'b0} => {read_group[1], read_group[0] | (i == 1), 1'b0}
 
 [tasks]
@@ -22,9 +22,9 @@ smtbmc yices
 
 [script]
 plugin -i slang
-lemma: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=26 -G LEMMA=1 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
-proof: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=26 -G LEMMA=0 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
-control: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=26 -G LEMMA=0 -G STRENGTHEN=0 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
+lemma: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=25 -G LEMMA=1 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
+proof: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=25 -G LEMMA=0 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
+control: read_slang --top engine_miter -G ANSWERS=2 -G SURVIVOR=25 -G LEMMA=0 -G STRENGTHEN=0 kit_cells.sv lb_clock_gate.sv lb_read_engine.sv lb_read_engine_mutant.sv engine_miter.sv
 prep -top engine_miter
 memory_map
 opt_clean
