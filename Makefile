@@ -268,8 +268,8 @@ verify-barrel:
 
 # Surviving mutants against the unmutated RTL at the ports (sby); each job's control must fail
 verify-mutants:
-	$(PYTHON) verify/mutant_proofs.py
-	$(PYTHON) verify/mutant_proofs.py --control
+	$(PYTHON) verify/mutant_proofs.py --scratch $(BUILD)/verify/mutants
+	$(PYTHON) verify/mutant_proofs.py --control --scratch $(BUILD)/verify/mutants
 
 # OWN PHYSICAL CHECKS
 # Each takes the newest database of each level, the final one once it exists; make -k runs them all.
