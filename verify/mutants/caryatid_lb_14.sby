@@ -40,6 +40,8 @@ writer: read_slang --top caryatid_lb_14_writer lb_packer.sv caryatid_lb_14_write
 manager: prep -top caryatid_lb_14_manager
 control: prep -top caryatid_lb_14_manager
 reader: prep -top caryatid_lb_14_reader
+reader: memory_map
+reader: opt_clean
 writer: prep -top caryatid_lb_14_writer
 manager: setundef -zero -init
 control: setundef -zero -init

@@ -55,7 +55,7 @@ module caryatid_lb_14_manager (
 
   // CHECKS
   // A port's answers must be equal once its core_hold has been 0 for seven cycles, and its
-  // width and control bits also once it has sent no release for seven cycles and holds
+  // width and control bits also once it has sent no release for four cycles and holds
   // lines. caryatid_lb_14_reader.sv and caryatid_lb_14_writer.sv show that the port uses no
   // other answers.
   logic [5:0][7:0] hold_history;
@@ -75,6 +75,8 @@ module caryatid_lb_14_manager (
       settled = !bm_release[port];
       for (int k = 0; k < 6; k++) begin
         usable &= !hold_history[k][port];
+      end
+      for (int k = 0; k < 3; k++) begin
         settled &= !release_history[k][port];
       end
     end
@@ -85,6 +87,7 @@ module caryatid_lb_14_manager (
         assert (design_lines[port] == mutant_lines[port]);
         assert (design_eof[port] == mutant_eof[port]);
       end
+      assert (!design_eof[port] || design_lines[port] != 4'd0);
       if (usable && settled && design_lines[port] != 4'd0) begin
         assert (design_rd_width[port] == mutant_rd_width[port]);
         assert (design_rd_ctrl[port] == mutant_rd_ctrl[port]);

@@ -1,4 +1,4 @@
-// Read engine twice, with answers that differ wherever the port has been in hold or released a group within seven cycles.
+// Read engine twice, with answers that differ wherever the port has been in hold within seven cycles or released a group within four.
 module caryatid_lb_14_reader (
   input  logic         clk_core,
   input  logic         core_hold,
@@ -45,7 +45,8 @@ module caryatid_lb_14_reader (
 
   // ANSWERS
   // caryatid_lb_14_manager.sv shows them equal once core_hold has been 0 for seven cycles,
-  // and width and control also once the port has sent no release for seven cycles and holds lines.
+  // and width and control also once the port has sent no release for four cycles and holds lines.
+  // It also shows that an answer that ends a frame counts at least one line.
   logic [6:0] hold_history;
   logic [6:0] release_history;
   logic       usable;
@@ -57,7 +58,11 @@ module caryatid_lb_14_reader (
   end
 
   assign usable  = !core_hold && hold_history[5:0] == '0;
-  assign settled = usable && !first_out.bm_release && release_history[5:0] == '0 && bm_lines != 4'd0;
+  assign settled = usable && !first_out.bm_release && release_history[2:0] == '0 && bm_lines != 4'd0;
+
+  always_comb begin
+    assume (!bm_eof || bm_lines != 4'd0);
+  end
 
   logic [3:0] second_lines;
   logic       second_eof;
@@ -112,9 +117,12 @@ module caryatid_lb_14_reader (
 
   // STATE CORRESPONDENCE
   // Every register is equal in both but the answer entry registers, which may differ only
-  // while answer_wait holds the port off them.
+  // while answer_wait holds the port off them, and the head of the line record, which may
+  // take such an answer while the record is empty.
   logic rows_same;
   logic words_same;
+  logic record_same;
+  logic record_sound;
   logic state_same;
 
   always_comb begin
@@ -125,8 +133,6 @@ module caryatid_lb_14_reader (
       rows_same &= u_first.row_count[i] == u_second.row_count[i];
       rows_same &= u_first.row_filled[i] == u_second.row_filled[i];
       rows_same &= u_first.row_wptr[i] == u_second.row_wptr[i];
-      rows_same &= u_first.track_read[i] == u_second.track_read[i];
-      rows_same &= u_first.track_slot[i] == u_second.track_slot[i];
     end
   end
 
@@ -143,29 +149,40 @@ module caryatid_lb_14_reader (
 
   assign words_same = &word_same;
 
+  // The record is never empty while a line streams or has just ended.
+  assign record_sound =
+    u_first.record_count <= 2'd2 &&
+    (!u_first.stream_on || u_first.record_count != 2'd0) &&
+    (!u_first.line_ended || (u_first.record_count != 2'd0 && !u_first.stream_on));
+
+  assign record_same =
+    u_first.record_count == u_second.record_count &&
+    u_first.record_next == u_second.record_next &&
+    (u_first.record_count == 2'd0 || u_first.record_head == u_second.record_head);
+
   assign state_same =
-    rows_same && words_same &&
+    rows_same && words_same && record_same &&
     u_first.slot_q == u_second.slot_q &&
     u_first.ret_q == u_second.ret_q &&
     u_first.read_state == u_second.read_state &&
     u_first.frame_width == u_second.frame_width &&
-    u_first.single_word == u_second.single_word &&
-    u_first.border_zero == u_second.border_zero &&
-    u_first.first_line == u_second.first_line &&
+    u_first.frame_last_word == u_second.frame_last_word &&
+    u_first.frame_border == u_second.frame_border &&
     u_first.last_line == u_second.last_line &&
     u_first.line_offset == u_second.line_offset &&
     u_first.read_group == u_second.read_group &&
     u_first.release_left == u_second.release_left &&
     u_first.answer_wait == u_second.answer_wait &&
+    u_first.line_ended == u_second.line_ended &&
     u_first.stream_on == u_second.stream_on &&
     u_first.pixel_index == u_second.pixel_index &&
     u_first.column_word == u_second.column_word &&
     u_first.head_ptr == u_second.head_ptr &&
     u_first.head_ptr < 2'(DEPTH) &&
-    u_first.row_outside == u_second.row_outside &&
     u_first.row_done == u_second.row_done &&
+    u_first.track_read == u_second.track_read &&
+    u_first.track_rows == u_second.track_rows &&
     u_first.parity_error == u_second.parity_error &&
-    u_first.last_word == u_second.last_word &&
     first_out == second_out;
 
   logic lines_same;
@@ -175,12 +192,16 @@ module caryatid_lb_14_reader (
   assign lines_same = u_first.lines_q == u_second.lines_q && u_first.eof_q == u_second.eof_q;
   assign width_same = u_first.width_q == u_second.width_q && u_first.border_q == u_second.border_q;
 
-  // answer_wait after each hold and release
+  // answer_wait after each hold and release, and no release in the wait after a hold
   always_comb begin
-    wait_bound = !first_out.bm_release || u_first.answer_wait == 4'd8;
+    wait_bound = !first_out.bm_release || u_first.answer_wait == 4'd5;
     for (int k = 0; k < 7; k++) begin
       wait_bound &= !hold_history[k] || u_first.answer_wait >= 4'(8 - k);
-      wait_bound &= !release_history[k] || u_first.answer_wait >= 4'(7 - k);
+      wait_bound &= !hold_history[k] || (u_first.read_state == 2'd0 && u_first.release_left == 2'd0 &&
+                                          !first_out.bm_release);
+    end
+    for (int k = 0; k < 4; k++) begin
+      wait_bound &= !release_history[k] || u_first.answer_wait >= 4'(4 - k);
     end
   end
 
@@ -194,15 +215,18 @@ module caryatid_lb_14_reader (
 
   always_comb begin
     if (first) begin
-      assume (!clk_core && state_same && lines_same && width_same && wait_bound);
+      assume (!clk_core && state_same && lines_same && width_same && wait_bound && record_sound &&
+              u_first.record_head == u_second.record_head && (!u_first.eof_q || u_first.lines_q != 4'd0));
     end
   end
 
   always_comb begin
     assert (state_same);
+    assert (record_sound);
     assert (wait_bound);
+    assert (!u_first.eof_q || u_first.lines_q != 4'd0);
     assert (lines_same || hold_history != '0);
-    assert (width_same || hold_history != '0 || release_history != '0 || u_first.lines_q == 4'd0);
+    assert (width_same || hold_history != '0 || release_history[3:0] != '0 || u_first.lines_q == 4'd0);
     assert (first_out == second_out);
   end
 
