@@ -527,370 +527,254 @@ Each new check was seen to fail on a bad input, on scratch copies:
 Mutants
 -------
 
-The sign-off tool draws mutants of the RTL and runs the testbench on each. On
-the partition the bench caught 25 of 30 in the last full run (lb_port sign-off
-on the routed database, the bench before the ``stopped_clock`` run). With
-``stopped_clock`` it catches 27 of 30 in the ``all`` draw and 18 of 20 in the
-control draw, from a ``--only mutants`` run of the partition's configuration.
-That run catches the two survivors in the reset handshake (``u_reset.wr_hold``
-held at 1, and the FIFO's empty test on ``wr_gray_core``), which let the core
-side leave the hold while a stopped pixel clock still held old writes. Run J
-of this revision gives the same figures.
+The sign-off tool draws mutants of the RTL and runs the testbench on each. The
+partition's configuration runs the same top-level testbench, with the mutant
+in every port. The current draws (runs S and T below) give:
 
-While ``park`` failed, the tool judged no mutant at either level, since it
-needs every run to pass. At the top, run I caught 27 of 30 in the ``all`` draw and 18 of 20 in the control draw (1
-more proved equivalent), and the first pass gave the same verdict for every
-mutant. The partition's run J leaves the five survivors of its own draw that
-the second table lists.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 20 36
 
-For survivor 106 the ``frames`` run ends with eight one-line frames of one
-beat on every port, each after a one-line frame of another width, so that the
-frame's only line end reaches the top soon after its open. It did not catch
-the mutant, and the proof below shows why.
+   * - level
+     - ``all`` draw
+     - control draw
+     - survivors
+   * - ``lb_port``
+     - 27 of 30 caught, 2 more proved equivalent
+     - 18 of 20 caught
+     - 12, 19 and 25 (``all``), 90 and 100 (control)
+   * - ``caryatid_lb``
+     - 29 of 30 caught
+     - 19 of 20 caught
+     - 14 (``all``), 102 (control)
 
-For survivor 16 the ``stopped_clock`` run ends in test mode: ``test_mode`` =
-1 and ``scan_en`` = 0, with every port reset again for 100 ns on
+Both levels pass the tool's bars. Every survivor that no case catches gets a
+proof that no port can see it, or else stays open with the trace that shows
+where a port sees it.
+
+Two bench cases were written for earlier survivors. The ``frames`` run ends
+with eight one-line frames of one beat on every port, each after a one-line
+frame of another width, so that the frame's only line end reaches the top soon
+after its open. It does not catch camera 5's inverted ``open`` (102), and the
+proof below shows why. The ``stopped_clock`` run ends in test mode
+(``test_mode`` = 1, ``scan_en`` = 0) with every port reset again for 100 ns on
 ``clk_scan``. Each camera then sends one frame of 2 to 5 lines of 10 to 30
 pixels, one beat in four ``clk_scan`` cycles, and each beat is held only from
 2.5 ns before a rising edge of ``clk_scan`` to 2.5 ns after it. A pixel side
 that samples on the falling edge sees no beat, so its frame never comes out.
-The camera is slowed to one beat in four cycles because the writer needs more
-than one core cycle for each beat: at one beat a cycle ports 2 and 5 overran.
-The whole ``stopped_clock`` run took 1.1 s of the bench's 33.1 s in run M
-(below).
+This catches the inverted ``clk_scan`` input of port 5's pixel-clock scan mux
+(draw 16 at the top). The camera is slowed to one beat in four cycles because
+the writer needs more than one core cycle for each beat.
 
-Every survivor that no case catches is settled by a proof that no port can
-see it. Each proof is an SBY job in ``verify/mutants/``, and ``make
-verify-mutants`` runs them all through ``verify/mutant_proofs.py`` (see
-below). A job names its mutant in comment lines as a one-line change to an RTL
-file::
+Survivors
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - survivor
+     - what settles it
+   * - top 14: ``u_clock_root.rst_manager_n`` stuck at 1 (lb_clock_root.sv 72)
+     - proved unobservable (``caryatid_lb_14.sby``). The manager's ``rst_n``
+       is the only load of ``rst_manager_n``, so the job removes the reset's
+       branch (lb_buffer_manager.sv 111), and the manager then keeps its
+       group state through a reset until the port's hold clears it.
+       ``manager`` runs both managers on shared inputs from zeros, with each
+       port's ``core_hold`` set two cycles after every cycle of reset. It
+       proves (abc pdr) that a port's grant, line count and end of frame are
+       equal once its ``core_hold`` has been 0 for seven cycles, its width
+       and control bits once it also has sent no release for four cycles and
+       holds lines, and that an answer that ends a frame counts a line.
+       ``reader`` and ``writer`` run two copies of the read engine and of the
+       writer from any state that is equal in both, with answers that may
+       differ outside those cycles, and prove every output equal (k-induction
+       of depth 2). The engine reads no answer until ``answer_wait`` is 0,
+       which takes 8 cycles after a hold and 5 after a release
+   * - top 102: ``open`` of camera 5 inverted in the buffer manager
+       (lb_buffer_manager.sv 32)
+     - proved unobservable (``caryatid_lb_106.sby``, named after the mutant's
+       number in an earlier draw). The mutant takes a frame's width and
+       control into the manager one cycle late, so only a line end in the
+       cycle after the open register could store the old width. The job
+       inverts ``open`` where its only reader takes it (line 139). The proof
+       runs port 5's writer and reader, the barrel's line-end register and
+       both managers together, with every register from zero, and every
+       answer to every port is equal (abc pdr). The manager's answers go only
+       to the partitions
+   * - partition 12: ``line_go`` stuck at 1 in the load of the line record's
+       head (lb_read_engine.sv 395)
+     - proved unobservable (``lb_port_12.sby``). The mutant reloads the head
+       in every cycle in which the record is empty. The head is read only
+       while a line streams or has just ended, and then the record is never
+       empty
+   * - partition 19: bit 0 of the constant in row 2's ``lines_q - 4'd1``
+       (lb_read_engine.sv 138)
+     - proved unobservable (``lb_port_19.sby``). A lemma shows that a line
+       is never set up with the frame's end in view and its own line past
+       the counted lines, so row 2 never takes the bottom clamp, and row 0
+       takes it still less
+   * - partition 25: ``setup_reach >= lines_q + 2`` stuck at 0 in row 0's
+       ``below`` (lb_read_engine.sv 136)
+     - proved unobservable (``lb_port_25.sby``), with the lemma of 19 for
+       row 0
+   * - partition 90: ``head_issued`` stuck at 1 in ``!head_issued``, and 100:
+       ``row_count[i] < 2`` stuck at 0 (lb_read_engine.sv 304), both in row 1
+       of the start rule
+     - open, visible at the window output. Both drop row 1's wait for its
+       second read, so a line can start before that read is issued. The
+       search ``verify/mutants/open/lb_port_100.sby`` (abc bmc3) fails at
+       step 76: one camera sends a frame of 20-pixel (2-word) lines,
+       ``win_ready`` stays 1 and the top answers 4 cycles after each event.
+       The mutant starts the frame's third line (the first with five
+       distinct rows) one cycle early, so ``column_valid`` and then the
+       port's ``win_valid`` rise one cycle early. The interface does not fix
+       the time between lines, so a case must check the start rule itself
+
+Proof jobs
+~~~~~~~~~~
+
+Each proof is an SBY job in ``verify/mutants/``, and ``make verify-mutants``
+runs them all through ``verify/mutant_proofs.py``. A job names its mutant in
+comment lines as a one-line change to an RTL file::
 
    # rtl/lb_buffer_manager.sv 139: if (open && !hold) begin => if ((open ^ (port == 5)) && !hold) begin
    # control: rtl/lb_buffer_manager.sv 103: if (release_group) begin => ...
 
 The driver writes the changed file into the job's scratch folder with its
 module renamed ``<module>_mutant``, so that the design and the mutant
-elaborate side by side. No mutated copy of an RTL module is kept in the
-repository, and a job fails once its line no longer holds the text. Where the
-tool's change has no one-line form in the source, the job says how its line
-stands for it. Every job reads the kit cell models from
+elaborate side by side. No mutated copy of an RTL module is kept, and a job
+fails once its line no longer holds the text. Where the tool mutates one
+generated row or one port, the job's change is guarded by the row or port
+number. Every job reads the kit cell models from
 ``verify/mutants/kit_cells.sv``.
 
-The runs:
+The first pass runs every task but ``control`` of each job in
+``$(BUILD)/verify/mutants/<job>/`` and prints one line per job: PROVED when
+every task ends in ``DONE (PASS)``, or else FAILED, UNDECIDED (a time-out
+too) or ERROR. ERROR covers a job that cannot be read, a change that cannot
+be applied and an SBY run with no closing status. The second pass
+(``--control``) runs the ``control`` task of each job, a bounded search
+(smtbmc yices) on a mutant that the bench catches, and fails unless each ends
+in a counterexample. make fails unless every job is proved and every control
+fails.
 
-- M: ``signoff run signoff/caryatid_lb.toml --only bench,mutants -j 1``,
-  with an out folder of its own, at 3fcaac5, 28 December 2026. ``PASS
-  bench 25 of 25 items passed`` (the runs took 33.1 s together) and ``PASS
-  mutants 2 of 2 items passed``: 28 of 30 caught in the ``all`` draw and 18
-  of 20 in the control draw (1 more equivalent). Mutant 16 is ``caught,
-  test=stopped_clock``, and 14, 18, 106 and 110 survive. The run took 51 min
-  at one job. The same check before the new case, with two jobs, took 24 min and left all five survivors.
-- V: ``make verify-mutants`` at a38fea0, 28 December 2026, from 20:29 to
-  20:47 UTC (18 min). All eight jobs ``PROVED`` and all eight controls
-  ``FAILED (expected)``, and make exited 0. The table after the survivors
-  gives each job's figures.
-- P14 and P18, the checks that came before the split jobs, on 28 December
-  2026, each on the loop of one port's writer and reader with the manager
-  (``sby -f verify/mutants/open/caryatid_lb_14.sby`` and ``sby -f
-  verify/mutants/open/caryatid_lb_18.sby`` from the repository root, abc
-  pdr, both removed since). The first stopped at its 40 min limit in frame 63 and the second at
-  its 45 min limit in frame 32, both with no counterexample. A split of 18
-  into the reader alone and the loop's width check stopped at its 25 min
-  limit in frames 31 and 40. All were undecided, and the jobs of run V
-  replace them.
+The partition's jobs compare the read engine with its mutant at the engine's
+ports (``verify/mutants/engine_miter.sv``). The rest of the partition is the
+same logic in both copies and the engine's inputs from it are left free, so
+equal engine outputs in every cycle give equal partition outputs. The
+comparison is a k-induction with every register of the two copies equal,
+except the line record's head while the record is empty. 19 and 25 first
+prove their lemma on the unmutated engine and then take it as an assumption.
+The lemma holds only for answers that follow the interface (Buffer manager
+section), which the miter models:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+- the groups (free, full, one or two lines, frame end, both pointers, the
+  events' order and ``bm_hold``), in which the writer's line ends and closes
+  are free but a line goes only into a free group,
+- ``bm_lines`` and ``bm_eof`` from that model, counting the first line of the
+  writer's group where the count reaches it, at most 4 cycles after the
+  event, never stepping back to an older state,
+- ``bm_rd_width`` between 1 and 128 while lines are held, once the top has
+  taken every hold and release.
 
-   * - top survivor
-     - what settles it
-   * - 14: ``u_clock_root.rst_manager_n`` stuck at 1 (lb_clock_root.sv 72)
-     - proved unobservable (``caryatid_lb_14.sby``, run V). The manager's
-       ``rst_n`` is the only load of ``rst_manager_n``, so the job removes
-       the reset's branch (lb_buffer_manager.sv 111). The manager then keeps its group state
-       through a reset until the port's hold clears it. ``manager`` runs
-       both managers on shared inputs from zeros, with each port's
-       ``core_hold`` set two cycles after every cycle of reset (the port and
-       manager resets are copies of one register, and ``lb_port_reset``
-       registers its reset once before it sets ``core_hold``). It proves
-       (abc pdr) that a port's grant, line count and end of frame are equal
-       once its ``core_hold`` has been 0 for seven cycles, and its width and
-       control bits once it also has sent no release for seven cycles and
-       holds lines.
-       ``reader`` and ``writer`` run two copies of the read engine and of the
-       writer from any state that is equal in both, with answers that may
-       differ outside those cycles, and prove every output equal
-       (k-induction of depth 2). Each counts ``answer_wait`` or
-       ``grant_wait`` down from 8 after every hold (the reader also after
-       every release) and reads no answer before it reaches 0. In lb_port the answers reach only these two units, and at the
-       top they come only from the manager
-   * - 16: ``clk_scan`` into port 5's pixel-clock scan mux inverted
-       (lb_clock_mux.sv 16)
-     - caught by the test-mode frames of ``stopped_clock`` in run M:
-       ``port 5: frame 16 (3 lines of 30 pixels) not delivered within 10000
-       ns``, as in a hand-built run of the bench on the tool's mutated RTL.
-       The same run passes with no mutant on
-   * - 18: an address bit of a constant write into port 4's ``row_filled``
-     - proved unobservable (``caryatid_lb_18.sby``, run V). The write
-       that clears ``row_filled[1]`` at a line start goes to row 5, which
-       does not exist, so the job skips row 1 in that clear
-       (lb_read_engine.sv 361). ``lemma`` and ``proof`` run the engine miter
-       of the partition's jobs (below) with the width rule: the row
-       accounting of 347 shows ``row_filled[1]`` already 0 at every line
-       start, and the copies then match by k-induction. The miter mutates
-       the module, which covers port 4 alone. ``writer`` and ``manager``
-       (abc pdr) show that the top keeps the width rule for port 4:
-       ``lb_config``, ``lb_packer`` and the request path send every
-       ``bm_open`` with a width of 1 to 128 and no line end until two cycles
-       after the first open, for any answers, and given that, the manager
-       answers a width of 1 to 128 wherever the rule asks for it
-   * - 106: ``open`` of camera 5 inverted in the buffer manager
-       (lb_buffer_manager.sv 32)
-     - proved unobservable (``caryatid_lb_106.sby``, run V). The
-       mutant takes a frame's width and control into the manager one cycle
-       late, so only a line end of the frame in the cycle after the open
-       register could store the old width. The job inverts ``open`` where its
-       only reader takes it (line 139). The proof runs port 5's writer
-       (``lb_packer``) and reader (``lb_read_engine``), the barrel's line-end
-       register and both managers together, with every register from zero
-       and the unpacked arrays from any value, and every answer to every
-       port is equal (abc pdr). The config and FIFO outputs,
-       ``bank_slot``, ``bank_ret``, ``win_ready``, the hold sequence, the
-       reset, every release and the other ports' events are free.
-       ``bm_hold`` is ``core_hold`` one cycle later, as ``lb_port_reset``
-       writes it. The manager's answers are its only outputs and go only to
-       the partitions, so equal answers leave every port of the top
-       unchanged
-   * - 110: ``frame_go`` stuck at 1 for port 1's ``last_word``
-       (lb_read_engine.sv 398)
-     - proved unobservable (``caryatid_lb_110.sby``, run V). The mutant
-       loads ``last_word`` in every ``READ_IDLE`` cycle, and the design only
-       as it leaves ``READ_IDLE``, with the same value. The job puts the
-       load ahead of the ``if`` on line 398, which has that effect.
-       ``last_word`` is read only in ``READ_FETCH``. The proof runs the read
-       engine and its mutant on the same free inputs, with any clock
-       (multiclock) and the same start state, whatever it is, and shows every
-       register equal but ``last_word`` in ``READ_IDLE``, and every output
-       equal (k-induction of depth 2). The read engine's outputs are its only
-       link to the rest of ``lb_port``, so every port of the top is unchanged
+The lemma's own proof (k-induction of depth 6) asserts with it how the engine
+stands against the model: releases still to reach the top, the reader's line
+inside the run of full groups, the last line of a frame as the run's last,
+and the answers exact once they show the frame's end.
 
-Run V gave these figures. Each control is a bounded search (smtbmc yices) on a
-mutant that the bench catches, from the top's control draw in run M for the
-top's jobs and from the partition's own draw for its jobs. It leaves out the
-state correspondence where the proof has one, and its step is the first at
-which an output differs.
+Runs and figures
+~~~~~~~~~~~~~~~~
+
+- S: ``make lb_port-signoff SIGNOFF_JOBS=4 THREADS=10``, that is
+  ``signoff run signoff/lb_port.toml --release -j 4``, on the RTL of 377d5d0
+  (packed tracking arrays), ended 2026-12-29 22:19 UTC. ``SIGNOFF PASS
+  lb_port`` with ``PASS mutants 2 of 2 items passed`` and the partition's
+  figures above.
+- T: ``signoff run signoff/caryatid_lb.toml --only
+  lock,design,bench,coverage,mutants -j 3`` with an out folder of its own, on
+  the RTL with the packed tracking arrays (committed as 377d5d0), ended
+  2026-12-29 19:21 UTC. ``PASS mutants 2 of 2 items passed`` and the top's
+  figures above.
+- V: ``make verify-mutants BUILD=<scratch folder>`` at 41d8725, 2026-12-30
+  from 00:55 to 01:02 UTC (7 min). All five jobs ``PROVED`` and all five
+  controls ``FAILED (expected)``, and make exited 0.
+- B: ``python3 verify/mutant_proofs.py --folder <folder>`` on two broken
+  copies of jobs at 41d8725, 2026-12-30 00:55 UTC. A copy of
+  ``lb_port_19.sby`` whose change names line 137 gave ``ERROR: lemma
+  rtl/lb_read_engine.sv:137 does not hold 'lines_q - 4'd1' exactly once``,
+  and a copy of ``lb_port_12.sby`` whose change is draw 103 (``line_go``
+  inverted, which the bench catches) gave ``FAILED: proof FAIL, 3 s``. The
+  driver exited 1.
+- O: ``python3 verify/mutant_proofs.py --folder verify/mutants/open`` at
+  41d8725, 2026-12-30 from 00:56 to 01:05 UTC. ``lb_port_100: FAILED:
+  default FAIL, 523 s`` at step 76 (``column_valid``). make does not run
+  this folder.
+
+Run V gave these figures:
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 18 44 38
 
    * - job
      - proof tasks (time)
      - control (mutant, failing step, time)
    * - ``caryatid_lb_14``
-     - ``manager`` 170 s (abc pdr), ``reader`` 211 s and ``writer`` 5 s (k-induction of depth 2)
-     - draw 105 in the manager, ``bm_lines`` at step 4, 6 s
-   * - ``caryatid_lb_18``
-     - ``lemma`` 17 s and ``proof`` 40 s (k-induction of depth 6), ``manager`` 2 s and ``writer`` 3 s (abc pdr)
-     - draw 91 (``row_match[2]`` inverted), ``bank_req`` at step 7, 6 s
+     - ``manager`` 109 s (abc pdr), ``reader`` 152 s and ``writer`` 4 s (k-induction of depth 2)
+     - draw 105, ``bm_lines`` at step 3, 2 s
    * - ``caryatid_lb_106``
-     - ``proof`` 58 s (abc pdr)
-     - draw 105, ``bm_lines`` at step 9, 116 s
-   * - ``caryatid_lb_110``
-     - ``proof`` 164 s (k-induction of depth 2)
-     - draw 95, an engine output at step 5, 70 s
-   * - ``lb_port_117``
-     - ``lemma`` 2 s, ``proof`` 39 s (k-induction of depth 6)
-     - draw 15, ``bank_req`` at step 9, 6 s
-   * - ``lb_port_119``
-     - ``lemma`` 2 s, ``proof`` 38 s (k-induction of depth 6)
-     - draw 15, ``bank_req`` at step 9, 7 s
-   * - ``lb_port_347``
-     - ``lemma`` 19 s, ``proof`` 36 s (k-induction of depth 6)
-     - draw 91, ``bank_req`` at step 7, 6 s
-   * - ``lb_port_453``
-     - ``lemma`` 2 s (abc pdr), ``proof`` 41 s (k-induction of depth 6)
-     - draw 97, ``bm_release`` at step 1, 4 s
+     - ``proof`` 50 s (abc pdr)
+     - draw 105, ``bm_lines`` at step 3, 3 s
+   * - ``lb_port_12``
+     - ``proof`` 22 s (k-induction of depth 4)
+     - draw 103, ``bank_req`` at step 3, 3 s
+   * - ``lb_port_19``
+     - ``lemma`` 1 s, ``proof`` 25 s (k-induction of depth 6)
+     - draw 18, ``bank_req`` at step 7, 3 s
+   * - ``lb_port_25``
+     - ``lemma`` 1 s, ``proof`` 22 s (k-induction of depth 6)
+     - draw 18, ``bank_req`` at step 7, 3 s
 
-The read engine changed at c89ee6f (the request side runs one line ahead of
-the stream). On it, ``signoff run signoff/lb_port.toml --only bench,mutants
--j 4`` (2026-12-29, RTL of a12a9de) gave ``PASS mutants``: 27 of 30 caught in
-the ``all`` draw with 2 more proved equivalent, and 18 of 20 in the control
-draw. Its survivors are open; no proof or case has been written for them:
+The controls of 14 and 106 use draw 105 of the top's control draw before the
+packed arrays (camera 5's ``write_lines_next`` at 1 after the close step, on
+the path that does not pass the hold), which the bench caught then. The
+partition's controls use draws 18 (``read_group[0]`` stuck at 1 in row 1's
+``setup_slot``) and 103 (``line_go`` inverted) of run S.
 
-- 12: ``line_go`` at 1 in ``line_go & (record_count == 2'd0)``, the load of the line record's head (lb_read_engine.sv 395).
-- 20: bit 0 of the constant in ``lines_q - 4'd1``, the bottom clamp of ``setup_line`` (lb_read_engine.sv 138).
-- 26: ``setup_reach >= lines_q + 2`` at 0 in row 0's ``below`` (lb_read_engine.sv 136), the same expression as draw 22 below.
-- 90 (control): ``head_issued`` at 1 in the start rule (lb_read_engine.sv 304).
-- 100 (control): ``row_count[i] < 2`` at 0 in the start rule (lb_read_engine.sv 304). Like 90 it starts a line earlier, which shows only if a row's second read is late.
+These jobs were removed, because run S or T no longer draws their mutant:
 
-At the top, ``signoff run signoff/caryatid_lb.toml --only
-lock,design,bench,coverage,mutants -j 3`` (2026-12-29, RTL of 19074de) gave
-``PASS mutants`` with three survivors: 14 (``rst_manager_n`` at 1, as
-before), 95 in the control draw (``core_hold`` at 1 in the read engine's
-``track_read`` shift of port 5), and 103 in the control draw (camera 5's
-``open`` inverted, the mutant that was draw 106). With the tracking arrays
-declared packed, the same run gave ``PASS mutants`` with two survivors, 14
-and 102 (camera 5's ``open`` again). The partition's own draw has not been
-run on the packed arrays.
+- ``caryatid_lb_18`` and ``caryatid_lb_110`` (a constant write into port 4's ``row_filled`` and port 1's ``last_word`` load, lines that the engine no longer has).
+- ``lb_port_347`` and ``lb_port_453`` (the ``row_count`` clear at a line start and the constant in ``bm_release <= 1'b0``).
+- ``open/lb_port_124`` (``answer_wait[1]`` in ``line_go``), a search that had shown a read request two cycles early on the earlier engine.
 
-The SBY jobs below were written for the engine before that change (commit
-102cdfa). Run on the current RTL with ``verify/mutant_proofs.py``:
-
-- ``caryatid_lb_106`` is proved (52 s) and its control fails as expected, so camera 5's ``open`` (102) stays settled.
-- ``caryatid_lb_14``: the manager and writer tasks pass and the control fails as expected, but the reader task no longer elaborates against the changed engine (ERROR), so 14 is open again.
-- ``caryatid_lb_18``, ``caryatid_lb_110`` and the partition's ``lb_port_117``, 119, 347 and 453 end in ERROR, since the lines that their mutants change are gone or have moved. The expressions of 117 and 119 are now the partition's survivors 26 and 20 (lines 136 and 138), and the jobs' miter and lemmas name signals of the earlier engine.
-
-``make verify-mutants`` therefore fails until those jobs are redone or retired.
-
-Before that change, a ``--only mutants`` run of the partition's configuration
-drew the same five survivors (``signoff run signoff/lb_port.toml --only
-mutants -j 2`` with an out folder of its own, 2026-12-28: ``PASS
-mutants``, 27 of 30 caught in the ``all`` draw with 2 more proved equivalent,
-18 of 20 in the control draw with 1 more). We compared each with the
-unmutated RTL in SBY (below). Four change nothing at the ports under the
-interface's input rules. The fifth is visible at ``bank_req`` but only in
-timing that the interface leaves free, so it stays open. The proofs come from
-run V. The search for 124 comes from ``python3 verify/mutant_proofs.py
---folder verify/mutants/open`` on 2026-12-28, before the two sets of jobs
-were merged, and was not run again.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - partition survivor
-     - what settles it
-   * - draw 22: ``setup_reach >= lines_q + 2`` at 0 in row 0's ``below``
-       (lb_read_engine.sv 117)
-     - proved (``verify/mutants/lb_port_117.sby``, run V). A lemma, proved by
-       k-induction under the group model, shows that a line never starts with
-       the frame's end in view and the reader's line past the counted lines,
-       so row 0 and row 2 never take ``below``
-   * - draw 16: bit 0 of the constant in row 2's ``lines_q - 1``
-       (lb_read_engine.sv 119)
-     - proved (``verify/mutants/lb_port_119.sby``, run V), with the lemma
-       above for row 2
-   * - draw 19: ``answer_wait[1]`` at 0 in ``line_go`` (lb_read_engine.sv
-       124)
-     - open. The earlier reason holds for the data: a line start 6 cycles
-       after a release still reads answers that the top has updated. But the
-       line starts two cycles early, and ``verify/mutants/open/lb_port_124.sby``
-       ends in a counterexample at step 237 of one legal run (3-word lines,
-       answers 4 cycles after each event), where a read request leaves
-       ``bank_req`` two cycles early. The interface does not fix the time
-       between lines, so no case written from it can fail on this, and the
-       miter cannot prove it
-   * - draw 90: ``line_go`` at 0 in the ``row_count`` clear
-       (lb_read_engine.sv 347)
-     - proved (``verify/mutants/lb_port_347.sby``, run V). A lemma, proved by
-       k-induction with the row accounting, shows every ``row_count`` at 0 at
-       each line start, given the width rule
-   * - draw 100: the constant in ``bm_release <= 1'b0`` inverted
-       (lb_read_engine.sv 453)
-     - proved (``verify/mutants/lb_port_453.sby``, run V). ``bm_release``
-       differs only while ``bm_hold`` is 1, when the top ignores every event of
-       the port, and the comparison skips it there
-
-Each job compares the read engine with its mutant at the engine's ports
-(``verify/mutants/engine_miter.sv``). The rest of the partition is the same
-logic in both copies, and the engine's inputs from it are left free, so equal
-engine outputs in every cycle give equal partition outputs. Each job first
-proves a lemma about the unmutated engine, then the comparison by k-induction
-with every register of the two copies equal, taking the lemma as an
-assumption. The top's answers follow these rules of the interface (Buffer
-manager and Registers sections):
-
-- a model of the groups (free, full, one or two lines, frame end, both
-  pointers, the events' order and ``bm_hold``), in which the writer's line
-  ends and closes are free but a line goes only into a free group,
-- ``bm_lines`` and ``bm_eof`` from that model, at most 4 cycles after the
-  event, never stepping back to an older state,
-- ``bm_rd_width`` between 1 and 128 while lines are held, once the top has
-  taken every hold and release.
-
-453 needs none of them, and 347 and the top's 18 (line 361) only the width
-rule, which ``caryatid_lb_18.sby`` also proves for the top's port 4.
-
-``make verify-mutants`` runs ``verify/mutant_proofs.py`` twice. The first pass
-copies the RTL and the jobs' sources into ``build/verify/mutants/<job>/``,
-applies each task's change, runs every task but ``control`` and prints one line
-per job: PROVED when every task ends in ``DONE (PASS)``, or else FAILED,
-UNDECIDED (a time-out too) or ERROR. It exits non-zero unless every job is
-proved. ERROR covers a job that cannot be read, a change that cannot be
-applied and an SBY run with no closing status, and the driver goes on to the
-next job. A time-out stops SBY together with its solvers. The second pass
-(``--control``) runs the ``control`` task of each job and fails unless each
-ends in a counterexample. A job without a control task is an ERROR there.
-The partition's controls use draws 15, 91 and 97 of its own draw, and the
-top's use draws 105, 95 and 91 of the top's control draw in run M.
-
-We showed the ERROR path once, on three jobs in a scratch folder (``python3
-verify/mutant_proofs.py --folder build/bad_jobs``, then the same with
-``--control``, 28 December 2026): a copy of ``caryatid_lb_106.sby`` whose
-change names line 138, a job that names a missing file, and a file that is not
-text. The first pass printed ERROR for all three (``proof
-rtl/lb_buffer_manager.sv:138 does not hold 'if (open && !hold) begin' exactly
-once``, ``default no closing status``, and the decoder's message) and exited
-1. The control pass printed ERROR for the job without a control task and for
-the file that is not text, and exited 1.
-
-The control task of 14 tries its manager half, and that of 18 its miter. The
-other halves were each seen to fail once on 28 December 2026, as bounded
-searches (smtbmc yices) on scratch copies run by hand with SBY:
-
-- 14, ``manager`` with the answers compared whenever ``core_hold`` is 0,
-  without the seven cycles: a line count differs at step 4.
-- 14, ``reader`` and ``writer`` with the second copy's answers free in every
-  cycle: an output differs at step 5 (reader, with its arrays mapped to
-  registers) and step 2 (writer).
-- 18, ``manager`` without the rule on line ends: the width rule fails at
-  step 4.
-- 18, ``writer`` with its assertions replaced by "never a line end" and "a
-  width of at most 127": they fail at steps 13 and 4, so both properties are
-  reached.
-
-``verify/mutants/open/`` now holds only the search for 124, which make does
-not run (``python3 verify/mutant_proofs.py --folder verify/mutants/open``).
+``lb_port_117`` and ``lb_port_119`` became ``lb_port_25`` and ``lb_port_19``.
 
 Notes and weaknesses:
 
-- The partition's jobs and the top's 14 (``manager``), 18 and 106 start from
-  zeros, as the sign-off tool's own proof of a mutant does, and a hold can
-  come in any cycle. 110 and the ``reader`` and ``writer`` halves of 14 start
-  from any state that is equal in both copies. Unknown power-up values are
-  otherwise not covered.
-- The writer is replaced by free line ends and closes under its group rule.
-  Whether the partition's own writer keeps that rule is not proved here. The
-  width rule is proved for the top's port 4 only, and its writer half assumes
-  that the port starts in reset (``core_hold`` in its first two cycles).
+- The partition's jobs and the top's ``manager`` and 106 start from zeros, as
+  the sign-off tool's own proof of a mutant does, and a hold can come in any
+  cycle. The ``reader`` and ``writer`` halves of 14 start from any state that
+  is equal in both copies. Unknown power-up values are otherwise not covered.
+- The miter replaces the writer by free line ends and closes under its group
+  rule. Whether the partition's own writer keeps that rule is not proved
+  here.
 - The split of 14 rests on facts read from the RTL rather than proved: the
   port and manager resets are copies of one register in ``lb_clock_root``,
   ``lb_port_reset`` sets ``core_hold`` two cycles after a reset cycle, and
   each answer has one load in ``lb_port`` (the writer's ``grant_q`` or the
-  read engine's entry registers) and one source at the top. A change to any
-  of these must bring the job up to date.
-- The tool mutates one port (camera 5 for 106, port 1 for 110, port 4 for
-  18), and the jobs of 110 and 18 mutate the module, which covers any one
-  port.
+  read engine's entry registers) and one source at the top.
 - The kit clock gate is a stand-in of its latch and AND
-  (``verify/mutants/kit_cells.sv``). The search for 124 runs on one clock with
-  the gates held open, which changes only the buffered words that
-  ``bank_req`` does not use.
-- PDR (abc) gave no result on the lemma of 347 in about 2 minutes, nor on
-  that of 119 in about 7, so the lemmas of 117, 119, 347 and 361 are proved
-  by k-induction with strengthening invariants that are asserted and proved
-  with them. The lemma of 453 is proved by PDR.
+  (``verify/mutants/kit_cells.sv``). The search for 100 runs on one clock
+  with the gates held open and zero data, which leaves the outputs' timing
+  as it is. Its camera ends lines faster than a real camera can. The shift
+  depends only on where the line start falls among the slots, which a real
+  camera reaches too, but no gate-level or top-level run has shown it.
+- The ``reader`` task maps the engine's arrays to registers, without which
+  its base case ran past 30 minutes.
 - Counterexamples from abc (``pdr``, ``bmc3``) on the top's harnesses come
-  back as ``ERROR``, because ``yosys-witness aiw2yw`` stops with an
-  ``AssertionError`` on the trace. The controls of 106 and 110 therefore run
-  on smtbmc, and the one of 110 maps the engine's arrays to registers first,
-  since without that smtbmc spent over a minute on step 3 alone.
-- Draw 105 sets camera 5's ``write_lines_next`` to 1 on the path that does
-  not pass the hold, as the tool's mutated netlist shows (an OR of the
-  mutant's select into the hold multiplexer's other input). The control used
-  before the merge set it in the hold branch, which is a different change.
+  back as ``ERROR``, because ``yosys-witness aiw2yw`` stops on the trace, so
+  the top's controls run on smtbmc.
 
 Simulation scripts
 ------------------

@@ -142,12 +142,11 @@ Open (rows of `signoff/pending` are named):
   driver's term that the top's models had), so that comparison fails until
   the views stage is changed. The release's views have not been made again.
 - Surviving mutants on the current RTL: both levels pass the mutant bars
-  (partition 27 of 30 and 18 of 20 before the packed arrays, top `PASS
-  mutants` after them), with survivors 12, 20, 26, 90 and 100 in the
-  partition and 14 at the top open. The proof of 102 (camera 5's `open`)
-  still holds. The other SBY jobs were
-  written for the read engine before c89ee6f and end in ERROR, so `make
-  verify-mutants` fails (doc/verification.rst, Mutants).
+  (partition 27 of 30 and 18 of 20 in its sign-off on 377d5d0, top 29 of
+  30 and 19 of 20). `make verify-mutants` proves the top's 14 and 102 and
+  the partition's 12, 19 and 25 unobservable. The partition's 90 and 100
+  stay open, since both let a window line start one cycle early, which the
+  window output shows (doc/verification.rst, Mutants).
 - The bench's twelve runs took 38.5 s alone and 43 s beside other jobs,
   against the 40 s that the sign-off command asks for.
 - Every figure that touches an SRAM rests on the platform's typical-only
