@@ -704,6 +704,21 @@ module caryatid_lb_tb;
         camera_cycle(i);
   end
 
+  // Tasks wait for a pixel edge through this case. A variable index gives every inlined call its own trigger, which
+  // the simulator then evaluates at every step, while the constant ones are shared.
+  task automatic pixel_edge(int p);
+    case (p)
+      0: @(posedge clk_pix[0]);
+      1: @(posedge clk_pix[1]);
+      2: @(posedge clk_pix[2]);
+      3: @(posedge clk_pix[3]);
+      4: @(posedge clk_pix[4]);
+      5: @(posedge clk_pix[5]);
+      6: @(posedge clk_pix[6]);
+      default: @(posedge clk_pix[7]);
+    endcase
+  endtask
+
   // In test mode the pixel side runs on clk_scan. Each beat is driven 2.5 ns before a rising edge and taken away
   // 2.5 ns after it, so a pixel side that sampled on the falling edge would see no beat at all. The camera takes one
   // clk_scan cycle in four, near the ratio of the core clock to the pixel clock in PARK, because the writer needs
@@ -1187,7 +1202,7 @@ module caryatid_lb_tb;
       rst_pix_n[port] = 1'b0;
     #(length_ns);
     if (align_port >= 0) begin
-      @(posedge clk_pix[align_port]);
+      pixel_edge(align_port);
       #0.2;
     end
     if (core)
@@ -1222,7 +1237,7 @@ module caryatid_lb_tb;
   // Wait for the pixel edge before the first one at or after t, so that a beat pushed now is sampled there.
   task automatic wait_edge_before(int p, realtime t);
     do
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     while (now() + 5.0 < t);
   endtask
 
@@ -1478,7 +1493,7 @@ module caryatid_lb_tb;
         push_junk(p, 1'b1);
       end
       do
-        @(posedge clk_pix[p]);
+        pixel_edge(p);
       while (!cam_valid[p] || cam_dtype[p] != (stale ? USER1 : RAW12));
       #(k < 8 ? $urandom_range(0, 4999) / 1000.0 : offsets[(k - 8) / 2]);
       apply_reset(1'b0, p, k % 3 == 1 ? 36.0 : RESET_NS, 26, k == 3 ? p : -1, k == 3);
@@ -1516,7 +1531,7 @@ module caryatid_lb_tb;
     s.flags = 16;
     void'(push_frame(p, 1, s));
     while (beats[p].size() > 0 || idle_count[p] > 0)
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     #(offset_ns);
     apply_reset(1'b0, p, RESET_NS, 0);
     ready_low_until[p] = now();
@@ -1619,12 +1634,12 @@ module caryatid_lb_tb;
     for (int round = 0; round < SWEEP_ROUNDS; round++) begin
       wait_idle(p, 4000.0);
       #20;
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
       lead = SWEEP_ROUNDS - 1 - round;
       fork
         begin
           repeat (4)
-            @(posedge clk_pix[p]);
+            pixel_edge(p);
           push_probe(p, round);
         end
         begin
@@ -2156,7 +2171,7 @@ module caryatid_lb_tb;
       b = push_quick_change(p, 2, 1'($urandom), 1, (p + k) % 3, 3, 2);
       limit = now() + 4000.0;
       while (claim_pending[p] < 0 && now() < limit)
-        @(posedge clk_pix[p]);
+        pixel_edge(p);
       if (claim_pending[p] < 0)
         error($sformatf("port %0d: frame %0d did not wait for a group", p, b.id));
       #300;
@@ -2547,9 +2562,10 @@ module caryatid_lb_tb;
     Frame lost;
     if (edges > 0) begin
       wait (rst_core_n === 1'b0);
-      repeat (edges) @(posedge clk_pix[p]);
+      repeat (edges)
+        pixel_edge(p);
     end else begin
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     end
     pix_stopped[p] = 1'b1;
     beats[p].delete();
