@@ -188,7 +188,6 @@ module caryatid_lb_tb;
   bit scan_camera = 1'b0;        // camera beats timed on clk_scan in test mode
   realtime deadline_ns = 100000.0;
   int resets_applied = 0;
-  int busy_tasks = 0;            // forked per-port sequences still running
   int switches_applied = 0;
   bit reset_tracking = 1'b0;     // port bookkeeping follows the reset inputs
   bit [7:0] in_reset = '0;
@@ -1511,9 +1510,16 @@ module caryatid_lb_tb;
     for (int k = 0; k < 6; k++)
       reset_closed_frame(k % 2 == 0 ? 1 : 6, 4.0 * k, k == 0 ? 0 : 1 + k % 2);
     flag_reset(0, 4, 1'b0);
-    busy_tasks = PORTS;
-    start_reset_sweep = 1'b1;
-    wait (busy_tasks == 0);
+    fork
+      pixel_reset_sweep(0);
+      pixel_reset_sweep(1);
+      pixel_reset_sweep(2);
+      pixel_reset_sweep(3);
+      pixel_reset_sweep(4);
+      pixel_reset_sweep(5);
+      pixel_reset_sweep(6);
+      pixel_reset_sweep(7);
+    join
     drain(8000.0);
   endtask
 
@@ -2071,8 +2077,6 @@ module caryatid_lb_tb;
     for (int p = 0; p < PORTS; p++)
       if (p != 3)
         random_traffic(p, 8000.0, 2, 24, 3, 7, 4, 30);
-    busy_tasks = PORTS - 1;
-    start_stalled_overrun = 1'b1;
     fork
       begin : probed
         Frame f;
@@ -2143,8 +2147,14 @@ module caryatid_lb_tb;
         f = push_frame(3, 2);
         wait_done(f, 4000.0);
       end
+      stalled_overrun(0);
+      stalled_overrun(1);
+      stalled_overrun(2);
+      stalled_overrun(4);
+      stalled_overrun(5);
+      stalled_overrun(6);
+      stalled_overrun(7);
     join
-    wait (busy_tasks == 0);
     drain(8000.0);
   endtask
 
@@ -2274,9 +2284,16 @@ module caryatid_lb_tb;
       void'(push_frame(p, 3));
       push_one_beat_frames(p);
     end
-    busy_tasks = PORTS;
-    start_grant_after_close = 1'b1;
-    wait (busy_tasks == 0);
+    fork
+      grant_after_close(0, 3);
+      grant_after_close(1, 3);
+      grant_after_close(2, 3);
+      grant_after_close(3, 3);
+      grant_after_close(4, 3);
+      grant_after_close(5, 3);
+      grant_after_close(6, 3);
+      grant_after_close(7, 3);
+    join
     drain(10000.0);
     back_to_back(full_words, long_lines, 120, short_heights, 1'b0);
   endtask
@@ -2682,33 +2699,6 @@ module caryatid_lb_tb;
     drain(2000.0);
     $display("test mode: %0d frames on clk_scan", PORTS);
   endtask
-
-  // PER-PORT SEQUENCES
-  bit start_grant_after_close = 1'b0;
-  bit start_stalled_overrun = 1'b0;
-  bit start_reset_sweep = 1'b0;
-
-  for (genvar i = 0; i < PORTS; i++) begin : g_sequence
-    initial begin
-      wait (start_grant_after_close);
-      grant_after_close(i, 3);
-      busy_tasks--;
-    end
-
-    initial begin
-      wait (start_reset_sweep);
-      pixel_reset_sweep(i);
-      busy_tasks--;
-    end
-
-    if (i != 3) begin : g_stalled
-      initial begin
-        wait (start_stalled_overrun);
-        stalled_overrun(i);
-        busy_tasks--;
-      end
-    end
-  end
 
   // MAIN
   initial begin
