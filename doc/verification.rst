@@ -524,6 +524,89 @@ Each new check was seen to fail on a bad input, on scratch copies:
        - ``win0_clk: low for 19092 ps in a core reset soon after another with
          core_clk_sel = 1, longer than 19003 ps``, at the 11.7 ns gap
 
+Run time
+--------
+
+The sign-off command runs the bench once for each of its twelve runs, and
+gate-level simulation and the mutant draws repeat them many times, so all
+runs together must stay under 40 s. The simulator's speed was about the same
+in every run and phase (about 9 us of simulated time per second), so the time
+went into the fixed cost of each time step and not into the scoreboard. A
+profile of ``park`` put about a quarter of the time in the simulator's trigger
+scheduling and a fifth in processes that were woken and went back to sleep:
+
+- every task that waited with ``@(posedge clk_pix[p])`` gave each of its
+  inlined calls a trigger of its own, 175 in all, and each was evaluated and
+  scheduled at every time step. The tasks now wait through ``pixel_edge``,
+  whose constant indices share one trigger for each clock (16 in all),
+- the per-port sequences of ``frames``, ``reset_pix`` and ``overrun`` were 23
+  processes that waited on start flags for the whole of every run, and the
+  simulator resumed them at every time step. They are now forked from the
+  main process where they start.
+
+Neither change touches a stimulus or a check. Every log line of the twelve
+runs, the sign-off command's own clock and reset lines included, is the same
+before and after. A row cache for the expected windows was also tried and
+gave no measurable gain, so it was left out.
+
+CPU time of each run (seconds), the bench built with the sign-off command's
+Verilator options and the runs made one after another on a shared machine at
+a load of about 7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - before (8889fc8)
+     - after (505016f)
+   * - ``workload``
+     - 3.47
+     - 1.38
+   * - ``mode_switch``
+     - 2.67
+     - 1.62
+   * - ``reset_core``
+     - 2.55
+     - 1.13
+   * - ``reset_pix``
+     - 5.07
+     - 1.55
+   * - ``reset_all``
+     - 1.72
+     - 0.81
+   * - ``overrun``
+     - 1.23
+     - 1.01
+   * - ``frames``
+     - 2.67
+     - 1.13
+   * - ``width_change``
+     - 2.22
+     - 0.94
+   * - ``edges``
+     - 1.64
+     - 0.75
+   * - ``config_after_reset``
+     - 1.87
+     - 0.74
+   * - ``park``
+     - 12.21
+     - 4.13
+   * - ``stopped_clock``
+     - 0.99
+     - 0.32
+   * - all twelve
+     - 38.31
+     - 15.51
+
+The sign-off run at 505016f (``signoff run signoff/caryatid_lb.toml --only
+design,bench --out /var/cache/wt-bench-out/bench -j 1``, 30 December 2026)
+gave ``PASS bench 25 of 25 items passed`` with a simulation time
+(``rtl_simulation_s``) of 19.4 s, against 33.8 s for the same command at
+8889fc8 on 29 December 2026. Note that the figures move with the load of the
+machine by up to a third.
+
 Mutants
 -------
 

@@ -148,8 +148,10 @@ Open (rows of `signoff/pending` are named):
   still holds. The other SBY jobs were
   written for the read engine before c89ee6f and end in ERROR, so `make
   verify-mutants` fails (doc/verification.rst, Mutants).
-- The bench's twelve runs took 38.5 s alone and 43 s beside other jobs,
-  against the 40 s that the sign-off command asks for.
+- The bench's twelve runs take 19.4 s of simulation in the sign-off run at
+  505016f (33.8 s at 8889fc8, before the bench's waits were changed),
+  against the 40 s that the sign-off command asks for (doc/verification.rst,
+  Run time).
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
