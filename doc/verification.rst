@@ -607,6 +607,13 @@ gave ``PASS bench 25 of 25 items passed`` with a simulation time
 8889fc8 on 29 December 2026. Note that the figures move with the load of the
 machine by up to a third.
 
+The mutant draws were run again on the changed bench at 505016f
+(``signoff run signoff/caryatid_lb.toml --only bench,mutants -j 2``, 30
+December 2026, 32 min). ``PASS mutants 2 of 2 items passed``: 29 of 30 caught
+in the ``all`` draw and 19 of 20 in the control draw, and the survivors are 14
+and 102, as before the change. The bench's runs took 23.4 s of simulation
+there, beside the mutant jobs.
+
 Mutants
 -------
 
