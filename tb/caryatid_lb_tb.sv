@@ -188,7 +188,6 @@ module caryatid_lb_tb;
   bit scan_camera = 1'b0;        // camera beats timed on clk_scan in test mode
   realtime deadline_ns = 100000.0;
   int resets_applied = 0;
-  int busy_tasks = 0;            // forked per-port sequences still running
   int switches_applied = 0;
   bit reset_tracking = 1'b0;     // port bookkeeping follows the reset inputs
   bit [7:0] in_reset = '0;
@@ -704,6 +703,21 @@ module caryatid_lb_tb;
         camera_cycle(i);
   end
 
+  // Tasks wait for a pixel edge through this case. A variable index gives every inlined call its own trigger, which
+  // the simulator then evaluates at every step, while the constant ones are shared.
+  task automatic pixel_edge(int p);
+    case (p)
+      0: @(posedge clk_pix[0]);
+      1: @(posedge clk_pix[1]);
+      2: @(posedge clk_pix[2]);
+      3: @(posedge clk_pix[3]);
+      4: @(posedge clk_pix[4]);
+      5: @(posedge clk_pix[5]);
+      6: @(posedge clk_pix[6]);
+      default: @(posedge clk_pix[7]);
+    endcase
+  endtask
+
   // In test mode the pixel side runs on clk_scan. Each beat is driven 2.5 ns before a rising edge and taken away
   // 2.5 ns after it, so a pixel side that sampled on the falling edge would see no beat at all. The camera takes one
   // clk_scan cycle in four, near the ratio of the core clock to the pixel clock in PARK, because the writer needs
@@ -1187,7 +1201,7 @@ module caryatid_lb_tb;
       rst_pix_n[port] = 1'b0;
     #(length_ns);
     if (align_port >= 0) begin
-      @(posedge clk_pix[align_port]);
+      pixel_edge(align_port);
       #0.2;
     end
     if (core)
@@ -1222,7 +1236,7 @@ module caryatid_lb_tb;
   // Wait for the pixel edge before the first one at or after t, so that a beat pushed now is sampled there.
   task automatic wait_edge_before(int p, realtime t);
     do
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     while (now() + 5.0 < t);
   endtask
 
@@ -1478,7 +1492,7 @@ module caryatid_lb_tb;
         push_junk(p, 1'b1);
       end
       do
-        @(posedge clk_pix[p]);
+        pixel_edge(p);
       while (!cam_valid[p] || cam_dtype[p] != (stale ? USER1 : RAW12));
       #(k < 8 ? $urandom_range(0, 4999) / 1000.0 : offsets[(k - 8) / 2]);
       apply_reset(1'b0, p, k % 3 == 1 ? 36.0 : RESET_NS, 26, k == 3 ? p : -1, k == 3);
@@ -1496,9 +1510,16 @@ module caryatid_lb_tb;
     for (int k = 0; k < 6; k++)
       reset_closed_frame(k % 2 == 0 ? 1 : 6, 4.0 * k, k == 0 ? 0 : 1 + k % 2);
     flag_reset(0, 4, 1'b0);
-    busy_tasks = PORTS;
-    start_reset_sweep = 1'b1;
-    wait (busy_tasks == 0);
+    fork
+      pixel_reset_sweep(0);
+      pixel_reset_sweep(1);
+      pixel_reset_sweep(2);
+      pixel_reset_sweep(3);
+      pixel_reset_sweep(4);
+      pixel_reset_sweep(5);
+      pixel_reset_sweep(6);
+      pixel_reset_sweep(7);
+    join
     drain(8000.0);
   endtask
 
@@ -1516,7 +1537,7 @@ module caryatid_lb_tb;
     s.flags = 16;
     void'(push_frame(p, 1, s));
     while (beats[p].size() > 0 || idle_count[p] > 0)
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     #(offset_ns);
     apply_reset(1'b0, p, RESET_NS, 0);
     ready_low_until[p] = now();
@@ -1619,12 +1640,12 @@ module caryatid_lb_tb;
     for (int round = 0; round < SWEEP_ROUNDS; round++) begin
       wait_idle(p, 4000.0);
       #20;
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
       lead = SWEEP_ROUNDS - 1 - round;
       fork
         begin
           repeat (4)
-            @(posedge clk_pix[p]);
+            pixel_edge(p);
           push_probe(p, round);
         end
         begin
@@ -2056,8 +2077,6 @@ module caryatid_lb_tb;
     for (int p = 0; p < PORTS; p++)
       if (p != 3)
         random_traffic(p, 8000.0, 2, 24, 3, 7, 4, 30);
-    busy_tasks = PORTS - 1;
-    start_stalled_overrun = 1'b1;
     fork
       begin : probed
         Frame f;
@@ -2128,8 +2147,14 @@ module caryatid_lb_tb;
         f = push_frame(3, 2);
         wait_done(f, 4000.0);
       end
+      stalled_overrun(0);
+      stalled_overrun(1);
+      stalled_overrun(2);
+      stalled_overrun(4);
+      stalled_overrun(5);
+      stalled_overrun(6);
+      stalled_overrun(7);
     join
-    wait (busy_tasks == 0);
     drain(8000.0);
   endtask
 
@@ -2156,7 +2181,7 @@ module caryatid_lb_tb;
       b = push_quick_change(p, 2, 1'($urandom), 1, (p + k) % 3, 3, 2);
       limit = now() + 4000.0;
       while (claim_pending[p] < 0 && now() < limit)
-        @(posedge clk_pix[p]);
+        pixel_edge(p);
       if (claim_pending[p] < 0)
         error($sformatf("port %0d: frame %0d did not wait for a group", p, b.id));
       #300;
@@ -2259,9 +2284,16 @@ module caryatid_lb_tb;
       void'(push_frame(p, 3));
       push_one_beat_frames(p);
     end
-    busy_tasks = PORTS;
-    start_grant_after_close = 1'b1;
-    wait (busy_tasks == 0);
+    fork
+      grant_after_close(0, 3);
+      grant_after_close(1, 3);
+      grant_after_close(2, 3);
+      grant_after_close(3, 3);
+      grant_after_close(4, 3);
+      grant_after_close(5, 3);
+      grant_after_close(6, 3);
+      grant_after_close(7, 3);
+    join
     drain(10000.0);
     back_to_back(full_words, long_lines, 120, short_heights, 1'b0);
   endtask
@@ -2547,9 +2579,10 @@ module caryatid_lb_tb;
     Frame lost;
     if (edges > 0) begin
       wait (rst_core_n === 1'b0);
-      repeat (edges) @(posedge clk_pix[p]);
+      repeat (edges)
+        pixel_edge(p);
     end else begin
-      @(posedge clk_pix[p]);
+      pixel_edge(p);
     end
     pix_stopped[p] = 1'b1;
     beats[p].delete();
@@ -2666,33 +2699,6 @@ module caryatid_lb_tb;
     drain(2000.0);
     $display("test mode: %0d frames on clk_scan", PORTS);
   endtask
-
-  // PER-PORT SEQUENCES
-  bit start_grant_after_close = 1'b0;
-  bit start_stalled_overrun = 1'b0;
-  bit start_reset_sweep = 1'b0;
-
-  for (genvar i = 0; i < PORTS; i++) begin : g_sequence
-    initial begin
-      wait (start_grant_after_close);
-      grant_after_close(i, 3);
-      busy_tasks--;
-    end
-
-    initial begin
-      wait (start_reset_sweep);
-      pixel_reset_sweep(i);
-      busy_tasks--;
-    end
-
-    if (i != 3) begin : g_stalled
-      initial begin
-        wait (start_stalled_overrun);
-        stalled_overrun(i);
-        busy_tasks--;
-      end
-    end
-  end
 
   // MAIN
   initial begin

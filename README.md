@@ -109,7 +109,10 @@ lb_port-signoff` at 27a4b5f. The top R35 on R34 reached detailed route
 with 0 router violations and -49.2 ps of setup at SS (cycle 4). Its first
 ECO round, whose detailed route now runs in sessions of its own and routes
 again after a `DRT-1231` stop, ended with 0 router violations, setup +9.0
-ps at SS and hold -2.0 ps at FF (a scan shift path) at 8889fc8. The rest of
+ps at SS and hold -2.0 ps at FF (a scan shift path) at 8889fc8. The bench's
+twelve runs take 19.4 s of simulation in the sign-off run at 505016f (33.8 s
+at 8889fc8), under the 40 s that the sign-off command asks for
+(doc/verification.rst, Run time). The rest of
 R35 and its sign-off are still to come.
 
 Open (rows of `signoff/pending` are named):
@@ -150,13 +153,11 @@ Open (rows of `signoff/pending` are named):
   the views stage is changed. The release's views have not been made again.
 - Surviving mutants on the current RTL: both levels pass the mutant bars
   (partition 27 of 30 and 18 of 20 in R34's sign-off, top 29 of 30 and
-  19 of 20 at 377d5d0). `make verify-mutants` proves the top's 14 and 102
+  19 of 20 at 505016f). `make verify-mutants` proves the top's 14 and 102
   and the partition's 12, 19 and 25 unobservable. The partition's 90 and
   100 stay open, since both let a window line start one cycle early, which
   the window output shows, and no bench case checks when a line starts
   (doc/verification.rst, Mutants).
-- The bench's twelve runs took 38.5 s alone and 43 to 44 s beside other jobs,
-  against the 40 s that the sign-off command asks for.
 - Every figure that touches an SRAM rests on the platform's typical-only
   SRAM model and is an estimate.
 
