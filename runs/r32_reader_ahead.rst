@@ -265,12 +265,45 @@ violations in 36.7 minutes:
    all  ss  setup   9.0  u_barrel.return_data[486]$_DFF_P_/QN -> u_port0/bank_ret[102]
    all  ff  hold   -2.0  u_barrel.bank_wdata[944]$_DFF_P_/QN -> u_barrel.bank_wdata[40]$_DFF_P_/SI
 
-The hold miss is a scan shift path inside the barrel, which the second ECO
-round repairs.
+The hold miss is a scan shift path inside the barrel. ``make
+caryatid_lb-eco2`` and then ``make caryatid_lb-finish`` (the clock-leaf ECO
+and the finish) at 8889fc8 to afe3739, whose flow inputs are those of
+8889fc8, gave:
 
-.. figure:: img/caryatid_lb_r35_eco.png
+.. list-table::
+   :header-rows: 1
 
-   R35 after the first ECO round (``flow/layout_image.py`` on the round's DEF).
+   * - stage
+     - time (s)
+     - router violations
+     - setup SS (ps)
+     - hold FF (ps)
+     - top registers: insertion / skew SS (ps)
+   * - second ECO round (11 nets rerouted, routed at its first attempt)
+     - 2,955
+     - 0
+     - +13.1
+     - +8.0
+     - 517.6 / 75.3
+   * - clock-leaf ECO (3 leaves over 50 ps at SS split, the worst at 89.0 ps)
+     - 2,937
+     - 0
+     - +12.5
+     - +0.4
+     - 518.0 / 75.6
+   * - finish (70,796 cells)
+     - 204
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
+All figures are the flow's own, on each stage's extraction. The top's
+sign-off has not been run on R35.
+
+.. figure:: img/caryatid_lb_r35_eco_clock.png
+
+   R35 after the clock-leaf ECO (``flow/layout_image.py`` on the stage's DEF).
 
 .. figure:: img/caryatid_lb_r33_route.png
 

@@ -419,13 +419,13 @@ the table give the cause and fix of each run that decided something.
    * - R35
      - caryatid_lb, depth 3
      - 8889fc8
-     - the top on R34; R33's flow with the ECO's detailed route in sessions of its own; first ECO round routed at its second attempt (DRT-1231 in the first), 0 router violations, extracted
-     - +9.0 (first ECO round, SS)
+     - the top on R34; R33's flow with the ECO's detailed route in sessions of its own (the first round routed at its second attempt, after DRT-1231); both ECO rounds, the clock-leaf ECO and the finish, 0 router violations, extracted; sign-off not run
+     - +12.5 (clock-leaf ECO, SS)
      - 0
-     - -2.0 (first ECO round, FF, a scan shift path)
+     - +0.4 (clock-leaf ECO, FF)
      - 6 (global route)
      - 0 (router)
-     - n/a
+     - 70,796 (finish)
      - n/a
 
 .. toctree::

@@ -109,18 +109,21 @@ lb_port-signoff` at 27a4b5f. The top R35 on R34 reached detailed route
 with 0 router violations and -49.2 ps of setup at SS (cycle 4). Its first
 ECO round, whose detailed route now runs in sessions of its own and routes
 again after a `DRT-1231` stop, ended with 0 router violations, setup +9.0
-ps at SS and hold -2.0 ps at FF (a scan shift path) at 8889fc8. The bench's
+ps at SS and hold -2.0 ps at FF (a scan shift path) at 8889fc8. The second
+round, the clock-leaf ECO and the finish followed with the same flow: 0
+router violations, setup +12.5 ps at SS and hold +0.4 ps at FF on the
+clock-leaf ECO's extraction, 75.6 ps of skew over the top's own registers at
+SS. The top's sign-off has not been run on R35. The bench's
 twelve runs take 19.4 s of simulation in the sign-off run at 505016f (33.8 s
 at 8889fc8), under the 40 s that the sign-off command asks for
-(doc/verification.rst, Run time). The rest of
-R35 and its sign-off are still to come.
+(doc/verification.rst, Run time).
 
 Open (rows of `signoff/pending` are named):
 - Release 1.0's functional fault, mended in the RTL as above; release 1.1's
   layout is not signed off yet.
-- The top R35, built on the signed-off partition R34, has had its first ECO
-  round; its second round, clock-leaf ECO, finish, sign-off and our own
-  checks are still to come.
+- The top R35, built on the signed-off partition R34, has reached its
+  finals; its sign-off, a fresh clone's `make signoff` and most of our own
+  checks on it are still to come.
 - The core clock's flat skew over both levels' registers: 134.6 ps at SS on
   R27 against 100 ps (90.9 ps at FF), row `clock_skew`. Its ends were two
   groups of the top's registers clocked apart on purpose (the 16 bank
@@ -167,7 +170,7 @@ The clock-skew figures of R31 come from the build at 4de9eba to e31eb34.
 The figures of R32 and R33 come from builds by make at 19074de (the flow of
 e31eb34 with the RTL of 19074de), those of R34 from 377d5d0 and its
 sign-off at 27a4b5f, those of R35 from 27a4b5f (to detailed route) and
-8889fc8 (first ECO round), and the top's bench and mutant figures from
+8889fc8 (the ECO rounds, the clock-leaf ECO and the finish), and the top's bench and mutant figures from
 377d5d0.
 
 ## Use
