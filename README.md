@@ -136,10 +136,10 @@ Open (rows of `signoff/pending` are named):
   R31's first ECO round the flat skew is 81.0 ps at SS and 67.1 ps at FF in
   FULL and PARK on the round's extraction, with setup +5.9 ps at SS
   (`win4_ready`; cycle 4 +9.0 ps) and hold +0.9 ps at FF, 0 router
-  violations. R33, built after the RTL change, reads 67.0 ps over the top's
-  own registers at SS on its detailed route's extraction (the flat figure
-  over both levels was not measured). No build of 1.1 has reached its
-  finals, so the row stays.
+  violations. On the finals of R35 with R34, `make checks-clocks` passes
+  (at bd03465): 77.2 ps of flat skew at SS and 50.5 ps at FF in FULL and
+  PARK, insertion 518.0 ps and 325.5 ps. R35 is not signed off and no
+  release carries it yet, so the row stays.
 - The top's hand-off Liberty at FF reads -2.4 ps of hold on `win7_ready`
   (FULL; -1.9 ps in PARK) where sign-off's netlist run reads +4.8 ps: the
   timing models are 6.5 to 7.2 ps pessimistic on that input, so an SoC
