@@ -298,8 +298,18 @@ and the finish) at 8889fc8 to afe3739, whose flow inputs are those of
      - n/a
      - n/a
 
-All figures are the flow's own, on each stage's extraction. The top's
-sign-off has not been run on R35.
+All figures are the flow's own, on each stage's extraction. ``make
+checks-clocks`` on the finals of R35 with R34 (at bd03465, 20 minutes)
+passes at both levels:
+
+.. code-block:: text
+
+   full  ss  core      33791    518.0    77.2    -43.8  595/100 pass
+   full  ff  core      33791    325.5    50.5    -37.8  595/100 pass
+   clock check caryatid_lb PASS
+
+The top's sign-off, our other checks and ``make handoff`` have not been run
+on R35.
 
 .. figure:: img/caryatid_lb_r35_eco_clock.png
 
