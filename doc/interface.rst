@@ -438,11 +438,47 @@ offers a window in every core cycle in which ``win_ready`` is 1, from the
 line's first window to its last, also after a stall (100 windows per 100
 cycles with ``win_ready`` held at 1). Between lines and frames there are gaps. A line is started only when the five lines it needs
 are in the buffer, so a slow camera shows as gaps between lines, never inside
-one. With ``win_ready`` at 1 and no earlier line of the port still to be sent,
-the line's first window is taken at most one ``clk_pix<i>`` period and 44
-core cycles after the camera beat that ends the last line it needs (that
-line's line end, or the frame end) is sampled, or 41 core cycles with
-``LINE_WORDS`` = 1. Synchronizers are counted at their nominal two stages.
+one.
+
+With ``win_ready`` at 1 and no earlier line of the port still to be sent,
+the line's first window is taken at most one period of the running
+``clk_pix<i>`` and the number of core cycles in the table after the camera beat that
+ends the last line it needs (that line's line end, or the frame end) is
+sampled. A clock switch counts if it is under way at any time from the first
+beat of the first line that the window line needs to that window. The
+figures hold for every phase of the pixel clock and of the slot count, with
+``clk_pix<i>`` at up to 200 MHz and synchronizers counted at their nominal
+two stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 21 21
+
+   * - lines that the window line needs
+     - clock switches under way
+     - ``LINE_WORDS`` = 1
+     - ``LINE_WORDS`` >= 2
+   * - ``P`` pixels each
+     - none
+     - 41
+     - 44
+   * - any length
+     - none
+     - 58
+     - 61
+   * - any length
+     - one
+     - 67
+     - 70
+
+A line whose line end comes soon after its last full word, or after its
+128th word, can send its line end one turn of its line slot after that word.
+The first word of a group is sent no sooner than 17 core cycles after the
+line end before it. Both delays add where a short line that opens a group
+follows such a line. During a switch's pause the camera's beats wait in the
+input FIFO and reach the writer back to back afterwards. No figure is given
+where more than one switch is under way in that time, because each further
+pause can leave more beats waiting.
 
 ``win<i>_clk`` is the core clock as it reaches the window registers of port
 ``i``. An ISP pipe clocks its window input on it, so it sees exactly the core
