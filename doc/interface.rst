@@ -430,7 +430,9 @@ to 4, is in ``win_data[12(5r+c)+11 : 12(5r+c)]`` and is taken from image line
 
 ``win_frame_start`` is 1 on window (0, 0) of each frame and ``win_line_end`` on
 window (n, P-1) of each line. Pixels of a word that the camera did not send in
-this frame (a short line) are not defined.
+this frame (a short line) are not defined. A short line still gives ``P``
+windows, so a camera that sends short lines faster than the reader sends
+lines fills its input FIFO, which then overruns (Status flags).
 
 The stream follows valid/ready rules: while ``win_valid`` is 1 and
 ``win_ready`` is 0, the window and its flags hold. Within a line the port

@@ -17,8 +17,10 @@ Data flow
 A camera beat carries two pixels on the 200 MHz pixel clock, so a camera
 delivers at most 400 Mpixel/s. The reader sends one window, that is one new
 pixel column, per core cycle: 1,125 Mpixel/s in FULL and 750 Mpixel/s in
-PARK. Readers are faster than writers, so in steady traffic a port waits for
-lines, and a window line, once started, never waits for data.
+PARK. For lines of ``P`` pixels (10 ``LINE_WORDS``) readers are faster than
+writers, so in steady traffic a port waits for lines. A window line, once
+started, never waits for data. Shorter lines are treated in :doc:`interface`,
+Window stream.
 
 Each port writes a line as 128-bit words of ten pixels plus parity, at most
 128 words (1,280 pixels). A 5x5 window needs five rows, so the reader reads
@@ -55,7 +57,8 @@ the row uses a word every 10. A line, once started, therefore never waits.
 When the next line's first words are buffered, the stream goes from a line's
 last column to the next line's first column inside the two flush cycles of
 the window array, so a line of ``W`` words takes ``10 W + 2`` cycles. The
-camera needs 28.1 ``W`` cycles a line in FULL and 18.75 ``W`` in PARK.
+camera needs 28.1 ``W`` cycles for a line of ``P`` pixels in FULL and 18.75
+``W`` in PARK.
 
 Releases and answers
 ~~~~~~~~~~~~~~~~~~~~
