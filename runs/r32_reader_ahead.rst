@@ -308,8 +308,79 @@ passes at both levels:
    full  ff  core      33791    325.5    50.5    -37.8  595/100 pass
    clock check caryatid_lb PASS
 
-The top's sign-off, our other checks and ``make handoff`` have not been run
-on R35.
+Sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make caryatid_lb-signoff SIGNOFF_JOBS=12`` at 68f18dd (7,409 s, drc most
+of it) and ``make -k verify checks`` beside it (exit 0) on R35 with R34:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 4263 s
+   PASS  drc          3 of 3 items passed, 4141 s
+   PASS  routing      6 of 6 items passed, 7409 s
+   figures: ... cell_area_um2=5433.2 wire_length_um=1.217e+06 power_mw=292.34 period_ns=0.8889 setup_slack_ns=0.012604 hold_slack_ns=0.000388 ...
+   SIGNOFF PASS caryatid_lb: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   full   ss     setup        9.9         0.0 pass
+   full   ff     hold         0.4         0.0 pass
+   flat timing PASS
+   full  ss  core      33791    518.0    77.2    -43.8  595/100 pass
+   window clock timing PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clock-leaf ECO (flow's extraction)
+     - sign-off
+   * - setup SS (ps)
+     - +12.5
+     - +12.6 (``u_barrel.return_data[44]`` into ``u_port3/bank_ret[44]``)
+   * - hold FF (ps)
+     - +0.4
+     - +0.4 (``u_barrel.return_data[46]`` into ``return_data[50]/SI``)
+   * - flat setup SS / hold FF (ps)
+     - n/a
+     - +9.9 / +0.4
+   * - flat core skew SS / FF (ps)
+     - 75.6 (top registers only)
+     - 77.2 / 50.5 over 33,791 sinks
+
+The hold figure equals the flow's own, and the setup figure is within
+0.1 ps of it. The hold margin is the thinnest of the release: the path is a
+scan shift path between two return registers of the barrel. The partition's
+release run was made again at 440aa7e, after the bench change of 0939a94 and
+505016f, and passed with the figures of R34 (release 1.1,
+doc/release.rst).
+
+R36: the partition rebuilt on a new machine
+-------------------------------------------
+
+The machine that built R34 and R35 was replaced, and its build folder went
+with it. ``make lb_port-signoff THREADS=10`` at 440aa7e, in a clean
+worktree of the repository with an empty build folder, rebuilt the partition
+from RTL and ran its release sign-off (21:06 to 23:20 UTC on 30 December
+2026):
+
+.. code-block:: text
+
+   synth 21 s, floorplan 25 s, pdn 26 s, gplace 67 s, place 46 s, cts 254 s, route 3397 s, finish 27 s
+   ss: setup WNS 20.2 ps TNS 0.0 ps, hold WNS 20.8 ps TNS 0.0 ps    (detailed route, extracted)
+   ff: setup WNS 138.9 ps TNS 0.0 ps, hold WNS 8.2 ps TNS 0.0 ps
+   cells 25001, fill cells 48453                                   (finish)
+   PASS  mutants      2 of 2 items passed, 2237 s
+   figures: ... cell_area_um2=3598.1 wire_length_um=98792 power_mw=6.7866 ... setup_slack_ns=0.038144 hold_slack_ns=0.007209 ...
+   SIGNOFF PASS lb_port: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The final netlist (``4f2f462eb3ac``) and the final database
+(``a714ea98d8a9``) are those of R34, byte for byte, so the partition of
+release 1.1 rebuilds from committed files at the pinned thread count. The
+detailed route took 3,397 s against R34's 1,619 s on the old machine. Mutants
+are 90% (27 of 30) and 90% (18 of 20), with R34's five survivors; lines
+99.5% and branches 99.6%. ``lock`` was not applicable, since that worktree
+had no lock beside it; ``signoff lock`` in the repository's own checkout
+gives ``LOCK PASS``. The top was not rebuilt: its route and three ECO stages
+took about five and a half hours on the old machine.
 
 .. figure:: img/caryatid_lb_r35_eco_clock.png
 

@@ -419,14 +419,25 @@ the table give the cause and fix of each run that decided something.
    * - R35
      - caryatid_lb, depth 3
      - 8889fc8
-     - the top on R34; R33's flow with the ECO's detailed route in sessions of its own (the first round routed at its second attempt, after DRT-1231); both ECO rounds, the clock-leaf ECO and the finish, 0 router violations, extracted; sign-off not run
-     - +12.5 (clock-leaf ECO, SS)
+     - the top on R34; R33's flow with the ECO's detailed route in sessions of its own (the first round routed at its second attempt, after DRT-1231); both ECO rounds, the clock-leaf ECO and the finish, 0 router violations; SIGNOFF PASS (30 passed) at 68f18dd, release 1.1
+     - +12.6 (sign-off, SS)
      - 0
-     - +0.4 (clock-leaf ECO, FF)
+     - +0.4 (sign-off, FF)
      - 6 (global route)
      - 0 (router)
      - 70,796 (finish)
      - n/a
+   * - R36
+     - lb_port, depth 3
+     - 440aa7e
+     - R34 rebuilt from RTL on a new machine in a clean worktree, through ``make lb_port-signoff``: final netlist and database equal to R34's; SIGNOFF PASS, 27 passed (lock not applicable there)
+     - +38.1 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - n/a
+     - 0 (router), drc 3 of 3
+     - 25,001 (fill left out)
+     - 3,598.1 (sign-off)
 
 .. toctree::
 
