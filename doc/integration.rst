@@ -10,32 +10,34 @@ pipe. The ports and their protocols are given in :doc:`interface` and the
 plan in :doc:`specification`. These notes give what an integrator needs on
 top of them.
 
-The finals of release 1.0 (commit 1e56951) are the top of R27 (final
-netlist ``1d9c0e8ad74f``, rebuilt by make from RTL with two ECO rounds and
-the clock-leaf ECO) with the partition of R25 (final netlist
-``8157b6efa987``), on which ``make signoff`` at 1e56951 gave ``SIGNOFF
-PASS`` at both levels (doc/release.rst). They are not signed off, because
-our own ``clock_skew`` check fails on them (134.6 ps at SS against 100 ps). Netlists are named by the first 12 hex digits of their
-SHA-256. Each table names the run that its figures come from; the figures
-that still come from older runs (R12, R14, R15) say so. See Open items for
-what is open.
+The finals of release 1.1 (commit 440aa7e) are the top of R35 (final netlist
+``89b362b7476f``, final database ``93e9f9a9fc58``, built by make from RTL
+with two ECO rounds and the clock-leaf ECO) with the partition of R34 (final
+netlist ``4f2f462eb3ac``, final database ``a714ea98d8a9``). The release runs
+of ``signoff run --release`` gave ``SIGNOFF PASS caryatid_lb`` (30 passed) on
+R35 and ``SIGNOFF PASS lb_port`` (28 passed) on R34, and ``make -k verify
+checks`` at 68f18dd passed every own check on the same finals, the flat core
+clock skew among them (77.2 ps at SS against 100 ps). Release 1.1 is
+therefore signed off (Releases, Release 1.1). A fresh clone's ``make signoff``,
+which rebuilds both levels from RTL, has not been run on it. Netlists and
+databases are named by the first 12 hex digits of their SHA-256. Each table
+names the run that its figures come from, and the few figures that still
+come from an older run say so. See Open items for what is open.
 
-On R27's finals with R25's partition, ``verify/window_clock_timing.py``
+On R35's finals with R34's partition, ``verify/window_clock_timing.py``
 passes in FULL and PARK at SS and FF. Against each ``win<i>_clk`` the window
-outputs keep 320.1 ps or more of setup at SS in FULL and ``win<i>_ready``
-47.3 ps or more; against the locked budget, which counts from the core
-clock's mean register arrival, ``win<i>_ready`` keeps 12.3 ps or more of
-setup at SS and 9.5 ps or more of hold at FF (Forwarded window clocks,
-below). On R20's finals the same check passed against ``win<i>_clk`` while
-the locked budget read -5.3 to -17.6 ps of setup at SS
-(``runs/r20_top_eco2.rst``).
+outputs keep 296.9 ps or more of setup at SS in FULL and ``win<i>_ready``
+49.1 ps or more. Against the locked budget, which counts from the core
+clock's mean register arrival, ``win<i>_ready`` keeps 19.0 ps or more of
+setup at SS and 15.6 ps or more of hold at FF (Forwarded window clocks,
+below).
 
 Outline and placement
 ---------------------
 
 The die is 564.192 x 353.430 um (1.6:1) with its origin at the lower left
 corner, and the core is inset by 1.080 um on every side. Coordinates below are
-in the block's own frame.
+in the block's own frame, as R35's final DEF places them.
 
 .. list-table::
    :header-rows: 1
@@ -163,9 +165,9 @@ down or up.
      - 285.612
 
 That makes 2,828 signal pins: 342 for each port, 16 status bits, 68 scan bits
-and the 8 above. The coordinates were read from the final database (R15) with
-OpenDB. The order follows ``flow/place_pins.py``, which places each top port
-right outside the partition pin that it reaches.
+and the 8 above. The coordinates were read from R35's final DEF, written
+beside its final database. The order follows ``flow/place_pins.py``, which
+places each top port right outside the partition pin that it reaches.
 
 Each port passes one buffer of the top between the pin and the partition. The
 specification's budgets take a drive of ``BUFx4f_ASAP7_75t_R`` on every input
@@ -181,7 +183,7 @@ Routing layers and the M7 reservation
 
 The top routes signals on M2 to M7 and each partition on M2 to M6. M8 and M9
 carry only the supply. The SRAMs block M1 to M4 over their outline. In the
-final top (R27, sign-off's routing figures in the release run; the
+final top (R35, sign-off's routing figures in its release run; the
 partitions' own wires not counted) the signal wire lengths by layer are:
 
 .. list-table::
@@ -196,13 +198,13 @@ partitions' own wires not counted) the signal wire lengths by layer are:
      - M7
      - all
    * - wire (mm)
-     - 250.8
-     - 298.5
-     - 219.4
-     - 165.8
-     - 282.0
-     - 3.0
-     - 1,219.4
+     - 248.4
+     - 297.7
+     - 222.6
+     - 165.3
+     - 280.5
+     - 2.6
+     - 1,217.0
 
 M7 runs vertically with a pitch of 0.064 um, its first track at x = 0.016 um.
 One third of its tracks is kept free for the SoC's buses over the whole height
@@ -210,10 +212,11 @@ of the die: 92 bands from x = 4.096 + 6.144 k to 6.144 + 6.144 k um (k = 0 to
 91, the last band ending at the die edge at 564.192). These are the tracks of
 index 64 to 95 in every group of 96, 2,928 of the 8,816 tracks (33.2%). The
 bands are routing obstructions on M7 in the final database and no wire or
-strap of the block lies in them (own check on R27: 33.2% of the tracks, 56,120
-routed nets). The hand-off LEF of R27 keeps them as 92 M7 obstruction strips, and its GDS has
-no shape in the free M7 area (read-back below). The top's M7 supply straps run between
-the bands, 0.544 um wide in pairs every 12.288 um.
+strap of the block lies in them (own check on R35: 33.2% of the tracks, 55,390
+routed nets). The hand-off LEF of R35 keeps them as 92 M7 obstruction
+strips, and its GDS has no shape in the free M7 area (read-back below). The
+top's M7 supply straps run between the bands, 0.544 um wide in pairs every
+12.288 um.
 
 A bus of the SoC may cross the block on those M7 tracks only. M8 and M9 carry
 the block's supply grid over the whole die. Note that the block's M6 wires
@@ -254,22 +257,25 @@ figures are:
      - VSS drop
      - share
    * - ``caryatid_lb`` (top)
-     - R27, ``make signoff`` at 1e56951
-     - 295.1 mW, each partition at 6.73 mW, each SRAM at 3.0 mW
-     - 1.61% (11.3 mV)
-     - 1.76% (12.3 mV)
+     - R35, release run
+     - 292.3 mW, each partition at 6.79 mW, each SRAM at 6.16 mW
+     - 1.37% (9.6 mV)
+     - 1.49% (10.4 mV)
      - 2%
    * - ``lb_port``
-     - R25, ``make signoff`` at 1e56951
-     - 6.73 mW on the workload
-     - 0.21% (1.47 mV)
-     - 0.16% (1.13 mV)
+     - R34, release run
+     - 6.79 mW on the workload
+     - 0.17% (1.21 mV)
+     - 0.18% (1.23 mV)
      - 1%
 
 Both figures are those of the sign-off command at its typical supply of
 0.70 V. Against the 0.63 V of the SS corner the two drops together on VDD
-(12.8 mV) are 2.03%, and on VSS (13.4 mV) 2.13%, against 3% for each rail. The top's figure is an estimate, because the SRAMs are taken at the
-specification's 3.0 mW and the platform's SRAM model is typical-only.
+(10.8 mV) are 1.72%, and on VSS (11.7 mV) 1.85%, against 3% for each rail.
+The top's figures are estimates. The sign-off loads each SRAM with the power
+that the platform's typical-only SRAM Liberty gives on the workload (6.16 mW,
+where the specification plans 3.0 mW), and the SRAM model has no other
+corner.
 
 The sign-off feeds each net at its block pins on their highest layer, so the
 top's figure takes every M9 strap as held at the supply over its whole length.
@@ -312,9 +318,13 @@ follows it. The core tree starts at that mux (``u_clock_root.u_scan_mux``) and
 reaches the top's registers, the SRAM clock pins (about 50 ps ahead of the
 registers by design) and every partition's ``clk_core`` pin. The tree is
 balanced to the partitions' registers through each partition's own
-insertion. Each camera clock stays inside its partition.
-``clk_isp``, ``clk_park`` and ``clk_scan`` are asynchronous to each other and
-to every ``clk_pix<i>``, and every crossing between them is inside the block.
+insertion. No register is clocked with the SRAMs. The barrel's 1,120 return
+registers (``u_barrel.return_data``, ``return_slot``) are clocked 25 ps
+early as useful skew for the crossing to the partitions, and the leaves in
+the die's corners have branches of their own from the root. Each camera
+clock stays inside its partition. ``clk_isp``, ``clk_park`` and
+``clk_scan`` are asynchronous to each other and to every ``clk_pix<i>``, and
+every crossing between them is inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -324,67 +334,41 @@ to every ``clk_pix<i>``, and every crossing between them is inside the block.
      - FF
      - run
    * - core insertion from the scan mux, flat, extracted (limit 595 ps)
-     - 525.5 ps
-     - 326.9 ps
-     - own check on R27 with R25 (``verify/clock_skew.py``)
-   * - core skew over both levels' 33,487 sinks (limit 100 ps)
-     - 134.6 ps (over the limit, open)
-     - 90.9 ps
-     - own check on R27 with R25
+     - 518.0 ps
+     - 325.5 ps
+     - own check on R35 with R34 (``verify/clock_skew.py``)
+   * - core skew over both levels' 33,791 sinks (limit 100 ps)
+     - 77.2 ps
+     - 50.5 ps
+     - own check on R35 with R34
    * - SRAM clock pins ahead of the registers (about 50 ps by design)
-     - 59.1 ps
-     - 52.5 ps
-     - own check on R27 with R25
+     - 43.8 ps
+     - 37.8 ps
+     - own check on R35 with R34
    * - mean register arrival from the ``clk_isp`` pin, midway between early and late
-     - 732.1 ps
-     - 448.3 ps
-     - R27, ``verify/window_clock_timing.py``
-   * - pixel insertion and skew (limits 350 ps, 80 ps)
-     - 104.5 ps, 9.0 ps
-     - 65.7 ps, 8.1 ps
-     - own check on R27 with R25
+     - 730.1 ps
+     - 446.3 ps
+     - own check on R35 with R34 (``verify/window_clock_timing.py``)
+   * - pixel insertion and skew, worst of the eight (limits 350 ps, 80 ps)
+     - 102.6 ps, 8.6 ps
+     - 64.0 ps, 7.6 ps
+     - own check on R35 with R34
    * - worst clock-pin slew (limit 320 ps)
-     - 139.0 ps
-     - 139.8 ps
-     - own check on R27 with R25
+     - 129.9 ps
+     - 114.4 ps
+     - own check on R35 with R34
 
-Sign-off's own clock checks on R27 pass: the slew at the top's 3,230
-register clock pins is 38.5 ps at worst at TT against its bar of 60 ps, and
-the skew of the port registers 32.8 ps at SS against 44.4 ps in FULL.
+PARK reads the same core and pixel figures as FULL. Sign-off's own clock
+checks on R35 pass too: the slew at the top's 3,262 register clock pins is
+41.3 ps at worst at TT against its bar of 60 ps, and the skew of the port
+registers 31.3 ps at SS against 44.4 ps in FULL.
 
-The core skew over both levels is open. A one-off OpenSTA session on R27's
-finals at SS, which listed every register clock pin's arrival, shows where
-its ends lie (mean 474.8 ps from the scan mux):
-
-.. list-table::
-   :header-rows: 1
-
-   * - registers
-     - pins
-     - arrival at SS
-     - why
-   * - ``u_bank<b>.read_select``
-     - 16
-     - 390.9 to 442.4 ps
-     - clocked with the SRAMs (SRAM pins 390.4 to 441.4 ps), on purpose
-   * - ``u_barrel.return_data``, ``return_slot``
-     - 1,120
-     - 422.2 to 482.1 ps
-     - useful skew, 50 ps early, for the return barrel's cycle
-   * - the partitions' registers
-     - 30,288
-     - 446.6 to 498.4 ps
-     - the tree's own balance
-   * - the barrel's request registers beside the banks (``bank_wdata``, ``bank_addr``, ``bank_valid``, ``bank_write``)
-     - 859 of the 945 pins over 500 ps
-     - up to 525.5 ps
-     - the deepest leaves of the top's tree
-
-Without the read-select registers the spread is 103.3 ps, and without them
-and the return registers 78.8 ps: the useful skew and the SRAM-side
-registers do not stay inside the 100 ps that the specification allows them.
-PARK reads the same figures as FULL. For the SoC this skew is internal: the
-figures at the block's edge (port skew, ``win<i>_clk``) are those above.
+Release 1.0 (R27) missed the skew limit with 134.6 ps at SS, because the
+bank mux's select registers were clocked with the SRAMs, the return
+registers 50 ps early, and every leaf was evened to the late corner leaves.
+The tree of release 1.1 removes those three causes (specification, Clock
+tree). For the SoC the core skew is internal, and the figures at the
+block's edge are the port skew above and the ``win<i>_clk`` figures below.
 
 Forwarded window clocks
 -----------------------
@@ -438,7 +422,8 @@ timing check does, with the mode's SDC, and adds a zero output delay on every
 window output and a zero input delay on ``win<i>_ready``, both on the
 generated clock at ``win<i>_clk``. That is an ideal register at the pin.
 OpenSTA propagates the generated clock through the tree, so the common part of
-the two clock paths is credited (82 to 89 ps at SS). For every port, mode and
+the two clock paths is credited (82 to 89 ps at SS, read on release 1.0's
+finals and not read out on R35). For every port, mode and
 corner it prints:
 
 - the earliest and latest change of the window outputs after the ``win<i>_clk`` edge at the pin, without uncertainty,
@@ -455,8 +440,8 @@ and any line of its report that it cannot parse.
    python3 verify/window_clock_timing.py            # final netlists, FULL and PARK at SS and FF
    python3 verify/window_clock_timing.py --top-netlist X.v --top-spef X.spef --modes full --corners ss
 
-Results on R27 with R25, the finals of release 1.0 (``make checks-window``
-within ``make -k verify checks`` at 1e56951; times in ps after the edge at
+Results on R35 with R34, the finals of release 1.1 (``make checks-window``
+within ``make -k verify checks`` at 68f18dd; times in ps after the edge at
 the pin, margins and slacks in ps, worst of the eight ports):
 
 .. list-table:: Window outputs, worst of the eight ports
@@ -472,36 +457,36 @@ the pin, margins and slacks in ps, worst of the eight ports):
      - locked budget, hold
    * - FULL
      - SS
-     - 54.3
-     - 186.5
-     - +320.1
-     - +44.3
-     - +282.1 (port 6)
-     - +89.9 (port 3)
+     - 58.8
+     - 209.7
+     - +296.9
+     - +48.8
+     - +252.6 (port 1)
+     - +86.4 (port 3)
    * - FULL
      - FF
-     - 24.4
-     - 93.1
-     - +413.5
-     - +14.4
-     - +392.0 (port 6)
-     - +40.7 (port 3)
+     - 28.5
+     - 100.2
+     - +406.4
+     - +18.5
+     - +381.8 (port 1)
+     - +40.1 (port 3)
    * - PARK
      - SS
-     - 54.3
-     - 186.5
-     - +573.5
-     - +44.3
-     - +534.1 (port 6)
-     - +88.5 (port 3)
+     - 58.8
+     - 209.7
+     - +550.3
+     - +48.8
+     - +505.8 (port 1)
+     - +86.2 (port 3)
    * - PARK
      - FF
-     - 24.4
-     - 93.1
-     - +666.9
-     - +14.4
-     - +645.7 (port 6)
-     - +41.0 (port 3)
+     - 28.5
+     - 100.2
+     - +659.8
+     - +18.5
+     - +634.5 (port 1)
+     - +39.4 (port 3)
 
 .. list-table:: ``win<i>_ready``, worst of the eight ports
    :header-rows: 1
@@ -516,56 +501,56 @@ the pin, margins and slacks in ps, worst of the eight ports):
      - locked budget, hold
    * - FULL
      - SS
-     - 429.6
-     - -182.4
-     - +47.3
-     - +172.4
-     - +12.3 (port 1)
-     - +49.1 (port 7)
+     - 431.4
+     - -185.1
+     - +49.1
+     - +175.1
+     - +19.0 (port 0)
+     - +54.8 (port 2)
    * - FULL
      - FF
-     - 620.4
-     - -96.3
-     - +238.1
-     - +86.3
-     - +214.4 (port 1)
-     - +9.9 (port 7)
+     - 629.8
+     - -96.5
+     - +247.5
+     - +86.5
+     - +223.2 (port 3)
+     - +15.6 (port 7)
    * - PARK
      - SS
-     - 874.0
-     - -182.4
-     - +300.7
-     - +172.4
-     - +266.8 (port 1)
-     - +50.2 (port 7)
+     - 875.8
+     - -185.1
+     - +302.5
+     - +175.1
+     - +272.5 (port 0)
+     - +55.0 (port 2)
    * - PARK
      - FF
-     - 1064.8
-     - -96.3
-     - +491.5
-     - +86.3
-     - +467.3 (port 1)
-     - +9.5 (port 7)
+     - 1074.2
+     - -96.5
+     - +500.9
+     - +86.5
+     - +477.2 (port 3)
+     - +16.3 (port 7)
 
-The window outputs of the eight ports differ by at most 0.4 ps against their
+The window outputs of the eight ports differ by at most 0.5 ps against their
 own ``win<i>_clk``, because each clock is taken from its partition's own
-tree. ``win<i>_ready`` differs by up to 28.6 ps at SS (12.5 ps at FF): ports
-1 and 6 allow it 429.6 ps after the edge at SS in FULL and the other six
-about 458 ps. The eight partitions are one hardened block, and the window
-outputs, timed against the same clocks, do not differ, so the difference
-lies on the ``win<i>_ready`` input's way from the pin to its partition in
-the top (its wire and buffers); those paths were not read one by one. The
-clocks reach the pins
-701.8 to 836.1 ps after the ``clk_isp`` pin at SS and 429.7 to 508.9 ps at
-FF (early and late arrivals over both modes); the mean register arrival is
-732.1 ps at SS and 448.3 ps at FF in FULL.
+tree. ``win<i>_ready`` differs by up to 56.6 ps at SS (24.7 ps at FF). At SS
+in FULL port 1 allows it 431.4 ps after the edge, ports 0, 3 and 4 459.9 to
+469.0 ps and the other four about 488 ps. The eight partitions are one
+hardened block, and the window outputs, timed against the same clocks, do
+not differ, so the difference lies on the ``win<i>_ready`` input's way from
+the pin to its partition in the top (its wire and buffers). Those paths were
+not read one by one. The clocks reach the ``win<i>_clk`` pins 690.5 to
+843.1 ps after the core clock's pin at SS and 421.3 to 512.3 ps at FF (early
+and late arrivals over both modes). The mean register arrival is 730.1 ps at
+SS and 446.3 ps at FF in FULL, and 721.5 ps and 441.1 ps in PARK.
 
 Against ``win<i>_clk`` every port keeps the 40% split in both modes at both
-corners, so an ISP pipe constrained as above meets the block; its tightest
-figure is the window outputs' hold, 14.4 ps at FF. The locked budget, which
+corners, so an ISP pipe constrained as above meets the block. Its tightest
+figure is the window outputs' hold, 18.5 ps at FF. The locked budget, which
 the sign-off judges and which counts from the mean register arrival, passes
-too: ``win<i>_ready`` keeps +12.3 ps of setup at SS and +9.5 ps of hold at
-FF at worst. No SRAM path enters these figures.
+too, with ``win<i>_ready`` at +19.0 ps of setup at SS and +15.6 ps of hold
+at FF at worst. No SRAM path enters these figures.
 
 
 Clock switch, from the SoC's side
@@ -579,9 +564,11 @@ Clock switch, from the SoC's side
 - ``stat_core_park`` is 1 once the core runs on ``clk_park`` and 0 once it runs on ``clk_isp``. A select that changes again during a switch is taken when the switch ends.
 - The windows keep their order across a switch: an ISP pipe on ``win<i>_clk`` sees each window once.
 
-The gate-level simulation of FULL to PARK to FULL under traffic passes on the
-final netlists of R15 with R5 (3,430 windows, none lost, shortest phase
-444.45 ps).
+The gate-level simulation of FULL to PARK to FULL under traffic, with a
+select reversal at the shortest interval, passes on the final databases of
+R35 with R34 (``verify/mode_switch.py`` within ``make -k verify checks`` at
+68f18dd: 3,430 windows on 8 ports, none wrong or missed, shortest core-clock
+phase 444.45 ps).
 
 Resets, from the SoC's side
 ---------------------------
@@ -634,16 +621,16 @@ of an odd number of flops delivers its input inverted.
      - domain
      - flops
      - delivered
-   * - ``4i``
-     - 8, one in each ``u_port<i>``
+   * - ``4i``, ``4i+1``
+     - 16, two in each ``u_port<i>``
      - core
-     - 1,262
-     - as shifted in
-   * - ``4i+1``, ``4i+2``
-     - 16
-     - core
-     - 1,263
+     - 1,273
      - inverted
+   * - ``4i+2``
+     - 8
+     - core
+     - 1,274
+     - as shifted in
    * - ``4i+3``
      - 8
      - pixel
@@ -652,20 +639,22 @@ of an odd number of flops delivers its input inverted.
    * - 32
      - 1, the top's own
      - core
-     - 1,551
+     - 1,615
      - inverted
    * - 33
      - 1, the top's own
      - core
-     - 1,552
+     - 1,616
      - as shifted in
 
-That is 34 chains of at most 1,552 flops. Shift is timed at 100 MHz with 40%
-of the ``clk_scan`` period (4 ns) as the budget of ``scan_in`` and
-``scan_out`` on the outside. ``scan_out`` is defined only while ``test_mode``
-is 1. The scan shift simulation passes through all 34 chains on the final
-netlists of R12 with R5 (1,680 shift cycles). In SHIFT the ``win<i>_clk`` pins
-carry ``clk_scan``.
+The chain lengths are those of R34's and R35's final databases. That is 34
+chains of at most 1,616 flops. Shift is timed at 100 MHz with 40% of the
+``clk_scan`` period (4 ns) as the budget of ``scan_in`` and ``scan_out`` on
+the outside. ``scan_out`` is defined only while ``test_mode`` is 1. The scan
+shift simulation passes through all 34 chains on the final databases of R35
+with R34 (``verify/scan_shift.py`` within ``make -k verify checks`` at
+68f18dd, 1,744 shift cycles). In SHIFT the ``win<i>_clk`` pins carry
+``clk_scan``.
 
 .. admonition:: Next final run
 
@@ -675,11 +664,11 @@ carry ``clk_scan``.
 Building the views
 ------------------
 
-Everything is built from a clean checkout with the installed tools and the
-ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
+Everything is built by make with the installed tools and the ASAP7 platform
+under ``$FLOW_HOME/platforms/asap7``.
 
-- ``make signoff`` rebuilds both levels from RTL to GDS, the top's ECO included, runs the ``signoff`` command on each level, and then our own simulations and checks (``make verify checks``). It takes hours.
-- ``make handoff`` takes the final databases of both levels and writes the views below into ``build/handoff/``, reads each view back as the SoC would, and writes a manifest.
+- ``make signoff`` rebuilds both levels from RTL to GDS, the top's ECO included, runs the ``signoff`` command on each level, and then our own simulations and checks (``make -k verify checks``). It takes hours.
+- ``make handoff`` takes the final databases of both levels and writes the views below into ``build/handoff/``, reads each view back as the SoC would, compares every port group through the models with the netlist, and writes a manifest once the comparison passes.
 
 .. list-table::
    :header-rows: 1
@@ -701,6 +690,8 @@ ASAP7 platform under ``$FLOW_HOME/platforms/asap7``.
      - plain SDC for each mode, with the budgets written out as numbers, and a boundary SDC for each timing model
    * - ``READBACK.txt``
      - the read-back of every view in KLayout, OpenROAD and OpenSTA
+   * - ``PORTS.txt``
+     - worst setup and hold slack of every port group through the models and through the netlist, FULL, PARK and SHIFT at SS and FF, and the verdict
    * - ``MANIFEST.txt``
      - commit, working tree state, size and SHA-256 of every file
 
@@ -715,25 +706,34 @@ gives the latest change measured at SS and TT and the earliest at FF, since
 OpenSTA keeps only the first of two arcs alike between two pins. A tool that
 takes each view for both setup and hold at one corner is therefore
 optimistic for hold at SS and TT and for setup at FF by the spread between
-the two on R23's outputs timed from ``clk_core`` (its views' ``.arcs`` files): 4.5 to 19.9 ps at SS, 3.6 to 14.1 ps at TT and 2.9 to 10.5 ps at FF (R21: 3.5 to 18.8, 2.8 to 13.2 and 2.2 to 9.9 ps). The top's models are mended the same way since
-this revision (``flow/handoff_views.tcl`` measures each mode and corner in a
-session of its own, ``flow/view_arcs.py`` mends): 655 check arcs (656 in
-SHIFT) over the four data slews, and 2,475 output arcs at the latest change
-(the earliest at FF); the eight ``win<i>_clk`` outputs keep the writer's
-arcs.
+the two on R34's outputs timed from ``clk_core`` (its views' ``.arcs``
+files): 4.4 to 18.7 ps at SS, 3.5 to 12.9 ps at TT and 2.8 to 9.7 ps at FF.
+The top's models are mended the same way (``flow/handoff_views.tcl``
+measures each mode and corner in a session of its own, ``flow/view_arcs.py``
+mends). On R35 that gives 655 check arcs (656 in SHIFT) over the four data
+slews, and 2,475 output arcs at the latest change (the earliest at FF). The
+eight ``win<i>_clk`` outputs keep the writer's arcs.
+
+The top's models also hold the specified driver (``BUFx4f_ASAP7_75t_R``) of
+each clock pin, because the netlist times it into the pin's own wire, and
+their boundary SDC drives the clock ports with nothing. An SoC that counts
+its own clock driver into the pin adds the same offset to every arc from
+that pin, which cancels where the window ports are timed against
+``win<i>_clk``. The boundary SDC reads the SPEF into each corner and counts
+every budget from the reference arrival on the side of its check (Hand-off
+models against the netlist).
 
 Read-back results
 ~~~~~~~~~~~~~~~~~
 
-``make handoff`` was run on the finals of release 1.0 (R27's top, R25's
-partition) at 1e56951 in the fresh clone in which ``make signoff`` had just
-passed both levels, on two threads at the lowest priority beside the sign-off run:
-2 h 21 min for the top's views, the read-back and the manifest. The
-partition's views had been written by the same target at 00:26 to 00:28 of
-that day, by a run on the same R25 finals and scripts that was stopped
-later, and make kept them. The manifest (``MANIFEST.txt``) names commit
-1e56951 with a clean working tree, and lists 62 files with their sizes
-and SHA-256 (571 MB). What the read-back (``READBACK.txt``) gave:
+``make handoff`` was run on the finals of release 1.1 (R35's top, R34's
+partition) at 440aa7e in this repository's build folder, from 04:53 to
+06:39 UTC on 30 December 2026. It wrote every view and ``READBACK.txt``,
+and then stopped with exit 2, because the comparison of the models with the netlist failed on the
+partition (next section). make therefore wrote neither ``PORTS.txt`` nor
+the manifest, so the hand-off of release 1.1 has no ``MANIFEST.txt`` yet.
+The comparison's table is ``build/handoff/ports/table.txt``. What the
+read-back gave:
 
 .. list-table::
    :header-rows: 1
@@ -742,57 +742,93 @@ and SHA-256 (571 MB). What the read-back (``READBACK.txt``) gave:
    * - view
      - read back and what it gave
    * - GDS (KLayout)
-     - ``lb_port``: one top cell, 104 cells, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 145 cells, 564.192 x 353.430 um, layers M1 to M9, eight merged ``lb_port`` instances (217,926 shapes each) and 32 ``fakeram_256x128`` instances, whose cell is empty (the SRAM has a model and a LEF only). On every layer no drawn metal lies outside the LEF's obstructions and pins; the free M7 area holds no shape.
+     - ``lb_port``: one top cell, 102 cells, 122.904 x 42.660 um, M1 to M6. ``caryatid_lb``: one top cell, 142 cells, 564.192 x 353.430 um, layers M1 to M9, eight instances of ``lb_port`` (219,546 shapes each) and 32 of ``fakeram_256x128``, whose cell is empty (the SRAM has a model and a LEF only). On every layer no drawn metal lies outside the LEF's obstructions and pins, and the free M7 area holds no shape.
    * - LEF (OpenROAD)
      - ``caryatid_lb``: class BLOCK, 345 inputs and 2,483 outputs on M5, VDD and VSS on M9 (22 shapes each), obstructions on M1 to M6 and M8 to M9 as one rectangle each, M7 as 92 strips covering 65.6% of the width, which leaves 2,850 to 2,943 of the 8,815 M7 tracks free. ``lb_port``: 194 inputs and 462 outputs on M5, supplies on M6 (8 shapes each), obstructions on M1 to M6.
    * - plain SDC with the netlist (OpenSTA, SS)
-     - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty. The top in FULL: setup from the inputs +13.1 ps (``win1_ready``), hold from the inputs +19.9 ps (``scan_in[33]``), setup to the outputs +199.5 ps, hold to the outputs +99.0 ps; PARK +266.2 ps input setup, SHIFT +742.1 ps. OpenSTA warns of 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``: asynchronous, bounded inside by ``set_max_delay``) and of the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.2 ps input setup, +16.3 ps input hold, +58.0 ps output setup, +76.4 ps output hold.
+     - every mode's SDC reads alone with the hand-off netlist, SPEF and Liberty. The top in FULL: setup from the inputs +15.5 ps (``win0_ready``), hold from the inputs +33.6 ps (``scan_in[33]``), setup to the outputs +179.3 ps, hold to the outputs +93.0 ps. PARK reads +268.9 ps of input setup. OpenSTA warns of 10 inputs without an input delay (``core_clk_sel``, ``rst_core_n``, ``rst_pix<i>_n``, which are asynchronous and bounded inside by ``set_max_delay``) and of the 8 ``win<i>_clk`` outputs, which carry the generated clocks. The partition in FULL: +36.4 ps input setup, +17.7 ps input hold, +70.9 ps output setup, +73.3 ps output hold.
    * - timing model and boundary SDC (OpenSTA)
-     - the top's mended models in FULL: input setup +8.6 ps at SS (``win1_ready``), input hold -2.4 ps at FF (``win7_ready``) and +27.0 ps at SS; outputs +159.6 ps setup at SS, +22.5 ps hold at FF. PARK reads +261.6 ps input setup at SS and -1.9 ps input hold at FF (``win7_ready``), SHIFT +4.9 ps input hold at FF. The partition's mended views in FULL: input setup +35.9 ps at SS, input hold +12.1 ps at FF (``bank_ret[55]``), outputs +48.6 ps setup at SS and +30.9 ps hold at FF; SHIFT +8.5 ps input hold at FF (``scan_in[3]``).
+     - the top's models in FULL: input setup +15.5 ps at SS (``win0_ready``), input hold +7.4 ps at FF (``scan_in[28]``) and +34.1 ps at SS, outputs +179.1 ps setup at SS and +46.4 ps hold at FF (``win3_data[65]``). PARK reads +268.8 ps input setup at SS and +7.4 ps input hold at FF, and SHIFT +14.3 ps input hold at FF. The partition's views in FULL: input setup +35.4 ps at SS (``bm_lines[0]``), input hold +5.9 ps at FF (``scan_in[1]``), outputs +72.7 ps setup at SS and +35.2 ps hold at FF. SHIFT reads +4.9 ps input hold at FF (``scan_in[1]``).
 
-The top's mended models read 4.5 ps below its netlist on input setup at SS
-(+8.6 against +13.1 ps on ``win1_ready``), and the partition's within 0.3 ps
-of its netlist (+35.9 against +36.2 ps). At FF the read-back has no netlist
-run, so the models compare with sign-off's run on the same netlist:
-``win7_ready`` reads +4.8 ps of hold there in FULL and +4.6 ps in PARK, and
-the top's models -2.4 and -1.9 ps. The models are thus 6.5 to 7.2 ps more
-pessimistic than the netlist on that input at FF (R24's were 6.6 ps), and
-with R27's smaller hold margin they now show a hold miss that the netlist
-does not have. An SoC that times the block by its Liberty at FF will see
-``win7_ready`` fail
-hold by up to 2.4 ps: it must either time the block by its netlist and SPEF,
-or hold ``win<i>_ready`` 2.4 ps longer after its ``win<i>_clk`` edge than the
-boundary SDC asks. This is listed under Open items. Every top model uses the
-SRAM's typical view at every corner, so its figures are estimates.
+No view shows a miss. Every top model uses the SRAM's typical view at every
+corner, so its figures are estimates. Output hold must be read from the FF
+models and input and output setup from the SS models, because each model
+carries one arc per pin pair (the latest change at SS and TT, the earliest
+at FF). The SS model of the top reads output hold 92 to 135 ps above the
+netlist, and its FF model reads output setup 59 to 77 ps above it.
 
-The cause lies in the boundary SDC, not in the model (``runs/handoff_models.rst``).
-``flow/handoff_sdc.tcl`` timed SS, FF and TT in one session with the SPEF
-read once, which left FF timed about 3% fast, so the input delays at the FF
-model's ports counted from a reference arrival that was early by 12.9 ps on
-a test database. The same script counted each output's ``-min`` from the
-late reference arrival, and the top's output arcs carried no derates, two
-errors of 67 and 27 ps that hid each other. Since this revision the SPEF is
-read into each corner, every budget counts from the arrival on the side of
-its check, the top's output arcs carry the derates, and ``make handoff``
-compares every port group through the models with the netlist
-(``PORTS.txt``). The top's models also hold the specified driver
-(``BUFx4f_ASAP7_75t_R``) of each clock pin, because the netlist times it
-into the pin's own wire, and their boundary SDC drives the clock ports with
-nothing. An SoC that counts its own clock driver into the pin adds the same
-offset to every arc from that pin, which cancels where the window ports are
-timed against ``win<i>_clk``. The hand-off of release 1.0 has not been made
-again with these scripts, so the figures above are those of the release.
+Models against the netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` then times every data port group through the models with
+their boundary SDC and through the netlist with its SPEF and plain SDC, in
+FULL, PARK and SHIFT at SS and FF, one corner a session. A group fails when
+it misses through a model while the netlist meets it, or when the model
+reads more than 1 ps above the netlist (Hand-off models against the
+netlist). On the finals of release 1.1, 473 rows passed and 127 failed, and
+every failed row is the partition's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - judged rows
+     - failed
+     - model above the netlist
+   * - ``caryatid_lb``, FULL, PARK and SHIFT at SS
+     - 26 each
+     - 0
+     - at most 0.5 ps (``cam<i>_data``, ``scan_in`` and ``win<i>_ready`` hold)
+   * - ``caryatid_lb``, FULL, PARK and SHIFT at FF
+     - 26 each
+     - 0
+     - at most 0.2 ps
+   * - ``lb_port``, FULL and PARK at SS
+     - 48 each
+     - 31 each
+     - setup on the outputs 1.3 to 3.6 ps, hold on the inputs 4.2 to 4.4 ps (``clk_core``) and 1.5 to 1.7 ps (camera inputs)
+   * - ``lb_port``, SHIFT at SS
+     - 48
+     - 23
+     - setup on the outputs 1.3 to 3.6 ps, hold on the inputs 4.2 to 4.4 ps
+   * - ``lb_port``, FULL, PARK and SHIFT at FF
+     - 35, 35 and 31
+     - 14 each
+     - hold on the outputs 1.4 to 2.3 ps
+
+The top's models follow its netlist within 0.5 ps on every judged check, in
+every mode, and show no miss that the netlist does not have. The failure is
+the one that was expected: the partition's views, which its views stage
+writes, read optimistic against the partition's netlist by a few ps. The
+optimism is the same on every input of one clock (4.2 to 4.4 ps on
+``clk_core``, 1.5 to 1.7 ps on ``clk_pix``), as a term on the clock side
+gives. As many groups fail as on the test database on which the clock
+driver's term of these views was found (Hand-off models against the
+netlist): 14 at FF, and at SS 31 of its 45 once output hold, which is no
+longer judged at SS, is set aside. The amounts on R34 (up to 4.4 ps at SS
+and 2.3 ps at FF) are larger than that record's 3.9 and 1.8 ps, and they
+were not traced further on R34. No slack through the views is negative.
+
+Both the top's models and the top's netlist timing, in sign-off as in this
+comparison, time the partitions by these views, so the top's comparison
+does not see the term. Our flat timing reads both levels' netlists and SPEF
+and passes on R35 with R34 (setup +9.9 ps at SS, hold +0.4 ps at FF). The
+top's models carry the term on every path that starts or ends inside a
+partition, so an SoC that needs the last few ps on such a port should time
+the block by the netlists and SPEF of both levels.
 
 Open items
 ----------
 
-Release 1.0 is not signed off, because our own ``clock_skew`` check fails
-(134.6 ps at SS against 100 ps). ``make signoff`` at 1e56951
-gave ``SIGNOFF PASS lb_port`` (28 passed) on R25 and ``SIGNOFF PASS
-caryatid_lb`` (30 passed) on R27, both under the release bars, with the
-top's setup at +9.7 ps at SS and its hold at +4.6 ps at FF
-(doc/release.rst). Our flat timing passes in FULL, PARK and SHIFT at SS and
-FF. Open items:
+Release 1.1 is signed off. ``signoff run --release`` gave ``SIGNOFF PASS
+caryatid_lb`` (30 passed) on R35, with the top's setup at +12.6 ps at SS and
+its hold at +0.4 ps at FF, and ``SIGNOFF PASS lb_port`` (28 passed) on R34,
+with setup at +38.1 ps and hold at +7.2 ps. Every own check of ``make -k
+verify checks`` at 68f18dd passes on the same finals, among them the flat
+timing in FULL, PARK and SHIFT at SS and FF and the flat core clock skew
+(77.2 ps at SS against 100 ps). Release 1.0's input FIFO overrun at full
+camera rate is mended in the RTL of this release, and the bench's full-rate
+cases (``frames`` and ``park``) pass in R35's release run. Open items:
 
 .. list-table::
    :header-rows: 1
@@ -801,16 +837,18 @@ FF. Open items:
    * - item
      - figure and cause
      - run
-   * - input FIFO overrun at full camera rate
-     - release 1.0's RTL overruns a port's input FIFO when a camera sends lines back to back at one word a line in FULL or one to three in PARK, or short frames back to back, with ``win_ready`` at 1; the frame is cut and ``stat_overrun`` rises. With blanking, a camera is exposed only while a line, blanking included, takes less than about 10 W + 33 core cycles (the reader's columns and its fixed cost in that release). The RTL is mended after release 1.0 (reader one line ahead, buffer manager counting written lines); no layout of it is signed off yet
-     - bench runs ``frames`` and ``park`` on 102cdfa; ``runs/r32_reader_ahead.rst``
-   * - clock skew across both levels (``signoff/pending``)
-     - 134.6 ps at SS over the registers of both levels against 100 ps on R27's finals (90.9 ps at FF; R24 135.9 ps, R20 127.2 ps); its ends are the bank read-select registers clocked with the SRAMs, the return registers clocked early by useful skew and the barrel's request registers beside the banks (Clocks, above)
-     - R27 (own script and a one-off OpenSTA session)
-   * - the top's timing models at FF
-     - ``win7_ready`` reads -2.4 ps of hold in FULL and -1.9 ps in PARK through the hand-off Liberty at FF, against +4.8 and +4.6 ps in sign-off's run on the netlist: the mended models are 6.5 to 7.2 ps pessimistic on that input, so an SoC that times the block by its Liberty sees a hold miss that the netlist does not have (read-back above). The boundary SDC's FF reference arrivals were the cause and are fixed in the scripts, and the release's views are to be made again. On a test database the top's fixed models read within 0.6 ps of the netlist on every judged check except output hold at SS, 118 to 147 ps optimistic because the SS model carries each output's latest change; the partition's views read up to 1.8 ps optimistic at FF and 3.9 ps on setup at SS. ``make handoff`` therefore stops at ``PORTS.txt`` until these are resolved
-     - R27 hand-off at 1e56951; test database in ``runs/handoff_models.rst``
-
-The figures of the sections above that name R12, R14 or R15 (the pin
-positions' spans aside, which the floorplan fixes) have not been refreshed on
-R27 unless they say so.
+   * - thin hold margin at the top
+     - +0.4 ps at FF in every mode, on a scan shift path inside the barrel (``u_barrel.return_data[46]`` into ``u_barrel.return_data[50]/SI``), in sign-off and in flat timing alike. Two builds of one commit of release 1.0 differed by about 2 ps of hold at the top (Releases, Repeatability between builds)
+     - R35 release run; own check on R35 with R34
+   * - the partition's timing views
+     - the views that the partition's views stage writes carry the clock driver's term, found on a test database at 1.1 to 1.8 ps of optimism on hold at FF and 2.4 to 3.9 ps on setup at SS against the netlist. On R34 they read 1.3 to 4.4 ps optimistic at SS (output setup, input hold) and 1.4 to 2.3 ps at FF (output hold), so ``make handoff`` fails its comparison on the partition (127 of 600 rows) and writes no manifest (Models against the netlist, above). The top's models pass it within 0.5 ps. The top was built and signed off on these views, and changing the views stage changes them
+     - test database (Hand-off models against the netlist); ``make handoff`` at 440aa7e on R35 with R34
+   * - partition mutants 90 and 100 survive
+     - both let a window line start one cycle early, which the window output shows, and no bench case checks when a line starts (Verification, Mutants). The partition still passes its mutant bars
+     - R34 release run
+   * - lines shorter than ``P`` pixels back to back
+     - a camera that sends short lines faster than the reader sends lines overruns its input FIFO (Interface, Window stream), so a camera that may send short lines at full rate needs line blanking. No bench case sends such lines at full rate
+     - the interface; no bench run
+   * - SRAM figures
+     - every figure that touches an SRAM (timing through the SRAMs, power, IR drop, the top's timing models) rests on the platform's typical-only SRAM model (``fakeram_256x128``) and is an estimate
+     - every run
