@@ -33,7 +33,9 @@ not been run on this release. On a new machine, ``make lb_port-signoff`` at
 440aa7e in a clean worktree rebuilt the partition from RTL (R36): its final
 netlist and database equal R34's byte for byte, and its sign-off passed every
 check but ``lock``, which had no lock beside that worktree to compare
-(``runs/r32_reader_ahead.rst``, R36). The top was not rebuilt.
+(``runs/r32_reader_ahead.rst``, R36). ``make lb_port-signoff`` in the
+repository's own checkout at a83b5a3, on R36, gave ``SIGNOFF PASS lb_port:
+28 passed`` with R34's figures, ``lock`` included. The top was not rebuilt.
 
 .. list-table::
    :header-rows: 1

@@ -378,8 +378,18 @@ release 1.1 rebuilds from committed files at the pinned thread count. The
 detailed route took 3,397 s against R34's 1,619 s on the old machine. Mutants
 are 90% (27 of 30) and 90% (18 of 20), with R34's five survivors; lines
 99.5% and branches 99.6%. ``lock`` was not applicable, since that worktree
-had no lock beside it; ``signoff lock`` in the repository's own checkout
-gives ``LOCK PASS``. The top was not rebuilt: its route and three ECO stages
+had no lock beside it. ``make lb_port-signoff`` in the repository's own
+checkout at a83b5a3, with its build folder on R36's (every stage up to date,
+none rerun), then gave (ended 00:12 UTC on 31 December 2026):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 1816 s
+   figures: ... cell_area_um2=3598.1 wire_length_um=98792 power_mw=6.7866 ... setup_slack_ns=0.038144 hold_slack_ns=0.007209 ...
+   SIGNOFF PASS lb_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+with the same mutants, coverage and figures. The top was not rebuilt: its route and three ECO stages
 took about five and a half hours on the old machine.
 
 .. figure:: img/caryatid_lb_r35_eco_clock.png

@@ -430,7 +430,7 @@ the table give the cause and fix of each run that decided something.
    * - R36
      - lb_port, depth 3
      - 440aa7e
-     - R34 rebuilt from RTL on a new machine in a clean worktree, through ``make lb_port-signoff``: final netlist and database equal to R34's; SIGNOFF PASS, 27 passed (lock not applicable there)
+     - R34 rebuilt from RTL on a new machine in a clean worktree, through ``make lb_port-signoff``: final netlist and database equal to R34's; SIGNOFF PASS, 27 passed (lock not applicable there); at a83b5a3 in the repository's checkout SIGNOFF PASS, 28 passed
      - +38.1 (sign-off)
      - 0
      - +7.2 (sign-off)

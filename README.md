@@ -28,8 +28,9 @@ Both are `signoff run --release`, the partition's at 440aa7e and the top's at
 machine, `make lb_port-signoff` at 440aa7e in a clean worktree rebuilt the
 partition from RTL to R34's final netlist and database, byte for byte (R36),
 and passed every sign-off check; its `lock` check was not applicable there, since that
-checkout had no lock beside it, and `signoff lock` in this checkout gives
-`LOCK PASS`. `make -k verify checks` at 68f18dd passes every own check, the
+checkout had no lock beside it. `make lb_port-signoff` in this checkout at
+a83b5a3 then signed off R36 again, `lock` included: `SIGNOFF PASS lb_port:
+28 passed`, with R34's figures. `make -k verify checks` at 68f18dd passes every own check, the
 flat core clock skew among them (77.2 ps at SS against 100 ps), so no item
 stays in `signoff/pending`, which is removed. The top's build folder went
 with the machine that built it, and a fresh clone's `make signoff`, which
