@@ -53,7 +53,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=mode_switch", "+test=reset_core", "+test=reset_pix", "+test=reset_all", "+test=overrun", "+test=frames", "+test=width_change", "+test=edges", "+test=config_after_reset", "+test=park", "+test=stopped_clock"]
+    "plusargs": ["+test=workload", "+test=mode_switch", "+test=reset_core", "+test=reset_pix", "+test=reset_all +verilator+rand+reset+2", "+test=overrun", "+test=frames", "+test=width_change", "+test=edges", "+test=config_after_reset", "+test=park", "+test=stopped_clock"]
   },
   "spec": "doc/interface.rst",
   "model": "model/lb_model.py",

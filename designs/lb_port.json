@@ -46,7 +46,7 @@
       "+test=mode_switch",
       "+test=reset_core",
       "+test=reset_pix",
-      "+test=reset_all",
+      "+test=reset_all +verilator+rand+reset+2",
       "+test=overrun",
       "+test=frames",
       "+test=width_change",

@@ -42,6 +42,7 @@ module caryatid_lb_tb;
     int extra;           // pixels sent past the line
     int last_length;     // pixels kept on a cut last line, 0 if whole
     int first_length;    // pixels of a short first line, 0 if whole
+    int sent_words;      // words sent on every line, 0 if whole
     bit hold_end;        // ready held low from line height-2
     real hold_ns;
     bit done;
@@ -59,6 +60,8 @@ module caryatid_lb_tb;
         return last_length;
       if (first_length > 0 && line == 0)
         return first_length;
+      if (sent_words > 0)
+        return 10 * sent_words;
       if (trim > 0)
         return pixels() - 2 * ((line * 3 + id) % (trim + 1));
       return pixels() + extra;
@@ -72,6 +75,7 @@ module caryatid_lb_tb;
     int trim;
     int extra;
     int first_length;
+    int sent_words;
     int mid_address [$]; // register writes inside the last line
     int mid_value [$];
     bit hold_end;
@@ -222,6 +226,7 @@ module caryatid_lb_tb;
   realtime loose_until [PORTS];
   realtime clear_time [PORTS];
   bit overrun_allowed [PORTS];
+  bit parity_allowed [PORTS];
   bit flag_may_fall [PORTS];
   int overrun_beat [PORTS];
   realtime overrun_time [PORTS];
@@ -342,6 +347,28 @@ module caryatid_lb_tb;
     return w;
   endfunction
 
+  // Pixels of words that the camera did not send on a line are not defined
+  function automatic logic [299:0] defined_pixels(Frame f, int line, int column);
+    logic [299:0] m;
+    int y;
+    int x;
+    m = '1;
+    if (f.sent_words == 0)
+      return m;
+    for (int r = 0; r < 5; r++) begin
+      for (int c = 0; c < 5; c++) begin
+        y = line - 2 + r;
+        x = column - 2 + c;
+        if (f.zero && (y < 0 || y >= f.height || x < 0 || x >= f.pixels()))
+          continue;
+        x = x < 0 ? 0 : (x >= f.pixels() ? f.pixels() - 1 : x);
+        if (x >= 10 * f.sent_words)
+          m[12 * (5 * r + c) +: 12] = 12'h000;
+      end
+    end
+    return m;
+  endfunction
+
   function automatic string border_name(bit zero);
     if (zero)
       return "zero";
@@ -429,6 +456,7 @@ module caryatid_lb_tb;
     f.trim = s.trim;
     f.extra = s.extra;
     f.first_length = s.first_length;
+    f.sent_words = s.sent_words;
     f.hold_end = s.hold_end;
     f.hold_ns = s.hold_ns;
     frames.push_back(f);
@@ -794,6 +822,7 @@ module caryatid_lb_tb;
     int width;
     longint cycles;
     logic [299:0] want;
+    logic [299:0] mask;
     if (current[p] != null && first) begin
       if (current[p].kind == LOOSE && column_index[p] == 0 && line_index[p] > 0) begin
         release_groups(p, current[p], 1'b1);
@@ -824,10 +853,11 @@ module caryatid_lb_tb;
     if (last !== (x == width - 1))
       error($sformatf("port %0d: frame %0d line %0d column %0d of %0d: line end is %0b", p, f.id, n, x, width, last));
     if (f.kind != LOOSE) begin
-      want = expected_window(f, n, x);
-      if (data !== want)
+      mask = defined_pixels(f, n, x);
+      want = expected_window(f, n, x) & mask;
+      if ((data & mask) !== want)
         error($sformatf("port %0d: frame %0d (%0d lines of %0d pixels, border %0s) line %0d column %0d: %0s",
-                        p, f.id, f.height, width, border_name(f.zero), n, x, window_difference(want, data)));
+                        p, f.id, f.height, width, border_name(f.zero), n, x, window_difference(want, data & mask)));
       windows_checked[p]++;
     end
     if (x == 0) begin
@@ -919,7 +949,7 @@ module caryatid_lb_tb;
         end
         if (!stat_overrun[p] && last_overrun[p] && !flag_may_fall[p])
           error($sformatf("port %0d: overrun flag fell with no clear and no reset", p));
-        if (stat_parity[p] && !last_parity[p])
+        if (stat_parity[p] && !last_parity[p] && !parity_allowed[p])
           error($sformatf("port %0d: parity flag set", p));
       end
     end
@@ -1180,9 +1210,12 @@ module caryatid_lb_tb;
 
   task automatic check_flags_clear(logic [7:0] mask);
     #(HANDSHAKE_NS + 5.0);
-    for (int p = 0; p < PORTS; p++)
+    for (int p = 0; p < PORTS; p++) begin
       if (mask[p] && stat_overrun[p] !== 1'b0)
         error($sformatf("port %0d: overrun flag still set after reset", p));
+      if (mask[p] && stat_parity[p] !== 1'b0)
+        error($sformatf("port %0d: parity flag still set after reset", p));
+    end
   endtask
 
   // With align_port >= 0 the release is placed just after a rising edge of that port's pixel clock, so that a beat
@@ -1547,6 +1580,37 @@ module caryatid_lb_tb;
     wait_done(f, 8000.0);
   endtask
 
+  // Frames of eight words whose lines are one word long, so that the reader also returns seven words of each line
+  // that no camera wrote since power-up. Their pixels are not defined, and from this run's random power-up values
+  // their parity may fail. A camera reset must clear its own port's parity flag and leave the others, and a core
+  // reset must clear every one.
+  task automatic parity_reset();
+    Frame sent [PORTS];
+    Style s;
+    logic [7:0] flags;
+    s = new();
+    s.sent_words = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      parity_allowed[p] = 1'b1;
+      push_config(p, 8, p % 2 == 1);
+      sent[p] = push_frame(p, 3, s);
+    end
+    for (int p = 0; p < PORTS; p++)
+      wait_done(sent[p], 4000.0);
+    #20.0;
+    flags = stat_parity;
+    for (int p = 0; p < PORTS; p++)
+      parity_allowed[p] = 1'b0;
+    $display("parity flags after reads of words never written: %02h", flags);
+
+    apply_reset(1'b0, 0, RESET_NS, 26);
+    check_flags_clear(8'h01);
+    if (stat_parity[7:1] !== flags[7:1])
+      error($sformatf("parity flags %02h after the camera reset of port 0, %02h before", stat_parity, flags));
+    apply_reset(1'b1, 0, RESET_NS, 26);
+    check_flags_clear(8'hFF);
+  endtask
+
   task automatic test_reset_all();
     deadline_ns = 45000.0;
     for (int p = 0; p < PORTS; p++) begin
@@ -1566,6 +1630,7 @@ module caryatid_lb_tb;
     rst_core_n = 1'b0;
     rst_pix_n = '0;
     start_run(RESET_NS);
+    parity_reset();
     for (int p = 0; p < PORTS; p++)
       random_traffic(p, 5000.0, 1, 32, 2, 7, 4, 30);
     #4000;
@@ -2731,6 +2796,7 @@ module caryatid_lb_tb;
       loose_until[p] = -1.0;
       clear_time[p] = 0.0;
       overrun_allowed[p] = 1'b0;
+      parity_allowed[p] = 1'b0;
       flag_may_fall[p] = 1'b0;
       overrun_beat[p] = 0;
       overrun_time[p] = 0.0;
