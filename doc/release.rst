@@ -10,8 +10,13 @@ Release 1.1
 Release commit
 ~~~~~~~~~~~~~~
 
-Release 1.1 is commit ``440aa7e``; the commits after it change documents
-and run records only. It mends release 1.0's input FIFO
+Release 1.1 is commit ``440aa7e``. The commits after it change documents
+and run records, and the testbench at ``1b0c83e``: ``reset_all`` starts from
+random power-up values and checks that the resets clear the parity flags
+(doc/verification.rst, Reset rules). No RTL, constraint or flow file has
+changed, so the release's layout and sign-off figures stand, while its
+bench, coverage and mutant figures are those of the bench before that
+commit. It mends release 1.0's input FIFO
 overrun in the RTL (the read engine's request side one line ahead of the
 stream, c89ee6f; the buffer manager counting the written first line of the
 writer's group, 19074de; the read engine's tracking arrays packed, 377d5d0)

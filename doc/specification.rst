@@ -589,7 +589,7 @@ stand. Its runs:
    * - mode_switch
      - FULL to PARK to FULL under traffic, with a select reversal at the shortest interval (DR-8); no forwarded-clock pulse shorter than half a ``clk_isp`` period; every window once
    * - reset_core, reset_pix, reset_all
-     - each reset alone in mid-traffic and across each cycle of a FIFO transfer, an access in the first cycle after each reset, resets together at their minimum length from a random start (DR-7)
+     - each reset alone in mid-traffic and across each cycle of a FIFO transfer, an access in the first cycle after each reset, resets together at their minimum length from random power-up values (DR-7), parity flags from unwritten words cleared by a camera reset and a core reset
    * - overrun
      - a full FIFO with ready held low, the flag, a lost frame end closed by the next frame start, recovery
    * - frames

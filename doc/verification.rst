@@ -84,7 +84,8 @@ Every reset in these runs is judged the same way:
   before the hold, and none after it,
 - a frame sent in the first 60 ns after the rise may come out whole or not at
   all, and a later one must come out exactly,
-- no overrun or parity flag may be set,
+- no overrun or parity flag may be set, except the parity flags in the
+  frames that read unwritten words (``reset_all``, below),
 - the clock monitor judges every core reset: ``clk_isp`` back within 14 ns of
   the fall when ``core_clk_sel`` is 1 at the fall, every low time of the core
   clock that overlaps the reset held to the bound of the reset's case (below),
@@ -218,12 +219,12 @@ The reset rules and the runs that cover them:
      - requirements (resets); interface, Resets (switch from unknown power-up values)
      - ``reset_all``: 300 ns of random camera beats, ``win_ready`` and
        ``core_clk_sel`` (changed every 10 ns) with every reset high, first from
-       the simulator's start and then three times from the state that the run
-       has reached, one of them with ``core_clk_sel`` = 1 at the reset. Then
-       every reset together for 30 ns
+       random power-up values and then three times from the state that the
+       run has reached, one of them with ``core_clk_sel`` = 1 at the reset.
+       Then every reset together for 30 ns
      - both flags clear 61 ns after the rise; every port takes a frame; the
        clock monitor from the rise
-     - pass (H); see the notes on the start state
+     - pass (H, W); see the notes on the start state
    * - camera reset in each cycle of a transfer between clocks
      - requirements (resets); DR-7; interface, Where requests meet
      - ``reset_pix``: ports 2 and 5, the reset 0.3 to 15.9 ns after a beat (9
@@ -285,13 +286,18 @@ The reset rules and the runs that cover them:
      - the reset port's flag clear 65 ns after the rise, the other port's flag
        still set, no flag set again
      - pass (H)
-   * - parity flag cleared by a reset
-     - interface, Status flags
-     - none
-     - unchecked: the testbench cannot cause a parity error, because the RTL
-       SRAM model starts at zero, which has even parity, and every word is
-       written with its parity
-     - unchecked
+   * - parity flag cleared by a reset of its own port
+     - interface, Word format and Status flags
+     - ``reset_all``, from random power-up values: after the first reset
+       every port sends a frame of three lines of one word with
+       ``LINE_WORDS`` = 8, so the reader also returns seven words of each line
+       that nothing wrote since power-up. Then a camera reset of port 0 and a
+       core reset
+     - parity flags may rise during the frames, whose pixels of unsent words
+       are not compared. Every flag clear 61 ns after the first reset, port
+       0's flag clear 65 ns after its camera reset with the other seven as
+       before it, and every flag clear 65 ns after the core reset
+     - pass (W); all eight flags were set before the camera reset
 
 The switch sweep failed in every earlier revision of the bench. Runs A to C
 (RTL of 48ea8b7) failed it on the 8 ns that the interface then gave for every
@@ -313,8 +319,8 @@ The results of this revision come from these runs, with the RTL of 7db8d4a:
 - I: ``signoff run signoff/caryatid_lb.toml --only bench,coverage,mutants
   --out build/h10/top_cov``. Bench as in H. ``PASS coverage 3 of 3 items
   passed``: 99.3% of lines (591 of 595) and 99.2% of branches (256 of 258).
-  The lines missed are the parity-error branch of the read engine, which the
-  bench cannot reach (the parity row above), and a case default. ``PASS
+  The lines missed are the parity-error branch of the read engine, which
+  that bench did not reach, and a case default. ``PASS
   mutants 2 of 2 items passed``: 27 of 30 caught in the ``all`` draw and 18
   of 20 in the control draw (see Mutants).
 - J: ``signoff run signoff/lb_port.toml --only bench,coverage,mutants --out
@@ -340,6 +346,41 @@ mutant verdicts. Its checks failed only on the ``signoff/pending`` rows of the
 earlier miss (``fail pending/run/test=park: nothing fails under the pending
 row *:bench:run/test=park: remove the row``), and those rows have since been
 removed. Gate-level runs were not repeated.
+
+The parity row and the random start of ``reset_all`` came with the bench of
+1b0c83e, on the RTL of 440aa7e, which has not changed since. Their runs, on
+31 December 2026:
+
+- W: ``signoff run signoff/caryatid_lb.toml --only
+  lock,design,bench,coverage,mutants -j 3`` at 1b0c83e, 74 min beside the
+  other runs. ``PASS bench 25 of 25 items passed`` (27.0 s of simulation),
+  and in ``reset_all`` ``parity flags after reads of words never written:
+  ff``. ``PASS coverage``: 100% of lines (589 of 589) and of branches (274 of
+  274). ``PASS mutants``: 29 of 30 and 19 of 20 caught, with the survivors 14
+  and 102 as before.
+- Y: the same with ``signoff/lb_port.toml``, 71 min. ``PASS bench 17 of 17
+  items passed`` (32.2 s), ``PASS coverage``: 100% of lines (432 of 432) and
+  of branches (223 of 223). ``PASS mutants``: 27 of 30 (2 more proved
+  equivalent) and 18 of 20 caught, with the survivors 12, 19, 25, 90 and 100
+  as before.
+- X: ``signoff run signoff/caryatid_lb.toml --only bench`` on a copy of
+  1b0c83e without line 228 of ``lb_read_engine.sv`` (``stat_parity <=
+  1'b0`` under ``core_hold``). ``FAIL bench 24 of 25 items passed``:
+  ``reset_all`` failed with 12 errors, the first ``status flags 00 ff after
+  reset`` at 391 ns, then ``port 0: parity flag still set after reset``
+  after the camera reset and every port's after the core reset. The other
+  eleven runs passed.
+- G: ``signoff run signoff/caryatid_lb.toml --only gatesim -j 4 -D
+  port_views=build/lb_port/abstract`` at 1b0c83e, on the top's synthesized
+  netlist, with the partition's views made from its placed database as in
+  CI. 12 of 13 items passed: every run on ``files.synth`` from all ones and
+  from seeds 1 to 3. The item of the final netlist could not run (``there is
+  no file build/caryatid_lb/final/caryatid_lb.odb``), since the top was not
+  rebuilt on this machine, so the check errored. The command appends its own
+  start after the run's plusargs, so ``reset_all`` still starts from all ones
+  there. From all ones no parity flag rose on the unwritten words (``parity
+  flags after reads of words never written: 00``); from each seed all eight
+  did.
 
 In ``park`` (H) the low times of the two switch cases reached their bounds
 to the picosecond:
@@ -450,11 +491,19 @@ Notes and weaknesses:
 - A window in the first 30 ns of a reset is not judged, because the interface
   does not say how soon the hold takes effect. 30 ns is the minimum reset
   length.
-- The RTL runs start from zero, because the sign-off bench does not randomize
-  initial values, so the random start state of ``reset_all`` is one that
-  random inputs reach from zero. Unreachable start states are left to the
-  sign-off command's gate-level runs, which start every run from three random
-  states and from all ones.
+- ``reset_all`` starts from random power-up values: its plusargs add
+  ``+verilator+rand+reset+2``, so Verilator sets every register, every SRAM
+  word and the bench's uninitialised variables at random from the sign-off
+  command's seed 1. Its random start state is then one that random inputs
+  reach from those values. The other eleven RTL runs start from zero, and
+  other start states are left to the sign-off command's gate-level runs,
+  which start every run from three random states and from all ones.
+- A parity error is made only from power-up data, so the flag's rise is not
+  required: from all ones, for example, every word has even parity. From
+  seed 1 every flag rises (W), and a reset with no clear under ``core_hold``
+  leaves them set (X).
+- No case writes ``CLEAR`` bit 1 while a parity flag is set, so the flag's
+  clear by register is not checked.
 - A camera reset is synchronized on its pixel clock, so the camera sweep steps
   by pixel cycles. Its resets on different ports overlap in time, which the
   interface allows, since no other port is touched.
@@ -494,6 +543,9 @@ Each new check was seen to fail on a bad input, on scratch copies:
   itself.
 - An overrun flag that no hold clears (RTL copy) fails the flag test in
   ``reset_pix``, with the flag still set after the reset.
+- A parity flag that no hold clears (RTL copy, X) fails ``reset_all``: the
+  flags set before the first reset are still set after it, and those set
+  by the unwritten words after the camera and core resets.
 - A flag test that applies a core reset in place of the camera reset of port
   0 (testbench copy) fails with ``port 4: overrun flag cleared by the camera
   reset of port 0``.
@@ -655,6 +707,11 @@ that samples on the falling edge sees no beat, so its frame never comes out.
 This catches the inverted ``clk_scan`` input of port 5's pixel-clock scan mux
 (draw 16 at the top). The camera is slowed to one beat in four cycles because
 the writer needs more than one core cycle for each beat.
+
+``reset_all`` starts from random power-up values and sets the parity flags
+from words that nothing wrote, so a reset that leaves a parity flag set (line
+228 of ``lb_read_engine.sv`` removed, in neither current draw) fails it (X,
+under Reset rules).
 
 Survivors
 ~~~~~~~~~

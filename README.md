@@ -12,8 +12,11 @@ barrel, the buffer manager and the core clock root.
 
 ## Release 1.1
 
-Release 1.1 is commit 440aa7e; the commits after it change documents and
-run records only. Its layout is the partition R34 and the top
+Release 1.1 is commit 440aa7e. The commits after it change documents and
+run records, and the testbench at 1b0c83e, which now starts `reset_all` from
+random power-up values and checks that the resets clear the parity flags
+(doc/verification.rst, Reset rules). No RTL, constraint or flow file has
+changed since the release. Its layout is the partition R34 and the top
 R35, built by make in this repository's build folder, stage by stage and
 from RTL, at 377d5d0 and 27a4b5f (partition, and the top to detailed route)
 and 8889fc8 (the top's ECO rounds, clock-leaf ECO and finish). The stamps
@@ -45,8 +48,9 @@ Figures are at SS (0.63 V, 100 C) in FULL unless named otherwise. R-numbers
 are the runs in [runs/runs.rst](runs/runs.rst). Sign-off figures come from
 the release runs above on R34 and R35
 ([runs/r32_reader_ahead.rst](runs/r32_reader_ahead.rst)), and own figures
-from `make -k verify checks` at 68f18dd on the same finals. Figures that rest
-on the typical-only SRAM model are estimates.
+from `make -k verify checks` at 68f18dd on the same finals, except the
+mutant and coverage row, which comes from the bench of 1b0c83e. Figures that
+rest on the typical-only SRAM model are estimates.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -70,7 +74,7 @@ on the typical-only SRAM model are estimates.
 | channels between partitions | <= 12 um | 11.88 um | own check on R35 |
 | M7 tracks reserved | one third | 33.2%, free of wires and straps (55,390 routed nets) | own check on R35 |
 | core-clock pulse in a mode switch | >= 444.45 ps | 444.45 ps, 3,430 windows on 8 ports and none missed, on both final netlists | own simulation |
-| mutants, coverage | 85%; 90% lines and branches | top: mutants 96.7% (29 of 30) and 95% (19 of 20), lines 99.7%, branches 99.6%; partition: mutants 90% (27 of 30) and 90% (18 of 20), lines 99.5%, branches 99.6% | R35, R34 and R36 |
+| mutants, coverage | 85%; 90% lines and branches | top: mutants 96.7% (29 of 30) and 95% (19 of 20), lines and branches 100%; partition: mutants 90% (27 of 30) and 90% (18 of 20), lines and branches 100% | bench of 1b0c83e, runs W and Y of doc/verification.rst (release runs R35 and R36 on the bench before it: lines 99.7% and 99.5%, branches 99.6%) |
 
 ## Status
 
@@ -108,6 +112,11 @@ Open:
   unobservable. The partition's 90 and 100 stay open, since both let a
   window line start one cycle early, which the window output shows, and no
   bench case checks when a line starts (doc/verification.rst, Mutants).
+- The bench of 1b0c83e sets the parity flags and checks that the resets
+  clear them, but no case writes `CLEAR` bit 1 while a parity flag is set,
+  so the flag's clear by register is not checked. That bench ran at gate
+  level on the top's synthesized netlist only (run G): the top's final
+  netlist was not rebuilt on this machine.
 - Lines shorter than P pixels, sent faster than the reader sends lines,
   overrun the input FIFO, as doc/interface.rst (Window stream) states. No
   bench case sends such lines at full rate.
